@@ -1,0 +1,466 @@
+Degu-DSCD specification
+=======================
+
+Degu-DSCD decodes compressed video slices arriving on a 128-bit AXI4-Stream,
+scales each decoded source down by 2 or 4 in each direction, and writes the
+scaled windows into a frame buffer through a 128-bit AXI4 write master. It is
+one flat sky130hd block (top module ``dscd``) with ``DECODER_COUNT`` slice
+decoders (1 or 2, 2 as built) and nine ``sky130_sram_2kbyte_1rw1r_32x512_8``
+macros, closed at 78.75 MHz on ``clk_core`` at ss, 1.60 V, 100 C.
+
+The coding tools follow DSC 1.2 (VESA Display Stream Compression Standard,
+version 1.2, sections 6.3 to 6.8) in a reduced form that is defined exactly
+below. The bitstream is therefore this block's own, and conformance with
+VESA's reference model is untested here. The project's Python model
+(``model/``) is the reference for every bit and every frame-buffer write.
+
+Data flow
+---------
+
+The network receiver drives the stream into the west edge on ``clk_rx``.
+Each packet is one chunk, the compressed data of one line of one slice. The
+stream FIFO carries the beats to ``clk_core``, where the chunk parser checks
+each chunk header, finds the decoder bound to the chunk's source and slice
+column, pushes a chunk descriptor to that decoder, and writes the payload
+words into the decoder's rate buffer. Chunks for no bound decoder are dropped.
+
+Each slice decoder reads one chunk at a time, decodes one group of three
+pixels per clock, and passes RGB pixels to its lane of the scaler. The scaler
+averages 2 or 4 pixels horizontally and keeps every 2nd or 4th line. The
+mosaic writer packs the scaled pixels at 24 bits into the window buffer and
+issues bursts of up to 16 beats, which cross to ``clk_mem`` and leave through
+the AXI write master on the east edge. Configuration registers are reached
+through the register ring on ``clk_cfg``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period (ns)
+     - source
+   * - ``clk_core``
+     - 78.75 MHz
+     - 12.698
+     - chip clock generator
+   * - ``clk_rx``
+     - 50 MHz
+     - 20.0
+     - network receiver, with the stream
+   * - ``clk_mem``
+     - 62.5 MHz
+     - 16.0
+     - DRAM controller, with the write master
+   * - ``clk_cfg``
+     - 25 MHz
+     - 40.0
+     - register ring
+
+The four clocks are mutually asynchronous. Each domain has an active-low
+reset pin. Every clock must run while its reset pin is low.
+
+Each reset pin passes through the domain's own reset synchronizer, a shift
+register of D flops clocked by the domain's clock with the pin as its input.
+The internal reset asserts at the (D + 1)-th rising edge after the pin falls
+and releases at the third rising edge after the pin rises, so every
+internal reset changes on its own clock's edge. D is 12 for ``clk_core`` and
+4 for the other clocks. Each neighbour domain samples the pin through a
+two-flop synchronizer of its own, the "other side in reset" flag, which
+asserts and releases at the neighbour's second edge. D is long enough for
+every neighbour's flag to assert (three neighbour edges, 120 ns for
+``clk_cfg`` against 165 ns for ``clk_core``) before the resetting domain's
+pointers move, so a crossing never sees a pointer jump back and no live
+logic changes without its own clock edge. While a flag is asserted, the
+receiving side of the crossing holds its pointers and synchronizer stages
+at their reset values, so both halves restart from zero together.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+   * - ``rst_core_n``
+     - 16 ``clk_core`` periods (203.2 ns)
+   * - ``rst_rx_n``
+     - 8 ``clk_rx`` periods (160 ns)
+   * - ``rst_mem_n``
+     - 8 ``clk_mem`` periods (128 ns)
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` periods (320 ns)
+
+With ``scan_mode`` high, every reset synchronizer and flag is bypassed and
+the reset pins act directly.
+
+What each reset alone does:
+
+* ``rst_core_n`` clears the configuration registers (all bindings off), the
+  parser, the decoders, the scaler and the mosaic writer. ``s_axis_tready``
+  falls at the second ``clk_rx`` edge after the pin falls, with the flag. The ring
+  node passes every packet on unmarked while the core is in reset, so the
+  ring master retries it. An accepted read whose data has not been delivered
+  is forgotten and its retry starts it again. The write master finishes every
+  burst whose address it has issued, with zero strobes on beats whose data
+  was lost, discards the responses of those bursts, and takes no new command
+  until they are complete.
+* ``rst_rx_n`` is the stream interface's reset, shared with the receiver. It
+  clears the stream FIFO's write side. ``s_axis_tready`` is low while the
+  ``clk_rx`` internal reset or the core flag is asserted, and changes only on
+  ``clk_rx`` edges. The parser
+  completes a chunk cut off by the reset with zero words up to its declared
+  length, so the decoder's framing holds.
+* ``rst_mem_n`` is the AXI interface reset (ARESETn) and resets the DRAM
+  controller's write port with the master, so no burst stays open across
+  it. The core side drops its count of outstanding bursts and the burst
+  FIFOs' contents. Frame-buffer writes in flight are lost.
+* ``rst_cfg_n`` clears the ring node's request state. The configuration is
+  kept. The node's pass-through register has no reset and forwards from the
+  first ``clk_cfg`` edge after the pin rises.
+
+Modes
+-----
+
+Mode ``func`` runs the four clocks at their own periods with ``scan_en`` and
+``scan_mode`` low. Mode ``shift`` has ``scan_en`` and ``scan_mode`` high and
+every clock at 50 ns. ``scan_en`` drives the test enable of every clock
+gate. Scan chains never mix clock domains.
+
+Chunk framing
+-------------
+
+A chunk is one AXI4-Stream packet (ended by ``tlast``). ``s_axis_tid`` is the
+source (0 to 15) and ``s_axis_tuser[0]`` on the packet's first beat marks the
+first chunk of a picture. Each beat carries up to four 32-bit words, word k in
+``tdata[32k+31:32k]``. A word is present when its four ``tkeep`` bits are set;
+``tkeep`` must be all ones except on the last beat, whose present words are
+contiguous from word 0. The first word of the chunk is its header.
+
+.. list-table:: Chunk header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - ``y_words``, Y segment length in words
+   * - 17:9
+     - ``co_words``, Co segment length in words
+   * - 26:18
+     - ``cg_words``, Cg segment length in words
+   * - 27
+     - ``column``, slice column (0 or 1)
+   * - 31:28
+     - ``line_tag``, line number modulo 16
+
+The payload follows the header: the Y segment, then Co, then Cg. The declared
+payload is ``y_words + co_words + cg_words`` words and must be at most 480.
+
+The parser treats chunks as follows:
+
+* A header whose declared payload exceeds 480 words, or that has no bound
+  decoder for (``tid``, ``column``), drops the whole packet. The drop counter
+  in ``STATUS_DROPS`` counts it.
+* A packet shorter than its declared length is completed with zero words. A
+  longer one has its extra words dropped. Both count as drops too.
+* A ``line_tag`` out of sequence (not the previous tag plus one, or not 0 on
+  a picture's first chunk) is counted, and the chunk is decoded as it is.
+
+Coding
+------
+
+Colour and groups
+~~~~~~~~~~~~~~~~~
+
+Pixels are 8-bit RGB. The encoder converts each pixel to YCoCg-R
+(``co = r - b``, ``t = b + (co >>> 1)``, ``cg = g - t``, ``y = t + (cg >>> 1)``)
+and codes the components Y (0 to 255), Co' = co + 256 and Cg' = cg + 256
+(0 to 511). The decoder's inverse transform takes the reconstructed
+components, forms ``co = Co' - 256``, ``cg = Cg' - 256``,
+``t = Y - (cg >>> 1)``, ``g = cg + t``, ``b = t - (co >>> 1)``, ``r = co + b``
+in signed arithmetic, and clamps r, g and b to 0 to 255.
+
+A slice is ``width`` pixels (3 to 1280) by ``height`` lines (1 to 2047). A
+line is ``groups = ceil(width / 3)`` groups of three pixels. Positions past
+``width`` in the last group repeat the line's last pixel in the encoder, are
+decoded like the others, and are never output.
+
+Each component is a lane. Y has ``max = 255`` and midpoint 128, Co' and Cg'
+have ``max = 511`` and midpoint 256.
+
+Quantization and rate control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``qp`` is 0 to 15. The Y lane uses ``ql = qp >> 1`` and the chroma lanes
+``ql = (qp + 1) >> 1``. The encoder quantizes a prediction error e as
+``q = (e + h) >> ql`` for e >= 0 and ``q = -((-e + h) >> ql)`` otherwise,
+with ``h = (1 << ql) >> 1``. The decoder reconstructs
+``x = clamp(p + (q << ql), 0, max)``.
+
+At a picture's first line, ``qp`` starts at ``RATE.init_qp`` and
+``fullness`` at 0. After every group, with ``bits`` the group's total coded
+bits over the three segments and ``target`` from ``RATE.target``:
+
+* ``fullness = clamp(fullness + bits - target, -8192, 8191)``
+* ``bucket = clamp((fullness >>> 6) + 4, 0, 7)``
+* ``step`` is +1 when ``bits > target + 8``, -1 when ``bits < target - 8``,
+  else 0
+* ``qp = clamp(qp + step, qp_min[bucket], qp_max[bucket])``
+
+with ``qp_min = 0, 0, 0, 1, 2, 4, 6, 8`` and
+``qp_max = 2, 4, 6, 8, 10, 12, 14, 15``. The new ``qp`` applies from the
+next group. Rate control state carries over from line to line of a picture.
+
+Prediction
+~~~~~~~~~~
+
+For group h (0 to groups - 1) of line y, pixel i (0 to 2) sits at
+x = 3h + i. ``up[x]`` is the reconstructed value of the previous line at x.
+``a`` is the reconstructed value of pixel 2 of group h - 1; for h = 0 it is
+``up[0]`` on lines after the first and the midpoint on the first line.
+
+Median-adaptive prediction (MMAP). On the first line of a picture every
+pixel is predicted as ``a``. On later lines, with ``c = up[3h - 1]``
+(``up[0]`` for h = 0) and ``b_i = up[3h + i]``:
+
+* ``p0 = clamp(a + b0 - c, min(a, b0), max(a, b0))``
+* ``p1 = clamp(a + b1 - c, min(a, b0, b1), max(a, b0, b1))``
+* ``p2 = clamp(a + b2 - c, min(a, b0, b1, b2), max(a, b0, b1, b2))``
+
+Block prediction (BP) with vector v (3 to 10) predicts pixel i as the
+reconstructed value at x - v on the same line. Positions before the line's
+start read as the midpoint.
+
+Indexed colour history (ICH). Each decoder keeps a history of 32 whole
+pixels (Y, Co', Cg'), all set to (0, 256, 256) at the start of each
+picture. An ICH group gives each pixel an index: the Y segment carries the
+index of pixel 0, Co of pixel 1 and Cg of pixel 2. The history is updated
+after every group:
+
+* in an ICH group, pixel 0 takes entry ``idx0`` and that entry moves to the
+  front (entries 0 to idx0 - 1 move down one place); pixel 1 then takes entry
+  ``idx1`` of the updated history and moves it to the front; pixel 2 the
+  same with ``idx2``
+* in any other group, the reconstructed pixels 0, 1 and 2 are pushed to the
+  front in that order (pixel 2 ends at entry 0), and entries 29 to 31 fall out
+
+Group coding (DSU-VLC)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each segment is read as a bit string, most significant bit of each word
+first. Bits past the end of a segment read as 0. The Y unit of a group
+starts with its mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - mode
+   * - ``0``
+     - MMAP
+   * - ``10`` then 3 bits k
+     - BP with v = 3 + k
+   * - ``11``
+     - ICH
+
+In MMAP and BP groups each unit (Y after its mode, Co, Cg) holds a size
+prefix and then three residuals of ``size`` bits each in two's complement,
+pixel 0 first (no bits when size is 0). The size is coded against the lane's
+predicted size ``ps``, which is the previous MMAP or BP group's size in that
+lane, and 0 at the start of each line. With ``d = size - ps``, the prefix is
+``z`` ones and a zero, where ``z = 2d - 1`` for d > 0 and ``z = -2d``
+otherwise. Sizes are at most 9 for Y and 10 for chroma. In ICH groups each
+unit holds a 5-bit index, and ``ps`` is unchanged.
+
+The encoder picks for each lane the smallest size that holds all three
+quantized residuals, chooses ICH when every pixel of the group is found
+exactly in the history, else BP when its total bits are fewer than MMAP's
+(h >= 4 only), else MMAP.
+
+Line stores and the read-to-write distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has one 512 x 32 line store. Word h holds the lane's three
+reconstructed values of group h of the line just decoded (Y in bits 23:0,
+chroma in bits 26:0, pixel 0 in the low bits). A line of 1,280 pixels uses
+427 words. Group h needs ``up[3h - 1]`` to ``up[3h + 2]``, that is words
+h - 1 and h. The read port runs ahead of the write port: while group h is
+written, the read address is at least h + 5, or past the line's last group.
+The two ports never use one address in the same cycle. An RTL assertion
+checks this.
+
+Rate buffer and decoder start
+-----------------------------
+
+Each decoder's rate buffer is a 512-word circular buffer. The parser writes
+the payload words of a chunk in order and pushes a descriptor (segment
+lengths, start address, first-of-picture flag) into the decoder's
+descriptor FIFO (4 entries) when it takes the header. The decoder reads the
+three segments of its current chunk through one read port, frees the
+chunk's words when the line is decoded, and starts the next line from the
+next descriptor. The parser writes a word only while fewer than 512 words
+are held. A descriptor with the first-of-picture flag restarts the
+decoder's picture: line 0, ``qp = RATE.init_qp``, ``fullness = 0``, a
+cleared history, and the picture registers latched afresh.
+
+Scaler and mosaic writer
+------------------------
+
+The scaler has one lane for each decoder. A lane keeps lines whose number is
+a multiple of ``v`` (2 or 4) and drops the others. In a kept line it averages
+each run of ``h`` (2 or 4) pixels, per colour, as
+``(sum + h / 2) >> log2(h)``. The scaled line is ``floor(width / h)`` pixels
+wide and the leftover pixels are dropped.
+
+Scaled pixels are packed RGB888 (byte 0 red, byte 1 green, byte 2 blue),
+four pixels in three words, in both the window buffer and the frame buffer.
+Scaled line n of a lane starts at byte address ``WBASE + n * WSTRIDE``, where
+both registers are multiples of 256. A line is written in bursts of up to 16
+beats (256 bytes) that start on 256-byte boundaries. A line's last beat has
+strobes only on its own bytes. Each lane owns 256 words of the window buffer.
+
+AXI4 write master
+-----------------
+
+INCR bursts of 16-byte beats (AWSIZE 4 and AWBURST INCR are the interface
+defaults and have no ports), one ID, no read channels. A burst's W beats
+follow its AW in order, and the next burst's beats follow the last. The
+master accepts any BRESP and sets ``STATUS.axi_error`` for SLVERR or
+DECERR.
+
+Register ring
+-------------
+
+``ring_in_data`` and ``ring_out_data`` are 48 bits wide. The node's number
+is 10.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - data (write data, or read data in a reply)
+   * - 39:32
+     - register address
+   * - 40
+     - reserved, 0
+   * - 41
+     - write (1) or read (0)
+   * - 45:42
+     - node number
+   * - 46
+     - reply, set with read data
+   * - 47
+     - done
+
+``ring_out`` is ``ring_in`` one ``clk_cfg`` cycle later, except when the node
+takes the packet. A packet with ``ring_in_valid`` high, this node's number
+and ``done`` clear is for this node:
+
+* A write is taken when the request FIFO (4 entries) has room and neither
+  the node nor the core is in reset. The packet leaves with ``done`` set.
+  Otherwise it leaves unchanged and the ring master sends it again.
+* A read is started when no read is outstanding, the request FIFO has room
+  and neither side is in reset. It leaves unchanged. When a read for the
+  same address arrives again and its data has come back, it leaves with
+  ``done`` and ``reply`` set and the data in bits 31:0, and the read is no
+  longer outstanding. Any other read leaves unchanged while one is
+  outstanding.
+
+Requests reach the registers in the order the node takes them. Writes take
+effect in that order.
+
+Registers
+---------
+
+All registers are 32 bits, on ``clk_core``, cleared by ``rst_core_n``.
+Reserved bits read as 0, unmapped addresses read as 0 and ignore writes.
+Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44534344
+   * - 0x01
+     - ``CONFIG``
+     - RO
+     - 7:0 version (1), 15:8 ``DECODER_COUNT``
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on,
+       4 ``axi_error`` (sticky), 7:5 reserved, 15:8 outstanding bursts
+   * - 0x03
+     - ``STATUS_DROPS``
+     - RO
+     - 15:0 dropped or repaired chunks, 31:16 chunks with an out-of-sequence
+       line tag (both saturate)
+   * - 0x04
+     - ``WAKE``
+     - RO
+     - 7:0 and 15:8, the largest wake-up delay seen for decoders 0 and 1, in
+       ``clk_core`` cycles from the first rate-buffer write of an idle
+       decoder to its first clock
+   * - +0x0
+     - ``BIND``
+     - RW
+     - 0 enable, 4:1 source, 5 slice column
+   * - +0x1
+     - ``SLICE``
+     - RW
+     - 10:0 width in pixels, 26:16 height in lines
+   * - +0x2
+     - ``RATE``
+     - RW
+     - 5:0 target bits per group, 11:8 initial qp
+   * - +0x3
+     - ``SCALE``
+     - RW
+     - 0 horizontal factor (0 for 2, 1 for 4), 1 vertical factor
+   * - +0x4
+     - ``WBASE``
+     - RW
+     - 31:8 window base address; 7:0 read as 0
+   * - +0x5
+     - ``WSTRIDE``
+     - RW
+     - 23:8 scaled line stride in bytes; 7:0 read as 0
+   * - +0x6
+     - ``LINES``
+     - RO
+     - 15:0 lines decoded since the picture started, 31:16 pictures started
+
+``BIND`` applies from the next chunk header. The decoder, its scaler lane
+and its window take ``SLICE``, ``RATE``, ``SCALE``, ``WBASE`` and
+``WSTRIDE`` at the start of each picture, so a write during a picture applies
+from the next one.
+
+Clock gating and wake-up
+------------------------
+
+clk_core feeds four regional gates near its port: one for each decoder, one
+for the parser (with the stream FIFO's read side) and one for the scaler and
+mosaic writer (with the burst FIFOs' write side). The ungated branch clocks
+the clock control, the reset synchronizer and flags, the synchronizers that
+wake a region, the ring crossing's core end and the register file, whose
+registers have leaf gates enabled by their writes.
+
+* Parser gate: on while the parser is inside a chunk, or the synchronized
+  stream-FIFO write pointer differs from the read pointer.
+* Decoder gate: on while the decoder is busy (a line in progress, output not
+  yet taken), or its descriptor FIFO is not empty. The parser pushes the
+  descriptor before it writes the chunk's first payload word, so the
+  decoder's clock runs by the second core edge after that write.
+* Output gate: on while any decoder gate is on, the scaler or writer holds
+  data, or a burst is outstanding.
+
+A handshake between regions only completes on an edge where both regions'
+clocks run.
