@@ -1,0 +1,31 @@
+#!/bin/sh
+# Build and run one unit testbench: tests/unit/run.sh NAME [+plusarg ...]
+set -e
+
+name=$1
+shift
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit}/$name
+
+wrappers="rtl/sync_cell.sv rtl/reset_sync.sv rtl/clock_gate.sv tb/models/sky130_fd_sc_hd__sdlclkp_4.v"
+case $name in
+  async_fifo)       sources="$wrappers rtl/async_fifo.sv" ;;
+  stream_fifo)      sources="$wrappers rtl/stream_fifo.sv" ;;
+  chunk_parser)     sources="rtl/chunk_parser.sv" ;;
+  ring_node)        sources="$wrappers rtl/async_fifo.sv rtl/ring_node.sv" ;;
+  config_registers) sources="$wrappers rtl/config_registers.sv" ;;
+  clock_control)    sources="$wrappers rtl/clock_control.sv" ;;
+  *) echo "unknown unit $name" >&2; exit 2 ;;
+esac
+
+mkdir -p "$build"
+cd "$root"
+verilator --binary --timing --assert --build-jobs 2 -Wall -Wno-fatal -Wno-DECLFILENAME \
+  -Wno-UNUSEDSIGNAL -Wno-LATCH -Wno-COMBDLY -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT \
+  --top-module "${name}_tb" -Mdir "$build" -o "${name}_tb" \
+  tests/unit/"${name}_tb.sv" $sources >"$build/verilator.log" 2>&1 || {
+  cat "$build/verilator.log" >&2
+  exit 1
+}
+grep -E '^%(Warning|Error)' "$build/verilator.log" >&2 || true
+"$build/${name}_tb" "$@"
