@@ -553,3 +553,32 @@ def line_bursts(scaled, wbase, wstride):
             tail = length - 16 * (beats - 1)
             result.append((start + offset, beats, (1 << tail) - 1))
     return result
+
+
+# Throughput bound
+
+def workload_cycles(line_words, groups, scaled_words, vscale, line_pixels, clock_mhz=78.75):
+    """Cycle bound of a run of lines from the port limits.
+
+    line_words[n] is the stream words of line n over every slice column
+    (headers included, since the parser takes one word per cycle). Each
+    decoder takes one group per cycle, and in a kept line the decoders wait
+    on the window buffer's write port, which takes one word per cycle for
+    every lane together.
+    """
+    kept = max(groups, sum(scaled_words))
+    dropped = groups
+    decode = sum(kept if line % vscale == 0 else dropped for line in range(len(line_words)))
+    parser = sum(line_words)
+    cycles = max(decode, parser)
+    pixels = line_pixels * len(line_words)
+    return {
+        "kept_line_cycles": kept,
+        "dropped_line_cycles": dropped,
+        "parser_words_per_line": round(parser / len(line_words), 1),
+        "decode_cycles": decode,
+        "parser_cycles": parser,
+        "cycles": cycles,
+        "pixels": pixels,
+        "mpixel_s": round(pixels * clock_mhz / cycles, 1),
+    }
