@@ -19,8 +19,10 @@ signatures stay as they are:
         AXI bursts of one window in issue order: (address, beats, strobes of
         the last beat).
 
-SliceDecoder decodes chunk by chunk, as the RTL decoder sees them after the
-parser (see repair_chunk for short and long packets).
+SliceDecoder decodes one picture chunk by chunk, as the RTL decoder sees
+the chunks after the parser (repair_chunk gives the parser's view of short,
+long and oversized packets). workload_cycles gives the cycle bound of a run
+of lines from the port limits.
 """
 
 import numpy as np
@@ -449,12 +451,6 @@ class SliceDecoder:
     def __init__(self, width, target, init_qp):
         self.state = SliceState(width, target, init_qp)
         self.groups_info = []
-
-    def start_picture(self, width=None, target=None, init_qp=None):
-        if width is not None:
-            self.state = SliceState(width, target, init_qp)
-        else:
-            self.state.start_picture()
 
     def decode_chunk(self, words):
         """Decodes one line from a chunk (header first) and returns its RGB pixels."""
