@@ -1,0 +1,563 @@
+Degu-DSCD interface
+===================
+
+Degu-DSCD takes compressed slices on a 128-bit AXI4-Stream from the network
+receiver, decodes them in up to two slice decoders, scales each source and
+writes the scaled windows into a frame buffer through a 128-bit AXI4 write
+master. It is configured through registers on the chip's register ring.
+This document gives everything that a testbench sees at the ports and
+registers. The coding rules that make the pixels are in the Degu-DSCD
+specification, section Coding, and the Python model in ``model/`` gives
+every decoded pixel and every frame-buffer byte.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``
+     - in
+     - 78.75 MHz (12.698 ns), chip clock generator, decoders and registers
+   * - ``clk_rx``
+     - in
+     - 50 MHz (20 ns), from the network receiver with the stream
+   * - ``clk_mem``
+     - in
+     - 62.5 MHz (16 ns), from the DRAM controller with the write master
+   * - ``clk_cfg``
+     - in
+     - 25 MHz (40 ns), register ring
+   * - ``rst_core_n``, ``rst_rx_n``, ``rst_mem_n``, ``rst_cfg_n``
+     - in
+     - asynchronous, active low, one for each clock
+
+The clocks are mutually asynchronous and every clock must run while its
+reset pin is low. Each reset pin is synchronized in its own domain. The
+internal reset asserts at the (D + 1)-th rising edge of the domain's clock
+after the pin falls and releases at the third rising edge after the pin
+rises. D is 12 for ``clk_core`` and 4 for the others. Every other domain sees
+the pin through a two-flop flag that asserts and releases at its own second
+edge.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+   * - ``rst_core_n``
+     - 16 ``clk_core`` periods (203.2 ns)
+   * - ``rst_rx_n``
+     - 8 ``clk_rx`` periods (160 ns)
+   * - ``rst_mem_n``
+     - 8 ``clk_mem`` periods (128 ns)
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` periods (320 ns)
+
+The resets may be asserted alone or together, in any order. What each one
+does at the ports is given with each interface below and summed up in
+Resets at the ports. ``scan_mode`` high bypasses every synchronizer and
+flag, so the reset pins then act directly.
+
+Stream input
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - four 32-bit words, word k in bits 32k+31 to 32k
+   * - ``s_axis_tkeep[15:0]``
+     - in
+     - byte enables, four set bits for each present word
+   * - ``s_axis_tvalid``
+     - in
+     - beat valid
+   * - ``s_axis_tready``
+     - out
+     - beat taken on a rising ``clk_rx`` edge with both high
+   * - ``s_axis_tlast``
+     - in
+     - last beat of a chunk
+   * - ``s_axis_tid[3:0]``
+     - in
+     - source number, constant within a packet
+   * - ``s_axis_tuser[0]``
+     - in
+     - on the first beat, first chunk of a picture
+
+The port is timed with 9.0 ns of input delay and 9.0 ns of output delay on
+``s_axis_tready``, against the ``clk_rx`` pin.
+
+Chunk framing
+~~~~~~~~~~~~~
+
+Each packet carries one chunk, the compressed data of one line of one
+slice. ``tkeep`` is all ones except on the last beat, whose present words
+are contiguous from word 0. The first word is the header.
+
+.. list-table:: Chunk header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - ``y_words``, Y segment length in words
+   * - 17:9
+     - ``co_words``, Co segment length in words
+   * - 26:18
+     - ``cg_words``, Cg segment length in words
+   * - 27
+     - ``column``, slice column (0 or 1)
+   * - 31:28
+     - ``line_tag``, line number modulo 16
+
+The Y, Co and Cg segments follow the header in that order. The declared
+payload is ``y_words + co_words + cg_words`` and must be at most 480 words.
+Segments of zero words are legal. Every ``s_axis_tuser[0]`` packet starts a
+picture in the decoder it reaches. Each slice column of a source has its own
+first chunk, so a two-column source sends two chunks with ``tuser`` set for
+each picture.
+
+Steering and errors
+~~~~~~~~~~~~~~~~~~~
+
+Chunks are taken one at a time, in arrival order. A chunk goes to the
+decoder whose ``BIND`` is enabled with the chunk's ``tid`` and header
+``column``, as ``BIND`` reads when the header is taken. The parser treats
+each packet as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - outcome
+     - ``STATUS_DROPS``
+   * - no decoder bound to (``tid``, ``column``)
+     - dropped whole
+     - drops + 1
+   * - declared payload over 480 words
+     - dropped whole
+     - drops + 1
+   * - shorter than declared
+     - completed with zero words and decoded
+     - drops + 1
+   * - longer than declared
+     - extra words dropped, chunk decoded
+     - drops + 1
+   * - ``line_tag`` not 0 on a first chunk, or not the previous tag of that
+       decoder plus one (modulo 16)
+     - decoded as it is
+     - tag errors + 1
+
+The decoder numbers its lines by the chunks it receives, counting from the
+first chunk of the picture, and never by the tag. A dropped chunk therefore
+moves every later line of that picture up by one. The previous tag is that of
+the last chunk that reached the decoder, so a chunk dropped whole leaves it
+unchanged, and one wrong tag is also counted on the next chunk unless that
+one starts a picture.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+``s_axis_tready`` is low while the 8-entry stream FIFO is full. The parser
+writes one word per ``clk_core`` cycle into the rate buffer of the chunk's
+decoder and waits while that buffer holds 512 words or the decoder's four
+descriptors are in use. Because chunks pass one at a time, a decoder that
+is behind holds up chunks for the other decoder too.
+
+AXI4 write master
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - address handshake
+   * - ``m_axi_awaddr[31:0]``
+     - out
+     - burst start, a multiple of 256
+   * - ``m_axi_awlen[7:0]``
+     - out
+     - beats minus one, 0 to 15
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - data handshake
+   * - ``m_axi_wdata[127:0]``
+     - out
+     - byte k of the beat in bits 8k+7 to 8k
+   * - ``m_axi_wstrb[15:0]``
+     - out
+     - byte strobes
+   * - ``m_axi_wlast``
+     - out
+     - last beat of a burst
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - response handshake
+   * - ``m_axi_bresp[1:0]``
+     - in
+     - any value is accepted, 2 (SLVERR) and 3 (DECERR) set ``STATUS.axi_error``
+
+Bursts are INCR with 16-byte beats and one ID. AWSIZE (4) and AWBURST
+(INCR) are the interface defaults and have no ports, and there are no read
+channels. The outputs come from flops and are timed with 8.0 ns of output
+delay and 8.8 ns of input delay against the ``clk_mem`` pin.
+
+Frame-buffer format
+~~~~~~~~~~~~~~~~~~~
+
+A decoder's scaled window is packed RGB888, 3 bytes per pixel with red at
+the lowest address. Scaled line n of a window starts at byte
+``WBASE + n * WSTRIDE`` and holds ``floor(width / h)`` pixels. Scaled line n
+comes from decoded line ``n * v``, and each pixel is the rounded average
+``(sum + h / 2) >> log2(h)`` of ``h`` decoded pixels per colour.
+
+A line goes out in bursts that each cover one 256-byte block of the line:
+16 beats, or fewer for the line's last block. Every beat has all strobes set
+except the line's last beat, whose strobes cover only the line's own bytes.
+For example, a window of 25 pixels per line (75 bytes) is written as one
+burst of five beats per line, the last with strobes ``0x07ff``. A line of 640
+pixels is written as seven bursts of 16 beats and one of 8. Bursts never
+cross a 4 KB boundary, and no byte outside the window lines is written with
+its strobe set.
+
+Because ``WBASE`` and ``WSTRIDE`` are multiples of 256, two slice columns of
+one source cannot share a frame-buffer line seamlessly unless the scaled
+line is a multiple of 256 bytes. They are written as two windows.
+
+Order
+~~~~~
+
+A burst's W beats follow its AW handshake in order, and the next burst's
+beats follow the last one. The address of the next burst may be issued
+before the previous burst's response. Within one decoder, bursts go out in
+line order and in address order within a line. Between the two decoders
+the order of bursts is free. ``STATUS[15:8]`` counts bursts issued and not
+yet answered.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ring_in_valid``
+     - in
+     - packet present
+   * - ``ring_in_data[47:0]``
+     - in
+     - packet
+   * - ``ring_out_valid``
+     - out
+     - packet present, one ``clk_cfg`` cycle after ``ring_in_valid``
+   * - ``ring_out_data[47:0]``
+     - out
+     - packet, passed on or changed by this node
+
+The ring ports are timed with 16 ns of input and output delay. The ring has
+no back-pressure. The node's number is 10.
+
+.. list-table:: Ring packet
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - data (write data, or read data in a reply)
+   * - 39:32
+     - register address
+   * - 40
+     - reserved, 0
+   * - 41
+     - write (1) or read (0)
+   * - 45:42
+     - node number
+   * - 46
+     - reply, set with read data
+   * - 47
+     - done
+
+Every packet leaves one ``clk_cfg`` cycle after it arrives. A packet for
+another node, or one with ``done`` already set, leaves unchanged. A packet
+for node 10 with ``done`` clear is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - condition
+     - packet leaves
+   * - write
+     - request FIFO has room, neither the node nor the core in reset
+     - with ``done`` set, and the write is queued
+   * - write
+     - otherwise
+     - unchanged, and the master sends it again
+   * - read
+     - no read outstanding, request FIFO has room, neither side in reset
+     - unchanged, and the read is queued and becomes outstanding
+   * - read
+     - same address as the outstanding read, data returned
+     - with ``done`` and ``reply`` set and the data in bits 31:0, and the
+       read is no longer outstanding
+   * - read
+     - any other case
+     - unchanged
+
+The master sees a write as complete when it comes back with ``done``, and a
+read when it comes back with ``reply``. Until then it keeps sending the same
+packet. Requests reach the registers in the order the node takes them, so a
+read taken after a write returns the written value. A reply carries the
+register's value at the time the read reached the registers, which may be a
+few ``clk_core`` cycles after the node took it.
+
+Registers
+---------
+
+All registers are 32 bits on ``clk_core``, cleared by ``rst_core_n`` and
+kept through the other resets. Reserved bits read as 0, unmapped addresses
+read as 0, and writes to read-only or unmapped addresses are ignored.
+Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x44534344
+   * - 0x01
+     - ``CONFIG``
+     - RO
+     - 7:0 version (1), 15:8 ``DECODER_COUNT``
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on, 4
+       ``axi_error`` (sticky), 15:8 outstanding bursts
+   * - 0x03
+     - ``STATUS_DROPS``
+     - RO
+     - 15:0 dropped or repaired chunks, 31:16 line-tag errors, both
+       saturating
+   * - 0x04
+     - ``WAKE``
+     - RO
+     - 7:0 and 15:8, largest wake-up delay of decoders 0 and 1 in
+       ``clk_core`` cycles, from the first rate-buffer write of an idle
+       decoder to its first clock
+   * - +0x0
+     - ``BIND``
+     - RW
+     - 0 enable, 4:1 source, 5 slice column
+   * - +0x1
+     - ``SLICE``
+     - RW
+     - 10:0 width in pixels (3 to 1280), 26:16 height in lines (1 to 2047)
+   * - +0x2
+     - ``RATE``
+     - RW
+     - 5:0 target bits per group, 11:8 initial qp
+   * - +0x3
+     - ``SCALE``
+     - RW
+     - 0 horizontal factor (0 for 2, 1 for 4), 1 vertical factor
+   * - +0x4
+     - ``WBASE``
+     - RW
+     - 31:8 window base byte address, 7:0 read as 0
+   * - +0x5
+     - ``WSTRIDE``
+     - RW
+     - 23:8 scaled line stride in bytes, 7:0 read as 0
+   * - +0x6
+     - ``LINES``
+     - RO
+     - 15:0 lines decoded in the current picture, 31:16 pictures started
+
+Every regional clock is off in an idle block (nothing bound, the stream
+quiet, no burst outstanding), so ``STATUS[3:0]`` reads 0. The registers and
+the ring stay reachable because they run on the ungated clock. A decoder's
+clock runs by the fourth ``clk_core`` edge after the first rate-buffer write
+of a chunk for it, and ``WAKE`` must never read more than 4.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - shift enable, also the test enable of every clock gate
+   * - ``scan_mode``
+     - in
+     - test mode, bypasses the reset synchronizers and flags
+   * - ``scan_in[7:0]``
+     - in
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - chain outputs
+
+In function mode ``scan_en`` and ``scan_mode`` are low and ``scan_in`` is
+ignored. In shift mode both are high and every clock runs at 50 ns. A chain
+never mixes clock domains.
+
+Where requests meet
+-------------------
+
+This section lists every place where two requests can meet on one address
+or resource, with the outcome or a statement that the order is free.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - rate buffer of a decoder
+     - parser write on port 0, decoder read on port 1
+     - never the same address. The parser writes only words that the
+       decoder has freed (fewer than 512 held), and the decoder reads only
+       words already written and not yet freed. Words of a chunk are freed
+       when its line is decoded.
+   * - line store of a lane
+     - write of the current line, read of the previous line
+     - never the same address. The read runs at least five groups ahead of
+       the write, or past the line's last group, and an RTL assertion checks
+       this.
+   * - window buffer, port 0
+     - packed writes of both scaler lanes
+     - one word per cycle, round robin. The order between lanes is free,
+       and each lane owns 256 words.
+   * - window buffer, both ports
+     - lane write, burst read
+     - never the same address. A lane writes only words already read out,
+       and the burst reader reads only complete beats.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - full or empty
+     - one side in reset
+   * - stream FIFO, ``clk_rx`` to ``clk_core`` (8 beats)
+     - ``s_axis_tready`` low while full, parser waits while empty
+     - both halves restart empty. Beats in the FIFO are lost.
+   * - ring requests, ``clk_cfg`` to ``clk_core`` (4)
+     - packets for node 10 pass unmarked while full
+     - both halves restart empty. Queued requests are lost, even writes
+       whose packet already left with ``done``.
+   * - ring responses, ``clk_core`` to ``clk_cfg`` (4)
+     - never full, with one read outstanding
+     - both halves restart empty. The outstanding read is forgotten and
+       the master's next retry starts it again.
+   * - burst commands and data, ``clk_core`` to ``clk_mem`` (4 commands, 8
+       beats)
+     - the writer waits while full
+     - both halves restart empty. See Resets at the ports for the bursts.
+   * - completion count, ``clk_mem`` to ``clk_core``
+     - not applicable
+     - the count restarts at zero on both sides.
+
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - stream
+     - AXI
+     - ring and registers
+   * - ``rst_core_n`` alone
+     - ``s_axis_tready`` falls at the second ``clk_rx`` edge after the pin
+       falls and stays low until the second ``clk_rx`` edge after it rises.
+       Beats taken after the pin falls are lost.
+     - bursts whose AW was issued are finished, with zero strobes on beats
+       whose data was lost, and their responses are discarded. No new burst
+       starts until they are complete.
+     - every register is cleared and every binding is off. Packets for node
+       10 pass unmarked while the core is in reset. An outstanding read is
+       forgotten.
+   * - ``rst_rx_n`` alone
+     - ``s_axis_tready`` is low from the fifth ``clk_rx`` edge after the pin
+       falls until the third edge after it rises. The receiver shares this
+       reset and sends nothing meanwhile. A chunk cut off by the reset is
+       completed with zero words and counted as a drop.
+     - unchanged
+     - unchanged
+   * - ``rst_mem_n`` alone
+     - unchanged
+     - the pin is ARESETn of the DRAM controller's write port too, so no
+       burst stays open. ``m_axi_awvalid`` and ``m_axi_wvalid`` are low from
+       the fifth ``clk_mem`` edge after the pin falls until the third edge
+       after it rises. Bursts in flight and in the burst FIFOs are lost, and
+       the outstanding count drops to zero. Later lines are written in full.
+     - unchanged
+   * - ``rst_cfg_n`` alone
+     - unchanged
+     - unchanged
+     - the node's request state is cleared and the configuration is kept.
+       The pass-through register has no reset, so packets for other nodes
+       always leave one cycle later, and it forwards at the latest from the
+       first ``clk_cfg`` edge after the pin rises. Packets for node 10 pass
+       unmarked while the node is in reset. The core side empties the
+       request FIFO from its second edge after the pin falls, but the node
+       takes packets until its fifth edge, so a write taken in the last two
+       ring cycles before the pin falls or while it is low can be lost with
+       ``done`` set.
+
+A packet for node 10 in the first cycles after a reset either passes
+unmarked or is taken, and it is never lost. A ring write that left with
+``done`` before a core reset took hold is cleared by the reset like every
+other register value. After a ring reset the master must read the
+configuration back, because of the loss window given above.
+
+Configuration during a picture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``BIND`` applies from the next chunk header that the parser takes. A
+decoder takes ``SLICE``, ``RATE``, ``SCALE``, ``WBASE`` and ``WSTRIDE`` when
+it starts a picture, that is when it takes a chunk with ``tuser`` set, so a
+write during a picture applies from the next one. A write that meets the
+start of a picture applies either to that picture or to the next, and which
+one is free.
+
+Rebinding a decoder in the middle of a picture does not restart it. Later
+chunks of the old source are dropped, and chunks of the new source without
+``tuser`` are decoded as the next lines of the current picture, with their
+tags checked. The next chunk with ``tuser`` restarts the decoder at line 0
+with a cleared history, ``qp = RATE.init_qp`` and fullness 0. A picture
+that never receives all its lines (for example after a rebind or a dropped
+chunk) leaves the decoder at its last line, and the next first chunk
+restarts it the same way.
