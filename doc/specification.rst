@@ -113,11 +113,19 @@ What each reset alone does:
   length, so the decoder's framing holds.
 * ``rst_mem_n`` is the AXI interface reset (ARESETn) and resets the DRAM
   controller's write port with the master, so no burst stays open across
-  it. The core side drops its count of outstanding bursts and the burst
+  it. As AXI4 requires, AWVALID and WVALID fall as soon as the pin falls:
+  their flops are cleared by a conventional reset synchronizer (asynchronous
+  assert, release at the second edge), while the crossing halves follow the
+  delayed internal reset. The core side drops its count of outstanding bursts and the burst
   FIFOs' contents. Frame-buffer writes in flight are lost.
-* ``rst_cfg_n`` clears the ring node's request state. The configuration is
-  kept. The node's pass-through register has no reset and forwards from the
-  first ``clk_cfg`` edge after the pin rises.
+* ``rst_cfg_n`` stops the ring node taking packets from its second
+  ``clk_cfg`` edge after the pin falls, and clears its outstanding read. The
+  configuration is kept. The two ring FIFOs are not cleared by a ring reset,
+  because only ``rst_core_n`` restarts their ``clk_cfg`` halves, so a write
+  taken before the node stopped is still performed, and read data that
+  arrives for a forgotten read is discarded. The node's pass-through register
+  has no reset and forwards from the first ``clk_cfg`` edge after the pin
+  rises.
 
 Modes
 -----
@@ -180,7 +188,9 @@ components, forms ``co = Co' - 256``, ``cg = Cg' - 256``,
 ``t = Y - (cg >>> 1)``, ``g = cg + t``, ``b = t - (co >>> 1)``, ``r = co + b``
 in signed arithmetic, and clamps r, g and b to 0 to 255.
 
-A slice is ``width`` pixels (3 to 1280) by ``height`` lines (1 to 2047). A
+A slice is ``width`` pixels (3 to 1280) wide. Its height is not
+configured: a picture runs from a chunk marked first-of-picture to the next
+one, and its lines are numbered in the order their chunks arrive. A
 line is ``groups = ceil(width / 3)`` groups of three pixels. Positions past
 ``width`` in the last group repeat the line's last pixel in the encoder, are
 decoded like the others, and are never output.
@@ -269,7 +279,9 @@ pixel 0 first (no bits when size is 0). The size is coded against the lane's
 predicted size ``ps``, which is the previous MMAP or BP group's size in that
 lane, and 0 at the start of each line. With ``d = size - ps``, the prefix is
 ``z`` ones and a zero, where ``z = 2d - 1`` for d > 0 and ``z = -2d``
-otherwise. Sizes are at most 9 for Y and 10 for chroma. In ICH groups each
+otherwise. Sizes are at most 9 for Y and 10 for chroma. A prefix that gives
+a size outside 0 to that maximum is clamped to the range, and the clamped
+size is the one read and predicted from. In ICH groups each
 unit holds a 5-bit index, and ``ps`` is unchanged.
 
 The encoder picks for each lane the smallest size that holds all three
@@ -315,9 +327,11 @@ wide and the leftover pixels are dropped.
 Scaled pixels are packed RGB888 (byte 0 red, byte 1 green, byte 2 blue),
 four pixels in three words, in both the window buffer and the frame buffer.
 Scaled line n of a lane starts at byte address ``WBASE + n * WSTRIDE``, where
-both registers are multiples of 256. A line is written in bursts of up to 16
-beats (256 bytes) that start on 256-byte boundaries. A line's last beat has
-strobes only on its own bytes. Each lane owns 256 words of the window buffer.
+both registers are multiples of 16, so two slice columns of one source can
+sit side by side (at 2 x 2, column 1 starts 1,920 bytes after column 0). A
+line is written in bursts of up to 16 beats (256 bytes) that end at every
+256-byte address boundary, so no burst crosses a 4 KB boundary. A line's last
+beat has strobes only on its own bytes. Each lane owns 256 words of the window buffer.
 
 AXI4 write master
 -----------------
@@ -416,7 +430,7 @@ Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
    * - +0x1
      - ``SLICE``
      - RW
-     - 10:0 width in pixels, 26:16 height in lines
+     - 10:0 width in pixels
    * - +0x2
      - ``RATE``
      - RW
@@ -428,11 +442,11 @@ Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
    * - +0x4
      - ``WBASE``
      - RW
-     - 31:8 window base address; 7:0 read as 0
+     - 31:4 window base address; 3:0 read as 0
    * - +0x5
      - ``WSTRIDE``
      - RW
-     - 23:8 scaled line stride in bytes; 7:0 read as 0
+     - 23:4 scaled line stride in bytes; 3:0 read as 0
    * - +0x6
      - ``LINES``
      - RO
