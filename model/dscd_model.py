@@ -542,12 +542,14 @@ def line_bursts(scaled, wbase, wstride):
     line_bytes = 3 * scaled.shape[1]
     result = []
     for n in range(scaled.shape[0]):
-        start = wbase + n * wstride
-        for offset in range(0, line_bytes, 256):
-            length = min(256, line_bytes - offset)
+        address = wbase + n * wstride
+        end = address + line_bytes
+        while address < end:
+            length = min(256 - address % 256, end - address)
             beats = (length + 15) // 16
             tail = length - 16 * (beats - 1)
-            result.append((start + offset, beats, (1 << tail) - 1))
+            result.append((address, beats, (1 << tail) - 1))
+            address += length
     return result
 
 

@@ -103,7 +103,7 @@ class Slice:
 
     def registers(self, decoder):
         return [
-            (decoder_register(decoder, 1), self.width | (self.height << 16)),
+            (decoder_register(decoder, 1), self.width),
             (decoder_register(decoder, 2), self.target | (self.init_qp << 8)),
             (decoder_register(decoder, 3), (self.hscale == 4) | ((self.vscale == 4) << 1)),
             (decoder_register(decoder, 4), self.wbase),
@@ -291,7 +291,7 @@ def add_interleaved(case, *chunk_lists):
 def case_workload():
     case = Case("workload")
     source = 3
-    configs = [Slice(1280, 16, 24, 4, 2, 2, 0x01000000 + 0x800 * column, 0x1000) for column in range(2)]
+    configs = [Slice(1280, 16, 24, 4, 2, 2, 0x01000000 + 1920 * column, 0x1000) for column in range(2)]
     for column in range(2):
         case.configure(column, configs[column])
         case.bind(column, source, column)
@@ -323,7 +323,7 @@ def case_small():
             case.pause()
         lists = []
         for decoder, (hscale, vscale) in enumerate(pair):
-            config = Slice(96, 8, 24, 6, hscale, vscale, 0x00200000 + 0x4000 * (2 * index + decoder), 0x200)
+            config = Slice(96, 8, 24, 6, hscale, vscale, 0x00200000 + 0x4000 * (2 * index + decoder) + 0xD0, 0x1F0)
             case.configure(decoder, config)
             rgb = picture(96, 8, 20 + 2 * index + decoder)
             lists.append((encode(rgb, config, 0, sources[decoder]), sources[decoder]))
@@ -413,7 +413,7 @@ def case_widths():
     for decoder, source in enumerate(sources):
         case.bind(decoder, source, 0)
     sections = [
-        (Slice(100, 6, 24, 4, 4, 2, 0x00600000, 0x100), Slice(1279, 1, 24, 4, 2, 2, 0x00610000, 0x800)),
+        (Slice(100, 6, 24, 4, 4, 2, 0x00600000, 0x100), Slice(1279, 1, 24, 4, 2, 2, 0x00610040, 0x800)),
         (Slice(7, 5, 24, 4, 4, 4, 0x00620000, 0x100), Slice(1001, 3, 18, 8, 2, 4, 0x00630000, 0x800)),
     ]
     for index, configs in enumerate(sections):
