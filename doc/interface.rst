@@ -187,7 +187,7 @@ AXI4 write master
      - address handshake
    * - ``m_axi_awaddr[31:0]``
      - out
-     - burst start, a multiple of 256
+     - burst start, a multiple of 16
    * - ``m_axi_awlen[7:0]``
      - out
      - beats minus one, 0 to 15
@@ -224,18 +224,18 @@ the lowest address. Scaled line n of a window starts at byte
 comes from decoded line ``n * v``, and each pixel is the rounded average
 ``(sum + h / 2) >> log2(h)`` of ``h`` decoded pixels per colour.
 
-A line goes out in bursts that each cover one 256-byte block of the line:
-16 beats, or fewer for the line's last block. Every beat has all strobes set
-except the line's last beat, whose strobes cover only the line's own bytes.
-For example, a window of 25 pixels per line (75 bytes) is written as one
-burst of five beats per line, the last with strobes ``0x07ff``. A line of 640
-pixels is written as seven bursts of 16 beats and one of 8. Bursts never
-cross a 4 KB boundary, and no byte outside the window lines is written with
-its strobe set.
+A line goes out in bursts that end at every 256-byte address boundary and
+at the line's end, so a burst has up to 16 beats and never crosses a 4 KB
+boundary. Every beat has all strobes set except the line's last beat, whose
+strobes cover only the line's own bytes. For example, a window of 25 pixels
+per line (75 bytes) at a 256-byte aligned base is written as one burst of
+five beats per line, the last with strobes ``0x07ff``. A line of 640 pixels
+(1,920 bytes) starting at offset 0x80 of a 256-byte block is written as one
+burst of 8 beats, seven of 16 and one of 8.
 
-Because ``WBASE`` and ``WSTRIDE`` are multiples of 256, two slice columns of
-one source cannot share a frame-buffer line seamlessly unless the scaled
-line is a multiple of 256 bytes. They are written as two windows.
+``WBASE`` and ``WSTRIDE`` are multiples of 16, so the two slice columns of a
+source sit side by side in one frame-buffer line: at 2 x 2, column 1's
+``WBASE`` is column 0's plus 1,920.
 
 Order
 ~~~~~
@@ -372,7 +372,7 @@ Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
    * - +0x1
      - ``SLICE``
      - RW
-     - 10:0 width in pixels (3 to 1280), 26:16 height in lines (1 to 2047)
+     - 10:0 width in pixels (3 to 1280)
    * - +0x2
      - ``RATE``
      - RW
@@ -519,9 +519,9 @@ Resets at the ports
    * - ``rst_mem_n`` alone
      - unchanged
      - the pin is ARESETn of the DRAM controller's write port too, so no
-       burst stays open. ``m_axi_awvalid`` and ``m_axi_wvalid`` are low from
-       the fifth ``clk_mem`` edge after the pin falls until the third edge
-       after it rises. Bursts in flight and in the burst FIFOs are lost, and
+       burst stays open. ``m_axi_awvalid`` and ``m_axi_wvalid`` fall as soon
+       as the pin falls and stay low until the second ``clk_mem`` edge after
+       it rises. Bursts in flight and in the burst FIFOs are lost, and
        the outstanding count drops to zero. Later lines are written in full.
      - unchanged
    * - ``rst_cfg_n`` alone
@@ -531,17 +531,15 @@ Resets at the ports
        The pass-through register has no reset, so packets for other nodes
        always leave one cycle later, and it forwards at the latest from the
        first ``clk_cfg`` edge after the pin rises. Packets for node 10 pass
-       unmarked while the node is in reset. The core side empties the
-       request FIFO from its second edge after the pin falls, but the node
-       takes packets until its fifth edge, so a write taken in the last two
-       ring cycles before the pin falls or while it is low can be lost with
-       ``done`` set.
+       unmarked from the node's second ``clk_cfg`` edge after the pin falls
+       until its internal reset releases. The ring FIFOs are not cleared by
+       this reset, so a write taken before the node stopped is still
+       performed, and read data for the forgotten read is discarded.
 
 A packet for node 10 in the first cycles after a reset either passes
 unmarked or is taken, and it is never lost. A ring write that left with
 ``done`` before a core reset took hold is cleared by the reset like every
-other register value. After a ring reset the master must read the
-configuration back, because of the loss window given above.
+other register value. A ring reset alone loses no write that left with ``done``.
 
 Configuration during a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
