@@ -20,12 +20,16 @@ esac
 
 mkdir -p "$build"
 cd "$root"
-verilator --binary --timing --assert --build-jobs 2 -Wall -Wno-fatal -Wno-DECLFILENAME \
-  -Wno-UNUSEDSIGNAL -Wno-LATCH -Wno-COMBDLY -Wno-BLKSEQ -Wno-ZERODLY -Wno-PROCASSINIT \
+
+# Lint the unit itself, then build the bench
+unit=rtl/$name.sv
+verilator --lint-only -Wall -Wno-DECLFILENAME --top-module "$name" $sources 2>&1 \
+  | grep -v '^%Warning-\(LATCH\|COMBDLY\|BLKSEQ\)' | grep "$unit" >&2 || true
+
+verilator --binary --timing --assert --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module "${name}_tb" -Mdir "$build" -o "${name}_tb" \
   tests/unit/"${name}_tb.sv" $sources >"$build/verilator.log" 2>&1 || {
   cat "$build/verilator.log" >&2
   exit 1
 }
-grep -E '^%(Warning|Error)' "$build/verilator.log" >&2 || true
 "$build/${name}_tb" "$@"
