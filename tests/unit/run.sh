@@ -23,7 +23,7 @@ cd "$root"
 
 # Lint the unit itself, then build the bench
 unit=rtl/$name.sv
-verilator --lint-only -Wall -Wno-DECLFILENAME --top-module "$name" $sources 2>&1 \
+verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module "$name" $sources 2>&1 \
   | grep -v '^%Warning-\(LATCH\|COMBDLY\|BLKSEQ\)' | grep "$unit" >&2 || true
 
 verilator --binary --timing --assert --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
