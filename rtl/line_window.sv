@@ -1,0 +1,150 @@
+// Read side of the three line stores and the window of previous-line groups
+// in the decoder core. A line's reads start once the previous line's last
+// write has been presented, run ahead of the parser as far as the window has
+// room, and land two cycles after their address in a shift-register FIFO
+// whose head is the group in the prepare stage.
+module line_window #(
+  parameter int DEPTH = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        line_start,
+  input  logic        line_zero,
+  input  logic [10:0] width,
+  input  logic        writes_clear,
+
+  output logic        read_enable,
+  output logic [8:0]  read_address,
+  input  logic [31:0] read_luma,
+  input  logic [31:0] read_co,
+  input  logic [31:0] read_cg,
+  output logic        reads_idle,
+
+  input  logic        step,
+  output logic        upper_ready,
+  input  logic        pop,
+  input  logic        pop_last,
+  output logic [7:0]  above_luma [3],
+  output logic [8:0]  above_co [3],
+  output logic [8:0]  above_cg [3],
+  output logic [7:0]  corner_luma,
+  output logic [8:0]  corner_co,
+  output logic [8:0]  corner_cg
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic                  needs_reads;
+  logic                  started;
+  logic [8:0]            next_address;
+  logic [10:0]           read_position;
+  logic                  macro_valid;
+  logic                  data_valid;
+  logic [77:0]           entry [DEPTH];
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] credit;
+  logic                  first_pop;
+  logic [25:0]           corner;
+
+  // Read issue
+  logic [1:0] in_flight;
+  logic       issue;
+
+  assign in_flight = 2'(read_enable) + 2'(macro_valid) + 2'(data_valid);
+  assign reads_idle = !needs_reads || !started || (read_position >= width);
+  assign issue = !line_start && needs_reads && started && (read_position < width)
+              && (int'(count) + int'(in_flight) < DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      needs_reads <= 1'b0;
+      started <= 1'b0;
+      next_address <= '0;
+      read_position <= '0;
+      read_enable <= 1'b0;
+      macro_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      if (line_start) begin
+        needs_reads <= !line_zero;
+        started <= 1'b0;
+        next_address <= '0;
+        read_position <= '0;
+      end else begin
+        if (writes_clear) begin
+          started <= 1'b1;
+        end
+        if (issue) begin
+          next_address <= next_address + 9'd1;
+          read_position <= read_position + 11'd3;
+        end
+      end
+      read_enable <= issue;
+      macro_valid <= read_enable;
+      data_valid <= macro_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_address <= next_address;
+    end
+  end
+
+  // Window FIFO
+  logic [77:0] arriving;
+
+  assign arriving = {read_luma[23:0], read_co[26:0], read_cg[26:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      credit <= '0;
+      first_pop <= 1'b1;
+    end else begin
+      if (line_start) begin
+        credit <= '0;
+      end else begin
+        credit <= credit + COUNT_BITS'(data_valid) - COUNT_BITS'(step && needs_reads);
+      end
+      if (pop) begin
+        first_pop <= pop_last;
+      end
+      count <= count + COUNT_BITS'(data_valid) - COUNT_BITS'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (data_valid && (int'(count) - int'(pop) == e)) begin
+        entry[e] <= arriving;
+      end else if (pop && (e + 1 < DEPTH)) begin
+        entry[e] <= entry[e + 1];
+      end
+    end
+    if (pop) begin
+      corner <= {entry[0][77:70], entry[0][53:45], entry[0][26:18]};
+    end
+  end
+
+  // Head group and the corner pixel before it
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      above_luma[i] = entry[0][54 + 8 * i +: 8];
+      above_co[i] = entry[0][27 + 9 * i +: 9];
+      above_cg[i] = entry[0][9 * i +: 9];
+    end
+    if (first_pop) begin
+      corner_luma = above_luma[0];
+      corner_co = above_co[0];
+      corner_cg = above_cg[0];
+    end else begin
+      corner_luma = corner[25:18];
+      corner_co = corner[17:9];
+      corner_cg = corner[8:0];
+    end
+  end
+
+  assign upper_ready = !needs_reads || (credit != 0);
+
+endmodule

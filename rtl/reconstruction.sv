@@ -1,0 +1,272 @@
+// One component lane of the decoder core, over three pipeline stages. The
+// extract stage cuts the three residuals from the unit's field, and the
+// prepare stage dequantizes them and turns the upper pixels into the limits
+// that the median predictor compares the left pixel against. The loop stage
+// then needs only adders and comparators on the left pixel, so the path from
+// the left pixel back to itself is one adder, one clamp and two selects.
+module reconstruction #(
+  parameter int LANE = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   extract_load,
+  input  logic [FIELD_BITS-1:0]  field,
+  input  logic [3:0]             size,
+
+  input  logic                   prepare_load,
+  input  logic                   line_zero,
+  input  logic [3:0]             qlevel,
+  input  logic [WIDTH-1:0]       above [3],
+  input  logic [WIDTH-1:0]       corner,
+
+  input  logic                   picture_start,
+  input  logic                   update,
+  input  logic                   first,
+  input  logic                   last,
+  input  logic                   mode_bp,
+  input  logic                   mode_ich,
+  input  logic [2:0]             bp_vector,
+  input  logic [WIDTH-1:0]       ich_value [3],
+  output logic [WIDTH-1:0]       pixel [3]
+);
+
+  localparam int WIDTH = (LANE == 0) ? 8 : 9;
+  localparam int SIZE_MAX = (LANE == 0) ? 9 : 10;
+  localparam int FIELD_BITS = 3 * SIZE_MAX;
+  localparam int SW = WIDTH + 2;
+  localparam int MAXIMUM = (1 << WIDTH) - 1;
+  localparam int MIDPOINT = 1 << (WIDTH - 1);
+
+  // Extract stage
+  logic signed [SIZE_MAX-1:0] residual [3];
+
+  always_ff @(posedge clk) begin
+    if (extract_load) begin
+      for (int i = 0; i < 3; i++) begin
+        logic [FIELD_BITS-1:0] aligned;
+        logic [SIZE_MAX-1:0]   top;
+        aligned = field << (i * int'(size));
+        top = aligned[FIELD_BITS-1 -: SIZE_MAX];
+        if (size == 4'd0) begin
+          residual[i] <= '0;
+        end else begin
+          residual[i] <= $signed(top) >>> (SIZE_MAX - int'(size));
+        end
+      end
+    end
+  end
+
+  // Prepare stage: dequantize with saturation at one past the lane maximum
+  logic signed [SW-1:0] scaled [3];
+  logic [SIZE_MAX-1:0]  overflow_mask;
+
+  always_comb begin
+    for (int j = 0; j < SIZE_MAX; j++) begin
+      overflow_mask[j] = (j + int'(qlevel) >= WIDTH);
+    end
+    for (int i = 0; i < 3; i++) begin
+      logic signed [SIZE_MAX+8:0] product;
+      logic                       positive_over;
+      logic                       negative_over;
+      product = (SIZE_MAX + 9)'(residual[i]) <<< qlevel;
+      positive_over = !residual[i][SIZE_MAX-1] && |(residual[i] & overflow_mask);
+      negative_over = residual[i][SIZE_MAX-1] && |(~residual[i] & overflow_mask);
+      if (positive_over) begin
+        scaled[i] = SW'(MAXIMUM + 1);
+      end else if (negative_over) begin
+        scaled[i] = -SW'(MAXIMUM + 1);
+      end else begin
+        scaled[i] = product[SW-1:0];
+      end
+    end
+  end
+
+  // Prepare stage: gradients and median limits from the upper pixels
+  logic signed [SW-1:0] gradient [3];
+  logic signed [SW-1:0] corner_offset [3];
+  logic signed [SW-1:0] cross_01;
+  logic signed [SW-1:0] cross_02;
+  logic signed [SW-1:0] cross_12;
+  logic                 order_01;
+  logic                 order_02;
+  logic                 order_12;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      gradient[i] = line_zero ? '0 : SW'(above[i]) - SW'(corner);
+    end
+    corner_offset[0] = SW'(corner);
+    cross_01 = SW'(above[0]) - SW'(above[1]) + SW'(corner);
+    cross_02 = SW'(above[0]) - SW'(above[2]) + SW'(corner);
+    cross_12 = SW'(above[1]) - SW'(above[2]) + SW'(corner);
+    order_01 = (above[0] <= above[1]);
+    order_02 = (above[0] <= above[2]);
+    order_12 = (above[1] <= above[2]);
+  end
+
+  logic [WIDTH-1:0]     low_next [3];
+  logic [WIDTH-1:0]     high_next [3];
+  logic signed [SW-1:0] low_limit_next [3];
+  logic signed [SW-1:0] high_limit_next [3];
+
+  always_comb begin
+    low_next[0] = above[0];
+    high_next[0] = above[0];
+    low_limit_next[0] = corner_offset[0];
+    high_limit_next[0] = corner_offset[0];
+
+    low_next[1] = order_01 ? above[0] : above[1];
+    low_limit_next[1] = order_01 ? cross_01 : corner_offset[0];
+    high_next[1] = order_01 ? above[1] : above[0];
+    high_limit_next[1] = order_01 ? corner_offset[0] : cross_01;
+
+    if (order_01 && order_02) begin
+      low_next[2] = above[0];
+      low_limit_next[2] = cross_02;
+    end else if (!order_01 && order_12) begin
+      low_next[2] = above[1];
+      low_limit_next[2] = cross_12;
+    end else begin
+      low_next[2] = above[2];
+      low_limit_next[2] = corner_offset[0];
+    end
+
+    if (!order_01 && !order_02) begin
+      high_next[2] = above[0];
+      high_limit_next[2] = cross_02;
+    end else if (order_01 && !order_12) begin
+      high_next[2] = above[1];
+      high_limit_next[2] = cross_12;
+    end else begin
+      high_next[2] = above[2];
+      high_limit_next[2] = corner_offset[0];
+    end
+  end
+
+  logic signed [SW-1:0] scaled_q [3];
+  logic signed [SW-1:0] gradient_scaled [3];
+  logic [WIDTH-1:0]     low [3];
+  logic [WIDTH-1:0]     high [3];
+  logic signed [SW-1:0] low_limit [3];
+  logic signed [SW-1:0] high_limit [3];
+  logic                 falling [3];
+  logic                 rising [3];
+
+  always_ff @(posedge clk) begin
+    if (prepare_load) begin
+      for (int i = 0; i < 3; i++) begin
+        scaled_q[i] <= scaled[i];
+        gradient_scaled[i] <= gradient[i] + scaled[i];
+        low[i] <= low_next[i];
+        high[i] <= high_next[i];
+        low_limit[i] <= low_limit_next[i];
+        high_limit[i] <= high_limit_next[i];
+        falling[i] <= gradient[i] < 0;
+        rising[i] <= gradient[i] > 0;
+      end
+    end
+  end
+
+  // Loop stage state
+  logic [WIDTH-1:0] left;
+  logic [WIDTH-1:0] line_first;
+  logic [WIDTH-1:0] recent [10];
+  logic [3:0]       recent_valid;
+
+  function automatic logic [WIDTH-1:0] clamp_sum(input logic signed [SW:0] value);
+    if (value < 0) begin
+      return '0;
+    end else if (value > (SW + 1)'(MAXIMUM)) begin
+      return WIDTH'(MAXIMUM);
+    end else begin
+      return value[WIDTH-1:0];
+    end
+  endfunction
+
+  // Candidates: the median is the left pixel, a limit, or left plus gradient
+  logic signed [SW:0] left_wide;
+
+  assign left_wide = (SW + 1)'({2'b00, left});
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [WIDTH-1:0] from_left;
+      logic [WIDTH-1:0] from_gradient;
+      logic [WIDTH-1:0] from_low;
+      logic [WIDTH-1:0] from_high;
+      logic [WIDTH-1:0] from_block;
+      logic [WIDTH-1:0] median;
+      logic [WIDTH-1:0] block;
+      logic             below_low;
+      logic             above_high;
+      int               distance;
+
+      from_left = clamp_sum(left_wide + (SW + 1)'(scaled_q[i]));
+      from_gradient = clamp_sum(left_wide + (SW + 1)'(gradient_scaled[i]));
+      from_low = clamp_sum((SW + 1)'({2'b00, low[i]}) + (SW + 1)'(scaled_q[i]));
+      from_high = clamp_sum((SW + 1)'({2'b00, high[i]}) + (SW + 1)'(scaled_q[i]));
+
+      below_low = falling[i] && (left_wide < (SW + 1)'(low_limit[i]));
+      above_high = rising[i] && (left_wide > (SW + 1)'(high_limit[i]));
+      if (below_low) begin
+        median = (left < low[i]) ? from_left : from_low;
+      end else if (above_high) begin
+        median = (left > high[i]) ? from_left : from_high;
+      end else begin
+        median = from_gradient;
+      end
+
+      // Block prediction reads the pixel bp_vector + 3 places back
+      distance = int'(bp_vector) + 2 - i;
+      block = recent_valid[distance / 3] ? recent[distance] : WIDTH'(MIDPOINT);
+      from_block = clamp_sum((SW + 1)'({2'b00, block}) + (SW + 1)'(scaled_q[i]));
+
+      if (mode_ich) begin
+        pixel[i] = ich_value[i];
+      end else if (mode_bp) begin
+        pixel[i] = from_block;
+      end else begin
+        pixel[i] = median;
+      end
+    end
+  end
+
+  // Loop stage update
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left <= WIDTH'(MIDPOINT);
+      recent_valid <= '0;
+    end else if (picture_start) begin
+      left <= WIDTH'(MIDPOINT);
+      recent_valid <= '0;
+    end else if (update) begin
+      if (!last) begin
+        left <= pixel[2];
+      end else if (first) begin
+        left <= pixel[0];
+      end else begin
+        left <= line_first;
+      end
+      if (last) begin
+        recent_valid <= '0;
+      end else begin
+        recent_valid <= {recent_valid[2:0], 1'b1};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      if (first) begin
+        line_first <= pixel[0];
+      end
+      recent[0] <= pixel[2];
+      recent[1] <= pixel[1];
+      recent[2] <= pixel[0];
+      for (int f = 3; f < 10; f++) begin
+        recent[f] <= recent[f - 3];
+      end
+    end
+  end
+
+endmodule
