@@ -1,0 +1,1416 @@
+// Top-level testbench of the dscd block
+module dscd_tb;
+
+  localparam logic [3:0] BLOCK_NODE = 4'd10;
+  localparam logic [3:0] NODE_BEFORE = 4'd2;
+  localparam logic [3:0] NODE_AFTER = 4'd11;
+  localparam logic [3:0] NODE_LAST = 4'd12;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONFIG = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [7:0] ADDRESS_DROPS = 8'h03;
+  localparam logic [7:0] ADDRESS_WAKE = 8'h04;
+
+  localparam int CORE = 0;
+  localparam int RX = 1;
+  localparam int MEM = 2;
+  localparam int CFG = 3;
+
+  // Run settings
+  string test_name;
+  string cases;
+  int unsigned seed;
+  real period_ns;
+  int unsigned random_state;
+  int local_errors;
+  bit finished;
+
+  // Clocks
+  logic clk_core;
+  logic clk_rx;
+  logic clk_mem;
+  logic clk_cfg;
+  int period_ps [4];
+  int phase_ps [4];
+
+  // Resets
+  logic rst_core_n;
+  logic rst_rx_n;
+  logic rst_mem_n;
+  logic rst_cfg_n;
+
+  // Ports of the block
+  logic [127:0] s_axis_tdata;
+  logic [15:0]  s_axis_tkeep;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [3:0]   s_axis_tid;
+  logic [0:0]   s_axis_tuser;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [31:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [127:0] m_axi_wdata;
+  logic [15:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [1:0]   m_axi_bresp;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [7:0]   scan_out;
+
+  // Ring around the block
+  logic        master_valid;
+  logic [47:0] master_data;
+  logic        before_valid;
+  logic [47:0] before_data;
+  logic        after_valid;
+  logic [47:0] after_data;
+  logic        last_valid;
+  logic [47:0] last_data;
+  logic        node_before_present;
+  logic        node_after_present;
+  logic        node_last_present;
+
+  // Expected reset state, from the pins
+  logic rx_in_reset;
+  logic rx_known;
+  logic core_flag_rx;
+  logic core_flag_rx_known;
+  logic mem_in_reset;
+  logic mem_known;
+  logic cfg_in_reset;
+  logic cfg_known;
+  logic core_flag_cfg;
+  logic core_flag_cfg_known;
+
+  // The case being played
+  typedef struct {
+    bit          pause;
+    logic [7:0]  address;
+    logic [31:0] data;
+  } config_entry_t;
+
+  typedef struct {
+    bit           pause;
+    logic [3:0]   id;
+    logic         user;
+    logic         last;
+    logic [15:0]  keep;
+    logic [127:0] data;
+  } stream_entry_t;
+
+  config_entry_t case_config[$];
+  stream_entry_t case_stream[$];
+  typedef string word_list_t [$];
+  word_list_t case_info [string];
+  string case_name;
+  logic [31:0] register_value [logic [7:0]];
+  int second_picture_beat;
+  bit count_bursts;
+
+  dscd dut (
+    .clk_core       (clk_core),
+    .clk_rx         (clk_rx),
+    .clk_mem        (clk_mem),
+    .clk_cfg        (clk_cfg),
+    .rst_core_n     (rst_core_n),
+    .rst_rx_n       (rst_rx_n),
+    .rst_mem_n      (rst_mem_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tid     (s_axis_tid),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_awready  (m_axi_awready),
+    .m_axi_awaddr   (m_axi_awaddr),
+    .m_axi_awlen    (m_axi_awlen),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .m_axi_wready   (m_axi_wready),
+    .m_axi_wdata    (m_axi_wdata),
+    .m_axi_wstrb    (m_axi_wstrb),
+    .m_axi_wlast    (m_axi_wlast),
+    .m_axi_bvalid   (m_axi_bvalid),
+    .m_axi_bready   (m_axi_bready),
+    .m_axi_bresp    (m_axi_bresp),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  stream_source u_stream (
+    .clk    (clk_rx),
+    .rst_n  (rst_rx_n),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tdata  (s_axis_tdata),
+    .tkeep  (s_axis_tkeep),
+    .tlast  (s_axis_tlast),
+    .tid    (s_axis_tid),
+    .tuser  (s_axis_tuser)
+  );
+
+  axi_memory u_memory (
+    .clk     (clk_mem),
+    .rst_n   (rst_mem_n),
+    .awvalid (m_axi_awvalid),
+    .awready (m_axi_awready),
+    .awaddr  (m_axi_awaddr),
+    .awlen   (m_axi_awlen),
+    .wvalid  (m_axi_wvalid),
+    .wready  (m_axi_wready),
+    .wdata   (m_axi_wdata),
+    .wstrb   (m_axi_wstrb),
+    .wlast   (m_axi_wlast),
+    .bvalid  (m_axi_bvalid),
+    .bready  (m_axi_bready),
+    .bresp   (m_axi_bresp)
+  );
+
+  axi_write_checker u_axi_checker (
+    .clk             (clk_mem),
+    .rst_n           (rst_mem_n),
+    .master_in_reset (mem_in_reset),
+    .awvalid         (m_axi_awvalid),
+    .awready         (m_axi_awready),
+    .awaddr          (m_axi_awaddr),
+    .awlen           (m_axi_awlen),
+    .wvalid          (m_axi_wvalid),
+    .wready          (m_axi_wready),
+    .wdata           (m_axi_wdata),
+    .wstrb           (m_axi_wstrb),
+    .wlast           (m_axi_wlast),
+    .bvalid          (m_axi_bvalid),
+    .bready          (m_axi_bready)
+  );
+
+  ring_master u_ring (
+    .clk       (clk_cfg),
+    .out_valid (master_valid),
+    .out_data  (master_data),
+    .in_valid  (last_valid),
+    .in_data   (last_data)
+  );
+
+  ring_model_node #(.NODE(NODE_BEFORE)) u_node_before (
+    .clk       (clk_cfg),
+    .present   (node_before_present),
+    .in_valid  (master_valid),
+    .in_data   (master_data),
+    .out_valid (before_valid),
+    .out_data  (before_data)
+  );
+
+  assign ring_in_valid = before_valid;
+  assign ring_in_data = before_data;
+
+  ring_model_node #(.NODE(NODE_AFTER)) u_node_after (
+    .clk       (clk_cfg),
+    .present   (node_after_present),
+    .in_valid  (ring_out_valid),
+    .in_data   (ring_out_data),
+    .out_valid (after_valid),
+    .out_data  (after_data)
+  );
+
+  ring_model_node #(.NODE(NODE_LAST)) u_node_last (
+    .clk       (clk_cfg),
+    .present   (node_last_present),
+    .in_valid  (after_valid),
+    .in_data   (after_data),
+    .out_valid (last_valid),
+    .out_data  (last_data)
+  );
+
+  ring_node_checker u_ring_checker (
+    .clk           (clk_cfg),
+    .node_in_reset (cfg_in_reset),
+    .core_in_reset (core_flag_cfg),
+    .in_valid      (ring_in_valid),
+    .in_data       (ring_in_data),
+    .out_valid     (ring_out_valid),
+    .out_data      (ring_out_data)
+  );
+
+  // Internal resets and flags as the pins imply
+  reset_monitor #(.ASSERT_EDGE(5), .RELEASE_EDGE(3)) u_rx_reset (
+    .clk (clk_rx), .pin_n (rst_rx_n), .in_reset (rx_in_reset), .known (rx_known)
+  );
+
+  reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(2)) u_core_flag_rx (
+    .clk (clk_rx), .pin_n (rst_core_n), .in_reset (core_flag_rx), .known (core_flag_rx_known)
+  );
+
+  reset_monitor #(.ASSERT_EDGE(0), .RELEASE_EDGE(2)) u_mem_reset (
+    .clk (clk_mem), .pin_n (rst_mem_n), .in_reset (mem_in_reset), .known (mem_known)
+  );
+
+  reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(3)) u_cfg_reset (
+    .clk (clk_cfg), .pin_n (rst_cfg_n), .in_reset (cfg_in_reset), .known (cfg_known)
+  );
+
+  reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(2)) u_core_flag_cfg (
+    .clk (clk_cfg), .pin_n (rst_core_n), .in_reset (core_flag_cfg), .known (core_flag_cfg_known)
+  );
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(next_random() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    local_errors++;
+    $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int error_count();
+    return local_errors + u_ring.errors + u_memory.errors + u_axi_checker.errors + u_ring_checker.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (error_count() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic run_clock(int clock);
+    int high_ps;
+    high_ps = period_ps[clock] / 2;
+    #(phase_ps[clock] / 1000.0);
+    forever begin
+      case (clock)
+        CORE: clk_core = 1'b1;
+        RX: clk_rx = 1'b1;
+        MEM: clk_mem = 1'b1;
+        default: clk_cfg = 1'b1;
+      endcase
+      #(high_ps / 1000.0);
+      case (clock)
+        CORE: clk_core = 1'b0;
+        RX: clk_rx = 1'b0;
+        MEM: clk_mem = 1'b0;
+        default: clk_cfg = 1'b0;
+      endcase
+      #((period_ps[clock] - high_ps) / 1000.0);
+    end
+  endtask
+
+  // Each run moves the phases, and odd seeds also move the periods by up to 0.8%
+  task automatic start_clocks();
+    period_ps[CORE] = int'(period_ns * 1000.0);
+    period_ps[RX] = 20000;
+    period_ps[MEM] = 16000;
+    period_ps[CFG] = 40000;
+    if (seed % 2 == 1 && test_name != "workload") begin
+      for (int clock = 0; clock < 4; clock++) begin
+        period_ps[clock] = period_ps[clock] + period_ps[clock] * pick(-80, 80) / 10000;
+      end
+    end
+    for (int clock = 0; clock < 4; clock++) begin
+      phase_ps[clock] = pick(1, period_ps[clock] - 1);
+    end
+    $display("test %s seed %0d: periods %0d %0d %0d %0d ps, phases %0d %0d %0d %0d ps", test_name, seed,
+             period_ps[CORE], period_ps[RX], period_ps[MEM], period_ps[CFG],
+             phase_ps[CORE], phase_ps[RX], phase_ps[MEM], phase_ps[CFG]);
+    clk_core = 1'b0;
+    clk_rx = 1'b0;
+    clk_mem = 1'b0;
+    clk_cfg = 1'b0;
+    fork
+      run_clock(CORE);
+      run_clock(RX);
+      run_clock(MEM);
+      run_clock(CFG);
+    join_none
+  endtask
+
+  // Reading $realtime into a variable first keeps its fraction, which Verilator
+  // drops when $realtime stands inside a wider expression.
+  function automatic real now_ns();
+    real value;
+    value = $realtime;
+    return value;
+  endfunction
+
+  // Reset pins move only where no clock has a rising edge within 0.5 ns, so
+  // that the edge counts of the checks are exact.
+  function automatic bit near_edge();
+    longint now;
+    real time_ns;
+    time_ns = now_ns();
+    now = longint'(time_ns * 1000.0);
+    for (int clock = 0; clock < 4; clock++) begin
+      longint offset;
+      offset = (now - phase_ps[clock]) % period_ps[clock];
+      if (offset < 0) begin
+        offset += period_ps[clock];
+      end
+      if (offset < 500 || period_ps[clock] - offset < 500) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_clear_of_edges();
+    while (near_edge()) begin
+      #0.25;
+    end
+  endtask
+
+  function automatic real minimum_reset_ns(int domain);
+    case (domain)
+      CORE: return 16 * period_ps[CORE] / 1000.0;
+      RX: return 8 * period_ps[RX] / 1000.0;
+      MEM: return 8 * period_ps[MEM] / 1000.0;
+      default: return 8 * period_ps[CFG] / 1000.0;
+    endcase
+  endfunction
+
+  function automatic void set_pin(int domain, logic value);
+    case (domain)
+      CORE: rst_core_n = value;
+      RX: rst_rx_n = value;
+      MEM: rst_mem_n = value;
+      default: rst_cfg_n = value;
+    endcase
+  endfunction
+
+  function automatic string domain_name(int domain);
+    case (domain)
+      CORE: return "rst_core_n";
+      RX: return "rst_rx_n";
+      MEM: return "rst_mem_n";
+      default: return "rst_cfg_n";
+    endcase
+  endfunction
+
+  // Each pin in mask low for its minimum length from its own start time
+  task automatic pulse_resets(bit [3:0] mask, real start_ns [4]);
+    real fall_ns [4];
+    real rise_ns [4];
+    bit [3:0] low;
+    bit [3:0] done;
+    real origin;
+    origin = now_ns();
+    low = '0;
+    done = ~mask;
+    for (int domain = 0; domain < 4; domain++) begin
+      fall_ns[domain] = origin + start_ns[domain];
+      rise_ns[domain] = 0.0;
+    end
+    while (done != 4'hF) begin
+      for (int domain = 0; domain < 4; domain++) begin
+        if (mask[domain] && !low[domain] && !done[domain] && now_ns() >= fall_ns[domain]) begin
+          wait_clear_of_edges();
+          set_pin(domain, 1'b0);
+          low[domain] = 1'b1;
+          fall_ns[domain] = now_ns();
+          rise_ns[domain] = fall_ns[domain] + minimum_reset_ns(domain);
+        end
+        if (low[domain] && now_ns() >= rise_ns[domain]) begin
+          wait_clear_of_edges();
+          set_pin(domain, 1'b1);
+          low[domain] = 1'b0;
+          done[domain] = 1'b1;
+          $display("%s low from %0.3f to %0.3f ns", domain_name(domain), fall_ns[domain], $realtime);
+        end
+      end
+      #0.25;
+    end
+  endtask
+
+  task automatic pulse_reset(int domain);
+    real start_ns [4];
+    for (int i = 0; i < 4; i++) begin
+      start_ns[i] = 0.0;
+    end
+    pulse_resets(4'b0001 << domain, start_ns);
+  endtask
+
+  // The port stays closed while the logic behind it is in reset
+  always @(posedge clk_rx) begin
+    if ((rx_in_reset || core_flag_rx) && s_axis_tready) begin
+      fail($sformatf("s_axis_tready high while %s", rx_in_reset ? "clk_rx logic is in reset" : "the core is in reset"));
+    end
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
+      limit_us = 3000.0;
+    end
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish in %0.0f us of simulated time", limit_us));
+    finish_run();
+  end
+
+  always @(posedge clk_cfg) begin
+    if (error_count() > 40) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+  end
+
+  // Register map
+
+  function automatic logic [31:0] writable_bits(logic [7:0] address);
+    if (address >= 8'h10 && address < 8'h30) begin
+      case (address[3:0])
+        4'h0: return 32'h0000_003F;
+        4'h1: return 32'h0000_07FF;
+        4'h2: return 32'h0000_0F3F;
+        4'h3: return 32'h0000_0003;
+        4'h4: return 32'hFFFF_FFF0;
+        4'h5: return 32'h00FF_FFF0;
+        default: return 32'h0000_0000;
+      endcase
+    end
+    return 32'h0000_0000;
+  endfunction
+
+  // Value a read must return, or mask of bits that must read 0 for live registers
+  function automatic bit fixed_value(logic [7:0] address, output logic [31:0] value);
+    value = 32'h0;
+    if (address == ADDRESS_ID) begin
+      value = 32'h4453_4344;
+      return 1'b1;
+    end
+    if (address == ADDRESS_CONFIG) begin
+      value = 32'h0000_0201;
+      return 1'b1;
+    end
+    if (address == ADDRESS_STATUS || address == ADDRESS_DROPS || address == ADDRESS_WAKE) begin
+      return 1'b0;
+    end
+    if (address >= 8'h10 && address < 8'h30 && address[3:0] == 4'h6) begin
+      return 1'b0;
+    end
+    if (writable_bits(address) != 0) begin
+      value = register_value.exists(address) ? register_value[address] & writable_bits(address) : 32'h0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] reserved_bits(logic [7:0] address);
+    case (address)
+      ADDRESS_STATUS: return 32'hFFFF_00E0;
+      ADDRESS_WAKE: return 32'hFFFF_0000;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void check_read(logic [7:0] address, logic [31:0] data);
+    logic [31:0] value;
+    if (fixed_value(address, value)) begin
+      if (data != value) begin
+        fail($sformatf("register %02h read %08h, expected %08h", address, data, value));
+      end
+    end else if ((data & reserved_bits(address)) != 0) begin
+      fail($sformatf("register %02h read %08h with reserved bits set", address, data));
+    end
+  endfunction
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    u_ring.write(BLOCK_NODE, address, data);
+    register_value[address] = data;
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] data);
+    u_ring.read(BLOCK_NODE, address, data);
+  endtask
+
+  task automatic read_and_check(logic [7:0] address);
+    logic [31:0] data;
+    read_register(address, data);
+    check_read(address, data);
+  endtask
+
+  // Configuration is cleared by a core reset
+  function automatic void forget_registers();
+    register_value.delete();
+  endfunction
+
+  // Background ring traffic
+
+  bit chatter_on;
+  int chatter_mode;
+  int chatter_count;
+
+  task automatic chatter();
+    int ops[$];
+    logic [7:0] addresses[$];
+    logic [3:0] nodes[$];
+    int rotation;
+    rotation = 0;
+    while (chatter_on || ops.size() != 0) begin
+      for (int i = 0; i < ops.size();) begin
+        if (u_ring.finished(ops[i])) begin
+          logic [31:0] data;
+          data = u_ring.collect(ops[i]);
+          chatter_count++;
+          if (nodes[i] == BLOCK_NODE) begin
+            check_read(addresses[i], data);
+          end else if (data != {nodes[i], 4'h0, 16'h0000, addresses[i]}) begin
+            fail($sformatf("node %0d register %02h read %08h", nodes[i], addresses[i], data));
+          end
+          ops.delete(i);
+          addresses.delete(i);
+          nodes.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      while (chatter_on && u_ring.send_queue.size() < 4) begin
+        int op;
+        logic [3:0] node;
+        logic [7:0] address;
+        case (chatter_mode)
+          0: node = BLOCK_NODE;
+          1: node = NODE_AFTER;
+          default: node = (rotation % 3 == 0) ? NODE_BEFORE : (rotation % 3 == 1) ? BLOCK_NODE : NODE_AFTER;
+        endcase
+        address = node == BLOCK_NODE ? ((rotation % 2 == 0) ? ADDRESS_ID : ADDRESS_CONFIG) : 8'(rotation + 8'h40);
+        rotation++;
+        u_ring.post(node, 1'b0, address, 32'h0, op);
+        ops.push_back(op);
+        addresses.push_back(address);
+        nodes.push_back(node);
+      end
+      @(posedge clk_cfg);
+    end
+  endtask
+
+  task automatic start_chatter(int mode);
+    chatter_mode = mode;
+    chatter_on = 1'b1;
+    fork
+      chatter();
+    join_none
+  endtask
+
+  task automatic stop_chatter();
+    chatter_on = 1'b0;
+    u_ring.wait_quiet();
+  endtask
+
+  // Case files
+
+  function automatic string case_file(string name, string file);
+    return {cases, "/", name, "/", file};
+  endfunction
+
+  function automatic bit comment_or_blank(string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "#") begin
+        return 1'b1;
+      end
+      if (line[i] != " " && line[i] != "\t" && line[i] != "\n" && line[i] != "\r") begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit pause_line(string line);
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == "P") begin
+        return 1'b1;
+      end
+      if (line[i] != " " && line[i] != "\t") begin
+        return 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int open_case_file(string name, string file, bit required);
+    int handle;
+    handle = $fopen(case_file(name, file), "r");
+    if (handle == 0 && required) begin
+      fail($sformatf("cannot read %s", case_file(name, file)));
+    end
+    return handle;
+  endfunction
+
+  function automatic void split_words(string line, output string words [$]);
+    string word;
+    word = "";
+    words.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word.len() != 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = {word, string'(line[i])};
+      end
+    end
+    if (word.len() != 0) begin
+      words.push_back(word);
+    end
+  endfunction
+
+  // A figure from info.txt: decimal unless the key is one of the hexadecimal ones
+  function automatic longint info_value(string key, int index = 0);
+    longint value;
+    if (!case_info.exists(key) || case_info[key].size() <= index) begin
+      fail($sformatf("case %s: info.txt has no %s", case_name, key));
+      return -1;
+    end
+    if (key == "status_drops" || key == "lines0" || key == "lines1") begin
+      value = case_info[key][index].atohex();
+    end else begin
+      value = case_info[key][index].atoi();
+    end
+    return value;
+  endfunction
+
+  function automatic int info_count(string key);
+    return case_info.exists(key) ? case_info[key].size() : 0;
+  endfunction
+
+  task automatic load_case(string name);
+    int handle;
+    string line;
+    int count;
+
+    case_name = name;
+    case_config.delete();
+    case_stream.delete();
+    case_info.delete();
+    u_memory.expected.delete();
+    u_memory.lane_address.delete();
+    u_memory.lane_beats.delete();
+
+    handle = open_case_file(name, "config.hex", 1'b1);
+    while (handle != 0 && $fgets(line, handle) != 0) begin
+      config_entry_t entry;
+      if (comment_or_blank(line)) begin
+        continue;
+      end
+      entry.pause = pause_line(line);
+      entry.address = '0;
+      entry.data = '0;
+      if (!entry.pause && $sscanf(line, "%h %h", entry.address, entry.data) != 2) begin
+        fail($sformatf("%s config.hex: cannot read '%s'", name, line));
+      end
+      case_config.push_back(entry);
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    handle = open_case_file(name, "stream.hex", 1'b1);
+    while (handle != 0 && $fgets(line, handle) != 0) begin
+      stream_entry_t entry;
+      if (comment_or_blank(line)) begin
+        continue;
+      end
+      entry.pause = pause_line(line);
+      entry.id = '0;
+      entry.user = '0;
+      entry.last = '0;
+      entry.keep = '0;
+      entry.data = '0;
+      if (!entry.pause && $sscanf(line, "%h %h %h %h %h", entry.id, entry.user, entry.last, entry.keep, entry.data) != 5) begin
+        fail($sformatf("%s stream.hex: cannot read '%s'", name, line));
+      end
+      case_stream.push_back(entry);
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    count = 0;
+    handle = open_case_file(name, "expect.hex", 1'b1);
+    while (handle != 0 && $fgets(line, handle) != 0) begin
+      logic [31:0] address;
+      logic [7:0] value;
+      if (comment_or_blank(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h", address, value) != 2) begin
+        fail($sformatf("%s expect.hex: cannot read '%s'", name, line));
+      end else begin
+        u_memory.expected[address] = value;
+        count++;
+      end
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    handle = open_case_file(name, "bursts.hex", 1'b0);
+    while (handle != 0 && $fgets(line, handle) != 0) begin
+      int lane;
+      logic [31:0] address;
+      int beats;
+      if (comment_or_blank(line)) begin
+        continue;
+      end
+      if ($sscanf(line, "%h %h %h", lane, address, beats) != 3) begin
+        fail($sformatf("%s bursts.hex: cannot read '%s'", name, line));
+      end else begin
+        u_memory.lane_address[lane].push_back(address);
+        u_memory.lane_beats[lane].push_back(beats);
+      end
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    handle = open_case_file(name, "info.txt", 1'b1);
+    while (handle != 0 && $fgets(line, handle) != 0) begin
+      string words [$];
+      if (comment_or_blank(line)) begin
+        continue;
+      end
+      split_words(line, words);
+      if (words.size() >= 2) begin
+        string key;
+        key = words.pop_front();
+        case_info[key] = words;
+      end
+    end
+    if (handle != 0) begin
+      $fclose(handle);
+    end
+
+    $display("case %s: %0d register writes, %0d beats, %0d bytes expected, %0d bursts expected", name,
+             case_config.size(), case_stream.size(), count, u_memory.bursts_left());
+    if (case_stream.size() == 0 || count == 0) begin
+      fail($sformatf("case %s is empty", name));
+    end
+  endtask
+
+  // Sections: register writes, then beats, then wait until everything is written
+  task automatic play_case(bit read_back, bit measure);
+    int config_index;
+    int stream_index;
+    int section;
+    int first_chunks;
+    int columns;
+    int bursts_before;
+    bit in_packet;
+    config_index = 0;
+    stream_index = 0;
+    section = 0;
+    first_chunks = 0;
+    in_packet = 1'b0;
+    second_picture_beat = -1;
+    bursts_before = u_memory.bursts_accepted;
+    while (config_index < case_config.size() || stream_index < case_stream.size()) begin
+      int written [$];
+
+      while (config_index < case_config.size() && !case_config[config_index].pause) begin
+        write_register(case_config[config_index].address, case_config[config_index].data);
+        written.push_back(config_index);
+        config_index++;
+      end
+      config_index++;
+      if (read_back) begin
+        foreach (written[i]) begin
+          read_and_check(case_config[written[i]].address);
+        end
+      end
+
+      columns = 0;
+      for (int decoder = 0; decoder < 2; decoder++) begin
+        logic [7:0] base;
+        base = 8'h10 + 8'(decoder * 16);
+        columns += register_value.exists(base) && register_value[base][0] ? 1 : 0;
+      end
+      while (stream_index < case_stream.size() && !case_stream[stream_index].pause) begin
+        stream_entry_t beat;
+        int index;
+        beat = case_stream[stream_index];
+        index = u_stream.push(beat.id, beat.user, beat.last, beat.keep, beat.data);
+        if (!in_packet && beat.user) begin
+          first_chunks++;
+          if (measure && first_chunks == columns + 1) begin
+            second_picture_beat = index;
+            u_stream.mark(index);
+          end
+        end
+        in_packet = !beat.last;
+        stream_index++;
+      end
+      stream_index++;
+
+      wait_idle();
+      if (count_bursts && section < info_count("section_bursts")
+          && u_memory.bursts_accepted - bursts_before != info_value("section_bursts", section)) begin
+        fail($sformatf("case %s section %0d: %0d bursts, expected %0d", case_name, section,
+                       u_memory.bursts_accepted - bursts_before, info_value("section_bursts", section)));
+      end
+      section++;
+    end
+  endtask
+
+  // Idle: stream sent, every regional clock off, no burst outstanding, twice in a row
+  task automatic wait_idle();
+    int quiet_reads;
+    logic [31:0] status;
+    while (!u_stream.empty()) begin
+      @(posedge clk_rx);
+    end
+    quiet_reads = 0;
+    while (quiet_reads < 2) begin
+      repeat (16) @(posedge clk_core);
+      read_register(ADDRESS_STATUS, status);
+      if (status[3:0] == 4'h0 && status[15:8] == 8'h00 && u_memory.quiet() && u_axi_checker.quiet()) begin
+        quiet_reads++;
+      end else begin
+        quiet_reads = 0;
+      end
+    end
+  endtask
+
+  task automatic check_frame();
+    void'(u_memory.compare_frame(case_name));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      logic [31:0] expected;
+      read_register(8'h16 + 8'(decoder * 16), data);
+      expected = 32'(info_value(decoder == 0 ? "lines0" : "lines1"));
+      if (data != expected) begin
+        fail($sformatf("LINES of decoder %0d reads %08h, expected %08h", decoder, data, expected));
+      end
+    end
+    read_register(ADDRESS_DROPS, data);
+    if (data != 32'(info_value("status_drops"))) begin
+      fail($sformatf("STATUS_DROPS reads %08h, expected %08h", data, 32'(info_value("status_drops"))));
+    end
+  endtask
+
+  // Wake-up delay of every decoder that ran, at most four cycles
+  task automatic check_wake(bit [1:0] used);
+    logic [31:0] data;
+    read_register(ADDRESS_WAKE, data);
+    $display("WAKE %08h", data);
+    for (int decoder = 0; decoder < 2; decoder++) begin
+      int delay;
+      delay = int'(data[8 * decoder +: 8]);
+      if (delay > 4) begin
+        fail($sformatf("decoder %0d woke %0d cycles after its first rate-buffer write", decoder, delay));
+      end
+      if (used[decoder] && delay == 0) begin
+        fail($sformatf("decoder %0d decoded but WAKE shows no wake-up", decoder));
+      end
+    end
+  endtask
+
+  task automatic run_case(string name, bit read_back, bit measure);
+    load_case(name);
+    u_memory.clear_frame();
+    u_memory.check_bytes = 1'b1;
+    play_case(read_back, measure);
+    check_frame();
+  endtask
+
+  // Play the loaded case again from its start, registers included
+  task automatic replay();
+    u_memory.clear_frame();
+    play_case(1'b0, 1'b0);
+    check_frame();
+  endtask
+
+  // Playing a case alongside a reset
+  bit play_done;
+
+  task automatic start_play(bit read_back);
+    play_done = 1'b0;
+    fork
+      begin
+        play_case(read_back, 1'b0);
+        play_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_play();
+    while (!play_done) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Ring shape for the run, fixed before the first packet
+  function automatic void ring_shape(bit upstream, bit downstream, bit far);
+    node_before_present = upstream;
+    node_after_present = downstream;
+    node_last_present = far;
+    u_ring.latency = 2 + int'(upstream) + int'(downstream) + int'(far);
+    u_ring.taking_nodes = '0;
+    u_ring.taking_nodes[NODE_BEFORE] = upstream;
+    u_ring.taking_nodes[NODE_AFTER] = downstream;
+    u_ring.taking_nodes[NODE_LAST] = far;
+  endfunction
+
+  // Every pin low from time zero, then released one by one at random
+  task automatic start_up();
+    real release_ns [4];
+    bit [3:0] released;
+    for (int domain = 0; domain < 4; domain++) begin
+      release_ns[domain] = 100.0 + minimum_reset_ns(domain) + real'(pick(0, 200000)) / 1000.0;
+    end
+    released = '0;
+    while (released != 4'hF) begin
+      for (int domain = 0; domain < 4; domain++) begin
+        if (!released[domain] && now_ns() >= release_ns[domain]) begin
+          wait_clear_of_edges();
+          set_pin(domain, 1'b1);
+          released[domain] = 1'b1;
+        end
+      end
+      #0.25;
+    end
+    repeat (8) @(posedge clk_cfg);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    real start_ns;
+    real end_ns;
+    longint cycles;
+    longint pixels;
+    u_memory.check_bursts = 1'b1;
+    count_bursts = 1'b1;
+    run_case("workload", 1'b0, 1'b1);
+    check_counters();
+    if (u_memory.bursts_left() != 0) begin
+      fail($sformatf("%0d expected bursts never issued", u_memory.bursts_left()));
+    end
+    if (second_picture_beat < 0 || !u_stream.mark_time.exists(second_picture_beat)) begin
+      fail("the second picture was not found in the stream");
+      return;
+    end
+    pixels = info_value("picture_pixels");
+    start_ns = u_stream.mark_time[second_picture_beat];
+    end_ns = u_memory.last_write_time;
+    cycles = longint'((end_ns - start_ns) * 1000.0) / period_ps[CORE];
+    $display("second picture: %0d pixels from %0.1f to %0.1f ns", pixels, start_ns, end_ns);
+    $display("FIGURE workload_start_ns %0.1f", start_ns);
+    $display("FIGURE workload_end_ns %0.1f", end_ns);
+    $display("FIGURE cycles %0d", cycles);
+    $display("FIGURE mpixel_s %0.1f", real'(pixels) / (real'(cycles) * period_ns / 1000.0));
+  endtask
+
+  // Nothing bound and the stream quiet, then configured over the ring
+  task automatic test_idle();
+    logic [31:0] status;
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    #5000;
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    read_register(ADDRESS_STATUS, status);
+    if (status[3:0] != 4'h0) begin
+      fail($sformatf("STATUS %08h: a regional clock runs with nothing bound and the stream quiet", status));
+    end
+    if (status[15:8] != 8'h00) begin
+      fail($sformatf("STATUS %08h: bursts outstanding after reset", status));
+    end
+    read_and_check(ADDRESS_ID);
+    read_and_check(ADDRESS_CONFIG);
+    for (int address = 8'h10; address < 8'h30; address++) begin
+      read_and_check(8'(address));
+    end
+    count_bursts = 1'b1;
+    u_memory.check_bursts = 1'b1;
+    run_case("small", 1'b1, 1'b0);
+    check_counters();
+    check_wake(2'b11);
+  endtask
+
+  task automatic test_ring();
+    int ops [$];
+    logic [7:0] addresses [$];
+    logic [7:0] targets [16];
+    logic [31:0] data;
+
+    // Sixteen writes on consecutive cycles, then read back
+    targets = '{8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h20, 8'h21,
+                8'h22, 8'h23, 8'h24, 8'h25, 8'h00, 8'h07, 8'h1A, 8'h40};
+    foreach (targets[i]) begin
+      int op;
+      logic [31:0] value;
+      value = next_random();
+      if (targets[i] == 8'h10 || targets[i] == 8'h20) begin
+        value[0] = 1'b0;
+      end
+      u_ring.post(BLOCK_NODE, 1'b1, targets[i], value, op);
+      ops.push_back(op);
+    end
+    foreach (ops[i]) begin
+      u_ring.wait_op(ops[i], data);
+    end
+    foreach (targets[i]) begin
+      register_value[targets[i]] = u_ring.taken_value[targets[i]];
+    end
+    $display("16 writes taken with %0d retries", u_ring.retries);
+    ops.delete();
+    foreach (targets[i]) begin
+      int op;
+      u_ring.post(BLOCK_NODE, 1'b0, targets[i], 32'h0, op);
+      ops.push_back(op);
+      addresses.push_back(targets[i]);
+    end
+    foreach (ops[i]) begin
+      u_ring.wait_op(ops[i], data);
+      check_read(addresses[i], data);
+    end
+
+    // Reads to this node in every cycle
+    ops.delete();
+    addresses.delete();
+    for (int i = 0; i < 96; i++) begin
+      int op;
+      logic [7:0] address;
+      address = 8'(pick(0, 63));
+      u_ring.post(BLOCK_NODE, 1'b0, address, 32'h0, op);
+      ops.push_back(op);
+      addresses.push_back(address);
+    end
+    foreach (ops[i]) begin
+      u_ring.wait_op(ops[i], data);
+      check_read(addresses[i], data);
+    end
+
+    // Mixed with the other nodes, then the block decodes
+    start_chatter(2);
+    repeat (200) @(posedge clk_cfg);
+    stop_chatter();
+    $display("ring: %0d retries, %0d packets taken by the node", u_ring.retries, u_ring_checker.taken);
+    for (int address = 8'h10; address < 8'h30; address++) begin
+      if (writable_bits(8'(address)) != 0) begin
+        write_register(8'(address), 32'h0);
+      end
+    end
+    run_case("small", 1'b0, 1'b0);
+  endtask
+
+  // Responses of bursts from before the reset arrive after it
+  task automatic test_reset_core();
+    load_case("small");
+    u_memory.clear_frame();
+    u_memory.check_bytes = 1'b1;
+    u_memory.hold_responses = 1'b1;
+    u_axi_checker.allow_empty_beats = 1'b1;
+    start_play(1'b0);
+    while (u_memory.response_queue.size() < 2) begin
+      @(posedge clk_mem);
+    end
+    while (!u_stream.mid_packet) begin
+      @(posedge clk_rx);
+    end
+    start_chatter(0);
+    $display("core reset with %0d responses held", u_memory.response_queue.size());
+    pulse_reset(CORE);
+    forget_registers();
+    #(real'(pick(0, 400)));
+    u_memory.hold_responses = 1'b0;
+    u_stream.flush_after_packet();
+    while (!u_stream.empty()) begin
+      @(posedge clk_rx);
+    end
+    stop_chatter();
+    wait_play();
+    forget_registers();
+    read_and_check(8'h10);
+    read_and_check(8'h20);
+    replay();
+  endtask
+
+  task automatic test_reset_rx();
+    load_case("small");
+    u_memory.clear_frame();
+    u_memory.check_bytes = 1'b1;
+    u_stream.gap_percent = 30;
+    start_play(1'b0);
+    while (u_stream.accepted < 8 || !u_stream.mid_packet) begin
+      @(posedge clk_rx);
+    end
+    start_chatter(0);
+    pulse_reset(RX);
+    if (u_stream.cut_packets == 0) begin
+      fail("the rx reset cut no packet");
+    end
+    stop_chatter();
+    wait_play();
+    u_stream.gap_percent = 0;
+    replay();
+  endtask
+
+  task automatic test_reset_mem();
+    load_case("small");
+    u_memory.clear_frame();
+    u_memory.check_bytes = 1'b1;
+    u_memory.stall_burst = u_memory.bursts_accepted + pick(1, 3);
+    u_memory.stall_beat = 5;
+    start_play(1'b0);
+    while (!u_memory.stalled) begin
+      @(posedge clk_mem);
+    end
+    u_memory.stall_burst = -1;
+    start_chatter(0);
+    $display("mem reset at beat 5 of burst %0d", u_memory.bursts_accepted - 1);
+    pulse_reset(MEM);
+    stop_chatter();
+    wait_play();
+    replay();
+  endtask
+
+  // Ring packets in the first cycles after a ring reset, for node 10 and the node after it
+  int cfg_edges_since_release;
+  bit [15:0] seen_after_release [1:3];
+
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_edges_since_release <= 0;
+    end else if (cfg_edges_since_release < 1000) begin
+      if (cfg_edges_since_release >= 0 && cfg_edges_since_release < 3 && ring_in_valid && !ring_in_data[47]) begin
+        seen_after_release[cfg_edges_since_release + 1][ring_in_data[45:42]] <= 1'b1;
+      end
+      cfg_edges_since_release <= cfg_edges_since_release + 1;
+    end
+  end
+
+  task automatic test_reset_cfg();
+    logic [7:0] targets [8];
+
+    // Writes taken before the node stopped are kept
+    targets = '{8'h12, 8'h13, 8'h14, 8'h15, 8'h22, 8'h23, 8'h24, 8'h25};
+    for (int round = 0; round < 2; round++) begin
+      start_chatter(3);
+      repeat (pick(4, 12)) @(posedge clk_cfg);
+      pulse_reset(CFG);
+      repeat (12) @(posedge clk_cfg);
+      stop_chatter();
+    end
+    foreach (targets[i]) begin
+      if (u_ring.taken_value.exists(targets[i])) begin
+        register_value[targets[i]] = u_ring.taken_value[targets[i]];
+      end
+      read_and_check(targets[i]);
+    end
+
+    // Resets under traffic, with node 10, then the node after it, then a mix in every slot
+    load_case("small");
+    u_memory.clear_frame();
+    u_memory.check_bytes = 1'b1;
+    count_bursts = 1'b1;
+    start_play(1'b1);
+    while (u_stream.accepted < 4) begin
+      @(posedge clk_rx);
+    end
+    for (int round = 0; round < 3; round++) begin
+      start_chatter(round);
+      repeat (pick(2, 9)) @(posedge clk_cfg);
+      pulse_reset(CFG);
+      repeat (12) @(posedge clk_cfg);
+      stop_chatter();
+    end
+    wait_play();
+    for (int address = 8'h10; address < 8'h30; address++) begin
+      read_and_check(8'(address));
+    end
+    check_frame();
+    check_counters();
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      if (!seen_after_release[edge_number][BLOCK_NODE] || !seen_after_release[edge_number][NODE_AFTER]) begin
+        fail($sformatf("no packet for node 10 and node 11 in cycle %0d after a ring reset", edge_number));
+      end
+    end
+  endtask
+
+  // All four resets at their minimum lengths from a random moment, with the
+  // releases moved by half a clk_core cycle per round across a crossing.
+  task automatic test_reset_all();
+    load_case("small");
+    u_axi_checker.allow_empty_beats = 1'b1;
+    for (int round = 0; round < 10; round++) begin
+      real start_ns [4];
+      real skew;
+      real earliest;
+      u_memory.clear_frame();
+      u_memory.check_bytes = 1'b1;
+      u_stream.gap_percent = pick(0, 40);
+      u_memory.w_stall_percent = pick(0, 30);
+      start_play(1'b0);
+      #(real'(pick(200, 6000)));
+      while (!s_axis_tvalid) begin
+        @(posedge clk_rx);
+      end
+      skew = (round - 4) * period_ps[CORE] / 2000.0;
+      start_ns[CORE] = 0.0;
+      start_ns[RX] = minimum_reset_ns(CORE) - minimum_reset_ns(RX) + skew;
+      start_ns[MEM] = minimum_reset_ns(CORE) - minimum_reset_ns(MEM) - skew;
+      start_ns[CFG] = minimum_reset_ns(CORE) - minimum_reset_ns(CFG) + skew / 2.0;
+      earliest = 0.0;
+      for (int domain = 0; domain < 4; domain++) begin
+        earliest = start_ns[domain] < earliest ? start_ns[domain] : earliest;
+      end
+      for (int domain = 0; domain < 4; domain++) begin
+        start_ns[domain] -= earliest;
+      end
+      start_chatter(0);
+      pulse_resets(4'hF, start_ns);
+      forget_registers();
+      u_stream.flush_after_packet();
+      while (!u_stream.empty()) begin
+        @(posedge clk_rx);
+      end
+      stop_chatter();
+      wait_play();
+      forget_registers();
+      u_stream.gap_percent = 0;
+      u_memory.w_stall_percent = 0;
+      replay();
+    end
+  endtask
+
+  task automatic test_axi_backpressure();
+    logic [31:0] status;
+    u_memory.aw_stall_percent = 60;
+    u_memory.w_stall_percent = 40;
+    u_memory.b_delay_max = 24;
+    u_memory.check_bursts = 1'b1;
+    count_bursts = 1'b1;
+    run_case("widths", 1'b0, 1'b0);
+    read_register(ADDRESS_STATUS, status);
+    if (status[4]) begin
+      fail("STATUS.axi_error set with every response OKAY");
+    end
+    u_memory.error_burst = u_memory.bursts_accepted + 3;
+    run_case("lines", 1'b0, 1'b0);
+    read_register(ADDRESS_STATUS, status);
+    if (!status[4]) begin
+      fail("STATUS.axi_error not set after a SLVERR response");
+    end
+  endtask
+
+  task automatic test_rebind();
+    count_bursts = 1'b1;
+    u_memory.check_bursts = 1'b1;
+    run_case("rebind", 1'b1, 1'b0);
+    check_counters();
+    check_wake(2'b01);
+  endtask
+
+  task automatic test_malformed();
+    count_bursts = 1'b1;
+    u_memory.check_bursts = 1'b1;
+    run_case("malformed", 1'b0, 1'b0);
+    check_counters();
+  endtask
+
+  task automatic test_lines();
+    count_bursts = 1'b1;
+    u_memory.check_bursts = 1'b1;
+    run_case("lines", 1'b0, 1'b0);
+    check_counters();
+    u_stream.gap_percent = 20;
+    run_case("widths", 1'b0, 1'b0);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 12.698;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases";
+    end
+    random_state = 32'h9e37_79b9 ^ (seed * 32'h0100_0193);
+    void'(next_random());
+    local_errors = 0;
+    finished = 1'b0;
+    rst_core_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_mem_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    node_before_present = 1'b0;
+    node_after_present = 1'b0;
+    node_last_present = 1'b0;
+    chatter_on = 1'b0;
+    chatter_mode = 0;
+    chatter_count = 0;
+    play_done = 1'b1;
+    second_picture_beat = -1;
+    count_bursts = 1'b0;
+    cfg_edges_since_release = 1000;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      seen_after_release[edge_number] = '0;
+    end
+    u_stream.random_state = next_random() | 1;
+    u_memory.random_state = next_random() | 1;
+    u_ring.random_state = next_random() | 1;
+    start_clocks();
+    case (test_name)
+      "ring": ring_shape(1'b1, 1'b1, 1'b1);
+      "reset_cfg": ring_shape(1'b1, 1'b1, 1'b0);
+      default: ring_shape(1'b0, 1'b0, 1'b0);
+    endcase
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "ring": test_ring();
+      "reset_core": test_reset_core();
+      "reset_rx": test_reset_rx();
+      "reset_mem": test_reset_mem();
+      "reset_cfg": test_reset_cfg();
+      "reset_all": test_reset_all();
+      "axi_backpressure": test_axi_backpressure();
+      "rebind": test_rebind();
+      "malformed": test_malformed();
+      "lines": test_lines();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!u_axi_checker.quiet()) begin
+      fail("a burst is still open at the end of the run");
+    end
+    finish_run();
+  end
+
+endmodule
