@@ -567,6 +567,7 @@ module dscd_tb;
   bit chatter_on;
   int chatter_mode;
   int chatter_count;
+  logic [7:0] chatter_targets [8];
 
   task automatic chatter();
     int ops[$];
@@ -596,17 +597,33 @@ module dscd_tb;
         int op;
         logic [3:0] node;
         logic [7:0] address;
+        logic write;
+        write = 1'b0;
         case (chatter_mode)
           0: node = BLOCK_NODE;
           1: node = NODE_AFTER;
-          default: node = (rotation % 3 == 0) ? NODE_BEFORE : (rotation % 3 == 1) ? BLOCK_NODE : NODE_AFTER;
+          2: node = (rotation % 3 == 0) ? NODE_BEFORE : (rotation % 3 == 1) ? BLOCK_NODE : NODE_AFTER;
+          default: begin
+            node = rotation % 2 == 0 ? BLOCK_NODE : NODE_AFTER;
+            write = node == BLOCK_NODE;
+          end
         endcase
-        address = node == BLOCK_NODE ? ((rotation % 2 == 0) ? ADDRESS_ID : ADDRESS_CONFIG) : 8'(rotation + 8'h40);
+        if (write) begin
+          address = chatter_targets[(rotation / 2) % 8];
+        end else if (node == BLOCK_NODE) begin
+          address = rotation % 2 == 0 ? ADDRESS_ID : ADDRESS_CONFIG;
+        end else begin
+          address = 8'(rotation + 8'h40);
+        end
         rotation++;
-        u_ring.post(node, 1'b0, address, 32'h0, op);
-        ops.push_back(op);
-        addresses.push_back(address);
-        nodes.push_back(node);
+        u_ring.post(node, write, address, write ? next_random() : 32'h0, op);
+        if (write) begin
+          u_ring.discard(op);
+        end else begin
+          ops.push_back(op);
+          addresses.push_back(address);
+          nodes.push_back(node);
+        end
       end
       @(posedge clk_cfg);
     end
@@ -1215,6 +1232,7 @@ module dscd_tb;
 
     // Writes taken before the node stopped are kept
     targets = '{8'h12, 8'h13, 8'h14, 8'h15, 8'h22, 8'h23, 8'h24, 8'h25};
+    chatter_targets = targets;
     for (int round = 0; round < 2; round++) begin
       start_chatter(3);
       repeat (pick(4, 12)) @(posedge clk_cfg);

@@ -25,6 +25,7 @@ module ring_master (
   bit operation_done [int];
   logic [31:0] operation_data [int];
   logic [47:0] operation_packet [int];
+  bit discarded [int];
   int next_op;
   int retries;
   int errors;
@@ -61,6 +62,18 @@ module ring_master (
     return $sformatf("node %0d addr %02h %s%s%s data %08h", packet[45:42], packet[39:32],
                      packet[41] ? "write" : "read", packet[46] ? " reply" : "", packet[47] ? " done" : "",
                      packet[31:0]);
+  endfunction
+
+  function automatic void finish_op(int op, logic [31:0] data);
+    if (discarded.exists(op)) begin
+      discarded.delete(op);
+      operation_done.delete(op);
+      operation_data.delete(op);
+      operation_packet.delete(op);
+    end else begin
+      operation_done[op] = 1'b1;
+      operation_data[op] = data;
+    end
   endfunction
 
   // Returned packet against the one sent
@@ -111,8 +124,7 @@ module ring_master (
         send_queue.push_back(sent);
         return;
       end
-      operation_done[sent.op] = 1'b1;
-      operation_data[sent.op] = back[31:0];
+      finish_op(sent.op, back[31:0]);
       return;
     end
 
@@ -130,8 +142,7 @@ module ring_master (
     end else if (!back[46]) begin
       fail($sformatf("read done without reply: %s", show(back)));
     end
-    operation_done[sent.op] = 1'b1;
-    operation_data[sent.op] = back[31:0];
+    finish_op(sent.op, back[31:0]);
   endfunction
 
   // One slot per clk_cfg cycle, checked when it comes round
@@ -227,6 +238,15 @@ module ring_master (
     wait_op(op, data);
   endtask
 
+  // Nobody waits for a discarded operation, so its record goes when it completes.
+  function automatic void discard(int op);
+    if (operation_done[op]) begin
+      void'(collect(op));
+    end else begin
+      discarded[op] = 1'b1;
+    end
+  endfunction
+
   function automatic bit busy();
     foreach (operation_done[op]) begin
       if (!operation_done[op]) begin
@@ -240,9 +260,6 @@ module ring_master (
     while (busy()) begin
       @(posedge clk);
     end
-    operation_done.delete();
-    operation_data.delete();
-    operation_packet.delete();
   endtask
 
 endmodule
