@@ -62,20 +62,66 @@ Clocks and resets
 The four clocks are mutually asynchronous. Each domain has an active-low
 reset pin. Every clock must run while its reset pin is low.
 
-Each reset pin passes through the domain's own reset synchronizer, a shift
-register of D flops clocked by the domain's clock with the pin as its input.
-The internal reset asserts at the (D + 1)-th rising edge after the pin falls
-and releases at the third rising edge after the pin rises, so every
-internal reset changes on its own clock's edge. D is 12 for ``clk_core`` and
-4 for the other clocks. Each neighbour domain samples the pin through a
-two-flop synchronizer of its own, the "other side in reset" flag, which
-asserts and releases at the neighbour's second edge. D is long enough for
-every neighbour's flag to assert (three neighbour edges, 120 ns for
-``clk_cfg`` against 165 ns for ``clk_core``) before the resetting domain's
-pointers move, so a crossing never sees a pointer jump back and no live
-logic changes without its own clock edge. While a flag is asserted, the
-receiving side of the crossing holds its pointers and synchronizer stages
-at their reset values, so both halves restart from zero together.
+Each reset pin is sampled by its own domain like any other asynchronous
+input, so every internal reset and every flag changes on its own clock's
+edge, and no live logic changes between edges. A one-sided reset of domain
+A goes through three steps, timed so that they never overlap:
+
+1. Stop. A's own two-flop synchronizer of its pin (``reset_seen``) asserts at
+   A's second edge, at the latest 3 T(A) after the pin falls. From then on
+   A's halves of its crossings neither push nor pop.
+2. Close. Each neighbour B samples A's pin through a flag that asserts at
+   B's k-th edge, at the earliest (k - 1) T(B) after the pin falls, which is
+   after step 1. While the flag is asserted, B's half of the crossing holds
+   its pointers and synchronizer stages at their reset values, and B takes
+   no transfer that would depend on A.
+3. Reset. A's internal reset asserts at A's (D + 1)-th edge, at the earliest
+   D T(A) after the pin falls, which is after every neighbour's flag has
+   asserted (at the latest (k + 1) T(B)). Only then do A's pointers move.
+
+On release, A's internal reset falls at A's third edge after the pin rises
+and each flag at the neighbour's third edge. The halves then restart from
+zero together, since a half held at reset only samples pointers that count
+up from zero.
+
+.. list-table:: Reset timing (edges of the clock named in each column)
+   :header-rows: 1
+
+   * - reset
+     - D (own clock)
+     - k in clk_core
+     - k in clk_rx
+     - k in clk_mem
+     - k in clk_cfg
+   * - ``rst_core_n``
+     - 12
+     - n/a
+     - 3
+     - 4
+     - 2
+   * - ``rst_rx_n``
+     - 6
+     - 6
+     - n/a
+     - n/a
+     - n/a
+   * - ``rst_mem_n``
+     - 6
+     - 5
+     - n/a
+     - n/a
+     - n/a
+   * - ``rst_cfg_n``
+     - 4
+     - none
+     - n/a
+     - n/a
+     - n/a
+
+For example, ``rst_rx_n`` stops the stream FIFO's write half by 60 ns, the
+core flag asserts between 63.5 and 88.9 ns, and the ``clk_rx`` pointers are
+reset no earlier than 120 ns. The ring FIFOs have no flag for ``rst_cfg_n``
+because a ring reset alone does not clear them.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -91,6 +137,8 @@ at their reset values, so both halves restart from zero together.
    * - ``rst_cfg_n``
      - 8 ``clk_cfg`` periods (320 ns)
 
+Each length covers D + 2 own edges and k + 1 edges of every neighbour.
+
 With ``scan_mode`` high, every reset synchronizer and flag is bypassed and
 the reset pins act directly.
 
@@ -98,7 +146,7 @@ What each reset alone does:
 
 * ``rst_core_n`` clears the configuration registers (all bindings off), the
   parser, the decoders, the scaler and the mosaic writer. ``s_axis_tready``
-  falls at the second ``clk_rx`` edge after the pin falls, with the flag. The ring
+  falls at the edge after the ``clk_rx`` flag asserts. The ring
   node passes every packet on unmarked while the core is in reset, so the
   ring master retries it. An accepted read whose data has not been delivered
   is forgotten and its retry starts it again. The write master finishes every
