@@ -114,6 +114,7 @@ module dscd_tb;
   string case_name;
   logic [31:0] register_value [logic [7:0]];
   int second_picture_beat;
+  logic [31:0] last_status;
   bit count_bursts;
 
   dscd dut (
@@ -249,11 +250,12 @@ module dscd_tb;
   );
 
   // Internal resets and flags as the pins imply
-  reset_monitor #(.ASSERT_EDGE(5), .RELEASE_EDGE(3)) u_rx_reset (
+  reset_monitor #(.ASSERT_EDGE(7), .RELEASE_EDGE(3)) u_rx_reset (
     .clk (clk_rx), .pin_n (rst_rx_n), .in_reset (rx_in_reset), .known (rx_known)
   );
 
-  reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(2)) u_core_flag_rx (
+  // s_axis_tready is registered, so it falls one edge after the core flag.
+  reset_monitor #(.ASSERT_EDGE(4), .RELEASE_EDGE(3)) u_core_flag_rx (
     .clk (clk_rx), .pin_n (rst_core_n), .in_reset (core_flag_rx), .known (core_flag_rx_known)
   );
 
@@ -265,7 +267,7 @@ module dscd_tb;
     .clk (clk_cfg), .pin_n (rst_cfg_n), .in_reset (cfg_in_reset), .known (cfg_known)
   );
 
-  reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(2)) u_core_flag_cfg (
+  reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(3)) u_core_flag_cfg (
     .clk (clk_cfg), .pin_n (rst_core_n), .in_reset (core_flag_cfg), .known (core_flag_cfg_known)
   );
 
@@ -473,6 +475,9 @@ module dscd_tb;
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.0f us of simulated time", limit_us));
+    $display("beats %0d of %0d taken, %0d bursts issued, %0d written, %0d answered, last STATUS %08h",
+             u_stream.accepted, u_stream.pushed, u_memory.bursts_accepted, u_memory.bursts_written,
+             u_memory.responses_taken, last_status);
     finish_run();
   end
 
@@ -908,6 +913,7 @@ module dscd_tb;
     while (quiet_reads < 2) begin
       repeat (16) @(posedge clk_core);
       read_register(ADDRESS_STATUS, status);
+      last_status = status;
       if (status[3:0] == 4'h0 && status[15:8] == 8'h00 && u_memory.quiet() && u_axi_checker.quiet()) begin
         quiet_reads++;
       end else begin
@@ -1141,9 +1147,10 @@ module dscd_tb;
     run_case("small", 1'b0, 1'b0);
   endtask
 
-  // Responses of bursts from before the reset arrive after it
+  // Responses of bursts from before the reset arrive after it. The workload
+  // keeps the stream busy while the first responses are held back.
   task automatic test_reset_core();
-    load_case("small");
+    load_case("workload");
     u_memory.clear_frame();
     u_memory.check_bytes = 1'b1;
     u_memory.hold_responses = 1'b1;
@@ -1152,9 +1159,6 @@ module dscd_tb;
     while (u_memory.response_queue.size() < 2) begin
       @(posedge clk_mem);
     end
-    while (!u_stream.mid_packet) begin
-      @(posedge clk_rx);
-    end
     start_chatter(0);
     $display("core reset with %0d responses held", u_memory.response_queue.size());
     pulse_reset(CORE);
@@ -1162,14 +1166,12 @@ module dscd_tb;
     #(real'(pick(0, 400)));
     u_memory.hold_responses = 1'b0;
     u_stream.flush_after_packet();
-    while (!u_stream.empty()) begin
-      @(posedge clk_rx);
-    end
     stop_chatter();
     wait_play();
     forget_registers();
     read_and_check(8'h10);
     read_and_check(8'h20);
+    load_case("small");
     replay();
   endtask
 
@@ -1182,6 +1184,7 @@ module dscd_tb;
     while (u_stream.accepted < 8 || !u_stream.mid_packet) begin
       @(posedge clk_rx);
     end
+    u_stream.gap_percent = 0;
     start_chatter(0);
     pulse_reset(RX);
     if (u_stream.cut_packets == 0) begin
@@ -1189,7 +1192,6 @@ module dscd_tb;
     end
     stop_chatter();
     wait_play();
-    u_stream.gap_percent = 0;
     replay();
   endtask
 
@@ -1290,10 +1292,14 @@ module dscd_tb;
       u_stream.gap_percent = pick(0, 40);
       u_memory.w_stall_percent = pick(0, 30);
       start_play(1'b0);
-      #(real'(pick(200, 6000)));
-      while (!s_axis_tvalid) begin
-        @(posedge clk_rx);
+      begin
+        int start_beat;
+        start_beat = u_stream.accepted + pick(1, 200);
+        while (u_stream.accepted < start_beat) begin
+          @(posedge clk_rx);
+        end
       end
+      #(real'(pick(0, 200)));
       skew = (round - 4) * period_ps[CORE] / 2000.0;
       start_ns[CORE] = 0.0;
       start_ns[RX] = minimum_reset_ns(CORE) - minimum_reset_ns(RX) + skew;
@@ -1395,6 +1401,7 @@ module dscd_tb;
     chatter_count = 0;
     play_done = 1'b1;
     second_picture_beat = -1;
+    last_status = '0;
     count_bursts = 1'b0;
     cfg_edges_since_release = 1000;
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin
