@@ -1,0 +1,98 @@
+# Build of the dscd block: synthesis, layout stages and the CI checks
+
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+THREADS = 6
+
+include flow/config.mk
+include tools/tools.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
+SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+SRAM_LIB = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
+SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+STAGES = floorplan pdn scan place
+
+export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF RTL_FILES UNIT_MODULES
+
+.PHONY: synth floorplan pdn scan place ci ci-flow eqcheck early check-floorplan picture clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+scan: $(FLOW_DIR)/scan.odb
+place: $(FLOW_DIR)/place.odb
+
+# A stage reruns when the hash of its inputs changes, not their dates. The
+# stamp file is rewritten only then, and the stage depends on the stamp.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/synth.hash: FORCE
+	@test -z "$(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))" || { echo "missing RTL: $(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))"; exit 1; }
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk $(SDC_FILES),$(RTL_FILES) $(THREADS))
+
+$(NETLIST): $(SYNTH_DIR)/synth.hash $(SRAM_LIB)
+	$(synthesize)
+	python3 scripts/cell_counts.py $(SYNTH_DIR)/units.log > $(SYNTH_DIR)/cell_counts.txt
+
+# Run-time views of the memory: the Liberty without the 0.04 ns pin slew
+# limit (the SDC sets the flow's), and the LEF with a gate area on each input
+# so that antenna repair sees the pins
+$(SRAM_LIB): $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+	@mkdir -p $(@D)
+	python3 scripts/sram_lef.py $< > $@
+
+$(FLOW_DIR)/floorplan.hash: $(NETLIST) $(SRAM_LEF) FORCE
+	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(SDC_FILES) tools/tools.mk,)
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
+	$(call layout_stage,floorplan,netlist)
+
+$(FLOW_DIR)/pdn.hash: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl,)
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
+	$(call layout_stage,pdn,floorplan)
+
+$(FLOW_DIR)/scan.hash: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,$(FLOW_DIR)/pdn.odb flow/scan.tcl,)
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
+	$(call layout_stage,scan,pdn)
+
+$(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/scan.odb flow/place.tcl,)
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
+	$(call layout_stage,place,scan)
+
+# CI: the flow through placement with its gates, the equivalence of the
+# placed netlist, sign-off's early checks on the placed DEF and the floorplan
+# and scan settings
+ci: ci-flow eqcheck early check-floorplan
+
+ci-flow: $(FLOW_DIR)/place.odb
+
+eqcheck: $(FLOW_DIR)/place.odb
+	$(equivalence)
+
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/dscd.toml --early $(FLOW_DIR)/place.def
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
+
+picture: $(FLOW_DIR)/place.odb
+	$(picture)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+FORCE:
