@@ -1,0 +1,44 @@
+# Tool commands of the flow: gatesyn synthesizes, laypnr lays out, eqcheck
+# proves the netlist, openroad draws pictures
+
+SYNTH_TOOL = gatesyn
+LAYOUT_TOOL = laypnr
+EQUIV_TOOL = eqcheck
+PICTURE_TOOL = openroad
+
+# Synthesis of the whole block, and a second run that keeps the units apart
+# to count their cells
+define synthesize
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR)/units units > $(SYNTH_DIR)/units.log 2>&1 || { tail -30 $(SYNTH_DIR)/units.log; exit 1; }
+endef
+
+# One layout stage: $(1) is the script in flow/, $(2) the stage it starts from
+define layout_stage
+	STAGE_INPUT=$(2) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(FLOW_DIR)/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/$(1).log; exit 1; }
+	@$(call layout_log_check,$(FLOW_DIR)/$(1).log)
+endef
+
+# A constraint that matches nothing stops the flow. The layout tool only
+# warns about these, so its log is searched for the messages.
+define layout_log_check
+	if grep -E 'STA-0366|STA-0367|STA-0368|STA-0473|STA-0391' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# Equivalence of the netlist against the RTL. The checker refuses links and
+# inputs in its own folder, so it runs in the real build folder with the
+# inputs one level below.
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+define equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/$(TOP).v $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's#@SRAM_LIB@#$(realpath $(SRAM_LIB))#' -e 's#@CELL_LIB@#$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib#' \
+	    -e 's#@THREADS@#$(THREADS)#' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+endef
+
+# Picture of a layout from its DEF
+define picture
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+endef
