@@ -1005,10 +1005,16 @@ module dscd_tb;
     u_ring.taking_nodes[NODE_LAST] = far;
   endfunction
 
-  // Every pin low from time zero, then released one by one at random
+  // Every pin falls at 0.3 ns, then each is released at random. The pins
+  // start high because a two-state simulator has no falling edge at time
+  // zero, and asynchronous resets behind gated clocks need one.
   task automatic start_up();
     real release_ns [4];
     bit [3:0] released;
+    #0.3;
+    for (int domain = 0; domain < 4; domain++) begin
+      set_pin(domain, 1'b0);
+    end
     for (int domain = 0; domain < 4; domain++) begin
       release_ns[domain] = 100.0 + minimum_reset_ns(domain) + real'(pick(0, 200000)) / 1000.0;
     end
@@ -1389,10 +1395,10 @@ module dscd_tb;
     void'(next_random());
     local_errors = 0;
     finished = 1'b0;
-    rst_core_n = 1'b0;
-    rst_rx_n = 1'b0;
-    rst_mem_n = 1'b0;
-    rst_cfg_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_rx_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_cfg_n = 1'b1;
     node_before_present = 1'b0;
     node_after_present = 1'b0;
     node_last_present = 1'b0;
