@@ -471,7 +471,7 @@ module dscd_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
-      limit_us = 3000.0;
+      limit_us = 1500.0;
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not finish in %0.0f us of simulated time", limit_us));
@@ -1187,9 +1187,12 @@ module dscd_tb;
     u_memory.check_bytes = 1'b1;
     u_stream.gap_percent = 30;
     start_play(1'b0);
-    while (u_stream.accepted < 8 || !u_stream.mid_packet) begin
+    // Packets are a few beats long, so the pin falls in the cycle where the
+    // packet is seen open.
+    do begin
       @(posedge clk_rx);
-    end
+      #1;
+    end while (u_stream.accepted < 8 || !u_stream.mid_packet);
     u_stream.gap_percent = 0;
     start_chatter(0);
     pulse_reset(RX);
@@ -1289,7 +1292,7 @@ module dscd_tb;
   task automatic test_reset_all();
     load_case("small");
     u_axi_checker.allow_empty_beats = 1'b1;
-    for (int round = 0; round < 10; round++) begin
+    for (int round = 0; round < 16; round++) begin
       real start_ns [4];
       real skew;
       real earliest;
@@ -1306,7 +1309,7 @@ module dscd_tb;
         end
       end
       #(real'(pick(0, 200)));
-      skew = (round - 4) * period_ps[CORE] / 2000.0;
+      skew = (round - 8) * period_ps[CORE] / 2000.0;
       start_ns[CORE] = 0.0;
       start_ns[RX] = minimum_reset_ns(CORE) - minimum_reset_ns(RX) + skew;
       start_ns[MEM] = minimum_reset_ns(CORE) - minimum_reset_ns(MEM) - skew;
