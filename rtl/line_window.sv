@@ -1,10 +1,10 @@
 // Read side of the three line stores and the window of previous-line groups
 // in the decoder core. A line's reads start once the previous line's last
 // write has been presented, run ahead of the parser as far as the window has
-// room, and land two cycles after their address in a shift-register FIFO
-// whose head is the group in the prepare stage.
+// room, and land two cycles after their address in a small FIFO whose head
+// register feeds the prepare stage.
 module line_window #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -40,7 +40,6 @@ module line_window #(
   logic [10:0]           read_position;
   logic                  macro_valid;
   logic                  data_valid;
-  logic [77:0]           entry [DEPTH];
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] credit;
   logic                  first_pop;
@@ -91,16 +90,35 @@ module line_window #(
     end
   end
 
-  // Window FIFO
+  // Window: the head group in a register, the rest in storage that is only
+  // written, so that a pop moves one group instead of every entry
+  localparam int STORED = DEPTH - 1;
+
   logic [77:0] arriving;
+  logic [77:0] head;
+  logic [77:0] stored [STORED];
+  logic [2:0]  store_write;
+  logic [2:0]  store_read;
+  logic        head_valid;
+  logic        stored_any;
+  logic        to_head;
 
   assign arriving = {read_luma[23:0], read_co[26:0], read_cg[26:0]};
+  assign head_valid = (count != 0);
+  assign stored_any = (count > 1);
+  assign to_head = data_valid && (!head_valid || (pop && !stored_any));
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(STORED - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       credit <= '0;
       first_pop <= 1'b1;
+      store_write <= '0;
+      store_read <= '0;
     end else begin
       if (line_start) begin
         credit <= '0;
@@ -111,28 +129,35 @@ module line_window #(
         first_pop <= pop_last;
       end
       count <= count + COUNT_BITS'(data_valid) - COUNT_BITS'(pop);
+      if (data_valid && !to_head) begin
+        store_write <= next_slot(store_write);
+      end
+      if (pop && stored_any) begin
+        store_read <= next_slot(store_read);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (data_valid && (int'(count) - int'(pop) == e)) begin
-        entry[e] <= arriving;
-      end else if (pop && (e + 1 < DEPTH)) begin
-        entry[e] <= entry[e + 1];
-      end
+    if (to_head) begin
+      head <= arriving;
+    end else if (pop && stored_any) begin
+      head <= stored[store_read];
+    end
+    if (data_valid && !to_head) begin
+      stored[store_write] <= arriving;
     end
     if (pop) begin
-      corner <= {entry[0][77:70], entry[0][53:45], entry[0][26:18]};
+      corner <= {head[77:70], head[53:45], head[26:18]};
     end
   end
 
   // Head group and the corner pixel before it
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      above_luma[i] = entry[0][54 + 8 * i +: 8];
-      above_co[i] = entry[0][27 + 9 * i +: 9];
-      above_cg[i] = entry[0][9 * i +: 9];
+      above_luma[i] = head[54 + 8 * i +: 8];
+      above_co[i] = head[27 + 9 * i +: 9];
+      above_cg[i] = head[9 * i +: 9];
     end
     if (first_pop) begin
       corner_luma = above_luma[0];

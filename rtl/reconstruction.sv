@@ -5,7 +5,10 @@
 // then needs only adders and comparators on the left pixel, so the path from
 // the left pixel back to itself is one adder, one clamp and two selects.
 module reconstruction #(
-  parameter int LANE = 0
+  parameter int  LANE = 0,
+  localparam int WIDTH = (LANE == 0) ? 8 : 9,
+  localparam int SIZE_MAX = (LANE == 0) ? 9 : 10,
+  localparam int FIELD_BITS = 3 * SIZE_MAX
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -30,9 +33,6 @@ module reconstruction #(
   output logic [WIDTH-1:0]       pixel [3]
 );
 
-  localparam int WIDTH = (LANE == 0) ? 8 : 9;
-  localparam int SIZE_MAX = (LANE == 0) ? 9 : 10;
-  localparam int FIELD_BITS = 3 * SIZE_MAX;
   localparam int SW = WIDTH + 2;
   localparam int MAXIMUM = (1 << WIDTH) - 1;
   localparam int MIDPOINT = 1 << (WIDTH - 1);
@@ -81,97 +81,67 @@ module reconstruction #(
     end
   end
 
-  // Prepare stage: gradients and median limits from the upper pixels
+  // Prepare stage: the gradient and the one median limit that can bind.
+  // A rising gradient can only be cut by the largest upper pixel so far, a
+  // falling one by the smallest, so each pixel keeps that limit, the limit
+  // less the gradient, and the limit already dequantized. On a picture's
+  // first line the limit is 0, so the left pixel is always the prediction.
   logic signed [SW-1:0] gradient [3];
-  logic signed [SW-1:0] corner_offset [3];
   logic signed [SW-1:0] cross_01;
   logic signed [SW-1:0] cross_02;
   logic signed [SW-1:0] cross_12;
   logic                 order_01;
   logic                 order_02;
   logic                 order_12;
+  logic [WIDTH-1:0]     limit_next [3];
+  logic signed [SW-1:0] limit_gap_next [3];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       gradient[i] = line_zero ? '0 : SW'(above[i]) - SW'(corner);
     end
-    corner_offset[0] = SW'(corner);
     cross_01 = SW'(above[0]) - SW'(above[1]) + SW'(corner);
     cross_02 = SW'(above[0]) - SW'(above[2]) + SW'(corner);
     cross_12 = SW'(above[1]) - SW'(above[2]) + SW'(corner);
     order_01 = (above[0] <= above[1]);
     order_02 = (above[0] <= above[2]);
     order_12 = (above[1] <= above[2]);
-  end
 
-  logic [WIDTH-1:0]     low_next [3];
-  logic [WIDTH-1:0]     high_next [3];
-  logic signed [SW-1:0] low_limit_next [3];
-  logic signed [SW-1:0] high_limit_next [3];
+    limit_next[0] = above[0];
+    limit_gap_next[0] = SW'(corner);
 
-  always_comb begin
-    low_next[0] = above[0];
-    high_next[0] = above[0];
-    low_limit_next[0] = corner_offset[0];
-    high_limit_next[0] = corner_offset[0];
-
-    low_next[1] = order_01 ? above[0] : above[1];
-    low_limit_next[1] = order_01 ? cross_01 : corner_offset[0];
-    high_next[1] = order_01 ? above[1] : above[0];
-    high_limit_next[1] = order_01 ? corner_offset[0] : cross_01;
-
-    if (order_01 && order_02) begin
-      low_next[2] = above[0];
-      low_limit_next[2] = cross_02;
-    end else if (!order_01 && order_12) begin
-      low_next[2] = above[1];
-      low_limit_next[2] = cross_12;
+    if (order_01 == gradient[1][SW-1]) begin
+      limit_next[1] = above[0];
+      limit_gap_next[1] = cross_01;
     end else begin
-      low_next[2] = above[2];
-      low_limit_next[2] = corner_offset[0];
+      limit_next[1] = above[1];
+      limit_gap_next[1] = SW'(corner);
     end
 
-    if (!order_01 && !order_02) begin
-      high_next[2] = above[0];
-      high_limit_next[2] = cross_02;
-    end else if (order_01 && !order_12) begin
-      high_next[2] = above[1];
-      high_limit_next[2] = cross_12;
+    if (gradient[2][SW-1]) begin
+      if (order_01 && order_02) begin
+        limit_next[2] = above[0];
+        limit_gap_next[2] = cross_02;
+      end else if (!order_01 && order_12) begin
+        limit_next[2] = above[1];
+        limit_gap_next[2] = cross_12;
+      end else begin
+        limit_next[2] = above[2];
+        limit_gap_next[2] = SW'(corner);
+      end
     end else begin
-      high_next[2] = above[2];
-      high_limit_next[2] = corner_offset[0];
-    end
-  end
-
-  logic signed [SW-1:0] scaled_q [3];
-  logic signed [SW-1:0] gradient_scaled [3];
-  logic [WIDTH-1:0]     low [3];
-  logic [WIDTH-1:0]     high [3];
-  logic signed [SW-1:0] low_limit [3];
-  logic signed [SW-1:0] high_limit [3];
-  logic                 falling [3];
-  logic                 rising [3];
-
-  always_ff @(posedge clk) begin
-    if (prepare_load) begin
-      for (int i = 0; i < 3; i++) begin
-        scaled_q[i] <= scaled[i];
-        gradient_scaled[i] <= gradient[i] + scaled[i];
-        low[i] <= low_next[i];
-        high[i] <= high_next[i];
-        low_limit[i] <= low_limit_next[i];
-        high_limit[i] <= high_limit_next[i];
-        falling[i] <= gradient[i] < 0;
-        rising[i] <= gradient[i] > 0;
+      if (!order_01 && !order_02) begin
+        limit_next[2] = above[0];
+        limit_gap_next[2] = cross_02;
+      end else if (order_01 && !order_12) begin
+        limit_next[2] = above[1];
+        limit_gap_next[2] = cross_12;
+      end else begin
+        limit_next[2] = above[2];
+        limit_gap_next[2] = SW'(corner);
       end
     end
   end
-
-  // Loop stage state
-  logic [WIDTH-1:0] left;
-  logic [WIDTH-1:0] line_first;
-  logic [WIDTH-1:0] recent [10];
-  logic [3:0]       recent_valid;
 
   function automatic logic [WIDTH-1:0] clamp_sum(input logic signed [SW:0] value);
     if (value < 0) begin
@@ -183,7 +153,56 @@ module reconstruction #(
     end
   endfunction
 
-  // Candidates: the median is the left pixel, a limit, or left plus gradient
+  logic signed [SW-1:0] scaled_q [3];
+  logic signed [SW-1:0] gradient_scaled [3];
+  logic [WIDTH-1:0]     limit [3];
+  logic signed [SW-1:0] limit_gap [3];
+  logic [WIDTH-1:0]     from_limit [3];
+  logic                 falling [3];
+
+  always_ff @(posedge clk) begin
+    if (prepare_load) begin
+      for (int i = 0; i < 3; i++) begin
+        scaled_q[i] <= scaled[i];
+        gradient_scaled[i] <= gradient[i] + scaled[i];
+        limit[i] <= line_zero ? '0 : limit_next[i];
+        limit_gap[i] <= limit_gap_next[i];
+        from_limit[i] <= clamp_sum((SW + 1)'({2'b00, limit_next[i]}) + (SW + 1)'(scaled[i]));
+        falling[i] <= gradient[i][SW-1];
+      end
+    end
+  end
+
+  // Loop stage state
+  logic [WIDTH-1:0] left;
+  logic [WIDTH-1:0] line_first;
+  logic [WIDTH-1:0] recent [10];
+  logic [3:0]       recent_valid;
+
+  function automatic logic [1:0] group_back(input logic [3:0] distance);
+    if (distance < 4'd3) begin
+      return 2'd0;
+    end else if (distance < 4'd6) begin
+      return 2'd1;
+    end else if (distance < 4'd9) begin
+      return 2'd2;
+    end else begin
+      return 2'd3;
+    end
+  endfunction
+
+  function automatic logic [WIDTH-1:0] recent_pixel(input logic [3:0] distance);
+    logic [WIDTH-1:0] value;
+    value = recent[9];
+    for (int f = 0; f < 9; f++) begin
+      if (distance == 4'(f)) begin
+        value = recent[f];
+      end
+    end
+    return value;
+  endfunction
+
+  // The median is the left pixel, the limit, or left plus gradient
   logic signed [SW:0] left_wide;
 
   assign left_wide = (SW + 1)'({2'b00, left});
@@ -192,33 +211,34 @@ module reconstruction #(
     for (int i = 0; i < 3; i++) begin
       logic [WIDTH-1:0] from_left;
       logic [WIDTH-1:0] from_gradient;
-      logic [WIDTH-1:0] from_low;
-      logic [WIDTH-1:0] from_high;
       logic [WIDTH-1:0] from_block;
       logic [WIDTH-1:0] median;
       logic [WIDTH-1:0] block;
-      logic             below_low;
-      logic             above_high;
-      int               distance;
+      logic             left_holds;
+      logic             limit_holds;
+      logic [3:0]       distance;
 
       from_left = clamp_sum(left_wide + (SW + 1)'(scaled_q[i]));
       from_gradient = clamp_sum(left_wide + (SW + 1)'(gradient_scaled[i]));
-      from_low = clamp_sum((SW + 1)'({2'b00, low[i]}) + (SW + 1)'(scaled_q[i]));
-      from_high = clamp_sum((SW + 1)'({2'b00, high[i]}) + (SW + 1)'(scaled_q[i]));
 
-      below_low = falling[i] && (left_wide < (SW + 1)'(low_limit[i]));
-      above_high = rising[i] && (left_wide > (SW + 1)'(high_limit[i]));
-      if (below_low) begin
-        median = (left < low[i]) ? from_left : from_low;
-      end else if (above_high) begin
-        median = (left > high[i]) ? from_left : from_high;
+      if (falling[i]) begin
+        left_holds = (left <= limit[i]);
+        limit_holds = (left_wide < (SW + 1)'(limit_gap[i]));
+      end else begin
+        left_holds = (left >= limit[i]);
+        limit_holds = (left_wide > (SW + 1)'(limit_gap[i]));
+      end
+      if (left_holds) begin
+        median = from_left;
+      end else if (limit_holds) begin
+        median = from_limit[i];
       end else begin
         median = from_gradient;
       end
 
       // Block prediction reads the pixel bp_vector + 3 places back
-      distance = int'(bp_vector) + 2 - i;
-      block = recent_valid[distance / 3] ? recent[distance] : WIDTH'(MIDPOINT);
+      distance = 4'(bp_vector) + 4'(2 - i);
+      block = recent_valid[group_back(distance)] ? recent_pixel(distance) : WIDTH'(MIDPOINT);
       from_block = clamp_sum((SW + 1)'({2'b00, block}) + (SW + 1)'(scaled_q[i]));
 
       if (mode_ich) begin

@@ -559,10 +559,12 @@ module slice_decoder (
   );
 
   // The write of group h must find the read port at least five groups ahead
-  read_ahead : assert property (
-    @(posedge clk) disable iff (!rst_n)
-    ls_write_enable |-> (reads_idle || 10'(ls_read_address) >= 10'(ls_write_address) + 10'd5)
-  ) else $error("line store read at %0d while writing group %0d", ls_read_address, ls_write_address);
+  always_ff @(posedge clk) begin
+    if (ls_write_enable) begin
+      read_ahead : assert (reads_idle || 10'(ls_read_address) >= 10'(ls_write_address) + 10'd5)
+        else $error("line store read at %0d while writing group %0d", ls_read_address, ls_write_address);
+    end
+  end
 
   // Output
   inverse_transform u_inverse_transform (

@@ -195,6 +195,16 @@ module substream_demux #(
   end
 
   // Lane FIFOs
+  logic [2:0] push;
+  logic [2:0] pop;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      push[k] = data_valid && (data_lane == 2'(k));
+      pop[k] = word_take[k] && (fifo_count[k] != 0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
@@ -202,15 +212,11 @@ module substream_demux #(
       end
     end else begin
       for (int k = 0; k < 3; k++) begin
-        logic push;
-        logic pop;
-        push = data_valid && (data_lane == 2'(k));
-        pop = word_take[k] && (fifo_count[k] != 0);
         if (drained) begin
           fifo_count[k] <= '0;
-        end else if (push && !pop) begin
+        end else if (push[k] && !pop[k]) begin
           fifo_count[k] <= fifo_count[k] + 1'b1;
-        end else if (pop && !push) begin
+        end else if (pop[k] && !push[k]) begin
           fifo_count[k] <= fifo_count[k] - 1'b1;
         end
       end
@@ -219,17 +225,11 @@ module substream_demux #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      logic push;
-      logic pop;
-      push = data_valid && (data_lane == 2'(k));
-      pop = word_take[k] && (fifo_count[k] != 0);
       for (int e = 0; e < FIFO_DEPTH; e++) begin
-        if (push && (int'(fifo_count[k]) - int'(pop) == e)) begin
+        if (push[k] && (int'(fifo_count[k]) - int'(pop[k]) == e)) begin
           fifo_data[k][e] <= rb_read_data;
-        end else if (pop) begin
-          if (e + 1 < FIFO_DEPTH) begin
-            fifo_data[k][e] <= fifo_data[k][e + 1];
-          end
+        end else if (pop[k] && (e + 1 < FIFO_DEPTH)) begin
+          fifo_data[k][e] <= fifo_data[k][e + 1];
         end
       end
     end

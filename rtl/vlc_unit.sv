@@ -5,7 +5,9 @@
 // the one-hot prefix match picks the length, size and residual field, so the
 // length-to-shift path stays inside one cycle.
 module vlc_unit #(
-  parameter int LANE = 0
+  parameter int  LANE = 0,
+  localparam int SIZE_MAX = (LANE == 0) ? 9 : 10,
+  localparam int FIELD_BITS = 3 * SIZE_MAX
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -26,8 +28,6 @@ module vlc_unit #(
   output logic [4:0]             index
 );
 
-  localparam int SIZE_MAX = (LANE == 0) ? 9 : 10;
-  localparam int FIELD_BITS = 3 * SIZE_MAX;
   localparam int PREFIX_MAX = (LANE == 0) ? 18 : 20;
   localparam int LARGEST_UNIT = 51;
   localparam int REFILL_LIMIT = 64;

@@ -319,11 +319,31 @@ module slice_decoder_tb;
     end
   end
 
-  // Decoder clock count, for the throughput note
+  // Decoder clock count and parse waits, for the throughput note
   longint decoder_cycles = 0;
+  longint wait_lane [3] = '{0, 0, 0};
+  longint wait_upper = 0;
+  longint wait_hold = 0;
+  longint between_lines = 0;
 
   always @(posedge clk_decoder) begin
     decoder_cycles <= decoder_cycles + 1;
+    if (u_dut.parsing && !u_dut.step) begin
+      for (int k = 0; k < 3; k++) begin
+        if (!u_dut.lane_ready[k]) begin
+          wait_lane[k] <= wait_lane[k] + 1;
+        end
+      end
+      if (!u_dut.upper_ready) begin
+        wait_upper <= wait_upper + 1;
+      end
+      if (u_dut.hold) begin
+        wait_hold <= wait_hold + 1;
+      end
+    end
+    if (!u_dut.parsing) begin
+      between_lines <= between_lines + 1;
+    end
   end
 
   initial begin
@@ -381,6 +401,8 @@ module slice_decoder_tb;
     if (errors != 0) begin
       $fatal(1, "slice_decoder_tb: FAIL, %0d errors in %0d groups", errors, checked);
     end
+    $display("slice_decoder_tb: parse waits luma %0d co %0d cg %0d upper %0d output %0d, not parsing %0d",
+             wait_lane[0], wait_lane[1], wait_lane[2], wait_upper, wait_hold, between_lines);
     $display("slice_decoder_tb: PASS, %0d groups in %0d decoder cycles, %0d lines, %0d pictures",
              checked, decoder_cycles, lines_pushed, pictures_pushed);
     $finish;
