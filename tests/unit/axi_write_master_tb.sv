@@ -1,0 +1,508 @@
+// Unit testbench of the AXI write master: back-pressure on every channel with
+// protocol checks, then a clk_core reset alone mid-burst and a clk_mem reset
+// alone at beat 5 with WREADY low
+`timescale 1ns/1ps
+module axi_write_master_tb;
+
+  logic clk_core = 1'b0;
+  logic clk_mem = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_mem_n = 1'b0;
+  real  mem_phase = 3.1;
+
+  always #6.349 clk_core = ~clk_core;
+
+  initial begin
+    void'($value$plusargs("mem_phase=%f", mem_phase));
+    #(mem_phase);
+    forever #8.0 clk_mem = ~clk_mem;
+  end
+
+  // Reset synchronizers and flags as at the top level
+  logic core_int_n;
+  logic mem_int_n;
+  logic mem_port_n;
+  logic mem_seen_core_n;
+  logic core_seen_mem_n;
+  logic core_rst_n;
+  logic mem_in_reset;
+  logic core_in_reset_mem;
+
+  reset_sync #(.DELAY(12)) u_reset_core (.clk(clk_core), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_int_n));
+  reset_sync #(.DELAY(4)) u_reset_mem (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_int_n));
+  reset_sync #(.DELAY(0)) u_reset_mem_port (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_port_n));
+  reset_sync #(.DELAY(1)) u_flag_mem_in_core (.clk(clk_core), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_seen_core_n));
+  reset_sync #(.DELAY(1)) u_flag_core_in_mem (.clk(clk_mem), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_seen_mem_n));
+
+  assign core_rst_n = core_int_n & mem_seen_core_n;
+  assign mem_in_reset = ~mem_seen_core_n;
+  assign core_in_reset_mem = ~core_seen_mem_n;
+
+  // Device under test
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [31:0]  cmd_address;
+  logic [4:0]   cmd_beats;
+  logic         wd_valid;
+  logic         wd_ready;
+  logic [127:0] wd_data;
+  logic [15:0]  wd_strobe;
+  logic         wd_last;
+  logic [7:0]   completed_count;
+  logic         axi_error;
+  logic         awvalid;
+  logic         awready;
+  logic [31:0]  awaddr;
+  logic [7:0]   awlen;
+  logic         wvalid;
+  logic         wready;
+  logic [127:0] wdata;
+  logic [15:0]  wstrb;
+  logic         wlast;
+  logic         bvalid;
+  logic         bready;
+  logic [1:0]   bresp;
+
+  axi_write_master u_dut (
+    .scan_en           (1'b0),
+    .clk_output        (clk_core),
+    .core_rst_n        (core_rst_n),
+    .clk_core          (clk_core),
+    .cmd_valid         (cmd_valid),
+    .cmd_ready         (cmd_ready),
+    .cmd_address       (cmd_address),
+    .cmd_beats         (cmd_beats),
+    .wd_valid          (wd_valid),
+    .wd_ready          (wd_ready),
+    .wd_data           (wd_data),
+    .wd_strobe         (wd_strobe),
+    .wd_last           (wd_last),
+    .completed_count   (completed_count),
+    .axi_error         (axi_error),
+    .clk_mem           (clk_mem),
+    .mem_rst_n         (mem_int_n),
+    .mem_port_rst_n    (mem_port_n),
+    .core_in_reset_mem (core_in_reset_mem),
+    .m_axi_awvalid     (awvalid),
+    .m_axi_awready     (awready),
+    .m_axi_awaddr      (awaddr),
+    .m_axi_awlen       (awlen),
+    .m_axi_wvalid      (wvalid),
+    .m_axi_wready      (wready),
+    .m_axi_wdata       (wdata),
+    .m_axi_wstrb       (wstrb),
+    .m_axi_wlast       (wlast),
+    .m_axi_bvalid      (bvalid),
+    .m_axi_bready      (bready),
+    .m_axi_bresp       (bresp)
+  );
+
+  int errors = 0;
+
+  function automatic logic [7:0] pattern(input int unsigned address);
+    return 8'((address * 7) ^ (address >> 8) ^ 8'h5a);
+  endfunction
+
+  // Bursts: 256-byte blocks in order, one to sixteen beats, a random tail
+  localparam int BURSTS = 600;
+
+  int unsigned burst_address [BURSTS];
+  int          burst_beats [BURSTS];
+  int          burst_tail [BURSTS];
+  bit          burst_touched [BURSTS];
+  bit          burst_answered [BURSTS];
+  logic [1:0]  burst_response [BURSTS];
+  int          limit = 0;
+
+  initial begin
+    for (int i = 0; i < BURSTS; i++) begin
+      burst_address[i] = 32'h8000_0000 + 256 * i;
+      burst_beats[i] = 1 + ($urandom % 16);
+      burst_tail[i] = 1 + ($urandom % 16);
+      burst_response[i] = (i == 40) ? 2'b10 : (i == 120) ? 2'b11 : 2'(($urandom % 2) != 0);
+    end
+  end
+
+  function automatic int burst_of(input int unsigned address);
+    return int'((address - 32'h8000_0000) >> 8);
+  endfunction
+
+  // clk_core side, as the mosaic writer drives it: a command, then its beats.
+  // A reset of either side abandons the burst whose command went in.
+  int  next_burst = 0;
+  int  beat = 0;
+  bit  command_in = 1'b0;
+  int  command_percent = 60;
+  int  data_percent = 70;
+  int  pushed = 0;
+
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      if (command_in) begin
+        next_burst++;
+      end
+      command_in = 1'b0;
+      beat = 0;
+      cmd_valid <= 1'b0;
+      wd_valid <= 1'b0;
+      if (cmd_ready || wd_ready) begin
+        $display("ERROR burst FIFO ready during reset at %0t", $time);
+        errors++;
+      end
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        command_in = 1'b1;
+        pushed++;
+      end
+      if (wd_valid && wd_ready) begin
+        beat++;
+        if (beat == burst_beats[next_burst]) begin
+          next_burst++;
+          beat = 0;
+          command_in = 1'b0;
+        end
+      end
+
+      cmd_valid <= !command_in && next_burst < limit && ($urandom % 100) < command_percent;
+      cmd_address <= burst_address[next_burst];
+      cmd_beats <= 5'(burst_beats[next_burst]);
+
+      wd_valid <= command_in && ($urandom % 100) < data_percent;
+      wd_last <= (beat == burst_beats[next_burst] - 1);
+      wd_strobe <= (beat == burst_beats[next_burst] - 1) ? 16'((32'd1 << burst_tail[next_burst]) - 1) : 16'hffff;
+      for (int i = 0; i < 16; i++) begin
+        wd_data[8 * i +: 8] <= pattern(burst_address[next_burst] + 16 * beat + i);
+      end
+    end
+  end
+
+  // AXI slave with its own reset on rst_mem_n (ARESETn)
+  typedef struct {
+    int unsigned address;
+    int          length;
+  } address_t;
+
+  address_t    accepted [$];
+  int          responses [$];
+  longint      response_due [$];
+  int          slave_beat = 0;
+  logic [7:0]  memory [int unsigned];
+  int          aw_percent = 50;
+  int          w_percent = 60;
+  int          b_delay = 30;
+  int          first_new = 0;
+  int          old_open = 0;
+  int          zero_beats = 0;
+  int          responses_sent = 0;
+  bit          hold_wready = 1'b0;
+  bit          hold_awready = 1'b0;
+
+  // Previous cycle, for the stability rules
+  logic         last_awvalid = 1'b0;
+  logic         last_awready;
+  logic [31:0]  last_awaddr;
+  logic [7:0]   last_awlen;
+  logic         last_wvalid = 1'b0;
+  logic         last_wready;
+  logic [127:0] last_wdata;
+  logic [15:0]  last_wstrb;
+  logic         last_wlast;
+
+  always @(posedge clk_mem) begin
+    if (!rst_mem_n) begin
+      accepted.delete();
+      responses.delete();
+      response_due.delete();
+      slave_beat = 0;
+      awready <= 1'b0;
+      wready <= 1'b0;
+      bvalid <= 1'b0;
+      last_awvalid = 1'b0;
+      last_wvalid = 1'b0;
+    end else begin
+      // Valid and payload hold until the handshake
+      if (last_awvalid && !last_awready && (!awvalid || awaddr != last_awaddr || awlen != last_awlen)) begin
+        $display("ERROR AW changed before AWREADY at %0t", $time);
+        errors++;
+      end
+      if (last_wvalid && !last_wready
+          && (!wvalid || wdata != last_wdata || wstrb != last_wstrb || wlast != last_wlast)) begin
+        $display("ERROR W changed before WREADY at %0t", $time);
+        errors++;
+      end
+
+      if (awvalid && awready) begin
+        address_t item;
+        int       index;
+        item.address = awaddr;
+        item.length = int'(awlen);
+        index = burst_of(awaddr);
+        if (awaddr[7:0] != 8'd0 || awlen > 8'd15 || index < 0 || index >= BURSTS
+            || awlen != 8'(burst_beats[index] - 1)) begin
+          $display("ERROR AW at %h with length %0d at %0t", awaddr, awlen, $time);
+          errors++;
+        end
+        if (index >= first_new && old_open > 0) begin
+          $display("ERROR new burst %0d addressed while %0d old bursts are open at %0t", index, old_open, $time);
+          errors++;
+        end
+        accepted.push_back(item);
+      end
+
+      if (wvalid && wready) begin
+        if (accepted.size() == 0) begin
+          $display("ERROR W beat before its AW at %0t", $time);
+          errors++;
+        end else begin
+          address_t item;
+          item = accepted[0];
+          if (wlast != (slave_beat == item.length)) begin
+            $display("ERROR WLAST %b on beat %0d of a %0d-beat burst at %h", wlast, slave_beat, item.length + 1,
+                     item.address);
+            errors++;
+          end
+          if (wstrb == 16'd0) begin
+            zero_beats++;
+            if (wdata != 128'd0) begin
+              $display("ERROR beat with no strobes carries data at %0t", $time);
+              errors++;
+            end
+          end
+          for (int i = 0; i < 16; i++) begin
+            int unsigned address;
+            address = item.address + 16 * slave_beat + i;
+            if (wstrb[i]) begin
+              if (wdata[8 * i +: 8] != pattern(address)) begin
+                $display("ERROR byte %h is %h, expected %h", address, wdata[8 * i +: 8], pattern(address));
+                errors++;
+              end
+              memory[address] = wdata[8 * i +: 8];
+            end
+          end
+          if (slave_beat == item.length) begin
+            void'(accepted.pop_front());
+            slave_beat = 0;
+            responses.push_back(burst_of(item.address));
+            response_due.push_back($time + 16 * longint'($urandom % b_delay));
+          end else begin
+            slave_beat++;
+          end
+        end
+      end
+
+      if (bvalid && bready) begin
+        if (responses[0] < first_new) begin
+          old_open--;
+        end
+        burst_answered[responses[0]] = 1'b1;
+        void'(responses.pop_front());
+        void'(response_due.pop_front());
+        responses_sent++;
+      end
+
+      if ((!bvalid || bready) && responses.size() > 0 && response_due[0] <= $time && ($urandom % 4) != 0) begin
+        bvalid <= 1'b1;
+        bresp <= burst_response[responses[0]];
+      end else if (bready) begin
+        bvalid <= 1'b0;
+      end
+
+      awready <= !hold_awready && ($urandom % 100) < aw_percent;
+      wready <= !hold_wready && ($urandom % 100) < w_percent;
+      last_awvalid = awvalid;
+      last_awready = awready;
+      last_awaddr = awaddr;
+      last_awlen = awlen;
+      last_wvalid = wvalid;
+      last_wready = wready;
+      last_wdata = wdata;
+      last_wstrb = wstrb;
+      last_wlast = wlast;
+    end
+
+    // No transfer while the logic behind the port is in reset
+    if (!mem_port_n && (awvalid || wvalid || bready)) begin
+      $display("ERROR AXI valid or ready during the port reset at %0t", $time);
+      errors++;
+    end
+    if (!mem_int_n && bready) begin
+      $display("ERROR BREADY high during the clk_mem reset at %0t", $time);
+      errors++;
+    end
+  end
+
+  // Helpers
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_done(input string what, input int expected_count);
+    int cycles;
+    cycles = 0;
+    while ((next_burst < limit || accepted.size() > 0 || responses.size() > 0
+            || completed_count != 8'(expected_count)) && cycles < 200000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    wait_core(20);
+    if (completed_count != 8'(expected_count)) begin
+      $display("ERROR %s: completed count %0d, expected %0d (burst %0d of %0d)", what, completed_count,
+               expected_count, next_burst, limit);
+      errors++;
+    end
+  endtask
+
+  // Bursts that a reset may cut short: every one not yet answered
+  task automatic mark_touched();
+    for (int i = 0; i <= next_burst && i < BURSTS; i++) begin
+      if (!burst_answered[i]) begin
+        burst_touched[i] = 1'b1;
+      end
+    end
+  endtask
+
+  // A clk_core reset alone, held for its minimum of 16 periods
+  task automatic core_reset_alone(input bit address_only, input int new_limit);
+    int start;
+    int tries;
+    int after_reset;
+
+    aw_percent = 90;
+    w_percent = address_only ? 60 : 15;
+    b_delay = address_only ? 1 : 60;
+    command_percent = address_only ? 2 : 60;
+    limit = new_limit;
+    tries = 0;
+    do begin
+      @(negedge clk_mem);
+      tries++;
+      if (address_only) begin
+        hold_awready = awvalid && accepted.size() == 0 && responses.size() == 0 && !bvalid;
+      end else begin
+        hold_awready = awvalid && accepted.size() >= 1;
+      end
+    end while (!(hold_awready && !awready && (address_only || (wvalid && slave_beat >= 2 && accepted.size() >= 2)))
+               && tries < 100000);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    mark_touched();
+    first_new = next_burst + 1;
+    if (tries >= 100000) begin
+      $display("ERROR no traffic for the clk_core reset (address only %b)", address_only);
+      errors++;
+    end
+    repeat (2) @(posedge clk_mem);
+    @(negedge clk_mem);
+    old_open = accepted.size() + responses.size() + (awvalid ? 1 : 0);
+    start = zero_beats;
+    wait_core(16);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    w_percent = 60;
+    b_delay = 30;
+    command_percent = 60;
+    wait (core_rst_n);
+    mark_touched();
+    after_reset = next_burst;
+    first_new = after_reset;
+    wait_core(8);
+    hold_awready = 1'b0;
+    if (axi_error) begin
+      $display("ERROR axi_error kept through a clk_core reset");
+      errors++;
+    end
+    wait_done("clk_core reset", limit - after_reset);
+    if (zero_beats == start || old_open != 0) begin
+      $display("ERROR clk_core reset: %0d beats without strobes, %0d old bursts open", zero_beats - start, old_open);
+      errors++;
+    end
+    $display("axi_write_master_tb: a clk_core reset drained %0d beats without strobes", zero_beats - start);
+  endtask
+
+  initial begin
+    int start;
+    int after_reset;
+    int touched;
+
+    cmd_valid = 1'b0;
+    wd_valid = 1'b0;
+    bvalid = 1'b0;
+    awready = 1'b0;
+    wready = 1'b0;
+    wait_core(20);
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    wait (core_rst_n && mem_int_n);
+
+    // Back-pressure on every channel, SLVERR on burst 40 and DECERR on 120
+    limit = 200;
+    wait_done("back-pressure", 200);
+    if (!axi_error) begin
+      $display("ERROR axi_error not set after SLVERR and DECERR");
+      errors++;
+    end
+    $display("axi_write_master_tb: 200 bursts with back-pressure, %0d responses", responses_sent);
+
+    // clk_core reset alone while a burst is on the W channel, another is
+    // addressed and a third waits on AWREADY until the reset is over
+    core_reset_alone(1'b0, 320);
+
+    // The same with only an address waiting, so the drain must outlast the flag
+    core_reset_alone(1'b1, 360);
+
+    // clk_mem reset alone, for its minimum of 8 periods, at beat 5 with WREADY low
+    limit = 480;
+    start = 0;
+    do begin
+      @(negedge clk_mem);
+      hold_wready = (slave_beat == 5);
+      start++;
+    end while (!(wvalid && !wready && slave_beat == 5) && start < 100000);
+    rst_mem_n = 1'b0;
+    mark_touched();
+    if (start >= 100000) begin
+      $display("ERROR no beat 5 waiting on WREADY");
+      errors++;
+    end
+    repeat (8) @(posedge clk_mem);
+    if (completed_count != 8'd0) begin
+      $display("ERROR completed count %0d during the clk_mem reset", completed_count);
+      errors++;
+    end
+    @(negedge clk_mem);
+    rst_mem_n = 1'b1;
+    hold_wready = 1'b0;
+    wait (core_rst_n);
+    mark_touched();
+    after_reset = next_burst;
+    wait_done("clk_mem reset", limit - after_reset);
+
+    // Every burst that no reset touched is answered and in memory
+    touched = 0;
+    for (int i = 0; i < limit; i++) begin
+      if (burst_touched[i]) begin
+        touched++;
+      end else begin
+        if (!burst_answered[i]) begin
+          $display("ERROR burst %0d has no response", i);
+          errors++;
+        end
+        for (int b = 0; b < 16 * burst_beats[i] - 16 + burst_tail[i]; b++) begin
+          if (!memory.exists(burst_address[i] + b)) begin
+            $display("ERROR burst %0d byte %0d never written", i, b);
+            errors++;
+            break;
+          end
+        end
+      end
+    end
+
+    if (errors != 0) begin
+      $fatal(1, "FAIL axi_write_master_tb: %0d errors", errors);
+    end
+    $display("PASS axi_write_master_tb: %0d bursts, %0d of them cut by a reset, %0d responses", limit, touched,
+             responses_sent);
+    $finish;
+  end
+
+endmodule
