@@ -42,30 +42,12 @@ module rate_control (
     end
   end
 
-  // QP limits
-  logic [3:0] qp_low;
-  logic [3:0] qp_high;
+  // Step, then clamp to every bucket's limits while the bucket is found
+  localparam logic [3:0] QP_LOW [8] = '{4'd0, 4'd0, 4'd0, 4'd1, 4'd2, 4'd4, 4'd6, 4'd8};
+  localparam logic [3:0] QP_HIGH [8] = '{4'd2, 4'd4, 4'd6, 4'd8, 4'd10, 4'd12, 4'd14, 4'd15};
 
-  always_comb begin
-    case (bucket)
-      3'd0: qp_low = 4'd0;
-      3'd1: qp_low = 4'd0;
-      3'd2: qp_low = 4'd0;
-      3'd3: qp_low = 4'd1;
-      3'd4: qp_low = 4'd2;
-      3'd5: qp_low = 4'd4;
-      3'd6: qp_low = 4'd6;
-      default: qp_low = 4'd8;
-    endcase
-    qp_high = 4'(2 * int'(bucket) + 2);
-    if (bucket == 3'd7) begin
-      qp_high = 4'd15;
-    end
-  end
-
-  // Step and clamp
   logic signed [5:0] qp_stepped;
-  logic [3:0]        qp_next;
+  logic [3:0]        qp_limited [8];
 
   always_comb begin
     if (delta > 9'sd8) begin
@@ -75,12 +57,14 @@ module rate_control (
     end else begin
       qp_stepped = 6'(qp);
     end
-    if (qp_stepped < $signed({2'b00, qp_low})) begin
-      qp_next = qp_low;
-    end else if (qp_stepped > $signed({2'b00, qp_high})) begin
-      qp_next = qp_high;
-    end else begin
-      qp_next = qp_stepped[3:0];
+    for (int b = 0; b < 8; b++) begin
+      if (qp_stepped < $signed({2'b00, QP_LOW[b]})) begin
+        qp_limited[b] = QP_LOW[b];
+      end else if (qp_stepped > $signed({2'b00, QP_HIGH[b]})) begin
+        qp_limited[b] = QP_HIGH[b];
+      end else begin
+        qp_limited[b] = qp_stepped[3:0];
+      end
     end
   end
 
@@ -93,7 +77,7 @@ module rate_control (
       qp <= init_qp;
     end else if (update) begin
       fullness <= fullness_next;
-      qp <= qp_next;
+      qp <= qp_limited[bucket];
     end
   end
 
