@@ -112,6 +112,17 @@ module line_window #(
     return (slot == 3'(STORED - 1)) ? 3'd0 : slot + 3'd1;
   endfunction
 
+  function automatic logic [77:0] stored_entry(input logic [2:0] slot);
+    logic [77:0] value;
+    value = stored[STORED - 1];
+    for (int e = 0; e < STORED - 1; e++) begin
+      if (slot == 3'(e)) begin
+        value = stored[e];
+      end
+    end
+    return value;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
@@ -142,7 +153,7 @@ module line_window #(
     if (to_head) begin
       head <= arriving;
     end else if (pop && stored_any) begin
-      head <= stored[store_read];
+      head <= stored_entry(store_read);
     end
     if (data_valid && !to_head) begin
       stored[store_write] <= arriving;

@@ -63,6 +63,22 @@ def palette(rng, width, height, colours=6):
     return table[picks].astype(np.uint8)
 
 
+def scattered(rng, width, height, colours=12):
+    table = rng.integers(0, 256, (colours, 3))
+    return table[rng.integers(0, colours, (height, width))].astype(np.uint8)
+
+
+def near_palette(rng, width, height, colours=36):
+    """Close colours, cheap enough to stay lossless: the first groups bring
+    them in order, then pixels draw from all of them."""
+    base = rng.integers(60, 180, 3)
+    table = base + rng.integers(0, 12, (colours, 3))
+    picks = rng.integers(0, colours, (height, width))
+    first = min(width, colours)
+    picks[0, :first] = np.arange(first)
+    return table[picks].astype(np.uint8)
+
+
 def periodic(rng, width, height):
     period = int(rng.integers(3, 11))
     tile = rng.integers(0, 256, (height, period, 3))
@@ -127,18 +143,23 @@ def header(y_words, co_words, cg_words, tag):
 
 def build_picture(rng, width, height, target, init_qp, chunks):
     comparable = True
-    decoder = model.SliceDecoder(width, target, init_qp)
-    CountingReader.longest = 0
     lines = []
-    for chunk in chunks:
-        lines.append(decoder.decode_chunk(chunk))
-    if CountingReader.longest > PREFIX_LIMIT:
-        comparable = False
+    modes = {}
+    if width:
+        decoder = model.SliceDecoder(width, target, init_qp)
+        CountingReader.longest = 0
+        for chunk in chunks:
+            lines.append(decoder.decode_chunk(chunk))
+        if CountingReader.longest > PREFIX_LIMIT:
+            comparable = False
+        for group in decoder.groups_info:
+            modes[group["mode"]] = modes.get(group["mode"], 0) + 1
     scale = int(rng.integers(0, 4))
     wbase = int(rng.integers(0, 1 << 24))
     wstride = int(rng.integers(0, 1 << 16))
     picture = Picture(width, height, target, init_qp, scale, wbase, wstride, chunks, comparable)
     picture.lines = lines
+    picture.modes = modes
     return picture
 
 
@@ -185,6 +206,24 @@ def set_rate(rng):
     return pictures
 
 
+def set_history(rng):
+    """Lossless palettes, so that groups repeat history colours: few colours
+    for near indices, many for deep ones and for entries falling out."""
+    pictures = []
+    for width, height, colours in [(96, 4, 4), (120, 4, 12), (150, 3, 24), (99, 4, 40)]:
+        rgb = scattered(rng, width, height, colours)
+        chunks = [list(chunk) for chunk in model.encode_slice(rgb, width, height, 63, 0)]
+        pictures.append(build_picture(rng, width, height, 63, 0, chunks))
+    rgb = palette(rng, 90, 4, 5)
+    chunks = [list(chunk) for chunk in model.encode_slice(rgb, 90, 4, 63, 0)]
+    pictures.append(build_picture(rng, 90, 4, 63, 0, chunks))
+    for width, colours in [(150, 30), (120, 36), (99, 44)]:
+        rgb = near_palette(rng, width, 4, colours)
+        chunks = [list(chunk) for chunk in model.encode_slice(rgb, width, 4, 63, 0)]
+        pictures.append(build_picture(rng, width, 4, 63, 0, chunks))
+    return pictures
+
+
 def set_damaged(rng):
     """Chunks the parser can deliver: cut and zero-filled, empty segments,
     all segments empty, and a picture of random words."""
@@ -207,6 +246,10 @@ def set_damaged(rng):
             garbage.append([header(sizes[0], sizes[1], sizes[2], line)] + words)
         pictures.append(build_picture(rng, 45, 3, 20, 7, garbage))
 
+    # No width configured: the chunks must still be taken and freed
+    empty = [[header(2, 1, 0, line)] + [0xFFFFFFFF, 0x12345678, 0xC0000000] for line in range(2)]
+    pictures.append(build_picture(rng, 0, 2, 24, 4, empty))
+
     # A clean picture after the damage must decode exactly
     chunks = encoded(rng, "palette", 48, 4, 24, 5)
     pictures.append(build_picture(rng, 48, 4, 24, 5, chunks))
@@ -219,6 +262,7 @@ SETS = {
     "long_lines": (set_long_lines, 3, 90, 1),
     "rate": (set_rate, 4, 60, 2),
     "damaged": (set_damaged, 5, 75, 1),
+    "history": (set_history, 7, 80, 1),
     "stalls": (set_patterns, 6, 25, 3),
 }
 
@@ -236,8 +280,8 @@ def write_vectors(folder, pictures):
                             f"{fields['co_words']} {fields['cg_words']}")
             payload = chunk[1:]
             stimulus += [f"3 {word:08x}" for word in payload]
-            pixels = picture.lines[line]
             for h in range(groups):
+                pixels = picture.lines[line]
                 data = 0
                 mask = 0
                 for i in range(3):
@@ -271,6 +315,17 @@ def build(build_dir):
     return build_dir / "obj" / "slice_decoder_tb"
 
 
+def run_bench(binary, folder, seed, ready_percent, write_gaps):
+    result = subprocess.run(
+        [str(binary), f"+vectors={folder}", f"+seed={seed}", f"+ready={ready_percent}",
+         f"+gaps={write_gaps}"],
+        capture_output=True, text=True)
+    (folder / "run.log").write_text(result.stdout + result.stderr)
+    summary = [line for line in result.stdout.splitlines() if line.startswith("slice_decoder_tb")]
+    ok = result.returncode == 0 and any("PASS" in line for line in summary)
+    return ok, summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     default_build = os.environ.get("BUILD_DIR", str(ROOT / "build" / "unit"))
@@ -291,23 +346,40 @@ def main():
         folder = build_dir / name
         folder.mkdir(exist_ok=True)
         rng = np.random.default_rng(seed)
-        groups = write_vectors(folder, make(rng))
-        result = subprocess.run(
-            [str(binary), f"+vectors={folder}", f"+seed={seed}", f"+ready={ready_percent}",
-             f"+gaps={write_gaps}"],
-            capture_output=True, text=True)
-        (folder / "run.log").write_text(result.stdout + result.stderr)
-        summary = [line for line in result.stdout.splitlines() if line.startswith("slice_decoder_tb")]
-        ok = result.returncode == 0 and any("PASS" in line for line in summary)
-        print(f"{name}: {groups} groups, {'PASS' if ok else 'FAIL'}"
+        pictures = make(rng)
+        groups = write_vectors(folder, pictures)
+        modes = {}
+        for picture in pictures:
+            for mode, count in picture.modes.items():
+                modes[mode] = modes.get(mode, 0) + count
+        ok, summary = run_bench(binary, folder, seed, ready_percent, write_gaps)
+        mode_text = " ".join(f"{mode} {modes.get(mode, 0)}" for mode in ("mmap", "bp", "ich"))
+        print(f"{name}: {groups} groups ({mode_text}), {'PASS' if ok else 'FAIL'}"
               + (f" ({summary[-1]})" if summary else ""))
         if ok:
             passed += 1
         else:
             failed += 1
-            sys.stdout.write("".join(result.stdout.splitlines(keepends=True)[-20:]))
+            sys.stdout.write((folder / "run.log").read_text()[-2000:])
             if not arguments.keep_going:
                 break
+
+    # The bench must refuse a group that differs from the model in one bit
+    if not arguments.only:
+        folder = build_dir / "self_check"
+        folder.mkdir(exist_ok=True)
+        write_vectors(folder, set_patterns(np.random.default_rng(1)))
+        lines = (folder / "expect.txt").read_text().splitlines()
+        fields = lines[40].split()
+        fields[-1] = f"{int(fields[-1], 16) ^ (1 << 30):018x}"
+        lines[40] = " ".join(fields)
+        (folder / "expect.txt").write_text("\n".join(lines) + "\n")
+        ok, _ = run_bench(binary, folder, 1, 100, 0)
+        print(f"self_check: a one-bit error in group 40 is {'missed' if ok else 'caught'}")
+        if ok:
+            failed += 1
+        else:
+            passed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0
 
