@@ -20,12 +20,11 @@ module slice_decoder (
   input  logic [31:0] rb_read_data,
 
   input  logic [10:0] cfg_width,
-  input  logic [10:0] cfg_height,
   input  logic [5:0]  cfg_target,
   input  logic [3:0]  cfg_init_qp,
   input  logic [1:0]  cfg_scale,
-  input  logic [23:0] cfg_wbase,
-  input  logic [15:0] cfg_wstride,
+  input  logic [27:0] cfg_wbase,
+  input  logic [19:0] cfg_wstride,
 
   output logic        pix_valid,
   input  logic        pix_ready,
@@ -35,8 +34,8 @@ module slice_decoder (
   output logic        pix_picture_start,
   output logic [10:0] pix_line,
   output logic [1:0]  pic_scale,
-  output logic [23:0] pic_wbase,
-  output logic [15:0] pic_wstride,
+  output logic [27:0] pic_wbase,
+  output logic [19:0] pic_wstride,
 
   output logic        busy,
   output logic [15:0] lines_decoded,

@@ -54,8 +54,8 @@ module slice_decoder_tb;
   logic [5:0]  cfg_target = '0;
   logic [3:0]  cfg_init_qp = '0;
   logic [1:0]  cfg_scale = '0;
-  logic [23:0] cfg_wbase = '0;
-  logic [15:0] cfg_wstride = '0;
+  logic [27:0] cfg_wbase = '0;
+  logic [19:0] cfg_wstride = '0;
   logic        pix_valid;
   logic        pix_ready = 1'b0;
   logic [71:0] pix_data;
@@ -64,8 +64,8 @@ module slice_decoder_tb;
   logic        pix_picture_start;
   logic [10:0] pix_line;
   logic [1:0]  pic_scale;
-  logic [23:0] pic_wbase;
-  logic [15:0] pic_wstride;
+  logic [27:0] pic_wbase;
+  logic [19:0] pic_wstride;
   logic [15:0] lines_decoded;
   logic [15:0] pictures_started;
 
@@ -81,7 +81,6 @@ module slice_decoder_tb;
     .rb_read_address   (rb_read_address),
     .rb_read_data      (rb_read_data),
     .cfg_width         (cfg_width),
-    .cfg_height        (11'd0),
     .cfg_target        (cfg_target),
     .cfg_init_qp       (cfg_init_qp),
     .cfg_scale         (cfg_scale),
@@ -187,8 +186,8 @@ module slice_decoder_tb;
     int          y_words;
     int          co_words;
     int          cg_words;
-    logic [23:0] wbase;
-    logic [15:0] wstride;
+    logic [27:0] wbase;
+    logic [19:0] wstride;
     logic [31:0] word;
     fd = $fopen({vectors, "/stimulus.txt"}, "r");
     if (fd == 0) begin
@@ -265,8 +264,8 @@ module slice_decoder_tb;
         end
         if (pix_mask != 3'(expect_mask[checked]) || pix_line_end != 1'(expect_last[checked])
             || pix_picture_start != 1'(expect_first[checked]) || int'(pix_line) != expect_line[checked]
-            || pic_scale != 2'(expect_scale[checked]) || pic_wbase != 24'(expect_wbase[checked])
-            || pic_wstride != 16'(expect_wstride[checked])) begin
+            || pic_scale != 2'(expect_scale[checked]) || pic_wbase != 28'(expect_wbase[checked])
+            || pic_wstride != 20'(expect_wstride[checked])) begin
           $display("slice_decoder_tb: group %0d framing: mask %b/%b end %b/%0d start %b/%0d line %0d/%0d",
                  checked, pix_mask, 3'(expect_mask[checked]), pix_line_end, expect_last[checked],
                  pix_picture_start, expect_first[checked], pix_line, expect_line[checked]);

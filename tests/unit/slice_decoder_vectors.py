@@ -155,8 +155,8 @@ def build_picture(rng, width, height, target, init_qp, chunks):
         for group in decoder.groups_info:
             modes[group["mode"]] = modes.get(group["mode"], 0) + 1
     scale = int(rng.integers(0, 4))
-    wbase = int(rng.integers(0, 1 << 24))
-    wstride = int(rng.integers(0, 1 << 16))
+    wbase = int(rng.integers(0, 1 << 28))
+    wstride = int(rng.integers(0, 1 << 20))
     picture = Picture(width, height, target, init_qp, scale, wbase, wstride, chunks, comparable)
     picture.lines = lines
     picture.modes = modes
@@ -272,7 +272,7 @@ def write_vectors(folder, pictures):
     expect = []
     for picture in pictures:
         stimulus.append(f"1 {picture.width} {picture.target} {picture.init_qp} {picture.scale} "
-                        f"{picture.wbase:06x} {picture.wstride:04x}")
+                        f"{picture.wbase:07x} {picture.wstride:05x}")
         groups = (picture.width + 2) // 3
         for line, chunk in enumerate(picture.chunks):
             fields = model.parse_header(chunk[0])
@@ -293,7 +293,7 @@ def write_vectors(folder, pictures):
                 last = int(h == groups - 1)
                 first = int(line == 0 and h == 0)
                 expect.append(f"{line} {mask} {last} {first} {int(picture.comparable)} "
-                              f"{picture.scale} {picture.wbase:06x} {picture.wstride:04x} {data:018x}")
+                              f"{picture.scale} {picture.wbase:07x} {picture.wstride:05x} {data:018x}")
     stimulus.append("9")
     (folder / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
     (folder / "expect.txt").write_text("\n".join(expect) + "\n")
