@@ -2,7 +2,7 @@
 // two Gray-pointer FIFOs and drives the write channels on clk_mem from output
 // flops. Up to two bursts may have their address accepted ahead of their last
 // beat, and responses are counted into a Gray-coded completion count that
-// goes back to clk_core. While clk_core is in reset, or after it until every
+// goes back to clk_core. Once clk_core is seen in reset, and until every
 // burst already addressed has its response, beats are sent with zero strobes
 // in place of the lost data, responses are dropped and no command is taken.
 module axi_write_master (
@@ -10,6 +10,7 @@ module axi_write_master (
 
   input  logic         clk_output,
   input  logic         core_rst_n,
+  input  logic         core_reset_seen,
   input  logic         clk_core,
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -26,6 +27,7 @@ module axi_write_master (
   input  logic         clk_mem,
   input  logic         mem_rst_n,
   input  logic         mem_port_rst_n,
+  input  logic         mem_reset_seen,
   input  logic         core_in_reset_mem,
   output logic         m_axi_awvalid,
   input  logic         m_axi_awready,
@@ -45,24 +47,31 @@ module axi_write_master (
   logic         mem_fifo_rst_n;
   logic         command_valid;
   logic         command_ready;
-  logic [27:0]  command_data;
+  logic [31:0]  command_data;
   logic         beat_valid;
   logic         beat_ready;
   logic [144:0] beat_data;
 
   assign mem_fifo_rst_n = mem_rst_n & ~core_in_reset_mem;
 
-  // Bursts start on 256-byte blocks, so only address bits 31:8 cross
-  assert property (@(posedge clk_output) disable iff (!core_rst_n) cmd_valid |-> cmd_address[7:0] == 8'd0)
-    else $error("burst command at %h is not on a 256-byte block", cmd_address);
+  // A side that has seen its own reset pin stops moving its FIFO pointers
+  logic command_push_ready;
+  logic beat_push_ready;
 
-  async_fifo #(.WIDTH(28), .DEPTH_LOG2(2)) u_command_fifo (
+  assign cmd_ready = command_push_ready & ~core_reset_seen;
+  assign wd_ready = beat_push_ready & ~core_reset_seen;
+
+  // Windows are 16-byte aligned, so address bits 3:0 never cross
+  assert property (@(posedge clk_output) disable iff (!core_rst_n) cmd_valid |-> cmd_address[3:0] == 4'd0)
+    else $error("burst command at %h is not 16-byte aligned", cmd_address);
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) u_command_fifo (
     .scan_en  (scan_en),
     .wr_clk   (clk_output),
     .wr_rst_n (core_rst_n),
-    .wr_valid (cmd_valid),
-    .wr_ready (cmd_ready),
-    .wr_data  ({cmd_address[31:8], 4'(cmd_beats - 5'd1)}),
+    .wr_valid (cmd_valid & ~core_reset_seen),
+    .wr_ready (command_push_ready),
+    .wr_data  ({cmd_address[31:4], 4'(cmd_beats - 5'd1)}),
     .rd_clk   (clk_mem),
     .rd_rst_n (mem_fifo_rst_n),
     .rd_valid (command_valid),
@@ -74,8 +83,8 @@ module axi_write_master (
     .scan_en  (scan_en),
     .wr_clk   (clk_output),
     .wr_rst_n (core_rst_n),
-    .wr_valid (wd_valid),
-    .wr_ready (wd_ready),
+    .wr_valid (wd_valid & ~core_reset_seen),
+    .wr_ready (beat_push_ready),
     .wr_data  ({wd_last, wd_strobe, wd_data}),
     .rd_clk   (clk_mem),
     .rd_rst_n (mem_fifo_rst_n),
@@ -105,7 +114,7 @@ module axi_write_master (
   logic       address_load;
 
   assign address_taken = m_axi_awvalid & m_axi_awready;
-  assign address_load = ~m_axi_awvalid & command_valid & ~draining & (length_count != 2'd2);
+  assign address_load = ~m_axi_awvalid & command_valid & ~draining & ~mem_reset_seen & (length_count != 2'd2);
   assign command_ready = address_load;
 
   always_ff @(posedge clk_mem or negedge mem_port_rst_n) begin
@@ -120,7 +129,7 @@ module axi_write_master (
 
   always_ff @(posedge clk_mem) begin
     if (address_load) begin
-      m_axi_awaddr[31:8] <= command_data[27:4];
+      m_axi_awaddr[31:4] <= command_data[31:4];
     end
   end
 
@@ -132,7 +141,7 @@ module axi_write_master (
     end
   end
 
-  assign m_axi_awaddr[7:0] = 8'd0;
+  assign m_axi_awaddr[3:0] = 4'd0;
   assign m_axi_awlen[7:4] = 4'd0;
 
   // Lengths of the bursts whose beats are still to be sent
@@ -172,7 +181,7 @@ module axi_write_master (
   end
 
   // Write data channel; beats lost to a clk_core reset go out with no strobes
-  assign beat_load = (~m_axi_wvalid | m_axi_wready) & (length_count != 2'd0) & (draining | beat_valid);
+  assign beat_load = (~m_axi_wvalid | m_axi_wready) & (length_count != 2'd0) & (draining | beat_valid) & ~mem_reset_seen;
   assign beat_ready = beat_load & ~draining;
 
   always_ff @(posedge clk_mem or negedge mem_port_rst_n) begin
@@ -201,9 +210,7 @@ module axi_write_master (
     end
   end
 
-  // A clk_mem reset empties the FIFOs' clk_core halves first, so the check
-  // waits for the port reset, which comes before that reaches clk_mem
-  assert property (@(posedge clk_mem) disable iff (!mem_rst_n || !mem_port_rst_n)
+  assert property (@(posedge clk_mem) disable iff (!mem_rst_n)
                    beat_load && !draining |-> beat_data[144] == last_beat)
     else $error("beat FIFO last flag disagrees with the burst length");
 
@@ -241,7 +248,7 @@ module axi_write_master (
       completed_binary <= 8'd0;
       completed_gray <= 8'd0;
       error_seen <= 1'b0;
-    end else if (response_seen && !draining) begin
+    end else if (response_seen && !draining && !mem_reset_seen) begin
       completed_binary <= completed_binary + 8'd1;
       completed_gray <= (completed_binary + 8'd1) ^ ((completed_binary + 8'd1) >> 1);
       error_seen <= error_seen | response_error;

@@ -15,7 +15,7 @@ module burst_reader #(
 
   input  logic [LANES-1:0]       desc_valid,
   output logic [LANES-1:0]       desc_pop,
-  input  logic [LANES-1:0][23:0] desc_block,
+  input  logic [LANES-1:0][27:0] desc_address,
   input  logic [LANES-1:0][7:0]  desc_bytes,
   input  logic [LANES-1:0][8:0]  written_pointer,
   output logic [LANES-1:0][8:0]  free_pointer,
@@ -85,7 +85,7 @@ module burst_reader #(
   logic command_taken;
 
   assign command_taken = cmd_valid & cmd_ready;
-  assign cmd_address = {desc_block[lane], 8'd0};
+  assign cmd_address = {desc_address[lane], 4'd0};
   assign cmd_beats = (desc_bytes[lane] == 8'd0) ? 5'd16 : 5'((desc_bytes[lane] + 9'd15) >> 4);
 
   always_comb begin

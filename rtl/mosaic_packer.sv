@@ -1,10 +1,10 @@
 // One lane of the mosaic writer packs scaled RGB888 pixels into 32-bit words,
 // four pixels in three words, with every scaled line starting on a new word.
-// Words queue for the window buffer's write port, and every run of up to 64
-// words of a line (one 256-byte block of the frame buffer) leaves a burst
-// descriptor. A pixel that both completes a word and ends its line leaves the
-// line's partial word for the next cycle, so at most one word and one
-// descriptor are made per cycle.
+// Words queue for the window buffer's write port. A line starts on a 16-byte
+// address, and its words up to each 256-byte address boundary and up to its
+// end form one burst, for which a descriptor is queued. A pixel that both
+// completes a word and ends its line leaves the line's partial word for the
+// next cycle, so at most one word and one descriptor are made per cycle.
 module mosaic_packer (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,8 +14,8 @@ module mosaic_packer (
   input  logic [23:0] sp_pixel,
   input  logic        sp_line_end,
   input  logic [10:0] sp_line,
-  input  logic [23:0] sp_wbase,
-  input  logic [15:0] sp_wstride,
+  input  logic [27:0] sp_wbase,
+  input  logic [19:0] sp_wstride,
 
   output logic        word_valid,
   input  logic        word_pop,
@@ -23,7 +23,7 @@ module mosaic_packer (
 
   output logic        desc_valid,
   input  logic        desc_pop,
-  output logic [23:0] desc_block,
+  output logic [27:0] desc_address,
   output logic [7:0]  desc_bytes,
 
   output logic        busy
@@ -48,9 +48,6 @@ module mosaic_packer (
   logic [1:0]  phase;
   logic [23:0] hold;
   logic        in_line;
-  logic [8:0]  line_words;
-  logic [7:0]  line_bytes;
-  logic [23:0] line_block;
   logic        emit;
   logic [31:0] emit_data;
   logic        line_done;
@@ -83,28 +80,61 @@ module mosaic_packer (
   assign emit = flush | (accept & ((phase != 2'd0) | sp_line_end));
   assign line_done = flush | (accept & sp_line_end & ~leave_partial);
 
+  // Position in the frame buffer, in 16-byte units for the line and within
+  // the current 256-byte block for the next word and byte
+  logic [27:0] line_address;
+  logic [5:0]  block_word;
+  logic [7:0]  block_byte;
+  logic [3:0]  blocks_done;
+  logic        line_open;
+  logic [27:0] start_address;
+  logic [27:0] current_address;
+  logic [5:0]  current_word;
+  logic [7:0]  current_byte;
+  logic [3:0]  current_blocks;
+
+  assign line_open = in_line | flush_pending;
+  assign start_address = (sp_line == 11'd0) ? sp_wbase : line_address + 28'(sp_wstride);
+  assign current_address = line_open ? line_address : start_address;
+  assign current_word = line_open ? block_word : {current_address[3:0], 2'd0};
+  assign current_byte = line_open ? block_byte : {current_address[3:0], 4'd0};
+  assign current_blocks = line_open ? blocks_done : 4'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd0;
       in_line <= 1'b0;
       flush_pending <= 1'b0;
-      line_words <= 9'd0;
-      line_bytes <= 8'd0;
-    end else begin
-      if (accept) begin
-        phase <= sp_line_end ? 2'd0 : phase + 2'd1;
-        in_line <= ~sp_line_end;
-        flush_pending <= sp_line_end & leave_partial;
-        line_bytes <= line_bytes + 8'd3;
-      end else if (flush) begin
-        flush_pending <= 1'b0;
-      end
-      if (line_done) begin
-        line_words <= 9'd0;
-        line_bytes <= 8'd0;
-      end else if (emit) begin
-        line_words <= line_words + 9'd1;
-      end
+    end else if (accept) begin
+      phase <= sp_line_end ? 2'd0 : phase + 2'd1;
+      in_line <= ~sp_line_end;
+      flush_pending <= sp_line_end & leave_partial;
+    end else if (flush) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  // A burst closes with the last word before a block boundary or of the line
+  logic        block_end;
+  logic        close;
+  logic [7:0]  burst_first_byte;
+  logic [7:0]  burst_end_byte;
+  logic [7:0]  close_bytes;
+  logic [27:0] close_address;
+
+  assign block_end = (current_word == 6'd63);
+  assign close = emit & (line_done | block_end);
+  assign burst_first_byte = (current_blocks == 4'd0) ? {current_address[3:0], 4'd0} : 8'd0;
+  assign burst_end_byte = !line_done ? 8'd0 : (flush ? block_byte : current_byte + 8'd3);
+  assign close_bytes = burst_end_byte - burst_first_byte;
+  assign close_address = (current_blocks == 4'd0) ? current_address : {line_address[27:4] + 24'(blocks_done), 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (accept || flush) begin
+      line_address <= current_address;
+      block_word <= current_word + 6'(emit);
+      block_byte <= accept ? current_byte + 8'd3 : current_byte;
+      blocks_done <= current_blocks + 4'(emit & block_end);
     end
   end
 
@@ -119,26 +149,6 @@ module mosaic_packer (
       endcase
     end
   end
-
-  // Line address in 256-byte blocks
-  logic [23:0] start_block;
-  logic [23:0] current_block;
-
-  assign start_block = (sp_line == 11'd0) ? sp_wbase : line_block + 24'(sp_wstride);
-  assign current_block = (in_line | flush_pending) ? line_block + 24'(line_words[8:6]) : start_block;
-
-  always_ff @(posedge clk) begin
-    if (accept && !in_line) begin
-      line_block <= start_block;
-    end
-  end
-
-  // Burst close: the 64th word of a block or the last word of the line
-  logic        close;
-  logic [7:0]  close_bytes;
-
-  assign close = emit & (line_done | (line_words[5:0] == 6'd63));
-  assign close_bytes = !line_done ? 8'd0 : (flush ? line_bytes : line_bytes + 8'd3);
 
   // Word queue, two entries
   logic [31:0] word_entry [2];
@@ -171,7 +181,7 @@ module mosaic_packer (
   assign word_data = word_entry[word_read_slot];
 
   // Descriptor queue, two entries
-  logic [31:0] desc_entry [2];
+  logic [35:0] desc_entry [2];
   logic        desc_write_slot;
   logic        desc_read_slot;
 
@@ -193,12 +203,12 @@ module mosaic_packer (
 
   always_ff @(posedge clk) begin
     if (close) begin
-      desc_entry[desc_write_slot] <= {current_block, close_bytes};
+      desc_entry[desc_write_slot] <= {close_address, close_bytes};
     end
   end
 
   assign desc_valid = (desc_count != 2'd0);
-  assign desc_block = desc_entry[desc_read_slot][31:8];
+  assign desc_address = desc_entry[desc_read_slot][35:8];
   assign desc_bytes = desc_entry[desc_read_slot][7:0];
 
   assign busy = word_valid | desc_valid | flush_pending;

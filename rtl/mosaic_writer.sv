@@ -13,8 +13,8 @@ module mosaic_writer #(
   input  logic [DECODER_COUNT-1:0][23:0] sp_pixel,
   input  logic [DECODER_COUNT-1:0]       sp_line_end,
   input  logic [DECODER_COUNT-1:0][10:0] sp_line,
-  input  logic [DECODER_COUNT-1:0][23:0] sp_wbase,
-  input  logic [DECODER_COUNT-1:0][15:0] sp_wstride,
+  input  logic [DECODER_COUNT-1:0][27:0] sp_wbase,
+  input  logic [DECODER_COUNT-1:0][19:0] sp_wstride,
 
   output logic                          cmd_valid,
   input  logic                          cmd_ready,
@@ -41,7 +41,7 @@ module mosaic_writer #(
   logic [DECODER_COUNT-1:0][31:0] word_data;
   logic [DECODER_COUNT-1:0]       desc_valid;
   logic [DECODER_COUNT-1:0]       desc_pop;
-  logic [DECODER_COUNT-1:0][23:0] desc_block;
+  logic [DECODER_COUNT-1:0][27:0] desc_address;
   logic [DECODER_COUNT-1:0][7:0]  desc_bytes;
   logic [DECODER_COUNT-1:0]       packer_busy;
 
@@ -61,7 +61,7 @@ module mosaic_writer #(
       .word_data   (word_data[lane]),
       .desc_valid  (desc_valid[lane]),
       .desc_pop    (desc_pop[lane]),
-      .desc_block  (desc_block[lane]),
+      .desc_address (desc_address[lane]),
       .desc_bytes  (desc_bytes[lane]),
       .busy        (packer_busy[lane])
     );
@@ -141,7 +141,7 @@ module mosaic_writer #(
     .mem_in_reset    (mem_in_reset),
     .desc_valid      (desc_valid),
     .desc_pop        (desc_pop),
-    .desc_block      (desc_block),
+    .desc_address    (desc_address),
     .desc_bytes      (desc_bytes),
     .written_pointer (written_pointer),
     .free_pointer    (free_pointer),

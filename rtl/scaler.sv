@@ -12,16 +12,16 @@ module scaler #(
   input  logic [DECODER_COUNT-1:0]       pix_line_end,
   input  logic [DECODER_COUNT-1:0][10:0] pix_line,
   input  logic [DECODER_COUNT-1:0][1:0]  pic_scale,
-  input  logic [DECODER_COUNT-1:0][23:0] pic_wbase,
-  input  logic [DECODER_COUNT-1:0][15:0] pic_wstride,
+  input  logic [DECODER_COUNT-1:0][27:0] pic_wbase,
+  input  logic [DECODER_COUNT-1:0][19:0] pic_wstride,
 
   output logic [DECODER_COUNT-1:0]       sp_valid,
   input  logic [DECODER_COUNT-1:0]       sp_ready,
   output logic [DECODER_COUNT-1:0][23:0] sp_pixel,
   output logic [DECODER_COUNT-1:0]       sp_line_end,
   output logic [DECODER_COUNT-1:0][10:0] sp_line,
-  output logic [DECODER_COUNT-1:0][23:0] sp_wbase,
-  output logic [DECODER_COUNT-1:0][15:0] sp_wstride,
+  output logic [DECODER_COUNT-1:0][27:0] sp_wbase,
+  output logic [DECODER_COUNT-1:0][19:0] sp_wstride,
 
   output logic                          busy
 );

@@ -14,16 +14,16 @@ module scaler_lane (
   input  logic        pix_line_end,
   input  logic [10:0] pix_line,
   input  logic [1:0]  pic_scale,
-  input  logic [23:0] pic_wbase,
-  input  logic [15:0] pic_wstride,
+  input  logic [27:0] pic_wbase,
+  input  logic [19:0] pic_wstride,
 
   output logic        sp_valid,
   input  logic        sp_ready,
   output logic [23:0] sp_pixel,
   output logic        sp_line_end,
   output logic [10:0] sp_line,
-  output logic [23:0] sp_wbase,
-  output logic [15:0] sp_wstride,
+  output logic [27:0] sp_wbase,
+  output logic [19:0] sp_wstride,
 
   output logic        busy
 );
@@ -35,8 +35,8 @@ module scaler_lane (
     logic        kept;
     logic [9:0]  scaled_line;
     logic        by_four;
-    logic [23:0] wbase;
-    logic [15:0] wstride;
+    logic [27:0] wbase;
+    logic [19:0] wstride;
   } group_t;
 
   // Incoming group

@@ -18,25 +18,36 @@ module axi_write_master_tb;
     forever #8.0 clk_mem = ~clk_mem;
   end
 
-  // Reset synchronizers and flags as at the top level
+  // Reset synchronizers and flags with the specification's edge counts:
+  // internal resets at D + 1 (12 and 6), each side's own view of its pin at
+  // the second edge, the clk_mem flag in clk_core at the fifth edge and the
+  // clk_core flag in clk_mem at the fourth
   logic core_int_n;
+  logic core_seen_n;
   logic mem_int_n;
   logic mem_port_n;
-  logic mem_seen_core_n;
-  logic core_seen_mem_n;
+  logic mem_seen_n;
+  logic mem_flag_n;
+  logic core_flag_n;
   logic core_rst_n;
+  logic core_reset_seen;
+  logic mem_reset_seen;
   logic mem_in_reset;
   logic core_in_reset_mem;
 
   reset_sync #(.DELAY(12)) u_reset_core (.clk(clk_core), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_int_n));
-  reset_sync #(.DELAY(4)) u_reset_mem (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_int_n));
+  reset_sync #(.DELAY(1)) u_seen_core (.clk(clk_core), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_seen_n));
+  reset_sync #(.DELAY(6)) u_reset_mem (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_int_n));
   reset_sync #(.DELAY(0)) u_reset_mem_port (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_port_n));
-  reset_sync #(.DELAY(1)) u_flag_mem_in_core (.clk(clk_core), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_seen_core_n));
-  reset_sync #(.DELAY(1)) u_flag_core_in_mem (.clk(clk_mem), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_seen_mem_n));
+  reset_sync #(.DELAY(1)) u_seen_mem (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_seen_n));
+  reset_sync #(.DELAY(4)) u_flag_mem_in_core (.clk(clk_core), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_flag_n));
+  reset_sync #(.DELAY(3)) u_flag_core_in_mem (.clk(clk_mem), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_flag_n));
 
-  assign core_rst_n = core_int_n & mem_seen_core_n;
-  assign mem_in_reset = ~mem_seen_core_n;
-  assign core_in_reset_mem = ~core_seen_mem_n;
+  assign core_rst_n = core_int_n & mem_flag_n;
+  assign core_reset_seen = ~core_seen_n;
+  assign mem_reset_seen = ~mem_seen_n;
+  assign mem_in_reset = ~mem_flag_n;
+  assign core_in_reset_mem = ~core_flag_n;
 
   // Device under test
   logic         cmd_valid;
@@ -67,6 +78,7 @@ module axi_write_master_tb;
     .scan_en           (1'b0),
     .clk_output        (clk_core),
     .core_rst_n        (core_rst_n),
+    .core_reset_seen   (core_reset_seen),
     .clk_core          (clk_core),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
@@ -82,6 +94,7 @@ module axi_write_master_tb;
     .clk_mem           (clk_mem),
     .mem_rst_n         (mem_int_n),
     .mem_port_rst_n    (mem_port_n),
+    .mem_reset_seen    (mem_reset_seen),
     .core_in_reset_mem (core_in_reset_mem),
     .m_axi_awvalid     (awvalid),
     .m_axi_awready     (awready),
@@ -103,7 +116,8 @@ module axi_write_master_tb;
     return 8'((address * 7) ^ (address >> 8) ^ 8'h5a);
   endfunction
 
-  // Bursts: 256-byte blocks in order, one to sixteen beats, a random tail
+  // Bursts: one per 256-byte block, in order, from a random 16-byte offset
+  // to at most the block's end, with a random tail
   localparam int BURSTS = 600;
 
   int unsigned burst_address [BURSTS];
@@ -116,8 +130,10 @@ module axi_write_master_tb;
 
   initial begin
     for (int i = 0; i < BURSTS; i++) begin
-      burst_address[i] = 32'h8000_0000 + 256 * i;
-      burst_beats[i] = 1 + ($urandom % 16);
+      int offset;
+      offset = ($urandom % 3 == 0) ? int'($urandom % 16) : 0;
+      burst_address[i] = 32'h8000_0000 + 256 * i + 16 * offset;
+      burst_beats[i] = 1 + int'($urandom % (16 - offset));
       burst_tail[i] = 1 + ($urandom % 16);
       burst_response[i] = (i == 40) ? 2'b10 : (i == 120) ? 2'b11 : 2'(($urandom % 2) != 0);
     end
@@ -135,9 +151,11 @@ module axi_write_master_tb;
   int  command_percent = 60;
   int  data_percent = 70;
   int  pushed = 0;
+  int  since_reset = 0;
 
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
+      since_reset = 0;
       if (command_in) begin
         next_burst++;
       end
@@ -150,9 +168,20 @@ module axi_write_master_tb;
         errors++;
       end
     end else begin
+      // The writer keeps its valids up, and the master must refuse them
+      if (core_reset_seen && (cmd_ready || wd_ready || u_dut.u_command_fifo.write_accept
+                              || u_dut.u_beat_fifo.write_accept)) begin
+        $display("ERROR burst FIFO push after clk_core saw its reset at %0t", $time);
+        errors++;
+      end
+      since_reset++;
       if (cmd_valid && cmd_ready) begin
         command_in = 1'b1;
         pushed++;
+      end
+      if (since_reset == 3 && !command_in && next_burst < limit) begin
+        $display("ERROR command offered from the first cycle after reset not taken by the second at %0t", $time);
+        errors++;
       end
       if (wd_valid && wd_ready) begin
         beat++;
@@ -163,11 +192,13 @@ module axi_write_master_tb;
         end
       end
 
-      cmd_valid <= !command_in && next_burst < limit && ($urandom % 100) < command_percent;
+      // Both valids stay up once the reset is seen, to show that nothing enters
+      cmd_valid <= core_reset_seen || (!command_in && next_burst < limit
+                                       && (since_reset < 3 || ($urandom % 100) < command_percent));
       cmd_address <= burst_address[next_burst];
       cmd_beats <= 5'(burst_beats[next_burst]);
 
-      wd_valid <= command_in && ($urandom % 100) < data_percent;
+      wd_valid <= core_reset_seen || (command_in && ($urandom % 100) < data_percent);
       wd_last <= (beat == burst_beats[next_burst] - 1);
       wd_strobe <= (beat == burst_beats[next_burst] - 1) ? 16'((32'd1 << burst_tail[next_burst]) - 1) : 16'hffff;
       for (int i = 0; i < 16; i++) begin
@@ -237,7 +268,7 @@ module axi_write_master_tb;
         item.address = awaddr;
         item.length = int'(awlen);
         index = burst_of(awaddr);
-        if (awaddr[7:0] != 8'd0 || awlen > 8'd15 || index < 0 || index >= BURSTS
+        if (awaddr != burst_address[index] || int'(awaddr[7:4]) + int'(awlen) > 15 || index < 0 || index >= BURSTS
             || awlen != 8'(burst_beats[index] - 1)) begin
           $display("ERROR AW at %h with length %0d at %0t", awaddr, awlen, $time);
           errors++;
@@ -320,6 +351,12 @@ module axi_write_master_tb;
       last_wlast = wlast;
     end
 
+    // A side that has seen its own reset pin moves no FIFO pointer
+    if (mem_reset_seen && (u_dut.u_command_fifo.read_accept || u_dut.u_beat_fifo.read_accept)) begin
+      $display("ERROR burst FIFO read after clk_mem saw its reset at %0t", $time);
+      errors++;
+    end
+
     // No transfer while the logic behind the port is in reset
     if (!mem_port_n && (awvalid || wvalid || bready)) begin
       $display("ERROR AXI valid or ready during the port reset at %0t", $time);
@@ -367,7 +404,7 @@ module axi_write_master_tb;
     int tries;
     int after_reset;
 
-    aw_percent = 90;
+    aw_percent = address_only ? 20 : 90;
     w_percent = address_only ? 60 : 15;
     b_delay = address_only ? 1 : 60;
     command_percent = address_only ? 2 : 60;
@@ -398,6 +435,7 @@ module axi_write_master_tb;
     wait_core(16);
     @(negedge clk_core);
     rst_core_n = 1'b1;
+    aw_percent = 50;
     w_percent = 60;
     b_delay = 30;
     command_percent = 60;

@@ -18,8 +18,8 @@ module mosaic_writer_tb;
   logic [LANES-1:0][23:0] sp_pixel;
   logic [LANES-1:0]       sp_line_end;
   logic [LANES-1:0][10:0] sp_line;
-  logic [LANES-1:0][23:0] sp_wbase;
-  logic [LANES-1:0][15:0] sp_wstride;
+  logic [LANES-1:0][27:0] sp_wbase;
+  logic [LANES-1:0][19:0] sp_wstride;
   logic                   cmd_valid;
   logic                   cmd_ready;
   logic [31:0]            cmd_address;
@@ -59,7 +59,7 @@ module mosaic_writer_tb;
   );
 
   // Vectors from the reference model
-  logic [75:0]  pixel_table [LANES * PIXEL_MAX];
+  logic [83:0]  pixel_table [LANES * PIXEL_MAX];
   logic [52:0]  burst_table [LANES * BURST_MAX];
   logic [39:0]  byte_table [BYTE_MAX];
   logic [31:0]  count_table [5];
@@ -88,14 +88,14 @@ module mosaic_writer_tb;
         end
         if (!sp_valid[lane] || sp_ready[lane]) begin
           if (next_pixel[lane] < pixel_count[lane] && ($urandom % 100) < input_percent) begin
-            logic [75:0] item;
+            logic [83:0] item;
             item = pixel_table[lane * PIXEL_MAX + next_pixel[lane]];
             sp_valid[lane] <= 1'b1;
             sp_pixel[lane] <= item[23:0];
             sp_line_end[lane] <= item[24];
             sp_line[lane] <= item[35:25];
-            sp_wbase[lane] <= item[59:36];
-            sp_wstride[lane] <= item[75:60];
+            sp_wbase[lane] <= item[63:36];
+            sp_wstride[lane] <= item[83:64];
           end else begin
             sp_valid[lane] <= 1'b0;
           end

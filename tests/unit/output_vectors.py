@@ -4,8 +4,9 @@
 Usage: output_vectors.py FOLDER [SEED]
 
 Each lane gets several windows with scaled widths that are not multiples of
-four, each at its own base address, so the expected bursts and bytes of the
-two lanes never overlap.
+four, at 16-byte aligned bases with every offset within a 256-byte block.
+The windows of one lane follow each other and the two lanes use separate
+regions, so no two windows share a byte.
 """
 
 import pathlib
@@ -23,7 +24,7 @@ SCALED_WIDTHS = (1, 2, 3, 5, 6, 7, 21, 63, 85, 86, 87, 171, 256, 341, 427, 638, 
 
 
 def windows(rng, lane):
-    base = 0x01000000 * (lane + 1)
+    base = 0x01000000 * (lane + 1) + 16 * int(rng.integers(0, 16))
     order = list(SCALED_WIDTHS)
     rng.shuffle(order)
     for scaled_width in order:
@@ -34,9 +35,9 @@ def windows(rng, lane):
         decoded = rng.integers(0, 256, (height, width, 3), dtype=np.uint8)
         scaled = model.scale(decoded, h, v)
         line_bytes = 3 * scaled.shape[1]
-        stride = (line_bytes + 255) // 256 * 256 + 256 * int(rng.integers(0, 3))
+        stride = (line_bytes + 15) // 16 * 16 + 16 * int(rng.integers(0, 20))
         yield scaled, base, stride
-        base += stride * scaled.shape[0] + 0x10000
+        base += stride * scaled.shape[0] + 16 * int(rng.integers(1, 40))
 
 
 def main():
@@ -55,11 +56,11 @@ def main():
                 for k, pixel in enumerate(line):
                     value = int(pixel[0]) | int(pixel[1]) << 8 | int(pixel[2]) << 16
                     last = int(k == len(line) - 1)
-                    pixels.append((stride >> 8) << 60 | (base >> 8) << 36 | n << 25 | last << 24 | value)
+                    pixels.append((stride >> 4) << 64 | (base >> 4) << 36 | n << 25 | last << 24 | value)
             for address, beats, strobes in model.line_bursts(scaled, base, stride):
                 bursts.append(address << 21 | beats << 16 | strobes)
             writes.update(model.frame_writes(scaled, base, stride))
-        (folder / f"pixels_{lane}.hex").write_text("".join(f"{p:019x}\n" for p in pixels))
+        (folder / f"pixels_{lane}.hex").write_text("".join(f"{p:021x}\n" for p in pixels))
         (folder / f"bursts_{lane}.hex").write_text("".join(f"{b:014x}\n" for b in bursts))
         counts += [len(pixels), len(bursts)]
 

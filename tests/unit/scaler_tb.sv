@@ -16,15 +16,15 @@ module scaler_tb;
   logic [LANES-1:0]       pix_line_end;
   logic [LANES-1:0][10:0] pix_line;
   logic [LANES-1:0][1:0]  pic_scale;
-  logic [LANES-1:0][23:0] pic_wbase;
-  logic [LANES-1:0][15:0] pic_wstride;
+  logic [LANES-1:0][27:0] pic_wbase;
+  logic [LANES-1:0][19:0] pic_wstride;
   logic [LANES-1:0]       sp_valid;
   logic [LANES-1:0]       sp_ready;
   logic [LANES-1:0][23:0] sp_pixel;
   logic [LANES-1:0]       sp_line_end;
   logic [LANES-1:0][10:0] sp_line;
-  logic [LANES-1:0][23:0] sp_wbase;
-  logic [LANES-1:0][15:0] sp_wstride;
+  logic [LANES-1:0][27:0] sp_wbase;
+  logic [LANES-1:0][19:0] sp_wstride;
   logic                   busy;
 
   scaler #(.DECODER_COUNT(LANES)) u_dut (
@@ -55,16 +55,16 @@ module scaler_tb;
     logic        line_end;
     logic [10:0] line;
     logic [1:0]  scale;
-    logic [23:0] wbase;
-    logic [15:0] wstride;
+    logic [27:0] wbase;
+    logic [19:0] wstride;
   } group_t;
 
   typedef struct packed {
     logic [23:0] pixel;
     logic        line_end;
     logic [10:0] line;
-    logic [23:0] wbase;
-    logic [15:0] wstride;
+    logic [27:0] wbase;
+    logic [19:0] wstride;
   } scaled_t;
 
   group_t  stimulus [LANES][$];
@@ -77,14 +77,14 @@ module scaler_tb;
   // Reference scaler
   task automatic add_picture(input int lane, input int width, input int height, input int h, input int v);
     logic [23:0] pixels [];
-    logic [23:0] wbase;
-    logic [15:0] wstride;
+    logic [27:0] wbase;
+    logic [19:0] wstride;
     logic [1:0]  scale;
     int          groups;
     int          scaled_width;
 
-    wbase = 24'($urandom);
-    wstride = 16'($urandom);
+    wbase = 28'($urandom);
+    wstride = 20'($urandom);
     scale = {v == 4, h == 4};
     groups = (width + 2) / 3;
     scaled_width = width / h;
