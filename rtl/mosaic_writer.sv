@@ -47,23 +47,23 @@ module mosaic_writer #(
 
   for (genvar lane = 0; lane < DECODER_COUNT; lane++) begin : g_lane
     mosaic_packer u_packer (
-      .clk         (clk_output),
-      .rst_n       (rst_n),
-      .sp_valid    (sp_valid[lane]),
-      .sp_ready    (sp_ready[lane]),
-      .sp_pixel    (sp_pixel[lane]),
-      .sp_line_end (sp_line_end[lane]),
-      .sp_line     (sp_line[lane]),
-      .sp_wbase    (sp_wbase[lane]),
-      .sp_wstride  (sp_wstride[lane]),
-      .word_valid  (word_valid[lane]),
-      .word_pop    (word_pop[lane]),
-      .word_data   (word_data[lane]),
-      .desc_valid  (desc_valid[lane]),
-      .desc_pop    (desc_pop[lane]),
+      .clk          (clk_output),
+      .rst_n        (rst_n),
+      .sp_valid     (sp_valid[lane]),
+      .sp_ready     (sp_ready[lane]),
+      .sp_pixel     (sp_pixel[lane]),
+      .sp_line_end  (sp_line_end[lane]),
+      .sp_line      (sp_line[lane]),
+      .sp_wbase     (sp_wbase[lane]),
+      .sp_wstride   (sp_wstride[lane]),
+      .word_valid   (word_valid[lane]),
+      .word_pop     (word_pop[lane]),
+      .word_data    (word_data[lane]),
+      .desc_valid   (desc_valid[lane]),
+      .desc_pop     (desc_pop[lane]),
       .desc_address (desc_address[lane]),
-      .desc_bytes  (desc_bytes[lane]),
-      .busy        (packer_busy[lane])
+      .desc_bytes   (desc_bytes[lane]),
+      .busy         (packer_busy[lane])
     );
   end
 

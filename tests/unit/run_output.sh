@@ -4,7 +4,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build_root=${BUILD_DIR:-/var/cache/dscd-build/output}
-names=${*:-"scaler mosaic_writer axi_write_master"}
+names=${*:-"scaler mosaic_writer output_rate axi_write_master"}
 
 models="tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 wrappers="rtl/sync_cell.sv rtl/clock_gate.sv rtl/sram_512x32.sv rtl/async_fifo.sv"
@@ -17,6 +17,7 @@ for name in $names; do
   case $name in
     scaler)           sources="rtl/scaler_lane.sv rtl/scaler.sv"; runs="+seed=1 +seed=2" ;;
     mosaic_writer)    sources="$models rtl/sram_512x32.sv $writer"; runs="+seed=1 +mem_reset" ;;
+    output_rate)      sources="$models rtl/sram_512x32.sv rtl/scaler_lane.sv rtl/scaler.sv $writer"; runs="+seed=1" ;;
     axi_write_master) sources="$wrappers rtl/reset_sync.sv $models rtl/axi_write_master.sv"; runs="+mem_phase=3.1 +mem_phase=11.7" ;;
     *) echo "unknown unit $name" >&2; exit 2 ;;
   esac
