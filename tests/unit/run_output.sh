@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build_root=${BUILD_DIR:-/var/cache/dscd-build/output}
+build_root=${BUILD_DIR:-$root/build/unit}
 names=${*:-"scaler mosaic_writer output_rate axi_write_master"}
 
 models="tb/models/sky130_fd_sc_hd__sdlclkp_4.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
