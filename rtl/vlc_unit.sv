@@ -1,5 +1,5 @@
-// One substream's funnel shifter and unit parser. The funnel is a 96-bit
-// register whose top bit is the next bit of the substream, refilled a word at
+// One substream's funnel shifter and unit parser. The funnel is a register
+// whose top bit is the next bit of the substream, refilled a word at
 // a time behind its valid bits and shifted left by the unit length when the
 // group steps. The unit is parsed speculatively for every prefix length, and
 // the one-hot prefix match picks the length, size and residual field, so the
@@ -30,19 +30,21 @@ module vlc_unit #(
 
   localparam int PREFIX_MAX = (LANE == 0) ? 18 : 20;
   localparam int LARGEST_UNIT = 51;
-  localparam int REFILL_LIMIT = 64;
+  localparam int WINDOW_BITS = 96;
+  localparam int REFILL_LIMIT = WINDOW_BITS - 32;
+  localparam int TOP = WINDOW_BITS - 1;
 
-  logic [95:0] window;
+  logic [TOP:0] window;
   logic [6:0]  count;
   logic [3:0]  predicted;
 
   // Refill behind the valid bits
-  logic [95:0] placed;
-  logic [95:0] window_filled;
+  logic [TOP:0] placed;
+  logic [TOP:0] window_filled;
   logic [7:0]  count_filled;
 
   assign word_take = word_valid && (count <= 7'(REFILL_LIMIT));
-  assign placed = {word_data, 64'b0} >> count;
+  assign placed = {word_data, (WINDOW_BITS - 32)'(0)} >> count;
   assign window_filled = word_take ? (window | placed) : window;
   assign count_filled = {1'b0, count} + (word_take ? 8'd32 : 8'd0);
 
@@ -95,25 +97,25 @@ module vlc_unit #(
 
   generate
     if (LANE == 0) begin : g_luma
-      assign mode_mmap = ~window[95];
-      assign mode_bp = window[95] & ~window[94];
-      assign mode_ich = window[95] & window[94];
-      assign match_near = prefix_match(window[94 -: PREFIX_MAX + 1]);
-      assign match_far = prefix_match(window[90 -: PREFIX_MAX + 1]);
-      assign index = window[93:89];
+      assign mode_mmap = ~window[TOP];
+      assign mode_bp = window[TOP] & ~window[TOP-1];
+      assign mode_ich = window[TOP] & window[TOP-1];
+      assign match_near = prefix_match(window[TOP-1 -: PREFIX_MAX + 1]);
+      assign match_far = prefix_match(window[TOP-5 -: PREFIX_MAX + 1]);
+      assign index = window[TOP-2 -: 5];
     end else begin : g_chroma
       assign mode_mmap = ~ich_in;
       assign mode_bp = 1'b0;
       assign mode_ich = ich_in;
-      assign match_near = prefix_match(window[95 -: PREFIX_MAX + 1]);
+      assign match_near = prefix_match(window[TOP -: PREFIX_MAX + 1]);
       assign match_far = '0;
-      assign index = window[95:91];
+      assign index = window[TOP -: 5];
     end
   endgenerate
 
   assign ich_out = mode_ich;
   assign bp_out = mode_bp;
-  assign bp_vector = window[93:91];
+  assign bp_vector = window[TOP-2 -: 3];
 
   // The near offset is 1 after the luma MMAP code, 0 in chroma; far is 5
   localparam int NEAR = (LANE == 0) ? 1 : 0;
@@ -140,10 +142,10 @@ module vlc_unit #(
     end
   end
 
-  logic [95:0] window_aligned;
+  logic [TOP:0] window_aligned;
 
   assign window_aligned = window << field_offset;
-  assign field = window_aligned[95 -: FIELD_BITS];
+  assign field = window_aligned[TOP -: FIELD_BITS];
 
   // Consume
   logic [5:0] consumed;
