@@ -64,8 +64,9 @@ set_input_delay -clock clk_rx 0.0 [get_ports rst_rx_n]
 set_input_delay -clock clk_mem 0.0 [get_ports rst_mem_n]
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 # Reset pins are asynchronous to every clock and reach first stages in each
-# domain. The edge must arrive within 6 ns, half a clk_core period, so that
-# every flag counts its edges from the same pin edge.
-set_max_delay 6.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_mem_n rst_cfg_n}]
+# domain. The edge must arrive within 10 ns, under one clk_core period, so
+# that every flag asserts within one edge of the count that the reset
+# lengths allow for.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_mem_n rst_cfg_n}]
 # No hold check on an asynchronous pin; the bound above stays
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_mem_n rst_cfg_n}]

@@ -35,5 +35,5 @@ export SCAN_ENABLE_FANOUT = 24
 # Placement, and the registers of the decoders' one-cycle loops for its report
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 7
-export LOOP_RECONSTRUCTION = *u_reconstruction*
+export LOOP_RECONSTRUCTION = *u_recon_*
 export LOOP_RATE_CONTROL = *u_rate_control*

@@ -43,9 +43,11 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 foreach loop {LOOP_RECONSTRUCTION LOOP_RATE_CONTROL} {
-    set loop_flops [get_cells -quiet $::env($loop)]
-    if {[llength $loop_flops]} {
-        report_checks -path_delay max -from $loop_flops -to $loop_flops -fields {fanout cap slew}
+    set launch [get_pins -quiet $::env($loop)/CLK]
+    set capture [get_pins -quiet $::env($loop)/D]
+    if {[llength $launch] && [llength $capture]} {
+        puts "Loop $loop"
+        report_checks -path_delay max -from $launch -to $capture -fields {fanout cap slew}
     }
 }
 report_design_area

@@ -1,0 +1,364 @@
+#!/usr/bin/env python3
+"""Holds a placed layout and the flow's settings to the floorplan and scan targets.
+
+Usage: check_floorplan.py PLACED.def FLOORPLAN.def
+Reads flow/config.mk, constraints/common.sdc and the cell and memory LEFs.
+"""
+import os
+import re
+import sys
+from collections import defaultdict
+
+MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
+DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+              "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+PLANNED_ORIENT = {"line_store_0": "MX", "line_store_1": "R0",
+                  "rate_buffer_0": "R0", "rate_buffer_1": "MX", "window_buffer": "R0"}
+SCAN_TWIN = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+_\d+$")
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def settings():
+    values = {}
+    for line in open("flow/config.mk"):
+        match = re.match(r"export\s+(\w+)\s*=\s*(.*)", line)
+        if match:
+            values[match.group(1)] = match.group(2).strip()
+    return values
+
+
+def read_lef(path, cells):
+    name = None
+    pin = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            name = words[1]
+            cells[name] = {"size": (0.0, 0.0), "outputs": set(), "site": None}
+        elif name and words[0] == "SIZE":
+            cells[name]["size"] = (float(words[1]), float(words[3]))
+        elif name and words[0] == "PIN":
+            pin = words[1]
+        elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+            cells[name]["outputs"].add(pin)
+        elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}}
+    section = None
+    statement = ""
+    for line in open(path):
+        stripped = line.strip()
+        if stripped.startswith("DIEAREA"):
+            numbers = [int(n) for n in re.findall(r"-?\d+", stripped)]
+            design["die"] = numbers
+        elif stripped.startswith("UNITS DISTANCE MICRONS"):
+            design["dbu"] = int(stripped.split()[3])
+        elif stripped.startswith("ROW "):
+            words = stripped.split()
+            design["rows"].append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
+        elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS)\s+\d+", stripped):
+            section = stripped.split()[0]
+        elif stripped.startswith("END "):
+            section = None
+        elif section:
+            statement += " " + stripped
+            if stripped.endswith(";"):
+                parse_statement(design, section, statement.strip())
+                statement = ""
+    return design
+
+
+def parse_statement(design, section, text):
+    if section == "COMPONENTS":
+        match = re.match(r"- (\S+) (\S+)(.*);", text)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        location = (int(placed.group(2)), int(placed.group(3)), placed.group(4)) if placed else None
+        design["components"][match.group(1)] = (match.group(2), location)
+    elif section == "PINS":
+        name = re.match(r"- (\S+)", text).group(1)
+        placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
+        layer = re.search(r"\+ LAYER (\S+)", text)
+        direction = re.search(r"\+ DIRECTION (\S+)", text)
+        design["pins"][name] = ((int(placed.group(2)), int(placed.group(3))) if placed else None,
+                                layer.group(1) if layer else None)
+        design.setdefault("inputs", set())
+        if direction and direction.group(1) == "INPUT":
+            design["inputs"].add(name)
+    elif section == "BLOCKAGES":
+        box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if box and "PLACEMENT" in text:
+            design["blockages"].append(tuple(int(n) for n in box.groups()))
+    elif section == "NETS":
+        name = re.match(r"- (\S+)", text).group(1)
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+
+
+def role(name):
+    match = re.search(r"g_decoder\\?\[(\d+)\\?\]\.u_slice_decoder\.u_line_store_(y|co|cg)\.", name)
+    if match:
+        return f"line_store_{match.group(1)}", match.group(2)
+    match = re.search(r"g_decoder\\?\[(\d+)\\?\]\.u_rate_buffer\.", name)
+    if match:
+        return f"rate_buffer_{match.group(1)}", None
+    if re.search(r"u_mosaic_writer\.u_window_buffer\.", name):
+        return "window_buffer", None
+    return None, None
+
+
+def check_utilization(floorplan, cells, config):
+    dbu = floorplan["dbu"]
+    area = 0.0
+    for master, _ in floorplan["components"].values():
+        width, height = cells[master]["size"]
+        area += width * height
+    core_x0 = min(row[0] for row in floorplan["rows"])
+    core_y0 = min(row[1] for row in floorplan["rows"])
+    core_x1 = max(row[0] + row[2] for row in floorplan["rows"])
+    core_y1 = max(row[1] for row in floorplan["rows"]) + 2720
+    core = (core_x1 - core_x0) * (core_y1 - core_y0) / dbu / dbu
+    utilization = 100.0 * area / core
+    target = float(config["UTILIZATION"])
+    print(f"utilization at the floorplan {utilization:.2f}% (target {target:.0f}%)")
+    if abs(utilization - target) > 0.5:
+        fail(f"utilization {utilization:.2f}% is not the {target:.0f}% of the floorplan")
+    die = floorplan["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    print(f"outline {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {aspect:.3f}:1")
+    if abs(aspect - float(config["ASPECT"])) > 0.01:
+        fail(f"outline aspect {aspect:.3f} is not {config['ASPECT']}:1")
+    return (core_x0, core_y0, core_x1, core_y1)
+
+
+def check_macros(placed, cells, config, core):
+    dbu = placed["dbu"]
+    edge = float(config["MACRO_EDGE_CHANNEL"]) * dbu
+    channel = float(config["MACRO_CHANNEL"]) * dbu
+    min_row = float(config["MIN_ROW_WIDTH"]) * dbu
+    boxes = []
+    for name, (master, location) in placed["components"].items():
+        if master != MACRO:
+            continue
+        kind, lane = role(name)
+        if kind is None:
+            fail(f"macro {name} has no planned place")
+            continue
+        x, y, orient = location
+        width, height = (round(v * dbu) for v in cells[MACRO]["size"])
+        if DEF_ORIENT[orient] in ("R90", "R270", "MX90", "MY90"):
+            width, height = height, width
+        box = (x, y, x + width, y + height)
+        boxes.append((name, box))
+        if DEF_ORIENT[orient] != PLANNED_ORIENT[kind]:
+            fail(f"{name} is {DEF_ORIENT[orient]}, planned {PLANNED_ORIENT[kind]}")
+        if x % 5 or y % 5:
+            fail(f"{name} is off the manufacturing grid")
+        middle_y = (core[1] + core[3]) / 2
+        if kind == "line_store_0" and box[1] < middle_y:
+            fail(f"{name} is not in the north half")
+        if kind == "line_store_1" and box[3] > middle_y:
+            fail(f"{name} is not in the south half")
+        if kind in ("rate_buffer_0", "rate_buffer_1") and box[0] > (core[0] + core[2]) / 2:
+            fail(f"{name} is not at the west end")
+        if kind == "window_buffer" and box[2] < (core[0] + core[2]) / 2:
+            fail(f"{name} is not at the east end")
+        for gap, side in ((box[0] - core[0], "west"), (core[2] - box[2], "east"),
+                          (box[1] - core[1], "south"), (core[3] - box[3], "north")):
+            if gap < edge:
+                fail(f"{name} is {gap / dbu:.1f} um from the {side} core edge, under {edge / dbu:.0f}")
+    south_gap = None
+    for index, (name, box) in enumerate(boxes):
+        for other_name, other in boxes[index + 1:]:
+            x_gap = max(other[0] - box[2], box[0] - other[2])
+            y_gap = max(other[1] - box[3], box[1] - other[3])
+            if x_gap < 0 and y_gap < 0:
+                fail(f"{name} overlaps {other_name}")
+            elif max(x_gap, y_gap) < channel:
+                fail(f"{name} and {other_name} are {max(x_gap, y_gap) / dbu:.1f} um apart, under {channel / dbu:.0f}")
+            elif max(x_gap, y_gap) <= 2 * channel:
+                gap_box = (max(box[0], other[0]) if y_gap >= 0 else min(box[2], other[2]),
+                           max(box[1], other[1]) if x_gap >= 0 else min(box[3], other[3]))
+                if not any(b[0] <= gap_box[0] <= b[2] and b[1] <= gap_box[1] <= b[3] for b in placed["blockages"]):
+                    fail(f"no placement blockage in the channel between {name} and {other_name}")
+    south = sorted(box for name, box in boxes if role(name)[0] == "line_store_1")
+    middle_x = (core[0] + core[2]) / 2
+    for left, right in zip(south, south[1:]):
+        if left[2] < middle_x < right[0]:
+            south_gap = right[0] - left[2]
+    if south_gap is None:
+        fail("the south row has no gap over the middle of the edge")
+    else:
+        print(f"south clock gap {south_gap / dbu:.1f} um")
+    narrow = [row for row in placed["rows"] if row[2] < min_row]
+    if narrow:
+        fail(f"{len(narrow)} rows narrower than {min_row / dbu:.0f} um, the first at "
+             f"({narrow[0][0] / dbu:.2f}, {narrow[0][1] / dbu:.2f})")
+    print(f"{len(boxes)} macros checked")
+
+
+def check_pins(placed, config):
+    dbu = placed["dbu"]
+    die = placed["die"]
+    sides = [("s_axis_", "west"), ("m_axi_", "east"), ("ring_", "south"), ("rst_", "south"),
+             ("scan_", "south"), ("clk_", "south")]
+    allowed_layers = {"met2", "met3"}
+    for name, (location, layer) in placed["pins"].items():
+        if name in ("VPWR", "VGND"):
+            continue
+        if location is None:
+            fail(f"pin {name} is not placed")
+            continue
+        x, y = location
+        side = ("west" if x <= die[0] + 1000 else "east" if x >= die[2] - 1000 else
+                "south" if y <= die[1] + 1000 else "north" if y >= die[3] - 1000 else "inside")
+        planned = next((edge for prefix, edge in sides if name.startswith(prefix)), None)
+        if planned is None:
+            fail(f"pin {name} has no planned edge")
+        elif side != planned:
+            fail(f"pin {name} is on the {side} edge, planned {planned}")
+        if layer not in allowed_layers:
+            fail(f"pin {name} is on {layer}")
+    clock = placed["pins"]["clk_core"][0]
+    offset = abs(clock[0] - (die[0] + die[2]) / 2) / dbu
+    print(f"clk_core is {offset:.1f} um from the middle of the south edge")
+    if offset > float(config["MACRO_CHANNEL"]):
+        fail("clk_core is not at the middle of the south edge")
+
+
+def check_layers(config):
+    if config["SIGNAL_LAYERS"] != "met1-met4":
+        fail(f"signal layers are {config['SIGNAL_LAYERS']}, not met1-met4")
+    pdn = open("flow/pdn.tcl").read()
+    strap_layers = set(re.findall(r"add_pdn_stripe .*-layer (met\d)", pdn))
+    if strap_layers != {"met1", "met4", "met5"}:
+        fail(f"grid straps on {sorted(strap_layers)}, not met4 and met5 over the met1 rails")
+    if "-pins met5" not in pdn:
+        fail("the grid's block pins are not on met5")
+
+
+def check_scan(placed, cells, config):
+    components = placed["components"]
+    pin_net = {}
+    for net, connections in placed["nets"].items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+    drivers = {}
+    for net, connections in placed["nets"].items():
+        for component, pin in connections:
+            if component == "PIN":
+                if pin in placed["inputs"]:
+                    drivers[net] = ("PIN", pin)
+            elif pin in cells[components[component][0]]["outputs"]:
+                drivers[net] = (component, pin)
+
+    def clock_root(net):
+        for _ in range(64):
+            component, pin = drivers.get(net, (None, None))
+            if component == "PIN":
+                return pin
+            if component is None:
+                return None
+            master = components[component][0]
+            if "dlclkp" in master:
+                net = pin_net.get((component, "CLK"))
+            elif re.search(r"__(clk)?(buf|inv|dlygate)", master):
+                net = pin_net.get((component, "A"))
+            else:
+                return None
+        return None
+
+    flops = [name for name, (master, _) in components.items() if SCAN_TWIN.search(master)]
+    plain = [name for name, (master, _) in components.items()
+             if re.search(r"__(e)?df\w+_\d+$", master)]
+    if plain:
+        fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+    domains = {name: clock_root(pin_net.get((name, "CLK"))) for name in flops}
+    chain_clocks = re.search(r"set scan_chain_clocks \{([^}]*)\}", open("constraints/common.sdc").read()).group(1).split()
+    if chain_clocks != config["SCAN_CHAINS"].split():
+        fail("the chain clocks of the constraints and of flow/config.mk differ")
+    repeater = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)\w*_\d+$")
+
+    def reached(net, inverted=False, depth=0):
+        """Scan flops (by their SCD) and ports that this net reaches through buffers and inverters."""
+        flops_found, ports_found = [], []
+        for component, pin in placed["nets"].get(net, []):
+            if component == "PIN":
+                ports_found.append((pin, inverted))
+            elif pin == "SCD" and component in domains:
+                flops_found.append((component, inverted))
+            elif pin == "A" and repeater.search(components[component][0]) and depth < 32:
+                master = components[component][0]
+                output = "Y" if "inv" in master else "X"
+                more_flops, more_ports = reached(pin_net.get((component, output)), inverted ^ (output == "Y"), depth + 1)
+                flops_found += more_flops
+                ports_found += more_ports
+        return flops_found, ports_found
+
+    seen = set()
+    for chain, clock in enumerate(chain_clocks):
+        net = pin_net.get(("PIN", f"scan_in[{chain}]"))
+        length = 0
+        last = None
+        while True:
+            next_flops, ports_found = reached(net)
+            if len(next_flops) != 1:
+                break
+            flop, inverted = next_flops[0]
+            if inverted:
+                fail(f"chain {chain} inverts into {flop}")
+            if flop in seen:
+                fail(f"chain {chain} loops at {flop}")
+                break
+            seen.add(flop)
+            if domains[flop] != clock:
+                fail(f"chain {chain} on {clock} holds {flop} of {domains[flop]}")
+            length += 1
+            last = flop
+            net = pin_net.get((flop, "Q"))
+        if len(next_flops) > 1:
+            fail(f"chain {chain} forks after {last}")
+        if (f"scan_out[{chain}]", False) not in ports_found:
+            fail(f"chain {chain} does not reach scan_out[{chain}]")
+        if last is not None and re.search(r"stage1|samples\\?\[0\\?\]", last):
+            fail(f"chain {chain} ends on a synchronizer's first stage {last}")
+        print(f"chain {chain} on {clock}: {length} flops")
+    missing = [name for name in flops if name not in seen]
+    if missing:
+        fail(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
+    scan_enable = placed["nets"].get(pin_net.get(("PIN", "scan_en")), [])
+    if len(scan_enable) - 1 > int(config["SCAN_ENABLE_FANOUT"]):
+        fail(f"scan_en drives {len(scan_enable) - 1} pins without a buffer tree")
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    config = settings()
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
+    cells = {}
+    read_lef(os.path.join(kit, "sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"), cells)
+    read_lef(os.path.join(kit, "sky130_sram_macros/lef", MACRO + ".lef"), cells)
+    placed = read_def(sys.argv[1])
+    floorplan = read_def(sys.argv[2])
+    core = check_utilization(floorplan, cells, config)
+    check_macros(placed, cells, config, core)
+    check_pins(placed, config)
+    check_layers(config)
+    check_scan(placed, cells, config)
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        sys.exit(1)
+    print("check_floorplan: floorplan, pins, layers and scan chains hold")
+
+
+if __name__ == "__main__":
+    main()
