@@ -38,7 +38,6 @@ if {$count_units} {
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/$::env(TOP).v
-write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 report_results
 report_cell_usage -flat
 report_checks -path_count 5

@@ -25,18 +25,26 @@ define layout_log_check
 	if grep -E 'STA-0366|STA-0367|STA-0368|STA-0473|STA-0391' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-# Equivalence of the netlist against the RTL. The checker refuses links and
-# inputs in its own folder, so it runs in the real build folder with the
-# inputs one level below.
+# Equivalence of the placed netlist against the RTL, in functional mode
+# (scan_en held low, scan_out taken off both sides). The checker refuses
+# links and inputs in its own folder, so it runs in the real build folder
+# with the inputs one level below.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 define equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/$(TOP).v $(EQUIV_DIR)/in/
+	$(SYNTH_TOOL) ref --top $(TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	python3 tools/functional_netlist.py $(FLOW_DIR)/place.v scan_out > $(EQUIV_DIR)/in/$(TOP).v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's#@SRAM_LIB@#$(realpath $(SRAM_LIB))#' -e 's#@CELL_LIB@#$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib#' \
-	    -e 's#@THREADS@#$(THREADS)#' tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+	sed -e 's#@SRAM_LIB@#$(realpath $(SRAM_LIB))#' -e 's#@CELL_LIB@#$(CELL_LIB)#' -e 's#@THREADS@#$(THREADS)#' \
+	    tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -i "verdict" run.log; exit $$status
 endef
+
+.PHONY: eqcheck
+eqcheck: equivalence
 
 # Picture of a layout from its DEF
 define picture
