@@ -74,29 +74,29 @@ module inverse_transform (
     end
   end
 
-  localparam int FIELDS = 72 + 3 + 1 + 1 + 11;
+  // Output and spare registers; the framing fields are reset so that no
+  // control output is unknown before the first group
+  localparam int FRAMING = 3 + 1 + 1 + 11;
 
-  logic [FIELDS-1:0] arriving;
-  logic [FIELDS-1:0] spare;
-  logic              spare_valid;
-  logic [FIELDS-1:0] presented;
+  logic [FRAMING-1:0] arriving_framing;
+  logic [71:0]        spare_data;
+  logic [FRAMING-1:0] spare_framing;
+  logic               spare_valid;
+  logic               open;
 
-  assign arriving = {rgb, (in_last ? tail_mask : 3'b111), in_last, picture_pending, line_count};
-  assign {pix_data, pix_mask, pix_line_end, pix_picture_start, pix_line} = presented;
+  assign arriving_framing = {(in_last ? tail_mask : 3'b111), in_last, picture_pending, line_count};
   assign hold = spare_valid;
-
-  // Output and spare registers
-  logic open;
-
   assign open = !pix_valid || pix_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
       spare_valid <= 1'b0;
+      {pix_mask, pix_line_end, pix_picture_start, pix_line} <= '0;
     end else if (open) begin
       pix_valid <= spare_valid || in_valid;
       spare_valid <= 1'b0;
+      {pix_mask, pix_line_end, pix_picture_start, pix_line} <= spare_valid ? spare_framing : arriving_framing;
     end else if (in_valid) begin
       spare_valid <= 1'b1;
     end
@@ -104,9 +104,10 @@ module inverse_transform (
 
   always_ff @(posedge clk) begin
     if (open) begin
-      presented <= spare_valid ? spare : arriving;
+      pix_data <= spare_valid ? spare_data : rgb;
     end else if (in_valid) begin
-      spare <= arriving;
+      spare_data <= rgb;
+      spare_framing <= arriving_framing;
     end
   end
 

@@ -188,8 +188,10 @@ module substream_demux #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant != 3'b000) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_read_address <= '0;
+    end else if (grant != 3'b000) begin
       rb_read_address <= pointer[grant_lane][8:0];
     end
   end
