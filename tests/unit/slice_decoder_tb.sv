@@ -361,6 +361,12 @@ module slice_decoder_tb;
     // A falling edge, so the asynchronous resets act while the gate is shut
     #1 rst_n = 1'b0;
     repeat (5) @(negedge clk_core);
+    if ($isunknown({busy, pix_valid, desc_read_pointer, rb_free_pointer, rb_read_enable,
+                    rb_read_address, pix_mask, pix_line_end, pix_picture_start, pix_line,
+                    pic_scale, pic_wbase, pic_wstride, lines_decoded, pictures_started})) begin
+      $display("slice_decoder_tb: a control output is unknown in reset");
+      errors++;
+    end
     rst_n = 1'b1;
     repeat (3) @(negedge clk_core);
 
