@@ -1,9 +1,9 @@
 // The 32-entry history of whole reconstructed pixels. A group names three
-// history positions, each already translated to the position before any of
-// the group's moves; a group without ICH names 29, 30 and 31, which turns its
-// push into the same move-to-front with those entries falling out. Each new
-// entry is then one of the three group pixels or an old entry at most three
-// places up, chosen from where the moved entries were.
+// history positions, each translated to the position before any of the
+// group's moves. A group without ICH names 29, 30 and 31, which turns its push
+// into the same move to front with those entries falling out. Each new entry
+// is then one of the group's pixels or an old entry at most three places up,
+// chosen from where the moved entries were.
 module color_history (
   input  logic        clk,
   input  logic        rst_n,

@@ -74,8 +74,8 @@ module inverse_transform (
     end
   end
 
-  // Output and spare registers; the framing fields are reset so that no
-  // control output is unknown before the first group
+  // Output and spare registers. The framing fields have a reset, so that no
+  // control output is unknown before the first group.
   localparam int FRAMING = 3 + 1 + 1 + 11;
 
   logic [FRAMING-1:0] arriving_framing;

@@ -90,8 +90,8 @@ module line_window #(
     end
   end
 
-  // Window: the head group in a register, the rest in storage that is only
-  // written, so that a pop moves one group instead of every entry
+  // The head group sits in a register and the rest in storage that is only
+  // written, so a pop moves one group instead of every entry
   localparam int STORED = DEPTH - 1;
 
   logic [77:0] arriving;

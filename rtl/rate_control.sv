@@ -1,6 +1,6 @@
 // Buffer fullness and QP, updated once per group from the group's coded bits.
-// The QP seen at the output is the one the current group is dequantized with;
-// the update lands for the next group.
+// The QP at the output dequantizes the group being updated, and the new value
+// applies from the next group.
 module rate_control (
   input  logic              clk,
   input  logic              rst_n,

@@ -56,7 +56,7 @@ module reconstruction #(
     end
   end
 
-  // Prepare stage: dequantize with saturation at one past the lane maximum
+  // Dequantize, saturating at one past the lane maximum
   logic signed [SW-1:0] scaled [3];
   logic [SIZE_MAX-1:0]  overflow_mask;
 
@@ -81,11 +81,10 @@ module reconstruction #(
     end
   end
 
-  // Prepare stage: the gradient and the one median limit that can bind.
-  // A rising gradient can only be cut by the largest upper pixel so far, a
-  // falling one by the smallest, so each pixel keeps that limit, the limit
-  // less the gradient, and the limit already dequantized. On a picture's
-  // first line the limit is 0, so the left pixel is always the prediction.
+  // A rising gradient can only be cut by the largest upper pixel so far and a
+  // falling one by the smallest, so each pixel keeps that one limit, the
+  // limit less the gradient, and the limit already dequantized. On a
+  // picture's first line the limit is 0, so the left pixel always wins.
   logic signed [SW-1:0] gradient [3];
   logic signed [SW-1:0] cross_01;
   logic signed [SW-1:0] cross_02;

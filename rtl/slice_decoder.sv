@@ -1,10 +1,9 @@
-// Slice decoder: one chunk per line, one group of three pixels per clock.
-// Groups pass five stages: parse (three funnels and VLC units), extract
-// (residual fields, history positions), prepare (rate control, dequantizing,
-// upper-pixel limits), reconstruct (prediction loop, colour history, line
-// store write) and output (inverse transform). Only the output refusal stops
-// the pipeline, from a register; the parse stage inserts bubbles when a
-// funnel, the upper window or the chunk is not ready.
+// The slice decoder takes one chunk per line and decodes one group of three
+// pixels per clock. A group passes five stages, which parse it from the three
+// substreams, cut out its residuals, dequantize them against the upper pixels,
+// close the prediction loop and convert the result to RGB. A refused output
+// stops the whole pipeline from a register, and the parse stage inserts a
+// bubble whenever a funnel, the upper window or the chunk is not ready.
 module slice_decoder (
   input  logic        clk,
   input  logic        rst_n,
@@ -79,6 +78,7 @@ module slice_decoder (
                        && !pix_valid && !hold && !ls_write_enable;
   assign line_start = !line_active && desc_valid && (!new_picture || pipeline_empty);
   assign picture_start = line_start && new_picture;
+  // A width past the largest slice is cut to it, so a line always fits the line stores
   assign width_start = (cfg_width > 11'(WIDTH_LIMIT)) ? 11'(WIDTH_LIMIT) : cfg_width;
   assign width_next = picture_start ? width_start : width;
 
@@ -267,7 +267,7 @@ module slice_decoder (
     end
   end
 
-  // Extract stage: history positions before the group's moves
+  // History positions before the group's moves
   function automatic logic [4:0] before_move(input logic [4:0] slot, input logic [4:0] moved);
     if (slot == 0) begin
       return moved;
@@ -280,6 +280,7 @@ module slice_decoder (
 
   logic [4:0] position_moved [3];
 
+  // A push is the move to front of the three oldest entries
   always_comb begin
     if (pq_ich) begin
       position_moved[0] = pq_index[0];
@@ -314,7 +315,7 @@ module slice_decoder (
     end
   end
 
-  // Prepare stage: rate control and the upper window
+  // Rate control and the upper window
   logic [3:0] qp;
 
   rate_control u_rate_control (
@@ -586,7 +587,8 @@ module slice_decoder (
     .pix_line          (pix_line)
   );
 
-  // Busy from next-state terms, so the decoder gate stays open through a pop
+  // Busy is formed from next-state terms, so the decoder gate cannot close in
+  // the cycle that takes the last waiting descriptor
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;

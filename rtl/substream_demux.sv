@@ -1,9 +1,9 @@
 // Feeds the three funnels from the rate buffer. At a line start it takes the
-// chunk descriptor and sets one read pointer per segment; each cycle it reads
-// one word for a lane whose FIFO has room, round robin, never past the
+// chunk descriptor and sets one read pointer per segment. Each cycle it reads
+// one word, round robin, for a lane whose FIFO has room, never past the
 // segment's end or the parser's write pointer. When the line has been parsed
-// it waits for its reads to land and for the whole chunk to be written, then
-// frees the chunk's words.
+// it waits for its reads to land and for the whole chunk to be written, and
+// then frees the chunk's words.
 module substream_demux #(
   parameter int FIFO_DEPTH = 3
 ) (
@@ -48,7 +48,7 @@ module substream_demux #(
   logic [9:0] pointer [3];
   logic [8:0] remaining [3];
 
-  // Reads in flight: issued, at the macro, in the wrapper register
+  // Reads in flight at the address, the macro and the wrapper register
   logic       issue_valid;
   logic [1:0] issue_lane;
 

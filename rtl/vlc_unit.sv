@@ -50,7 +50,8 @@ module vlc_unit #(
 
   assign ready = (count >= 7'(LARGEST_UNIT)) || segment_done;
 
-  // Prefix candidates
+  // Prefix candidates. A run of ones longer than the largest legal prefix is
+  // cut there, which only a malformed stream can reach.
   function automatic logic [PREFIX_MAX:0] prefix_match(input logic [PREFIX_MAX:0] bits);
     logic [PREFIX_MAX:0] match;
     logic                ones;
@@ -117,7 +118,7 @@ module vlc_unit #(
   assign bp_out = mode_bp;
   assign bp_vector = window[TOP-2 -: 3];
 
-  // The near offset is 1 after the luma MMAP code, 0 in chroma; far is 5
+  // Prefix offsets after the luma MMAP code (near) and the BP code (far)
   localparam int NEAR = (LANE == 0) ? 1 : 0;
   localparam int FAR = 5;
   localparam int ICH_BITS = (LANE == 0) ? 7 : 5;
