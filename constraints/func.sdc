@@ -50,11 +50,13 @@ set_output_delay {*}$ring_clock -max 16.0 [get_ports {ring_out_valid ring_out_da
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Scan ports are idle in this mode. scan_in is held low, and scan_out gets a
-# nominal delay on its chain's clock only so that the last flop's path counts
-# as timed.
+# nominal budget on its chain's clock only so that the last flop's path
+# counts as timed.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 for {set chain 0} {$chain < 8} {incr chain} {
-    set_output_delay -clock [lindex $scan_chain_clocks $chain] 0.0 [get_ports "scan_out\[$chain\]"]
+    set chain_out [get_ports "scan_out\[$chain\]"]
+    set_output_delay -clock [lindex $scan_chain_clocks $chain] -max 2.0 $chain_out
+    set_output_delay -clock [lindex $scan_chain_clocks $chain] -min 0.0 $chain_out
 }
 
 # Reset pins, each on its own domain's clock so that the synchronizer first
