@@ -48,5 +48,5 @@ eqcheck: equivalence
 
 # Picture of a layout from its DEF
 define picture
-	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 endef
