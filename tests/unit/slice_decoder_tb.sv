@@ -110,6 +110,7 @@ module slice_decoder_tb;
 
   // Expected groups
   int          expect_count = 0;
+  int          expect_section [$];
   int          expect_line [$];
   int          expect_mask [$];
   int          expect_last [$];
@@ -127,6 +128,7 @@ module slice_decoder_tb;
 
   task automatic load_expect();
     int   fd;
+    int   section;
     int   line;
     int   mask;
     int   last;
@@ -140,8 +142,9 @@ module slice_decoder_tb;
     if (fd == 0) begin
       $fatal(1, "slice_decoder_tb: cannot open %s/expect.txt", vectors);
     end
-    while ($fscanf(fd, "%d %d %d %d %d %d %h %h %h", line, mask, last, first, compare,
-                   scale, wbase, wstride, data) == 9) begin
+    while ($fscanf(fd, "%d %d %d %d %d %d %d %h %h %h", section, line, mask, last, first, compare,
+                   scale, wbase, wstride, data) == 10) begin
+      expect_section.push_back(section);
       expect_line.push_back(line);
       expect_mask.push_back(mask);
       expect_last.push_back(last);
@@ -172,6 +175,32 @@ module slice_decoder_tb;
     rb_write_pointer = rb_write_pointer + 10'd1;
     @(negedge clk_core);
     rb_write_enable = 1'b0;
+  endtask
+
+  // Reset in the middle of decoding. The parser model restarts with the
+  // decoder, and the groups still owed from before the reset are dropped.
+  int resets = 0;
+
+  task automatic reset_mid_run();
+    int section;
+    int dropped;
+    repeat ($urandom_range(300, 30)) @(negedge clk_core);
+    rst_n = 1'b0;
+    resets++;
+    section = expect_section[checked < expect_count ? checked : expect_count - 1];
+    dropped = 0;
+    while (checked < expect_count && expect_section[checked] == section) begin
+      checked++;
+      dropped++;
+    end
+    $display("slice_decoder_tb: reset with %0d groups of the section still owed", dropped);
+    desc_write_pointer = '0;
+    rb_write_pointer = '0;
+    rb_write_enable = 1'b0;
+    pictures_pushed = 0;
+    repeat (4) @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk_core);
   endtask
 
   task automatic run_stimulus();
@@ -231,6 +260,9 @@ module slice_decoder_tb;
         3: begin
           void'($fscanf(fd, "%h", word));
           write_word(word);
+        end
+        8: begin
+          reset_mid_run();
         end
         default: begin
           $fatal(1, "slice_decoder_tb: bad stimulus record %0d", code);
@@ -408,8 +440,8 @@ module slice_decoder_tb;
     end
     $display("slice_decoder_tb: parse waits luma %0d co %0d cg %0d upper %0d output %0d, not parsing %0d",
              wait_lane[0], wait_lane[1], wait_lane[2], wait_upper, wait_hold, between_lines);
-    $display("slice_decoder_tb: PASS, %0d groups in %0d decoder cycles, %0d lines, %0d pictures",
-             checked, decoder_cycles, lines_pushed, pictures_pushed);
+    $display("slice_decoder_tb: PASS, %0d groups in %0d decoder cycles, %0d lines, %0d pictures, %0d resets",
+             checked, decoder_cycles, lines_pushed, pictures_pushed, resets);
     $finish;
   end
 

@@ -250,9 +250,39 @@ def set_damaged(rng):
     empty = [[header(2, 1, 0, line)] + [0xFFFFFFFF, 0x12345678, 0xC0000000] for line in range(2)]
     pictures.append(build_picture(rng, 0, 2, 24, 4, empty))
 
+    # Unread words at the end of every segment must be skipped and freed
+    chunks = encoded(rng, "mixed", 72, 3, 24, 5)
+    padded = []
+    for chunk in chunks:
+        fields = model.parse_header(chunk[0])
+        lengths = [fields["y_words"], fields["co_words"], fields["cg_words"]]
+        extra = [int(value) for value in rng.integers(1, 40, 3)]
+        words = []
+        start = 1
+        for length, more in zip(lengths, extra):
+            words += chunk[start:start + length]
+            words += [int(value) for value in rng.integers(0, 1 << 32, more, dtype=np.uint64)]
+            start += length
+        padded.append([header(*[a + b for a, b in zip(lengths, extra)], fields["line_tag"])] + words)
+    pictures.append(build_picture(rng, 72, 3, 24, 5, padded))
+
     # A clean picture after the damage must decode exactly
     chunks = encoded(rng, "palette", 48, 4, 24, 5)
     pictures.append(build_picture(rng, 48, 4, 24, 5, chunks))
+    return pictures
+
+
+def set_reset(rng):
+    """A reset while the third line of a picture is still being decoded, then
+    pictures from a fresh start."""
+    pictures = []
+    for pattern, width, height in [("mixed", 150, 6), ("noise", 300, 4)]:
+        chunks = encoded(rng, pattern, width, height, 24, 4)
+        pictures.append(build_picture(rng, width, height, 24, 4, chunks))
+    pictures[-1].reset_after_lines = 3
+    for pattern, width, height in [("palette", 60, 4), ("gradient", 100, 3)]:
+        chunks = encoded(rng, pattern, width, height, 24, 6)
+        pictures.append(build_picture(rng, width, height, 24, 6, chunks))
     return pictures
 
 
@@ -264,17 +294,23 @@ SETS = {
     "damaged": (set_damaged, 5, 75, 1),
     "history": (set_history, 7, 80, 1),
     "stalls": (set_patterns, 6, 25, 3),
+    "reset": (set_reset, 8, 70, 1),
 }
 
 
 def write_vectors(folder, pictures):
     stimulus = []
     expect = []
+    section = 0
     for picture in pictures:
         stimulus.append(f"1 {picture.width} {picture.target} {picture.init_qp} {picture.scale} "
                         f"{picture.wbase:07x} {picture.wstride:05x}")
         groups = (picture.width + 2) // 3
         for line, chunk in enumerate(picture.chunks):
+            if line == getattr(picture, "reset_after_lines", None):
+                stimulus.append("8")
+                section += 1
+                break
             fields = model.parse_header(chunk[0])
             stimulus.append(f"2 {int(line == 0)} {fields['line_tag']} {fields['y_words']} "
                             f"{fields['co_words']} {fields['cg_words']}")
@@ -292,7 +328,7 @@ def write_vectors(folder, pictures):
                         mask |= 1 << i
                 last = int(h == groups - 1)
                 first = int(line == 0 and h == 0)
-                expect.append(f"{line} {mask} {last} {first} {int(picture.comparable)} "
+                expect.append(f"{section} {line} {mask} {last} {first} {int(picture.comparable)} "
                               f"{picture.scale} {picture.wbase:07x} {picture.wstride:05x} {data:018x}")
     stimulus.append("9")
     (folder / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
