@@ -54,7 +54,6 @@ module axi_memory (
   int bursts_accepted;
   int bursts_written;
   int responses_taken;
-  int stray_bytes;
   int errors;
   longint cycle;
   realtime last_write_time;
@@ -70,7 +69,6 @@ module axi_memory (
     bursts_accepted = 0;
     bursts_written = 0;
     responses_taken = 0;
-    stray_bytes = 0;
     errors = 0;
     cycle = 0;
     last_write_time = 0.0;
@@ -147,7 +145,6 @@ module axi_memory (
             frame[address] = wdata[8 * i +: 8];
             last_write_time = $realtime;
             if (check_bytes && !expected.exists(address)) begin
-              stray_bytes++;
               fail($sformatf("byte written at %08h, which the case never writes", address));
             end
           end
@@ -165,8 +162,8 @@ module axi_memory (
           bursts_written++;
         end
       end
-      if (stall_burst >= 0 && address_queue.size() != 0 && address_queue[0].number == stall_burst
-          && beat_number == stall_beat - 1) begin
+      if (stall_burst >= 0 && address_queue.size() != 0 && address_queue[0].number >= stall_burst
+          && address_queue[0].beats >= stall_beat && beat_number == stall_beat - 1) begin
         stalled = 1'b1;
       end
       wready <= !stalled && !stall(w_stall_percent);
@@ -189,7 +186,6 @@ module axi_memory (
 
   function automatic void clear_frame();
     frame.delete();
-    stray_bytes = 0;
   endfunction
 
   function automatic int compare_frame(string name);

@@ -20,8 +20,6 @@ module axi_write_checker (
   bit allow_empty_beats = 1'b0;
   int open_beats[$];
   int beat;
-  int bursts;
-  int beats;
 
   logic         aw_waiting;
   logic [31:0]  aw_address_held;
@@ -34,8 +32,6 @@ module axi_write_checker (
   initial begin
     errors = 0;
     beat = 0;
-    bursts = 0;
-    beats = 0;
     aw_waiting = 1'b0;
     aw_address_held = '0;
     aw_length_held = '0;
@@ -95,7 +91,6 @@ module axi_write_checker (
       // Address rules
       if (awvalid && awready) begin
         aw_taken = 1'b1;
-        bursts++;
         if (awlen > 8'd15) begin
           fail($sformatf("AWLEN %0d is longer than 16 beats", awlen));
         end
@@ -116,7 +111,6 @@ module axi_write_checker (
         fail("WVALID high with no burst issued");
       end
       if (wvalid && wready) begin
-        beats++;
         if (wstrb == 16'h0000 && !allow_empty_beats) begin
           fail("write beat with no strobe set");
         end

@@ -81,15 +81,10 @@ module dscd_tb;
 
   // Expected reset state, from the pins
   logic rx_in_reset;
-  logic rx_known;
   logic core_flag_rx;
-  logic core_flag_rx_known;
   logic mem_in_reset;
-  logic mem_known;
   logic cfg_in_reset;
-  logic cfg_known;
   logic core_flag_cfg;
-  logic core_flag_cfg_known;
 
   // The case being played
   typedef struct {
@@ -114,6 +109,7 @@ module dscd_tb;
   string case_name;
   logic [31:0] register_value [logic [7:0]];
   int second_picture_beat;
+  bit verbose;
   logic [31:0] last_status;
   bit count_bursts;
 
@@ -251,24 +247,24 @@ module dscd_tb;
 
   // Internal resets and flags as the pins imply
   reset_monitor #(.ASSERT_EDGE(7), .RELEASE_EDGE(3)) u_rx_reset (
-    .clk (clk_rx), .pin_n (rst_rx_n), .in_reset (rx_in_reset), .known (rx_known)
+    .clk (clk_rx), .pin_n (rst_rx_n), .in_reset (rx_in_reset)
   );
 
   // s_axis_tready is registered, so it falls one edge after the core flag.
   reset_monitor #(.ASSERT_EDGE(4), .RELEASE_EDGE(3)) u_core_flag_rx (
-    .clk (clk_rx), .pin_n (rst_core_n), .in_reset (core_flag_rx), .known (core_flag_rx_known)
+    .clk (clk_rx), .pin_n (rst_core_n), .in_reset (core_flag_rx)
   );
 
   reset_monitor #(.ASSERT_EDGE(0), .RELEASE_EDGE(2)) u_mem_reset (
-    .clk (clk_mem), .pin_n (rst_mem_n), .in_reset (mem_in_reset), .known (mem_known)
+    .clk (clk_mem), .pin_n (rst_mem_n), .in_reset (mem_in_reset)
   );
 
   reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(3)) u_cfg_reset (
-    .clk (clk_cfg), .pin_n (rst_cfg_n), .in_reset (cfg_in_reset), .known (cfg_known)
+    .clk (clk_cfg), .pin_n (rst_cfg_n), .in_reset (cfg_in_reset)
   );
 
   reset_monitor #(.ASSERT_EDGE(2), .RELEASE_EDGE(3)) u_core_flag_cfg (
-    .clk (clk_cfg), .pin_n (rst_core_n), .in_reset (core_flag_cfg), .known (core_flag_cfg_known)
+    .clk (clk_cfg), .pin_n (rst_core_n), .in_reset (core_flag_cfg)
   );
 
   function automatic int unsigned next_random();
@@ -571,7 +567,6 @@ module dscd_tb;
 
   bit chatter_on;
   int chatter_mode;
-  int chatter_count;
   logic [7:0] chatter_targets [8];
 
   task automatic chatter();
@@ -585,7 +580,6 @@ module dscd_tb;
         if (u_ring.finished(ops[i])) begin
           logic [31:0] data;
           data = u_ring.collect(ops[i]);
-          chatter_count++;
           if (nodes[i] == BLOCK_NODE) begin
             check_read(addresses[i], data);
           end else if (data != {nodes[i], 4'h0, 16'h0000, addresses[i]}) begin
@@ -869,6 +863,9 @@ module dscd_tb;
         end
       end
 
+      if (verbose) begin
+        $display("%0.1f ns: %s section %0d, beats from %0d", now_ns(), case_name, section, u_stream.pushed);
+      end
       columns = 0;
       for (int decoder = 0; decoder < 2; decoder++) begin
         logic [7:0] base;
@@ -942,19 +939,15 @@ module dscd_tb;
     end
   endtask
 
-  // Wake-up delay of every decoder that ran, at most four cycles
-  task automatic check_wake(bit [1:0] used);
+  // The descriptor push can wake a decoder before its first rate-buffer
+  // write, so WAKE may read 0, but never more than 4.
+  task automatic check_wake();
     logic [31:0] data;
     read_register(ADDRESS_WAKE, data);
     $display("WAKE %08h", data);
     for (int decoder = 0; decoder < 2; decoder++) begin
-      int delay;
-      delay = int'(data[8 * decoder +: 8]);
-      if (delay > 4) begin
-        fail($sformatf("decoder %0d woke %0d cycles after its first rate-buffer write", decoder, delay));
-      end
-      if (used[decoder] && delay == 0) begin
-        fail($sformatf("decoder %0d decoded but WAKE shows no wake-up", decoder));
+      if (data[8 * decoder +: 8] > 8'd4) begin
+        fail($sformatf("decoder %0d woke %0d cycles after its first rate-buffer write", decoder, data[8 * decoder +: 8]));
       end
     end
   endtask
@@ -1005,18 +998,24 @@ module dscd_tb;
     u_ring.taking_nodes[NODE_LAST] = far;
   endfunction
 
-  // Every pin falls at 0.3 ns, then each is released at random. The pins
-  // start high because a two-state simulator has no falling edge at time
-  // zero, and asynchronous resets behind gated clocks need one.
+  // The idle run holds every pin low from power-on. The other runs let the
+  // clocks run from an unreset state for a while first, then take all four
+  // pins low together. Either way each pin is released at random later. The
+  // pins start high because a two-state simulator has no falling edge at
+  // time zero, and asynchronous resets behind gated clocks need one.
   task automatic start_up();
     real release_ns [4];
+    real fall_ns;
     bit [3:0] released;
-    #0.3;
+    fall_ns = test_name == "idle" ? 0.3 : real'(pick(100000, 400000)) / 1000.0;
+    #(fall_ns);
+    wait_clear_of_edges();
+    fall_ns = now_ns();
     for (int domain = 0; domain < 4; domain++) begin
       set_pin(domain, 1'b0);
     end
     for (int domain = 0; domain < 4; domain++) begin
-      release_ns[domain] = 100.0 + minimum_reset_ns(domain) + real'(pick(0, 200000)) / 1000.0;
+      release_ns[domain] = fall_ns + 100.0 + minimum_reset_ns(domain) + real'(pick(0, 200000)) / 1000.0;
     end
     released = '0;
     while (released != 4'hF) begin
@@ -1083,7 +1082,7 @@ module dscd_tb;
     u_memory.check_bursts = 1'b1;
     run_case("small", 1'b1, 1'b0);
     check_counters();
-    check_wake(2'b11);
+    check_wake();
   endtask
 
   task automatic test_ring();
@@ -1153,74 +1152,94 @@ module dscd_tb;
     run_case("small", 1'b0, 1'b0);
   endtask
 
-  // Responses of bursts from before the reset arrive after it. The workload
-  // keeps the stream busy while the first responses are held back.
+  // Responses of bursts from before the reset arrive after it. The first
+  // round runs under the workload, so the stream is busy as well.
   task automatic test_reset_core();
-    load_case("workload");
-    u_memory.clear_frame();
-    u_memory.check_bytes = 1'b1;
-    u_memory.hold_responses = 1'b1;
     u_axi_checker.allow_empty_beats = 1'b1;
-    start_play(1'b0);
-    while (u_memory.response_queue.size() < 2) begin
-      @(posedge clk_mem);
+    for (int round = 0; round < 4; round++) begin
+      load_case(round == 0 ? "workload" : "small");
+      u_memory.clear_frame();
+      u_memory.check_bytes = 1'b1;
+      u_memory.hold_responses = 1'b1;
+      start_play(1'b0);
+      while (u_memory.response_queue.size() < (round == 0 ? 2 : 1)) begin
+        @(posedge clk_mem);
+      end
+      #(real'(pick(0, 1500)));
+      start_chatter(0);
+      $display("core reset with %0d responses held", u_memory.response_queue.size());
+      pulse_reset(CORE);
+      forget_registers();
+      #(real'(pick(0, 400)));
+      u_memory.hold_responses = 1'b0;
+      u_stream.flush_after_packet();
+      stop_chatter();
+      wait_play();
+      forget_registers();
+      read_and_check(8'h10);
+      read_and_check(8'h20);
+      load_case("small");
+      replay();
     end
-    start_chatter(0);
-    $display("core reset with %0d responses held", u_memory.response_queue.size());
-    pulse_reset(CORE);
-    forget_registers();
-    #(real'(pick(0, 400)));
-    u_memory.hold_responses = 1'b0;
-    u_stream.flush_after_packet();
-    stop_chatter();
-    wait_play();
-    forget_registers();
-    read_and_check(8'h10);
-    read_and_check(8'h20);
-    load_case("small");
-    replay();
   endtask
 
   task automatic test_reset_rx();
-    load_case("small");
-    u_memory.clear_frame();
-    u_memory.check_bytes = 1'b1;
-    u_stream.gap_percent = 30;
-    start_play(1'b0);
-    // Packets are a few beats long, so the pin falls in the cycle where the
-    // packet is seen open.
-    do begin
-      @(posedge clk_rx);
-      #1;
-    end while (u_stream.accepted < 8 || !u_stream.mid_packet);
-    u_stream.gap_percent = 0;
-    start_chatter(0);
-    pulse_reset(RX);
-    if (u_stream.cut_packets == 0) begin
-      fail("the rx reset cut no packet");
+    for (int round = 0; round < 8; round++) begin
+      int cut;
+      load_case("small");
+      u_memory.clear_frame();
+      u_memory.check_bytes = 1'b1;
+      u_stream.gap_percent = pick(0, 40);
+      cut = u_stream.cut_packets;
+      start_play(1'b0);
+      // Packets are a few beats long, so the pin falls in the cycle where the
+      // packet is seen open.
+      begin
+        int start_beat;
+        start_beat = u_stream.accepted + pick(2, 100);
+        do begin
+          @(posedge clk_rx);
+          #1;
+        end while (u_stream.accepted < start_beat || !u_stream.mid_packet);
+      end
+      // A cut first chunk leaves its decoder in the previous picture, whose
+      // window lies outside this case, until the replay restarts it.
+      u_stream.gap_percent = 0;
+      u_memory.check_bytes = 1'b0;
+      start_chatter(0);
+      pulse_reset(RX);
+      if (u_stream.cut_packets == cut) begin
+        fail("the rx reset cut no packet");
+      end
+      stop_chatter();
+      wait_play();
+      u_memory.check_bytes = 1'b1;
+      replay();
     end
-    stop_chatter();
-    wait_play();
-    replay();
   endtask
 
+  // Beat 5 of a burst waits on WREADY when the first reset falls, later
+  // rounds stop at other beats.
   task automatic test_reset_mem();
-    load_case("small");
-    u_memory.clear_frame();
-    u_memory.check_bytes = 1'b1;
-    u_memory.stall_burst = u_memory.bursts_accepted + pick(1, 3);
-    u_memory.stall_beat = 5;
-    start_play(1'b0);
-    while (!u_memory.stalled) begin
-      @(posedge clk_mem);
+    for (int round = 0; round < 12; round++) begin
+      load_case("small");
+      u_memory.clear_frame();
+      u_memory.check_bytes = 1'b1;
+      u_memory.stall_burst = u_memory.bursts_accepted + pick(1, 8);
+      u_memory.stall_beat = round == 0 ? 5 : pick(1, 6);
+      start_play(1'b0);
+      while (!u_memory.stalled) begin
+        @(posedge clk_mem);
+      end
+      u_memory.stall_burst = -1;
+      #(real'(pick(0, 100)));
+      start_chatter(0);
+      $display("mem reset at beat %0d of burst %0d", u_memory.stall_beat, u_memory.bursts_accepted - 1);
+      pulse_reset(MEM);
+      stop_chatter();
+      wait_play();
+      replay();
     end
-    u_memory.stall_burst = -1;
-    start_chatter(0);
-    $display("mem reset at beat 5 of burst %0d", u_memory.bursts_accepted - 1);
-    pulse_reset(MEM);
-    stop_chatter();
-    wait_play();
-    replay();
   endtask
 
   // Ring packets in the first cycles after a ring reset, for node 10 and the node after it
@@ -1280,6 +1299,9 @@ module dscd_tb;
     end
     check_frame();
     check_counters();
+    if (u_ring_checker.refused_in_reset == 0) begin
+      fail("no packet for node 10 met the node in reset");
+    end
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin
       if (!seen_after_release[edge_number][BLOCK_NODE] || !seen_after_release[edge_number][NODE_AFTER]) begin
         fail($sformatf("no packet for node 10 and node 11 in cycle %0d after a ring reset", edge_number));
@@ -1362,7 +1384,7 @@ module dscd_tb;
     u_memory.check_bursts = 1'b1;
     run_case("rebind", 1'b1, 1'b0);
     check_counters();
-    check_wake(2'b01);
+    check_wake();
   endtask
 
   task automatic test_malformed();
@@ -1407,9 +1429,9 @@ module dscd_tb;
     node_last_present = 1'b0;
     chatter_on = 1'b0;
     chatter_mode = 0;
-    chatter_count = 0;
     play_done = 1'b1;
     second_picture_beat = -1;
+    verbose = $test$plusargs("verbose");
     last_status = '0;
     count_bursts = 1'b0;
     cfg_edges_since_release = 1000;
@@ -1418,7 +1440,6 @@ module dscd_tb;
     end
     u_stream.random_state = next_random() | 1;
     u_memory.random_state = next_random() | 1;
-    u_ring.random_state = next_random() | 1;
     start_clocks();
     case (test_name)
       "ring": ring_shape(1'b1, 1'b1, 1'b1);

@@ -6,8 +6,7 @@ module reset_monitor #(
 ) (
   input  logic clk,
   input  logic pin_n,
-  output logic in_reset,
-  output logic known
+  output logic in_reset
 );
 
   int low_edges;
@@ -16,20 +15,16 @@ module reset_monitor #(
 
   initial begin
     held = 1'b0;
-    known = 1'b0;
     low_edges = 0;
     high_edges = 0;
   end
 
-  // The model only speaks once a full assertion has been counted, because the
-  // state of the real synchronizer at power-up is not defined.
   always @(posedge clk) begin
     if (!pin_n) begin
       high_edges <= 0;
       low_edges <= low_edges + 1;
       if (low_edges + 1 >= ASSERT_EDGE) begin
         held <= 1'b1;
-        known <= 1'b1;
       end
     end else begin
       low_edges <= 0;

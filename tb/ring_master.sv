@@ -29,13 +29,9 @@ module ring_master (
   int next_op;
   int retries;
   int errors;
-  bit idle_slots = 1'b0;
-  int idle_percent = 0;
-  int unsigned random_state = 32'h1234_5678;
 
   // Writes to node 10 in the order the node took them
   logic [31:0] taken_value [logic [7:0]];
-  int taken_writes;
 
   initial begin
     out_valid = 1'b0;
@@ -43,15 +39,7 @@ module ring_master (
     next_op = 0;
     retries = 0;
     errors = 0;
-    taken_writes = 0;
   end
-
-  function automatic int unsigned next_random();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
-  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -137,7 +125,6 @@ module ring_master (
       end
       if (for_block) begin
         taken_value[sent.data[39:32]] = sent.data[31:0];
-        taken_writes++;
       end
     end else if (!back[46]) begin
       fail($sformatf("read done without reply: %s", show(back)));
@@ -155,7 +142,7 @@ module ring_master (
     slot.valid = 1'b0;
     slot.data = '0;
     slot.op = -1;
-    if (send_queue.size() != 0 && !(idle_slots && next_random() % 100 < idle_percent)) begin
+    if (send_queue.size() != 0) begin
       slot = send_queue.pop_front();
     end
     flight.push_back(slot);

@@ -25,14 +25,12 @@ module stream_source (
   int accepted;
   int cut_packets;
   bit mid_packet;
-  bit enable = 1'b1;
   int gap_percent = 0;
   int unsigned random_state = 32'h2468_ace1;
 
   // Acceptance times of marked beats, by index
   bit marked [int];
   realtime mark_time [int];
-  realtime last_accept_time;
 
   initial begin
     tvalid = 1'b0;
@@ -45,7 +43,6 @@ module stream_source (
     accepted = 0;
     cut_packets = 0;
     mid_packet = 1'b0;
-    last_accept_time = 0.0;
   end
 
   function automatic int unsigned next_random();
@@ -97,6 +94,7 @@ module stream_source (
       tvalid <= 1'b0;
       if (mid_packet) begin
         cut_packets++;
+        $display("%0.1f ns: receiver reset cuts the packet of beat %0d", $realtime, queue.size() != 0 ? queue[0].index : -1);
         while (queue.size() != 0 && !queue[0].last) begin
           void'(queue.pop_front());
         end
@@ -112,7 +110,6 @@ module stream_source (
         beat_t done_beat;
         done_beat = queue.pop_front();
         accepted++;
-        last_accept_time = $realtime;
         mid_packet = !done_beat.last;
         if (marked.exists(done_beat.index)) begin
           mark_time[done_beat.index] = $realtime;
@@ -121,7 +118,7 @@ module stream_source (
       end
 
       if (!present) begin
-        if (queue.size() != 0 && (enable || mid_packet) && next_random() % 100 >= gap_percent) begin
+        if (queue.size() != 0 && next_random() % 100 >= gap_percent) begin
           tvalid <= 1'b1;
           tdata <= queue[0].data;
           tkeep <= queue[0].keep;
