@@ -59,9 +59,34 @@ if {[string length [string trim $setup_text]]} {
     puts $setup_text
     error "Placement: check_setup is not clean"
 }
+set core [$block getCoreArea]
+set macro_boxes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        error "Placement: macro [$inst getName] is not fixed"
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        error "Placement: macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "Placement: macro $name leaves the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+        error "Placement: macro $name is off the manufacturing grid"
+    }
+    foreach {other x0 y0 x1 y1} $macro_boxes {
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            error "Placement: macro $name overlaps $other"
+        }
+    }
+    lappend macro_boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "Placement: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
     }
 }
 check_power_grid -net VPWR
