@@ -22,7 +22,7 @@ endef
 # A constraint that matches nothing stops the flow. The layout tool only
 # warns about these, so its log is searched for the messages.
 define layout_log_check
-	if grep -E 'STA-0366|STA-0367|STA-0368|STA-0473|STA-0391' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
+	if grep -E 'STA-03(49|51|54|61|63|66)|STA-047[0-9]' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
 # Equivalence of the placed netlist against the RTL, in functional mode
