@@ -5,4 +5,4 @@ read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef $::env(SRAM_LEF)
 read_def $::env(FLOW_DIR)/$::env(PICTURE_STAGE).def
-save_image -resolution 2.0 $::env(FLOW_DIR)/$::env(PICTURE_STAGE).png
+save_image -resolution 2.0 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $::env(FLOW_DIR)/$::env(PICTURE_STAGE).png

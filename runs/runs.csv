@@ -3,3 +3,4 @@ turned-macros,stand-in top,grid,,,,,,75276,runs/unturned_macros.rst
 first-placement,full RTL,placement,-0.080,-0.077,0.305,0.099,,749264,runs/first_placement.rst
 reset-bound,full RTL,placement,0.641,0.000,0.273,0.099,,757237,runs/first_placement.rst
 equivalence-reset,full RTL,placement,0.641,0.000,0.273,0.099,,757237,runs/equivalence.rst
+flow-gates,full RTL,placement,,,,,,,runs/flow_gates.rst
