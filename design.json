@@ -12,10 +12,14 @@
     "rtl/vlc_unit.sv",
     "rtl/rate_control.sv",
     "rtl/color_history.sv",
+    "rtl/line_window.sv",
     "rtl/reconstruction.sv",
     "rtl/inverse_transform.sv",
     "rtl/slice_decoder.sv",
+    "rtl/scaler_lane.sv",
     "rtl/scaler.sv",
+    "rtl/mosaic_packer.sv",
+    "rtl/burst_reader.sv",
     "rtl/mosaic_writer.sv",
     "rtl/axi_write_master.sv",
     "rtl/ring_node.sv",
@@ -25,31 +29,87 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.698, "target_ns": 12.698},
-    {"port": "clk_rx", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_mem", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "clk_cfg", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_core",
+      "period_ns": 12.698,
+      "target_ns": 12.698
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_mem",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false},
-    {"port": "rst_mem_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mem_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dscd_tb",
-    "files": ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/dscd_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/dscd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dscd_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_mpixel_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["VESA Display Stream Compression (DSC) Standard, version 1.2"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixel_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "VESA Display Stream Compression (DSC) Standard, version 1.2"
+    ]
+  }
 }

@@ -32,8 +32,13 @@ module clock_control #(
   logic [DECODER_COUNT-1:0] decoder_enable;
   logic                     output_enable;
 
-  assign parser_enable = parser_busy | stream_not_empty;
-  assign decoder_enable = decoder_busy | desc_valid;
+  // Every region is clocked while the core is in reset, so that its
+  // synchronous logic and its memories' ports start from a known state
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+  assign parser_enable = parser_busy | stream_not_empty | in_reset;
+  assign decoder_enable = decoder_busy | desc_valid | {DECODER_COUNT{in_reset}};
   assign output_enable = (|decoder_enable) | scaler_busy | writer_busy;
 
   // Regional gates
@@ -101,7 +106,8 @@ module clock_control #(
 
     // A decoder's clock runs by the fourth core edge after the first write
     // into its rate buffer, so the buffer cannot overflow while it wakes
-    wake_rule : assert property (@(posedge clk_core) !(waiting && !decoder_enable[decoder] && edges >= 8'd4));
+    wake_rule : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+                                 !(waiting && !decoder_enable[decoder] && edges >= 8'd4));
   end
 
 endmodule

@@ -56,14 +56,14 @@ module dscd #(
     .rst_n     (rst_core_int_n)
   );
 
-  reset_sync #(.DELAY(4)) u_reset_rx (
+  reset_sync #(.DELAY(6)) u_reset_rx (
     .clk       (clk_rx),
     .rst_pin_n (rst_rx_n),
     .scan_mode (scan_mode),
     .rst_n     (rst_rx_int_n)
   );
 
-  reset_sync #(.DELAY(4)) u_reset_mem (
+  reset_sync #(.DELAY(6)) u_reset_mem (
     .clk       (clk_mem),
     .rst_pin_n (rst_mem_n),
     .scan_mode (scan_mode),
@@ -85,7 +85,43 @@ module dscd #(
     .rst_n     (rst_cfg_int_n)
   );
 
-  // "Other side in reset" flags
+  // Each domain's own view of its pin, two edges after it falls. A domain's
+  // crossing halves stop there, before any neighbour's flag closes the other
+  // half (see the specification's reset timing table).
+  logic core_seen_core_n;
+  logic rx_seen_rx_n;
+  logic mem_seen_mem_n;
+  logic core_reset_seen;
+  logic rx_reset_seen;
+  logic mem_reset_seen;
+
+  reset_sync #(.DELAY(1)) u_seen_core (
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_seen_core_n)
+  );
+
+  reset_sync #(.DELAY(1)) u_seen_rx (
+    .clk       (clk_rx),
+    .rst_pin_n (rst_rx_n),
+    .scan_mode (scan_mode),
+    .rst_n     (rx_seen_rx_n)
+  );
+
+  reset_sync #(.DELAY(1)) u_seen_mem (
+    .clk       (clk_mem),
+    .rst_pin_n (rst_mem_n),
+    .scan_mode (scan_mode),
+    .rst_n     (mem_seen_mem_n)
+  );
+
+  assign core_reset_seen = ~core_seen_core_n;
+  assign rx_reset_seen = ~rx_seen_rx_n;
+  assign mem_reset_seen = ~mem_seen_mem_n;
+
+  // "Other side in reset" flags, each asserting at the edge count of the
+  // specification's reset timing table (DELAY + 1)
   logic rx_seen_core_n;
   logic mem_seen_core_n;
   logic core_seen_rx_n;
@@ -98,28 +134,28 @@ module dscd #(
   logic core_in_reset_cfg;
   logic ring_reset_seen;
 
-  reset_sync #(.DELAY(1)) u_flag_rx_in_core (
+  reset_sync #(.DELAY(5)) u_flag_rx_in_core (
     .clk       (clk_core),
     .rst_pin_n (rst_rx_n),
     .scan_mode (scan_mode),
     .rst_n     (rx_seen_core_n)
   );
 
-  reset_sync #(.DELAY(1)) u_flag_mem_in_core (
+  reset_sync #(.DELAY(4)) u_flag_mem_in_core (
     .clk       (clk_core),
     .rst_pin_n (rst_mem_n),
     .scan_mode (scan_mode),
     .rst_n     (mem_seen_core_n)
   );
 
-  reset_sync #(.DELAY(1)) u_flag_core_in_rx (
+  reset_sync #(.DELAY(2)) u_flag_core_in_rx (
     .clk       (clk_rx),
     .rst_pin_n (rst_core_n),
     .scan_mode (scan_mode),
     .rst_n     (core_seen_rx_n)
   );
 
-  reset_sync #(.DELAY(1)) u_flag_core_in_mem (
+  reset_sync #(.DELAY(3)) u_flag_core_in_mem (
     .clk       (clk_mem),
     .rst_pin_n (rst_core_n),
     .scan_mode (scan_mode),
@@ -176,6 +212,7 @@ module dscd #(
     .scan_en       (scan_en),
     .clk_rx        (clk_rx),
     .rx_rst_n      (stream_rx_rst_n),
+    .rx_hold       (rx_reset_seen),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tvalid (s_axis_tvalid),
@@ -186,6 +223,7 @@ module dscd #(
     .clk_core      (clk_core),
     .clk_parser    (clk_parser),
     .core_rst_n    (stream_core_rst_n),
+    .core_hold     (core_reset_seen),
     .out_valid     (beat_valid),
     .out_ready     (beat_ready),
     .out_data      (beat_data),
@@ -387,6 +425,7 @@ module dscd #(
     .scan_en           (scan_en),
     .clk_output        (clk_output),
     .core_rst_n        (burst_core_rst_n),
+    .core_reset_seen   (core_reset_seen),
     .clk_core          (clk_core),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
@@ -402,6 +441,7 @@ module dscd #(
     .clk_mem           (clk_mem),
     .mem_rst_n         (rst_mem_int_n),
     .mem_port_rst_n    (rst_mem_port_n),
+    .mem_reset_seen    (mem_reset_seen),
     .core_in_reset_mem (core_in_reset_mem),
     .m_axi_awvalid     (m_axi_awvalid),
     .m_axi_awready     (m_axi_awready),
@@ -464,6 +504,7 @@ module dscd #(
     .ring_out_data     (ring_out_data),
     .clk_core          (clk_core),
     .core_rst_n        (rst_core_int_n),
+    .core_hold         (core_reset_seen),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
     .req_write         (req_write),

@@ -17,6 +17,7 @@ module ring_node (
 
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        core_hold,
   output logic        req_valid,
   input  logic        req_ready,
   output logic        req_write,
@@ -109,7 +110,12 @@ module ring_node (
     end
   end
 
-  // Requests to the core
+  // Requests to the core. The core side stops once the core has seen its
+  // own reset pin, ahead of the clk_cfg flag that restarts the other half.
+  logic request_waiting;
+
+  assign req_valid = request_waiting & ~core_hold;
+
   async_fifo #(.WIDTH(41), .DEPTH_LOG2(2)) u_request_fifo (
     .scan_en  (scan_en),
     .wr_clk   (clk_cfg),
@@ -119,8 +125,8 @@ module ring_node (
     .wr_data  ({packet_write, packet_address, ring_in_data[31:0]}),
     .rd_clk   (clk_core),
     .rd_rst_n (core_rst_n),
-    .rd_valid (req_valid),
-    .rd_ready (req_ready),
+    .rd_valid (request_waiting),
+    .rd_ready (req_ready & ~core_hold),
     .rd_data  ({req_write, req_address, req_data})
   );
 
@@ -129,7 +135,7 @@ module ring_node (
     .scan_en  (scan_en),
     .wr_clk   (clk_core),
     .wr_rst_n (core_rst_n),
-    .wr_valid (rsp_valid),
+    .wr_valid (rsp_valid & ~core_hold),
     .wr_ready (),
     .wr_data  (rsp_data),
     .rd_clk   (clk_cfg),

@@ -560,7 +560,7 @@ module slice_decoder (
 
   // The write of group h must find the read port at least five groups ahead
   always_ff @(posedge clk) begin
-    if (ls_write_enable) begin
+    if (ls_write_enable && rst_n === 1'b1) begin
       read_ahead : assert (reads_idle || 10'(ls_read_address) >= 10'(ls_write_address) + 10'd5)
         else $error("line store read at %0d while writing group %0d", ls_read_address, ls_write_address);
     end

@@ -4,6 +4,7 @@ module stream_fifo (
 
   input  logic         clk_rx,
   input  logic         rx_rst_n,
+  input  logic         rx_hold,
   input  logic [127:0] s_axis_tdata,
   input  logic [15:0]  s_axis_tkeep,
   input  logic         s_axis_tvalid,
@@ -15,6 +16,7 @@ module stream_fifo (
   input  logic         clk_core,
   input  logic         clk_parser,
   input  logic         core_rst_n,
+  input  logic         core_hold,
   output logic         out_valid,
   input  logic         out_ready,
   output logic [127:0] out_data,
@@ -37,6 +39,7 @@ module stream_fifo (
   logic [3:0]            read_gray;
   logic [3:0]            read_gray_synced;
   logic                  write_accept;
+  logic                  ready_q;
   logic [BEAT_WIDTH-1:0] write_beat;
   logic [BEAT_WIDTH-1:0] read_beat;
   logic [BEAT_WIDTH-1:0] storage [8];
@@ -57,15 +60,18 @@ module stream_fifo (
     end
   end
 
-  // tready leaves a flop so that the port sees a clean clk_rx edge. It is
-  // low through the reset and rises at the first edge after it.
+  // tready comes from flops on clk_rx, so the port only changes at its
+  // edges. The hold is the rx side's own view of its reset pin, which stops
+  // the write half before the core's flag closes the read half.
   always_ff @(posedge clk_rx or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      s_axis_tready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      s_axis_tready <= (write_gray_next != {~read_gray_synced[3:2], read_gray_synced[1:0]});
+      ready_q <= (write_gray_next != {~read_gray_synced[3:2], read_gray_synced[1:0]});
     end
   end
+
+  assign s_axis_tready = ready_q & ~rx_hold;
 
   // Beat storage, one gated clock per entry
   for (genvar entry = 0; entry < 8; entry++) begin : g_entry
@@ -106,7 +112,7 @@ module stream_fifo (
 
   // Read side on the parser clock
   assign not_empty = (read_gray != write_gray_synced);
-  assign out_valid = not_empty;
+  assign out_valid = not_empty & ~core_hold;
   assign read_beat = storage[read_pointer[2:0]];
   assign out_data = read_beat[127:0];
   assign out_keep = read_beat[143:128];
