@@ -170,7 +170,7 @@ class BlockModel:
         scale_word = self.register(decoder, 3)
         config = Slice(slice_word & 0x7FF, (slice_word >> 16) & 0x7FF, rate & 63, (rate >> 8) & 15,
                        4 if scale_word & 1 else 2, 4 if scale_word & 2 else 2,
-                       self.register(decoder, 4) & 0xFFFFFF00, self.register(decoder, 5) & 0xFFFF00)
+                       self.register(decoder, 4) & 0xFFFFFFF0, self.register(decoder, 5) & 0xFFFFF0)
         self.pictures[decoder] = config
         self.decoders[decoder] = model.SliceDecoder(config.width, config.target, config.init_qp)
         self.line[decoder] = 0
