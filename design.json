@@ -76,6 +76,13 @@
     "top": "dscd_tb",
     "files": [
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/reset_monitor.sv",
+      "tb/stream_source.sv",
+      "tb/axi_memory.sv",
+      "tb/axi_write_checker.sv",
+      "tb/ring_master.sv",
+      "tb/ring_model_node.sv",
+      "tb/ring_node_checker.sv",
       "tb/dscd_tb.sv"
     ],
     "inc": [
@@ -87,7 +94,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_rx +seed=4",
+      "+test=reset_mem +seed=5",
+      "+test=reset_cfg +seed=6",
+      "+test=reset_all +seed=7",
+      "+test=ring +seed=8",
+      "+test=axi_backpressure +seed=9",
+      "+test=rebind +seed=10",
+      "+test=malformed +seed=11",
+      "+test=lines +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
