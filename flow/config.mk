@@ -19,6 +19,8 @@ export MACRO_HALO = 5
 export MIN_ROW_WIDTH = 14
 export PARSER_STRIP = 180
 export OUTPUT_STRIP = 200
+export GATE_CLUSTER_WIDTH = 60
+export GATE_CLUSTER_HEIGHT = 30
 export SIGNAL_LAYERS = met1-met4
 
 # Power grid: met1 rails, met4 and met5 straps (um)

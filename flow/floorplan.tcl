@@ -137,6 +137,24 @@ set window_x [expr {[snap_x $window_x] > $window_x ? [snap_x $window_x] - $site_
 set window_y [snap_y [expr {($band_bottom + $band_top - $macro_height) / 2.0}]]
 put_macro $window_buffer $window_x $window_y R0
 
+# Regional clock gates: a cluster just north of the clock gap, where the
+# trunk from clk_core reaches them within a few hundred um of the pin. A
+# region keeps them there through placement; other cells may share it.
+set gate_box [list [expr {$middle_x - $::env(GATE_CLUSTER_WIDTH) / 2.0}] [expr {$south_y + $macro_height}] \
+                   [expr {$middle_x + $::env(GATE_CLUSTER_WIDTH) / 2.0}] [expr {$south_y + $macro_height + $::env(GATE_CLUSTER_HEIGHT)}]]
+set gate_region [odb::dbRegion_create $block clock_gates]
+odb::dbBox_create $gate_region {*}[lmap value $gate_box { expr {round($value * $dbu)} }]
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_control\..*u_gate_\w+\.u_cell$} [$inst getName]]} {
+        $gate_region addInst $inst
+        incr gate_count
+    }
+}
+if {$gate_count != 2 + [array size rate_buffer]} {
+    error "Floorplan: found $gate_count regional clock gates"
+}
+
 # Soft blockages over the channels between facing macros, so that global
 # placement leaves them to the buses and repair buffers
 set boxes {}

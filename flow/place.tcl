@@ -50,6 +50,11 @@ foreach loop {LOOP_RECONSTRUCTION LOOP_RATE_CONTROL} {
         report_checks -path_delay max -from $launch -to $capture -fields {fanout cap slew}
     }
 }
+set gate_enables [get_pins -quiet u_clock_control.*u_gate_*.u_cell/GATE]
+if {[llength $gate_enables]} {
+    puts "Regional gate enables"
+    report_checks -path_delay max -to $gate_enables -group_path_count 4 -format end
+}
 report_design_area
 
 # Gates of the flow: every endpoint constrained, macros legal, supplies joined

@@ -234,6 +234,24 @@ def check_pins(placed, config):
         fail("clk_core is not at the middle of the south edge")
 
 
+def check_gates(placed, cells, config, core):
+    dbu = placed["dbu"]
+    middle_x = (core[0] + core[2]) / 2
+    south_top = max(location[1] + cells[MACRO]["size"][1] * dbu
+                    for name, (master, location) in placed["components"].items()
+                    if master == MACRO and role(name)[0] == "line_store_1")
+    gates = {name: location for name, (master, location) in placed["components"].items()
+             if re.match(r"u_clock_control\..*u_gate_\w+\.u_cell$", name)}
+    if len(gates) < 3:
+        fail(f"{len(gates)} regional clock gates found")
+    for name, (x, y, _) in gates.items():
+        inside = (abs(x - middle_x) <= float(config["GATE_CLUSTER_WIDTH"]) * dbu / 2
+                  and south_top <= y <= south_top + float(config["GATE_CLUSTER_HEIGHT"]) * dbu)
+        if not inside:
+            fail(f"regional gate {name} at ({x / dbu:.0f}, {y / dbu:.0f}) um is outside the cluster north of the clock gap")
+    print(f"{len(gates)} regional clock gates north of the clock gap")
+
+
 def check_layers(config):
     if config["SIGNAL_LAYERS"] != "met1-met4":
         fail(f"signal layers are {config['SIGNAL_LAYERS']}, not met1-met4")
@@ -352,6 +370,7 @@ def main():
     core = check_utilization(floorplan, cells, config)
     check_macros(placed, cells, config, core)
     check_pins(placed, config)
+    check_gates(placed, cells, config, core)
     check_layers(config)
     check_scan(placed, cells, config)
     if failures:
