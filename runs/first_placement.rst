@@ -152,9 +152,30 @@ the south pair, the parser and stream FIFO at the west edge and the AXI
 master at the east edge. Placement, buffering and the scan swap add 18% to
 the cell area (757,237 um2 without taps), and utilization is 48%.
 
+Gate cluster
+------------
+
+In these runs the four regional clock gates sat 860 um north of the clock
+gap, where the placer put them. The floorplan now keeps them in a region of
+60 x 30 um just north of the gap, at the middle of the die, so the trunk
+from clk_core reaches them in about 0.5 mm. Timing hardly moved (clk_core
+setup 0.624 ns), and the enables meet with ideal clocks::
+
+    u_clock_control.u_gate_output.u_cell/GATE                      arrival 5.47  slack 6.38
+    u_clock_control.g_decoder_gate[1].u_gate_decoder.u_cell/GATE   arrival 4.30  slack 7.53
+
+With the tree, a leaf launch at about 3 ns and a gate clocked at about
+0.5 ns take some 2.5 ns of that slack.
+
+Routing outlook
+---------------
+
+A trial global route on met1 to met4 (not part of the flow) found 47 gcell
+edges over the reduced capacity, all still within the real track count. They
+lie just south of decoder 0's middle line store, among the colour history's
+entries.
+
 Not run
 -------
 
-Clock tree, routing, hold at ff and the shift mode are later stages. The
-clock_control cells sit 860 um north of the clock gap, not beside it as the
-plan places the gate cluster. Their place is set with the clock tree.
+Clock tree, routing, hold at ff and the shift mode are later stages.
