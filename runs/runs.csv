@@ -4,4 +4,4 @@ first-placement,full RTL,placement,-0.080,-0.077,0.305,0.099,,749264,runs/first_
 reset-bound,full RTL,placement,0.641,0.000,0.273,0.099,,757237,runs/first_placement.rst
 equivalence-reset,full RTL,placement,0.641,0.000,0.273,0.099,,757237,runs/equivalence.rst
 flow-gates,full RTL,placement,,,,,,,runs/flow_gates.rst
-gate-cluster,full RTL,placement,0.624,0.000,0.284,0.099,,,runs/first_placement.rst
+gate-cluster,full RTL,placement,0.624,0.000,0.284,0.099,,754884,runs/first_placement.rst
