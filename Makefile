@@ -18,7 +18,7 @@ STAGES = floorplan pdn scan place
 
 export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF RTL_FILES UNIT_MODULES
 
-.PHONY: synth floorplan pdn scan place ci ci-flow equivalence early check-floorplan picture clean FORCE
+.PHONY: synth floorplan pdn scan place ci ci-signoff ci-flow equivalence early check-floorplan picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -73,10 +73,13 @@ $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call layout_stage,place,scan)
 
-# CI: the flow through placement with its gates, the equivalence of the
-# placed netlist with the RTL, sign-off's early checks on the placed DEF and the floorplan
-# and scan settings
-ci: ci-flow equivalence early check-floorplan
+# CI: sign-off's design and bench checks, the flow through placement with its
+# gates, the equivalence of the placed netlist with the RTL, sign-off's early
+# checks on the placed DEF, and the floorplan and scan settings
+ci: ci-signoff ci-flow equivalence early check-floorplan
+
+ci-signoff:
+	signoff run signoff/dscd.toml --only lock,design,bench
 
 ci-flow: $(FLOW_DIR)/place.odb
 

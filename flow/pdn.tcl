@@ -1,5 +1,4 @@
-# Power grid: met1 rails along the rows, met4 and met5 straps over the core,
-# block pins on met5, and every macro's ring joined to the met5 straps
+# Power grid on met4 and met5 over the met1 rails, joined to every macro's ring
 
 source flow/setup.tcl
 

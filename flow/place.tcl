@@ -1,5 +1,4 @@
-# Placement: timing-driven global placement, repair of slew, load and fanout,
-# legal placement, and the checks that stop the flow
+# Placement, repair and the checks that stop the flow
 
 source flow/setup.tcl
 set block [ord::get_db_block]

@@ -1,6 +1,4 @@
-# Scan: every flop becomes its scan twin, a first global placement gives
-# locations, and the chains are stitched by location within each clock domain.
-# scan_en reaches every scan flop through a buffer tree of its own.
+# Scan flops, chains stitched by location, and the scan_en tree
 
 source flow/setup.tcl
 set db [ord::get_db]
