@@ -1,5 +1,4 @@
-# Synthesis of dscd with gatesyn: gatesyn tools/synth.tcl OUT_DIR [units]
-# With "units" the units are kept apart, and the run only counts their cells.
+# Synthesis: gatesyn tools/synth.tcl OUT_DIR, or OUT_DIR units to count cells by unit
 
 set out_dir [lindex $argv 0]
 set count_units [expr {[lindex $argv 1] eq "units"}]
