@@ -74,9 +74,9 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call layout_stage,place,scan)
 
 # CI: sign-off's design and bench checks, the flow through placement with its
-# gates, the equivalence of the placed netlist with the RTL, sign-off's early
-# checks on the placed DEF, and the floorplan and scan settings
-ci: ci-signoff ci-flow equivalence early check-floorplan
+# gates, the floorplan and scan settings, the equivalence of the placed
+# netlist with the RTL, and sign-off's early checks on the placed DEF
+ci: ci-signoff ci-flow check-floorplan equivalence early
 
 ci-signoff:
 	signoff run signoff/dscd.toml --only lock,design,bench
