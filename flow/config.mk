@@ -2,6 +2,7 @@
 
 # Libraries
 export TOP = dscd
+export PDK_ROOT ?= /opt/pdk
 export KIT = $(PDK_ROOT)/sky130A/libs.ref
 export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
