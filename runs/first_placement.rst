@@ -82,6 +82,12 @@ which gives a core of 3,163.88 x 2,252.16 um and a die of 3,184.12 x
 2,273.92 um. The floorplan measures 46.01% after the taps are placed. The
 south row's clock gap is W - 2,872 um = 290.7 um, centred on the edge.
 
+The strip west of the rate buffers holds the stream FIFO and the parser,
+53,600 um2 of cells, or about 89,000 um2 at the placement density of 0.6.
+At 180 um wide beside the 873 um stack of rate buffers it offers
+157,000 um2. The 200 um strip east of the window buffer holds the AXI
+master's 42,300 um2 and its output flops next to the ``m_axi_*`` pins.
+
 Reset pins
 ----------
 
@@ -145,6 +151,14 @@ The two one-cycle loops of the decoders meet with ideal clocks::
 
 In the reconstruction loop eight full adders in a ripple carry take 7.3 ns,
 and the enable scan flop at the end (sedfxtp) needs 1.03 ns of setup.
+
+The memories' half-cycle reads also meet. The macro's view launches read
+data from the falling edge, and the worst capture, at decoder 0's rate
+buffer, has 3.99 ns to spare::
+
+    g_decoder[0].u_rate_buffer.u_macro/clk1 (fall)   6.35
+    g_decoder[0].u_rate_buffer.u_macro/dout1[28]     6.88
+    g_decoder[0].u_rate_buffer.read_data[28]/D       7.39   required 11.39
 
 Placement follows the data flow without fences. The register centroids of
 decoder 0 lie below the middle north line store, those of decoder 1 above
