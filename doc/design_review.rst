@@ -7,7 +7,8 @@ concrete cases through it and recomputed its budgets. A second review
 looked at the reset and ring rules of the specification. Each finding is
 listed with its failing case, its severity, the fix now in the
 specification and the test or run that covers it. A test marked planned
-does not exist yet. Bench runs are named by their ``+test`` plusarg.
+does not exist yet. Bench runs are named by their ``+test`` plusarg, and
+every run named here passes on the RTL.
 
 First review
 ------------
@@ -29,8 +30,9 @@ First review
      - The read runs at least five groups ahead of the write, the core keeps
        a sliding window of previous-line groups, and an RTL assertion checks
        the distance.
-     - planned: ``+test=lines`` (case ``lines``, noise and a vertical
-       gradient at width 1280, line 2 predicted from line 1)
+     - ``+test=lines`` (case ``lines``, noise and a vertical gradient at
+       width 1280, line 2 predicted from line 1), and the decoder's
+       read-ahead assertion
    * - R2
      - At one 32-bit word per scaled pixel the window buffer takes 1,707
        cycles per 2 x 2 line pair, so the workload reaches only 236 Mpixel/s
@@ -39,8 +41,8 @@ First review
      - Scaled pixels are packed at 24 bits, four in three words, in the
        window buffer and the frame buffer. A kept line takes 960 cycles and
        a dropped one 427.
-     - the model's cycle bound for the workload case, 290.7 Mpixel/s.
-       Planned: ``+test=workload`` with ``FIGURE mpixel_s``
+     - the model's cycle bound for the workload case, 290.7 Mpixel/s, and
+       ``+test=workload``, which measures 271.8 Mpixel/s
    * - R3
      - A second ring write one cycle after the first is dropped or
        corrupts the held request, and a read leaves the node before its data
@@ -49,8 +51,8 @@ First review
      - A 4-entry request FIFO and a response FIFO. The node sets ``done``
        only on an access it takes, other packets pass on unmarked for a
        retry, and read data returns on a later pass of the same read.
-     - planned: ``+test=ring`` (16 writes on consecutive cycles, read-back,
-       back-to-back reads)
+     - ``+test=ring`` (16 writes on consecutive cycles, read-back,
+       back-to-back reads, reads in every ring cycle)
    * - R4
      - After reset every regional clock is off and no enable includes a
        ring access, so a binding write is never stored and the block stays
@@ -58,7 +60,7 @@ First review
      - serious
      - The register file and the core end of the ring crossing run on the
        ungated clock with leaf write-enable gates.
-     - planned: ``+test=idle``
+     - ``+test=idle``
    * - R5
      - A ``clk_rx`` reset alone moves the stream FIFO's Gray write pointer
        from 0101 to 0000 at once, so the core can capture 0100 and read a
@@ -68,8 +70,9 @@ First review
        half of the crossing at reset. Internal resets change only on their
        own clock's edge, and ``s_axis_tready`` is low while the ``clk_rx``
        reset or the core flag is asserted.
-     - planned: ``+test=reset_rx``, ``+test=reset_core``,
-       ``+test=reset_mem``, ``+test=reset_cfg``, ``+test=reset_all``
+     - ``+test=reset_rx``, ``+test=reset_core``, ``+test=reset_mem``,
+       ``+test=reset_cfg``, ``+test=reset_all``, with the bench's monitor
+       of ``s_axis_tready`` during either reset
    * - R6
      - The pass-through register is held two ``clk_cfg`` edges after
        ``rst_cfg_n`` rises, so a packet in the first cycle after reset is
@@ -78,8 +81,8 @@ First review
      - The pass-through register has no reset. A packet for this node
        while the node or the core is in reset passes on unmarked, so the
        master retries it.
-     - planned: ``+test=reset_cfg`` (packets to this node and a model node
-       after it in each of the first three cycles), ``+test=reset_core``
+     - ``+test=reset_cfg`` (packets to this node and a model node after
+       it in each of the first three cycles), ``+test=reset_core``
    * - R7
      - A ``clk_mem`` reset alone at beat 5 of a 16-beat burst, with
        ``WREADY`` low, leaves 11 beats unsent, and a write port that was not
@@ -88,7 +91,7 @@ First review
      - ``rst_mem_n`` is the AXI interface reset and also resets the DRAM
        controller's write port. The core drops its outstanding count on the
        flag.
-     - planned: ``+test=reset_mem``, then ``+test=idle``
+     - ``+test=reset_mem`` (the reset at a varied beat with WREADY low)
    * - R8
      - Derated arrivals of 3.15 ns at far sinks and 2.28 ns at padded near
        sinks read as 0.81 ns of skew against 0.6.
@@ -105,7 +108,9 @@ First review
      - The budgets use derated Liberty figures, and the three lanes, VLC
        decoders and rate control form one compact core that reaches the
        macros through register stages.
-     - planned: trial synthesis and placement with loop timing reports at ss
+     - run record "First placement of the full design": both loops meet
+       at ss with ideal clocks (reconstruction 0.84 ns, rate control
+       1.26 ns of slack)
    * - R10
      - With the rate buffer in the south row, the gap for the edge middle
        leaves 19 um to the core edge, and a mirrored row puts the gap 210 to
@@ -113,14 +118,15 @@ First review
      - minor
      - Rate buffers move to the west end of the middle band, the south row
        splits two and one around a gap of at most W - 2,872 um.
-     - planned: floorplan check in CI
+     - ``make check-floorplan`` in CI
    * - R11
      - ``addr1[7:8]`` sit on the macro's bottom edge, so a mirrored macro has
        read-address pins facing the die edge.
      - minor
      - Every macro face with pins keeps a channel of at least 30 um, and
        ``addr1`` is buffered beside the pins for the 0.04 ns pin slew limit.
-     - planned: global-route overflow at the channel mouths, floorplan check
+     - ``make check-floorplan`` in CI. Planned: global-route overflow at
+       the channel mouths
 
 Second review
 -------------
@@ -139,12 +145,13 @@ Second review
        edge there, so a neighbour can sample a pointer or request while it
        moves.
      - serious
-     - Internal resets assert at edge D + 1 of their own clock and release
-       at the third edge. D (12 for ``clk_core``, 4 otherwise) is long
-       enough for every neighbour's flag to assert first, and a flag holds
-       its side of each crossing at reset.
-     - planned: ``+test=reset_all`` (release in each cycle of a crossing
-       transfer), each single reset run
+     - A one-sided reset stops, closes and resets in three steps, each on
+       its own clock's edge: the domain's own crossing halves stop at its
+       second edge, each neighbour's flag closes the other half later, and
+       the domain's internal reset comes after every flag. ``s_axis_tready``
+       comes from flops on ``clk_rx``.
+     - ``+test=reset_all`` (release in each cycle of a crossing transfer),
+       each single reset run
    * - S2
      - A slice cut short (a chunk lost at a reset or a dropped chunk) leaves
        the decoder mid-picture, and the next picture decodes with stale
@@ -154,7 +161,7 @@ Second review
        length, and every chunk with ``tuser`` restarts the decoder at line
        0 with cleared history and rate state and freshly latched picture
        registers.
-     - planned: ``+test=malformed``, ``+test=rebind``, ``+test=reset_rx``
+     - ``+test=malformed``, ``+test=rebind``, ``+test=reset_rx``
    * - S3
      - After a core reset alone, write responses to bursts issued before
        the reset reach the cleared core and are counted against new bursts.
@@ -162,7 +169,8 @@ Second review
      - The write master finishes every burst whose address was issued, with
        zero strobes on lost beats, discards those bursts' responses and takes
        no new command until they are done.
-     - planned: ``+test=reset_core`` (responses arriving after the reset)
+     - ``+test=reset_core`` (responses arriving after the reset), and the
+       write master's unit bench
    * - S4
      - A ring read loses its response when a reset clears the core while
        the data is on its way, or never finds a free ring slot to return it.
@@ -170,4 +178,4 @@ Second review
      - The reply travels in the retried read packet itself, so it needs no
        free slot. An outstanding read is forgotten at either reset, and the
        master's next retry starts it again.
-     - planned: ``+test=ring``, ``+test=reset_cfg``, ``+test=reset_core``
+     - ``+test=ring``, ``+test=reset_cfg``, ``+test=reset_core``

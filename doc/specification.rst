@@ -526,3 +526,112 @@ registers have leaf gates enabled by their writes.
 
 A handshake between regions only completes on an edge where both regions'
 clocks run.
+
+Size
+----
+
+The decoder count sets the size. One decoder takes at most one group of
+three pixels per ``clk_core`` cycle, 236 Mpixel/s, which is below the
+241.5 Mpixel/s that a 2560 x 1440 source at 60 Hz needs, so
+``DECODER_COUNT`` is 2. The first synthesis (run record "First placement of
+the full design") gave these counts.
+
+.. list-table:: Cells by unit after synthesis
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells
+     - planned
+   * - ``slice_decoder``
+     - 2
+     - 44,256
+     - 26,000
+   * - ``axi_write_master``
+     - 1
+     - 2,817
+     - 3,000 with the burst FIFOs
+   * - ``mosaic_writer`` and ``scaler``
+     - 1
+     - 4,609
+     - 3,000 with the parser
+   * - ``stream_fifo``
+     - 1
+     - 2,088
+     - 2,500
+   * - ``chunk_parser``
+     - 1
+     - 1,305
+     -
+   * - ``ring_node``, ``config_registers``, ``clock_control``
+     - 1
+     - 1,467
+     - 2,500
+   * - top level
+     - 1
+     - 256
+     -
+   * - total
+     -
+     - 56,798
+     - 37,000
+
+A decoder is about 22,000 cells rather than 13,000. Its colour history alone
+is about 4,700 cells (32 whole pixels of 26 bits with three sequential
+moves to the front and three 32-to-1 reads), and each substream's 96-bit
+funnel shifter about 1,700. A narrower funnel of 84 bits lost a quarter of
+the throughput. The block is therefore about 1.6 times the planned size,
+inside the limit of twice the plan.
+
+Throughput
+~~~~~~~~~~
+
+The parser writes one rate-buffer word per cycle, 315 MB/s of compressed
+input, or 315 Mpixel/s at 8 bits per pixel. In a 2 x 2 workload the window
+buffer's write port is the limit in kept lines: the two lanes together write
+one word per cycle, so a kept line pair of two 1,280-pixel slice columns
+takes 960 cycles, and a dropped line 427. The bound is 290.7 Mpixel/s. The
+bench's workload run measures the sustained rate (``FIGURE mpixel_s``).
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle, wide side east to west. Utilization counts
+standard cells, taps and macros over the core area, at the floorplan with
+the synthesized netlist. With cells C = 642,066 um2, macros
+M = 2,560,846 um2 and taps taking t = 1.64% of the free rows, a starting
+utilization of 46% gives a core of (C + M (1 - t)) / (0.46 - t) = 7.13 mm2,
+that is 3,163.9 x 2,252.2 um inside a 10 um margin. The south row's clock gap
+is W - 2,872 um = 290.7 um, centred on the south edge. This outline is fixed
+at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+   * - decoder 0
+     - north half: its three line stores in a row along the north edge,
+       mirrored so that the read port faces south, and its core below them
+   * - decoder 1
+     - south half: its three line stores along the south edge, two west of
+       the clock gap and one east of it, and its core above them
+   * - rate buffers
+     - west end of the middle band, stacked, decoder 0's above decoder 1's,
+       upright (a macro turned by 90 degrees has its met4 supply ring
+       parallel to the met5 straps, so the grid cannot reach it)
+   * - parser and stream FIFO
+     - the strip west of the rate buffers, beside the ``s_axis_*`` pins
+   * - scaler, mosaic writer, window buffer, AXI master
+     - east end of the middle band, the AXI output flops beside the
+       ``m_axi_*`` pins
+   * - regional gates, clock control, ring node
+     - a 60 x 30 um cluster just north of the clock gap
+
+Pins: ``s_axis_*`` on the west edge, ``m_axi_*`` on the east edge, and the
+ring, clocks, resets and scan on the south edge with ``clk_core`` at its
+middle. Every macro face with pins keeps a channel of at least 30 um,
+channels between macros are at least 40 um, and no row under 14 um is left
+beside a macro. Signals route on met1 to met4 only. The grid has met4 and
+met5 straps at a 120 um pitch, joins each macro's met4 ring, and is fed from
+block pins on met5.
