@@ -4,6 +4,7 @@ BUILD = build
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 THREADS = 6
+SIGNOFF_CORES = 8
 
 include flow/config.mk
 include tools/tools.mk
@@ -18,7 +19,7 @@ STAGES = floorplan pdn scan place
 
 export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF RTL_FILES UNIT_MODULES
 
-.PHONY: synth floorplan pdn scan place ci ci-signoff ci-flow equivalence early check-floorplan picture clean FORCE
+.PHONY: synth floorplan pdn scan place ci check-model ci-signoff ci-flow equivalence early check-floorplan picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -76,10 +77,17 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 # CI: sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, and sign-off's early checks on the placed DEF
-ci: ci-signoff ci-flow check-floorplan equivalence early
+ci:
+	@bash scripts/ci_steps.sh check-model ci-signoff ci-flow check-floorplan equivalence early
+
+# The reference model's own round trips, and the committed cases replayed
+# against it
+check-model:
+	python3 model/check_model.py
+	python3 tests/gen_cases.py --verify
 
 ci-signoff:
-	signoff run signoff/dscd.toml --only lock,design,bench
+	signoff run signoff/dscd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 ci-flow: $(FLOW_DIR)/place.odb
 
