@@ -100,6 +100,16 @@ early: $(FLOW_DIR)/place.odb
 check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
 
+# The project's own checks. They read the flow's outputs and rebuild nothing.
+CHECKS_DIR = $(BUILD)/checks
+.PHONY: check-scan check-xprop
+
+check-scan:
+	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
+
+check-xprop:
+	python3 scripts/check_xprop.py $(CHECKS_DIR)/xprop
+
 picture: $(FLOW_DIR)/place.odb
 	$(picture)
 
