@@ -46,6 +46,10 @@ module axi_memory (
   int stall_beat = 0;
   bit stalled;
   int error_burst = -1;
+  int long_stall_percent = 0;
+  int aw_hold;
+  int w_hold;
+  int b_hold;
 
   // Counters
   burst_t address_queue[$];
@@ -66,6 +70,9 @@ module axi_memory (
     bresp = 2'b00;
     stalled = 1'b0;
     beat_number = 0;
+    aw_hold = 0;
+    w_hold = 0;
+    b_hold = 0;
     bursts_accepted = 0;
     bursts_written = 0;
     responses_taken = 0;
@@ -86,6 +93,10 @@ module axi_memory (
     if (errors <= 20) begin
       $display("ERROR frame buffer at %0.1f ns: %s", $realtime, message);
     end
+  endfunction
+
+  function automatic int pick_length();
+    return 16 + int'(next_random() % 80);
   endfunction
 
   function automatic bit stall(int percent);
@@ -120,6 +131,18 @@ module axi_memory (
     end else begin
       cycle++;
 
+      // Long stalls fill the master's command and beat FIFOs
+      if (long_stall_percent != 0 && next_random() % 100 < long_stall_percent) begin
+        case (next_random() % 3)
+          0: aw_hold = pick_length();
+          1: w_hold = pick_length();
+          default: b_hold = pick_length();
+        endcase
+      end
+      aw_hold = aw_hold > 0 ? aw_hold - 1 : 0;
+      w_hold = w_hold > 0 ? w_hold - 1 : 0;
+      b_hold = b_hold > 0 ? b_hold - 1 : 0;
+
       // Address channel
       if (awvalid && awready) begin
         burst_t burst;
@@ -132,7 +155,7 @@ module axi_memory (
           match_burst(awaddr, burst.beats);
         end
       end
-      awready <= !stall(aw_stall_percent);
+      awready <= aw_hold == 0 && !stall(aw_stall_percent);
 
       // Data channel
       if (wvalid && wready && address_queue.size() != 0) begin
@@ -166,7 +189,7 @@ module axi_memory (
           && address_queue[0].beats >= stall_beat && beat_number == stall_beat - 1) begin
         stalled = 1'b1;
       end
-      wready <= !stalled && !stall(w_stall_percent);
+      wready <= !stalled && w_hold == 0 && !stall(w_stall_percent);
 
       // Response channel, held high until taken
       if (bvalid && bready) begin
@@ -174,7 +197,7 @@ module axi_memory (
         responses_taken++;
       end
       if (!bvalid || bready) begin
-        if (response_queue.size() != 0 && !hold_responses && response_queue[0].due <= cycle) begin
+        if (response_queue.size() != 0 && !hold_responses && b_hold == 0 && response_queue[0].due <= cycle) begin
           bvalid <= 1'b1;
           bresp <= response_queue[0].number == error_burst ? 2'b10 : 2'b00;
         end else begin

@@ -11,6 +11,7 @@ module dscd_tb;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
   localparam logic [7:0] ADDRESS_DROPS = 8'h03;
   localparam logic [7:0] ADDRESS_WAKE = 8'h04;
+  localparam logic [7:0] ADDRESS_UNMAPPED = 8'h0F;
 
   localparam int CORE = 0;
   localparam int RX = 1;
@@ -109,6 +110,7 @@ module dscd_tb;
   string case_name;
   logic [31:0] register_value [logic [7:0]];
   int second_picture_beat;
+  bit swap_decoders;
   bit verbose;
   logic [31:0] last_status;
   bit count_bursts;
@@ -599,7 +601,10 @@ module dscd_tb;
         logic write;
         write = 1'b0;
         case (chatter_mode)
-          0: node = BLOCK_NODE;
+          0: begin
+            node = BLOCK_NODE;
+            write = rotation % 4 == 3;
+          end
           1: node = NODE_AFTER;
           2: node = (rotation % 3 == 0) ? NODE_BEFORE : (rotation % 3 == 1) ? BLOCK_NODE : NODE_AFTER;
           default: begin
@@ -607,7 +612,9 @@ module dscd_tb;
             write = node == BLOCK_NODE;
           end
         endcase
-        if (write) begin
+        if (write && chatter_mode == 0) begin
+          address = ADDRESS_UNMAPPED;
+        end else if (write) begin
           address = chatter_targets[(rotation / 2) % 8];
         end else if (node == BLOCK_NODE) begin
           address = rotation % 2 == 0 ? ADDRESS_ID : ADDRESS_CONFIG;
@@ -718,6 +725,15 @@ module dscd_tb;
     return case_info.exists(key) ? case_info[key].size() : 0;
   endfunction
 
+  function automatic string swap_note();
+    string note;
+    note = "";
+    if (swap_decoders) begin
+      note = " on swapped decoders";
+    end
+    return note;
+  endfunction
+
   task automatic load_case(string name);
     int handle;
     string line;
@@ -742,6 +758,9 @@ module dscd_tb;
       entry.data = '0;
       if (!entry.pause && $sscanf(line, "%h %h", entry.address, entry.data) != 2) begin
         fail($sformatf("%s config.hex: cannot read '%s'", name, line));
+      end
+      if (swap_decoders && entry.address[7:4] inside {4'h1, 4'h2}) begin
+        entry.address[7:4] = entry.address[7:4] == 4'h1 ? 4'h2 : 4'h1;
       end
       case_config.push_back(entry);
     end
@@ -800,6 +819,7 @@ module dscd_tb;
       if ($sscanf(line, "%h %h %h", lane, address, beats) != 3) begin
         fail($sformatf("%s bursts.hex: cannot read '%s'", name, line));
       end else begin
+        lane = swap_decoders ? 1 - lane : lane;
         u_memory.lane_address[lane].push_back(address);
         u_memory.lane_beats[lane].push_back(beats);
       end
@@ -825,12 +845,63 @@ module dscd_tb;
       $fclose(handle);
     end
 
-    $display("case %s: %0d register writes, %0d beats, %0d bytes expected, %0d bursts expected", name,
+    if (swap_decoders && case_info.exists("lines0") && case_info.exists("lines1")) begin
+      word_list_t lines0;
+      lines0 = case_info["lines0"];
+      case_info["lines0"] = case_info["lines1"];
+      case_info["lines1"] = lines0;
+    end
+
+    $display("case %s%s: %0d register writes, %0d beats, %0d bytes expected, %0d bursts expected", name,
+             swap_note(),
              case_config.size(), case_stream.size(), count, u_memory.bursts_left());
     if (case_stream.size() == 0 || count == 0) begin
       fail($sformatf("case %s is empty", name));
     end
   endtask
+
+  // Packets that the parser must drop whole: a bound source with a declared
+  // payload over 480 words, or a source that no decoder is bound to.
+  int inject_percent;
+  int injected;
+
+  function automatic void push_dropped_packet();
+    logic [31:0] header;
+    logic [3:0] id;
+    int beats;
+    bit oversize;
+    logic [31:0] bind0;
+    logic [31:0] bind1;
+    bind0 = register_value.exists(8'h10) ? register_value[8'h10] : 32'h0;
+    bind1 = register_value.exists(8'h20) ? register_value[8'h20] : 32'h0;
+    oversize = next_random() % 2 == 0 && (bind0[0] || bind1[0]);
+    header = next_random();
+    if (oversize) begin
+      id = bind0[0] ? bind0[4:1] : bind1[4:1];
+      header[27] = bind0[0] ? bind0[5] : bind1[5];
+      header[8:0] = 9'(pick(161, 511));
+      header[17:9] = 9'(pick(161, 511));
+      header[26:18] = 9'(pick(161, 511));
+    end else begin
+      id = 4'(next_random());
+      while ((bind0[0] && bind0[4:1] == id) || (bind1[0] && bind1[4:1] == id)) begin
+        id = id + 4'd1;
+      end
+      header[8:0] = 9'(pick(0, 8));
+      header[17:9] = 9'(pick(0, 8));
+      header[26:18] = 9'(pick(0, 8));
+    end
+    beats = pick(1, 4);
+    for (int beat = 0; beat < beats; beat++) begin
+      logic [127:0] data;
+      data = {next_random(), next_random(), next_random(), next_random()};
+      if (beat == 0) begin
+        data[31:0] = header;
+      end
+      void'(u_stream.push(id, 1'b0, beat == beats - 1, 16'hFFFF, data));
+    end
+    injected++;
+  endfunction
 
   // Sections: register writes, then beats, then wait until everything is written
   task automatic play_case(bit read_back, bit measure);
@@ -876,6 +947,9 @@ module dscd_tb;
         stream_entry_t beat;
         int index;
         beat = case_stream[stream_index];
+        if (!in_packet && inject_percent != 0 && pick(0, 99) < inject_percent) begin
+          push_dropped_packet();
+        end
         index = u_stream.push(beat.id, beat.user, beat.last, beat.keep, beat.data);
         if (!in_packet && beat.user) begin
           first_chunks++;
@@ -1152,6 +1226,17 @@ module dscd_tb;
     run_case("small", 1'b0, 1'b0);
   endtask
 
+  // Bursts whose responses the slave holds back are outstanding
+  task automatic check_outstanding();
+    logic [31:0] status;
+    int held;
+    held = u_memory.response_queue.size();
+    read_register(ADDRESS_STATUS, status);
+    if (int'(status[15:8]) < held) begin
+      fail($sformatf("STATUS shows %0d bursts outstanding with %0d responses held back", status[15:8], held));
+    end
+  endtask
+
   // Responses of bursts from before the reset arrive after it. The first
   // round runs under the workload, so the stream is busy as well.
   task automatic test_reset_core();
@@ -1166,6 +1251,7 @@ module dscd_tb;
         @(posedge clk_mem);
       end
       #(real'(pick(0, 1500)));
+      check_outstanding();
       start_chatter(0);
       $display("core reset with %0d responses held", u_memory.response_queue.size());
       pulse_reset(CORE);
@@ -1312,12 +1398,12 @@ module dscd_tb;
   // All four resets at their minimum lengths from a random moment, with the
   // releases moved by half a clk_core cycle per round across a crossing.
   task automatic test_reset_all();
-    load_case("small");
     u_axi_checker.allow_empty_beats = 1'b1;
     for (int round = 0; round < 16; round++) begin
       real start_ns [4];
       real skew;
       real earliest;
+      load_case(round % 2 == 1 ? "workload" : "small");
       u_memory.clear_frame();
       u_memory.check_bytes = 1'b1;
       u_stream.gap_percent = pick(0, 40);
@@ -1355,6 +1441,7 @@ module dscd_tb;
       forget_registers();
       u_stream.gap_percent = 0;
       u_memory.w_stall_percent = 0;
+      load_case("small");
       replay();
     end
   endtask
@@ -1364,6 +1451,7 @@ module dscd_tb;
     u_memory.aw_stall_percent = 60;
     u_memory.w_stall_percent = 40;
     u_memory.b_delay_max = 24;
+    u_memory.long_stall_percent = 1;
     u_memory.check_bursts = 1'b1;
     count_bursts = 1'b1;
     run_case("widths", 1'b0, 1'b0);
@@ -1387,13 +1475,37 @@ module dscd_tb;
     check_wake();
   endtask
 
+  // A second pass adds dropped packets between the case's own
   task automatic test_malformed();
+    logic [31:0] drops;
+    logic [31:0] lines;
+    logic [31:0] data;
     count_bursts = 1'b1;
     u_memory.check_bursts = 1'b1;
     run_case("malformed", 1'b0, 1'b0);
     check_counters();
+
+    count_bursts = 1'b0;
+    u_memory.check_bursts = 1'b0;
+    inject_percent = 30;
+    injected = 0;
+    replay();
+    inject_percent = 0;
+    drops = 32'(info_value("status_drops"));
+    drops = {drops[31:16] * 16'd2, drops[15:0] * 16'd2 + 16'(injected)};
+    read_register(ADDRESS_DROPS, data);
+    if (data != drops) begin
+      fail($sformatf("STATUS_DROPS reads %08h after %0d more dropped packets, expected %08h", data, injected, drops));
+    end
+    lines = 32'(info_value("lines0"));
+    lines[31:16] = lines[31:16] * 16'd2;
+    read_register(8'h16, data);
+    if (data != lines) begin
+      fail($sformatf("LINES of decoder 0 reads %08h after the second pass, expected %08h", data, lines));
+    end
   endtask
 
+  // The cases again with the decoders swapped, under stream gaps and long stalls
   task automatic test_lines();
     count_bursts = 1'b1;
     u_memory.check_bursts = 1'b1;
@@ -1401,6 +1513,13 @@ module dscd_tb;
     check_counters();
     u_stream.gap_percent = 20;
     run_case("widths", 1'b0, 1'b0);
+    swap_decoders = 1'b1;
+    u_stream.gap_percent = 50;
+    run_case("widths", 1'b0, 1'b0);
+    u_stream.gap_percent = 0;
+    u_memory.long_stall_percent = 2;
+    run_case("lines", 1'b0, 1'b0);
+    swap_decoders = 1'b0;
   endtask
 
   initial begin
@@ -1434,6 +1553,9 @@ module dscd_tb;
     verbose = $test$plusargs("verbose");
     last_status = '0;
     count_bursts = 1'b0;
+    swap_decoders = 1'b0;
+    inject_percent = 0;
+    injected = 0;
     cfg_edges_since_release = 1000;
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin
       seen_after_release[edge_number] = '0;
