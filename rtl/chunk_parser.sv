@@ -39,7 +39,7 @@ module chunk_parser #(
 );
 
   localparam int TARGET_WIDTH = (DECODER_COUNT > 1) ? $clog2(DECODER_COUNT) : 1;
-  localparam logic [9:0] LARGEST_CHUNK = 10'd480;
+  localparam logic [10:0] LARGEST_CHUNK = 11'd480;
 
   typedef enum logic [2:0] {
     HEADER,
@@ -90,14 +90,14 @@ module chunk_parser #(
   logic [8:0]               header_cg_words;
   logic                     header_column;
   logic [3:0]               header_tag;
-  logic [9:0]               header_total;
+  logic [10:0]              header_total;
 
   assign header_y_words = word[8:0];
   assign header_co_words = word[17:9];
   assign header_cg_words = word[26:18];
   assign header_column = word[27];
   assign header_tag = word[31:28];
-  assign header_total = 10'(header_y_words) + 10'(header_co_words) + 10'(header_cg_words);
+  assign header_total = 11'(header_y_words) + 11'(header_co_words) + 11'(header_cg_words);
 
   // Registered header checks
   logic [9:0]               check_total;
@@ -293,7 +293,7 @@ module chunk_parser #(
       check_bound <= 1'b0;
       check_target <= '0;
     end else if (state == HEADER) begin
-      check_total <= header_total;
+      check_total <= header_total[9:0];
       check_oversize <= (header_total > LARGEST_CHUNK);
       check_bound <= match_found;
       check_target <= match_target;
