@@ -384,11 +384,11 @@ Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
    * - +0x4
      - ``WBASE``
      - RW
-     - 31:8 window base byte address, 7:0 read as 0
+     - 31:4 window base byte address, 3:0 read as 0
    * - +0x5
      - ``WSTRIDE``
      - RW
-     - 23:8 scaled line stride in bytes, 7:0 read as 0
+     - 23:4 scaled line stride in bytes, 3:0 read as 0
    * - +0x6
      - ``LINES``
      - RO
