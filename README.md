@@ -35,7 +35,7 @@ items are listed in `signoff/pending`.
 | outline | 1.4:1 | 3,183.2 x 2,271.2 um (1.40:1) | `make check-floorplan` |
 | cells | about 36,000 planned, 72,000 at most | 56,798 | `runs/first_placement.rst` |
 | line coverage, branch coverage | 90% | pass | `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 more | 83.3%, pass | `signoff run --only mutants` (open) |
+| mutants caught | 85% of 30, 70% of 20 more | 86.7% (26 of 30), 90% (18 of 20) | `signoff run --only mutants` |
 | insertion delay, skew, IR drop, idle power ratio, timing with parasitics | see the specification | not yet measured | |
 
 ## Building and testing
