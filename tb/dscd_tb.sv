@@ -514,7 +514,12 @@ module dscd_tb;
       value = 32'h0000_0201;
       return 1'b1;
     end
-    if (address == ADDRESS_STATUS || address == ADDRESS_DROPS || address == ADDRESS_WAKE) begin
+    // The parser pushes a chunk's descriptor before its first payload word,
+    // so a decoder's clock already runs at that write and WAKE stays 0.
+    if (address == ADDRESS_WAKE) begin
+      return 1'b1;
+    end
+    if (address == ADDRESS_STATUS || address == ADDRESS_DROPS) begin
       return 1'b0;
     end
     if (address >= 8'h10 && address < 8'h30 && address[3:0] == 4'h6) begin
@@ -529,7 +534,6 @@ module dscd_tb;
   function automatic logic [31:0] reserved_bits(logic [7:0] address);
     case (address)
       ADDRESS_STATUS: return 32'hFFFF_00E0;
-      ADDRESS_WAKE: return 32'hFFFF_0000;
       default: return 32'h0;
     endcase
   endfunction
@@ -1013,15 +1017,14 @@ module dscd_tb;
     end
   endtask
 
-  // The descriptor push can wake a decoder before its first rate-buffer
-  // write, so WAKE may read 0, but never more than 4.
   task automatic check_wake();
     logic [31:0] data;
     read_register(ADDRESS_WAKE, data);
     $display("WAKE %08h", data);
     for (int decoder = 0; decoder < 2; decoder++) begin
-      if (data[8 * decoder +: 8] > 8'd4) begin
-        fail($sformatf("decoder %0d woke %0d cycles after its first rate-buffer write", decoder, data[8 * decoder +: 8]));
+      if (data[8 * decoder +: 8] != 8'd0) begin
+        fail($sformatf("decoder %0d woke %0d cycles after its first rate-buffer write, though its descriptor came first",
+                       decoder, data[8 * decoder +: 8]));
       end
     end
   endtask
@@ -1116,6 +1119,7 @@ module dscd_tb;
     count_bursts = 1'b1;
     run_case("workload", 1'b0, 1'b1);
     check_counters();
+    check_wake();
     if (u_memory.bursts_left() != 0) begin
       fail($sformatf("%0d expected bursts never issued", u_memory.bursts_left()));
     end
@@ -1237,6 +1241,155 @@ module dscd_tb;
     end
   endtask
 
+  // Port samples from a reset pin's edges on, one per edge of the port's clock
+  bit edge_record;
+  bit ready_samples [$];
+  byte ring_samples [$];
+  logic ring_sampled_valid;
+  logic [47:0] ring_sampled;
+
+  always @(posedge clk_rx) begin
+    if (edge_record) begin
+      ready_samples.push_back(s_axis_tready);
+    end
+  end
+
+  // A ring entry tells whether the write for node 10 sampled one edge earlier
+  // was taken (T) or passed on (R), or that there was none (-).
+  always @(posedge clk_cfg) begin
+    if (edge_record) begin
+      byte outcome;
+      outcome = "-";
+      if (ring_sampled_valid && ring_sampled[45:42] == BLOCK_NODE && ring_sampled[41] && !ring_sampled[47]) begin
+        outcome = ring_out_data[47] ? "T" : "R";
+      end
+      ring_samples.push_back(outcome);
+    end
+    ring_sampled_valid <= ring_in_valid;
+    ring_sampled <= ring_in_data;
+  end
+
+  // Expected state of a port at edge n after the pin fell (from_rise 0) or
+  // rose (from_rise 1): 1 open, 0 closed, -1 free. A port closes at the edge
+  // where its flag or its own synchronizer asserts (k in the reset timing
+  // table), stays closed until that flag releases at its third edge, and
+  // opens within one more edge. Ports that the reset does not reach stay open.
+  function automatic int port_expected(int domain, bit ring, bit from_rise, int n);
+    int close_edge;
+    int open_edge;
+    if (ring) begin
+      if (domain != CORE && domain != CFG) begin
+        return 1;
+      end
+      close_edge = 2;
+      open_edge = domain == CORE ? 4 : 5;
+    end else begin
+      if (domain != CORE && domain != RX) begin
+        return 1;
+      end
+      close_edge = domain == CORE ? 3 : 2;
+      open_edge = 5;
+    end
+    if (!from_rise) begin
+      if (n <= close_edge) begin
+        return 1;
+      end
+      return n == close_edge + 1 && !ring && domain == CORE ? -1 : 0;
+    end
+    if (n <= 3) begin
+      return 0;
+    end
+    return n >= open_edge ? 1 : -1;
+  endfunction
+
+  function automatic void check_port_samples(int domain, bit ring, int fall_index, int rise_index);
+    string pattern;
+    string port;
+    int count;
+    pattern = "";
+    count = ring ? ring_samples.size() : ready_samples.size();
+    for (int index = 0; index < count; index++) begin
+      bit from_rise;
+      int n;
+      int expected;
+      int seen;
+      string sample;
+      from_rise = index >= rise_index;
+      n = index - (from_rise ? rise_index : fall_index) + (ring ? 0 : 1);
+      if (ring) begin
+        sample = string'(ring_samples[index]);
+        seen = ring_samples[index] == "T" ? 1 : ring_samples[index] == "R" ? 0 : -1;
+      end else begin
+        sample = ready_samples[index] ? "1" : "0";
+        seen = int'(ready_samples[index]);
+      end
+      if (n < -1 || (from_rise && n > 8)) begin
+        continue;
+      end
+      if (n == 1) begin
+        pattern = {pattern, "|"};
+      end
+      pattern = {pattern, sample};
+      expected = n < 1 && !from_rise ? 1 : port_expected(domain, ring, from_rise, n);
+      if (expected >= 0 && seen != expected) begin
+        fail($sformatf("%s: %s at the %0d%s %s edge after the pin %s, expected %s", domain_name(domain),
+                       ring ? (seen < 0 ? "no write for node 10" : seen == 1 ? "a write for node 10 taken"
+                                                                                : "a write for node 10 passed on")
+                            : $sformatf("s_axis_tready %0d", seen),
+                       n, n == 1 ? "st" : n == 2 ? "nd" : n == 3 ? "rd" : "th", ring ? "clk_cfg" : "clk_rx",
+                       from_rise ? "rose" : "fell",
+                       ring ? (expected == 1 ? "taken" : "passed on") : $sformatf("%0d", expected)));
+      end
+    end
+    port = ring ? "ring writes" : "s_axis_tready";
+    $display("%s edges, %s: %s", domain_name(domain), port, pattern);
+  endfunction
+
+  // One reset pin at its minimum length, with a write for node 10 on the
+  // ring in every cycle and the stream quiet, so that both ports are open
+  // wherever the reset leaves them alone.
+  task automatic check_reset_edges(int domain);
+    int ops [$];
+    int ready_fall;
+    int ready_rise;
+    int ring_fall;
+    int ring_rise;
+    logic [31:0] ignored;
+    while (!u_stream.empty()) begin
+      @(posedge clk_rx);
+    end
+    repeat (40) @(posedge clk_core);
+    ready_samples.delete();
+    ring_samples.delete();
+    edge_record = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      int op;
+      u_ring.post(BLOCK_NODE, 1'b1, 8'(8'h40 + i), next_random(), op);
+      ops.push_back(op);
+    end
+    repeat (pick(4, 8)) @(posedge clk_cfg);
+    #(real'(pick(1, 39)));
+    wait_clear_of_edges();
+    ready_fall = ready_samples.size();
+    ring_fall = ring_samples.size();
+    set_pin(domain, 1'b0);
+    #(minimum_reset_ns(domain));
+    wait_clear_of_edges();
+    ready_rise = ready_samples.size();
+    ring_rise = ring_samples.size();
+    set_pin(domain, 1'b1);
+    foreach (ops[i]) begin
+      u_ring.wait_op(ops[i], ignored);
+    end
+    repeat (6) @(posedge clk_cfg);
+    edge_record = 1'b0;
+    check_port_samples(domain, 1'b1, ring_fall, ring_rise);
+    check_port_samples(domain, 1'b0, ready_fall, ready_rise);
+    if (domain == CORE) begin
+      forget_registers();
+    end
+  endtask
+
   // Responses of bursts from before the reset arrive after it. The first
   // round runs under the workload, so the stream is busy as well.
   task automatic test_reset_core();
@@ -1266,6 +1419,9 @@ module dscd_tb;
       read_and_check(8'h20);
       load_case("small");
       replay();
+    end
+    for (int round = 0; round < 3; round++) begin
+      check_reset_edges(CORE);
     end
   endtask
 
@@ -1301,6 +1457,9 @@ module dscd_tb;
       wait_play();
       u_memory.check_bytes = 1'b1;
       replay();
+    end
+    for (int round = 0; round < 2; round++) begin
+      check_reset_edges(RX);
     end
   endtask
 
@@ -1393,6 +1552,9 @@ module dscd_tb;
         fail($sformatf("no packet for node 10 and node 11 in cycle %0d after a ring reset", edge_number));
       end
     end
+    for (int round = 0; round < 2; round++) begin
+      check_reset_edges(CFG);
+    end
   endtask
 
   // All four resets at their minimum lengths from a random moment, with the
@@ -1484,6 +1646,7 @@ module dscd_tb;
     u_memory.check_bursts = 1'b1;
     run_case("malformed", 1'b0, 1'b0);
     check_counters();
+    check_wake();
 
     count_bursts = 1'b0;
     u_memory.check_bursts = 1'b0;
@@ -1557,6 +1720,9 @@ module dscd_tb;
     inject_percent = 0;
     injected = 0;
     cfg_edges_since_release = 1000;
+    edge_record = 1'b0;
+    ring_sampled_valid = 1'b0;
+    ring_sampled = '0;
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin
       seen_after_release[edge_number] = '0;
     end
