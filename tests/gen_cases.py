@@ -380,11 +380,13 @@ def case_malformed():
     oversized = [model.make_header(200, 200, 81, 0, 8)] + [0x5A5A5A5A] * 40
     case.packet(source, False, oversized)
 
-    # A second window, so that the first picture stays visible
+    # A second window, so that the first picture stays visible. Its lines are
+    # short enough that the parser holds the next header while all four of the
+    # decoder's descriptors are in use.
     case.pause()
-    second = Slice(96, 8, 24, 5, 2, 2, 0x00410000, 0x100)
+    second = Slice(48, 16, 24, 5, 2, 2, 0x00410000, 0x100)
     case.configure(0, second)
-    add_picture(case, source, encode(picture(96, 8, 43), second, 0, source))
+    add_picture(case, source, encode(picture(48, 16, 43), second, 0, source))
     return write_case(case, {})
 
 
