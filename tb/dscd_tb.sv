@@ -1668,17 +1668,20 @@ module dscd_tb;
     end
   endtask
 
-  // The cases again with the decoders swapped, under stream gaps and long stalls
+  // Line stores and colour histories, then the cases again with the
+  // decoders swapped, under stream gaps and long stalls
   task automatic test_lines();
     count_bursts = 1'b1;
     u_memory.check_bursts = 1'b1;
     run_case("lines", 1'b0, 1'b0);
     check_counters();
+    run_case("history", 1'b0, 1'b0);
     u_stream.gap_percent = 20;
     run_case("widths", 1'b0, 1'b0);
     swap_decoders = 1'b1;
     u_stream.gap_percent = 50;
     run_case("widths", 1'b0, 1'b0);
+    run_case("history", 1'b0, 1'b0);
     u_stream.gap_percent = 0;
     u_memory.long_stall_percent = 2;
     run_case("lines", 1'b0, 1'b0);

@@ -430,6 +430,65 @@ def case_widths():
     return write_case(case, {})
 
 
+def exact_rgb(components):
+    """The RGB pixel whose YCoCg-R components are exactly these, or None."""
+    rgb = model.ycocg_to_rgb(np.array(components))
+    if tuple(int(value) for value in model.rgb_to_ycocg(rgb)) != tuple(components):
+        return None
+    return tuple(int(value) for value in rgb)
+
+
+def history_picture(width, height, seed):
+    """Three black groups and 33 new colours in small steps, coded without
+    loss, leave 32 distinct entries in the colour history. Every later group
+    takes three of them: first one, two and three entries just below each
+    depth, then the top entry with two below, then random triples."""
+    rng = np.random.default_rng(seed)
+    pixels = [(0, 0, 0)] * 9
+    colours = []
+    components = (60, 256, 256)
+    while len(colours) < 33:
+        components = (components[0] + int(rng.integers(1, 5)),
+                      components[1] + int(rng.integers(-3, 4)),
+                      components[2] + int(rng.integers(-3, 4)))
+        rgb = exact_rgb(components)
+        if rgb is not None and components not in colours:
+            colours.append(components)
+            pixels.append(rgb)
+    history = model.History()
+    history.push(colours)
+
+    depths = [(p + 1, p + 2, p + 3) for p in range(29)]
+    depths += [(p + 1, p + 2, p + 2) for p in range(30)]
+    depths += [(p + 1, p + 1, p + 1) for p in range(31)]
+    depths += [(0, p + 2, p + 1) for p in range(30)]
+    groups = width // 3 * height - len(pixels) // 3
+    while len(depths) < groups:
+        depths.append(tuple(int(value) for value in rng.integers(0, 32, 3)))
+    for depth in depths[:groups]:
+        for entry in [history.entries[index] for index in depth]:
+            history.take(history.find(entry))
+            pixels.append(exact_rgb(entry))
+    return np.array(pixels, dtype=np.uint8).reshape(height, width, 3)
+
+
+def case_history():
+    case = Case("history")
+    lists = []
+    for decoder in range(DECODER_COUNT):
+        source = 3 + decoder
+        config = Slice(48, 16, 63, 0, 2 * (decoder + 1), 2, 0x00900000 + 0x10000 * decoder, 0x100)
+        case.configure(decoder, config)
+        case.bind(decoder, source, 0)
+        chunks = encode(history_picture(48, 16, 90 + decoder), config, 0, source)
+        _, groups = model.decode_chunks(chunks, 48, 16, config.target, config.init_qp)
+        if any(group["mode"] != model.MODE_ICH for group in groups[14:]):
+            raise AssertionError("history: a group after the first 14 is not coded from the history")
+        lists.append((chunks, source))
+    add_interleaved(case, *lists)
+    return write_case(case, {})
+
+
 def read_records(path):
     return [line.split() for line in path.read_text().splitlines() if line and not line.startswith("#")]
 
@@ -485,7 +544,7 @@ def main():
         return
 
     summary = []
-    for build in (case_workload, case_small, case_rebind, case_malformed, case_lines, case_widths):
+    for build in (case_workload, case_small, case_rebind, case_malformed, case_lines, case_widths, case_history):
         block = build()
         verify_case(CASES / build.__name__[5:])
         summary.append(f"{build.__name__[5:]:10s} pixels {block.pixels:6d}  bytes {len(block.writes):6d}  "
