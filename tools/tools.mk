@@ -46,7 +46,7 @@ endef
 .PHONY: eqcheck
 eqcheck: equivalence
 
-# Picture of a layout from its DEF
+# Picture of a layout from its DEF: $(1) is the stage
 define picture
-	PICTURE_STAGE=place QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	PICTURE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 endef
