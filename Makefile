@@ -15,17 +15,22 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 SRAM_LIB = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-STAGES = floorplan pdn scan place
+STAGES = floorplan pdn scan place cts groute route finish
 
 export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF RTL_FILES UNIT_MODULES
 
-.PHONY: synth floorplan pdn scan place ci check-model ci-signoff ci-flow equivalence early check-floorplan picture clean FORCE
+.PHONY: synth floorplan pdn scan place cts groute route finish gds ci check-model ci-signoff ci-flow equivalence early check-floorplan picture layout-picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 
 # A stage reruns when the hash of its inputs changes, not their dates. The
 # stamp file is rewritten only then, and the stage depends on the stamp.
@@ -74,6 +79,39 @@ $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call layout_stage,place,scan)
 
+# From the clock tree on, the stages time the fast corner for hold as well,
+# and estimate wires by the kit's extraction rules
+TREE_STAGES = $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.odb
+$(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
+$(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+$(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/config.mk $(SDC_FILES),)
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
+	$(call layout_stage,cts,place)
+
+$(FLOW_DIR)/groute.hash: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts.odb flow/groute.tcl flow/config.mk,)
+$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
+	$(call layout_stage,groute,cts)
+
+$(FLOW_DIR)/route.hash: $(FLOW_DIR)/groute.odb FORCE
+	$(call stamp,$(FLOW_DIR)/groute.odb flow/route.tcl flow/config.mk,)
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
+	$(call layout_stage,route,groute)
+
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.odb flow/finish.tcl,)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
+	$(call layout_stage,finish,route)
+
+# The stream: kit cells and the memory from their own GDS
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --top $(TOP) --def $(FLOW_DIR)/final.def \
+	    --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(SRAM_LEF) \
+	    --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds --gds $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	    --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+
 # CI: sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, and sign-off's early checks on the placed DEF
@@ -110,8 +148,30 @@ check-scan:
 check-xprop:
 	python3 scripts/check_xprop.py $(CHECKS_DIR)/xprop
 
+# Trunk report: each regional gate's clock arrival, and insertion and skew
+# by region and clock at ss and ff, on sign-off's parasitics where a run
+# left them
+SIGNOFF_PARASITICS = $(BUILD)/signoff/dscd/parasitics
+SIGNOFF_SPEF = --spef slow=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef --spef fast=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
+.PHONY: trunk-report
+trunk-report:
+	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF)
+
+# Sign-off: every result rebuilt up to the stream, then the sign-off command
+# and each of the project's own checks that this Makefile has
+PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+.PHONY: signoff signoff-run
+signoff: $(FLOW_DIR)/final.gds
+	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)
+
+signoff-run:
+	signoff run signoff/dscd.toml -j $(SIGNOFF_CORES)
+
 picture: $(FLOW_DIR)/place.odb
-	$(picture)
+	$(call picture,place)
+
+layout-picture: $(FLOW_DIR)/final.odb
+	$(call picture,final)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -40,3 +40,32 @@ export PLACE_DENSITY = 0.60
 export PLACE_SEED = 7
 export LOOP_RECONSTRUCTION = *u_recon_*
 export LOOP_RATE_CONTROL = *u_rate_control*
+
+# Clock tree: trunks of buffers at most CLOCK_TRUNK_STEP um apart, at most
+# CLOCK_DRIVER_FANOUT trunks on each driver beside a source, leaf trees of at
+# most CLOCK_TAP_SINKS sinks, leaf gates binned by the delay of the tree
+# behind them, and each tap padded to the latest of its clock (ns). From the
+# tree on, the stages time the fast corner too.
+TREE_CORNERS = slow fast
+export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
+export CLOCK_TRUNK_STEP = 2000
+export CLOCK_TRUNK_LAYERS = met3-met4
+export CLOCK_DRIVER_FANOUT = 3
+export CLOCK_TAP_SINKS = 1000
+export CLOCK_MAX_SKEW = 0.15
+export CLOCK_GATE_BIN = 0.05
+export CLOCK_PAD_TOLERANCE = 0.02
+export CLOCK_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
+export CLOCK_PAD_TRIM = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_1 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+export CLOCK_TAP_DRIVERS = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+export HOLD_SLACK_MARGIN = 0.15
+
+# Routing: capacity kept back on each layer at global route, antenna ratios
+# held 30% under their limits, and the cells that fill the rows
+export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.45 met3 0.35 met4 0.1
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

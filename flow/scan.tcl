@@ -1,6 +1,7 @@
 # Scan flops, chains stitched by location, and the scan_en tree
 
 source flow/setup.tcl
+source flow/stitch.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -8,16 +9,6 @@ set block [ord::get_db_block]
 set twins {dfxtp sdfxtp dfxbp sdfxbp dfrtp sdfrtp dfrtn sdfrtn dfrbp sdfrbp dfstp sdfstp dfsbp sdfsbp
            dfbbp sdfbbp dfbbn sdfbbn edfxtp sedfxtp edfxbp sedfxbp}
 
-proc port_net {name} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
 set scan_enable [port_net scan_en]
 
 # Swap. The new cell keeps the name and every connection of the old one, so
@@ -48,194 +39,12 @@ foreach inst [$block getInsts] {
 global_connect
 puts "Scan: [llength $scan_flops] flops swapped"
 
-# Clock domain of a flop: its clock net traced back through buffers and
-# clock gates to a clock port
-proc clock_root {net} {
-    while {1} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            error "Scan: clock net [$net getName] has no driver"
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match *dlclkp* $master]} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)_} $master]} {
-            set net [[$driver findITerm A] getNet]
-        } else {
-            error "Scan: clock net [$net getName] is driven by $master"
-        }
-    }
-}
-
-# A first stage of a synchronizer samples a port or a flop of another domain
-proc first_stage {inst domain} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set source [$iterm getInst]
-        set clock_pin [$source findITerm CLK]
-        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [clock_root [$clock_pin getNet]] ne $domain} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # First global placement, for locations only
 global_placement -density $::env(PLACE_DENSITY)
 
-# Flops by domain
-foreach inst $scan_flops {
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
-    lassign [$inst getLocation] x y
-    dict lappend domain_flops $domain [list $x $y $inst]
-}
-
-# Chains of a domain take strips of equal count from west to east. Each strip
-# runs north along its west half and back south along its east half, row band
-# by row band, so that the chain starts and ends at the south edge.
-set band [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
-proc serpentine {flops descending} {
-    upvar #0 band band
-    set order [lsort -integer -index 1 {*}[expr {$descending ? "-decreasing" : ""}] $flops]
-    set result {}
-    set row {}
-    set current ""
-    set flip 0
-    foreach flop $order {
-        set key [expr {[lindex $flop 1] / $band}]
-        if {$key ne $current && [llength $row]} {
-            lappend result {*}[lsort -integer -index 0 {*}[expr {$flip ? "-decreasing" : ""}] $row]
-            set row {}
-            set flip [expr {!$flip}]
-        }
-        set current $key
-        lappend row $flop
-    }
-    lappend result {*}[lsort -integer -index 0 {*}[expr {$flip ? "-decreasing" : ""}] $row]
-    return $result
-}
-
-set chain_report [open $flow_dir/scan_chains.txt w]
-set chain_domains $::env(SCAN_CHAINS)
-dict for {domain flops} $domain_flops {
-    set chains [lsearch -all $chain_domains $domain]
-    if {![llength $chains]} {
-        error "Scan: no chain planned for domain $domain"
-    }
-    set flops [lsort -integer -index 0 $flops]
-    set count [llength $flops]
-    set share [expr {double($count) / [llength $chains]}]
-    for {set index 0} {$index < [llength $chains]} {incr index} {
-        set chain [lindex $chains $index]
-        set strip [lrange $flops [expr {round($index * $share)}] [expr {round(($index + 1) * $share) - 1}]]
-        set half [expr {[llength $strip] / 2}]
-        set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 0] [serpentine [lrange $strip $half end] 1]]
-        set order [lmap flop $order { lindex $flop 2 }]
-
-        # The last flop drives scan_out, which a first stage must not do: the
-        # nearest other flop from the end takes its place
-        for {set last [expr {[llength $order] - 1}]} {$last > 0 && [first_stage [lindex $order $last] $domain]} {incr last -1} {}
-        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-
-        set previous [port_net "scan_in\[$chain\]"]
-        foreach inst $order {
-            [$inst findITerm SCD] connect $previous
-            set output [$inst findITerm Q]
-            set previous [$output getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_link_[$inst getId]"]
-                $output connect $previous
-            }
-        }
-
-        # scan_out leaves its tie cell for the chain's last flop
-        set out_port [$block findBTerm "scan_out\[$chain\]"]
-        set tie_net [$out_port getNet]
-        $out_port disconnect
-        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && ![llength [$tie_net getBTerms]]} {
-            foreach iterm [$tie_net getITerms] {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-            odb::dbNet_destroy $tie_net
-        }
-        set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
-        $out_port connect $out_net
-        set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm X] connect $out_net
-        puts $chain_report "$chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
-    }
-}
-close $chain_report
-
-# scan_en tree: pins are split by location until a group fits one buffer,
-# then the buffers are grouped the same way, up to the port
-proc split_groups {pins limit} {
-    if {[llength $pins] <= $limit} {
-        return [list $pins]
-    }
-    set xs [lmap pin $pins { lindex $pin 0 }]
-    set ys [lmap pin $pins { lindex $pin 1 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $pins]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]]
-}
-
-set leaves {}
-foreach iterm [$scan_enable getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend leaves [list $x $y $iterm]
-}
-set level 0
-while {[llength $leaves] > $::env(SCAN_ENABLE_FANOUT)} {
-    set buffer_master [$db findMaster [expr {$level ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]]
-    set next {}
-    set group_index 0
-    foreach group [split_groups $leaves $::env(SCAN_ENABLE_FANOUT)] {
-        set name "scan_enable_tree_${level}_$group_index"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
-        set sum_x 0
-        set sum_y 0
-        foreach leaf $group {
-            lassign $leaf x y iterm
-            $iterm disconnect
-            $iterm connect $net
-            incr sum_x $x
-            incr sum_y $y
-        }
-        [$buffer findITerm X] connect $net
-        [$buffer findITerm A] connect $scan_enable
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend next [list $x $y [$buffer findITerm A]]
-        incr group_index
-    }
-    set leaves $next
-    incr level
-}
-global_connect
-puts "Scan: scan_en tree of $level levels"
+# Chains and the scan_en tree by the places of this first placement
+stitch_chains $scan_flops $flow_dir/scan_chains.txt
+build_scan_enable_tree
 
 write_db $flow_dir/scan.odb
 write_def $flow_dir/scan.def

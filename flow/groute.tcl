@@ -1,0 +1,50 @@
+# Global route, repair on its wires, and antenna repair
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Capacity kept back on each layer, so that detailed routing finds room
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
+
+# Setup and hold on the routes' wires; the nets that repair touched are
+# routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+
+# Diodes where a net's metal exceeds the antenna ratio, with a margin
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+check_placement -verbose
+estimate_parasitics -global_routing
+
+set report [open $flow_dir/groute_timing.txt w]
+foreach corner $::env(CORNERS) {
+    foreach clock_name {clk_core clk_rx clk_mem clk_cfg} {
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 1 -corner $corner]
+            set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+            puts $report "$corner $clock_name [expr {$delay eq "max" ? "setup" : "hold"}] $slack"
+        }
+    }
+}
+puts $report "tns [format %.3f [total_negative_slack -max]]"
+close $report
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $flow_dir/groute.odb
+write_def $flow_dir/groute.def

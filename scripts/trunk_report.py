@@ -1,0 +1,172 @@
+#!/usr/bin/env python3
+"""Trunk report: each regional gate's clock arrival, and the insertion delay and
+skew of each region and clock, from the routed layout at ss and ff."""
+
+import argparse
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+CORNERS = {"slow": "ss", "fast": "ff"}
+
+# Targets in ns: gate clock pins, then insertion and skew of each clock
+GATE_ARRIVAL = 1.0
+INSERTION = {"clk_core": 3.5, "clk_rx": 3.0, "clk_mem": 3.0, "clk_cfg": 3.0}
+SKEW = {"clk_core": 0.6, "clk_rx": 0.5, "clk_mem": 0.5, "clk_cfg": 0.5}
+
+
+def dump(corner, args):
+    """Runs the layout tool on one corner and returns its dump file."""
+    out = os.path.join(args.out, f"clock_{corner}.txt")
+    env = dict(os.environ, TRUNK_CORNER=corner, TRUNK_DEF=args.def_file, TRUNK_OUT=out,
+               TRUNK_SPEF=args.spef.get(corner, ""))
+    log = os.path.join(args.out, f"clock_{corner}.log")
+    with open(log, "w") as handle:
+        status = subprocess.run([args.tool, "-no_splash", "-exit", "scripts/trunk_report.tcl"],
+                                env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if status or not os.path.exists(out):
+        sys.exit(f"trunk report: the {corner} corner's session failed, see {log}")
+    return out
+
+
+def read_tree(path):
+    nodes = {}
+    children = {}
+    with open(path) as handle:
+        for line in handle:
+            kind, clock, pin, parent, late, early = line.split()
+            nodes[pin] = (kind, clock, parent, float(late), float(early))
+            children.setdefault(parent, []).append(pin)
+    return nodes, children
+
+
+def skew(root, nodes, children, chosen):
+    """Largest late-minus-early gap between two chosen sinks below root, less
+    the pessimism of the path that they share (late minus early at the last
+    common pin). Returns (skew, latest late, earliest early)."""
+    worst = None
+    order = []
+    stack = [root]
+    while stack:
+        pin = stack.pop()
+        order.append(pin)
+        stack.extend(children.get(pin, []))
+    bounds = {}
+    for pin in reversed(order):
+        kind, _, _, late, early = nodes[pin]
+        if kind == "sink":
+            bounds[pin] = (late, early) if pin in chosen else None
+            continue
+        below = [bounds[child] for child in children.get(pin, []) if bounds.get(child)]
+        if not below:
+            bounds[pin] = None
+            continue
+        pessimism = late - early
+        if len(below) > 1:
+            for index, (child_late, _) in enumerate(below):
+                others = [other_early for other, (_, other_early) in enumerate(below) if other != index]
+                gap = child_late - min(others) - pessimism
+                worst = gap if worst is None else max(worst, gap)
+        bounds[pin] = (max(item[0] for item in below), min(item[1] for item in below))
+    if worst is None:
+        worst = 0.0
+    latest, earliest = bounds[root]
+    return worst, latest, earliest
+
+
+def region_of(pin, nodes):
+    """The regional gate above a pin, or None for the ungated branch."""
+    while pin in nodes:
+        kind, _, parent, _, _ = nodes[pin]
+        if kind == "gate" and pin.startswith("u_clock_control.") and "u_gate_" in pin:
+            name = pin.split(".u_cell")[0].split(".")[-1]
+            if name == "u_gate_decoder":
+                index = pin.split("g_decoder_gate")[1].split("]")[0].strip("\\[")
+                return f"decoder {index}"
+            return name.replace("u_gate_", "")
+        pin = parent
+    return None
+
+
+def analyse(corner, path):
+    nodes, children = read_tree(path)
+    label = CORNERS[corner]
+    rows = []
+    figures = []
+    gates = [(pin, nodes[pin][3]) for pin in nodes
+             if nodes[pin][0] == "gate_clock" and pin.startswith("u_clock_control.") and "u_gate_" in pin]
+    if len(gates) != 4:
+        sys.exit(f"trunk report: found {len(gates)} regional gates at {label}")
+    for pin, late in sorted(gates):
+        rows.append((label, "clk_core", f"gate {region_of(pin.replace('/CLK', '/GCLK'), nodes)} clock pin", "",
+                     f"{late:.3f}", "", "", GATE_ARRIVAL, late <= GATE_ARRIVAL))
+    worst_gate = max(late for _, late in gates)
+    figures.append((f"trunk_gate_arrival_{label}_ns", worst_gate, GATE_ARRIVAL))
+
+    for clock in INSERTION:
+        sinks = {pin for pin, node in nodes.items() if node[0] == "sink" and node[1] == clock}
+        if not sinks:
+            sys.exit(f"trunk report: no sinks of {clock} at {label}")
+        groups = {}
+        for pin in sinks:
+            groups.setdefault(region_of(pin, nodes) or ("ungated" if clock == "clk_core" else "all"), set()).add(pin)
+        if len(groups) > 1:
+            for region in sorted(groups):
+                region_skew, latest, earliest = skew(clock, nodes, children, groups[region])
+                rows.append((label, clock, region, len(groups[region]), f"{earliest:.3f}", f"{latest:.3f}",
+                             f"{region_skew:.3f}", "", True))
+        clock_skew, latest, earliest = skew(clock, nodes, children, sinks)
+        passed = latest <= INSERTION[clock] and clock_skew <= SKEW[clock]
+        rows.append((label, clock, "all sinks", len(sinks), f"{earliest:.3f}", f"{latest:.3f}", f"{clock_skew:.3f}",
+                     f"{INSERTION[clock]} / {SKEW[clock]}", passed))
+        short = clock.replace("clk_", "")
+        figures.append((f"trunk_{short}_insertion_{label}_ns", latest, INSERTION[clock]))
+        figures.append((f"trunk_{short}_skew_{label}_ns", clock_skew, SKEW[clock]))
+    return rows, figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--spef", action="append", default=[], help="CORNER=PATH, sign-off's parasitics")
+    parser.add_argument("--tool", default="openroad")
+    args = parser.parse_args()
+    args.spef = dict(item.split("=", 1) for item in args.spef)
+    if not os.path.exists(args.def_file):
+        sys.exit(f"trunk report: no layout {args.def_file}")
+    for corner, path in list(args.spef.items()):
+        if not os.path.exists(path) or os.path.getmtime(path) < os.path.getmtime(args.def_file):
+            print(f"trunk report: {path} is missing or older than the layout, so the {corner} corner is extracted here")
+            del args.spef[corner]
+    os.makedirs(args.out, exist_ok=True)
+
+    with ThreadPoolExecutor(len(CORNERS)) as pool:
+        dumps = dict(zip(CORNERS, pool.map(lambda corner: dump(corner, args), CORNERS)))
+    rows = []
+    figures = []
+    for corner in CORNERS:
+        corner_rows, corner_figures = analyse(corner, dumps[corner])
+        rows += corner_rows
+        figures += corner_figures
+
+    header = ("corner", "clock", "region or pin", "sinks", "earliest (ns)", "latest (ns)", "skew (ns)", "target", "")
+    table = [header] + [row[:8] + ("" if row[8] else "MISS",) for row in rows]
+    widths = [max(len(str(row[column])) for row in table) for column in range(len(header))]
+    lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
+    lines.insert(1, "  ".join("-" * width for width in widths))
+    misses = [(key, value, limit) for key, value, limit in figures if value > limit]
+    lines.append("")
+    for key, value, limit in figures:
+        lines.append(f"{key}  {value:.3f} ns against {limit}{'' if value <= limit else '  MISS'}")
+    lines.append(f"trunk report: {'PASS' if not misses else f'{len(misses)} targets missed'}")
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    with open(os.path.join(args.out, "trunk_report.txt"), "w") as handle:
+        handle.write(text)
+    sys.exit(1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
