@@ -39,9 +39,13 @@ The clocks are mutually asynchronous and every clock must run while its
 reset pin is low. Each reset pin is synchronized in its own domain. The
 internal reset asserts at the (D + 1)-th rising edge of the domain's clock
 after the pin falls and releases at the third rising edge after the pin
-rises. D is 12 for ``clk_core`` and 4 for the others. Every other domain sees
-the pin through a two-flop flag that asserts and releases at its own second
-edge.
+rises. D is 12 for ``clk_core``, 6 for ``clk_rx`` and ``clk_mem`` and 4 for
+``clk_cfg``. Each domain also sees its own pin at its second edge and then
+stops its halves of the crossings. Every neighbouring domain sees the pin
+through a flag that asserts at its own k-th edge and releases at its third
+edge after the pin rises, with k from the specification's reset timing
+table (3 in ``clk_rx``, 4 in ``clk_mem`` and 2 in ``clk_cfg`` for
+``rst_core_n``; 6 and 5 in ``clk_core`` for ``rst_rx_n`` and ``rst_mem_n``).
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -500,8 +504,8 @@ Resets at the ports
      - AXI
      - ring and registers
    * - ``rst_core_n`` alone
-     - ``s_axis_tready`` falls at the second ``clk_rx`` edge after the pin
-       falls and stays low until the second ``clk_rx`` edge after it rises.
+     - ``s_axis_tready`` falls at the third ``clk_rx`` edge after the pin
+       falls and stays low until the fourth ``clk_rx`` edge after it rises.
        Beats taken after the pin falls are lost.
      - bursts whose AW was issued are finished, with zero strobes on beats
        whose data was lost, and their responses are discarded. No new burst
@@ -510,8 +514,8 @@ Resets at the ports
        10 pass unmarked while the core is in reset. An outstanding read is
        forgotten.
    * - ``rst_rx_n`` alone
-     - ``s_axis_tready`` is low from the fifth ``clk_rx`` edge after the pin
-       falls until the third edge after it rises. The receiver shares this
+     - ``s_axis_tready`` is low from the second ``clk_rx`` edge after the pin
+       falls until the fourth edge after it rises. The receiver shares this
        reset and sends nothing meanwhile. A chunk cut off by the reset is
        completed with zero words and counted as a drop.
      - unchanged
