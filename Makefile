@@ -140,13 +140,16 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 # The project's own checks. They read the flow's outputs and rebuild nothing.
 CHECKS_DIR = $(BUILD)/checks
-.PHONY: check-scan check-xprop
+.PHONY: check-scan check-xprop check-power
 
 check-scan:
 	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
 
 check-xprop:
 	python3 scripts/check_xprop.py $(CHECKS_DIR)/xprop
+
+check-power:
+	python3 scripts/power_ratio.py $(CHECKS_DIR)/power
 
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
