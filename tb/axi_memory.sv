@@ -2,6 +2,7 @@
 module axi_memory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         judging,
   input  logic         awvalid,
   output logic         awready,
   input  logic [31:0]  awaddr,
@@ -118,8 +119,10 @@ module axi_memory (
     fail($sformatf("burst at %08h with %0d beats is not the next burst of any lane", address, beats));
   endfunction
 
+  // The slave stays in reset until the block's first reset has acted, and
+  // keeps no byte or count from before it.
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n || !judging) begin
       awready <= 1'b0;
       wready <= 1'b0;
       bvalid <= 1'b0;
@@ -128,6 +131,13 @@ module axi_memory (
       response_queue.delete();
       beat_number = 0;
       stalled = 1'b0;
+      if (!judging) begin
+        frame.delete();
+        bursts_accepted = 0;
+        bursts_written = 0;
+        responses_taken = 0;
+        cycle = 0;
+      end
     end else begin
       cycle++;
 

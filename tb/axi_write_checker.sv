@@ -2,6 +2,7 @@
 module axi_write_checker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         judging,
   input  logic         master_in_reset,
   input  logic         awvalid,
   input  logic         awready,
@@ -49,14 +50,16 @@ module axi_write_checker (
   endfunction
 
   always @(posedge clk) begin
-    if (master_in_reset && (awvalid || wvalid)) begin
+    if (judging && master_in_reset && (awvalid || wvalid)) begin
       fail("AWVALID or WVALID high while the write master is in reset");
     end
   end
 
-  // The slave forgets every burst at its reset, so the checker does too.
+  // The slave forgets every burst at its reset, so the checker does too. Until
+  // the first reset has acted the port carries the block's power-up state,
+  // which is held clear in the same way.
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n || !judging) begin
       open_beats.delete();
       beat = 0;
       aw_waiting <= 1'b0;

@@ -81,6 +81,7 @@ module dscd_tb;
   logic        node_last_present;
 
   // Expected reset state, from the pins
+  logic judging;
   logic rx_in_reset;
   logic core_flag_rx;
   logic mem_in_reset;
@@ -168,6 +169,7 @@ module dscd_tb;
   axi_memory u_memory (
     .clk     (clk_mem),
     .rst_n   (rst_mem_n),
+    .judging (judging),
     .awvalid (m_axi_awvalid),
     .awready (m_axi_awready),
     .awaddr  (m_axi_awaddr),
@@ -185,6 +187,7 @@ module dscd_tb;
   axi_write_checker u_axi_checker (
     .clk             (clk_mem),
     .rst_n           (rst_mem_n),
+    .judging         (judging),
     .master_in_reset (mem_in_reset),
     .awvalid         (m_axi_awvalid),
     .awready         (m_axi_awready),
@@ -201,6 +204,7 @@ module dscd_tb;
 
   ring_master u_ring (
     .clk       (clk_cfg),
+    .judging   (judging),
     .out_valid (master_valid),
     .out_data  (master_data),
     .in_valid  (last_valid),
@@ -239,6 +243,7 @@ module dscd_tb;
 
   ring_node_checker u_ring_checker (
     .clk           (clk_cfg),
+    .judging       (judging),
     .node_in_reset (cfg_in_reset),
     .core_in_reset (core_flag_cfg),
     .in_valid      (ring_in_valid),
@@ -294,6 +299,9 @@ module dscd_tb;
       return;
     end
     finished = 1'b1;
+    if (!judging) begin
+      fail("no check ran, because the resets never reached their minimum length");
+    end
     if (error_count() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -406,6 +414,15 @@ module dscd_tb;
     endcase
   endfunction
 
+  function automatic logic pin_value(int domain);
+    case (domain)
+      CORE: return rst_core_n;
+      RX: return rst_rx_n;
+      MEM: return rst_mem_n;
+      default: return rst_cfg_n;
+    endcase
+  endfunction
+
   function automatic string domain_name(int domain);
     case (domain)
       CORE: return "rst_core_n";
@@ -460,7 +477,7 @@ module dscd_tb;
 
   // The port stays closed while the logic behind it is in reset
   always @(posedge clk_rx) begin
-    if ((rx_in_reset || core_flag_rx) && s_axis_tready) begin
+    if (judging && (rx_in_reset || core_flag_rx) && s_axis_tready) begin
       fail($sformatf("s_axis_tready high while %s", rx_in_reset ? "clk_rx logic is in reset" : "the core is in reset"));
     end
   end
@@ -1108,6 +1125,34 @@ module dscd_tb;
     repeat (8) @(posedge clk_cfg);
   endtask
 
+  // The block powers up in an unknown state, so its ports and assertions are
+  // judged only once every pin has been low for its minimum length and
+  // released. A pin that goes low for less does not count.
+  task automatic watch_first_resets();
+    real fall_ns [4];
+    bit [3:0] low;
+    bit [3:0] acted;
+    low = '0;
+    acted = '0;
+    while (acted != 4'hF) begin
+      @(rst_core_n or rst_rx_n or rst_mem_n or rst_cfg_n);
+      for (int domain = 0; domain < 4; domain++) begin
+        if (!pin_value(domain) && !low[domain]) begin
+          low[domain] = 1'b1;
+          fall_ns[domain] = now_ns();
+        end else if (pin_value(domain) && low[domain]) begin
+          low[domain] = 1'b0;
+          if (now_ns() - fall_ns[domain] >= minimum_reset_ns(domain) - 0.001) begin
+            acted[domain] = 1'b1;
+          end
+        end
+      end
+    end
+    judging = 1'b1;
+    $asserton;
+    $display("%0.1f ns: every domain has been reset, checks start", now_ns());
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -1689,6 +1734,8 @@ module dscd_tb;
   endtask
 
   initial begin
+    $assertoff;
+    judging = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 12.698;
     end
@@ -1732,6 +1779,9 @@ module dscd_tb;
     u_stream.random_state = next_random() | 1;
     u_memory.random_state = next_random() | 1;
     start_clocks();
+    fork
+      watch_first_resets();
+    join_none
     case (test_name)
       "ring": ring_shape(1'b1, 1'b1, 1'b1);
       "reset_cfg": ring_shape(1'b1, 1'b1, 1'b0);

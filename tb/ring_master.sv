@@ -1,6 +1,7 @@
 // Register ring master: sends packets, takes them back and retries those that were not done
 module ring_master (
   input  logic        clk,
+  input  logic        judging,
   output logic        out_valid,
   output logic [47:0] out_data,
   input  logic        in_valid,
@@ -132,11 +133,16 @@ module ring_master (
     finish_op(sent.op, back[31:0]);
   endfunction
 
-  // One slot per clk_cfg cycle, checked when it comes round
+  // One slot per clk_cfg cycle, checked when it comes round. No packet is
+  // sent before the first reset has acted, and what comes back then is the
+  // nodes' power-up state.
   always @(posedge clk) begin
     slot_t slot;
     if (flight.size() >= latency) begin
-      check_return(flight.pop_front(), in_valid, in_data);
+      slot = flight.pop_front();
+      if (judging) begin
+        check_return(slot, in_valid, in_data);
+      end
     end
 
     slot.valid = 1'b0;

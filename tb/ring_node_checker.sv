@@ -1,6 +1,7 @@
 // Packets through the block's ring node, one clk_cfg cycle apart
 module ring_node_checker (
   input  logic        clk,
+  input  logic        judging,
   input  logic        node_in_reset,
   input  logic        core_in_reset,
   input  logic        in_valid,
@@ -14,7 +15,6 @@ module ring_node_checker (
   int errors;
   int taken;
   int refused_in_reset;
-  int cycles;
   logic        last_valid;
   logic [47:0] last_data;
   logic        last_blocked;
@@ -23,7 +23,6 @@ module ring_node_checker (
     errors = 0;
     taken = 0;
     refused_in_reset = 0;
-    cycles = 0;
     last_valid = 1'b0;
     last_data = '0;
     last_blocked = 1'b0;
@@ -36,11 +35,13 @@ module ring_node_checker (
     end
   endfunction
 
-  // The pass-through register has no reset, so the first cycles carry
-  // whatever it powered up with.
+  // The pass-through register has no reset, and before the first reset has
+  // acted the node's state is unknown, so nothing is judged until then.
   always @(posedge clk) begin
-    cycles++;
-    if (cycles > 2) begin
+    if (!judging) begin
+      taken = 0;
+      refused_in_reset = 0;
+    end else begin
       if (!last_valid) begin
         if (out_valid) begin
           fail("ring_out_valid high one cycle after ring_in_valid was low");
