@@ -55,8 +55,9 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_valid ring_out_dat
 set_case_analysis 0 [get_ports {scan_in[*]}]
 for {set chain 0} {$chain < 8} {incr chain} {
     set chain_out [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock [lindex $scan_chain_clocks $chain] -max 2.0 $chain_out
-    set_output_delay -clock [lindex $scan_chain_clocks $chain] -min 0.0 $chain_out
+    set chain_clock [at_mean_arrival [lindex $scan_chain_clocks $chain]]
+    set_output_delay {*}$chain_clock -max 2.0 $chain_out
+    set_output_delay {*}$chain_clock -min 0.0 $chain_out
 }
 
 # Reset pins, each on its own domain's clock so that the synchronizer first
