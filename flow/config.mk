@@ -60,6 +60,7 @@ export CLOCK_PAD_TRIM = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdly
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
 export CLOCK_TAP_DRIVERS = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
 # Routing: capacity kept back on each layer at global route, antenna ratios

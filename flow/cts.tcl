@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/stitch.tcl
+source flow/taps.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -18,9 +19,9 @@ stitch_chains $scan_flops $flow_dir/scan_chains.txt
 remove_scan_enable_tree
 build_scan_enable_tree
 
-proc microns {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
+# scan_en is held by case analysis in both modes, so repair takes its nets
+# for constants and would fold the tree's buffers away
+set_dont_touch [get_cells scan_enable_tree_*]
 
 # Mean place of a list of instances, in um
 proc centroid {insts} {
@@ -214,13 +215,15 @@ foreach iterm [$port_net getITerms] {
     }
 }
 
-# Root trunk from the pin north through the clock gap to the cluster, where
-# the ungated branch leaves it
-set root_net [run_trunk clock_trunk_core $port_net [port_place $port] $cluster]
+# Root trunk: a buffer at the pin drives the wire north through the clock
+# gap to the cluster. The ungated branch leaves it there through one
+# buffer, so that the root net carries little more than the four gates.
+set root_net [run_trunk clock_trunk_core $port_net [port_place $port] [port_place $port]]
 foreach gate $gates {
     [$gate findITerm CLK] connect $root_net
 }
-build_group clk_core ungated $root_net $cluster $ungated_loads
+set ungated_net [run_trunk clock_trunk_ungated $root_net $cluster $cluster]
+build_group clk_core ungated $ungated_net $cluster $ungated_loads
 
 # Each regional gate drives its own planned tree over its region
 foreach gate $gates {
@@ -250,46 +253,26 @@ foreach clock {clk_rx clk_mem clk_cfg} {
 detailed_placement
 
 # Leaf trees below every tap and every leaf clock gate. Trunk nets, which
-# reach no register, are kept to met3 and met4 for their low resistance.
+# reach no register, are kept to met3 and met4 for their low resistance,
+# at twice the width and spacing.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getBTerms]] && [$net getSigType] eq "CLOCK"} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    } elseif {$driver ne "NULL" && [regexp {^clock_(trunk|driver|tap|macro|gates)_|u_clock_control\..*u_gate_\w+\.u_cell$} [[$driver getInst] getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}
 set leaf_gates [concat {*}[lmap {name group} $groups { lindex $group 3 }]]
 set tree_nets [lmap net [dict keys $taps] { expr {[dict exists $macro_taps $net] ? [continue] : [$net getName]} }]
 foreach iterm $leaf_gates {
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters -apply_ndr full
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Clock sinks below a net, through buffers and clock gates, as timer pins
-proc clock_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets current]
-        foreach iterm [$current getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match *dlclkp* $master]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            } elseif {[regexp {__(clk)?(dly)?buf} $master]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } else {
-                lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-    return $sinks
-}
-
-proc late_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
-proc latest {pins} {
-    tcl::mathfunc::max {*}[lmap pin $pins { late_arrival $pin }]
-}
 
 # Leaf gates go on taps of their own, binned by the delay of the tree behind
 # them, so that each bin can be padded for itself
@@ -329,96 +312,9 @@ foreach {name group} $groups {
 detailed_placement
 estimate_parasitics -placement
 
-# Padding. Delay cells go in front of each tap's driver while the latest
-# register below it is early against the latest of its clock; a cell that
-# overshoots is taken out and a smaller one tried. The driver's size then
-# trims what is left.
-proc remove_pad {driver} {
-    set input [$driver findITerm A]
-    set pad [[[$input getNet] getFirstOutput] getInst]
-    set feed [[$pad findITerm A] getNet]
-    set pad_net [$input getNet]
-    $input disconnect
-    $input connect $feed
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $pad_net
-}
-
-proc pad_tap {tap target} {
-    set sinks [clock_sinks $tap]
-    set driver [[$tap getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set place [list [microns $x] [microns $y]]
-    set tolerance $::env(CLOCK_PAD_TOLERANCE)
-    foreach master $::env(CLOCK_PAD_CELLS) {
-        while {$target - [latest $sinks] > $tolerance} {
-            insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/A"] -location $place \
-                -buffer_name [$driver getName]_pad -net_name [$driver getName]_pad_out
-            estimate_parasitics -placement
-            if {[latest $sinks] > $target + $tolerance} {
-                remove_pad $driver
-                estimate_parasitics -placement
-                break
-            }
-        }
-    }
-    trim $driver $::env(CLOCK_TAP_DRIVERS) $target $sinks
-    set feed [[[$driver findITerm A] getNet] getFirstOutput]
-    if {$feed ne "NULL" && [string match *_pad* [[$feed getInst] getName]]} {
-        trim [$feed getInst] $::env(CLOCK_PAD_TRIM) $target $sinks
-    }
-}
-
-# The cell of one instance, from a list, that brings the latest sink closest
-# to the target
-proc trim {inst masters target sinks} {
-    set best [list [expr {abs($target - [latest $sinks])}] [[$inst getMaster] getName]]
-    foreach master $masters {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set miss [expr {abs($target - [latest $sinks])}]
-        if {$miss < [lindex $best 0]} {
-            set best [list $miss $master]
-        }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    estimate_parasitics -placement
-}
-
-proc pads_of {tap} {
-    set count 0
-    set pin [[[$tap getFirstOutput] getInst] findITerm A]
-    while {[set feed [[$pin getNet] getFirstOutput]] ne "NULL" && [string match *_pad* [[$feed getInst] getName]]} {
-        incr count
-        set pin [[$feed getInst] findITerm A]
-    }
-    return $count
-}
-
-# The target of each clock is its latest tap before padding. Three rounds,
-# since a pad changes the load on the trunk that feeds the other taps.
-set tap_latency {}
-set clock_latency {}
-dict for {tap clock} $taps {
-    set latest_here [latest [clock_sinks $tap]]
-    dict set tap_latency $tap $latest_here
-    if {![dict exists $clock_latency $clock] || $latest_here > [dict get $clock_latency $clock]} {
-        dict set clock_latency $clock $latest_here
-    }
-}
-foreach round {1 2 3} {
-    dict for {tap clock} $taps {
-        pad_tap $tap [dict get $clock_latency $clock]
-    }
-}
-
-set report [open $flow_dir/clock_taps.txt w]
-dict for {tap clock} $taps {
-    set sinks [clock_sinks $tap]
-    puts $report [format "%-8s %-28s %5d sinks, latest %.3f ns, %d delay cells, %s, now %.3f" $clock [$tap getName] \
-        [llength $sinks] [dict get $tap_latency $tap] [pads_of $tap] [[[[$tap getFirstOutput] getInst] getMaster] getName] [latest $sinks]]
-}
-close $report
+# Padding, on wires estimated from the placement
+set tap_estimate {estimate_parasitics -placement}
+balance_taps $taps $flow_dir/clock_taps.txt
 
 # The trunk, taps and pads stay as planned through the repairs
 set_dont_touch [get_cells {clock_trunk_* clock_driver_* clock_tap_* clock_macro_* clock_gates_*}]
@@ -432,7 +328,7 @@ estimate_parasitics -placement
 
 # Setup at the slow corner, then hold at both with a margin
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 optimize_mirroring

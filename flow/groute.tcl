@@ -13,12 +13,29 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -allow_congestion -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
 
+# Taps padded afresh on the global routes, which go round the macros where
+# the placement's estimate goes straight over them
+source flow/taps.tcl
+set taps [find_taps]
+set clock_cells [get_cells {clock_trunk_* clock_driver_* clock_tap_* clock_macro_* clock_gates_*}]
+unset_dont_touch $clock_cells
+global_route -start_incremental
+dict for {tap clock} $taps {
+    strip_pads $tap
+}
+set tap_estimate {estimate_parasitics -global_routing}
+{*}$tap_estimate
+balance_taps $taps $flow_dir/groute_taps.txt
+set_dont_touch [get_cells {clock_trunk_* clock_driver_* clock_tap_* clock_macro_* clock_gates_*}]
+detailed_placement
+global_route -end_incremental
+
 # Setup and hold on the routes' wires; the nets that repair touched are
 # routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
