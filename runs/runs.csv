@@ -5,3 +5,7 @@ reset-bound,full RTL,placement,0.641,0.000,0.273,0.099,,757237,runs/first_placem
 equivalence-reset,full RTL,placement,0.641,0.000,0.273,0.099,,757237,runs/equivalence.rst
 flow-gates,full RTL,placement,,,,,,,runs/flow_gates.rst
 gate-cluster,full RTL,placement,0.624,0.000,0.284,0.099,,754884,runs/first_placement.rst
+route-lef-estimates,full RTL,route,-0.987,-30.284,0.089,0,0,,runs/first_route.rst
+trunk-bisection,full RTL,route,0.477,0.000,0.123,0,0,,runs/clock_trunk.rst
+trunk-gr-padding,full RTL,route,0.157,0.000,0.110,0,0,,runs/clock_trunk.rst
+first-route,full RTL,route,0.744,0.000,0.161,0,0,932546,runs/first_route.rst
