@@ -9,3 +9,6 @@ route-lef-estimates,full RTL,route,-0.987,-30.284,0.089,0,0,,runs/first_route.rs
 trunk-bisection,full RTL,route,0.477,0.000,0.123,0,0,,runs/clock_trunk.rst
 trunk-gr-padding,full RTL,route,0.157,0.000,0.110,0,0,,runs/clock_trunk.rst
 first-route,full RTL,route,0.744,0.000,0.161,0,0,932546,runs/first_route.rst
+scan-shift,full RTL,routing,,,,,,,runs/scan_shift.rst
+xprop-reset,full RTL,RTL,,,,,,,runs/xprop.rst
+power-ratio,full RTL,routing,,,,,,,runs/power_ratio.rst

@@ -2,9 +2,6 @@
 """Scan shift simulation through every chain of the latest stitched netlist.
 
 Usage: check_scan.py BUILD_DIR [NETLIST.v]
-Without a netlist the newest of the flow's stage netlists is taken. Chain
-lengths come from the flow's stitching report, and each chain is also traced
-through the netlist from scan_out back to scan_in.
 """
 import os
 import re
@@ -22,6 +19,7 @@ CELL_MODELS = [os.path.join(KIT, "sky130_fd_sc_hd/verilog/primitives.v"),
 SRAM_MODEL = "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 HARNESS = "tests/scan/scan_shift_tb.sv"
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]]+)\s*$")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
 
 
@@ -60,6 +58,10 @@ def read_netlist(path, outputs):
     text = open(path).read()
     body = text[text.index(");") + 2:]
     for statement in body.split(";"):
+        alias = ASSIGN.match(statement)
+        if alias:
+            drivers[alias.group(1).strip()] = ("assign", alias.group(2).strip())
+            continue
         match = INSTANCE.match(statement)
         if not match:
             continue
@@ -85,6 +87,9 @@ def trace_chain(chain, cells, drivers):
             raise TraceError(f"chain {chain}: net {net} has no driver on the way to {source}")
         seen.add(net)
         name, pin = drivers[net]
+        if name == "assign":
+            net = pin
+            continue
         master, pins = cells[name]
         inputs = [key for key in pins if key not in ("VPWR", "VGND", "VPB", "VNB") and key != pin]
         if "SCD" in pins and pin in ("Q", "Q_N"):
@@ -131,6 +136,8 @@ def main():
     shutil.copyfile(netlist, copy)
     print(f"netlist: {netlist}")
 
+    # Lengths from the flow's stitching report, checked against a trace of
+    # each chain from scan_out back to scan_in
     failures = []
     try:
         report = read_report(os.path.join(FLOW_DIR, "scan_chains.txt"))

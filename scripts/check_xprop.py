@@ -2,8 +2,6 @@
 """Four-state simulation of the RTL from power-on: no control output may be unknown after reset.
 
 Usage: check_xprop.py BUILD_DIR [REPLACEMENT.sv ...]
-A replacement file takes the place of the design file of the same name,
-which is how a broken copy is tried.
 """
 import json
 import os
@@ -23,6 +21,8 @@ def main():
     replacements = {os.path.basename(path): path for path in sys.argv[2:]}
     os.makedirs(build, exist_ok=True)
 
+    # A replacement takes the place of the design file of its name, which is
+    # how a broken copy is tried
     files = json.load(open("design.json"))["files"]
     for name, path in replacements.items():
         if name not in [os.path.basename(file) for file in files]:

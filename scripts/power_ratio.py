@@ -2,11 +2,6 @@
 """Idle-to-full ratio of standard-cell power, from the bench's idle and workload runs on the netlist.
 
 Usage: power_ratio.py BUILD_DIR [NETLIST.v]
-The routed layout is used once build/flow/final.v and final.def exist, else
-the placed one. Each run's window comes from the FIGURE lines that the bench
-prints, and its activity from the simulated netlist, so gated clocks stop.
-A netlist given here is simulated in place of the layout's own, which keeps
-its DEF and parasitics, so it must keep every instance name.
 """
 import json
 import os
@@ -181,6 +176,8 @@ def main():
         return 2
     build = sys.argv[1]
     os.makedirs(build, exist_ok=True)
+    # A netlist given here is simulated in place of the layout's own, whose
+    # DEF and parasitics stay, so it must keep every instance name
     netlist, definition, spef, stage = layout()
     if len(sys.argv) == 3:
         netlist = sys.argv[2]
@@ -200,6 +197,8 @@ def main():
 
     try:
         binary = build_simulation(netlist_copy, cell_models(netlist_copy, build), build)
+        # Each window is the one that the bench prints for its run, and the
+        # netlist is simulated so that gated clocks really stop
         results = {}
         for test, (start_figure, end_figure) in RUNS.items():
             text, = simulate(binary, test, build, [test])
