@@ -13,6 +13,10 @@ export SITE = unithd
 export UTILIZATION = 46
 export ASPECT = 1.4
 export CORE_MARGIN = 10
+# Core outline frozen at RTL freeze (46% of the synthesized cells, taps and
+# macros then); die 3,179.98 x 2,273.92 um
+export FROZEN_CORE_WIDTH = 3159.74
+export FROZEN_CORE_HEIGHT = 2252.16
 export TAP_DISTANCE = 14
 export MACRO_EDGE_CHANNEL = 30
 export MACRO_CHANNEL = 40

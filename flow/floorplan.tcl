@@ -39,6 +39,13 @@ set excess [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
 set core_height [expr {(-$excess + sqrt($excess * $excess + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "Core from the netlist: %.2f x %.2f um" $core_width $core_height]
+
+# The outline was fixed at RTL freeze, from the netlist of that day
+if {[info exists ::env(FROZEN_CORE_WIDTH)]} {
+    set core_width $::env(FROZEN_CORE_WIDTH)
+    set core_height $::env(FROZEN_CORE_HEIGHT)
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
