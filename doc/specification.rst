@@ -635,3 +635,41 @@ channels between macros are at least 40 um, and no row under 14 um is left
 beside a macro. Signals route on met1 to met4 only. The grid has met4 and
 met5 straps at a 120 um pitch, joins each macro's met4 ring, and is fed from
 block pins on met5.
+
+Clock trunk
+-----------
+
+``clk_core`` enters at the middle of the south edge. A buffer at the pin
+drives a trunk about 0.5 mm north through the clock gap to the cluster of the
+four regional gates. Each gate, and one buffer for the ungated branch, drives
+up to three trunk buffers beside it, and from those a trunk runs to every
+tap. A tap serves at most 1,000 registers of its region, grouped by place,
+and the leaf tree below it is built by the tree builder. Each SRAM clock pin
+has a tap of its own beside the pin, and the leaf clock gates of the register
+file and the FIFO entries sit on taps grouped by the delay of the tree
+behind them. Every tap is then padded with delay cells until its latest
+register meets the latest of its clock, first on placement estimates and
+again on the global routes, so that the ungated branch and the near sinks
+arrive with the far ones. Trunk nets are routed at double width and
+spacing. ``clk_rx``, ``clk_mem`` and ``clk_cfg`` get trees of the same kind
+from their own pins.
+
+.. list-table:: Clock targets, at ss with 5% derates and pessimism removed
+   :header-rows: 1
+
+   * - item
+     - target
+   * - arrival at each regional gate's clock pin
+     - 1.0 ns or less
+   * - ``clk_core`` insertion at every flop and SRAM clock pin
+     - 3.5 ns or less
+   * - ``clk_core`` skew over all its sinks
+     - 0.6 ns or less
+   * - insertion of ``clk_rx``, ``clk_mem``, ``clk_cfg``
+     - 3.0 ns or less
+   * - skew of ``clk_rx``, ``clk_mem``, ``clk_cfg``
+     - 0.5 ns or less
+
+``scripts/trunk_report.py`` measures each of these on the routed and
+extracted layout at ss and ff, with each gate's arrival and each region's
+insertion and skew, and the run records give its tables.
