@@ -61,9 +61,14 @@ Results
      - 86.60
      - 3.65
      - 4.2%
+   * - third routed layout, slow-corner extraction
+     - 80.29
+     - 3.56
+     - 4.4%
 
 The placed figures have no clock tree, so they are low on both sides and
-only the routed ones should be quoted. On the second routed layout::
+only the routed ones should be quoted. The ratio has stayed between 4.0% and
+4.4% as the routed layout changed. On the second routed layout::
 
     workload: window 157362.3 to 308051.5 ns (150690.0 ns traced), 100.0% of pins annotated
       Sequential        43.867 mW (internal 41.165, switching 2.702, leakage 0.0001)

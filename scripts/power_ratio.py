@@ -106,9 +106,10 @@ def simulate(binary, test, build, names, windows=None):
     plusargs = next((entry.split() for entry in bench["plusargs"] if f"+test={test}" in entry.split()), None)
     if plusargs is None:
         raise CheckError(f"the bench has no run +test={test}")
+    period_ns = json.load(open("design.json"))["clocks"][0]["period_ns"]
     processes = []
     for index, name in enumerate(names):
-        command = [binary, "+verilator+seed+1", *plusargs, "+period_ns=12.698"]
+        command = [binary, "+verilator+seed+1", *plusargs, f"+period_ns={period_ns}"]
         if windows:
             open_ns, close_ns = windows[index]
             command += [f"+saif_file={build}/{name}.saif", f"+saif_open_ns={open_ns}", f"+saif_close_ns={close_ns}"]
