@@ -62,7 +62,7 @@ module axi_write_master (
   assign wd_ready = beat_push_ready & ~core_reset_seen;
 
   // Windows are 16-byte aligned, so address bits 3:0 never cross
-  assert property (@(posedge clk_output) disable iff (!core_rst_n) cmd_valid |-> cmd_address[3:0] == 4'd0)
+  assert property (@(posedge clk_output) disable iff (core_rst_n !== 1'b1) cmd_valid |-> cmd_address[3:0] == 4'd0)
     else $error("burst command at %h is not 16-byte aligned", cmd_address);
 
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) u_command_fifo (
@@ -210,7 +210,7 @@ module axi_write_master (
     end
   end
 
-  assert property (@(posedge clk_mem) disable iff (!mem_rst_n)
+  assert property (@(posedge clk_mem) disable iff (mem_rst_n !== 1'b1)
                    beat_load && !draining |-> beat_data[144] == last_beat)
     else $error("beat FIFO last flag disagrees with the burst length");
 

@@ -233,7 +233,7 @@ module burst_reader #(
   end
 
   // No read may land behind a held word
-  assert property (@(posedge clk) disable iff (!rst_n) held |-> !fetch_valid && !read_enable)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) held |-> !fetch_valid && !read_enable)
     else $error("read issued behind a held beat");
 
   // Beat assembly; words past a line's end are zero

@@ -165,7 +165,7 @@ module mosaic_writer #(
   assign busy = (|packer_busy) | reader_busy;
 
   // The two ports of the macro never meet on one address
-  assert property (@(posedge clk_output) disable iff (!rst_n)
+  assert property (@(posedge clk_output) disable iff (rst_n !== 1'b1)
                    !(write_enable && read_enable && write_address == read_address))
     else $error("window buffer read and write of word %0d in one cycle", write_address);
 
