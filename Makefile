@@ -116,7 +116,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, and sign-off's early checks on the placed DEF
 ci:
-	@bash scripts/ci_steps.sh check-model ci-signoff ci-flow check-floorplan equivalence early
+	@bash scripts/ci_steps.sh check-model ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early
 
 # The reference model's own round trips, and the committed cases replayed
 # against it
