@@ -12,3 +12,4 @@ first-route,full RTL,route,0.744,0.000,0.161,0,0,932546,runs/first_route.rst
 scan-shift,full RTL,routing,,,,,,,runs/scan_shift.rst
 xprop-reset,full RTL,RTL,,,,,,,runs/xprop.rst
 power-ratio,full RTL,routing,,,,,,,runs/power_ratio.rst
+first-signoff,full RTL,sign-off,0.872,0.000,0.074,0,34,857472,runs/first_signoff.rst
