@@ -7,7 +7,7 @@ pixels per clock each, scales each source down by 2 or 4 in each direction,
 and writes the scaled windows into a frame buffer through a 128-bit AXI4
 write master. Configuration registers sit on the chip's register ring. It is
 one flat sky130hd block with nine 512 x 32 SRAMs and four asynchronous
-clocks, closed at 78.75 MHz on `clk_core` at ss, 1.60 V, 100 C.
+clocks, timed at 78.75 MHz on `clk_core` at ss, 1.60 V, 100 C.
 
 ![Routed layout](runs/layout.png)
 
