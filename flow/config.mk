@@ -38,6 +38,7 @@ export MET5_PITCH = 120
 # Scan: chains by clock domain, in the order of scan_in and scan_out bits
 export SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_core clk_rx clk_mem clk_cfg
 export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BRANCH = 6
 
 # Placement, and the registers of the decoders' one-cycle loops for its report
 export PLACE_DENSITY = 0.60
@@ -68,9 +69,9 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
 # Routing: capacity kept back on each layer at global route, antenna ratios
-# held 30% under their limits, and the cells that fill the rows
+# held 80% under their limits, and the cells that fill the rows
 export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.45 met3 0.35 met4 0.1
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
-export ANTENNA_MARGIN = 30
+export ANTENNA_MARGIN = 80
 export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

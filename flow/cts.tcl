@@ -327,7 +327,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup at the slow corner, then hold at both with a margin
+# Case analysis holds scan_en and scan_mode in both modes, and repair would
+# leave their nets alone as constants. Sign-off holds them to the slew
+# limit all the same, so repair sees them as plain nets.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -13,6 +13,12 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -allow_congestion -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
 
+# Diodes where a net's metal exceeds the antenna ratio, with a wide margin,
+# since sign-off's check reads long met4 runs at up to four times the ratio
+# that this tool's check does. They go in ahead of the padding, which sees
+# the load they hang on clock nets.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+
 # Taps padded afresh on the global routes, which go round the macros where
 # the placement's estimate goes straight over them
 source flow/taps.tcl
@@ -34,14 +40,18 @@ global_route -end_incremental
 # routed again
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Case analysis holds scan_en and scan_mode in both modes, and repair would
+# leave their nets alone as constants. Sign-off holds them to the slew
+# limit all the same, so repair sees them as plain nets.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 
-# Diodes where a net's metal exceeds the antenna ratio, with a margin
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose
 estimate_parasitics -global_routing
 

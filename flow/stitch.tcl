@@ -169,7 +169,8 @@ proc stitch_chains {scan_flops report} {
 }
 
 # scan_en tree: pins are split by location until a group fits one buffer,
-# then the buffers are grouped the same way, up to the port
+# then the buffers are grouped the same way, in smaller groups, up to the
+# port
 proc split_groups {pins limit} {
     if {[llength $pins] <= $limit} {
         return [list $pins]
@@ -194,11 +195,12 @@ proc build_scan_enable_tree {} {
         lappend leaves [list $x $y $iterm]
     }
     set level 0
-    while {[llength $leaves] > $::env(SCAN_ENABLE_FANOUT)} {
+    set limit $::env(SCAN_ENABLE_FANOUT)
+    while {[llength $leaves] > $limit} {
         set buffer_master [$db findMaster [expr {$level ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]]
         set next {}
         set group_index 0
-        foreach group [split_groups $leaves $::env(SCAN_ENABLE_FANOUT)] {
+        foreach group [split_groups $leaves $limit] {
             set name "scan_enable_tree_${level}_$group_index"
             set buffer [odb::dbInst_create $block $buffer_master $name]
             set net [odb::dbNet_create $block ${name}_out]
@@ -222,6 +224,10 @@ proc build_scan_enable_tree {} {
         }
         set leaves $next
         incr level
+
+        # Buffers above the leaves are spread over the die, so each takes
+        # fewer of them
+        set limit $::env(SCAN_ENABLE_BRANCH)
     }
     global_connect
     puts "Scan: scan_en tree of $level levels"
