@@ -15,9 +15,10 @@ SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 SRAM_LIB = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+CELL_LEF = $(FLOW_DIR)/lib/sky130_fd_sc_hd.lef
 STAGES = floorplan pdn scan place cts groute route finish
 
-export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF RTL_FILES UNIT_MODULES
+export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
 
 .PHONY: synth floorplan pdn scan place cts groute route finish gds ci check-model ci-signoff ci-flow equivalence early check-floorplan picture layout-picture clean FORCE
 
@@ -59,8 +60,13 @@ $(SRAM_LEF): $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 	@mkdir -p $(@D)
 	python3 scripts/sram_lef.py $< > $@
 
-$(FLOW_DIR)/floorplan.hash: $(NETLIST) $(SRAM_LEF) FORCE
-	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(SDC_FILES) tools/tools.mk,)
+# The cells' LEF without the gate area that the kit gives its antenna diode
+$(CELL_LEF): $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef flow/cell_lef.py
+	@mkdir -p $(@D)
+	python3 flow/cell_lef.py $< > $@
+
+$(FLOW_DIR)/floorplan.hash: $(NETLIST) $(SRAM_LEF) $(CELL_LEF) FORCE
+	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(SDC_FILES) tools/tools.mk,)
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
 	$(call layout_stage,floorplan,netlist)
 

@@ -47,15 +47,23 @@ export LOOP_RECONSTRUCTION = *u_recon_*
 export LOOP_RATE_CONTROL = *u_rate_control*
 
 # Clock tree: trunks of buffers at most CLOCK_TRUNK_STEP um apart, at most
-# CLOCK_DRIVER_FANOUT trunks on each driver beside a source, leaf trees of at
-# most CLOCK_TAP_SINKS sinks, leaf gates binned by the delay of the tree
-# behind them, and each tap padded to the latest of its clock (ns). From the
-# tree on, the stages time the fast corner too.
+# CLOCK_DRIVER_FANOUT trunks and CLOCK_DRIVER_WIRE um of their wire on each
+# driver beside a source, leaf trees of at most CLOCK_TAP_SINKS sinks, leaf
+# gates binned by the delay of the tree behind them, and each tap padded to
+# the latest of its clock (ns). From the tree on, the stages time the fast
+# corner too.
 TREE_CORNERS = slow fast
+
+# and2_0 beside decap cells and some small gates breaks npc.2, so from the
+# tree on it gives way to and2_1 of the same size
+export TREE_DONT_USE = sky130_fd_sc_hd__and2_0
+export TREE_SWAP = sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
+
 export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
 export CLOCK_TRUNK_STEP = 2000
 export CLOCK_TRUNK_LAYERS = met3-met4
 export CLOCK_DRIVER_FANOUT = 3
+export CLOCK_DRIVER_WIRE = 3000
 export CLOCK_TAP_SINKS = 1000
 export CLOCK_MAX_SKEW = 0.15
 export CLOCK_GATE_BIN = 0.05
@@ -68,10 +76,14 @@ export CLOCK_TAP_DRIVERS = sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sk
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
 
+# Slew repair keeps this share of each limit in hand (percent), for the
+# difference between the flow's extraction and sign-off's
+export SLEW_MARGIN = 10
+
 # Routing: capacity kept back on each layer at global route, antenna ratios
-# held 80% under their limits, and the cells that fill the rows
+# held 30% under their limits, and the cells that fill the rows
 export ROUTE_ADJUSTMENTS = met1 0.45 met2 0.45 met3 0.35 met4 0.1
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
-export ANTENNA_MARGIN = 80
+export ANTENNA_MARGIN = 30
 export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
     sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

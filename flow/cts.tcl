@@ -7,6 +7,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Cells that break the rules beside their neighbours take a twin of the
+# same size, and conb_1 keeps a site clear on each side
+foreach {from to} $::env(TREE_SWAP) {
+    set twin [$db findMaster $to]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $from} {
+            $inst swapMaster $twin
+        }
+    }
+}
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
 # Scan chains and the scan_en tree again, by the places of the final
 # placement, since those of the first placement left links of 2 mm
 set scan_flops {}
@@ -130,16 +142,27 @@ proc load_centroid {loads} {
 }
 
 # Trunks leave a source through drivers beside it. Each driver carries at
-# most CLOCK_DRIVER_FANOUT trunks, so that no one cell sees the wire of all.
+# most CLOCK_DRIVER_FANOUT trunks and CLOCK_DRIVER_WIRE um of their first
+# wires, so that no one cell sees the wire of all. Returns the net of a
+# driver with room for a trunk to the given place.
 set drivers {}
-proc driver_for {name source_net source_place} {
-    if {![dict exists $::drivers $name] || [lindex [dict get $::drivers $name] 2] >= $::env(CLOCK_DRIVER_FANOUT)} {
-        set index [expr {[dict exists $::drivers $name] ? [lindex [dict get $::drivers $name] 0] + 1 : 0}]
-        set net [add_buffer clock_driver_${name}_$index $::env(CLOCK_TRUNK_BUFFER) $source_net {*}$source_place]
-        dict set ::drivers $name [list $index $net 0]
+proc driver_for {name source_net source_place to} {
+    set length [expr {abs([lindex $to 0] - [lindex $source_place 0]) + abs([lindex $to 1] - [lindex $source_place 1])}]
+    set length [expr {min($length, $::env(CLOCK_TRUNK_STEP))}]
+    if {[dict exists $::drivers $name]} {
+        lassign [dict get $::drivers $name] index net count wire
+        set full [expr {$count >= $::env(CLOCK_DRIVER_FANOUT) || ($count && $wire + $length > $::env(CLOCK_DRIVER_WIRE))}]
+    } else {
+        set index -1
+        set full 1
     }
-    lassign [dict get $::drivers $name] index net count
-    dict set ::drivers $name [list $index $net [incr count]]
+    if {$full} {
+        incr index
+        set net [add_buffer clock_driver_${name}_$index $::env(CLOCK_TRUNK_BUFFER) $source_net {*}$source_place]
+        set count 0
+        set wire 0.0
+    }
+    dict set ::drivers $name [list $index $net [incr count] [expr {$wire + $length}]]
     return $net
 }
 
@@ -168,8 +191,9 @@ proc build_group {clock name source_net source_place loads} {
     move_loads $gates $source_net
     set index 0
     foreach part [split_loads $plain $::env(CLOCK_TAP_SINKS)] {
-        set driver_net [driver_for $name $source_net $source_place]
-        set tap [run_trunk clock_tap_${name}_$index $driver_net $source_place [load_centroid $part]]
+        set centre [load_centroid $part]
+        set driver_net [driver_for $name $source_net $source_place $centre]
+        set tap [run_trunk clock_tap_${name}_$index $driver_net $source_place $centre]
         move_loads [lmap load $part { lindex $load 2 }] $tap
         dict set ::taps $tap $clock
         incr index
@@ -183,7 +207,7 @@ proc build_group {clock name source_net source_place loads} {
         lassign [[$iterm getBBox] ll] x0 y0
         lassign [[$iterm getBBox] ur] x1 y1
         set place [list [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
-        set driver_net [driver_for $name $source_net $source_place]
+        set driver_net [driver_for $name $source_net $source_place $place]
         set tap [run_trunk clock_macro_${name}_$index $driver_net $source_place $place]
         move_loads [list $iterm] $tap
         dict set ::taps $tap $clock
@@ -302,8 +326,9 @@ foreach {name group} $groups {
     }
     set index 0
     foreach bin $bins {
-        set driver_net [driver_for $name $source_net $source_place]
-        set tap [run_trunk clock_gates_${name}_$index $driver_net $source_place [centroid [lmap iterm $bin { $iterm getInst }]]]
+        set centre [centroid [lmap iterm $bin { $iterm getInst }]]
+        set driver_net [driver_for $name $source_net $source_place $centre]
+        set tap [run_trunk clock_gates_${name}_$index $driver_net $source_place $centre]
         move_loads $bin $tap
         dict set taps $tap $clock
         incr index

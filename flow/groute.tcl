@@ -13,11 +13,10 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -allow_congestion -congestion_report_file $flow_dir/groute_congestion.rpt -verbose
 
-# Diodes where a net's metal exceeds the antenna ratio, with a wide margin,
-# since sign-off's check reads long met4 runs at up to four times the ratio
-# that this tool's check does. They go in ahead of the padding, which sees
-# the load they hang on clock nets.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+# Antenna repair where a net's metal exceeds its ratio, with a margin:
+# jumpers to a higher layer, repeaters in long runs, and diodes. It goes in
+# ahead of the padding, which sees the load it hangs on clock nets.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 
 # Taps padded afresh on the global routes, which go round the macros where
 # the placement's estimate goes straight over them
@@ -43,10 +42,9 @@ global_route -start_incremental
 
 # Case analysis holds scan_en and scan_mode in both modes, and repair would
 # leave their nets alone as constants. Sign-off holds them to the slew
-# limit all the same, so repair sees them as plain nets.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# limit all the same, so repair buffers them too, with a margin for the
+# detailed routes.
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

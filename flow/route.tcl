@@ -4,26 +4,29 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 
 detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
 
+# Antennas that the detailed routes broke, with the margin of the first repair
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
+
 # Repair on extracted wires, with the kit's rules and cut resistances:
-# setup and hold, routed and extracted again in each round
+# setup, hold, slew and capacitance, routed and extracted again in each
+# round, with antennas repaired on the new routes, and the nets of scan_en
+# and scan_mode buffered though case analysis holds them
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)]
+    -extract_args [list -ext_model_file $::env(EXTRACTION_RULES)] \
+    -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN)]
 
-# The repair's new routes get the antenna margin of the first ones again
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
-detailed_route -output_drc $flow_dir/route_drc.rpt -verbose 1
-
-# Sign-off's antenna check reads some long met4 runs at several times the
-# ratio that this tool's check finds. The routed DEF goes through that same
-# check in OpenROAD, and a diode is put beside every gate that it names,
-# for up to three rounds.
+# A second antenna check: the routed DEF goes through OpenROAD's own check,
+# on the cell view without the diode's gate area (flow/cell_lef.py), and a
+# diode is put beside every gate that it names, for up to three rounds.
 set ::env(ANTENNA_DEF) $flow_dir/route_antenna.def
 set ::env(ANTENNA_REPORT) $flow_dir/route_antenna.rpt
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]

@@ -4,7 +4,7 @@ set kit $::env(KIT)
 set flow_dir $::env(FLOW_DIR)
 
 read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 
 # Corners. Through placement only the slow one is timed; from the clock
@@ -32,6 +32,9 @@ if {$::env(STAGE_INPUT) eq "netlist"} {
 
 read_sdc constraints/func.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+if {[info exists ::env(CORNERS)]} {
+    set_dont_use $::env(TREE_DONT_USE)
+}
 
 # Wire values from the technology LEF, signals on met2 and clocks on met4.
 # From the tree on, estimates follow the kit's extraction rules instead,

@@ -100,7 +100,8 @@ def parse_statement(design, section, text):
             design["blockages"].append(tuple(int(n) for n in box.groups()))
     elif section == "NETS":
         name = re.match(r"- (\S+)", text).group(1)
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text)
+        # connections only: a routed DEF's wires follow the first '+'
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
 
 
 def role(name):
