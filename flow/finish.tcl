@@ -37,6 +37,13 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The same limits with the scan ports' case analysis lifted, since sign-off
+# holds the nets that it makes constant to them as well
+set held_ports [get_ports {scan_en scan_mode scan_in[*]}]
+unset_case_analysis $held_ports
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 $held_ports
 report_design_area
 
 write_db $flow_dir/final.odb

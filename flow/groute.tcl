@@ -40,11 +40,17 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Case analysis holds scan_en and scan_mode in both modes, and repair would
-# leave their nets alone as constants. Sign-off holds them to the slew
-# limit all the same, so repair buffers them too, with a margin for the
-# detailed routes.
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+# Case analysis holds the scan ports in both modes, so timing sees no
+# transition on scan_en, scan_mode, scan_in and the scan-enable tree, and
+# repair would leave them alone. Sign-off holds them to the slew limit all
+# the same, so repair_design runs with the case analysis lifted, and with a
+# margin for the detailed routes.
+set held_ports [get_ports {scan_en scan_mode scan_in[*]}]
+unset_dont_touch [get_cells scan_enable_tree_*]
+unset_case_analysis $held_ports
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 $held_ports
+set_dont_touch [get_cells scan_enable_tree_*]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
