@@ -4,9 +4,9 @@ import re
 import sys
 
 # The kit gives diode_2 an ANTENNAGATEAREA as well as its diffusion area.
-# Antenna checks that read this copy then count the diode as a gate, which
-# lets nets with a diode pass at about four times the ratio that sign-off's
-# check allows them.
+# Antenna checks that read the kit's view count the diode as a gate too,
+# which lets nets with a diode pass at a higher ratio than sign-off's check
+# allows them.
 lines = open(sys.argv[1]).read().splitlines()
 out = []
 macro = []

@@ -1,0 +1,106 @@
+Closing the first sign-off's misses
+===================================
+
+The first full sign-off (``runs/first_signoff.rst``) left three items open:
+four nets over their antenna ratio, 34 npc.2 DRC markers and 123 pins over
+the 0.75 ns slew limit. This record covers the runs that closed them, all
+on the frozen RTL and outline, each on a copy of the flow's outputs taken
+aside before the sign-off command read it.
+
+Antennas
+--------
+
+The kit's cell view gives the antenna diode ``diode_2`` a gate area as well
+as its diffusion area. The layout tool's antenna check, reading that view,
+counts the diode as a gate as well, so a net with a diode passes there at a
+higher ratio than sign-off's check allows it. The two failing nets that the
+first sign-off's excerpt names were of that kind: both had diodes (allowed
+ratios near 3,000, against 400 without one), and were 0.3% and 5% over.
+
+The flow now reads a run-time copy of the cell view without the diode's
+gate area (``flow/cell_lef.py``), so that its repair and check judge as
+sign-off does. Two repairs were tried on it:
+
+* Run A, diodes alone at an 80% margin: sign-off's antenna check passed,
+  but repair hung up to 49 diodes on one net (36 on a 179 um net into an
+  SRAM address pin), and sign-off's electrical check found 116 pins over
+  the slew limit, worst 1.029 ns at an SRAM address pin behind such a net.
+  The diodes barely help a long met4 run into one small gate, since the
+  ratio allowed with a diode grows slowly with its area.
+* Run B, the tool's full repair (jumpers to a higher layer, repeaters in
+  long runs, diodes) at a 30% margin, at global route and again after the
+  first detailed route: no net carries more than four diodes, and
+  sign-off's antenna check passed (runs B2 and B3 below).
+
+After the routed repair, OpenROAD's own antenna check reads the routed DEF
+on the same cell view, and a diode goes beside any gate it names; in runs
+B2 and B3 it named none.
+
+Slew on the held scan nets
+--------------------------
+
+Case analysis holds scan_en, scan_mode and scan_in in both modes, so
+timing sees no transition on them or on the scan-enable tree, and repair
+leaves them alone. Sign-off holds those nets to the slew limit all the
+same. Three ways were tried:
+
+* Run B, case analysis lifted around the routed repair: the repair then
+  timed shift-mode paths against the functional clock (setup -2.48 ns),
+  undid each of its three rounds, and kept nothing. No sign-off run.
+* Run B2, ``repair_design -case_ports``: that repairs the ports' own nets
+  only. Sign-off found 54 pins over the limit, all on the scan-enable tree
+  (worst 1.018 ns at ``u_chunk_parser.desc_write_pointer[2]$_DFFE_PP0P_/SCE``).
+* Run B3 (commit 1109ef6), case analysis lifted for ``repair_design`` alone
+  at global route, with the tree's buffers free to be resized: 45 buffers in
+  35 nets at global route. The flow's final report, which now also lists
+  the limits with the case analysis lifted, shows no pin over a limit, and
+  sign-off's electrical and antenna checks passed (19 of 19 and 1 of 1
+  items).
+
+Slew repair keeps 10% of each limit in hand, for the difference between the
+flow's extraction and sign-off's.
+
+npc.2
+-----
+
+Two changes went in together from the tree on: ``and2_0`` gives way to
+``and2_1``, a cell of the same size, and the tie cell ``conb_1`` keeps a site
+clear on each side in every legalization after the tree. With both, the
+sign-off DRC of run A found no marker of any rule (3 of 3 items). Which of
+the two cleared the 34 markers was not isolated, and the old markers were
+not read at their places; the layout they stood in was not kept.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - antenna
+     - slew (sign-off, ss)
+     - DRC
+     - flow setup / hold at ss (ns)
+   * - A (diodes at 80%)
+     - pass
+     - 116 pins over
+     - pass, no npc.2
+     - +0.380 / +0.582
+   * - B (case analysis lifted for the routed repair)
+     - not run
+     - not run
+     - not run
+     - +0.138 / +0.461
+   * - B2 (``-case_ports``)
+     - pass
+     - 54 pins over
+     - stopped before its end
+     - +0.192 / +0.678
+   * - B3 (commit 1109ef6)
+     - pass
+     - pass
+     - see the whole run
+     - +0.175 / +0.686
+
+The flow is repeatable: the clean checkout's build of commit 1109ef6 wrote
+the same final DEF, byte for byte, as run B3.
