@@ -179,8 +179,11 @@ signoff-run:
 picture: $(FLOW_DIR)/place.odb
 	$(call picture,place)
 
+# The routed layout's picture in runs/, about 900 pixels wide
+layout-picture: export PICTURE_RESOLUTION = 3.55
 layout-picture: $(FLOW_DIR)/final.odb
 	$(call picture,final)
+	cp $(FLOW_DIR)/final.png runs/layout.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
