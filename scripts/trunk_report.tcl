@@ -65,7 +65,7 @@ foreach clock {clk_core clk_rx clk_mem clk_cfg} {
                 puts $out "gate_clock $clock $name/CLK $parent [join [arrivals $name/CLK]]"
                 puts $out "gate $clock $name/GCLK $name/CLK [join [arrivals $name/GCLK]]"
                 lappend queue [list [[$inst findITerm GCLK] getNet] $name/GCLK]
-            } elseif {[regexp {__(clk)?(buf|bufbuf|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|inv)_\d+$} $master] && !$loaded} {
+            } elseif {[regexp {__(clk)?(buf|bufbuf|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|inv|invlp)_\d+$} $master] && !$loaded} {
                 # Antenna repair hangs cells with an open output on some nets, as load only
                 continue
             } elseif {[regexp {__(clk)?(buf|bufbuf|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
