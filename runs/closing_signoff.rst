@@ -70,6 +70,57 @@ sign-off DRC of run A found no marker of any rule (3 of 3 items). Which of
 the two cleared the 34 markers was not isolated, and the old markers were
 not read at their places; the layout they stood in was not kept.
 
+Clock trunk
+-----------
+
+Commit 0e4d317 also limited each trunk driver beside a gate to 3,000 um of
+trunk wire. On run B3's layout the trunk report (on sign-off's parasitics)
+then missed clk_core insertion at ss: 3.906 ns against 3.5, since decoder
+0's regional gate drove nine buf_16 drivers and its output arrived at
+1.14 ns. The report also stopped on an antenna load inverter
+(``clkinvlp_2``, output open) that repair had hung on a trunk net; it now
+passes over such cells as loads. Settings tried from the tree on, judged by
+the trunk report on the flow's own extraction (which read 0.044 ns later
+than sign-off's on run B3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - drivers
+     - other settings
+     - clk_core insertion / skew at ss (ns)
+     - pins over a limit (flow)
+     - clk_core setup at ss (ns)
+   * - 3 trunks, 3,000 um (B3)
+     - trunk step 2,000 um, leaf trees of 1,000 sinks
+     - 3.950 / 0.556
+     - 0
+     - +0.175
+   * - 3 trunks, no wire limit
+     - as B3
+     - 3.555 / 0.476
+     - 10 (parser driver's trunks, 0.81 ns)
+     - +0.190
+   * - 4 trunks, 5,000 um (D2, commit cf8083e)
+     - as B3
+     - 3.541 / 0.502
+     - 0
+     - +0.634
+   * - 4 trunks, 5,000 um
+     - leaf trees of 700 sinks
+     - 3.803 / 0.788
+     - 2
+     - +0.439
+   * - 4 trunks, 5,000 um
+     - trunk step 1,400 um
+     - 3.988 / 0.649
+     - not read
+     - not read
+
+D2 went into the flow. Its insertion stays within a few tens of
+picoseconds of the 3.5 ns target; the whole run below gives the figure on
+sign-off's parasitics.
+
 Runs
 ----
 
