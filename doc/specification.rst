@@ -642,8 +642,8 @@ Clock trunk
 ``clk_core`` enters at the middle of the south edge. A buffer at the pin
 drives a trunk about 0.5 mm north through the clock gap to the cluster of the
 four regional gates. Each gate, and one buffer for the ungated branch, drives
-up to three trunk buffers beside it, and from those a trunk runs to every
-tap. A tap serves at most 1,000 registers of its region, grouped by place,
+trunk buffers beside it, each carrying up to four trunks and 5,000 um of
+their first wire, and from those a trunk runs to every tap. A tap serves at most 1,000 registers of its region, grouped by place,
 and the leaf tree below it is built by the tree builder. Each SRAM clock pin
 has a tap of its own beside the pin, and the leaf clock gates of the register
 file and the FIFO entries sit on taps grouped by the delay of the tree
