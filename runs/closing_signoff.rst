@@ -117,9 +117,10 @@ than sign-off's on run B3):
      - not read
      - not read
 
-D2 went into the flow. Its insertion stays within a few tens of
-picoseconds of the 3.5 ns target; the whole run below gives the figure on
-sign-off's parasitics.
+D2 went into the flow. On sign-off's parasitics its clk_core insertion at
+ss is 3.507 ns, 7 ps over the target, at the latest sink of decoder 0; skew
+is 0.507 ns and every other clock target is met (``runs/excerpts/trunk_report.txt``).
+That miss stands in ``signoff/pending``.
 
 Runs
 ----
@@ -150,8 +151,64 @@ Runs
    * - B3 (commit 1109ef6)
      - pass
      - pass
-     - see the whole run
+     - not run to its end (stopped for D2)
      - +0.175 / +0.686
 
-The flow is repeatable: the clean checkout's build of commit 1109ef6 wrote
-the same final DEF, byte for byte, as run B3.
+The flow is repeatable: a clean clone's build of commit 1109ef6 wrote the
+same final DEF, byte for byte, as run B3, and one of commit cf8083e the same
+as run D2.
+
+Whole sign-off
+--------------
+
+``make signoff`` ran in a clean clone: synthesis and the layout were built
+at commit cf8083e, the clone was fast-forwarded to commit 22f4c7b (run
+records only: the figures of ``runs/signoff.csv``, which the command's
+``record`` check compares), and ``make signoff`` again found every stage
+current and ran the sign-off command (-j 8) and the project's checks. The
+whole took 100 minutes, 73 of them in DRC.
+
+The verdict is SIGNOFF PASS: 29 checks pass, and lock, frozen, rebuilt,
+levels and faults have nothing to judge (the clone has no locked limits
+beside it to compare; ``signoff lock`` passes in the working repository).
+Worst slack after extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - ss_100C_1v60
+     - +0.914
+     - +0.645
+   * - func
+     - tt_025C_1v80
+     - +4.105
+     - +0.286
+   * - func
+     - ff_n40C_1v95
+     - +4.927
+     - +0.167
+   * - shift
+     - ss_100C_1v60
+     - +8.527
+     - +0.645
+   * - shift
+     - tt_025C_1v80
+     - +10.600
+     - +0.286
+   * - shift
+     - ff_n40C_1v95
+     - +11.519
+     - +0.167
+
+Other figures: DRC 0 markers, LVS match, 0 antenna nets, no slew,
+capacitance or fanout miss, static IR drop 0.17% (3.07 mV, an estimate on
+the SRAMs' typical view), power 193.9 mW at tt, cell area 880,128 um2,
+wire 3.84 m. The project's checks: scan shift 8 of 8 chains, four-state run
+with no unknown control output in 2,195 checks, idle power 4.1% of full
+load (3.59 of 87.9 mW, estimate), and the trunk report with one target
+missed (above), so ``make signoff`` ends with one failed step.

@@ -17,3 +17,4 @@ antenna-diodes,full RTL,sign-off,0.521,0.000,0.062,0,0,,runs/closing_signoff.rst
 held-nets-case-ports,full RTL,routing,0.192,0.000,0.172,0,,,runs/closing_signoff.rst
 held-nets-lifted,full RTL,sign-off,0.312,0.000,0.168,0,,868442,runs/closing_signoff.rst
 trunk-drivers-4,full RTL,sign-off,0.914,0.000,0.167,0,,880128,runs/closing_signoff.rst
+make-signoff,full RTL,sign-off,0.914,0.000,0.167,0,0,880128,runs/closing_signoff.rst

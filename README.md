@@ -19,41 +19,65 @@ conformance with VESA's own reference model is untested.
 
 The RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
 bench runs, on the RTL and on both netlists from random starts. The block is
-routed to GDS, and the whole sign-off command has run on it in both modes at
-all three corners (`runs/first_signoff.rst`). Setup,
-hold, recovery and removal slack, clocks, LVS, IR drop, power, equivalence,
-crossings and the function checks pass. Three items fail: four nets over their antenna ratio, 34 npc.2 DRC markers, and 123 pins of the scan-enable tree over the slew limit. **The design is not signed
-off**: those items stand open in `signoff/pending` with their figures.
+routed to GDS, and **the sign-off command's verdict is SIGNOFF PASS**: all 29
+checks that apply pass in modes func and shift at ss, tt and ff
+(`runs/closing_signoff.rst`, excerpt in `runs/excerpts/closing_signoff.txt`).
+That run came from `make signoff` in a clean clone: the clone built synthesis
+and the layout at commit cf8083e, and was then fast-forwarded to commit
+22f4c7b, which changed only run records (`runs/signoff.csv` and the run
+record); `make signoff` there found every stage current and ran the
+sign-off command and the project's own checks.
+
+One project target is missed and stands open in `signoff/pending`: clk_core
+insertion at ss is 3.507 ns against 3.5 ns, at the latest sink of decoder 0
+(trunk report on sign-off's parasitics). `make signoff` therefore ends with
+the trunk report as its one failed step. The other project checks pass: scan
+shift through all eight chains, the four-state run, the power ratio, and the
+other clock targets.
+
+Known weaknesses:
+
+- Four mutants survive (sign-off `mutants` passes with them): a wake-up term
+  in `clock_control`, two terms of the line-window logic and one of
+  `color_history`.
+- The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
+  reference model is untested.
+- The bench does not judge the ports between the first and the last reset
+  release at power-up.
+- The scan check simulates shift only, not capture.
+- `scripts/check_floorplan.py` holds the placed DEF only; on the routed DEF it
+  does not follow the repair buffers and antenna cells that routing adds.
+- clk_core insertion at ss misses its 3.5 ns target by 7 ps on this layout;
+  none of the trunk settings tried met it (`runs/closing_signoff.rst`).
 
 ## Targets and results
 
-Figures come from the first full sign-off run on the routed layout at commit
-ff7008c unless the row names another run.
+Figures come from the sign-off run of `make signoff` described above (layout
+of commit cf8083e) unless the row names another run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | sustained decode rate, 2560-wide source at 2 x 2 | 241.5 Mpixel/s or more | 271.8 Mpixel/s | bench `+test=workload` |
-| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: setup +0.872 ns and hold +0.606 ns at ss func, hold +0.074 ns worst (ff shift) | sign-off `slack` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.341 ns (ss), 0.147 ns (ff) | `make trunk-report` |
-| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | 3.395 ns (ss), 1.256 ns (ff) | `make trunk-report` |
-| clk_core skew | 0.6 ns or less | 0.538 ns (ss), 0.225 ns (ff) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.475 / 1.776 / 1.675 ns (ss) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.395 / 0.138 / 0.271 ns (ss) | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 4.2% (3.65 of 86.6 mW, estimate) | `make check-power`, `runs/power_ratio.rst` |
-| static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (3.07 mV) | sign-off `ir` |
+| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +0.914 / +4.105 / +4.927 ns, hold +0.645 / +0.286 / +0.167 ns; shift setup +8.527 / +10.600 / +11.519 ns, hold +0.645 / +0.286 / +0.167 ns | sign-off `slack` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.329 ns (ss), 0.140 ns (ff) | `make trunk-report` |
+| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | **3.507 ns (ss, open)**, 1.302 ns (ff) | `make trunk-report` |
+| clk_core skew | 0.6 ns or less | 0.507 ns (ss), 0.206 ns (ff) | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.387 / 1.913 / 1.702 ns (ss) | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.388 / 0.141 / 0.185 ns (ss) | `make trunk-report` |
+| idle standard-cell power against full load | 15% or less | 4.1% (3.59 of 87.9 mW, estimate) | `make check-power` |
+| static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (3.07 mV, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan` |
 | starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan` |
-| DRC, LVS, antennas | clean | LVS clean; DRC 34 npc.2 markers; 4 antenna nets (open) | sign-off `drc`, `lvs`, `antenna` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 123 scan-enable pins over 0.75 ns at ss (open) | sign-off `electrical` |
+| DRC, LVS, antennas | clean | clean: DRC 0 markers, LVS match, 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
+| power at the workload | recorded | 193.9 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
 | cells | about 36,000 planned, 72,000 at most | 56,519 synthesized | sign-off `size` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass; 28 of 30 and 18 of 20 caught | sign-off `coverage`, `mutants` |
-| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains; no unknown control output | `make check-scan`, `make check-xprop` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | sign-off `coverage`, `mutants` |
+| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains; no unknown control output in 2,195 checks | `make check-scan`, `make check-xprop` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
-has nothing to judge. `make signoff` was not run from a clean checkout: the
-full run was made on a layout built by the committed flow in the working
-build folder.
+has nothing to judge.
 
 ## Building and testing
 
@@ -69,7 +93,7 @@ placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
 DEF. It ends with a line `N passed, N failed`.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state and power ratio). Other targets: `make synth`, `make place`, `make picture`, `make clean`.
+`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state and power ratio); it takes about 100 minutes on this machine's 15 cores, most of it in DRC. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`.
 
 ## Tools
 
