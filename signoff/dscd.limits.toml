@@ -111,3 +111,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_mpixel_s"
 min = 241.5
+
+# outline fixed at RTL freeze: a 1.4:1 rectangle at 46% starting
+# utilization, die 3,179.98 x 2,273.92 um
+[[goal]]
+figure = "die_area_um2"
+min = 7230900
+max = 7231100
