@@ -92,12 +92,12 @@ $(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
 $(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/config.mk $(SDC_FILES),)
+	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/stitch.tcl flow/taps.tcl flow/config.mk $(SDC_FILES),)
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(call layout_stage,cts,place)
 
 $(FLOW_DIR)/groute.hash: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts.odb flow/groute.tcl flow/config.mk,)
+	$(call stamp,$(FLOW_DIR)/cts.odb flow/groute.tcl flow/taps.tcl flow/config.mk,)
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
 	$(call layout_stage,groute,cts)
 

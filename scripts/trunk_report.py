@@ -89,6 +89,68 @@ def region_of(pin, nodes):
     return None
 
 
+STAGES = ("pin buffer", "root trunk", "gate", "driver", "trunk and tap", "padding", "leaf gate", "leaf levels")
+
+
+def stage_of(pin, kind):
+    name = pin.split("/")[0]
+    if kind == "gate":
+        return "gate" if name.startswith("u_clock_control.") else "leaf gate"
+    if kind in ("gate_clock", "sink"):
+        return None
+    if "_pad" in name:
+        return "padding"
+    if name.startswith(("clock_trunk_core", "clock_driver_rx", "clock_driver_mem", "clock_driver_cfg")) and kind == "buffer":
+        return "pin buffer" if name.startswith("clock_trunk_core") else "driver"
+    if name.startswith("clock_trunk_"):
+        return "driver"
+    if name.startswith("clock_driver_"):
+        return "driver"
+    if name.startswith(("clock_tap_", "clock_macro_", "clock_gates_")):
+        return "trunk and tap"
+    return "leaf levels"
+
+
+def budget(pin, nodes, column):
+    """Where the delay of one sink's clock path goes: each stage's share of
+    the arrival, by the kind of cell that ends it, and the leaf levels."""
+    shares = dict.fromkeys(STAGES, 0.0)
+    levels = 0
+    while pin in nodes:
+        kind, _, parent, late, early = nodes[pin]
+        if parent not in nodes:
+            break
+        delay = nodes[pin][column] - nodes[parent][column]
+        stage = stage_of(pin, kind)
+        if stage is None:
+            # a gate's clock pin and a sink: wire from the driver before
+            stage = stage_of(parent, nodes[parent][0]) or "root trunk"
+            if kind == "gate_clock" and pin.startswith("u_clock_control."):
+                stage = "root trunk"
+        if stage == "leaf levels" and kind == "buffer":
+            levels += 1
+        shares[stage] += delay
+        pin = parent
+    return shares, levels
+
+
+def budget_table(nodes, label):
+    rows = []
+    for clock in INSERTION:
+        groups = {}
+        for pin, node in nodes.items():
+            if node[0] == "sink" and node[1] == clock:
+                groups.setdefault(region_of(pin, nodes) or ("ungated" if clock == "clk_core" else "all"), []).append(pin)
+        for region in sorted(groups):
+            for end, column, pick in (("latest", 3, max), ("earliest", 4, min)):
+                pin = pick(groups[region], key=lambda sink: nodes[sink][column])
+                shares, levels = budget(pin, nodes, column)
+                rows.append((label, clock, region, end) + tuple(f"{shares[stage]:.3f}" for stage in STAGES)
+                            + (str(levels), f"{nodes[pin][column]:.3f}", pin.split("/")[0]))
+    header = ("corner", "clock", "region", "sink") + STAGES + ("levels", "arrival", "register or macro")
+    return [header] + rows
+
+
 def analyse(corner, path):
     nodes, children = read_tree(path)
     label = CORNERS[corner]
@@ -150,6 +212,7 @@ def main():
         corner_rows, corner_figures = analyse(corner, dumps[corner])
         rows += corner_rows
         figures += corner_figures
+    stages = budget_table(read_tree(dumps["slow"])[0], CORNERS["slow"])
 
     header = ("corner", "clock", "region or pin", "sinks", "earliest (ns)", "latest (ns)", "skew (ns)", "target", "")
     table = [header] + [row[:8] + ("" if row[8] else "MISS",) for row in rows]
@@ -160,6 +223,14 @@ def main():
     lines.append("")
     for key, value, limit in figures:
         lines.append(f"{key}  {value:.3f} ns against {limit}{'' if value <= limit else '  MISS'}")
+    lines.append("")
+    lines.append("Clock path by stage, latest and earliest sink of each region (ns)")
+    widths = [max(len(str(row[column])) for row in stages) for column in range(len(stages[0]))]
+    for index, row in enumerate(stages):
+        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    lines.append("")
     lines.append(f"trunk report: {'PASS' if not misses else f'{len(misses)} targets missed'}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
