@@ -26,6 +26,8 @@ export PARSER_STRIP = 180
 export OUTPUT_STRIP = 200
 export GATE_CLUSTER_WIDTH = 60
 export GATE_CLUSTER_HEIGHT = 30
+# the regional gates' cluster: gap (north of the clock gap) or middle
+export GATE_CLUSTER_PLACE = middle
 export SIGNAL_LAYERS = met1-met4
 
 # Power grid: met1 rails, met4 and met5 straps (um)
@@ -48,10 +50,10 @@ export LOOP_RATE_CONTROL = *u_rate_control*
 
 # Clock tree: trunks of buffers at most CLOCK_TRUNK_STEP um apart, at most
 # CLOCK_DRIVER_FANOUT trunks and CLOCK_DRIVER_WIRE um of their wire on each
-# driver beside a source, leaf trees of at most CLOCK_TAP_SINKS sinks, leaf
-# gates binned by the delay of the tree behind them, and each tap padded to
-# the latest of its clock (ns). From the tree on, the stages time the fast
-# corner too.
+# CLOCK_DRIVER_BUFFER beside a source, leaf trees of at most CLOCK_TAP_SINKS
+# sinks, leaf gates binned by the delay of the tree behind them, and each tap
+# padded to the latest of its clock, never past it (ns). From the tree on,
+# the stages time the fast corner too.
 TREE_CORNERS = slow fast
 
 # and2_0 beside decap cells and some small gates breaks npc.2, so from the
@@ -60,6 +62,7 @@ export TREE_DONT_USE = sky130_fd_sc_hd__and2_0
 export TREE_SWAP = sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1
 
 export CLOCK_TRUNK_BUFFER = sky130_fd_sc_hd__buf_16
+export CLOCK_DRIVER_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_STEP = 2000
 export CLOCK_TRUNK_LAYERS = met3-met4
 export CLOCK_DRIVER_FANOUT = 4

@@ -158,7 +158,7 @@ proc driver_for {name source_net source_place to} {
     }
     if {$full} {
         incr index
-        set net [add_buffer clock_driver_${name}_$index $::env(CLOCK_TRUNK_BUFFER) $source_net {*}$source_place]
+        set net [add_buffer clock_driver_${name}_$index $::env(CLOCK_DRIVER_BUFFER) $source_net {*}$source_place]
         set count 0
         set wire 0.0
     }

@@ -144,11 +144,18 @@ set window_x [expr {[snap_x $window_x] > $window_x ? [snap_x $window_x] - $site_
 set window_y [snap_y [expr {($band_bottom + $band_top - $macro_height) / 2.0}]]
 put_macro $window_buffer $window_x $window_y R0
 
-# Regional clock gates: a cluster just north of the clock gap, where the
-# trunk from clk_core reaches them within a few hundred um of the pin. A
-# region keeps them there through placement; other cells may share it.
-set gate_box [list [expr {$middle_x - $::env(GATE_CLUSTER_WIDTH) / 2.0}] [expr {$south_y + $macro_height}] \
-                   [expr {$middle_x + $::env(GATE_CLUSTER_WIDTH) / 2.0}] [expr {$south_y + $macro_height + $::env(GATE_CLUSTER_HEIGHT)}]]
+# Regional clock gates: a cluster on the vertical middle line, either just
+# north of the clock gap or half-way between the two decoders' line stores.
+# The middle is within 70 um of the centroid of clk_core's registers, so the
+# trunks out to the four regions are short, and the root trunk from the pin
+# still reaches the gates well inside their 1 ns. A region keeps the gates
+# there through placement; other cells may share it.
+set gate_y [expr {$south_y + $macro_height}]
+if {$::env(GATE_CLUSTER_PLACE) eq "middle"} {
+    set gate_y [snap_y [expr {($band_bottom + $band_top - $::env(GATE_CLUSTER_HEIGHT)) / 2.0}]]
+}
+set gate_box [list [expr {$middle_x - $::env(GATE_CLUSTER_WIDTH) / 2.0}] $gate_y \
+                   [expr {$middle_x + $::env(GATE_CLUSTER_WIDTH) / 2.0}] [expr {$gate_y + $::env(GATE_CLUSTER_HEIGHT)}]]
 set gate_region [odb::dbRegion_create $block clock_gates]
 odb::dbBox_create $gate_region {*}[lmap value $gate_box { expr {round($value * $dbu)} }]
 set gate_count 0

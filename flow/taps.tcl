@@ -102,6 +102,12 @@ proc pad_tap {tap target} {
     lassign [$driver getLocation] x y
     set place [list [microns $x] [microns $y]]
     set tolerance $::env(CLOCK_PAD_TOLERANCE)
+
+    # a tap that the other taps' pads have made late gives back its pads
+    while {[pads_of $tap] && [latest $sinks] > $target + $tolerance} {
+        remove_pad $driver
+        {*}$::tap_estimate
+    }
     foreach master $::env(CLOCK_PAD_CELLS) {
         while {$target - [latest $sinks] > $tolerance} {
             insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/A"] -location $place \
@@ -122,15 +128,18 @@ proc pad_tap {tap target} {
 }
 
 # The cell of one instance, from a list, that brings the latest sink closest
-# to the target
+# to the target without passing it. Passing it would make this tap the
+# latest of its clock, and every other tap would be padded after it.
 proc trim {inst masters target sinks} {
-    set best [list [expr {abs($target - [latest $sinks])}] [[$inst getMaster] getName]]
-    foreach master $masters {
+    set ceiling [expr {$target + $::env(CLOCK_PAD_TOLERANCE)}]
+    set best {}
+    foreach master [concat [[$inst getMaster] getName] $masters] {
         $inst swapMaster [[ord::get_db] findMaster $master]
         {*}$::tap_estimate
-        set miss [expr {abs($target - [latest $sinks])}]
-        if {$miss < [lindex $best 0]} {
-            set best [list $miss $master]
+        set late [latest $sinks]
+        set score [expr {$late > $ceiling ? 1000.0 + $late : abs($target - $late)}]
+        if {![llength $best] || $score < [lindex $best 0]} {
+            set best [list $score $master]
         }
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
