@@ -50,3 +50,13 @@ eqcheck: equivalence
 define picture
 	PICTURE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 endef
+
+# One session of the hand-off views: $(1) is the script in flow/, $(2) the
+# name of its log and $(3) the settings that it takes from the environment
+define layout_view
+	$(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(1).tcl > $(VIEWS_DIR)/$(2).log 2>&1 || { tail -40 $(VIEWS_DIR)/$(2).log; exit 1; }
+	@$(call layout_log_check,$(VIEWS_DIR)/$(2).log)
+endef
+
+# The timing sessions of the view checks, each given its script
+TIMING_SESSION = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
