@@ -118,6 +118,50 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 	    --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds --gds $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
 	    --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
+# Hand-off views of the routed block: the abstract, timing models in
+# functional mode at each corner, netlists, the constraints of both modes,
+# parasitics, DEF and GDS, and the size and SHA-256 of those not committed
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = ss tt ff
+VIEW_MODES = func shift
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_func_%.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+RELEASE_FILES = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) $(VIEWS_DIR)/$(TOP).def $(VIEWS_DIR)/$(TOP).gds
+export VIEWS_DIR
+
+.PHONY: views
+views: $(VIEWS_DIR)/manifest.txt
+
+$(VIEWS_DIR)/views.hash: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds FORCE
+	$(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
+	    flow/views_setup.tcl flow/views.tcl flow/sdc_view.tcl flow/timing_model.tcl scripts/abstract_lef.py scripts/layout_shapes.py \
+	    scripts/view_manifest.py $(SDC_FILES) tools/tools.mk,)
+
+$(VIEWS_DIR)/abstract.lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(VIEWS_DIR)/views.hash
+	$(call layout_view,views,views)
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.lef
+	python3 scripts/abstract_lef.py $< > $@.new && mv $@.new $@
+
+$(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
+	$(call layout_view,sdc_view,sdc_$*,VIEW_MODE=$*)
+
+# The models' constraints leave out the driving cells, whose delay would
+# count into every arc
+$(VIEWS_DIR)/model_func.sdc: $(VIEWS_DIR)/views.hash
+	sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEWS_DIR)/model_common.sdc
+	sed 's#constraints/common.sdc#$(VIEWS_DIR)/model_common.sdc#' constraints/func.sdc > $@
+
+$(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/model_func.sdc
+	$(call layout_view,timing_model,model_$*,VIEW_CORNER=$*)
+
+$(VIEWS_DIR)/$(TOP).def: $(VIEWS_DIR)/views.hash
+	cp $(FLOW_DIR)/final.def $@
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/views.hash
+	cp $(FLOW_DIR)/final.gds $@
+
+$(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
+	python3 scripts/view_manifest.py $(RELEASE_FILES) > $@.new && mv $@.new $@
+
 # CI: sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, and sign-off's early checks on the placed DEF
@@ -170,7 +214,7 @@ trunk-report:
 # and each of the project's own checks that this Makefile has
 PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-run
-signoff: $(FLOW_DIR)/final.gds
+signoff: $(FLOW_DIR)/final.gds views
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)
 
 signoff-run:
