@@ -99,3 +99,18 @@ modes = ["func"]
 from = ["rst_cfg_n"]
 to = ["u_reset_cfg.samples", "u_flag_ring_in_cfg.samples"]
 reason = "the ring reset pin is sampled by its own synchronizers; no other domain needs it"
+
+# Hand-off views committed under views/, each equal to the one that make
+# views has just built
+[[rebuilt]]
+committed = "views/dscd.lef"
+built = "build/views/dscd.lef"
+
+[[rebuilt]]
+committed = "views/dscd_func_*.lib"
+built = "build/views/dscd_func_*.lib"
+
+[[rebuilt]]
+committed = "views/dscd_*.sdc"
+built = "build/views/dscd_*.sdc"
+
