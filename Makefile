@@ -201,6 +201,14 @@ check-xprop:
 check-power:
 	python3 scripts/power_ratio.py $(CHECKS_DIR)/power
 
+# The views against the final DEF, the RTL's ports and the flat block's
+# slack at each port
+.PHONY: check-views
+check-views:
+	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def
+	python3 scripts/check_netlist_ports.py --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_pg.v
+	python3 scripts/check_timing_model.py --session "$(TIMING_SESSION)" --views $(VIEWS_DIR) --out $(CHECKS_DIR)/views
+
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
 # left them
@@ -212,7 +220,7 @@ trunk-report:
 
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has
-PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-run
 signoff: $(FLOW_DIR)/final.gds views
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)

@@ -114,3 +114,24 @@ built = "build/views/dscd_func_*.lib"
 committed = "views/dscd_*.sdc"
 built = "build/views/dscd_*.sdc"
 
+# Each view check catches a damaged view
+[[fault]]
+name = "lef_pins_buried"
+build = "python3 tests/faults/damage_view.py buried-pins"
+command = "make check-views"
+says = "lies under an obstruction"
+needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
+
+[[fault]]
+name = "netlist_port_missing"
+build = "python3 tests/faults/damage_view.py missing-port"
+command = "make check-views"
+says = "scan_in missing"
+needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
+
+[[fault]]
+name = "model_fast_as_slow"
+build = "python3 tests/faults/damage_view.py fast-as-slow"
+command = "make check-views"
+says = "FAIL ff"
+needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
