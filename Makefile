@@ -238,6 +238,6 @@ layout-picture: $(FLOW_DIR)/final.odb
 	cp $(FLOW_DIR)/final.png runs/layout.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 
 FORCE:

@@ -16,4 +16,4 @@ foreach corner {ss tt ff} {
 
 set path $views_dir/$::env(TOP)_$mode.sdc
 write_sdc $path
-mark_generated $path #
+mark_generated $path flow/sdc_view.tcl #

@@ -38,4 +38,4 @@ if {![regsub {(\n\s*cell \("[^"]+"\) \{\n(\s*))area : [-0-9.e+]+;} $text "\\1are
 set handle [open $path w]
 puts -nonewline $handle $text
 close $handle
-mark_generated $path /* */
+mark_generated $path flow/timing_model.tcl /* */
