@@ -99,3 +99,39 @@ modes = ["func"]
 from = ["rst_cfg_n"]
 to = ["u_reset_cfg.samples", "u_flag_ring_in_cfg.samples"]
 reason = "the ring reset pin is sampled by its own synchronizers; no other domain needs it"
+
+# Hand-off views committed under views/, each equal to the one that make
+# views has just built
+[[rebuilt]]
+committed = "views/dscd.lef"
+built = "build/views/dscd.lef"
+
+[[rebuilt]]
+committed = "views/dscd_func_*.lib"
+built = "build/views/dscd_func_*.lib"
+
+[[rebuilt]]
+committed = "views/dscd_*.sdc"
+built = "build/views/dscd_*.sdc"
+
+# Each view check catches a damaged view
+[[fault]]
+name = "lef_pins_buried"
+build = "python3 tests/faults/damage_view.py buried-pins"
+command = "make check-views"
+says = "lies under an obstruction"
+needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
+
+[[fault]]
+name = "netlist_port_missing"
+build = "python3 tests/faults/damage_view.py missing-port"
+command = "make check-views"
+says = "scan_in missing"
+needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
+
+[[fault]]
+name = "model_fast_as_slow"
+build = "python3 tests/faults/damage_view.py fast-as-slow"
+command = "make check-views"
+says = "FAIL ff"
+needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
