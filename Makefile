@@ -16,11 +16,11 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 SRAM_LIB = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CELL_LEF = $(FLOW_DIR)/lib/sky130_fd_sc_hd.lef
-STAGES = floorplan pdn scan place cts groute route finish
+STAGES = floorplan pdn scan place cts groute route eco finish
 
 export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
 
-.PHONY: synth floorplan pdn scan place cts groute route finish gds ci check-model ci-signoff ci-flow equivalence early check-floorplan picture layout-picture clean FORCE
+.PHONY: synth floorplan pdn scan place cts groute route eco finish gds ci check-model ci-signoff ci-flow equivalence equivalence-eco early check-floorplan picture layout-picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -30,6 +30,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -87,7 +88,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 
 # From the clock tree on, the stages time the fast corner for hold as well,
 # and estimate wires by the kit's extraction rules
-TREE_STAGES = $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.odb
+TREE_STAGES = $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.odb
 $(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
 $(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
@@ -106,10 +107,17 @@ $(FLOW_DIR)/route.hash: $(FLOW_DIR)/groute.odb FORCE
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call layout_stage,route,groute)
 
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/finish.tcl,)
+# Repair on the routed block's own extraction; where nothing misses, the
+# routed database goes on unchanged. Its report is eco_changes.txt.
+$(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	$(call layout_stage,eco,route)
+
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/eco.odb flow/finish.tcl,)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
-	$(call layout_stage,finish,route)
+	$(call layout_stage,finish,eco)
 
 # The stream: kit cells and the memory from their own GDS
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
@@ -136,7 +144,10 @@ ci-signoff:
 ci-flow: $(FLOW_DIR)/place.odb
 
 equivalence: $(FLOW_DIR)/place.odb
-	$(equivalence)
+	$(call equivalence,place)
+
+equivalence-eco: $(FLOW_DIR)/eco.odb
+	$(call equivalence,eco)
 
 early: $(FLOW_DIR)/place.odb
 	signoff run signoff/dscd.toml --early $(FLOW_DIR)/place.def

@@ -1,0 +1,274 @@
+# Repair of the routed block on its own extraction at both corners, routed again where it changed
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
+set held_ports [get_ports {scan_en scan_mode scan_in[*]}]
+
+# Extraction as in finish.tcl: the kit's max rules for the slow corner, the
+# min rules for the fast one, and the kit's cut resistances
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+proc extract_corners {} {
+    foreach {corner side} {slow max fast min} {
+        extract_parasitics -ext_model_file $::rules.$side.calibre
+        write_spef $::flow_dir/eco_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_dir/eco_$corner.spef
+    }
+}
+
+# Worst slack and ends under the flow's margins at each corner, and the
+# electrical limits with the scan ports' case analysis lifted, since
+# sign-off holds the nets that it makes constant to them as well
+proc misses {} {
+    set figures {}
+    foreach corner {slow fast} {
+        foreach {delay check margin} [list max setup $::env(SETUP_SLACK_MARGIN) min hold $::env(HOLD_SLACK_MARGIN)] {
+            set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+            set ends [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+            dict set figures ${check}_slack_$corner [format %.3f [get_property $worst slack]]
+            dict set figures ${check}_ends_$corner [llength $ends]
+        }
+    }
+    unset_case_analysis $::held_ports
+    dict set figures slew_violations [sta::max_slew_violation_count]
+    dict set figures capacitance_violations [sta::max_capacitance_violation_count]
+    dict set figures fanout_violations [sta::max_fanout_violation_count]
+    set_case_analysis 0 $::held_ports
+    return $figures
+}
+
+proc needs_repair {figures} {
+    expr {[dict get $figures setup_ends_slow] + [dict get $figures setup_ends_fast] + [dict get $figures hold_ends_slow]
+          + [dict get $figures hold_ends_fast] + [dict get $figures slew_violations] + [dict get $figures capacitance_violations]
+          + [dict get $figures fanout_violations] > 0}
+}
+
+extract_corners
+set before_figures [misses]
+puts "ECO: before repair $before_figures"
+
+# The report: figures before and after, then every cell and net that differs from the routed database
+proc write_report {before after status} {
+    set report [open $::flow_dir/eco_changes.txt w]
+    puts $report "status $status"
+    dict for {key value} $before {
+        puts $report [format "%-24s %10s %10s" $key $value [dict get $after $key]]
+    }
+    puts $report [exec python3 flow/eco_changes.py $::flow_dir/route.def $::flow_dir/eco.def --fill {*}$::env(FILL_CELLS)]
+    close $report
+}
+
+# Nothing to repair: the routed database goes on as it is. The copies take
+# the time of now, because make compares it with the stamp's.
+if {![needs_repair $before_figures]} {
+    foreach suffix {odb def v} {
+        file copy -force $flow_dir/route.$suffix $flow_dir/eco.$suffix
+        file mtime $flow_dir/eco.$suffix [clock seconds]
+    }
+    write_report $before_figures $before_figures unchanged
+    puts "ECO: nothing to repair"
+    exit
+}
+
+# Places, masters and pins of every cell and net before the repair
+remove_fillers
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# Slew, capacitance and fanout, the scan nets included
+unset_dont_touch [get_cells scan_enable_tree_*]
+unset_case_analysis $held_ports
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 $held_ports
+set_dont_touch [get_cells scan_enable_tree_*]
+
+# Clock tree sizing. Repair leaves the tree alone, so a clock driver whose
+# loads see more than the slew limit less the margin takes the next larger
+# cell of its kind, for up to four rounds.
+set slew_limit [expr {[sta::max_slew_check_limit] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
+set clock_sized {}
+for {set round 1} {$round <= 4} {incr round} {
+    set sized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $slew_limit} continue
+        set inst [$driver getInst]
+        if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+        foreach larger {2 4 8 12 16} {
+            set master [[ord::get_db] findMaster $family$larger]
+            if {$larger > $size && $master ne "NULL"} {
+                puts [format "ECO: clock driver %s from %s to %s, slew %.3f ns" [$inst getName] [[$inst getMaster] getName] [$master getName] $worst]
+                $inst swapMaster $master
+                lappend clock_sized [$inst getName]
+                incr sized
+                break
+            }
+        }
+    }
+    if {!$sized} break
+}
+
+# Setup, then hold, to the flow's margins
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# New and resized cells are legalized among cells that stay where they are
+array set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        set changed($name) 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]} {
+        lassign [dict get $cells_before $name] master location orient status
+        $inst setPlacementStatus $status
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            set changed($name) 1
+        }
+    }
+}
+puts "ECO: [array size changed] cells added, resized or moved"
+
+# The wires of every net whose pins changed or moved are taken off, and
+# those nets routed again
+set rerouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[info exists changed([[$iterm getInst] getName])]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {!$touched} continue
+    lappend rerouted $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [llength $rerouted] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+
+# Antennas on the new routes, repaired and routed again until none is left
+for {set round 1} {$round <= 3} {incr round} {
+    set antenna_count [check_antennas]
+    puts "ECO: antenna round $round, $antenna_count nets"
+    if {!$antenna_count} break
+    repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+}
+
+# OpenROAD's own check of the routed DEF, on the cell view without the
+# diode's gate area, with a diode beside every gate that it names, as the
+# route stage does
+set ::env(ANTENNA_DEF) $flow_dir/eco_antenna.def
+set ::env(ANTENNA_REPORT) $flow_dir/eco_antenna.rpt
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set guards 0
+for {set round 1} {$round <= 3} {incr round} {
+    write_def $::env(ANTENNA_DEF)
+    exec openroad -no_splash -exit flow/antenna_check.tcl > $flow_dir/eco_antenna.log 2>@1
+    set pins {}
+    set pin {}
+    set check [open $::env(ANTENNA_REPORT)]
+    foreach line [split [read $check] \n] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} {
+            set net [$block findNet $net_name]
+        } elseif {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst_name pin_name]} {
+            set pin [list $inst_name $pin_name $net]
+        } elseif {[string match *VIOLATED* $line] && [llength $pin] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $check
+    puts "ECO: OpenROAD antenna check round $round, [llength $pins] gates named"
+    if {![llength $pins]} break
+    foreach pin $pins {
+        lassign $pin inst_name pin_name net
+        set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+        while {[$block findInst eco_antenna_guard_$guards] ne "NULL"} {
+            incr guards
+        }
+        set diode [odb::dbInst_create $block $diode_master eco_antenna_guard_$guards]
+        [$diode findITerm DIODE] connect $net
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+    }
+    detailed_placement
+    detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+}
+
+# Fill, supplies and the checks of the route stage
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set antenna_count [check_antennas -report_file $flow_dir/eco_antennas.rpt]
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $flow_dir/eco_check.rpt
+set markers 0
+set check [open $flow_dir/eco_check.rpt]
+foreach line [split [read $check] \n] {
+    if {[string match "violation type*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $check
+
+extract_corners
+set after_figures [misses]
+dict set after_figures clock_drivers_sized [llength [lsort -unique $clock_sized]]
+dict set before_figures clock_drivers_sized 0
+foreach {key value} [list router_violations $markers antenna_violations $antenna_count wiring_faults $wiring_faults] {
+    dict set before_figures $key -
+    dict set after_figures $key $value
+}
+puts "ECO: after repair $after_figures"
+
+# A layout with faults is reported but not written as the stage's result
+write_def $flow_dir/eco.def
+write_report $before_figures $after_figures [expr {[needs_repair $after_figures] ? "repaired, misses left" : "repaired"}]
+if {$markers || $antenna_count || $wiring_faults} {
+    error "ECO: $markers router violations, $antenna_count antenna violations, $wiring_faults wiring faults"
+}
+write_verilog $flow_dir/eco.v
+write_db $flow_dir/eco.odb
