@@ -25,22 +25,23 @@ define layout_log_check
 	if grep -E 'STA-03(49|51|54|61|63|66)|STA-047[0-9]' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
 endef
 
-# Equivalence of the placed netlist against the RTL, in functional mode
-# (scan_en held low, scan_out taken off both sides). The checker refuses
-# links and inputs in its own folder, so it runs in the real build folder
-# with the inputs one level below.
+# Equivalence of a layout netlist against the RTL, in functional mode
+# (scan_en held low, scan_out taken off both sides): $(1) is the stage,
+# place or eco. The checker refuses links and inputs in its own folder, so
+# it runs in the real build folder with the inputs one level below.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+equiv_dir = $(EQUIV_DIR)$(if $(filter-out place,$(1)),_$(1))
 define equivalence
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in
 	$(SYNTH_TOOL) ref --top $(TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	python3 tools/functional_netlist.py $(FLOW_DIR)/place.v scan_out > $(EQUIV_DIR)/in/$(TOP).v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	    --findings $(equiv_dir)/in/reference.findings -o $(equiv_dir)/in/reference.v $(RTL_FILES) > $(equiv_dir)/reference.log 2>&1 \
+	    || { tail -20 $(equiv_dir)/reference.log; exit 1; }
+	python3 tools/functional_netlist.py $(FLOW_DIR)/$(1).v scan_out > $(equiv_dir)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(equiv_dir)/in/stages
 	sed -e 's#@SRAM_LIB@#$(realpath $(SRAM_LIB))#' -e 's#@CELL_LIB@#$(CELL_LIB)#' -e 's#@THREADS@#$(THREADS)#' \
-	    tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -i "verdict" run.log; exit $$status
+	    tools/eqcheck.yaml > $(equiv_dir)/job.yaml
+	cd $(equiv_dir) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -i "verdict" run.log; exit $$status
 endef
 
 .PHONY: eqcheck
