@@ -18,3 +18,5 @@ held-nets-case-ports,full RTL,routing,0.192,0.000,0.172,0,,,runs/closing_signoff
 held-nets-lifted,full RTL,sign-off,0.312,0.000,0.168,0,,868442,runs/closing_signoff.rst
 trunk-drivers-4,full RTL,sign-off,0.914,0.000,0.167,0,,880128,runs/closing_signoff.rst
 make-signoff,full RTL,sign-off,0.914,0.000,0.167,0,0,880128,runs/closing_signoff.rst
+eco-routed,full RTL,ECO,0.634,0.000,0.175,0,0,,runs/eco.rst
+eco-planted,full RTL,ECO,0.142,0.000,0.175,0,0,,runs/eco.rst

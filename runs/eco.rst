@@ -1,0 +1,212 @@
+ECO stage on the routed layout
+==============================
+
+The ECO stage (``flow/eco.tcl``) sits between route and finish. It starts
+from ``route.odb``, extracts the routed wires as finish does (the kit's max
+rules for the slow corner, min rules for the fast one), and times them
+against the margins of ``flow/config.mk``: 0.05 ns of setup and 0.15 ns of
+hold slack at both corners, and the slew, capacitance and fanout limits with
+the scan ports' case analysis lifted. When nothing misses, the routed
+database, DEF and netlist are copied through unchanged. Otherwise the stage
+removes the fill, repairs slew and load (10% slew margin), sizes up clock
+drivers whose loads see more than 90% of the slew limit, repairs setup and
+then hold, and legalizes the new and resized cells with every other cell
+locked. The wires of every net whose pins changed or moved are then taken
+off, and those nets are routed again. It then repairs antennas, runs
+OpenROAD's antenna check with diodes as the route stage does, places the
+fill again and connects the supplies. The stage stops without writing
+``eco.odb`` if the router, the antenna check or the wiring check reports a
+fault.
+
+``build/flow/eco_changes.txt`` gives the figures before and after the
+repair, and then every cell added, removed, resized or moved and every net
+added, removed or rerouted. It comes from a comparison of ``eco.def`` with
+``route.def`` (``flow/eco_changes.py``), so nets that the router moved on
+its own are listed as well. Fill and decap cells are only counted.
+
+We put the stage ahead of finish, not after it, because finish only
+extracts the layout and writes the final views (DEF, netlist, SPEF) that
+the stream and sign-off read. Fill is placed at route, so the ECO takes it
+out and puts it back itself. Run after finish, the ECO would leave finish's
+SPEF and timing describing a layout that no longer exists. Finish now
+starts from ``eco.odb``.
+
+Routed layout of commit cf8083e
+-------------------------------
+
+The build of commit cf8083e, whose sign-off passed, was copied into this
+worktree's build folder (``synth/`` and ``flow/``). ``make -n route`` lists
+every stage, because each stage's stamp is remade on every call and make
+cannot know without running it that the stamp will not change. We therefore
+ran each stamp's command by hand into a scratch file: all eight stamps, from
+synthesis to route, came out equal to the copied ones, so nothing before
+route would rerun. The copied cell view that ``flow/cell_lef.py`` writes is
+older than the checked-out script, so make rebuilds it by date, with the
+same content, which changes no stamp.
+
+Our own edit of ``tools/tools.mk`` (the equivalence job) did change two
+stamps: synthesis and the floorplan both hash that file. ``make eco`` then
+synthesized again and rebuilt the floorplan, about a minute in all; the
+floorplan database came out byte-identical, so the grid stamp held and
+nothing later ran. Note also that ``THREADS`` is part of the synthesis
+stamp, so a call with another thread count synthesizes again. Our runs kept
+``THREADS`` at 6 and were held to four cores with ``taskset``. For the same
+reason the stage adds no setting to ``flow/config.mk``: synthesis and five
+layout stages stamp that file whole, so one more line there would rebuild
+the whole flow. It uses the margins already there.
+
+``make eco`` on that layout found nothing to repair, in 53 to 82 s::
+
+    ECO: before repair setup_slack_slow 0.634 setup_ends_slow 0 hold_slack_slow 0.660 hold_ends_slow 0
+    setup_slack_fast 4.910 setup_ends_fast 0 hold_slack_fast 0.175 hold_ends_fast 0 slew_violations 0
+    capacitance_violations 0 fanout_violations 0
+    ECO: nothing to repair
+
+Its report has status ``unchanged`` and zero in every count, and
+``eco.odb`` is byte-identical to ``route.odb``. ``make finish`` then ran
+from ``eco.odb`` (its stamp names the new input) and wrote ``final.def``,
+``final.v``, both SPEF files and ``final_timing.txt`` byte-identical to
+those of the signed-off build. ``make equivalence-eco`` proved the ECO's
+netlist equal to the RTL in about a minute (``Verdict: EQUIVALENT (exit
+0)``, with 385,584 physical-only cells of the netlist set aside).
+
+Planted misses
+--------------
+
+``tests/cases/eco_plant.tcl`` plants misses on a scratch copy of the same
+``route.odb``, and routes the touched nets again:
+
+* the seven cells of the worst setup path made smaller (``inv_2`` to
+  ``inv_1``, ``fa_2`` to ``fa_1`` and so on)
+* the five hold buffers on the five nearest hold paths that had any, taken
+  out
+* the drivers of the three signal nets with the most loads behind a ``buf_8`` or
+  ``buf_16`` turned into ``buf_1``
+* the clock buffer with the most loads (``clkbuf_leaf_38`` below a decoder 1
+  tap) turned from ``clkbuf_16`` into ``clkbuf_1``
+
+The stage was then run on that copy, with the same environment as
+``make eco`` but ``FLOW_DIR`` set to the scratch folder. It took four
+minutes. The report begins::
+
+    status repaired
+    setup_slack_slow             -0.719      0.142
+    setup_ends_slow                 103          0
+    hold_slack_slow              -0.379      0.664
+    hold_ends_slow                    8          0
+    setup_slack_fast              4.910      4.910
+    setup_ends_fast                   0          0
+    hold_slack_fast              -0.193      0.175
+    hold_ends_fast                   24          0
+    slew_violations                 101          0
+    capacitance_violations            4          0
+    fanout_violations                 0          0
+    clock_drivers_sized               0          1
+    router_violations                 -          0
+    antenna_violations                -          0
+    wiring_faults                     -          0
+    cells_added 509
+    cells_removed 0
+    cells_resized 120
+    cells_moved 4
+    nets_added 509
+    nets_removed 0
+    nets_rerouted 958
+
+and lists the cells and nets, for example::
+
+    resized clkbuf_leaf_38_clock_tap_decoder1_1_1_out sky130_fd_sc_hd__clkbuf_1 to sky130_fd_sc_hd__clkbuf_4 at 1214.400 892.160 N
+    resized hold27504 sky130_fd_sc_hd__clkbuf_4 to sky130_fd_sc_hd__dlygate4sd1_1 at 3004.720 943.840 S
+    moved input21342 sky130_fd_sc_hd__buf_2 from 10.120 1025.440 FS to 27.600 1033.600 N
+
+.. list-table:: Planted copy, flow extraction unless named
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - planted
+     - after the ECO
+   * - setup slack, slow (ns)
+     - +0.634
+     - -0.719
+     - +0.142
+   * - hold slack, fast (ns)
+     - +0.175
+     - -0.193
+     - +0.175
+   * - hold slack, slow (ns)
+     - +0.660
+     - -0.379
+     - +0.664
+   * - slew / capacitance violations
+     - 0 / 0
+     - 101 / 4
+     - 0 / 0
+   * - router, antenna, wiring faults
+     - 0, 0, 0
+     - not checked
+     - 0, 0, 0
+   * - sign-off setup / hold slack (ns)
+     - +0.914 / +0.167
+     - not run
+     - +0.450 / +0.173
+
+The routed column's sign-off figures come from the sign-off run of that
+layout (``runs/closing_signoff.rst``), the last row's from the run below.
+
+The clock driver went from ``clkbuf_1`` to ``clkbuf_2`` and then
+``clkbuf_4``, where its slowest load's slew (0.706 ns after the first step)
+fell under 0.675 ns. The four moved cells were moved by the timing repair
+itself, not by legalization, and their nets were routed again. The router
+moved 958 existing nets, about 250 more than the stage took the wires off,
+because it shifts neighbours to make room. ``make equivalence-eco`` on the
+repaired copy proved it equal to the RTL (``EQUIVALENT (exit 0)``).
+
+The sign-off command's slack and electrical checks were run on the
+repaired copy's DEF (``signoff run --only slack,electrical`` with a scratch
+copy of ``signoff/dscd.toml`` whose ``def`` names that DEF, four cores,
+nine minutes). Both passed, with 42 of 42 slack items and 19 of 19
+electrical items::
+
+    PASS  electrical   19 of 19 items passed, 553 s
+    PASS  slack        42 of 42 items passed, 555 s
+    figures: period_ns=12.698 setup_slack_ns=0.45039 hold_slack_ns=0.17288
+
+Sign-off reads setup 0.31 ns better than the flow's extraction (+0.450
+against +0.142 ns) and hold within 2 ps (+0.173 against +0.175 ns). Slack
+through the SRAMs rests on their typical-only view, so those paths are
+estimates. The other sign-off checks (DRC, LVS, antennas, clocks and the
+rest) were not run on the repaired copy.
+
+To see the equivalence job fail, the buffer that drives ``m_axi_awvalid``
+in the checker's copy of an ECO'd netlist was turned into an inverter
+(``clkbuf_2`` to ``clkinv_2``). The checker answered ``Verdict:
+NOT-EQUIVALENT (exit 1)`` after 6.5 minutes, which stops make.
+
+Weaknesses and what was not checked
+-----------------------------------
+
+* Hold repair is generous: for 24 ends under the 0.15 ns margin it added
+  509 buffers and resized 116 cells, because it also pads ends that meet the
+  margin narrowly. An ECO of a few ends therefore reroutes about 1,500
+  nets. We kept to OpenROAD's options of ``repair_timing``, which have no
+  setting that limits it to the failing ends.
+* The clock sizing only moves a driver up within its own cell family, one
+  size per round, until its loads meet 90% of the 0.75 ns limit. It does
+  not restore the tree's balance: the planted tap came back at
+  ``clkbuf_4``, not ``clkbuf_16``, so that tap's insertion delay differs
+  from the rest, and the trunk report was not run on the repaired copy.
+  Sign-off's 150 ps clock slew limit at typical is not checked by the stage.
+* The stage triggers on the electrical limits themselves. Pins between 90%
+  and 100% of the slew limit start no repair, though a repair, once
+  started, works to the 10% margin.
+* The stage repairs timing and electrical misses only. It applies no
+  netlist change from RTL (no patch in ``eco/``), and has no list of hand
+  edits.
+* Its timing is the flow's extraction. On the layout of cf8083e that agrees
+  with sign-off to 0.28 ns of setup and 0.008 ns of hold at the worst path
+  (flow +0.634 / +0.175 ns, sign-off +0.914 / +0.167 ns).
+* The planted run was driven by hand with the stage's environment, not by
+  make, since its scratch folder has no earlier stages. DRC, LVS and the
+  sign-off antenna check were not run on it, only the stage's own router,
+  antenna and wiring checks (all zero).
