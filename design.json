@@ -76,6 +76,7 @@
     "top": "dscd_tb",
     "files": [
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/clock_monitor.sv",
       "tb/reset_monitor.sv",
       "tb/stream_source.sv",
       "tb/axi_memory.sv",

@@ -252,6 +252,13 @@ module dscd_tb;
     .out_data      (ring_out_data)
   );
 
+  // Regional clocks
+  clock_monitor u_clocks (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .judging    (judging)
+  );
+
   // Internal resets and flags as the pins imply
   reset_monitor #(.ASSERT_EDGE(7), .RELEASE_EDGE(3)) u_rx_reset (
     .clk (clk_rx), .pin_n (rst_rx_n), .in_reset (rx_in_reset)
@@ -291,7 +298,8 @@ module dscd_tb;
   endfunction
 
   function automatic int error_count();
-    return local_errors + u_ring.errors + u_memory.errors + u_axi_checker.errors + u_ring_checker.errors;
+    return local_errors + u_ring.errors + u_memory.errors + u_axi_checker.errors + u_ring_checker.errors
+           + u_clocks.errors;
   endfunction
 
   task automatic finish_run();
@@ -302,6 +310,7 @@ module dscd_tb;
     if (!judging) begin
       fail("no check ran, because the resets never reached their minimum length");
     end
+    u_clocks.wake_report();
     if (error_count() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1183,12 +1192,29 @@ module dscd_tb;
     $display("FIGURE mpixel_s %0.1f", real'(pixels) / (real'(cycles) * period_ns / 1000.0));
   endtask
 
+  // Nothing bound and the stream quiet: every regional tree stays stopped
+  // from the core's release on, through the other releases and the window
+  task automatic check_idle_clocks();
+    int edges [4];
+    string names [4];
+    names = '{"decoder0", "decoder1", "parser", "output"};
+    u_clocks.idle_edges(edges);
+    $display("IDLE regional clock edges after reset: decoder0 %0d, decoder1 %0d, parser %0d, output %0d",
+             edges[0], edges[1], edges[2], edges[3]);
+    foreach (edges[i]) begin
+      if (edges[i] != 0) begin
+        fail($sformatf("%s clock ran %0d edges with nothing bound and the stream quiet", names[i], edges[i]));
+      end
+    end
+  endtask
+
   // Nothing bound and the stream quiet, then configured over the ring
   task automatic test_idle();
     logic [31:0] status;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     #5000;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_idle_clocks();
     read_register(ADDRESS_STATUS, status);
     if (status[3:0] != 4'h0) begin
       fail($sformatf("STATUS %08h: a regional clock runs with nothing bound and the stream quiet", status));

@@ -3,6 +3,20 @@
 // falling edge, and read data follows the falling edge by 3 ns, as the
 // macro's datasheet model does.
 `timescale 1ns/1ps
+
+// Clock edges and writes seen at the pins of the rate buffers and the window
+// buffer, for the testbench. Each rate buffer writes on the parser's clock and
+// reads on its decoder's, and the window buffer runs on the output clock, so
+// these pins carry the regional gates' outputs. Instances are told apart by
+// name, which the netlists keep.
+package sram_activity_pkg;
+  int decoder_edges [2];
+  int rate_buffer_writes [2];
+  int parser_edges;
+  int output_edges;
+  int instances_found = 0;
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
@@ -26,6 +40,55 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg [31:0] din0_q;
   reg        csb1_q;
   reg [8:0]  addr1_q;
+
+  // Activity of the named instances
+  localparam integer OTHER = -1;
+  localparam integer WINDOW = 2;
+  integer role;
+
+  function automatic bit named(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    role = OTHER;
+    if (named(path, "rate_buffer") && named(path, "decoder[0]")) begin
+      role = 0;
+    end else if (named(path, "rate_buffer") && named(path, "decoder[1]")) begin
+      role = 1;
+    end else if (named(path, "window_buffer")) begin
+      role = WINDOW;
+    end
+    if (role != OTHER) begin
+      sram_activity_pkg::instances_found++;
+    end
+  end
+
+  always @(posedge clk0) begin
+    if (role == 0 || role == 1) begin
+      if (!csb0 && !web0) begin
+        sram_activity_pkg::rate_buffer_writes[role]++;
+      end
+      if (role == 0) begin
+        sram_activity_pkg::parser_edges++;
+      end
+    end else if (role == WINDOW) begin
+      sram_activity_pkg::output_edges++;
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (role == 0 || role == 1) begin
+      sram_activity_pkg::decoder_edges[role]++;
+    end
+  end
 
   always @(posedge clk0) begin
     csb0_q <= csb0;
