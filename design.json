@@ -77,6 +77,8 @@
     "files": [
       "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
       "tb/clock_monitor.sv",
+      "tb/pin_edges.sv",
+      "tb/power_up_checker.sv",
       "tb/reset_monitor.sv",
       "tb/stream_source.sv",
       "tb/axi_memory.sv",

@@ -87,6 +87,7 @@ module dscd_tb;
   logic mem_in_reset;
   logic cfg_in_reset;
   logic core_flag_cfg;
+  logic power_up_window;
 
   // The case being played
   typedef struct {
@@ -252,11 +253,31 @@ module dscd_tb;
     .out_data      (ring_out_data)
   );
 
-  // Regional clocks
+  // Regional clocks and the ports at power-up
   clock_monitor u_clocks (
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
     .judging    (judging)
+  );
+
+  power_up_checker u_power_up (
+    .window         (power_up_window),
+    .clk_core       (clk_core),
+    .clk_rx         (clk_rx),
+    .clk_mem        (clk_mem),
+    .clk_cfg        (clk_cfg),
+    .rst_core_n     (rst_core_n),
+    .rst_rx_n       (rst_rx_n),
+    .rst_mem_n      (rst_mem_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axi_awvalid  (m_axi_awvalid),
+    .m_axi_wvalid   (m_axi_wvalid),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
   );
 
   // Internal resets and flags as the pins imply
@@ -299,7 +320,7 @@ module dscd_tb;
 
   function automatic int error_count();
     return local_errors + u_ring.errors + u_memory.errors + u_axi_checker.errors + u_ring_checker.errors
-           + u_clocks.errors;
+           + u_clocks.errors + u_power_up.errors;
   endfunction
 
   task automatic finish_run();
@@ -1103,13 +1124,34 @@ module dscd_tb;
 
   // The idle run holds every pin low from power-on. The other runs let the
   // clocks run from an unreset state for a while first, then take all four
-  // pins low together. Either way each pin is released at random later. The
-  // pins start high because a two-state simulator has no falling edge at
-  // time zero, and asynchronous resets behind gated clocks need one.
+  // pins low together. The pins start high because a two-state simulator has
+  // no falling edge at time zero, and asynchronous resets behind gated clocks
+  // need one. The releases come in a random order, close together, spread
+  // out, or with one pin long after the others, by seed. Filler packets run
+  // on the ring throughout, and the power-up checker judges the ports until
+  // the end.
+  int unsigned spacing_state;
+
+  function automatic int spacing_pick(int low, int high);
+    spacing_state ^= spacing_state << 13;
+    spacing_state ^= spacing_state >> 17;
+    spacing_state ^= spacing_state << 5;
+    return low + int'(spacing_state % 32'(high - low + 1));
+  endfunction
+
   task automatic start_up();
     real release_ns [4];
+    int sort_key [4];
+    int order [4];
     real fall_ns;
+    real at_ns;
+    int style;
+    int late_gap;
+    string style_name;
+    string release_list;
     bit [3:0] released;
+
+    u_ring.filler_on = 1'b1;
     fall_ns = test_name == "idle" ? 0.3 : real'(pick(100000, 400000)) / 1000.0;
     #(fall_ns);
     wait_clear_of_edges();
@@ -1117,9 +1159,41 @@ module dscd_tb;
     for (int domain = 0; domain < 4; domain++) begin
       set_pin(domain, 1'b0);
     end
+
+    // Release order and spacing
     for (int domain = 0; domain < 4; domain++) begin
-      release_ns[domain] = fall_ns + 100.0 + minimum_reset_ns(domain) + real'(pick(0, 200000)) / 1000.0;
+      sort_key[domain] = pick(0, 200000);
+      order[domain] = domain;
     end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (sort_key[order[j]] < sort_key[order[i]]) begin
+          int swap;
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+      end
+    end
+    spacing_state = 32'h6c07_8965 ^ (seed * 32'h2c1b_3c6d);
+    void'(spacing_pick(0, 1));
+    style = int'(seed % 3);
+    late_gap = int'((seed / 3) % 3) + 1;
+    style_name = style == 0 ? "close" : style == 1 ? "spread" : "one late";
+    at_ns = fall_ns + 100.0 + minimum_reset_ns(CFG) + real'(spacing_pick(0, 200000)) / 1000.0;
+    release_list = "";
+    for (int i = 0; i < 4; i++) begin
+      if (i > 0) begin
+        case (style)
+          0: at_ns += real'(spacing_pick(0, 100000)) / 1000.0;
+          1: at_ns += real'(spacing_pick(200000, 1500000)) / 1000.0;
+          default: at_ns += real'(i == late_gap ? spacing_pick(1500000, 3000000) : spacing_pick(0, 100000)) / 1000.0;
+        endcase
+      end
+      release_ns[order[i]] = at_ns;
+      release_list = {release_list, i > 0 ? ", " : "", domain_name(order[i])};
+    end
+
     released = '0;
     while (released != 4'hF) begin
       for (int domain = 0; domain < 4; domain++) begin
@@ -1127,11 +1201,28 @@ module dscd_tb;
           wait_clear_of_edges();
           set_pin(domain, 1'b1);
           released[domain] = 1'b1;
+          release_ns[domain] = now_ns();
         end
       end
       #0.25;
     end
+    $display("power-up (%s): pins fell at %0.3f ns, released %s at %0.3f, %0.3f, %0.3f, %0.3f ns", style_name,
+             fall_ns, release_list, release_ns[order[0]], release_ns[order[1]], release_ns[order[2]], release_ns[order[3]]);
     repeat (8) @(posedge clk_cfg);
+
+    // Filler packets still on the ring come back before the checker stops
+    u_ring.filler_on = 1'b0;
+    repeat (u_ring.latency + 2) @(posedge clk_cfg);
+    power_up_window = 1'b0;
+    u_power_up.report();
+    if (u_power_up.ready_closed == 0 || u_power_up.ready_open == 0 || u_power_up.axi_closed == 0
+        || u_power_up.ring_blocked == 0 || u_power_up.ring_passed == 0) begin
+      fail("a power-up check never met its case");
+    end
+    u_ring_checker.refused_in_reset = 0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      seen_after_release[edge_number] = '0;
+    end
   endtask
 
   // The block powers up in an unknown state, so its ports and assertions are
@@ -1797,6 +1888,7 @@ module dscd_tb;
     injected = 0;
     cfg_edges_since_release = 1000;
     edge_record = 1'b0;
+    power_up_window = 1'b1;
     ring_sampled_valid = 1'b0;
     ring_sampled = '0;
     for (int edge_number = 1; edge_number <= 3; edge_number++) begin

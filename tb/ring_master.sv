@@ -34,6 +34,14 @@ module ring_master (
   // Writes to node 10 in the order the node took them
   logic [31:0] taken_value [logic [7:0]];
 
+  // Filler packets while the block powers up, sent in every free slot and
+  // never retried or checked here: writes for node 10 to an unmapped
+  // address, reads for the other nodes, and packets already done.
+  localparam int FILLER = -2;
+  bit filler_on = 1'b0;
+  int unsigned filler_state = 32'h2545_f491;
+  int fillers = 0;
+
   initial begin
     out_valid = 1'b0;
     out_data = '0;
@@ -140,7 +148,7 @@ module ring_master (
     slot_t slot;
     if (flight.size() >= latency) begin
       slot = flight.pop_front();
-      if (judging) begin
+      if (judging && slot.op != FILLER) begin
         check_return(slot, in_valid, in_data);
       end
     end
@@ -150,6 +158,8 @@ module ring_master (
     slot.op = -1;
     if (send_queue.size() != 0) begin
       slot = send_queue.pop_front();
+    end else if (filler_on) begin
+      slot = filler_slot();
     end
     flight.push_back(slot);
     out_valid <= slot.valid;
@@ -164,6 +174,27 @@ module ring_master (
     result[41] = write;
     result[45:42] = node;
     return result;
+  endfunction
+
+  function automatic slot_t filler_slot();
+    slot_t slot;
+    logic [3:0] node;
+    filler_state ^= filler_state << 13;
+    filler_state ^= filler_state >> 17;
+    filler_state ^= filler_state << 5;
+    slot.valid = filler_state[0] || filler_state[1];
+    slot.op = FILLER;
+    node = filler_state[5:2];
+    if (filler_state[7:6] != 2'b00) begin
+      slot.data = packet(BLOCK_NODE, 1'b1, 8'h0F, {filler_state[31:8], filler_state[7:0]});
+    end else if (node == BLOCK_NODE) begin
+      slot.data = packet(BLOCK_NODE, filler_state[8], filler_state[16:9], filler_state);
+      slot.data[47] = 1'b1;
+    end else begin
+      slot.data = packet(node, 1'b0, filler_state[15:8], '0);
+    end
+    fillers += int'(slot.valid);
+    return slot;
   endfunction
 
   // Retries can reorder packets, so an access waits for any earlier one that
