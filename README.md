@@ -42,8 +42,6 @@ Known weaknesses:
   `color_history`.
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
-- The bench does not judge the ports between the first and the last reset
-  release at power-up.
 - The scan check simulates shift only, not capture.
 - `scripts/check_floorplan.py` holds the placed DEF only; on the routed DEF it
   does not follow the repair buffers and antenna cells that routing adds.
@@ -59,6 +57,7 @@ of commit cf8083e) unless the row names another run.
 | --- | --- | --- | --- |
 | sustained decode rate, 2560-wide source at 2 x 2 | 241.5 Mpixel/s or more | 271.8 Mpixel/s | bench `+test=workload` |
 | setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +0.914 / +4.105 / +4.927 ns, hold +0.645 / +0.286 / +0.167 ns; shift setup +8.527 / +10.600 / +11.519 ns, hold +0.645 / +0.286 / +0.167 ns | sign-off `slack` |
+| decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist (the clock returns one cycle ahead of the write) | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
 | regional gate clock pin from the port | 1.0 ns or less | 0.329 ns (ss), 0.140 ns (ff) | `make trunk-report` |
 | clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | **3.507 ns (ss, open)**, 1.302 ns (ff) | `make trunk-report` |
 | clk_core skew | 0.6 ns or less | 0.507 ns (ss), 0.206 ns (ff) | `make trunk-report` |
