@@ -146,7 +146,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 # The project's own checks. They read the flow's outputs and rebuild nothing.
 CHECKS_DIR = $(BUILD)/checks
-.PHONY: check-scan check-xprop check-power
+.PHONY: check-scan check-xprop check-power check-floorplan-final
 
 check-scan:
 	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
@@ -156,6 +156,11 @@ check-xprop:
 
 check-power:
 	python3 scripts/power_ratio.py $(CHECKS_DIR)/power
+
+# The floorplan and scan settings again on the routed layout, through the
+# buffers, diodes and fill that routing adds, with the wires' layers
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --routed $(FLOW_DIR)/final.def $(FLOW_DIR)/floorplan.def
 
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
@@ -168,7 +173,7 @@ trunk-report:
 
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has
-PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-run
 signoff: $(FLOW_DIR)/final.gds
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)

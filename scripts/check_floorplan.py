@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Holds a placed layout and the flow's settings to the floorplan and scan targets.
+"""Holds a placed or routed layout and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py PLACED.def FLOORPLAN.def
+Usage: check_floorplan.py [--routed] LAYOUT.def FLOORPLAN.def
+With --routed the layout must hold routed wires, whose layers are checked too.
 Reads flow/config.mk, constraints/common.sdc and the cell and memory LEFs.
 """
 import os
@@ -15,6 +16,8 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 PLANNED_ORIENT = {"line_store_0": "MX", "line_store_1": "R0",
                   "rate_buffer_0": "R0", "rate_buffer_1": "MX", "window_buffer": "R0"}
 SCAN_TWIN = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+_\d+$")
+METALS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+TECH_LEF = "sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
 failures = []
 
 
@@ -41,19 +44,47 @@ def read_lef(path, cells):
             continue
         if words[0] == "MACRO":
             name = words[1]
-            cells[name] = {"size": (0.0, 0.0), "outputs": set(), "site": None}
+            pin = None
+            cells[name] = {"size": (0.0, 0.0), "outputs": set(), "inputs": set(), "class": ""}
+        elif name and words[0] == "CLASS":
+            cells[name]["class"] = " ".join(words[1:]).rstrip(" ;")
         elif name and words[0] == "SIZE":
             cells[name]["size"] = (float(words[1]), float(words[3]))
         elif name and words[0] == "PIN":
             pin = words[1]
         elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
             cells[name]["outputs"].add(pin)
+        elif name and pin and words[0] == "DIRECTION" and words[1] == "INPUT":
+            cells[name]["inputs"].add(pin)
+        elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+
+
+def repeater(cell):
+    """Output pin of a buffer or inverter (one input A, one output), else None.
+    Repair, hold fixing, antenna repair and the clock tree use these."""
+    if cell["inputs"] == {"A"} and len(cell["outputs"]) == 1:
+        return next(iter(cell["outputs"]))
+    return None
+
+
+def read_vias(path, vias):
+    """Metal layers of each via that the technology LEF defines"""
+    name = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "VIA":
+            name = words[1]
+            vias[name] = set()
+        elif name and words[0] == "LAYER" and words[1] in METALS:
+            vias[name].add(words[1])
         elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
             name = None
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}}
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}, "vias": {},
+              "wires": {}, "net_vias": {}, "grid": {}}
     section = None
     statement = ""
     for line in open(path):
@@ -66,7 +97,7 @@ def read_def(path):
         elif stripped.startswith("ROW "):
             words = stripped.split()
             design["rows"].append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
-        elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS)\s+\d+", stripped):
+        elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|NETS|SPECIALNETS|VIAS)\s+\d+", stripped):
             section = stripped.split()[0]
         elif stripped.startswith("END "):
             section = None
@@ -76,6 +107,54 @@ def read_def(path):
                 parse_statement(design, section, statement.strip())
                 statement = ""
     return design
+
+
+ROUTE_START = re.compile(r" \+ (?:ROUTED|FIXED|COVER|NOSHIELD) | NEW ")
+ROUTE_END = re.compile(r" \+ (?:USE|SOURCE|WEIGHT|PROPERTY|NONDEFAULTRULE|ORIGINAL|PATTERN|ESTCAP|"
+                       r"SHIELDNET|VOLTAGE|FIXEDBUMP|FREQUENCY|SUBNET|XTALK|VPIN)\b.*")
+
+
+def route_elements(text):
+    """Each wire element of a net: (layer, width, shape, wire found, vias)"""
+    elements = []
+    for part in ROUTE_START.split(text)[1:]:
+        tokens = ROUTE_END.sub("", part).rstrip(" ;").split()
+        layer = tokens[0]
+        width = 0
+        shape = None
+        points = 0
+        wire = False
+        vias = []
+        index = 1
+        if index < len(tokens) and tokens[index].isdigit():
+            width = int(tokens[index])
+            index += 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                close = tokens.index(")", index)
+                points += 1
+                wire = wire or points > 1
+                index = close + 1
+            elif token == "RECT":
+                wire = True
+                index = tokens.index(")", index) + 1
+            elif token == "VIRTUAL":
+                index = tokens.index(")", index) + 1
+            elif token == "+" and index + 2 <= len(tokens):
+                if tokens[index + 1] == "SHAPE":
+                    shape = tokens[index + 2]
+                index += 3
+            elif token in ("MASK", "TAPERRULE", "STYLE"):
+                index += 2
+            elif token == "TAPER":
+                index += 1
+            else:
+                vias.append(token)
+                points = 0
+                index += 1
+        elements.append((layer, width, shape, wire, vias))
+    return elements
 
 
 def parse_statement(design, section, text):
@@ -98,10 +177,24 @@ def parse_statement(design, section, text):
         box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         if box and "PLACEMENT" in text:
             design["blockages"].append(tuple(int(n) for n in box.groups()))
+    elif section == "VIAS":
+        name = re.match(r"- (\S+)", text).group(1)
+        layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", text)
+        design["vias"][name] = set(layers.groups()) if layers else set(re.findall(r"RECT (\S+)", text)) & set(METALS)
     elif section == "NETS":
         name = re.match(r"- (\S+)", text).group(1)
-        # connections only: a routed DEF's wires follow the first '+'
+        # connections first, then the routed wires
         design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", text.split(" + ")[0])
+        for layer, _, _, wire, vias in route_elements(text):
+            if wire:
+                design["wires"].setdefault(layer, [0, name])[0] += 1
+            for via in vias:
+                design["net_vias"].setdefault(via, [0, name])[0] += 1
+    elif section == "SPECIALNETS":
+        name = re.match(r"- (\S+)", text).group(1)
+        for layer, width, shape, wire, _ in route_elements(text):
+            if wire and width:
+                design["grid"].setdefault((layer, shape), [0, name])[0] += 1
 
 
 def role(name):
@@ -152,6 +245,9 @@ def check_macros(placed, cells, config, core):
         kind, lane = role(name)
         if kind is None:
             fail(f"macro {name} has no planned place")
+            continue
+        if location is None:
+            fail(f"macro {name} is not placed")
             continue
         x, y, orient = location
         width, height = (round(v * dbu) for v in cells[MACRO]["size"])
@@ -264,8 +360,50 @@ def check_layers(config):
         fail("the grid's block pins are not on met5")
 
 
+def check_routing(placed, config, vias, routed):
+    if not placed["wires"]:
+        if routed:
+            fail("the layout has no routed signal wires")
+        return
+    low, high = config["SIGNAL_LAYERS"].split("-")
+    allowed = METALS[METALS.index(low):METALS.index(high) + 1]
+    for layer, (count, net) in sorted(placed["wires"].items()):
+        print(f"signal wires on {layer}: {count}")
+        if layer not in allowed:
+            fail(f"{count} signal wires on {layer}, such as on net {net}")
+
+    # li1 only under the vias that reach the cells' pins
+    definitions = dict(vias, **placed["vias"])
+    print(f"signal vias: {sum(count for count, _ in placed['net_vias'].values())}")
+    for via, (count, net) in sorted(placed["net_vias"].items()):
+        layers = definitions.get(via)
+        if layers is None:
+            fail(f"via {via} on net {net} has no definition")
+        elif not layers <= set(allowed) | {"li1"}:
+            fail(f"{count} vias {via} reach {'-'.join(sorted(layers - set(allowed)))}, such as on net {net}")
+
+    # Grid straps on met4 and met5 over the met1 rails, passing over the
+    # DRCFILL patches of the via stacks
+    strap_layers = set()
+    for (layer, shape), (count, net) in sorted(placed["grid"].items()):
+        if shape == "DRCFILL":
+            continue
+        if shape == "FOLLOWPIN" and layer == "met1":
+            continue
+        if layer in ("met4", "met5"):
+            strap_layers.add(layer)
+        else:
+            fail(f"{count} {shape or 'grid'} wires of {net} on {layer}")
+    straps = {layer: count for (layer, shape), (count, _) in placed["grid"].items() if layer in strap_layers}
+    print("grid straps: " + ", ".join(f"{count} on {layer}" for layer, count in sorted(straps.items())))
+    if strap_layers != {"met4", "met5"}:
+        fail(f"grid straps on {sorted(strap_layers)}, not met4 and met5")
+
+
 def check_scan(placed, cells, config):
     components = placed["components"]
+    unknown = {"outputs": set(), "inputs": set(), "class": ""}
+    master_of = {name: cells.get(master, unknown) for name, (master, _) in components.items()}
     pin_net = {}
     for net, connections in placed["nets"].items():
         for component, pin in connections:
@@ -276,7 +414,7 @@ def check_scan(placed, cells, config):
             if component == "PIN":
                 if pin in placed["inputs"]:
                     drivers[net] = ("PIN", pin)
-            elif pin in cells[components[component][0]]["outputs"]:
+            elif pin in master_of[component]["outputs"]:
                 drivers[net] = (component, pin)
 
     def clock_root(net):
@@ -286,10 +424,9 @@ def check_scan(placed, cells, config):
                 return pin
             if component is None:
                 return None
-            master = components[component][0]
-            if "dlclkp" in master:
+            if "dlclkp" in components[component][0]:
                 net = pin_net.get((component, "CLK"))
-            elif re.search(r"__(clk)?(buf|inv|dlygate)", master):
+            elif repeater(master_of[component]):
                 net = pin_net.get((component, "A"))
             else:
                 return None
@@ -304,7 +441,6 @@ def check_scan(placed, cells, config):
     chain_clocks = re.search(r"set scan_chain_clocks \{([^}]*)\}", open("constraints/common.sdc").read()).group(1).split()
     if chain_clocks != config["SCAN_CHAINS"].split():
         fail("the chain clocks of the constraints and of flow/config.mk differ")
-    repeater = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)\w*_\d+$")
 
     def reached(net, inverted=False, depth=0):
         """Scan flops (by their SCD) and ports that this net reaches through buffers and inverters."""
@@ -314,9 +450,8 @@ def check_scan(placed, cells, config):
                 ports_found.append((pin, inverted))
             elif pin == "SCD" and component in domains:
                 flops_found.append((component, inverted))
-            elif pin == "A" and repeater.search(components[component][0]) and depth < 32:
-                master = components[component][0]
-                output = "Y" if "inv" in master else "X"
+            elif pin == "A" and repeater(master_of[component]) and depth < 32:
+                output = repeater(master_of[component])
                 more_flops, more_ports = reached(pin_net.get((component, output)), inverted ^ (output == "Y"), depth + 1)
                 flops_found += more_flops
                 ports_found += more_ports
@@ -353,26 +488,57 @@ def check_scan(placed, cells, config):
     missing = [name for name in flops if name not in seen]
     if missing:
         fail(f"{len(missing)} scan flops are in no chain, such as {missing[0]}")
-    scan_enable = placed["nets"].get(pin_net.get(("PIN", "scan_en")), [])
-    if len(scan_enable) - 1 > int(config["SCAN_ENABLE_FANOUT"]):
-        fail(f"scan_en drives {len(scan_enable) - 1} pins without a buffer tree")
+
+    # Antenna diodes, and cells that antenna repair hangs on a net with an
+    # open output, load scan_en but drive nothing
+    def drives(component):
+        return any(len(placed["nets"].get(pin_net.get((component, output)), [])) > 1
+                   for output in master_of[component]["outputs"])
+
+    scan_enable = [component for component, _ in placed["nets"].get(pin_net.get(("PIN", "scan_en")), [])
+                   if component != "PIN" and master_of[component]["class"] != "CORE ANTENNACELL"
+                   and (drives(component) or not master_of[component]["outputs"])]
+    print(f"scan_en drives {len(scan_enable)} pins")
+    if len(scan_enable) > int(config["SCAN_ENABLE_FANOUT"]):
+        fail(f"scan_en drives {len(scan_enable)} pins without a buffer tree")
+
+
+def check_masters(placed, cells):
+    unknown = sorted({master for master, _ in placed["components"].values() if master not in cells})
+    if unknown:
+        fail(f"{len(unknown)} masters are in no LEF, such as {unknown[0]}")
+    added = defaultdict(int)
+    for master, _ in placed["components"].values():
+        kind = cells.get(master, {}).get("class", "")
+        if kind in ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP"):
+            added[kind.split()[1].lower()] += 1
+    print(f"{len(placed['components'])} components, of which {added['spacer']} fill, "
+          f"{added['antennacell']} antenna diodes and {added['welltap']} taps")
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    routed = "--routed" in arguments
+    arguments = [argument for argument in arguments if argument != "--routed"]
+    if len(arguments) != 2:
         sys.exit(__doc__)
     config = settings()
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
     cells = {}
+    vias = {}
     read_lef(os.path.join(kit, "sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"), cells)
     read_lef(os.path.join(kit, "sky130_sram_macros/lef", MACRO + ".lef"), cells)
-    placed = read_def(sys.argv[1])
-    floorplan = read_def(sys.argv[2])
+    read_vias(os.path.join(kit, TECH_LEF), vias)
+    placed = read_def(arguments[0])
+    floorplan = read_def(arguments[1])
+    print(f"layout {arguments[0]}{' (routed)' if routed else ''}, floorplan {arguments[1]}")
+    check_masters(placed, cells)
     core = check_utilization(floorplan, cells, config)
     check_macros(placed, cells, config, core)
     check_pins(placed, config)
     check_gates(placed, cells, config, core)
     check_layers(config)
+    check_routing(placed, config, vias, routed)
     check_scan(placed, cells, config)
     if failures:
         print(f"check_floorplan: {len(failures)} failures")
