@@ -167,9 +167,10 @@ check-floorplan-final:
 # left them
 SIGNOFF_PARASITICS = $(BUILD)/signoff/dscd/parasitics
 SIGNOFF_SPEF = --spef slow=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef --spef fast=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
+TRUNK_CORNERS = slow fast
 .PHONY: trunk-report
 trunk-report:
-	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF)
+	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF) $(addprefix --corner ,$(TRUNK_CORNERS))
 
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has

@@ -131,9 +131,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--spef", action="append", default=[], help="CORNER=PATH, sign-off's parasitics")
+    parser.add_argument("--corner", action="append", choices=list(CORNERS), help="one corner alone (default: both)")
     parser.add_argument("--tool", default="openroad")
     args = parser.parse_args()
     args.spef = dict(item.split("=", 1) for item in args.spef)
+    corners = args.corner or list(CORNERS)
     if not os.path.exists(args.def_file):
         sys.exit(f"trunk report: no layout {args.def_file}")
     for corner, path in list(args.spef.items()):
@@ -142,11 +144,11 @@ def main():
             del args.spef[corner]
     os.makedirs(args.out, exist_ok=True)
 
-    with ThreadPoolExecutor(len(CORNERS)) as pool:
-        dumps = dict(zip(CORNERS, pool.map(lambda corner: dump(corner, args), CORNERS)))
+    with ThreadPoolExecutor(len(corners)) as pool:
+        dumps = dict(zip(corners, pool.map(lambda corner: dump(corner, args), corners)))
     rows = []
     figures = []
-    for corner in CORNERS:
+    for corner in corners:
         corner_rows, corner_figures = analyse(corner, dumps[corner])
         rows += corner_rows
         figures += corner_figures
