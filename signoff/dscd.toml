@@ -99,3 +99,50 @@ modes = ["func"]
 from = ["rst_cfg_n"]
 to = ["u_reset_cfg.samples", "u_flag_ring_in_cfg.samples"]
 reason = "the ring reset pin is sampled by its own synchronizers; no other domain needs it"
+
+# Faults of the project's own checks, each planted in the copy's files or its
+# built layout and caught by its check's own message
+[[fault]]
+name = "turned_rate_buffer"
+build = "python3 tests/faults/turned_macro.py build/flow/place.def"
+command = "python3 scripts/check_floorplan.py build/flow/place.def build/flow/floorplan.def"
+says = "u_rate_buffer.u_macro is R180, planned R0"
+needs = ["build/flow/place.def", "build/flow/floorplan.def"]
+
+[[fault]]
+name = "met5_signal_wire"
+build = "python3 tests/faults/met5_wire.py"
+command = "make check-floorplan-final"
+says = "1 signal wires on met5"
+needs = ["build/flow/final.def", "build/flow/floorplan.def"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py"
+command = "make check-scan"
+says = "SCAN FAIL"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+patch = "tests/faults/wlast_reset.patch"
+command = "make check-xprop"
+says = "m_axi_wlast is unknown"
+
+# The trunk report is judged at ff alone, since clk_core insertion at ss
+# stands open in signoff/pending and fails the clean copy
+[[fault]]
+name = "weak_trunk_drivers"
+build = "python3 tests/faults/weak_trunk_drivers.py"
+command = "make trunk-report TRUNK_CORNERS=fast"
+says = "targets missed"
+needs = ["build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib", "build/signoff/dscd/parasitics/ff_n40C_1v95.spef"]
+
+# The netlist simulation is built anew for the changed netlist (about 15
+# minutes) before both runs
+[[fault]]
+name = "regional_gates_always_on"
+build = "python3 tests/faults/gates_always_on.py"
+command = "make check-power"
+says = "POWER FAIL: idle_power_ratio_pct"
+needs = ["build/flow/final.v", "build/flow/final.def", "build/flow/final_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+release = true
