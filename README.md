@@ -45,8 +45,12 @@ Known weaknesses:
 - The bench does not judge the ports between the first and the last reset
   release at power-up.
 - The scan check simulates shift only, not capture.
-- `scripts/check_floorplan.py` holds the placed DEF only; on the routed DEF it
-  does not follow the repair buffers and antenna cells that routing adds.
+- `scripts/check_floorplan.py` holds the routed DEF as well as the placed one
+  (`make check-floorplan-final`), but it does not check that no wire crosses
+  a macro, judges utilization on the floorplan DEF alone, and takes a
+  buffer's polarity from its output pin's name (Y inverts), as the kit names
+  them. Its routed form has run on the layout of commit cf8083e, not yet
+  within a whole `make signoff` (`runs/own_check_faults.rst`).
 - clk_core insertion at ss misses its 3.5 ns target by 7 ps on this layout;
   none of the trunk settings tried met it (`runs/closing_signoff.rst`).
 
@@ -93,7 +97,7 @@ placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
 DEF. It ends with a line `N passed, N failed`.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state and power ratio); it takes about 100 minutes on this machine's 15 cores, most of it in DRC. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`.
+`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state, power ratio and the floorplan check on the routed layout); it takes about 100 minutes on this machine's 15 cores, most of it in DRC. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`.
 
 ## Tools
 
