@@ -201,7 +201,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 
 # The project's own checks. They read the flow's outputs and rebuild nothing.
 CHECKS_DIR = $(BUILD)/checks
-.PHONY: check-scan check-xprop check-power
+.PHONY: check-scan check-xprop check-power check-floorplan-final
 
 check-scan:
 	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
@@ -220,18 +220,24 @@ check-views:
 	python3 scripts/check_netlist_ports.py --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_pg.v
 	python3 scripts/check_timing_model.py --session "$(TIMING_SESSION)" --views $(VIEWS_DIR) --out $(CHECKS_DIR)/views
 
+# The floorplan and scan settings again on the routed layout, through the
+# buffers, diodes and fill that routing adds, with the wires' layers
+check-floorplan-final:
+	python3 scripts/check_floorplan.py --routed $(FLOW_DIR)/final.def $(FLOW_DIR)/floorplan.def
+
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
 # left them
 SIGNOFF_PARASITICS = $(BUILD)/signoff/dscd/parasitics
 SIGNOFF_SPEF = --spef slow=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef --spef fast=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
+TRUNK_CORNERS = slow fast
 .PHONY: trunk-report
 trunk-report:
-	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF)
+	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF) $(addprefix --corner ,$(TRUNK_CORNERS))
 
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has
-PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-run
 signoff: $(FLOW_DIR)/final.gds views
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)
