@@ -37,9 +37,11 @@ other clock targets.
 
 Known weaknesses:
 
-- Four mutants survive (sign-off `mutants` passes with them): a wake-up term
-  in `clock_control`, two terms of the line-window logic and one of
-  `color_history`.
+- Four mutants of the sign-off draw survive (sign-off `mutants` passes with
+  them). The one in `color_history` is proved equivalent
+  (`tests/proofs/history_shift.sh`). A wake-up term in `clock_control` and
+  two terms of the line-window logic have neither a test that kills them
+  nor a finished proof (`runs/mutants.rst`).
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The bench does not judge the ports between the first and the last reset
