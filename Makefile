@@ -242,8 +242,10 @@ PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-
 signoff: $(FLOW_DIR)/final.gds views
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)
 
+# SIGNOFF_FLAGS="--release --record" for a release run that renews runs/signoff.csv
+SIGNOFF_FLAGS =
 signoff-run:
-	signoff run signoff/dscd.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/dscd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 picture: $(FLOW_DIR)/place.odb
 	$(call picture,place)

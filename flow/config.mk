@@ -71,6 +71,7 @@ export CLOCK_TAP_SINKS = 1000
 export CLOCK_MAX_SKEW = 0.15
 export CLOCK_GATE_BIN = 0.05
 export CLOCK_PAD_TOLERANCE = 0.02
+export CLOCK_MACRO_ALLOWANCE = 0.06
 export CLOCK_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
 export CLOCK_PAD_TRIM = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_1 \
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \

@@ -339,6 +339,7 @@ estimate_parasitics -placement
 
 # Padding, on wires estimated from the placement
 set tap_estimate {estimate_parasitics -placement}
+set macro_allowance 0.0
 balance_taps $taps $flow_dir/clock_taps.txt
 
 # The trunk, taps and pads stay as planned through the repairs

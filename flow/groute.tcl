@@ -30,6 +30,12 @@ dict for {tap clock} $taps {
 }
 set tap_estimate {estimate_parasitics -global_routing}
 {*}$tap_estimate
+
+# The last wire into a memory's clock pin winds round the macro's pins and
+# obstructions, and the routed arrival there came out 0.09 to 0.14 ns later
+# than on the global route (registers' taps 0.04 ns), so memories are padded
+# short by the difference
+set macro_allowance $::env(CLOCK_MACRO_ALLOWANCE)
 balance_taps $taps $flow_dir/groute_taps.txt
 set_dont_touch [get_cells {clock_trunk_* clock_driver_* clock_tap_* clock_macro_* clock_gates_*}]
 detailed_placement

@@ -146,9 +146,10 @@ proc trim {inst masters target sinks} {
     {*}$::tap_estimate
 }
 
-# Every tap of a clock is padded to the latest of them before padding. Three
-# rounds, since a pad changes the load on the trunk that feeds the others.
-# The report has a line for each tap.
+# Every tap of a clock is padded to the latest of them before padding, a
+# memory's tap to macro_allowance ns less. Three rounds, since a pad changes
+# the load on the trunk that feeds the others. The report has a line for
+# each tap.
 proc balance_taps {taps report} {
     set tap_latency {}
     set clock_latency {}
@@ -161,7 +162,11 @@ proc balance_taps {taps report} {
     }
     foreach round {1 2 3} {
         dict for {tap clock} $taps {
-            pad_tap $tap [dict get $clock_latency $clock]
+            set target [dict get $clock_latency $clock]
+            if {[string match clock_macro_* [$tap getName]]} {
+                set target [expr {$target - $::macro_allowance}]
+            }
+            pad_tap $tap $target
         }
     }
     set out [open $report w]
