@@ -508,9 +508,9 @@ from the next one.
 Clock gating and wake-up
 ------------------------
 
-clk_core feeds four regional gates near its port: one for each decoder, one
-for the parser (with the stream FIFO's read side) and one for the scaler and
-mosaic writer (with the burst FIFOs' write side). The ungated branch clocks
+clk_core feeds four regional gates in the middle of the core: one for each
+decoder, one for the parser (with the stream FIFO's read side) and one for
+the scaler and mosaic writer (with the burst FIFOs' write side). The ungated branch clocks
 the clock control, the reset synchronizer and flags, the synchronizers that
 wake a region, the ring crossing's core end and the register file, whose
 registers have leaf gates enabled by their writes.
@@ -625,8 +625,11 @@ at RTL freeze.
    * - scaler, mosaic writer, window buffer, AXI master
      - east end of the middle band, the AXI output flops beside the
        ``m_axi_*`` pins
-   * - regional gates, clock control, ring node
-     - a 60 x 30 um cluster just north of the clock gap
+   * - regional gates
+     - a 60 x 30 um cluster in the middle of the core, half-way between the
+       two decoders' line stores
+   * - clock control, ring node
+     - placed freely, near the gates and the ring pins
 
 Pins: ``s_axis_*`` on the west edge, ``m_axi_*`` on the east edge, and the
 ring, clocks, resets and scan on the south edge with ``clk_core`` at its
@@ -640,19 +643,27 @@ Clock trunk
 -----------
 
 ``clk_core`` enters at the middle of the south edge. A buffer at the pin
-drives a trunk about 0.5 mm north through the clock gap to the cluster of the
-four regional gates. Each gate, and one buffer for the ungated branch, drives
-trunk buffers beside it, each carrying up to four trunks and 5,000 um of
-their first wire, and from those a trunk runs to every tap. A tap serves at most 1,000 registers of its region, grouped by place,
-and the leaf tree below it is built by the tree builder. Each SRAM clock pin
-has a tap of its own beside the pin, and the leaf clock gates of the register
-file and the FIFO entries sit on taps grouped by the delay of the tree
-behind them. Every tap is then padded with delay cells until its latest
-register meets the latest of its clock, first on placement estimates and
-again on the global routes, so that the ungated branch and the near sinks
-arrive with the far ones. Trunk nets are routed at double width and
-spacing. ``clk_rx``, ``clk_mem`` and ``clk_cfg`` get trees of the same kind
-from their own pins.
+drives a trunk about 1.1 mm north through the clock gap to the cluster of the
+four regional gates in the middle of the core, which lies within 70 um of
+the centroid of clk_core's registers. Each gate, and one buffer for the
+ungated branch, drives clkbuf_16 drivers beside it, each carrying up to four
+trunks and 5,000 um of their first wire. A clkbuf_16 loads the gate half as
+much as a buf_16, and the trunks from the middle are short enough for it.
+From the drivers a trunk of buf_16 runs to every tap. A tap serves at most
+1,000 registers of its region, grouped by place, and the leaf tree below it
+is built by the tree builder. Each SRAM clock pin has a tap of its own
+beside the pin, and the leaf clock gates of the register file and the FIFO
+entries sit on taps grouped by the delay of the tree behind them.
+
+Every tap is then padded with delay cells, and its driver sized, until its
+latest register meets the latest of its clock, never past it, first on
+placement estimates and again on the global routes, so that the ungated
+branch and the near sinks arrive with the far ones. On the global routes an
+SRAM's tap is padded 0.06 ns short, because the last wire into a memory pin
+winds round the macro and its routed arrival grows about 0.06 ns more than a
+register tap's. Trunk nets are routed at double width and spacing.
+``clk_rx``, ``clk_mem`` and ``clk_cfg`` get trees of the same kind from their
+own pins.
 
 .. list-table:: Clock targets, at ss with 5% derates and pessimism removed
    :header-rows: 1
