@@ -166,6 +166,16 @@ SIGNOFF_SPEF = --spef slow=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef --spef fast=$
 trunk-report:
 	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF)
 
+# Known risks on the routed layout with sign-off's parasitics: the gate
+# enables, the reconstruction loop, the line-store reads and routing use at
+# global route, with the clock insertion, port slack and pins that the
+# integration notes quote. It reads the flow's outputs and rebuilds nothing.
+.PHONY: risks
+risks:
+	python3 scripts/risks.py --def $(FLOW_DIR)/final.def --parasitics $(SIGNOFF_PARASITICS) \
+	    --groute $(FLOW_DIR)/groute.odb --congestion $(FLOW_DIR)/groute_congestion.rpt \
+	    --out $(CHECKS_DIR)/risks --tool $(LAYOUT_TOOL) --jobs $(THREADS)
+
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has
 PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
