@@ -1,10 +1,10 @@
 Degu-DSCD design review
 =======================
 
-The plan was reviewed before any design work by reviewers who had no part
-in it and worked only from the requirements and the plan. They worked
-concrete cases through it and recomputed its budgets. A second review
-looked at the reset and ring rules of the specification. Each finding is
+The plan was reviewed before any design work, read against the
+requirements alone: concrete cases were worked through it step by step and
+its budgets recomputed. A second review read the reset and ring rules of
+the specification in the same way. Each finding is
 listed with its failing case, its severity, the fix now in the
 specification and the test or run that covers it. A test marked planned
 does not exist yet. Bench runs are named by their ``+test`` plusarg, and
