@@ -168,10 +168,10 @@ The colour history is the crowded place, as expected. Decoder 0's history
 252 met2 cells over capacity. In this floorplan the 128-bit stream does not
 itself fan out to the decoder regions: the parser narrows it to 32-bit
 rate-buffer writes in the west strip, and each decoder reads its own rate
-buffer. The crowding of that path is in the 60 um channel between the two
+buffer. The crowding of that path is in the 40 um channel between the two
 rate buffers, where the parser's writes to both pass: the core's worst
-cells are there, at (190, 1314) um with 18 of 15 met2 tracks and 13 of 10
-met3 tracks taken. The flow's congestion report agrees on the places (313
+cells are at its west end, at (190, 1314) um with 18 of 15 met2 tracks
+taken, and along it, with 13 of 10 met3 tracks taken. The flow's congestion report agrees on the places (313
 of its 946 horizontal entries lie in decoder 0's history box and 417 in the
 stream box). Detailed routing cleared all of it: sign-off found no router
 violation and no DRC marker on this layout.
