@@ -170,11 +170,12 @@ trunk-report:
 # enables, the reconstruction loop, the line-store reads and routing use at
 # global route, with the clock insertion, port slack and pins that the
 # integration notes quote. It reads the flow's outputs and rebuilds nothing.
+RISKS_LAYOUT = layout of commit $(shell git rev-parse --short HEAD)
 .PHONY: risks
 risks:
 	python3 scripts/risks.py --def $(FLOW_DIR)/final.def --parasitics $(SIGNOFF_PARASITICS) \
 	    --groute $(FLOW_DIR)/groute.odb --congestion $(FLOW_DIR)/groute_congestion.rpt \
-	    --out $(CHECKS_DIR)/risks --tool $(LAYOUT_TOOL) --jobs $(THREADS)
+	    --out $(CHECKS_DIR)/risks --tool $(LAYOUT_TOOL) --jobs $(THREADS) --layout "$(RISKS_LAYOUT)"
 
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has

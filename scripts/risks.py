@@ -296,6 +296,48 @@ def integration_section(corners, def_path):
     return text, figures
 
 
+PORT_BUDGETS = {
+    "s_axis_inputs": ("``s_axis_*`` inputs", "``clk_rx``", "input delay 9.0", "clock pin"),
+    "s_axis_tready": ("``s_axis_tready``", "``clk_rx``", "output delay 9.0", "clock pin"),
+    "m_axi_inputs": ("``m_axi_*`` inputs", "``clk_mem``", "input delay 8.8", "clock pin"),
+    "m_axi_outputs": ("``m_axi_*`` outputs", "``clk_mem``", "output delay 8.0", "clock pin"),
+    "ring_inputs": ("``ring_in_*``", "``clk_cfg``", "input delay 16.0", "mean arrival"),
+    "ring_outputs": ("``ring_out_*``", "``clk_cfg``", "output delay 16.0", "mean arrival"),
+    "resets": ("``rst_*_n``", "own domain", "input delay 0, at most 10.0 to every first stage", "clock pin"),
+}
+PERIODS = {"clk_core": "12.698", "clk_rx": "20.0", "clk_mem": "16.0", "clk_cfg": "40.0"}
+
+
+def list_table(title, header, rows):
+    text = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        text.append(f"   * - {row[0]}")
+        text += [f"     - {value}" for value in row[1:]]
+    return text + [""]
+
+
+def integration_tables(corners, layout):
+    """The clock and port tables of the integration notes, ready to paste."""
+    insertion = {}
+    for corner, records in corners.items():
+        for clock, _, earliest, mean, latest in records["insertion"]:
+            insertion.setdefault(clock, {})[corner] = f"{earliest} / {mean} / {latest}"
+    rows = [[f"``{clock}``", PERIODS[clock]] + [insertion[clock][corner] for corner in CORNERS] for clock in PERIODS]
+    text = list_table(f"Clock insertion in ns (``make risks``, {layout})",
+                      ["clock", "period (ns)", "ss earliest / mean / latest", "tt earliest / mean / latest",
+                       "ff earliest / mean / latest"], rows)
+    rows = []
+    for group in PORT_GROUPS:
+        row = list(PORT_BUDGETS[group])
+        for kind, corner in (("port_setup", "ss"), ("port_hold", "ss"), ("port_hold", "ff")):
+            path = paths(corners[corner], kind)[group]
+            row.append("not timed" if path is None else f"{path['slack']:.3f}")
+        rows.append(row)
+    text += list_table(f"Port budgets and slack in ns (``make risks``, {layout})",
+                       ["ports", "clock", "budget", "timed against", "setup, ss", "hold, ss", "hold, ff"], rows)
+    return "\n".join(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -305,6 +347,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tool", required=True, help="the layout tool")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--layout", default="this layout", help="how the pasted tables name the layout")
     args = parser.parse_args()
 
     if "KIT" not in os.environ:
@@ -339,6 +382,8 @@ def main():
     report = "\n".join(text) + "\n"
     with open(os.path.join(args.out, "risks.txt"), "w") as handle:
         handle.write(report)
+    with open(os.path.join(args.out, "integration_tables.rst"), "w") as handle:
+        handle.write(integration_tables(corners, args.layout))
     print(report, end="")
 
 
