@@ -1,66 +1,230 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Degu-DSCD. The ports and
-registers are specified in the interface document, and the design itself in
-the specification.
+Degu-DSCD is one flat sky130hd block of 3,179.98 x 2,273.92 um, with nine
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and four asynchronous clocks.
+The stream comes in on the west edge, the AXI4 write master leaves on the
+east edge, and clocks, resets, the register ring and scan sit on the south
+edge. The ports and registers are specified in the interface document, and
+the design itself in the specification.
 
-Clocks and resets
------------------
+The figures below are those of the layout of commit cf8083e, which passed
+the sign-off command. Each table names the run that made it. The clock,
+port and pin tables come from ``make risks`` on that layout with
+sign-off's parasitics (run record "The known risks, measured on the
+signed-off layout"). It writes the clock and port tables exactly as they
+stand here, in ``integration_tables.rst`` beside its report.
 
-All four clocks must run while their resets are low, because every reset is
-sampled by its own domain and takes effect only at that domain's clock
-edges. Each reset must stay low for at least its minimum length (16
-``clk_core`` periods, 8 periods of each other clock). The four resets may be
-asserted in any order and at any time, alone or together.
+Pins
+----
 
-``rst_rx_n`` is the stream interface's reset and is expected to reset the
-network receiver's transmit side too. ``rst_mem_n`` is ARESETn of the AXI
-write port and must also reset the DRAM controller's write port, so that no
-burst stays open across it. ``rst_cfg_n`` only affects the ring node, and the
-configuration survives it. ``rst_core_n`` clears the configuration.
+Signals use met1 to met4. Met5 carries only the supply.
 
-``clk_core``'s ports are timed against the mean clock arrival at our
-registers, since the chip balances the display engine to our insertion
-delay. ``clk_rx`` and ``clk_mem`` arrive with their partners' data, so the
-``s_axis_*`` and ``m_axi_*`` ports are timed against the clock pin, and our
-own insertion delay counts in their budgets.
+.. list-table:: Pin placement (``make risks``, layout of commit cf8083e)
+   :header-rows: 1
 
-.. list-table:: Port budgets
+   * - ports
+     - edge
+     - layer
+     - place along the edge (um)
+   * - ``s_axis_*``
+     - west
+     - met3
+     - y 813 to 1,244
+   * - ``m_axi_*``
+     - east
+     - met3
+     - y 740 to 1,403
+   * - ``clk_core``
+     - south
+     - met2
+     - x 1,590 (the middle of the edge)
+   * - ``clk_cfg``, ``rst_cfg_n``, ``ring_*``, ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
+     - south
+     - met2
+     - x 1,476 to 1,748
+   * - ``clk_rx``, ``rst_rx_n``
+     - south
+     - met2
+     - x 25 and 145
+   * - ``clk_mem``, ``rst_mem_n``
+     - south
+     - met2
+     - x 3,070 and 2,425
+   * - ``rst_core_n``
+     - south
+     - met2
+     - x 808
+   * - ``scan_in[2:0]``, ``scan_in[7:3]``
+     - south
+     - met2
+     - x 20 to 22, and 3,151 to 3,160
+   * - ``VPWR`` (21), ``VGND`` (24)
+     - over the core
+     - met5
+     - horizontal straps, x 10 to 3,170
+
+``m_axi_bresp[0]`` is not used by the logic, which flags an error on
+``m_axi_bresp[1]`` alone, and its pin was placed apart from the others, at
+y = 21 um on the east edge. It may be left unconnected.
+
+Clocks
+------
+
+The four clocks are mutually asynchronous, and each must run while its
+reset is low. ``clk_core``'s ports are timed against the mean clock arrival
+at our registers, since the chip balances its display engine to our
+``clk_core`` insertion delay. ``clk_rx`` and ``clk_mem`` arrive with their
+partners' data, so the ``s_axis_*`` and ``m_axi_*`` ports are timed against
+the clock pin, and our own insertion delay counts in their budgets.
+``clk_cfg`` is timed against the mean arrival.
+
+Insertion is measured at every register and memory clock pin, with 5%
+derates: the earliest early arrival, the mean arrival at the registers,
+and the latest late arrival. The display engine should be balanced to the
+``clk_core`` rows.
+
+.. list-table:: Clock insertion in ns (``make risks``, layout of commit cf8083e)
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - ss earliest / mean / latest
+     - tt earliest / mean / latest
+     - ff earliest / mean / latest
+   * - ``clk_core``
+     - 12.698
+     - 2.959 / 3.211 / 3.507
+     - 1.640 / 1.778 / 1.956
+     - 1.083 / 1.176 / 1.302
+   * - ``clk_rx``
+     - 20.0
+     - 1.981 / 2.188 / 2.389
+     - 1.077 / 1.199 / 1.305
+     - 0.710 / 0.795 / 0.876
+   * - ``clk_mem``
+     - 16.0
+     - 1.686 / 1.799 / 1.913
+     - 0.945 / 1.010 / 1.075
+     - 0.625 / 0.669 / 0.713
+   * - ``clk_cfg``
+     - 40.0
+     - 1.489 / 1.587 / 1.702
+     - 0.803 / 0.866 / 0.925
+     - 0.533 / 0.574 / 0.616
+
+The latest ``clk_core`` arrival at ss is 7 ps over the specification's
+3.5 ns, at a sink of decoder 0. This miss is open in ``signoff/pending``
+(trunk report on the same layout). The memories' clock pins count in these
+rows, and their timing view is typical only.
+
+Port budgets
+------------
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
+``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
+slack is the worst of each group in mode func.
+
+.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit cf8083e)
    :header-rows: 1
 
    * - ports
      - clock
-     - input delay
-     - output delay
+     - budget
      - timed against
-   * - ``s_axis_*``
-     - ``clk_rx``, 20 ns
-     - 9.0 ns
-     - 9.0 ns (``s_axis_tready``)
+     - setup, ss
+     - hold, ss
+     - hold, ff
+   * - ``s_axis_*`` inputs
+     - ``clk_rx``
+     - input delay 9.0
      - clock pin
-   * - ``m_axi_*``
-     - ``clk_mem``, 16 ns
-     - 8.8 ns
-     - 8.0 ns
+     - 2.540
+     - 1.285
+     - 0.374
+   * - ``s_axis_tready``
+     - ``clk_rx``
+     - output delay 9.0
      - clock pin
-   * - ``ring_*``
-     - ``clk_cfg``, 40 ns
-     - 16 ns
-     - 16 ns
+     - 6.333
+     - 3.321
+     - 1.147
+   * - ``m_axi_*`` inputs
+     - ``clk_mem``
+     - input delay 8.8
+     - clock pin
+     - 1.319
+     - 1.588
+     - 0.445
+   * - ``m_axi_*`` outputs
+     - ``clk_mem``
+     - output delay 8.0
+     - clock pin
+     - 3.521
+     - 2.640
+     - 0.911
+   * - ``ring_in_*``
+     - ``clk_cfg``
+     - input delay 16.0
      - mean arrival
+     - 16.117
+     - 0.647
+     - 0.189
+   * - ``ring_out_*``
+     - ``clk_cfg``
+     - output delay 16.0
+     - mean arrival
+     - 20.676
+     - 0.772
+     - 0.184
+   * - ``rst_*_n``
+     - own domain
+     - input delay 0, at most 10.0 to every first stage
+     - clock pin
+     - 3.698
+     - not timed
+     - not timed
 
-Every port is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
-``clkbuf_8``) and loads 10 fF, the AXI outputs 20 fF.
+Every budget has a minimum delay of 0 ns. The reset pins are asynchronous,
+so only their maximum delay is bounded.
 
-Placement in the chip
----------------------
+Resets
+------
 
-The stream pins are on the west edge, the AXI pins on the east edge, and the
-ring, clocks, resets and scan pins on the south edge, with ``clk_core`` at
-its middle. Signals use met1 to met4 only. The supply is fed from block pins
-on met5, and the static IR-drop share of this block is judged with 8 mW for
-each active SRAM.
+Each reset is sampled by its own domain and takes effect only at that
+domain's clock edges. The four resets may be asserted and released in any
+order and at any time, alone or together, but each must stay low for at
+least its minimum length, with its clock and its neighbours' clocks
+running.
+
+.. list-table:: Minimum reset length (specification, "Clocks and resets")
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``rst_core_n``
+     - 16 ``clk_core`` periods (203.2 ns)
+     - configuration, parser, decoders, scaler and mosaic writer
+   * - ``rst_rx_n``
+     - 8 ``clk_rx`` periods (160 ns)
+     - the stream FIFO's write side
+   * - ``rst_mem_n``
+     - 8 ``clk_mem`` periods (128 ns)
+     - the AXI write master, and on the core side the count of outstanding
+       bursts and the burst FIFOs' contents
+   * - ``rst_cfg_n``
+     - 8 ``clk_cfg`` periods (320 ns)
+     - the ring node's outstanding read
+
+``rst_rx_n`` is the stream interface's reset and should reset the network
+receiver's transmit side too. ``rst_mem_n`` is ARESETn of the AXI write
+port and must also reset the DRAM controller's write port, so that no burst
+stays open across it. ``rst_cfg_n`` leaves the configuration as it is, and
+``rst_core_n`` clears it. Each domain leaves reset at its own third edge
+after the pin rises. Note that the ports are only judged by the testbench
+once every reset has been released, so at power-up the chip should release
+all four before it starts traffic.
 
 Register ring
 -------------
@@ -73,14 +237,79 @@ returns in a later pass of the same packet.
 Scan
 ----
 
-Mode ``shift`` holds ``scan_en`` and ``scan_mode`` high and runs every clock
-at 20 MHz. There are eight chains, ``scan_in[i]`` to ``scan_out[i]``: chains
-0 to 4 on ``clk_core``, 5 on ``clk_rx``, 6 on ``clk_mem`` and 7 on
-``clk_cfg``. ``scan_mode`` hands every flop's reset to the reset pins.
+Mode ``shift`` holds ``scan_en`` and ``scan_mode`` high and runs every
+clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
+which the tester holds inactive while it shifts. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-Memory timing
--------------
+.. list-table:: Scan chains (the flow's stitching report, layout of commit cf8083e; ``make check-scan``)
+   :header-rows: 1
 
-The kit ships a typical Liberty view only for the SRAM macro, so every
-figure that depends on the macros' timing or power is an estimate, and the
-memories carry a 10% derate in the constraints.
+   * - chains
+     - clock
+     - length (flops)
+   * - 0 to 4
+     - ``clk_core``
+     - 2,267 each
+   * - 5
+     - ``clk_rx``
+     - 1,229
+   * - 6
+     - ``clk_mem``
+     - 268
+   * - 7
+     - ``clk_cfg``
+     - 258
+
+All 13,090 flops are on a chain. ``make check-scan`` shifted a pattern
+through each of the eight chains on the layout's netlist. Capture was not
+simulated.
+
+Power and supply
+----------------
+
+.. list-table:: Power at tt (layout of commit cf8083e)
+   :header-rows: 1
+
+   * - case
+     - standard cells (mW)
+     - memories (mW, estimate)
+     - run
+   * - full load, the workload run
+     - 87.9
+     - 39.3
+     - ``make check-power``
+   * - idle, no slice bound and the stream quiet
+     - 3.59
+     - 0.16
+     - ``make check-power``
+   * - workload, as sign-off computes it
+     - 83.5
+     - 110.4
+     - sign-off ``power`` (193.9 mW in all)
+
+Idle standard-cell power is 4.1% of full load. The memories' figures rest
+on their typical-only view and are estimates. The two runs give them 39.3
+and 110.4 mW, and the difference has not been traced, so the chip's supply
+should allow for the larger.
+
+The grid has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um),
+both at a 120 um pitch, and joins each memory's met4 ring. It is fed
+through the block pins, which are the met5 straps themselves, 21 for
+``VPWR`` and 24 for ``VGND``. Sign-off's static IR drop, with 8 mW for
+each active memory, is 2.98 mV on ``VPWR`` and 3.07 mV on ``VGND``, 0.17%
+of 1.8 V on each rail (sign-off ``ir``, an estimate because of the
+memories' view). The 3% allowed on each rail is shared between the levels,
+so this leaves about 2.8% for the chip's grid down to these straps.
+
+Limits of the views
+-------------------
+
+* The memory macro has a typical Liberty view only, for timing and for
+  power. The constraints derate it by 10% at every corner, and every figure
+  that depends on it (line-store read slack, memory power, IR drop) is an
+  estimate.
+* The block decodes a reduced form of DSC 1.2 that the specification
+  defines bit for bit. Its bitstream is therefore its own, and conformance
+  with VESA's reference model is untested. The encoder that feeds it must
+  produce that form, and the project's Python model is its reference.
