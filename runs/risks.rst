@@ -23,7 +23,10 @@ At commit 8313119, on the layout of commit cf8083e (the build of the
 It takes about 45 s on two cores: one layout-tool session for each of ss,
 tt and ff on the routed DEF and sign-off's SPEF of that corner, in mode
 func, and one on the global-route database. The whole report is in
-``runs/excerpts/risks.txt``.
+``runs/excerpts/risks.txt``. The run also writes the clock insertion and
+port tables of the integration notes as reStructuredText
+(``integration_tables.rst``), and the tables in the notes are that file
+unchanged.
 
 The timing sessions agree with sign-off where they overlap. The worst path
 into the loop registers (0.914 ns, from ``g_decoder[1].u_slice_decoder.qr_vector[0]``
@@ -31,7 +34,9 @@ to ``u_color_history.entry[1][17]``) is the worst setup path of sign-off's
 func ss report, start, end and slack alike. The latest clk_core arrival at
 ss (3.507 ns) equals the trunk report's, and the mean arrivals at the
 registers are within 1 ps of sign-off's ``clock_arrival`` figures (3.211
-against 3.210 ns for clk_core at ss).
+against 3.210 ns for clk_core at ss). The trunk report, timed by
+OpenROAD rather than the layout tool, gives the latest clk_rx arrival at
+ss as 2.387 ns where this run gives 2.389 ns; the 2 ps were not traced.
 
 Regional gate enables
 ---------------------
