@@ -14,8 +14,9 @@ that the integration notes quote.
 The run
 -------
 
-At commit 8313119, on the layout of commit cf8083e (the build of the
-``make signoff`` run that gave SIGNOFF PASS, ``runs/closing_signoff.rst``)::
+At commit 8313119, and again at 546e6f5 (which added the pasted tables and
+gave the same report), on the layout of commit cf8083e, the build of the
+``make signoff`` run that gave SIGNOFF PASS (``runs/closing_signoff.rst``)::
 
     make risks THREADS=2 FLOW_DIR=/var/cache/clean2-build/flow \
         SIGNOFF_PARASITICS=/var/cache/clean2-build/signoff/dscd/parasitics

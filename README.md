@@ -93,7 +93,7 @@ placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
 DEF. It ends with a line `N passed, N failed`.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state and power ratio); it takes about 100 minutes on this machine's 15 cores, most of it in DRC. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`.
+`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state and power ratio); it takes about 100 minutes on this machine's 15 cores, most of it in DRC. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`, and `make risks`, which measures the known risks and the integration figures on the routed layout (`runs/risks.rst`).
 
 ## Tools
 
