@@ -77,7 +77,7 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.hash
 	$(call layout_stage,pdn,floorplan)
 
 $(FLOW_DIR)/scan.hash: $(FLOW_DIR)/pdn.odb FORCE
-	$(call stamp,$(FLOW_DIR)/pdn.odb flow/scan.tcl,)
+	$(call stamp,$(FLOW_DIR)/pdn.odb flow/scan.tcl flow/stitch.tcl,)
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
 	$(call layout_stage,scan,pdn)
 
@@ -110,7 +110,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 # Repair on the routed block's own extraction; where nothing misses, the
 # routed database goes on unchanged. Its report is eco_changes.txt.
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),)
+	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/eco_sizes.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),)
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call layout_stage,eco,route)
 

@@ -72,6 +72,8 @@ export CLOCK_MAX_SKEW = 0.15
 export CLOCK_GATE_BIN = 0.05
 export CLOCK_PAD_TOLERANCE = 0.02
 export CLOCK_MACRO_ALLOWANCE = 0.06
+# slew at a register's clock pin at ss, for sign-off's 150 ps at tt
+export CLOCK_SINK_SLEW = 0.22
 export CLOCK_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2
 export CLOCK_PAD_TRIM = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_1 \
     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \

@@ -38,22 +38,25 @@ proc clock_root {net} {
     }
 }
 
-# A first stage of a synchronizer samples a port or a flop of another domain
+# A first stage of a synchronizer samples a port or a flop of another
+# domain, through any buffers that repair put in between
 proc first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set source [$iterm getInst]
-        set clock_pin [$source findITerm CLK]
-        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [clock_root [$clock_pin getNet]] ne $domain} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
             return 1
         }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[regexp {__(clk)?(buf|bufbuf|inv|dlygate4sd\d|dlymetal6s\ds)_\d+$} [[$source getMaster] getName]]} {
+            set net [[$source findITerm A] getNet]
+            continue
+        }
+        set clock_pin [$source findITerm CLK]
+        return [expr {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [clock_root [$clock_pin getNet]] ne $domain}]
     }
     return 0
 }

@@ -128,8 +128,9 @@ proc pad_tap {tap target} {
 }
 
 # The cell of one instance, from a list, that brings the latest sink closest
-# to the target without passing it. Passing it would make this tap the
-# latest of its clock, and every other tap would be padded after it.
+# to the target without passing it, and keeps the slew at the sinks within
+# CLOCK_SINK_SLEW. Passing the target would make this tap the latest of its
+# clock, and every other tap would be padded after it.
 proc trim {inst masters target sinks} {
     set ceiling [expr {$target + $::env(CLOCK_PAD_TOLERANCE)}]
     set best {}
@@ -137,7 +138,11 @@ proc trim {inst masters target sinks} {
         $inst swapMaster [[ord::get_db] findMaster $master]
         {*}$::tap_estimate
         set late [latest $sinks]
+        set slew [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin slew_max }]]
         set score [expr {$late > $ceiling ? 1000.0 + $late : abs($target - $late)}]
+        if {$slew > $::env(CLOCK_SINK_SLEW)} {
+            set score [expr {2000.0 + $slew}]
+        }
         if {![llength $best] || $score < [lindex $best 0]} {
             set best [list $score $master]
         }
