@@ -66,9 +66,11 @@ proc write_report {before after status} {
     close $report
 }
 
-# Nothing to repair: the routed database goes on as it is. The copies take
-# the time of now, because make compares it with the stamp's.
-if {![needs_repair $before_figures]} {
+# Nothing to repair and nothing sized by hand: the routed database goes on
+# as it is. The copies take the time of now, because make compares it with
+# the stamp's.
+source flow/eco_sizes.tcl
+if {![needs_repair $before_figures] && ![llength $eco_sizes]} {
     foreach suffix {odb def v} {
         file copy -force $flow_dir/route.$suffix $flow_dir/eco.$suffix
         file mtime $flow_dir/eco.$suffix [clock seconds]
@@ -94,6 +96,18 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Hand sizes first, so that repair sees them
+foreach {name master} $eco_sizes {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
+        error "ECO: cannot size $name to $master"
+    }
+    puts "ECO: $name from [[$inst getMaster] getName] to $master, by hand"
+    $inst setDoNotTouch false
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch true
+}
 
 # Slew, capacitance and fanout, the scan nets included
 unset_dont_touch [get_cells scan_enable_tree_*]
