@@ -1,0 +1,195 @@
+clk_core insertion at the slow corner
+=====================================
+
+The layout of commit cf8083e met every clock target but one: clk_core
+insertion at ss was 3.507 ns against 3.5 ns on sign-off's parasitics, at a
+register of decoder 0. This record breaks the clock paths down by stage,
+names the cause, and follows the runs that removed it.
+
+Where the delay goes
+--------------------
+
+The trunk report now ends with a table of the latest and the earliest sink
+of every region, split by the kind of cell that ends each stage. On the
+layout of cf8083e, with sign-off's ss parasitics (5% derates, pessimism
+removed), it reads:
+
+::
+
+    clock     region     sink      pin buffer  root trunk  gate   driver  trunk and tap  padding  leaf gate  leaf levels  levels  arrival
+    --------  ---------  --------  ----------  ----------  -----  ------  -------------  -------  ---------  -----------  ------  -------
+    clk_core  decoder 0  latest    0.318       0.011       0.605  0.621   0.642          0.000    0.000      1.310        4       3.507
+    clk_core  decoder 0  earliest  0.288       0.010       0.548  0.562   0.700          0.000    0.000      0.851        3       2.958
+    clk_core  decoder 1  latest    0.318       0.011       0.517  0.582   0.256          1.811    0.000      0.000        0       3.495
+    clk_core  decoder 1  earliest  0.288       0.010       0.468  0.429   0.350          0.643    0.000      0.828        3       3.017
+    clk_core  output     latest    0.318       0.011       0.503  0.460   0.441          0.000    0.553      1.188        3       3.474
+    clk_core  output     earliest  0.288       0.010       0.455  0.416   0.423          0.000    0.472      0.930        3       2.994
+    clk_core  parser     latest    0.318       0.011       0.447  0.575   0.959          1.165    0.000      0.000        0       3.474
+    clk_core  parser     earliest  0.288       0.010       0.404  0.520   0.829          0.000    0.000      1.009        3       3.060
+    clk_core  ungated    latest    0.318       0.000       0.000  0.592   0.254          1.454    0.544      0.321        1       3.484
+    clk_core  ungated    earliest  0.288       0.000       0.000  0.520   0.263          1.431    0.305      0.231        1       3.038
+    clk_rx    all        latest    0.000       0.000       0.000  0.381   0.306          0.000    0.530      1.170        3       2.387
+    clk_rx    all        earliest  0.000       0.000       0.000  0.345   0.307          0.000    0.432      0.897        3       1.981
+    clk_mem   all        latest    0.000       0.000       0.000  0.354   0.543          0.000    0.000      1.016        2       1.913
+    clk_mem   all        earliest  0.000       0.000       0.000  0.320   0.491          0.000    0.000      0.875        2       1.686
+    clk_cfg   all        latest    0.000       0.000       0.000  0.294   0.267          0.000    0.488      0.653        2       1.702
+    clk_cfg   all        earliest  0.000       0.000       0.000  0.266   0.267          0.000    0.399      0.557        2       1.488
+
+A padded path puts its trunk wire into the first delay cell's stage, so for
+those rows the padding column holds the trunk as well. The memory clock
+pins are sinks with no leaf levels.
+
+Every region ends within 35 ps of the latest sink, because each tap is
+padded up to the latest sink of its clock. Padding can only follow that sink,
+so the taps that carry no padding set the figure. There were seven:
+decoder 0's taps 0 to 2, the parser's tap and the three taps of the output
+region's leaf clock gates (the AXI beat FIFO entries).
+
+The latest of them, decoder 0's tap 0, has a leaf tree of four levels
+(1.310 ns), where the other taps of 947 registers have two or three (0.84 to
+1.09 ns). Its registers span 1,058 x 985 um, against 250 to 580 um for the
+other decoder taps, because the split by count left two registers near the
+parser strip (x below 200 um) and a block at x 800 um in the part. The tree
+builder spans the whole box, and the level it adds costs every sink of the
+tap. The parser's tap has the same fault in a milder form: two clusters
+1,549 um apart, three levels, 1.197 ns.
+
+The output region's leaf gates come next at 3.474 ns. Each AXI beat FIFO
+entry has a clock gate under a tap, and a three-level tree of 144 registers
+below the gate (0.553 ns in the gate, 1.188 ns below it).
+
+The padding itself was a second cause. ``trim`` chose the tap driver whose
+result came closest to the target, from above as well as from below. The
+drivers' sizes are coarse steps (buf_16, clkbuf_16, clkbuf_8, clkbuf_4,
+clkbuf_2), so a tap that needed 0.18 ns more got a driver that added 0.27 ns
+and came out 0.10 ns past the target. That tap then became the latest, and
+the routed layout kept what the global route had overshot.
+
+Tries
+-----
+
+Each try ran from the placement (or the floorplan, where the gates moved)
+to global route. The figure is the latest clk_core sink after padding on
+the global routes (``groute_taps.txt``), which read 3.477 ns for the layout
+of cf8083e.
+
+.. list-table:: clk_core at global route, ss (ns)
+   :header-rows: 1
+
+   * - change
+     - latest sink
+     - setup slack
+   * - layout of cf8083e
+     - 3.477
+     - 0.633
+   * - stray registers (over 450 um from their part's median) on taps of their own
+     - 3.522
+     - 0.518
+   * - the same at 600 um
+     - 3.484
+     - 0.375
+   * - the tree builder's sink clustering in the leaf trees (30 sinks, 100 um)
+     - 3.504 (at the tree)
+     -
+   * - sink clustering (20 sinks, 50 um)
+     - 3.548 (at the tree)
+     -
+   * - clkbuf_16 drivers beside the gates
+     - 3.690
+     - 0.238
+   * - gate cluster in the middle of the core
+     - 3.479
+     - 0.344
+   * - both of these
+     - 3.449
+     - 0.428
+   * - padding that never passes the target
+     - 3.493
+     - 0.311
+   * - padding that never passes, clkbuf_16 drivers
+     - 3.794
+     - 0.512
+   * - padding that never passes, clkbuf_16 drivers, gates in the middle
+     - 3.386
+     - 0.239
+
+Strays on taps of their own gave each region up to 15 taps, and the extra
+drivers loaded the gates, so the gates' delay grew by more than the leaf
+trees saved. Sink clustering made the leaf trees deeper, not shallower. A
+clkbuf_16 driver has half the input load of buf_16, which speeds the gate,
+but it drives a long trunk more weakly: with the gates just north of the
+clock gap, the parser's trunks of 1,900 um made its tap the latest. In the
+middle of the core, at the centroid of clk_core's registers, the trunks are
+short enough for clkbuf_16, and the gates' clock pins move from 0.33 to
+0.45 ns. The last row was taken.
+
+The routed layout of that row (commit 42c91f4) read 3.495 ns on the flow's
+extraction. The latest sinks were now memory clock pins, which came out 0.09
+to 0.14 ns later than on the global route, against 0.04 ns for register
+taps, because the last wire into a memory pin winds round the macro's pins.
+Memory taps are now padded 0.06 ns (the difference of the two means) short
+of the target at global route (``CLOCK_MACRO_ALLOWANCE``).
+
+Sign-off's view
+---------------
+
+A first release run on the layout of commit 6b1b2dc (a clean clone, commit
+bff48bb) failed two checks that the flow does not see:
+
+::
+
+    FAIL  crossings    8 of 9 items passed
+            fail reset/rst_core_n: rst_core_n to u_flag_core_in_rx.samples[0]: stage 1 of 2
+            (u_flag_core_in_rx.samples[0]) must feed one flip-flop of its own clock and
+            nothing else, and feeds scan_out[5], u_flag_core_in_rx.samples[1]
+    FAIL  clocks       26 of 28 items passed
+            fail slew/func/tt_025C_1v80: 170.6 ps (at most 150), u_stream_fifo.ready_q$_DFF_PN0_/CLK;
+            29 of 13090 pins over
+
+The scan stitch keeps a synchronizer's first stage off the end of a chain,
+but it looked only at the flop's direct driver, and repair had put a buffer
+between the core's reset flag and ``u_flag_core_in_rx.samples[0]``. It now
+follows buffers back to the real driver. The clock slew came from the
+padding's driver sizing, which had chosen a weak driver for the 29
+registers of the ``clk_rx`` reset tap. ``trim`` now refuses any driver that
+leaves a register's clock pin slower than ``CLOCK_SINK_SLEW`` (0.22 ns at
+ss, for sign-off's 150 ps at tt).
+
+On sign-off's parasitics, clk_core skew also came to 0.605 ns against
+0.6 ns, although the flow's extraction gave 0.562 ns. Sign-off's extraction
+reads the AXI beat FIFO's leaf trees about 0.07 ns later, and those are the
+latest sinks (3.451 ns). The earliest were four taps that global route had
+left 0.2 ns early, because no delay cell fitted the gap without passing the
+target. The ECO stage now takes a list of hand sizes (``flow/eco_sizes.tcl``),
+and gives those four taps a clkbuf_8 driver in place of clkbuf_16. On the
+parasitics of the unchanged layout that brings skew to 0.527 ns.
+
+Result
+------
+
+The layout of commit 6b1b2dc, on the flow's extraction (the flow reads
+about 0.04 ns later than sign-off):
+
+::
+
+    clock     region     sink      pin buffer  root trunk  gate   driver  trunk and tap  padding  leaf gate  leaf levels  levels  arrival
+    --------  ---------  --------  ----------  ----------  -----  ------  -------------  -------  ---------  -----------  ------  -------
+    clk_core  decoder 0  latest    0.417       0.033       0.520  0.678   0.910          0.857    0.000      0.000        0       3.416
+    clk_core  decoder 0  earliest  0.378       0.030       0.471  0.578   0.606          0.000    0.000      0.833        3       2.895
+    clk_core  decoder 1  latest    0.417       0.033       0.531  0.754   0.184          1.496    0.000      0.000        0       3.416
+    clk_core  decoder 1  earliest  0.378       0.030       0.481  0.433   0.182          1.448    0.000      0.000        0       2.951
+    clk_core  output     latest    0.417       0.033       0.496  0.605   0.224          1.619    0.000      0.000        0       3.395
+    clk_core  output     earliest  0.378       0.030       0.449  0.547   0.566          0.000    0.000      0.926        3       2.896
+    clk_core  parser     latest    0.417       0.033       0.421  0.594   0.696          0.000    0.000      1.272        4       3.433
+    clk_core  parser     earliest  0.378       0.030       0.381  0.537   0.181          1.528    0.000      0.000        0       3.034
+    clk_core  ungated    latest    0.417       0.000       0.000  0.672   0.317          1.631    0.366      0.000        0       3.403
+    clk_core  ungated    earliest  0.378       0.000       0.000  0.613   0.365          0.734    0.569      0.285        1       2.943
+    clk_rx    all        latest    0.000       0.000       0.000  0.390   0.301          0.000    0.539      1.179        3       2.409
+    clk_rx    all        earliest  0.000       0.000       0.000  0.385   0.292          0.000    0.430      0.929        3       2.036
+    clk_mem   all        latest    0.000       0.000       0.000  0.407   0.497          0.000    0.000      0.737        2       1.641
+    clk_mem   all        earliest  0.000       0.000       0.000  0.368   0.450          0.000    0.000      0.639        2       1.457
+    clk_cfg   all        latest    0.000       0.000       0.000  0.334   0.317          0.800    0.000      0.318        1       1.769
+    clk_cfg   all        earliest  0.000       0.000       0.000  0.302   0.247          0.000    0.383      0.568        2       1.499
+
+    ss      clk_core  gate decoder 0 clock pin         0.450                                  1.0
+    ss      clk_core  all sinks                 11353  2.895          3.433        0.498      3.5 / 0.6
