@@ -8,8 +8,8 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-The figures below are those of the layout of commit cf8083e, which passed
-the sign-off command. Each table names the run that made it. The clock,
+The figures below are those of the layout of commit 6211e88, the layout
+of release 1.0 (``runs/release_1.0.rst``). Each table names the run that made it. The clock,
 port and pin tables come from ``make risks`` on that layout with
 sign-off's parasitics (run record "The known risks, measured on the
 signed-off layout"). It writes the clock and port tables exactly as they
@@ -20,7 +20,7 @@ Pins
 
 Signals use met1 to met4. Met5 carries only the supply.
 
-.. list-table:: Pin placement (``make risks``, layout of commit cf8083e)
+.. list-table:: Pin placement (``make risks``, layout of commit 6211e88)
    :header-rows: 1
 
    * - ports
@@ -84,7 +84,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks``, layout of commit cf8083e)
+.. list-table:: Clock insertion in ns (``make risks``, layout of commit 6211e88)
    :header-rows: 1
 
    * - clock
@@ -94,29 +94,30 @@ and the latest late arrival. The display engine should be balanced to the
      - ff earliest / mean / latest
    * - ``clk_core``
      - 12.698
-     - 2.959 / 3.211 / 3.507
-     - 1.640 / 1.778 / 1.956
-     - 1.083 / 1.176 / 1.302
+     - 2.809 / 3.105 / 3.452
+     - 1.562 / 1.726 / 1.917
+     - 1.035 / 1.145 / 1.269
    * - ``clk_rx``
      - 20.0
-     - 1.981 / 2.188 / 2.389
-     - 1.077 / 1.199 / 1.305
-     - 0.710 / 0.795 / 0.876
+     - 2.103 / 2.279 / 2.467
+     - 1.149 / 1.248 / 1.341
+     - 0.761 / 0.826 / 0.892
    * - ``clk_mem``
      - 16.0
-     - 1.686 / 1.799 / 1.913
-     - 0.945 / 1.010 / 1.075
-     - 0.625 / 0.669 / 0.713
+     - 1.441 / 1.531 / 1.628
+     - 0.812 / 0.868 / 0.921
+     - 0.541 / 0.583 / 0.624
    * - ``clk_cfg``
      - 40.0
-     - 1.489 / 1.587 / 1.702
-     - 0.803 / 0.866 / 0.925
-     - 0.533 / 0.574 / 0.616
+     - 1.524 / 1.631 / 1.753
+     - 0.822 / 0.889 / 0.955
+     - 0.543 / 0.589 / 0.635
 
-The latest ``clk_core`` arrival at ss is 7 ps over the specification's
-3.5 ns, at a sink of decoder 0. This miss is open in ``signoff/pending``
-(trunk report on the same layout). The memories' clock pins count in these
-rows, and their timing view is typical only.
+The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns.
+Its skew over all sinks, 0.605 ns on sign-off's parasitics against 0.6 ns,
+is open in ``signoff/pending`` (trunk report on the same layout). The
+memories' clock pins count in these rows, and their timing view is typical
+only.
 
 Port budgets
 ------------
@@ -125,7 +126,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit cf8083e)
+.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit 6211e88)
    :header-rows: 1
 
    * - ports
@@ -139,49 +140,49 @@ slack is the worst of each group in mode func.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 2.540
-     - 1.285
-     - 0.374
+     - 4.042
+     - 1.279
+     - 0.366
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.333
-     - 3.321
-     - 1.147
+     - 6.381
+     - 3.286
+     - 1.129
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 1.319
-     - 1.588
-     - 0.445
+     - 0.754
+     - 1.238
+     - 0.416
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 3.521
-     - 2.640
-     - 0.911
+     - 3.897
+     - 2.310
+     - 0.810
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 16.117
-     - 0.647
-     - 0.189
+     - 14.581
+     - 0.722
+     - 0.217
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 20.676
-     - 0.772
-     - 0.184
+     - 20.741
+     - 0.738
+     - 0.183
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 3.698
+     - 4.000
      - not timed
      - not timed
 
@@ -242,7 +243,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report, layout of commit cf8083e; ``make check-scan``)
+.. list-table:: Scan chains (the flow's stitching report, layout of commit 6211e88; ``make check-scan``)
    :header-rows: 1
 
    * - chains
@@ -268,7 +269,7 @@ simulated.
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (layout of commit cf8083e)
+.. list-table:: Power at tt (layout of commit 6211e88)
    :header-rows: 1
 
    * - case

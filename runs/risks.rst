@@ -1,6 +1,60 @@
 The known risks, measured on the signed-off layout
 ==================================================
 
+The released layout
+-------------------
+
+On the layout of commit 6211e88, with the parasitics of sign-off's run on
+it, ``make risks`` gives the figures below (whole report in
+``runs/excerpts/risks.txt``). The regional gates now sit in the middle of
+the core and see their clock at 0.412 ns (early, ss) instead of 0.297 ns,
+so each enable gives up 2.69 to 2.97 ns, about 0.3 ns less than before.
+
+.. list-table:: Risks at ss, before and after the clock tree's rework (ns)
+   :header-rows: 1
+
+   * - figure
+     - layout of cf8083e
+     - layout of 6211e88
+   * - output gate enable, worst slack
+     - 1.207
+     - 2.833
+   * - decoder 0 gate enable
+     - 2.218
+     - 3.864
+   * - decoder 1 gate enable
+     - 3.067
+     - 3.827
+   * - parser gate enable
+     - 3.536
+     - 2.818
+   * - given up by the leaf launch
+     - 3.05 to 3.14
+     - 2.69 to 2.97
+   * - into the reconstruction loop registers
+     - 0.914
+     - 0.557
+   * - loop registers to loop registers
+     - 1.190
+     - 0.994
+   * - history select into the lanes
+     - 3.825
+     - 3.988
+   * - line-store half-cycle reads (estimate, typical-only view)
+     - 3.943
+     - 3.940
+   * - met2 / met3 use, colour history of decoder 0 (%)
+     - 94.1 / 94.4
+     - 93.0 / 94.6
+   * - met2 / met3 use, whole core (%)
+     - 61.3 / 59.0
+     - 61.1 / 58.5
+
+The worst enable path of every gate still starts at the core's reset
+synchronizer. The rest of this record describes the first run, on the
+layout of cf8083e.
+
+
 The requirements name four risks: the regional gate enables, which launch
 at the leaves and lose most of the clock tree's delay before any logic; the
 reconstruction loop with the history select; the half-cycle line-store
@@ -24,7 +78,7 @@ gave the same report), on the layout of commit cf8083e, the build of the
 It takes about 45 s on two cores: one layout-tool session for each of ss,
 tt and ff on the routed DEF and sign-off's SPEF of that corner, in mode
 func, and one on the global-route database. The whole report is in
-``runs/excerpts/risks.txt``. The run also writes the clock insertion and
+``runs/excerpts/risks_cf8083e.txt``. The run also writes the clock insertion and
 port tables of the integration notes as reStructuredText
 (``integration_tables.rst``), and the tables in the notes are that file
 unchanged.

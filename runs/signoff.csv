@@ -5,16 +5,16 @@ dscd,bench_idle_start_ns,3803.3
 dscd,bench_mpixel_s,271.8
 dscd,bench_workload_end_ns,310340
 dscd,bench_workload_start_ns,159642
-dscd,cell_area_um2,861191
+dscd,cell_area_um2,861212
 dscd,core_area_um2,7.11624e+06
 dscd,die_area_um2,7.23102e+06
 dscd,excepted_endpoints,1788
 dscd,exceptions,20
-dscd,hold_slack_ns,0.166636
+dscd,hold_slack_ns,0.172774
 dscd,max_delays_ns,22.698
 dscd,period_ns,12.698
-dscd,power_mw,191.971
-dscd,setup_slack_ns,0.42226
+dscd,power_mw,191.915
+dscd,setup_slack_ns,0.419863
 dscd,synth_cells,56519
 dscd,timed_endpoints,69685
-dscd,wire_length_um,3.7372e+06
+dscd,wire_length_um,3.73737e+06
