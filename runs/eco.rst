@@ -201,8 +201,8 @@ Weaknesses and what was not checked
   and 100% of the slew limit start no repair, though a repair, once
   started, works to the 10% margin.
 * The stage repairs timing and electrical misses only. It applies no
-  netlist change from RTL (no patch in ``eco/``), and has no list of hand
-  edits.
+  netlist change from RTL (no patch in ``eco/``). Hand sizes can be listed
+  in ``flow/eco_sizes.tcl``; the list is empty in the release.
 * Its timing is the flow's extraction. On the layout of cf8083e that agrees
   with sign-off to 0.28 ns of setup and 0.008 ns of hold at the worst path
   (flow +0.634 / +0.175 ns, sign-off +0.914 / +0.167 ns).
@@ -210,3 +210,36 @@ Weaknesses and what was not checked
   make, since its scratch folder has no earlier stages. DRC, LVS and the
   sign-off antenna check were not run on it, only the stage's own router,
   antenna and wiring checks (all zero).
+
+On the release layout
+---------------------
+
+On the routed layout of commit 6211e88 the stage found two pins over the
+slew limit on its own extraction (slow corner) and repaired them. Once a
+repair starts, the stage runs the whole sequence, so hold repair added
+buffers as well, although no end was under the hold margin:
+
+::
+
+    status repaired
+    hold_slack_slow               0.654      0.674
+    hold_slack_fast               0.176      0.176
+    slew_violations                   2          0
+    router_violations                 -          0
+    antenna_violations                -          0
+    cells_added 500
+    cells_resized 68
+    cells_moved 4
+    nets_rerouted 838
+
+Of the 500 cells added, 451 are ``clkbuf_1`` and 41 ``buf_1`` from the hold
+repair. They cost area and power (cell area 861,210 um2 against 861,190 before
+the stage) and no timing target. That the hold repair runs when only the
+electrical limits fail is a weakness of the stage. ``make equivalence-eco``
+proved the stage's netlist on this layout equal to the RTL (exit 0).
+
+A list of hand sizes was also tried on this layout: four early clock taps
+got a clkbuf_8 driver to bring clk_core skew on sign-off's parasitics under
+0.6 ns. Routed again, those taps came out 0.3 to 0.4 ns later, and clk_core
+insertion rose to 3.534 ns, so the list was emptied again
+(``runs/clock_insertion.rst``).

@@ -20,3 +20,9 @@ trunk-drivers-4,full RTL,sign-off,0.914,0.000,0.167,0,,880128,runs/closing_signo
 make-signoff,full RTL,sign-off,0.914,0.000,0.167,0,0,880128,runs/closing_signoff.rst
 eco-routed,full RTL,ECO,0.634,0.000,0.175,0,0,,runs/eco.rst
 eco-planted,full RTL,ECO,0.142,0.000,0.175,0,0,,runs/eco.rst
+tap-strays-450,full RTL,global route,0.518,0.000,0.150,0,,,runs/clock_insertion.rst
+gates-middle-clkbuf16-drivers,full RTL,global route,0.428,0.000,0.150,0,,,runs/clock_insertion.rst
+padding-not-past-target,full RTL,global route,0.239,0.000,0.150,0,,,runs/clock_insertion.rst
+macro-allowance,full RTL,sign-off,0.422,0.000,0.167,0,,861190,runs/clock_insertion.rst
+eco-hand-sizes,full RTL,routing,0.284,0.000,0.176,0,,,runs/clock_insertion.rst
+release-1.0,full RTL,sign-off,0.420,0.000,0.173,0,,861210,runs/release_1.0.rst
