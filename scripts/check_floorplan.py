@@ -334,19 +334,33 @@ def check_pins(placed, config):
 def check_gates(placed, cells, config, core):
     dbu = placed["dbu"]
     middle_x = (core[0] + core[2]) / 2
+    height = float(config["GATE_CLUSTER_HEIGHT"]) * dbu
     south_top = max(location[1] + cells[MACRO]["size"][1] * dbu
                     for name, (master, location) in placed["components"].items()
                     if master == MACRO and role(name)[0] == "line_store_1")
+    north_bottom = min(location[1]
+                       for name, (master, location) in placed["components"].items()
+                       if master == MACRO and role(name)[0] == "line_store_0")
+    place = config["GATE_CLUSTER_PLACE"]
+    if place == "gap":
+        bottom, top, where = south_top, south_top + height, "north of the clock gap"
+    elif place == "middle":
+        # the cluster is centred between the two line-store rows, to a row
+        centre = (south_top + north_bottom) / 2
+        row = 2.72 * dbu
+        bottom, top, where = centre - height / 2 - row, centre + height / 2 + row, "half-way between the line stores"
+    else:
+        fail(f"GATE_CLUSTER_PLACE is {place}, neither gap nor middle")
+        return
     gates = {name: location for name, (master, location) in placed["components"].items()
              if re.match(r"u_clock_control\..*u_gate_\w+\.u_cell$", name)}
     if len(gates) < 3:
         fail(f"{len(gates)} regional clock gates found")
     for name, (x, y, _) in gates.items():
-        inside = (abs(x - middle_x) <= float(config["GATE_CLUSTER_WIDTH"]) * dbu / 2
-                  and south_top <= y <= south_top + float(config["GATE_CLUSTER_HEIGHT"]) * dbu)
+        inside = abs(x - middle_x) <= float(config["GATE_CLUSTER_WIDTH"]) * dbu / 2 and bottom <= y <= top
         if not inside:
-            fail(f"regional gate {name} at ({x / dbu:.0f}, {y / dbu:.0f}) um is outside the cluster north of the clock gap")
-    print(f"{len(gates)} regional clock gates north of the clock gap")
+            fail(f"regional gate {name} at ({x / dbu:.0f}, {y / dbu:.0f}) um is outside the cluster {where}")
+    print(f"{len(gates)} regional clock gates in the cluster {where}")
 
 
 def check_layers(config):
