@@ -167,29 +167,80 @@ parasitics of the unchanged layout that brings skew to 0.527 ns.
 Result
 ------
 
-The layout of commit 6b1b2dc, on the flow's extraction (the flow reads
-about 0.04 ns later than sign-off):
+The release layout (commit 6211e88: the gates in the middle, clkbuf_16
+drivers, padding that never passes its target, the memories' allowance, the
+scan and slew fixes, and no hand sizes), on sign-off's extraction of it:
 
 ::
 
     clock     region     sink      pin buffer  root trunk  gate   driver  trunk and tap  padding  leaf gate  leaf levels  levels  arrival
     --------  ---------  --------  ----------  ----------  -----  ------  -------------  -------  ---------  -----------  ------  -------
-    clk_core  decoder 0  latest    0.417       0.033       0.520  0.678   0.910          0.857    0.000      0.000        0       3.416
-    clk_core  decoder 0  earliest  0.378       0.030       0.471  0.578   0.606          0.000    0.000      0.833        3       2.895
-    clk_core  decoder 1  latest    0.417       0.033       0.531  0.754   0.184          1.496    0.000      0.000        0       3.416
-    clk_core  decoder 1  earliest  0.378       0.030       0.481  0.433   0.182          1.448    0.000      0.000        0       2.951
-    clk_core  output     latest    0.417       0.033       0.496  0.605   0.224          1.619    0.000      0.000        0       3.395
-    clk_core  output     earliest  0.378       0.030       0.449  0.547   0.566          0.000    0.000      0.926        3       2.896
-    clk_core  parser     latest    0.417       0.033       0.421  0.594   0.696          0.000    0.000      1.272        4       3.433
-    clk_core  parser     earliest  0.378       0.030       0.381  0.537   0.181          1.528    0.000      0.000        0       3.034
-    clk_core  ungated    latest    0.417       0.000       0.000  0.672   0.317          1.631    0.366      0.000        0       3.403
-    clk_core  ungated    earliest  0.378       0.000       0.000  0.613   0.365          0.734    0.569      0.285        1       2.943
-    clk_rx    all        latest    0.000       0.000       0.000  0.390   0.301          0.000    0.539      1.179        3       2.409
-    clk_rx    all        earliest  0.000       0.000       0.000  0.385   0.292          0.000    0.430      0.929        3       2.036
-    clk_mem   all        latest    0.000       0.000       0.000  0.407   0.497          0.000    0.000      0.737        2       1.641
-    clk_mem   all        earliest  0.000       0.000       0.000  0.368   0.450          0.000    0.000      0.639        2       1.457
-    clk_cfg   all        latest    0.000       0.000       0.000  0.334   0.317          0.800    0.000      0.318        1       1.769
-    clk_cfg   all        earliest  0.000       0.000       0.000  0.302   0.247          0.000    0.383      0.568        2       1.499
+    clk_core  decoder 0  latest    0.397       0.058       0.519  0.644   0.267          1.492    0.000      0.000        0       3.377
+    clk_core  decoder 0  earliest  0.359       0.053       0.470  0.535   0.583          0.000    0.000      0.822        3       2.822
+    clk_core  decoder 1  latest    0.397       0.059       0.528  0.631   0.260          1.535    0.000      0.000        0       3.409
+    clk_core  decoder 1  earliest  0.359       0.053       0.478  0.505   0.606          0.000    0.000      0.931        3       2.932
+    clk_core  output     latest    0.397       0.059       0.495  0.492   0.349          0.000    0.438      1.221        3       3.451
+    clk_core  output     earliest  0.359       0.053       0.448  0.499   0.552          0.000    0.000      0.926        3       2.837
+    clk_core  parser     latest    0.397       0.058       0.422  0.526   0.727          0.000    0.000      1.309        4       3.439
+    clk_core  parser     earliest  0.359       0.053       0.382  0.476   0.174          1.540    0.000      0.000        0       2.983
+    clk_core  ungated    latest    0.397       0.000       0.000  0.712   0.218          0.985    0.436      0.651        2       3.400
+    clk_core  ungated    earliest  0.359       0.000       0.000  0.622   0.424          0.000    0.000      1.404        5       2.809
+    clk_rx    all        latest    0.000       0.000       0.000  0.391   0.303          0.000    0.573      1.199        3       2.466
+    clk_rx    all        earliest  0.000       0.000       0.000  0.372   0.329          1.402    0.000      0.000        0       2.103
+    clk_mem   all        latest    0.000       0.000       0.000  0.385   0.492          0.000    0.000      0.751        2       1.627
+    clk_mem   all        earliest  0.000       0.000       0.000  0.348   0.445          0.000    0.000      0.648        2       1.441
+    clk_cfg   all        latest    0.000       0.000       0.000  0.336   0.274          0.000    0.503      0.640        2       1.753
+    clk_cfg   all        earliest  0.000       0.000       0.000  0.304   0.248          0.000    0.417      0.554        2       1.523
 
-    ss      clk_core  gate decoder 0 clock pin         0.450                                  1.0
-    ss      clk_core  all sinks                 11353  2.895          3.433        0.498      3.5 / 0.6
+.. list-table:: Trunk report at ss on sign-off's parasitics (ns)
+   :header-rows: 1
+
+   * - figure
+     - layout of cf8083e
+     - release layout
+     - target
+   * - clk_core insertion
+     - 3.507
+     - 3.451
+     - 3.5
+   * - clk_core skew
+     - 0.507
+     - 0.605
+     - 0.6
+   * - regional gates' clock pins
+     - 0.329
+     - 0.455
+     - 1.0
+   * - clk_rx / clk_mem / clk_cfg insertion
+     - 2.387 / 1.913 / 1.702
+     - 2.466 / 1.627 / 1.753
+     - 3.0
+   * - clk_rx / clk_mem / clk_cfg skew
+     - 0.388 / 0.141 / 0.185
+     - 0.363 / 0.103 / 0.193
+     - 0.5
+
+Insertion now meets the specification's 3.5 ns, but not the 3.45 ns that
+was aimed for to cover the difference between the flow's extraction and
+sign-off's: that difference turned out not to be a fixed offset. On the
+release layout the flow's extraction gives 3.465 ns and skew 0.587 ns, and
+sign-off's 3.451 ns and 0.605 ns, because sign-off reads the beat FIFO's
+leaf trees about 0.07 ns later and most others earlier. Skew misses its
+0.6 ns by 5 ps and stands in ``signoff/pending``. Three changes were made
+for it (the cluster and drivers, the padding rule with the memories'
+allowance, and the ECO's hand sizes), and the last was taken back. What
+limits it is the padding's step: the smallest delay cell, or a driver one
+size down, moves a tap by 0.2 to 0.4 ns, so taps that need less stay early.
+A finer set of tap drivers (buf_12, buf_8) in ``CLOCK_TAP_DRIVERS`` is the
+next thing to try; it was not run.
+
+The enable paths into the regional gates, which the gates' new place could
+have moved, gained: the worst is now 2.818 ns at ss against 1.207 ns before
+(``runs/risks.rst``).
+
+Not checked
+-----------
+
+The estimate on unchanged parasitics that suggested the ECO's hand sizes
+(0.06 ns later) was wrong by a factor of five; why was not traced. Shift
+mode was not balanced for separately.
