@@ -285,20 +285,20 @@ Power and supply
      - 0.16
      - ``make check-power``
    * - workload, as sign-off computes it
-     - 83.5
-     - 110.4
-     - sign-off ``power`` (193.9 mW in all)
+     - 81.8
+     - 110.1
+     - sign-off ``power`` (191.9 mW in all)
 
 Idle standard-cell power is 4.1% of full load. The memories' figures rest
 on their typical-only view and are estimates. The two runs give them 39.3
-and 110.4 mW, and the difference has not been traced, so the chip's supply
+and 110.1 mW, and the difference has not been traced, so the chip's supply
 should allow for the larger.
 
 The grid has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um),
 both at a 120 um pitch, and joins each memory's met4 ring. It is fed
 through the block pins, which are the met5 straps themselves, 21 for
 ``VPWR`` and 24 for ``VGND``. Sign-off's static IR drop, with 8 mW for
-each active memory, is 2.98 mV on ``VPWR`` and 3.07 mV on ``VGND``, 0.17%
+each active memory, is 2.97 mV on ``VPWR`` and 3.06 mV on ``VGND``, 0.17%
 of 1.8 V on each rail (sign-off ``ir``, an estimate because of the
 memories' view). The 3% allowed on each rail is shared between the levels,
 so this leaves about 2.8% for the chip's grid down to these straps.

@@ -17,68 +17,76 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-The RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
-bench runs, on the RTL and on both netlists from random starts. The block is
-routed to GDS, and **the sign-off command's verdict is SIGNOFF PASS**: all 29
-checks that apply pass in modes func and shift at ss, tt and ff
-(`runs/closing_signoff.rst`, excerpt in `runs/excerpts/closing_signoff.txt`).
-That run came from `make signoff` in a clean clone: the clone built synthesis
-and the layout at commit cf8083e, and was then fast-forwarded to commit
-22f4c7b, which changed only run records (`runs/signoff.csv` and the run
-record); `make signoff` there found every stage current and ran the
-sign-off command and the project's own checks.
+Release 1.0 is the layout of commit 6211e88 (`runs/release_1.0.rst`). The
+RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
+bench runs, on the RTL and on both netlists from random starts. The clock
+tree was reworked for clk_core insertion (`runs/clock_insertion.rst`): the
+regional gates moved to the middle of the core, and insertion at ss is now
+3.451 ns against 3.5 ns on sign-off's parasitics.
 
-One project target is missed and stands open in `signoff/pending`: clk_core
-insertion at ss is 3.507 ns against 3.5 ns, at the latest sink of decoder 0
-(trunk report on sign-off's parasitics). `make signoff` therefore ends with
-the trunk report as its one failed step. The other project checks pass: scan
-shift through all eight chains, the four-state run, the power ratio, and the
-other clock targets.
+The release run of the sign-off command on this layout, from a clean clone,
+had passed every check that it had finished (all but DRC and the faults)
+when this was written; `runs/release_1.0.rst` gives its state. The
+project's own checks follow it.
+
+One project target stays open in `signoff/pending`: clk_core skew at ss is
+0.605 ns against 0.6 ns on sign-off's parasitics, so `make signoff` ends with
+the trunk report as a failed step and the block is not signed off. Three
+changes were made for it, and the last (an ECO of four tap drivers) was
+taken back; the record says what limits it.
 
 Known weaknesses:
 
-- Four mutants of the sign-off draw survive (sign-off `mutants` passes with
-  them). The one in `color_history` is proved equivalent
-  (`tests/proofs/history_shift.sh`). A wake-up term in `clock_control` and
-  two terms of the line-window logic have neither a test that kills them
-  nor a finished proof (`runs/mutants.rst`).
+- clk_core skew at ss is 5 ps over its target (above).
+- Three mutants of the sign-off draw survive (sign-off `mutants` passes with
+  them): a wake-up term in `clock_control` and two terms of the line-window
+  logic have neither a test that kills them nor a finished proof. A fourth,
+  in `color_history`, is proved equivalent (`tests/proofs/history_shift.sh`,
+  `runs/mutants.rst`).
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
-- `scripts/check_floorplan.py` holds the routed DEF as well as the placed one
-  (`make check-floorplan-final`), but it does not check that no wire crosses
-  a macro, judges utilization on the floorplan DEF alone, and takes a
-  buffer's polarity from its output pin's name (Y inverts), as the kit names
-  them. Its routed form has run on the layout of commit cf8083e, not yet
-  within a whole `make signoff` (`runs/own_check_faults.rst`).
-- clk_core insertion at ss misses its 3.5 ns target by 7 ps on this layout;
-  none of the trunk settings tried met it (`runs/closing_signoff.rst`).
+- The ECO stage runs its whole repair once any miss starts it, so on the
+  release layout two slew misses brought 500 hold buffers as well
+  (`runs/eco.rst`).
+- The wake-up count has never seen a write into a stopped decoder on the
+  unpatched design (the clock always returns first), so the 0-cycle figure
+  does not show the margin left (`runs/bench_wakeup.rst`).
+- The timing models do not hold the reset pins' 10 ns budget, which ignores
+  clock latency (`runs/views.rst`).
+- `scripts/check_floorplan.py` does not check that no wire crosses a macro,
+  judges utilization on the floorplan DEF alone, and takes a buffer's
+  polarity from its output pin's name (Y inverts), as the kit names them
+  (`runs/own_check_faults.rst`).
 
 ## Targets and results
 
-Figures come from the sign-off run of `make signoff` described above (layout
-of commit cf8083e) unless the row names another run.
+Figures come from the release layout (commit 6211e88): slack, power and
+the other sign-off figures from the sign-off run in a clean clone
+(`runs/release_1.0.rst`), clock figures from the trunk report on sign-off's
+parasitics, unless the row names another run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | sustained decode rate, 2560-wide source at 2 x 2 | 241.5 Mpixel/s or more | 271.8 Mpixel/s | bench `+test=workload` |
-| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +0.914 / +4.105 / +4.927 ns, hold +0.645 / +0.286 / +0.167 ns; shift setup +8.527 / +10.600 / +11.519 ns, hold +0.645 / +0.286 / +0.167 ns | sign-off `slack` |
-| decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist (the clock returns one cycle ahead of the write) | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.329 ns (ss), 0.140 ns (ff) | `make trunk-report` |
-| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | **3.507 ns (ss, open)**, 1.302 ns (ff) | `make trunk-report` |
-| clk_core skew | 0.6 ns or less | 0.507 ns (ss), 0.206 ns (ff) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.387 / 1.913 / 1.702 ns (ss) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.388 / 0.141 / 0.185 ns (ss) | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 4.1% (3.59 of 87.9 mW, estimate) | `make check-power` |
-| static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (3.07 mV, estimate) | sign-off `ir` |
-| signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan` |
-| starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan` |
-| DRC, LVS, antennas | clean | clean: DRC 0 markers, LVS match, 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
+| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +0.420 / +3.584 / +4.717 ns, hold +0.586 / +0.313 / +0.173 ns; shift setup +8.510 / +10.603 / +11.518 ns, hold +0.586 / +0.315 / +0.173 ns | sign-off `slack` |
+| decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist of cf8083e (the clock returns one cycle ahead of the write) | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.455 ns (ss), 0.200 ns (ff) | `make trunk-report` |
+| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | 3.451 ns (ss), 1.269 ns (ff) | `make trunk-report` |
+| clk_core skew | 0.6 ns or less | **0.605 ns (ss, open)**, 0.218 ns (ff) | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.466 / 1.627 / 1.753 ns (ss) | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.363 / 0.103 / 0.193 ns (ss) | `make trunk-report` |
+| idle standard-cell power against full load | 15% or less | run in progress | `make check-power` |
+| static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (2.97 mV on VPWR, 3.06 mV on VGND, estimate) | sign-off `ir` |
+| signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan-final` |
+| starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan`, sign-off `goals` |
+| DRC, LVS, antennas | clean | LVS match, 0 antenna nets; DRC run in progress | sign-off `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
-| power at the workload | recorded | 193.9 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
+| power at the workload | recorded | 191.9 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
 | cells | about 36,000 planned, 72,000 at most | 56,519 synthesized | sign-off `size` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | sign-off `coverage`, `mutants` |
-| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains; no unknown control output in 2,195 checks | `make check-scan`, `make check-xprop` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 18 of 20) | sign-off `coverage`, `mutants` |
+| scan shift through every chain, four-state outputs after reset | pass | run in progress | `make check-scan`, `make check-xprop` |
+| hand-off views against the flat block | 50 ps per port | run in progress | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
