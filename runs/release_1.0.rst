@@ -21,8 +21,15 @@ The run was still going when this record was first written. Of the sign-off
 command's checks, every one that had finished passed: lock, rebuilt,
 design, size, bench, structure, coverage, antenna, crossings, equiv, grid,
 macros, gatesim, placement, mutants, electrical, slack, parasitics, power,
-corners, routing, exceptions, clocks, constrained, sdc, ir, rtl and lvs
-(frozen not applicable). DRC and the faults had not finished.
+corners, routing, exceptions, clocks, constrained, sdc, ir, rtl, lvs, drc
+and goals (frozen and levels not applicable). The faults had not finished.
+
+The project's own checks, run in the same clone while the faults ran
+(``CHECKS_DIR=build/checks_early``): the trunk report missed clk_core skew at
+ss (0.605 ns against 0.6) and met every other target; the routed floorplan
+check, the view checks (worst model difference 4.6 ps at ss, 2.6 ps at tt,
+1.9 ps at ff, over 884 port checks each), the scan shift (8 of 8 chains,
+13,090 flops) and the four-state run (2,195 checks, none unknown) passed.
 
 Slack
 -----
@@ -72,7 +79,7 @@ Views
 
 ``make views`` built these from the layout; the LEF, the timing models and
 the SDC are committed under ``views/`` and sign-off's ``rebuilt`` check found
-them equal to the ones just built.
+them equal to the ones just built (6 of 6 items).
 
 .. list-table:: Hand-off views
    :header-rows: 1

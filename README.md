@@ -25,8 +25,8 @@ regional gates moved to the middle of the core, and insertion at ss is now
 3.451 ns against 3.5 ns on sign-off's parasitics.
 
 The release run of the sign-off command on this layout, from a clean clone,
-had passed every check that it had finished (all but DRC and the faults)
-when this was written; `runs/release_1.0.rst` gives its state. The
+had passed every check that it had finished (all but the faults) when this
+was written; `runs/release_1.0.rst` gives its state. The
 project's own checks follow it.
 
 One project target stays open in `signoff/pending`: clk_core skew at ss is
@@ -80,13 +80,13 @@ parasitics, unless the row names another run.
 | static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (2.97 mV on VPWR, 3.06 mV on VGND, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan-final` |
 | starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan`, sign-off `goals` |
-| DRC, LVS, antennas | clean | LVS match, 0 antenna nets; DRC run in progress | sign-off `drc`, `lvs`, `antenna` |
+| DRC, LVS, antennas | clean | clean: DRC 3 of 3 decks, LVS match, 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
 | power at the workload | recorded | 191.9 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
 | cells | about 36,000 planned, 72,000 at most | 56,519 synthesized | sign-off `size` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 18 of 20) | sign-off `coverage`, `mutants` |
-| scan shift through every chain, four-state outputs after reset | pass | run in progress | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | run in progress | `make check-views` |
+| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,090 flops); no unknown control output in 2,195 checks | `make check-scan`, `make check-xprop` |
+| hand-off views against the flat block | 50 ps per port | worst 4.6 ps (ss), 2.6 ps (tt), 1.9 ps (ff) over 884 port checks each; LEF pins and netlist ports equal | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
