@@ -214,7 +214,7 @@ def main():
         corner_rows, corner_figures = analyse(corner, dumps[corner])
         rows += corner_rows
         figures += corner_figures
-    stages = budget_table(read_tree(dumps["slow"])[0], CORNERS["slow"])
+    stages = budget_table(read_tree(dumps["slow"])[0], CORNERS["slow"]) if "slow" in dumps else []
 
     header = ("corner", "clock", "region or pin", "sinks", "earliest (ns)", "latest (ns)", "skew (ns)", "target", "")
     table = [header] + [row[:8] + ("" if row[8] else "MISS",) for row in rows]
@@ -225,13 +225,14 @@ def main():
     lines.append("")
     for key, value, limit in figures:
         lines.append(f"{key}  {value:.3f} ns against {limit}{'' if value <= limit else '  MISS'}")
-    lines.append("")
-    lines.append("Clock path by stage, latest and earliest sink of each region (ns)")
-    widths = [max(len(str(row[column])) for row in stages) for column in range(len(stages[0]))]
-    for index, row in enumerate(stages):
-        lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
-        if index == 0:
-            lines.append("  ".join("-" * width for width in widths))
+    if stages:
+        lines.append("")
+        lines.append("Clock path by stage, latest and earliest sink of each region (ns)")
+        widths = [max(len(str(row[column])) for row in stages) for column in range(len(stages[0]))]
+        for index, row in enumerate(stages):
+            lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+            if index == 0:
+                lines.append("  ".join("-" * width for width in widths))
     lines.append("")
     lines.append(f"trunk report: {'PASS' if not misses else f'{len(misses)} targets missed'}")
     text = "\n".join(lines) + "\n"
