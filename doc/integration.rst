@@ -277,11 +277,11 @@ Power and supply
      - memories (mW, estimate)
      - run
    * - full load, the workload run
-     - 87.9
+     - 86.7
      - 39.3
      - ``make check-power``
    * - idle, no slice bound and the stream quiet
-     - 3.59
+     - 3.46
      - 0.16
      - ``make check-power``
    * - workload, as sign-off computes it
@@ -289,7 +289,7 @@ Power and supply
      - 110.1
      - sign-off ``power`` (191.9 mW in all)
 
-Idle standard-cell power is 4.1% of full load. The memories' figures rest
+Idle standard-cell power is 4.0% of full load. The memories' figures rest
 on their typical-only view and are estimates. The two runs give them 39.3
 and 110.1 mW, and the difference has not been traced, so the chip's supply
 should allow for the larger.

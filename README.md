@@ -76,7 +76,7 @@ parasitics, unless the row names another run.
 | clk_core skew | 0.6 ns or less | **0.605 ns (ss, open)**, 0.218 ns (ff) | `make trunk-report` |
 | clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.466 / 1.627 / 1.753 ns (ss) | `make trunk-report` |
 | clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.363 / 0.103 / 0.193 ns (ss) | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | run in progress | `make check-power` |
+| idle standard-cell power against full load | 15% or less | 4.0% (3.46 of 86.7 mW, estimate) | `make check-power` (clean copy of the faults check, release run) |
 | static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (2.97 mV on VPWR, 3.06 mV on VGND, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan-final` |
 | starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan`, sign-off `goals` |
