@@ -174,11 +174,12 @@ says = "targets missed"
 needs = ["build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib", "build/signoff/dscd/parasitics/ff_n40C_1v95.spef"]
 
 # The netlist simulation is built anew for the changed netlist (about 15
-# minutes) before both runs
+# minutes) before both runs. With the gates always on, the bench's idle run
+# fails on its own gate-edge check before the ratio is computed.
 [[fault]]
 name = "regional_gates_always_on"
 build = "python3 tests/faults/gates_always_on.py"
 command = "make check-power"
-says = "POWER FAIL: idle_power_ratio_pct"
+says = "POWER FAIL"
 needs = ["build/flow/final.v", "build/flow/final.def", "build/flow/final_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 release = true
