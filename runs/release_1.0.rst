@@ -17,12 +17,36 @@ ran the sign-off command, and was fast-forwarded to commit 7310ce5 (the
 floorplan check's new cluster rule, ``scripts/check_floorplan.py`` only)
 before the project's own checks ran.
 
-The run was still going when this record was first written. Of the sign-off
-command's checks, every one that had finished passed: lock, rebuilt,
-design, size, bench, structure, coverage, antenna, crossings, equiv, grid,
-macros, gatesim, placement, mutants, electrical, slack, parasitics, power,
-corners, routing, exceptions, clocks, constrained, sdc, ir, rtl, lvs, drc
-and goals (frozen and levels not applicable). The faults had not finished.
+Verdict: SIGNOFF FAIL, 31 checks passed, frozen and levels not applicable,
+and ``faults`` failed on 7 of 9 items:
+
+::
+
+    FAIL  faults       7 of 9 items passed, 4182 s
+            error weak_trunk_drivers: the command fails without the fault:
+              make[2]: *** [Makefile:236: trunk-report] Error 1
+            fail regional_gates_always_on: the command exited with 2 and did not
+              print 'POWER FAIL: idle_power_ratio_pct'
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL dscd (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+
+The trunk report crashed when asked for the fast corner alone, since its
+new table by stage read the slow corner unconditionally (fixed in 37a7e5f).
+With that fixed, the trunk fault (decoder 0's drivers as buf_1) no longer
+raised skew at ff past 0.6 ns, so it now puts delay cells in place of
+decoder 0's trunk and tap drivers (skew 0.612 ns at ff). The power fault
+was caught, but by the bench's idle-edge check, whose message differs from
+the one expected; the expected message is now the check's ``POWER FAIL``.
+``signoff run --only faults`` in the same clone after those fixes passed 8
+of 8 items (507 s); the release-only power fault is not run without
+``--release`` and was not rerun. No whole release run followed the fixes.
+
+Every other check of the run passed: lock 2, rebuilt 6, design 14, size 2,
+bench 18, structure 7, grid 7, coverage 3, antenna 1, crossings 9, equiv 6,
+macros 7, gatesim 24, placement 4, mutants 2, parasitics 3, electrical 19,
+slack 42, corners 12, power 6, routing 6, exceptions 3, clocks 28,
+constrained 19, sdc 23, ir 2, rtl 6, lvs 10, drc 3, goals 3 and record 21
+items.
 
 The project's own checks, run in the same clone while the faults ran
 (``CHECKS_DIR=build/checks_early``): the trunk report missed clk_core skew at
@@ -30,6 +54,10 @@ ss (0.605 ns against 0.6) and met every other target; the routed floorplan
 check, the view checks (worst model difference 4.6 ps at ss, 2.6 ps at tt,
 1.9 ps at ff, over 884 port checks each), the scan shift (8 of 8 chains,
 13,090 flops) and the four-state run (2,195 checks, none unknown) passed.
+The power ratio is taken from the faults check's clean copy of
+``make check-power`` in the release run: idle 4.0% of full load (3.46 of
+86.7 mW, estimate). ``make signoff``'s own sequence of project checks was
+still running when this record was written.
 
 Slack
 -----

@@ -24,10 +24,17 @@ tree was reworked for clk_core insertion (`runs/clock_insertion.rst`): the
 regional gates moved to the middle of the core, and insertion at ss is now
 3.451 ns against 3.5 ns on sign-off's parasitics.
 
-The release run of the sign-off command on this layout, from a clean clone,
-had passed every check that it had finished (all but the faults) when this
-was written; `runs/release_1.0.rst` gives its state. The
-project's own checks follow it.
+The release run of the sign-off command on this layout, from a clean clone
+beside the checkout (`make signoff SIGNOFF_FLAGS=--release`), ended **SIGNOFF
+FAIL**: 31 checks passed (lock and rebuilt among them), frozen and levels
+were not applicable, and only `faults` failed, on two of its nine items.
+The trunk fault's clean copy stopped on a bug in the trunk report with one
+corner (fixed in 37a7e5f), and the power fault was caught by the bench's own
+idle check, which printed another message than the one expected. After the
+fix and a stronger trunk fault, `signoff run --only faults` in the same clone
+passed 8 of 8 (the release-only power fault is not run there, and its
+expected message was corrected without a rerun). A whole release run after
+those fixes was not made, so the block is not signed off.
 
 One project target stays open in `signoff/pending`: clk_core skew at ss is
 0.605 ns against 0.6 ns on sign-off's parasitics, so `make signoff` ends with
