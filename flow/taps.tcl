@@ -113,7 +113,7 @@ proc pad_tap {tap target} {
             insert_buffer -buffer_cell $master -load_pins [get_pins "[$driver getName]/A"] -location $place \
                 -buffer_name [$driver getName]_pad -net_name [$driver getName]_pad_out
             {*}$::tap_estimate
-            if {[latest $sinks] > $target + $tolerance} {
+            if {[latest $sinks] > $target} {
                 remove_pad $driver
                 {*}$::tap_estimate
                 break
@@ -132,14 +132,13 @@ proc pad_tap {tap target} {
 # CLOCK_SINK_SLEW. Passing the target would make this tap the latest of its
 # clock, and every other tap would be padded after it.
 proc trim {inst masters target sinks} {
-    set ceiling [expr {$target + $::env(CLOCK_PAD_TOLERANCE)}]
     set best {}
     foreach master [concat [[$inst getMaster] getName] $masters] {
         $inst swapMaster [[ord::get_db] findMaster $master]
         {*}$::tap_estimate
         set late [latest $sinks]
         set slew [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin slew_max }]]
-        set score [expr {$late > $ceiling ? 1000.0 + $late : abs($target - $late)}]
+        set score [expr {$late > $target ? 1000.0 + $late : $target - $late}]
         if {$slew > $::env(CLOCK_SINK_SLEW)} {
             set score [expr {2000.0 + $slew}]
         }
