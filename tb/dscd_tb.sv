@@ -1831,7 +1831,8 @@ module dscd_tb;
   endtask
 
   // Line stores and colour histories, then the cases again with the
-  // decoders swapped, under stream gaps and long stalls
+  // decoders swapped, under stream gaps and long stalls, and last narrow
+  // lines under write stalls
   task automatic test_lines();
     count_bursts = 1'b1;
     u_memory.check_bursts = 1'b1;
@@ -1848,6 +1849,18 @@ module dscd_tb;
     u_memory.long_stall_percent = 2;
     run_case("lines", 1'b0, 1'b0);
     swap_decoders = 1'b0;
+
+    // The last group of a narrow line often parses a cycle late, when its
+    // funnel waits for the segment's last word. A refused output then holds
+    // it in the second stage while the next line starts, and the next line
+    // must not read its line-store word before it is written.
+    u_memory.w_stall_percent = 90;
+    u_memory.long_stall_percent = 8;
+    u_memory.b_delay_max = 40;
+    run_case("narrow", 1'b0, 1'b0);
+    u_memory.w_stall_percent = 0;
+    u_memory.long_stall_percent = 0;
+    u_memory.b_delay_max = 0;
   endtask
 
   initial begin

@@ -430,6 +430,33 @@ def case_widths():
     return write_case(case, {})
 
 
+def tail_noise_picture(width, height, seed):
+    """A flat colour with noise in the last two groups of every line."""
+    rng = np.random.default_rng(seed)
+    result = np.zeros((height, width, 3), dtype=np.uint8)
+    result[:] = rng.integers(0, 256, 3)
+    result[:, width - 6:] = rng.integers(0, 256, (height, 6, 3))
+    return result
+
+
+def case_narrow():
+    case = Case("narrow")
+    sources = (2, 9)
+    for decoder, source in enumerate(sources):
+        case.bind(decoder, source, 0)
+    for index, widths in enumerate(((18, 21), (21, 18))):
+        if index:
+            case.pause()
+        lists = []
+        for decoder, width in enumerate(widths):
+            config = Slice(width, 32, 63, 0, 2, 2, 0x00A00000 + 0x10000 * (2 * index + decoder), 0x100)
+            case.configure(decoder, config)
+            rgb = tail_noise_picture(width, 32, 100 + 2 * index + decoder)
+            lists.append((encode(rgb, config, 0, sources[decoder]), sources[decoder]))
+        add_interleaved(case, *lists)
+    return write_case(case, {})
+
+
 def exact_rgb(components):
     """The RGB pixel whose YCoCg-R components are exactly these, or None."""
     rgb = model.ycocg_to_rgb(np.array(components))
@@ -544,7 +571,8 @@ def main():
         return
 
     summary = []
-    for build in (case_workload, case_small, case_rebind, case_malformed, case_lines, case_widths, case_history):
+    for build in (case_workload, case_small, case_rebind, case_malformed, case_lines, case_widths, case_history,
+                  case_narrow):
         block = build()
         verify_case(CASES / build.__name__[5:])
         summary.append(f"{build.__name__[5:]:10s} pixels {block.pixels:6d}  bytes {len(block.writes):6d}  "
