@@ -13,6 +13,7 @@ module window_pop_check (
   input logic [10:0] position,
   input logic [10:0] width,
   input logic        pop,
+  input logic        to_head,
   input logic        needs_reads,
   input logic        started,
   input logic [10:0] read_position,
@@ -46,8 +47,10 @@ module window_pop_check (
 
   always_comb begin
     if (rst_n) begin
-      // The mutant differs only here: a pop with one group held and one arriving
+      // A pop with one group held and one arriving is the only case in which
+      // an arriving group goes to the head while another is held
       no_pop_onto_arrival : assert (!(pop && data_valid && count == 3'd1));
+      head_only_when_empty : assert (to_head == (data_valid && count == 3'd0));
 
       // Groups held are those read and not yet parsed, plus those parsed and not yet popped
       held_groups : assert (4'(count) + in_flight <= 4'd7 && 4'(count) == 4'(credit) + pending);
@@ -85,6 +88,7 @@ bind slice_decoder window_pop_check u_window_pop_check (
   .position      (position),
   .width         (width),
   .pop           (u_line_window.pop),
+  .to_head       (u_line_window.to_head),
   .needs_reads   (u_line_window.needs_reads),
   .started       (u_line_window.started),
   .read_position (u_line_window.read_position),
