@@ -3,15 +3,11 @@ Surviving mutants
 
 The sign-off ``mutants`` check draws 30 mutants over the whole RTL and 20
 more in control logic, with its default seed, and runs the twelve bench runs
-of ``design.json`` against each. Four of the draw survive. The check passes
-with them, since the bars are 85% and 70%, but every survivor was looked at
-again here. The RTL and the draw were left alone, and a mutant counts as
-answered only by a test that kills it or by a proof that no input tells it
-apart from the design.
-
-Each survivor was first reproduced in a scratch copy of ``rtl/`` under
-``build/`` with the stuck-at written into the source, and the bench runs
-(``lines``, ``axi_backpressure``, ``reset_all``) passed on it.
+of ``design.json`` against each. Four of the draw survived on this branch.
+The check passed with them, since the bars are 85% and 70%, but every
+survivor was looked at again. The RTL and the draw were left alone, and a
+mutant counts as answered only by a test that kills it or by a proof that no
+input tells it apart from the design.
 
 .. list-table::
    :header-rows: 1
@@ -25,26 +21,28 @@ Each survivor was first reproduced in a scratch copy of ``rtl/`` under
        ``shifted[30]`` tied low
      - that term selects ``entry[30]`` and ``entry_valid[30]``, which are
        also the defaults of ``shifted[30]`` and ``shifted_valid[30]``
-     - proved equivalent
-   * - 22 (all)
-     - ``clock_control.sv`` line 101, decoder 0: the wake-up measurement
-       never starts
-     - no rate-buffer write finds the decoder's enable low, so ``WAKE``
-       reads 0 with or without the mutant
-     - survivor, no proof
-   * - 14 (all)
-     - ``line_window.sv`` line 109, decoder 1: an arriving group never
-       goes straight to the head register on a pop
-     - needs a pop with one group held and one arriving, which the read
-       pipeline's timing rules out
-     - survivor, proof undecided
+     - proved equivalent (``tests/proofs/history_shift.sh``)
    * - 97 (control)
      - ``slice_decoder.sv`` line 356, decoder 0: line-store reads may
        start while the previous line's last group is still in the second
        stage
-     - needs the last group of a line parsed two or more cycles after the
-       group before it, with the output refused at that moment
-     - survivor, not reached
+     - reached by narrow lines with long last groups under write stalls
+     - killed by the bench run ``lines`` (case ``narrow``)
+   * - 14 (all)
+     - ``line_window.sv`` line 109, decoder 1: an arriving group never
+       goes straight to the head register on a pop
+     - a pop never meets an arriving group with exactly one group held
+     - proved equivalent (``tests/proofs/window_pop.sh``)
+   * - 22 (all)
+     - ``clock_control.sv`` line 101, decoder 0: the wake-up count is not
+       loaded when a measurement starts
+     - no rate-buffer write ever finds the decoder's clock enable low
+     - proved equivalent (``tests/proofs/wake_write.sh``)
+
+The three proofs are run by hand and are not part of ``make ci``. Each
+script exits 0 only on a finished proof, so a time-out or an undecided
+engine fails it. Each also takes ``--variant``, which changes the logic the
+proof rests on, and then fails.
 
 Mutant 98
 ---------
@@ -63,85 +61,190 @@ from any state::
 The same script with ``c = 1`` in place of ``c = 0`` fails, with 27
 unproven cells, so the proof does see a change in that logic.
 
-Mutant 22
----------
-
-The chunk parser pushes a chunk's descriptor before its first payload word,
-and the decoder's ``busy`` covers a line from its start until the demux
-retires it, which waits until the whole chunk is written. Between the push
-and the retirement either ``desc_valid`` or ``busy`` holds the decoder's
-enable high, so ``rb_write_enable && !decoder_enable`` never occurs, the
-measurement never starts and ``WAKE`` stays 0. The bench already checks
-that ``WAKE`` reads 0 after the workload, idle, rebind and malformed runs,
-and the mutant gives the same 0. This argument spans the parser, the demux
-and the decoder behind two gated clocks. No proof tool was run on it, and
-the sign-off's own proof on the whole block did not finish in its minute,
-so the mutant stays a survivor.
-
-Mutant 14
----------
-
-The mutant differs only when a pop meets an arriving group with exactly one
-group held. A group is parsed no earlier than one cycle after its read
-lands and popped two cycles after that, while the reads of a line issue on
-consecutive cycles unless the window is full, so the next group has always
-landed before the held one is popped. We ran a PDR proof (SymbiYosys with
-ABC) of "never a pop with one group held and one arriving" on ``slice_decoder`` with the VLC
-units, reconstruction, history, rate control, inverse transform and the
-SRAMs cut out and their outputs left free (scratch harness under
-``build/``). It was still undecided when its 20-minute limit stopped it, so
-it proves nothing, and the mutant stays a survivor.
-
 Mutant 97
 ---------
 
 The mutant lets the next line's reads start while the previous line's last
-group waits in the second pipeline stage with the stages on either side
-empty. If that group is held there by a refused output long enough, its
-line-store word is read before it is written, and the next line is
-predicted from stale pixels. In normal decoding the stage behind it cannot
-be empty, because the VLC units only report ready with 51 bits in hand or
-their segment complete, and a narrow line's chunk is in the funnels before
-its first group is parsed.
+group waits in the second stage with the stages on either side empty. If a
+refused output holds it there for a few cycles, the next line reads that
+group's line-store word before it is written, and its last group is
+predicted from stale pixels.
 
-We tried a focused run of narrow slices (3 to 21 pixels, targets up to 63
-bits per group) with write stalls, long stalls and stream gaps up to 97%,
-with a scratch monitor on the distinguishing state. In about 60 scratch
-runs the state was never reached, and the last group of a line was always
-parsed in the cycle after the group before it. With the VLC units cut out
-and left free, a bounded model check reaches the state in six cycles, so
-no proof is possible on that cut either. The run was not added to the bench
-because it kills nothing, and the mutant stays a survivor.
+An earlier search ran narrow slices with stream gaps up to 97% and never
+reached this state. We put a scratch monitor on a copy of the RTL under
+``build/`` and saw why. With a starved stream the decoder waits for its own
+chunk, so the last group is often late, but the next descriptor is never
+there yet. In 20 cases of a last group held alone in the second stage,
+every one had no descriptor waiting, and the next line could not start. The
+next line only starts early when the stream is ahead of a refused output,
+so that the rate buffer holds whole chunks. The last group is then late only
+when its funnel still has the segment's last word in its lane FIFO (the
+funnel takes a word only at 64 bits or fewer), and the group before it
+leaves fewer than 51 bits.
 
-Sign-off run
-------------
+The new case ``narrow`` makes such lines. Its slices are 18 and 21 pixels
+wide, 32 lines each, a flat colour with noise in the last two groups, with
+a target of 63 bits per group and initial qp 0. Rate control then keeps qp
+low, and the last two groups take 70 to 136 bits. The bench run
+``lines`` now ends with this case under write stalls (90% of cycles, long
+stalls 8%, write responses delayed up to 40 cycles, stream without gaps).
 
-``signoff run signoff/dscd.toml --only mutants -j 4 --out build/so_mutants``
-on the RTL of this branch, with the bench unchanged, took 544 s:
+With these settings the monitor saw the distinguishing state 2 to 13 times
+per pass. A scratch copy of the RTL with the mutant and without the RTL's
+own read-ahead assertion (the check drops assertions from its mutants)
+failed in 24 of 24 seeds, and the unchanged RTL passed in 24 of 24. The bench
+built on the check's own mutated netlist gives, for the run
+``+test=lines +seed=12``::
+
+    +signoff_mutant=97   ERROR frame buffer at 321697.8 ns: narrow: byte 00a00a15 is 31, expected 49
+                         (6 errors, BENCH FAIL)
+    no mutant            BENCH PASS
+
+The run ``lines`` grew from 218 to 322 us of simulated time. Sign-off's
+``bench`` check passes 18 of 18 items in 31 s.
+
+Mutant 14
+---------
+
+The head register takes an arriving group directly when no group is held,
+or when the one group held is popped in the same cycle. The mutant drops the
+second case, so it differs from the design only when a pop meets an
+arriving group with exactly one group held. That cannot happen, because
+the reads of a line issue on consecutive cycles unless the window is full,
+and a group is popped at least three cycles after its own word lands. A
+read held back by a full window lands while at least three groups are still
+held.
+
+``tests/proofs/window_pop.sh`` proves this by k-induction (SymbiYosys,
+smtbmc with Yices, depth 16) on ``slice_decoder``. The VLC units, rate
+control, reconstruction, history, output stage and line stores are cut out,
+so their outputs, the output stage's ``hold`` among them, take any value in
+any cycle. The reset is free after the first cycle. The demultiplexer, the
+line sequencing, the stage valids and the line window stay as written. A
+checker bound into the decoder asserts that ``to_head`` equals the mutant's
+term (``data_valid`` with no group held) in every cycle, with these
+invariants:
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
-     - caught
-     - proved equivalent by the check
-     - set aside
-     - survivors
-     - result
-   * - all (30)
-     - 28 (93.3%)
-     - 2
-     - 1
-     - 14, 22
-     - pass, bar 85%
-   * - control (20)
-     - 18 (90%)
-     - 0
-     - 0
-     - 97, 98
-     - pass, bar 70%
+   * - invariant
+     - statement
+   * - held groups
+     - groups held = groups read and not parsed (``credit``) + parsed
+       groups in the first two stages of a line that needs reads, and
+       held plus in-flight reads are at most 7
+   * - read ahead
+     - in a line that needs reads, ``read_position`` = ``position`` +
+       3 x (``credit`` + reads in flight), and ``read_position`` < width + 3
+   * - quiet between lines
+     - no credit and no read in flight once a line is parsed, before its
+       reads start, and in a line without reads
+   * - line sequencing
+     - width at most 1,280, parsing only inside a line and below its width,
+       the demultiplexer drains only a parsed line
 
-The figures are the same as in the sign-off of the layout of commit
-cf8083e. The check's own proofs of 14, 22, 97 and 98 are still undecided
-within its minute, so it lists all four as survivors. Mutant 98 is
-answered by the proof above. Mutants 14, 22 and 97 stay open.
+The earlier PDR attempt on a similar cut without invariants was still
+undecided after 20 minutes. With the invariants the proof takes about 2 s::
+
+    summary: engine_0 (smtbmc yices) returned pass for basecase
+    summary: engine_0 (smtbmc yices) returned pass for induction
+    summary: successful proof by k-induction.
+
+With ``--variant`` the window issues one read at a time. The base case then
+finds a trace from reset in which a pop meets an arriving group at step 16.
+
+Mutant 22
+---------
+
+The mutant differs only in a cycle in which the parser writes decoder 0's
+rate buffer while that decoder's clock enable is low. We looked for an
+input sequence that gives one and found none. The parser pushes a chunk's
+descriptor before its first word. The decoder takes the descriptor only to start a line, its ``busy`` register
+covers every cycle in which the line is active, and the demultiplexer
+retires the line only when the whole chunk has been written. So from the
+push to the last write either ``desc_valid`` or ``busy`` holds the enable
+high. Rebinding applies at the next header, and a reconfiguration, a
+malformed or cut packet, a receiver reset (the parser fills the rest of the
+chunk) and a core reset (which clears both sides) do not break this.
+
+``tests/proofs/wake_write.sh`` proves it on the whole block by k-induction
+(multiclock, depth 12 steps of the free clock, about 130 s). Kept are the parser,
+decoder 0's line control and demultiplexer, and the clock control with the
+regional gates, whose cell model is a latch open while ``clk_core`` is low.
+``clk_core`` itself is free. Cut out, with outputs free in every cycle,
+are the stream FIFO (so any beats, well formed or not), the register file
+(so any binding and configuration at any time), the reset synchronizers
+(so any reset of any domain), the scaler, writer and AXI master, decoder
+1's outputs to the parser, decoder 0's datapath and every SRAM. The scan
+enable is left free as well, so the result also holds in shift mode. The
+assertion is sampled at every rising edge of ``clk_core`` out of reset, with
+these invariants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - invariant
+     - statement
+   * - write pointer
+     - ``rb_write_pointer`` = issue pointer - the write in flight, at most
+       4 descriptors queued
+   * - header check
+     - in ``CHECK`` the held word is the header, and ``check_total`` and
+       ``check_oversize`` are its own
+   * - write states
+     - a write in flight only in ``PAYLOAD`` or ``FILL`` for decoder 0, or
+       in ``HEADER`` or ``DISCARD`` right after the last word
+   * - open chunk
+     - while a chunk is written or its last write is in flight, it ends at
+       the issue pointer plus the words left, has at most 480 words and more
+       than those left, and is the last descriptor queued or, with none
+       queued, the decoder's active line
+   * - decoder
+     - an active line keeps ``busy`` high and the demultiplexer active
+
+With ``--variant`` the decoder's enable leaves out ``desc_valid``. The base
+case then finds a trace from reset in which the chunk's first write meets
+the stopped decoder at step 11.
+
+So ``WAKE`` reads 0 on this design in every case, and the bench's
+``WAKE-UP`` lines (the clock back one cycle ahead of every first write)
+agree with the proof.
+
+Sign-off runs
+-------------
+
+``signoff run signoff/dscd.toml --only mutants -j 4 --out build/so_mutants``
+on the branch before and after the new case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all (30) caught
+     - survivors
+     - control (20) caught
+     - survivors
+     - time
+   * - before
+     - 28 (93.3%), 2 proved equivalent, 1 set aside
+     - 14, 22
+     - 18 (90%)
+     - 97, 98
+     - 337 s
+   * - after
+     - 28 (93.3%), 2 proved equivalent, 1 set aside
+     - 14, 22
+     - 19 (95%)
+     - 98
+     - 318 s
+
+Mutant 97 is caught by ``test=lines,seed=12``. The check's own proofs of
+14, 22 and 98 stop after about a minute undecided, so it still lists them
+as survivors. They are answered by the three proof scripts above, which the
+check does not run.
+
+With the new case, sign-off's ``design`` and ``coverage`` checks pass (lines
+97.6%, branches 96.0%). Its ``gatesim`` check was not run, because this
+checkout has no synthesized or routed netlist, so the run ``lines`` with the
+case ``narrow`` has been seen on the RTL only.

@@ -19,7 +19,8 @@ conformance with VESA's own reference model is untested.
 
 Release 1.0 is the layout of commit 6211e88 (`runs/release_1.0.rst`). The
 RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
-bench runs, on the RTL and on both netlists from random starts. The clock
+bench runs, on the RTL and on both netlists from random starts. The netlist
+runs predate the case `narrow`, with which the run `lines` now ends. The clock
 tree was reworked for clk_core insertion (`runs/clock_insertion.rst`): the
 regional gates moved to the middle of the core, and insertion at ss is now
 3.451 ns against 3.5 ns on sign-off's parasitics.
@@ -45,20 +46,23 @@ taken back; the record says what limits it.
 Known weaknesses:
 
 - clk_core skew at ss is 5 ps over its target (above).
-- Three mutants of the sign-off draw survive (sign-off `mutants` passes with
-  them): a wake-up term in `clock_control` and two terms of the line-window
-  logic have neither a test that kills them nor a finished proof. A fourth,
-  in `color_history`, is proved equivalent (`tests/proofs/history_shift.sh`,
-  `runs/mutants.rst`).
+- Sign-off `mutants` passes but still lists three survivors, because its own
+  proofs stop undecided after a minute: a wake-up term in `clock_control`,
+  the head bypass of the line window and a term in `color_history`. Each is
+  proved equivalent by a script in `tests/proofs/` (`runs/mutants.rst`),
+  which is run by hand and not by CI. The fourth survivor of the draw, in
+  the line-window start, is now killed by the bench run `lines`.
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
 - The ECO stage runs its whole repair once any miss starts it, so on the
   release layout two slew misses brought 500 hold buffers as well
   (`runs/eco.rst`).
-- The wake-up count has never seen a write into a stopped decoder on the
-  unpatched design (the clock always returns first), so the 0-cycle figure
-  does not show the margin left (`runs/bench_wakeup.rst`).
+- The wake-up count never starts on this design. A proof shows that no
+  rate-buffer write finds decoder 0's clock enable low
+  (`tests/proofs/wake_write.sh`; decoder 1 is built the same way but was not
+  proved), so the 0-cycle figure does not show the margin left
+  (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
 - The timing models do not hold the reset pins' 10 ns budget, which ignores
   clock latency (`runs/views.rst`).
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
@@ -91,7 +95,7 @@ parasitics, unless the row names another run.
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
 | power at the workload | recorded | 191.9 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
 | cells | about 36,000 planned, 72,000 at most | 56,519 synthesized | sign-off `size` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 18 of 20) | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 18 of 20; 19 of 20 on the RTL since the case `narrow`, `runs/mutants.rst`) | sign-off `coverage`, `mutants` |
 | scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,090 flops); no unknown control output in 2,195 checks | `make check-scan`, `make check-xprop` |
 | hand-off views against the flat block | 50 ps per port | worst 4.6 ps (ss), 2.6 ps (tt), 1.9 ps (ff) over 884 port checks each; LEF pins and netlist ports equal | `make check-views` |
 
