@@ -72,15 +72,15 @@ predicted from stale pixels.
 
 An earlier search ran narrow slices with stream gaps up to 97% and never
 reached this state. We put a scratch monitor on a copy of the RTL under
-``build/`` and saw why. With a starved stream the decoder waits for its own
-chunk, so the last group is often late, but the next descriptor is never
-there yet. In 20 cases of a last group held alone in the second stage,
-every one had no descriptor waiting, and the next line could not start. The
-next line only starts early when the stream is ahead of a refused output,
-so that the rate buffer holds whole chunks. The last group is then late only
-when its funnel still has the segment's last word in its lane FIFO (the
-funnel takes a word only at 64 bits or fewer), and the group before it
-leaves fewer than 51 bits.
+``build/`` and saw why. With a starved stream the decoder mostly waits for
+its own chunk. In three scratch runs with stream gaps of 50 to 80% the last
+group sat alone in the second stage under a refused output 20 times each,
+but the next line never started while it was there, and in 16 to 18 of the
+20 no descriptor was waiting yet. The next line starts in time only when
+the stream is ahead of a long refused output, so that the rate buffer holds
+whole chunks. The last group is then late only when its funnel still has
+the segment's last word in its lane FIFO (the funnel takes a word only at 64
+bits or fewer), and the group before it leaves fewer than 51 bits.
 
 The new case ``narrow`` makes such lines. Its slices are 18 and 21 pixels
 wide, 32 lines each, a flat colour with noise in the last two groups, with
