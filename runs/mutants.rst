@@ -78,9 +78,11 @@ group sat alone in the second stage under a refused output 20 times each,
 but the next line never started while it was there, and in 16 to 18 of the
 20 no descriptor was waiting yet. The next line starts in time only when
 the stream is ahead of a long refused output, so that the rate buffer holds
-whole chunks. The last group is then late only when its funnel still has
-the segment's last word in its lane FIFO (the funnel takes a word only at 64
-bits or fewer), and the group before it leaves fewer than 51 bits.
+whole chunks. The last group is then late when the group before it leaves
+fewer than 51 bits in a funnel that has not yet taken its segment's last
+word. A funnel takes a word only at 64 bits or fewer, and the
+demultiplexer fetches one word per cycle for the three lanes, so a long
+group near the end of a segment often does this.
 
 The new case ``narrow`` makes such lines. Its slices are 18 and 21 pixels
 wide, 32 lines each, a flat colour with noise in the last two groups, with
@@ -89,8 +91,8 @@ low, and the last two groups take 70 to 136 bits. The bench run
 ``lines`` now ends with this case under write stalls (90% of cycles, long
 stalls 8%, write responses delayed up to 40 cycles, stream without gaps).
 
-With these settings the monitor saw the distinguishing state 2 to 13 times
-per pass. A scratch copy of the RTL with the mutant and without the RTL's
+With these settings the monitor saw the distinguishing state 8 to 10 times
+per pass of the case (seeds 1 to 8, both decoders mutated). A scratch copy of the RTL with the mutant and without the RTL's
 own read-ahead assertion (the check drops assertions from its mutants)
 failed in 24 of 24 seeds, and the unchanged RTL passed in 24 of 24. The bench
 built on the check's own mutated netlist gives, for the run
