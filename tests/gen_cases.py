@@ -565,7 +565,10 @@ def verify_case(folder):
 
 def main():
     if len(sys.argv) > 1 and sys.argv[1] == "--verify":
-        for folder in sys.argv[2:]:
+        folders = sys.argv[2:] or sorted(str(path.parent) for path in CASES.glob("*/expect.hex"))
+        if not folders:
+            sys.exit(f"no case to verify under {CASES}")
+        for folder in folders:
             verify_case(pathlib.Path(folder))
             print(f"{folder}: replay matches")
         return
