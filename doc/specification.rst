@@ -661,7 +661,10 @@ placement estimates and again on the global routes, so that the ungated
 branch and the near sinks arrive with the far ones. On the global routes an
 SRAM's tap is padded 0.06 ns short, because the last wire into a memory pin
 winds round the macro and its routed arrival grows about 0.06 ns more than a
-register tap's. Trunk nets are routed at double width and spacing.
+register tap's. A tap's driver is one of buf_16, clkbuf_16, buf_12,
+clkbuf_8 and buf_8, and its last delay cell may be a clkbuf_8 or clkbuf_16,
+so that a tap moves in steps of about 0.1 ns. Trunk nets are routed at
+double width and spacing.
 ``clk_rx``, ``clk_mem`` and ``clk_cfg`` get trees of the same kind from their
 own pins.
 

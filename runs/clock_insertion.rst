@@ -231,12 +231,92 @@ for it (the cluster and drivers, the padding rule with the memories'
 allowance, and the ECO's hand sizes), and the last was taken back. What
 limits it is the padding's step: the smallest delay cell, or a driver one
 size down, moves a tap by 0.2 to 0.4 ns, so taps that need less stay early.
-A finer set of tap drivers (buf_12, buf_8) in ``CLOCK_TAP_DRIVERS`` is the
-next thing to try; it was not run.
+A finer set of tap drivers (buf_12, buf_8) in ``CLOCK_TAP_DRIVERS`` was
+the next thing to try (next section).
 
 The enable paths into the regional gates, which the gates' new place could
 have moved, gained: the worst is now 2.818 ns at ss against 1.207 ns before
 (``runs/risks.rst``).
+
+Finer steps
+-----------
+
+The release layout left four clk_core taps 0.1 to 0.16 ns early at global
+route (``ungated_0``, ``decoder0_0``, ``decoder0_1``, ``output_0``, all with
+clkbuf_16 drivers and no padding), because the smallest delay cell or the
+next driver down moved a tap by 0.2 to 0.4 ns. Two changes went into one run
+from the tree on:
+
+* The tap drivers are now chosen from buf_16, clkbuf_16, buf_12, clkbuf_8 and
+  buf_8, and the last delay cell may also be a clkbuf_8 or clkbuf_16 (a
+  strong buffer in front of a strong driver adds about 0.1 ns).
+* Padding and driver sizing never pass the target at all. Before, both
+  allowed ``CLOCK_PAD_TOLERANCE`` (0.02 ns) above it, and at global route
+  the gate tap of the beat FIFO's second entry group ended 0.019 ns past the
+  latest sink, which set the insertion. A tap that no choice brings under the
+  target now gets its fastest driver.
+
+At global route every clk_core register tap then ended between 3.27 and
+3.37 ns (3.18 to 3.40 before). On sign-off's parasitics
+(``signoff run --only parasitics,clocks,slack`` and ``make trunk-report`` on
+the layout of commit 095aee7):
+
+::
+
+    clock     region     sink      pin buffer  root trunk  gate   driver  trunk and tap  padding  leaf gate  leaf levels  levels  arrival
+    --------  ---------  --------  ----------  ----------  -----  ------  -------------  -------  ---------  -----------  ------  -------
+    clk_core  decoder 0  latest    0.396       0.057       0.518  0.637   0.220          1.558    0.000      0.000        0       3.386
+    clk_core  decoder 0  earliest  0.358       0.052       0.469  0.532   0.518          0.000    0.000      0.936        3       2.864
+    clk_core  decoder 1  latest    0.396       0.057       0.527  0.729   0.169          1.532    0.000      0.000        0       3.410
+    clk_core  decoder 1  earliest  0.358       0.052       0.476  0.409   0.181          1.442    0.000      0.000        0       2.918
+    clk_core  output     latest    0.396       0.057       0.494  0.527   0.398          0.000    0.477      1.079        3       3.428
+    clk_core  output     earliest  0.358       0.052       0.447  0.528   0.585          0.000    0.000      0.924        3       2.894
+    clk_core  parser     latest    0.396       0.057       0.420  0.533   0.739          0.000    0.000      1.297        4       3.442
+    clk_core  parser     earliest  0.358       0.052       0.380  0.482   0.179          1.567    0.000      0.000        0       3.018
+    clk_core  ungated    latest    0.396       0.000       0.000  0.683   0.327          1.352    0.394      0.260        1       3.413
+    clk_core  ungated    earliest  0.358       0.000       0.000  0.618   0.356          0.261    0.000      1.399        5       2.993
+
+.. list-table:: Trunk report at ss on sign-off's parasitics (ns)
+   :header-rows: 1
+
+   * - figure
+     - release layout (6211e88)
+     - finer steps (095aee7)
+     - target
+   * - clk_core insertion
+     - 3.451
+     - 3.442
+     - 3.5
+   * - clk_core skew
+     - 0.605
+     - 0.540
+     - 0.6
+   * - regional gates' clock pins
+     - 0.455
+     - 0.453
+     - 1.0
+   * - clk_rx / clk_mem / clk_cfg insertion
+     - 2.466 / 1.627 / 1.753
+     - 2.419 / 1.621 / 1.753
+     - 3.0
+   * - clk_rx / clk_mem / clk_cfg skew
+     - 0.363 / 0.103 / 0.193
+     - 0.337 / 0.100 / 0.207
+     - 0.5
+   * - worst setup / hold slack, sign-off ``slack``
+     - 0.420 / 0.173
+     - 1.057 / 0.170
+     - 0 / 0
+
+At ff clk_core insertion is 1.284 ns and skew 0.225 ns. Every clock target of
+the specification is met, with 58 ps of insertion and 60 ps of skew in hand,
+and the skew row has left ``signoff/pending``. The worst remaining spread is
+inside the leaf trees: the earliest sink of decoder 0 sits three levels
+below an unpadded tap, 0.52 ns before that tap's latest.
+
+A first run with the finer drivers alone, still with the tolerance, gave
+skew 0.558 ns and insertion 3.452 ns, with the beat FIFO's leaf gates
+latest.
 
 Not checked
 -----------
