@@ -170,17 +170,24 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/views.hash
 $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 	python3 scripts/view_manifest.py $(RELEASE_FILES) > $@.new && mv $@.new $@
 
-# CI: sign-off's design and bench checks, the flow through placement with its
+# CI: the model and cases, the mutant proofs, sign-off's design and bench
+# checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, and sign-off's early checks on the placed DEF
 ci:
-	@bash scripts/ci_steps.sh check-model ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early
+	@bash scripts/ci_steps.sh check-model proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early
 
 # The reference model's own round trips, and the committed cases replayed
 # against it
 check-model:
 	python3 model/check_model.py
 	python3 tests/gen_cases.py --verify
+
+# Proofs that the surviving mutants of sign-off's draw are equivalent
+PROOFS = history_shift window_pop wake_write
+.PHONY: proofs
+proofs:
+	@for proof in $(PROOFS); do echo "proof $$proof"; BUILD_DIR=$(abspath $(BUILD)) sh tests/proofs/$$proof.sh || exit 1; done
 
 ci-signoff:
 	signoff run signoff/dscd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)

@@ -50,7 +50,7 @@ Known weaknesses:
   proofs stop undecided after a minute: a wake-up term in `clock_control`,
   the head bypass of the line window and a term in `color_history`. Each is
   proved equivalent by a script in `tests/proofs/` (`runs/mutants.rst`),
-  which is run by hand and not by CI. The fourth survivor of the draw, in
+  which `make proofs` runs in CI; sign-off does not run them. The fourth survivor of the draw, in
   the line-window start, is now killed by the bench run `lines`.
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
@@ -110,7 +110,8 @@ The test command, which CI runs:
     make ci
 
 It checks the reference model and the committed test cases, runs the
-sign-off command's design, bench, coverage and mutant checks, synthesizes and
+proofs of the surviving mutants (`tests/proofs/`), the sign-off command's
+design, bench, coverage and mutant checks, synthesizes and
 places the block (stopping on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), holds the
 placed design to the floorplan and scan settings, proves the placed netlist
