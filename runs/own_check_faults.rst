@@ -102,12 +102,13 @@ build/so_faults``.
      - ``m_axi_wlast`` loses its reset in ``rtl/axi_write_master.sv``
      - ``ERROR at 333.9 ns: m_axi_wlast is unknown``, 998 unknown outputs
        in 2,195 checks, ``XPROP FAIL``
-   * - ``weak_trunk_drivers``
+   * - ``resistive_trunk``
      - ``make trunk-report TRUNK_CORNERS=fast``
-     - decoder 0's five trunk drivers swapped from buf_16 to buf_1 in
-       ``final.def``
-     - clk_core at ff: decoder 0 from 0.927 to 2.060 ns, skew 1.108 ns
-       against 0.6 (0.206 ns clean), ``trunk report: 1 targets missed``
+     - the resistance of decoder 0's four trunk wires raised tenfold in
+       sign-off's ff SPEF
+     - clk_core at ff: insertion 1.807 ns, skew 0.720 ns against 0.6
+       (1.284 and 0.225 ns clean, layout of 095aee7),
+       ``trunk report: 1 targets missed``
    * - ``regional_gates_always_on`` (release)
      - ``make check-power``
      - the GATE pin of the four regional gates tied high in ``final.v``
@@ -118,9 +119,15 @@ The placed floorplan check runs as the script itself, because ``make
 check-floorplan`` rebuilds the placement when its inputs have changed. The
 trunk report is judged at ff alone. At ss the clean layout misses clk_core
 insertion by 7 ps, which stands open in ``signoff/pending``, so the clean
-copy would fail there. The fault's DEF is newer than sign-off's parasitics,
-so the report extracts the fast corner itself (about 4.5 minutes), while the
-clean copy reads sign-off's SPEF.
+copy would fail there. The fault's SPEF is newer than the DEF, so the report
+reads it as it stands.
+
+The trunk fault first swapped decoder 0's trunk and tap drivers in the DEF
+for smaller cells and let the report extract the layout again. On the
+layout of 095aee7 that extraction wrote nets with no connection section at
+the swapped cells, whose pins no longer met the wires, and the timer stopped
+on the SPEF. The fault now changes the parasitics and leaves the layout
+alone.
 
 The sign-off run passed the five faults that are not held for a release, each
 with its clean copy passing first (388 s in all)::

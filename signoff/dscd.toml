@@ -167,8 +167,8 @@ says = "m_axi_wlast is unknown"
 # The trunk report is judged at ff alone, where it extracts in half the time
 # of both corners
 [[fault]]
-name = "weak_trunk_drivers"
-build = "python3 tests/faults/weak_trunk_drivers.py"
+name = "resistive_trunk"
+build = "python3 tests/faults/resistive_trunk.py"
 command = "make trunk-report TRUNK_CORNERS=fast"
 says = "targets missed"
 needs = ["build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib", "build/signoff/dscd/parasitics/ff_n40C_1v95.spef"]

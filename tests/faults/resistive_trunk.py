@@ -1,0 +1,37 @@
+# deliberate test bug: raises the resistance of decoder 0's trunk wires
+# tenfold in sign-off's fast-corner parasitics, so that the region's tree
+# arrives late
+import os
+import re
+import sys
+
+path = "build/signoff/dscd/parasitics/ff_n40C_1v95.spef"
+factor = 10.0
+trunk = re.compile(r"^\*(\d+) clock_driver_decoder0_\d+_out$")
+
+indices = set()
+changed = 0
+in_net = False
+in_resistors = False
+with open(path) as source, open(path + ".new", "w") as target:
+    for line in source:
+        match = trunk.match(line.rstrip("\n"))
+        if match:
+            indices.add(match.group(1))
+        elif line.startswith("*D_NET "):
+            in_net = line.split()[1].lstrip("*") in indices
+            in_resistors = False
+        elif line.startswith("*RES"):
+            in_resistors = in_net
+        elif line.startswith("*END"):
+            in_net = in_resistors = False
+        elif in_resistors and line.strip():
+            fields = line.split()
+            fields[3] = f"{float(fields[3]) * factor:g}"
+            line = " ".join(fields) + " \n"
+            changed += 1
+        target.write(line)
+if not indices or not changed:
+    sys.exit(f"resistive_trunk: no trunk resistor of decoder 0 found in {path}")
+os.replace(path + ".new", path)
+print(f"resistive_trunk: {changed} resistors on {len(indices)} trunk nets of decoder 0 raised {factor:g} times in {path}")
