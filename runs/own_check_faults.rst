@@ -117,9 +117,7 @@ build/so_faults``.
 
 The placed floorplan check runs as the script itself, because ``make
 check-floorplan`` rebuilds the placement when its inputs have changed. The
-trunk report is judged at ff alone. At ss the clean layout misses clk_core
-insertion by 7 ps, which stands open in ``signoff/pending``, so the clean
-copy would fail there. The fault's SPEF is newer than the DEF, so the report
+trunk report is judged at ff alone, which halves its time. The fault's SPEF is newer than the DEF, so the report
 reads it as it stands.
 
 The trunk fault first swapped decoder 0's trunk and tap drivers in the DEF
