@@ -8,8 +8,8 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-The figures below are those of the layout of commit 6211e88, the layout
-of release 1.0 (``runs/release_1.0.rst``). Each table names the run that made it. The clock,
+The figures below are those of the layout that commit d6b3e7a builds, the
+layout of release 1.0 (``runs/release_1.0.rst``). Each table names the run that made it. The clock,
 port and pin tables come from ``make risks`` on that layout with
 sign-off's parasitics (run record "The known risks, measured on the
 signed-off layout"). It writes the clock and port tables exactly as they
@@ -20,7 +20,7 @@ Pins
 
 Signals use met1 to met4. Met5 carries only the supply.
 
-.. list-table:: Pin placement (``make risks``, layout of commit 6211e88)
+.. list-table:: Pin placement (``make risks``, layout of commit d6b3e7a)
    :header-rows: 1
 
    * - ports
@@ -30,11 +30,11 @@ Signals use met1 to met4. Met5 carries only the supply.
    * - ``s_axis_*``
      - west
      - met3
-     - y 813 to 1,244
+     - y 827 to 1,254
    * - ``m_axi_*``
      - east
      - met3
-     - y 740 to 1,403
+     - y 751 to 1,400
    * - ``clk_core``
      - south
      - met2
@@ -42,19 +42,19 @@ Signals use met1 to met4. Met5 carries only the supply.
    * - ``clk_cfg``, ``rst_cfg_n``, ``ring_*``, ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
      - south
      - met2
-     - x 1,476 to 1,748
+     - x 1,476 to 1,744
    * - ``clk_rx``, ``rst_rx_n``
      - south
      - met2
-     - x 25 and 145
+     - x 25 and 152
    * - ``clk_mem``, ``rst_mem_n``
      - south
      - met2
-     - x 3,070 and 2,425
+     - x 3,070 and 2,438
    * - ``rst_core_n``
      - south
      - met2
-     - x 808
+     - x 391
    * - ``scan_in[2:0]``, ``scan_in[7:3]``
      - south
      - met2
@@ -84,7 +84,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks``, layout of commit 6211e88)
+.. list-table:: Clock insertion in ns (``make risks``, layout of commit d6b3e7a)
    :header-rows: 1
 
    * - clock
@@ -94,28 +94,28 @@ and the latest late arrival. The display engine should be balanced to the
      - ff earliest / mean / latest
    * - ``clk_core``
      - 12.698
-     - 2.809 / 3.105 / 3.452
-     - 1.562 / 1.726 / 1.917
-     - 1.035 / 1.145 / 1.269
+     - 2.865 / 3.133 / 3.443
+     - 1.583 / 1.736 / 1.933
+     - 1.044 / 1.151 / 1.284
    * - ``clk_rx``
      - 20.0
-     - 2.103 / 2.279 / 2.467
-     - 1.149 / 1.248 / 1.341
-     - 0.761 / 0.826 / 0.892
+     - 2.083 / 2.242 / 2.420
+     - 1.127 / 1.227 / 1.315
+     - 0.744 / 0.813 / 0.880
    * - ``clk_mem``
      - 16.0
-     - 1.441 / 1.531 / 1.628
-     - 0.812 / 0.868 / 0.921
-     - 0.541 / 0.583 / 0.624
+     - 1.438 / 1.529 / 1.622
+     - 0.808 / 0.865 / 0.919
+     - 0.538 / 0.580 / 0.621
    * - ``clk_cfg``
      - 40.0
-     - 1.524 / 1.631 / 1.753
-     - 0.822 / 0.889 / 0.955
-     - 0.543 / 0.589 / 0.635
+     - 1.489 / 1.617 / 1.753
+     - 0.799 / 0.882 / 0.953
+     - 0.529 / 0.584 / 0.633
 
-The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns.
-Its skew over all sinks, 0.605 ns on sign-off's parasitics against 0.6 ns,
-is open in ``signoff/pending`` (trunk report on the same layout). The
+The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns,
+and its skew over all sinks is 0.540 ns against 0.6 ns (trunk report on
+sign-off's parasitics of the same layout). The
 memories' clock pins count in these rows, and their timing view is typical
 only.
 
@@ -126,7 +126,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit 6211e88)
+.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit d6b3e7a)
    :header-rows: 1
 
    * - ports
@@ -140,49 +140,49 @@ slack is the worst of each group in mode func.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 4.042
-     - 1.279
-     - 0.366
+     - 3.919
+     - 1.179
+     - 0.341
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.381
-     - 3.286
-     - 1.129
+     - 6.384
+     - 3.457
+     - 1.196
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 0.754
-     - 1.238
-     - 0.416
+     - 1.495
+     - 1.780
+     - 0.513
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 3.897
-     - 2.310
-     - 0.810
+     - 3.814
+     - 2.316
+     - 0.807
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 14.581
-     - 0.722
-     - 0.217
+     - 14.653
+     - 0.709
+     - 0.205
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 20.741
-     - 0.738
-     - 0.183
+     - 20.822
+     - 0.740
+     - 0.197
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 4.000
+     - 3.030
      - not timed
      - not timed
 
@@ -243,7 +243,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report, layout of commit 6211e88; ``make check-scan``)
+.. list-table:: Scan chains (the flow's stitching report, layout of commit d6b3e7a; ``make check-scan``)
    :header-rows: 1
 
    * - chains
@@ -269,7 +269,7 @@ simulated.
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (layout of commit 6211e88)
+.. list-table:: Power at tt (layout of commit d6b3e7a)
    :header-rows: 1
 
    * - case

@@ -4,51 +4,71 @@ The known risks, measured on the signed-off layout
 The released layout
 -------------------
 
-On the layout of commit 6211e88, with the parasitics of sign-off's run on
-it, ``make risks`` gives the figures below (whole report in
-``runs/excerpts/risks.txt``). The regional gates now sit in the middle of
-the core and see their clock at 0.412 ns (early, ss) instead of 0.297 ns,
-so each enable gives up 2.69 to 2.97 ns, about 0.3 ns less than before.
+On the release layout (built by commit d6b3e7a, whose clock taps have the
+finer driver steps of ``runs/clock_insertion.rst``), with the parasitics
+that sign-off extracted from it, ``make risks`` gives the figures below
+(whole report in ``runs/excerpts/risks.txt``). The regional gates see their
+clock at 0.410 ns (early, ss), and the registers that launch their enables
+are clocked at 3.23 to 3.37 ns, so each enable gives up 2.82 to 2.96 ns.
 
-.. list-table:: Risks at ss, before and after the clock tree's rework (ns)
+.. list-table:: Risks at ss on three layouts (ns)
    :header-rows: 1
 
    * - figure
      - layout of cf8083e
      - layout of 6211e88
+     - release layout (d6b3e7a)
    * - output gate enable, worst slack
      - 1.207
      - 2.833
+     - 2.064
    * - decoder 0 gate enable
      - 2.218
      - 3.864
+     - 3.158
    * - decoder 1 gate enable
      - 3.067
      - 3.827
+     - 3.095
    * - parser gate enable
      - 3.536
      - 2.818
+     - 2.264
    * - given up by the leaf launch
      - 3.05 to 3.14
      - 2.69 to 2.97
+     - 2.82 to 2.96
    * - into the reconstruction loop registers
      - 0.914
      - 0.557
+     - 1.294
    * - loop registers to loop registers
      - 1.190
      - 0.994
+     - 1.318
    * - history select into the lanes
      - 3.825
      - 3.988
+     - 3.946
    * - line-store half-cycle reads (estimate, typical-only view)
      - 3.943
      - 3.940
+     - 3.866
    * - met2 / met3 use, colour history of decoder 0 (%)
      - 94.1 / 94.4
      - 93.0 / 94.6
+     - 92.9 / 94.6
    * - met2 / met3 use, whole core (%)
      - 61.3 / 59.0
      - 61.1 / 58.5
+     - 61.1 / 58.4
+
+The enables lost 0.5 to 0.8 ns against the layout of 6211e88. The core
+reset synchronizer, which launches the worst enable path of every gate, is
+now clocked 0.2 ns later (3.309 against 3.106 ns), because its tap is
+padded closer to the latest sink. The rest of the loss lies in the paths'
+own delay and was not traced further. Every enable still has more than
+2 ns in hand.
 
 The worst enable path of every gate still starts at the core's reset
 synchronizer. The rest of this record describes the first run, on the
