@@ -243,3 +243,26 @@ got a clkbuf_8 driver to bring clk_core skew on sign-off's parasitics under
 0.6 ns. Routed again, those taps came out 0.3 to 0.4 ns later, and clk_core
 insertion rose to 3.534 ns, so the list was emptied again
 (``runs/clock_insertion.rst``).
+
+The release layout, with the finer tap steps (built by commit d6b3e7a), gave
+the stage the same two slew misses, and the same whole repair followed:
+
+::
+
+    status repaired
+    setup_slack_slow              0.923      0.923
+    hold_slack_slow               0.652      0.685
+    hold_slack_fast               0.177      0.177
+    slew_violations                   2          0
+    router_violations                 -          0
+    antenna_violations                -          0
+    cells_added 475
+    cells_resized 77
+    cells_moved 0
+    nets_rerouted 790
+
+Of the 475 cells added, 428 are ``clkbuf_1`` and 30 ``buf_1`` from the hold
+repair, and 3 are antenna diodes.
+
+``make equivalence-eco`` proved the stage's netlist on this layout equal to
+the RTL (``Verdict: EQUIVALENT (exit 0)``, scan enable held low).
