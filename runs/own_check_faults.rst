@@ -105,7 +105,8 @@ build/so_faults``.
    * - ``resistive_trunk``
      - ``make trunk-report TRUNK_CORNERS=fast``
      - the resistance of decoder 0's four trunk wires raised tenfold in
-       sign-off's ff SPEF
+       the ff SPEF that the report extracts, which is then read in place of
+       sign-off's
      - clk_core at ff: insertion 1.807 ns, skew 0.720 ns against 0.6
        (1.284 and 0.225 ns clean, layout of 095aee7),
        ``trunk report: 1 targets missed``
@@ -117,15 +118,20 @@ build/so_faults``.
 
 The placed floorplan check runs as the script itself, because ``make
 check-floorplan`` rebuilds the placement when its inputs have changed. The
-trunk report is judged at ff alone, which halves its time. The fault's SPEF is newer than the DEF, so the report
-reads it as it stands.
+trunk report is judged at ff alone, which halves its time.
 
 The trunk fault first swapped decoder 0's trunk and tap drivers in the DEF
 for smaller cells and let the report extract the layout again. On the
 layout of 095aee7 that extraction wrote nets with no connection section at
 the swapped cells, whose pins no longer met the wires, and the timer stopped
 on the SPEF. The fault now changes the parasitics and leaves the layout
-alone.
+alone. Sign-off's own parasitics are left out of the copies that its
+``faults`` check makes, and a first form of the fault that edited them
+failed to build in the release run of d6b3e7a. The fault therefore has the
+report extract the fast corner first (its skew there, 0.225 ns, equals the
+figure on sign-off's parasitics), raises the resistance in that SPEF, and
+runs the report again on it. The clean copy finds no such SPEF and extracts
+on its own.
 
 The sign-off run passed the five faults that are not held for a release, each
 with its clean copy passing first (388 s in all)::

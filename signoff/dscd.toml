@@ -165,13 +165,14 @@ command = "make check-xprop"
 says = "m_axi_wlast is unknown"
 
 # The trunk report is judged at ff alone, where it extracts in half the time
-# of both corners
+# of both corners. Sign-off's own parasitics are not in the fault's copy, so
+# the fault extracts the layout through the report first and changes that.
 [[fault]]
 name = "resistive_trunk"
-build = "python3 tests/faults/resistive_trunk.py"
-command = "make trunk-report TRUNK_CORNERS=fast"
+build = "make trunk-report TRUNK_CORNERS=fast CHECKS_DIR=build/fault_checks SIGNOFF_PARASITICS=build/fault_none && python3 tests/faults/resistive_trunk.py"
+command = "make trunk-report TRUNK_CORNERS=fast SIGNOFF_PARASITICS=build/fault_parasitics"
 says = "targets missed"
-needs = ["build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib", "build/signoff/dscd/parasitics/ff_n40C_1v95.spef"]
+needs = ["build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
 
 # The netlist simulation is built anew for the changed netlist (about 15
 # minutes) before both runs. With the gates always on, the bench's idle run

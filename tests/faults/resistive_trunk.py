@@ -1,11 +1,14 @@
 # deliberate test bug: raises the resistance of decoder 0's trunk wires
-# tenfold in sign-off's fast-corner parasitics, so that the region's tree
+# tenfold in the fast-corner parasitics that the trunk report extracted, and
+# hands them to the report in place of sign-off's, so that the region's tree
 # arrives late
 import os
 import re
 import sys
 
-path = "build/signoff/dscd/parasitics/ff_n40C_1v95.spef"
+source_path = "build/fault_checks/trunk/clock_fast.txt.spef"
+path = "build/fault_parasitics/ff_n40C_1v95.spef"
+os.makedirs(os.path.dirname(path), exist_ok=True)
 factor = 10.0
 trunk = re.compile(r"^\*(\d+) clock_driver_decoder0_\d+_out$")
 
@@ -13,7 +16,7 @@ indices = set()
 changed = 0
 in_net = False
 in_resistors = False
-with open(path) as source, open(path + ".new", "w") as target:
+with open(source_path) as source, open(path + ".new", "w") as target:
     for line in source:
         match = trunk.match(line.rstrip("\n"))
         if match:
@@ -32,6 +35,6 @@ with open(path) as source, open(path + ".new", "w") as target:
             changed += 1
         target.write(line)
 if not indices or not changed:
-    sys.exit(f"resistive_trunk: no trunk resistor of decoder 0 found in {path}")
+    sys.exit(f"resistive_trunk: no trunk resistor of decoder 0 found in {source_path}")
 os.replace(path + ".new", path)
 print(f"resistive_trunk: {changed} resistors on {len(indices)} trunk nets of decoder 0 raised {factor:g} times in {path}")
