@@ -647,7 +647,7 @@ drives a trunk about 1.1 mm north through the clock gap to the cluster of the
 four regional gates in the middle of the core, which lies within 70 um of
 the centroid of clk_core's registers. Each gate, and one buffer for the
 ungated branch, drives clkbuf_16 drivers beside it, each carrying up to four
-trunks and 3,500 um of their first wire. A clkbuf_16 loads the gate half as
+trunks and 5,000 um of their first wire. A clkbuf_16 loads the gate half as
 much as a buf_16, and the trunks from the middle are short enough for it.
 From the drivers a trunk of buf_16 runs to every tap. A tap serves at most
 1,000 registers of its region, grouped by place, and the leaf tree below it

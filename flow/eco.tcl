@@ -116,11 +116,62 @@ repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 $held_ports
 set_dont_touch [get_cells scan_enable_tree_*]
 
+# A clock driver of the largest size that still misses the slew limit gets
+# a twin beside it, which takes over the farther half of its loads. The
+# twin's net keeps the trunk's rule, and is routed with the other changes.
+proc split_clock_driver {inst net} {
+    set block [ord::get_db_block]
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] [[$iterm getInst] getName] $iterm]
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set loads [lsort -real -decreasing -index 0 [lsort -index 1 $loads]]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set twin_net [odb::dbNet_create $block [$net getName]_split]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $twin_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$twin findITerm A] connect [$input getNet]
+    [$twin findITerm X] connect $twin_net
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch false
+    foreach load [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+        set iterm [lindex $load 2]
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch false
+        $iterm disconnect
+        $iterm connect $twin_net
+        $load_inst setDoNotTouch $held
+    }
+    $net setDoNotTouch $net_held
+    $twin_net setDoNotTouch $net_held
+    $twin setLocation $x $y
+    $twin setOrient [$inst getOrient]
+    $twin setPlacementStatus PLACED
+    $twin setDoNotTouch true
+    return 1
+}
+
 # Clock tree sizing. Repair leaves the tree alone, so a clock driver whose
 # loads see more than the slew limit less the margin takes the next larger
-# cell of its kind, for up to four rounds.
+# cell of its kind, for up to four rounds, and one of the largest size is
+# split.
 set slew_limit [expr {[sta::max_slew_check_limit] * (1 - $::env(SLEW_MARGIN) / 100.0)}]
 set clock_sized {}
+set clock_split {}
 for {set round 1} {$round <= 4} {incr round} {
     set sized 0
     foreach net [$block getNets] {
@@ -136,15 +187,25 @@ for {set round 1} {$round <= 4} {incr round} {
         if {$worst <= $slew_limit} continue
         set inst [$driver getInst]
         if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+        set larger_found 0
         foreach larger {2 4 8 12 16} {
             set master [[ord::get_db] findMaster $family$larger]
             if {$larger > $size && $master ne "NULL"} {
                 puts [format "ECO: clock driver %s from %s to %s, slew %.3f ns" [$inst getName] [[$inst getMaster] getName] [$master getName] $worst]
+                set held [$inst isDoNotTouch]
+                $inst setDoNotTouch false
                 $inst swapMaster $master
+                $inst setDoNotTouch $held
                 lappend clock_sized [$inst getName]
                 incr sized
+                set larger_found 1
                 break
             }
+        }
+        if {!$larger_found && [$inst getName] ni $clock_split && [split_clock_driver $inst $net]} {
+            puts [format "ECO: clock driver %s split, slew %.3f ns" [$inst getName] $worst]
+            lappend clock_split [$inst getName]
+            lappend clock_sized [$inst getName]
         }
     }
     if {!$sized} break
