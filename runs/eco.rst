@@ -266,3 +266,68 @@ repair, and 3 are antenna diodes.
 
 ``make equivalence-eco`` proved the stage's netlist on this layout equal to
 the RTL (``Verdict: EQUIVALENT (exit 0)``, scan enable held low).
+
+Clock slew on the trunks
+------------------------
+
+The release run of d6b3e7a failed sign-off's ``electrical`` check on two
+pins at ss, both loads of one trunk driver of decoder 1:
+
+::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 2 pins over; worst antload92/A 0.77 ns (at most 0.75),
+              clock_macro_decoder1_3_1_pad29918/A 0.77 ns (at most 0.75)
+
+That clkbuf_16 carries three memory trunks, 4,400 um by the trunk plan and
+0.468 pF of wire on sign-off's extraction, and its own output slew was
+already 0.727 ns. A buf_16 or a bufbuf_16 in its place did no better on the
+same parasitics (0.774 and 0.775 ns). The flow's extraction put the slew at
+0.733 ns, under the limit but over the limit less the margin, and the ECO
+stage's clock sizing had no larger cell to give it.
+
+Two changes were tried. Limiting each driver to 3,500 um of trunk wire in
+the plan rebuilt the tree from scratch and left it slower: clk_core
+insertion 3.592 ns and skew 0.858 ns on sign-off's parasitics, and another
+trunk driver still over the limit (0.808 ns), so the limit went back to
+5,000 um. The ECO stage now splits instead. A clock driver of the largest
+size whose loads stay over the limit less the margin gets a twin beside it,
+which takes the farther half of its loads, and both nets are routed again
+with the trunk's rule. On the release layout it split two drivers:
+
+::
+
+    ECO: clock driver clock_driver_decoder0_2 split, slew 0.691 ns
+    ECO: clock driver clock_driver_decoder1_2 split, slew 0.733 ns
+
+The split cleared the slew, but it left decoder 1's three memory taps
+behind that driver 0.1 ns earlier, at 2.82 ns (early), and they became the
+earliest clk_core sinks. The extra drivers also load the decoder gates and
+made decoder 0 0.03 ns later. Skew went to 0.608 ns and insertion to
+3.468 ns. The last delay cell of each of those three taps was therefore
+sized one step slower by the stage's hand-size list
+(``flow/eco_sizes.tcl``), which brought them to 2.98 ns.
+
+.. list-table:: Sign-off's figures at ss on the release layout and its ECOs
+   :header-rows: 1
+
+   * - figure
+     - no split (d6b3e7a)
+     - split
+     - split and hand sizes (135ed0b)
+   * - worst trunk slew (limit 0.75 ns)
+     - 0.770
+     - passes
+     - passes
+   * - clk_core insertion (ns)
+     - 3.442
+     - 3.468
+     - 3.441
+   * - clk_core skew (ns)
+     - 0.540
+     - 0.608
+     - 0.510
+   * - worst setup / hold slack (ns)
+     - 1.057 / 0.170
+     - 1.057 / 0.170
+     - 1.057 / 0.170
