@@ -318,6 +318,12 @@ A first run with the finer drivers alone, still with the tolerance, gave
 skew 0.558 ns and insertion 3.452 ns, with the beat FIFO's leaf gates
 latest.
 
+The release layout adds the ECO stage's split of two trunk drivers, which
+sign-off's slew limit asked for, and three hand sizes on the memory taps
+behind them (``runs/eco.rst``). On sign-off's parasitics of that layout
+(commit 135ed0b) clk_core insertion is 3.441 ns and skew 0.510 ns at ss,
+1.275 and 0.200 ns at ff, with the other clocks as above.
+
 Not checked
 -----------
 
