@@ -8,7 +8,7 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-The figures below are those of the layout that commit d6b3e7a builds, the
+The figures below are those of the layout that commit 135ed0b builds, the
 layout of release 1.0 (``runs/release_1.0.rst``). Each table names the run that made it. The clock,
 port and pin tables come from ``make risks`` on that layout with
 sign-off's parasitics (run record "The known risks, measured on the
@@ -20,7 +20,7 @@ Pins
 
 Signals use met1 to met4. Met5 carries only the supply.
 
-.. list-table:: Pin placement (``make risks``, layout of commit d6b3e7a)
+.. list-table:: Pin placement (``make risks``, layout of commit 135ed0b)
    :header-rows: 1
 
    * - ports
@@ -84,7 +84,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks``, layout of commit d6b3e7a)
+.. list-table:: Clock insertion in ns (``make risks``, layout of commit 135ed0b)
    :header-rows: 1
 
    * - clock
@@ -94,14 +94,14 @@ and the latest late arrival. The display engine should be balanced to the
      - ff earliest / mean / latest
    * - ``clk_core``
      - 12.698
-     - 2.865 / 3.133 / 3.443
-     - 1.583 / 1.736 / 1.933
-     - 1.044 / 1.151 / 1.284
+     - 2.896 / 3.163 / 3.442
+     - 1.606 / 1.753 / 1.920
+     - 1.060 / 1.162 / 1.276
    * - ``clk_rx``
      - 20.0
-     - 2.083 / 2.242 / 2.420
-     - 1.127 / 1.227 / 1.315
-     - 0.744 / 0.813 / 0.880
+     - 2.083 / 2.242 / 2.422
+     - 1.127 / 1.228 / 1.316
+     - 0.745 / 0.813 / 0.880
    * - ``clk_mem``
      - 16.0
      - 1.438 / 1.529 / 1.622
@@ -114,7 +114,7 @@ and the latest late arrival. The display engine should be balanced to the
      - 0.529 / 0.584 / 0.633
 
 The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns,
-and its skew over all sinks is 0.540 ns against 0.6 ns (trunk report on
+and its skew over all sinks is 0.510 ns against 0.6 ns (trunk report on
 sign-off's parasitics of the same layout). The
 memories' clock pins count in these rows, and their timing view is typical
 only.
@@ -126,7 +126,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit d6b3e7a)
+.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit 135ed0b)
    :header-rows: 1
 
    * - ports
@@ -141,7 +141,7 @@ slack is the worst of each group in mode func.
      - input delay 9.0
      - clock pin
      - 3.919
-     - 1.179
+     - 1.178
      - 0.341
    * - ``s_axis_tready``
      - ``clk_rx``
@@ -168,7 +168,7 @@ slack is the worst of each group in mode func.
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 14.653
+     - 14.654
      - 0.709
      - 0.205
    * - ``ring_out_*``
@@ -243,7 +243,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report, layout of commit d6b3e7a; ``make check-scan``)
+.. list-table:: Scan chains (the flow's stitching report, layout of commit 135ed0b; ``make check-scan``)
    :header-rows: 1
 
    * - chains
@@ -269,7 +269,7 @@ simulated.
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (layout of commit d6b3e7a)
+.. list-table:: Power at tt (layout of commit 135ed0b)
    :header-rows: 1
 
    * - case

@@ -4,12 +4,13 @@ The known risks, measured on the signed-off layout
 The released layout
 -------------------
 
-On the release layout (built by commit d6b3e7a, whose clock taps have the
-finer driver steps of ``runs/clock_insertion.rst``), with the parasitics
-that sign-off extracted from it, ``make risks`` gives the figures below
+On the release layout (built by commit 135ed0b, whose clock taps have the
+finer driver steps of ``runs/clock_insertion.rst`` and whose ECO split two
+trunk drivers, ``runs/eco.rst``), with the parasitics that sign-off
+extracted from it, ``make risks`` gives the figures below
 (whole report in ``runs/excerpts/risks.txt``). The regional gates see their
 clock at 0.410 ns (early, ss), and the registers that launch their enables
-are clocked at 3.23 to 3.37 ns, so each enable gives up 2.82 to 2.96 ns.
+are clocked at 3.27 to 3.37 ns, so each enable gives up 2.86 to 2.96 ns.
 
 .. list-table:: Risks at ss on three layouts (ns)
    :header-rows: 1
@@ -17,27 +18,27 @@ are clocked at 3.23 to 3.37 ns, so each enable gives up 2.82 to 2.96 ns.
    * - figure
      - layout of cf8083e
      - layout of 6211e88
-     - release layout (d6b3e7a)
+     - release layout (135ed0b)
    * - output gate enable, worst slack
      - 1.207
      - 2.833
-     - 2.064
+     - 2.071
    * - decoder 0 gate enable
      - 2.218
      - 3.864
-     - 3.158
+     - 3.161
    * - decoder 1 gate enable
      - 3.067
      - 3.827
-     - 3.095
+     - 3.103
    * - parser gate enable
      - 3.536
      - 2.818
-     - 2.264
+     - 2.260
    * - given up by the leaf launch
      - 3.05 to 3.14
      - 2.69 to 2.97
-     - 2.82 to 2.96
+     - 2.86 to 2.96
    * - into the reconstruction loop registers
      - 0.914
      - 0.557
@@ -53,7 +54,7 @@ are clocked at 3.23 to 3.37 ns, so each enable gives up 2.82 to 2.96 ns.
    * - line-store half-cycle reads (estimate, typical-only view)
      - 3.943
      - 3.940
-     - 3.866
+     - 3.887
    * - met2 / met3 use, colour history of decoder 0 (%)
      - 94.1 / 94.4
      - 93.0 / 94.6
@@ -65,7 +66,7 @@ are clocked at 3.23 to 3.37 ns, so each enable gives up 2.82 to 2.96 ns.
 
 The enables lost 0.5 to 0.8 ns against the layout of 6211e88. The core
 reset synchronizer, which launches the worst enable path of every gate, is
-now clocked 0.2 ns later (3.309 against 3.106 ns), because its tap is
+now clocked 0.2 ns later (3.310 against 3.106 ns), because its tap is
 padded closer to the latest sink. The rest of the loss lies in the paths'
 own delay and was not traced further. Every enable still has more than
 2 ns in hand.
