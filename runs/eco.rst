@@ -331,3 +331,23 @@ sized one step slower by the stage's hand-size list
      - 1.057 / 0.170
      - 1.057 / 0.170
      - 1.057 / 0.170
+
+On the release layout of 135ed0b the stage's report reads:
+
+::
+
+    status repaired
+    hold_slack_slow               0.652      0.686
+    slew_violations                   2          0
+    clock_drivers_sized               0          2
+    router_violations                 -          0
+    antenna_violations                -          0
+    cells_added 376
+    cells_resized 69
+    cells_moved 1
+    nets_rerouted 664
+
+Of the 376 cells added, 2 are the drivers' twins (clkbuf_16), 335
+``clkbuf_1`` and 24 ``buf_1`` are hold buffers, and 5 are antenna diodes.
+``make equivalence-eco`` proved this netlist equal to the RTL as well
+(``Verdict: EQUIVALENT (exit 0)``).
