@@ -26,3 +26,6 @@ padding-not-past-target,full RTL,global route,0.239,0.000,0.150,0,,,runs/clock_i
 macro-allowance,full RTL,sign-off,0.422,0.000,0.167,0,,861190,runs/clock_insertion.rst
 eco-hand-sizes,full RTL,routing,0.284,0.000,0.176,0,,,runs/clock_insertion.rst
 release-1.0,full RTL,sign-off,0.420,0.000,0.173,0,,861210,runs/release_1.0.rst
+finer-tap-steps,full RTL,sign-off,1.057,0.000,0.170,0,,868220,runs/clock_insertion.rst
+driver-wire-3500,full RTL,sign-off,0.701,0.000,0.176,,,,runs/eco.rst
+driver-split-eco,full RTL,sign-off,1.057,0.000,0.170,,,,runs/eco.rst
