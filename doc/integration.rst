@@ -277,22 +277,23 @@ Power and supply
      - memories (mW, estimate)
      - run
    * - full load, the workload run
-     - 86.7
+     - 87.1
      - 39.3
      - ``make check-power``
    * - idle, no slice bound and the stream quiet
-     - 3.46
+     - 3.48
      - 0.16
      - ``make check-power``
    * - workload, as sign-off computes it
-     - 81.8
+     - 82.2
      - 110.1
-     - sign-off ``power`` (191.9 mW in all)
+     - sign-off ``power`` (192.3 mW in all)
 
 Idle standard-cell power is 4.0% of full load. The memories' figures rest
-on their typical-only view and are estimates. The two runs give them 39.3
-and 110.1 mW, and the difference has not been traced, so the chip's supply
-should allow for the larger.
+on their typical-only view and are estimates. Sign-off adds the 8 mW per
+memory that the sign-off limits state (``power.macro_mw``) to what the view
+gives (38.1 mW), so the two runs give them 39.3 and 110.1 mW. The chip's supply should allow
+for the larger.
 
 The grid has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um),
 both at a 120 um pitch, and joins each memory's met4 ring. It is fed

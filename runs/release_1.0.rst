@@ -1,63 +1,60 @@
 Release 1.0
 ===========
 
-Release 1.0 of the dscd block is the layout that commit 6211e88 builds. The
-commits after it up to the release run's checkout changed the floorplan
-check, run records and documents, and no input of the layout: the clean
-clone's build gave the same final DEF, byte for byte, as the working build,
-and the same committed views.
+Release 1.0 of the dscd block is the layout that commit 135ed0b builds. The
+commits after it up to the release run's checkout (e05591d) renewed the
+committed views and the sign-off record and changed run records and
+documents, and no input of the layout. The clean clone's build gave the same
+final DEF, byte for byte, as the working build (SHA-256 7edd5cd3...), and
+the views that sign-off's ``rebuilt`` check found equal to the committed
+ones.
 
 The run
 -------
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=14`` in a clean clone
-beside the project's checkout, so that the locked limits were judged. The
-clone was made at commit dd54162, built synthesis, the layout and the views,
-ran the sign-off command, and was fast-forwarded to commit 7310ce5 (the
-floorplan check's new cluster rule, ``scripts/check_floorplan.py`` only)
-before the project's own checks ran.
+beside the project's checkout, so that the locked limits were judged, at
+commit e05591d. The clone built synthesis, the layout and the views first
+(``make gds views``) and renewed the sign-off record
+(``signoff run --only size,placement,slack,power,routing,exceptions,constrained,bench --record``),
+whose file was committed and pulled before the run. The run took
+83 minutes on 14 cores, 38 of them in DRC and 28 in the faults check.
 
-Verdict: SIGNOFF FAIL, 31 checks passed, frozen and levels not applicable,
-and ``faults`` failed on 7 of 9 items:
+Verdict: **SIGNOFF PASS**, 32 checks passed, frozen and levels not
+applicable (excerpt in ``runs/excerpts/release_1.0.txt``)::
 
-::
-
-    FAIL  faults       7 of 9 items passed, 4182 s
-            error weak_trunk_drivers: the command fails without the fault:
-              make[2]: *** [Makefile:236: trunk-report] Error 1
-            fail regional_gates_always_on: the command exited with 2 and did not
-              print 'POWER FAIL: idle_power_ratio_pct'
+    PASS  electrical   19 of 19 items passed, 295 s
+    PASS  slack        42 of 42 items passed, 314 s
+    PASS  clocks       28 of 28 items passed, 488 s
+    PASS  lvs          10 of 10 items passed, 1159 s
+    PASS  drc          3 of 3 items passed, 2268 s
+    PASS  faults       9 of 9 items passed, 1695 s
     PASS  record       21 of 21 items passed, 0 s
-    SIGNOFF FAIL dscd (not signed off): 31 passed; failed: faults; not applicable: frozen, levels
+    SIGNOFF PASS dscd: 32 passed; not applicable: frozen, levels
 
-The trunk report crashed when asked for the fast corner alone, since its
-new table by stage read the slow corner unconditionally (fixed in 37a7e5f).
-With that fixed, the trunk fault (decoder 0's drivers as buf_1) no longer
-raised skew at ff past 0.6 ns, so it now puts delay cells in place of
-decoder 0's trunk and tap drivers (skew 0.612 ns at ff). The power fault
-was caught, but by the bench's idle-edge check, whose message differs from
-the one expected; the expected message is now the check's ``POWER FAIL``.
-``signoff run --only faults`` in the same clone after those fixes passed 8
-of 8 items (507 s); the release-only power fault is not run without
-``--release`` and was not rerun. No whole release run followed the fixes.
+Every check's count: lock 2, rebuilt 6, design 14, size 2, structure 7,
+bench 18, coverage 3, grid 7, antenna 1, crossings 9, macros 7, equiv 6,
+gatesim 24, parasitics 3, electrical 19, slack 42, placement 4, corners 12,
+mutants 2 (28 of 30 and 19 of 20 caught), power 6, clocks 28, exceptions 3,
+constrained 19, sdc 23, routing 6, rtl 6, ir 2, lvs 10, drc 3, goals 3,
+faults 9 (the power fault included) and record 21 items. ``signoff/pending``
+is empty.
 
-Every other check of the run passed: lock 2, rebuilt 6, design 14, size 2,
-bench 18, structure 7, grid 7, coverage 3, antenna 1, crossings 9, equiv 6,
-macros 7, gatesim 24, placement 4, mutants 2, parasitics 3, electrical 19,
-slack 42, corners 12, power 6, routing 6, exceptions 3, clocks 28,
-constrained 19, sdc 23, ir 2, rtl 6, lvs 10, drc 3, goals 3 and record 21
-items.
+``make signoff`` then ran the project's own checks in the same clone, and
+ended ``7 passed, 0 failed``:
 
-The project's own checks, run in the same clone while the faults ran
-(``CHECKS_DIR=build/checks_early``): the trunk report missed clk_core skew at
-ss (0.605 ns against 0.6) and met every other target; the routed floorplan
-check, the view checks (worst model difference 4.6 ps at ss, 2.6 ps at tt,
-1.9 ps at ff, over 884 port checks each), the scan shift (8 of 8 chains,
-13,090 flops) and the four-state run (2,195 checks, none unknown) passed.
-The power ratio is taken from the faults check's clean copy of
-``make check-power`` in the release run: idle 4.0% of full load (3.46 of
-86.7 mW, estimate). ``make signoff``'s own sequence of project checks was
-still running when this record was written.
+* trunk report on sign-off's parasitics: PASS, clk_core insertion 3.441 ns
+  and skew 0.510 ns at ss;
+* scan shift: ``SCAN PASS: 8 of 8 chains shift, 13090 flops``;
+* four-state run: ``XPROP PASS: 2195 checks, no control output unknown
+  after reset``;
+* power ratio: ``POWER PASS: idle 4.0% of full load, limit 15%`` (3.476 of
+  87.115 mW, estimate);
+* utilization and the routed floorplan check: pass;
+* view checks: LEF 471 pins equal to the DEF, 35 ports equal to the RTL,
+  timing models within 4.9 ps (ss), 2.6 ps (tt) and 2.1 ps (ff) of the flat
+  block over 884 port checks each, the reset pins' budget not held by the
+  models (listed in ``runs/views.rst``).
 
 Slack
 -----
@@ -71,20 +68,20 @@ Slack
      - hold
    * - func
      - ss
-     - +0.420
-     - +0.586
+     - +1.057
+     - +0.651
    * - func
      - tt
-     - +3.584
-     - +0.313
+     - +4.181
+     - +0.314
    * - func
      - ff
-     - +4.717
-     - +0.173
+     - +4.873
+     - +0.170
    * - shift
      - ss
-     - +8.510
-     - +0.586
+     - +8.504
+     - +0.666
    * - shift
      - tt
      - +10.603
@@ -92,15 +89,32 @@ Slack
    * - shift
      - ff
      - +11.518
-     - +0.173
+     - +0.170
 
 Targets
 -------
 
 The README's table of targets gives each target of the specification beside
-its figure on this layout, and the run that made it. The open one is clk_core
-skew at ss, 0.605 ns against 0.6 ns on sign-off's parasitics, which stands in
-``signoff/pending`` (``runs/clock_insertion.rst``).
+its figure on this layout and the run that made it. Every one is met. The
+clock targets, on sign-off's parasitics of this layout (trunk report): the
+regional gates' clock pins at 0.453 ns, clk_core insertion 3.441 ns and skew
+0.510 ns at ss (1.275 and 0.200 ns at ff), clk_rx, clk_mem and clk_cfg
+insertion 2.421, 1.621 and 1.753 ns with skew 0.338, 0.100 and 0.207 ns.
+
+Earlier release runs
+--------------------
+
+The layout of commit 6211e88 was the first release candidate. Its release
+run ended SIGNOFF FAIL with 31 checks passed: ``faults`` failed on two items
+(a trunk report bug with one corner, and the power fault caught by another
+message than expected), and clk_core skew was 0.605 ns against 0.6. The
+finer tap steps then closed the skew (``runs/clock_insertion.rst``). The
+release run of the layout of d6b3e7a, which had them, ended SIGNOFF FAIL
+with 30 checks passed: ``electrical`` found two loads of one trunk driver at
+0.77 ns of slew against 0.75 at ss, and the trunk fault could not be built in
+the check's copy, which holds no sign-off parasitics. The ECO stage's driver
+split and hand sizes (``runs/eco.rst``) and a new form of the trunk fault
+(``runs/own_check_faults.rst``) followed.
 
 Views
 -----
@@ -118,44 +132,44 @@ them equal to the ones just built (6 of 6 items).
      - SHA-256 (not committed) or where
    * - abstract
      - ``views/dscd.lef``
-     - 247,642
+     - 252,226
      - committed
    * - timing models, mode func, ss / tt / ff
      - ``views/dscd_func_{ss,tt,ff}.lib``
-     - 1,147,699 / 1,294,084 / 1,306,705
+     - 1,137,354 / 1,284,524 / 1,299,549
      - committed
    * - constraints, func and shift
      - ``views/dscd_func.sdc``, ``views/dscd_shift.sdc``
-     - 170,746 / 229,202
+     - 170,954 / 229,354
      - committed
    * - netlist
      - ``build/views/dscd.v``
-     - 32,560,765
-     - 6d608b6bc6666896f583c3d86455a63c0eda4e50cbd8be5477f053d4831275df
+     - 32,550,813
+     - 327df1fddacbd757ce686b1ff4aeba012c2795686bc7c1bae260683e7487215b
    * - netlist with supply pins
      - ``build/views/dscd_pg.v``
-     - 58,935,801
-     - ce3435293bbc5b14beaa0b20fac50b0cce11be34b6753c0c10bff646b9ed7c33
+     - 58,896,827
+     - 543f772c4bc3d30fc6ce46f44be84e430af0fc98ebfb3427da082da62b0aab09
    * - parasitics, ss
      - ``build/views/dscd_ss.spef``
-     - 133,732,845
-     - e8f1530840d9bd9154c3258ecf9de19b72df7e100401445c7125e5facc77795c
+     - 133,859,319
+     - fe997fc8f9076a5b630cbc7d453bb5ecf80aec86a058803bd3bdb2514f146101
    * - parasitics, tt
      - ``build/views/dscd_tt.spef``
-     - 131,309,198
-     - 1ef5783d45b1cfb97e9b7a27bf818736930cbe84b0bd89b598a5d5031935c97e
+     - 131,400,071
+     - 0cfc718d295369960c26d097ec233512fbdecd79d4a94c309a30a6c975c1c67b
    * - parasitics, ff
      - ``build/views/dscd_ff.spef``
-     - 127,061,013
-     - b9099ec7bfd437f8c3b1f0fa91aa79ead7843960668b8d5489391b7bd95e5eb7
+     - 127,114,818
+     - ed32f5f634718ed8d308192a75f8b2369b767c5a18ef71c750245f262f15b263
    * - final DEF
      - ``build/views/dscd.def``
-     - 127,253,036
-     - 80df817ab36ad47bf64241a30c33f8ab3b9210503884f711e845af83c2aac201
+     - 127,494,341
+     - 7edd5cd338cd909e31b05cff4d9938c973a3629865e0342bb1c8872fd5d713cc
    * - GDS
      - ``build/views/dscd.gds``
-     - 144,507,796
-     - 7e1331669ba7c281d25b4083136ec2cf54ca7c22952d2e6b3fcde67ee0497137
+     - 145,032,458
+     - 2c1030365471d5ca99fb3bcd3a201052714f0a3f7145eefc925180f42d6ed349
 
 The GDS's checksum changes with every stream, since the stream writer puts
 the date in its header.
@@ -163,15 +177,16 @@ the date in its header.
 Open and untested
 -----------------
 
-* clk_core skew at ss, 5 ps over its 0.6 ns target (above).
 * Conformance with VESA's DSC 1.2 reference model: the block decodes a
   reduced form that the specification defines, and only the project's model
   checks it.
 * Scan capture is not simulated; the scan check shifts every chain.
-* Three mutants of the sign-off draw survive without a killing test or a
-  finished proof (``runs/mutants.rst``).
+* Sign-off's mutant check lists three survivors that its own proofs leave
+  undecided; the project's proofs show each equivalent
+  (``runs/mutants.rst``), and sign-off does not run them.
 * The timing models leave out the reset pins' budget and mode shift, and
   their figures, like every figure that rests on the SRAM's typical-only
   view, are estimates (``runs/views.rst``).
-* The ECO stage's hold repair ran although no hold end was under its margin
+* The ECO stage's hold repair runs although no hold end is under its margin,
+  and the driver split needs hand sizes to keep the tree balanced
   (``runs/eco.rst``).

@@ -17,47 +17,43 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-Release 1.0 is the layout of commit 6211e88 (`runs/release_1.0.rst`). The
-RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
-bench runs, on the RTL and on both netlists from random starts. The netlist
-runs predate the case `narrow`, with which the run `lines` now ends. The clock
-tree was reworked for clk_core insertion (`runs/clock_insertion.rst`): the
-regional gates moved to the middle of the core, and insertion at ss is now
-3.451 ns against 3.5 ns on sign-off's parasitics.
+Release 1.0 is the layout that commit 135ed0b builds (`runs/release_1.0.rst`).
+The RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
+bench runs, on the RTL and on both netlists from random starts. The clock
+tree was reworked for clk_core insertion and skew
+(`runs/clock_insertion.rst`): the regional gates sit in the middle of the
+core, every tap is padded to the latest sink of its clock in steps of about
+0.1 ns, and the ECO stage splits the two trunk drivers whose loads missed
+the slew limit (`runs/eco.rst`). On sign-off's parasitics clk_core insertion
+is 3.441 ns and skew 0.510 ns at ss.
 
 The release run of the sign-off command on this layout, from a clean clone
-beside the checkout (`make signoff SIGNOFF_FLAGS=--release`), ended **SIGNOFF
-FAIL**: 31 checks passed (lock and rebuilt among them), frozen and levels
-were not applicable, and only `faults` failed, on two of its nine items.
-The trunk fault's clean copy stopped on a bug in the trunk report with one
-corner (fixed in 37a7e5f), and the power fault was caught by the bench's own
-idle check, which printed another message than the one expected. After the
-fix and a stronger trunk fault, `signoff run --only faults` in the same clone
-passed 8 of 8 (the release-only power fault is not run there, and its
-expected message was corrected without a rerun). A whole release run after
-those fixes was not made, so the block is not signed off.
-
-One project target stays open in `signoff/pending`: clk_core skew at ss is
-0.605 ns against 0.6 ns on sign-off's parasitics, so `make signoff` ends with
-the trunk report as a failed step and the block is not signed off. Three
-changes were made for it, and the last (an ECO of four tap drivers) was
-taken back; the record says what limits it.
+beside the checkout (`make signoff SIGNOFF_FLAGS=--release`, commit
+e05591d), ended **SIGNOFF PASS**: 32 checks passed, lock, rebuilt, faults
+(9 of 9) and record among them, and frozen and levels were not applicable.
+`signoff/pending` is empty. The project's own checks in the same run passed:
+the trunk report, scan shift, four-state run, power ratio, the routed
+floorplan check and the view checks (`runs/release_1.0.rst`).
 
 Known weaknesses:
 
-- clk_core skew at ss is 5 ps over its target (above).
 - Sign-off `mutants` passes but still lists three survivors, because its own
   proofs stop undecided after a minute: a wake-up term in `clock_control`,
   the head bypass of the line window and a term in `color_history`. Each is
   proved equivalent by a script in `tests/proofs/` (`runs/mutants.rst`),
-  which `make proofs` runs in CI; sign-off does not run them. The fourth survivor of the draw, in
-  the line-window start, is now killed by the bench run `lines`.
+  which `make proofs` runs in CI; sign-off does not run them. The fourth
+  survivor of the earlier draw, in the line-window start, is killed by the
+  bench run `lines`.
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
 - The ECO stage runs its whole repair once any miss starts it, so on the
-  release layout two slew misses brought 500 hold buffers as well
+  release layout two slew misses brought 359 hold buffers as well
   (`runs/eco.rst`).
+- Three memory taps carry delay cells sized by hand in the ECO stage
+  (`flow/eco_sizes.tcl`), since the driver split has no rebalancing of its
+  own. The instance names are those of this layout, and a change ahead of
+  the ECO stage needs the list looked at again.
 - The wake-up count never starts on this design. A proof shows that no
   rate-buffer write finds decoder 0's clock enable low
   (`tests/proofs/wake_write.sh`; decoder 1 is built the same way but was not
@@ -72,32 +68,32 @@ Known weaknesses:
 
 ## Targets and results
 
-Figures come from the release layout (commit 6211e88): slack, power and
-the other sign-off figures from the sign-off run in a clean clone
+Figures come from the release layout (commit 135ed0b): slack, power and
+the other sign-off figures from the release run in a clean clone
 (`runs/release_1.0.rst`), clock figures from the trunk report on sign-off's
 parasitics, unless the row names another run.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
 | sustained decode rate, 2560-wide source at 2 x 2 | 241.5 Mpixel/s or more | 271.8 Mpixel/s | bench `+test=workload` |
-| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +0.420 / +3.584 / +4.717 ns, hold +0.586 / +0.313 / +0.173 ns; shift setup +8.510 / +10.603 / +11.518 ns, hold +0.586 / +0.315 / +0.173 ns | sign-off `slack` |
+| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +1.057 / +4.181 / +4.873 ns, hold +0.651 / +0.314 / +0.170 ns; shift setup +8.504 / +10.603 / +11.518 ns, hold +0.666 / +0.315 / +0.170 ns | sign-off `slack` |
 | decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist of cf8083e (the clock returns one cycle ahead of the write) | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.455 ns (ss), 0.200 ns (ff) | `make trunk-report` |
-| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | 3.451 ns (ss), 1.269 ns (ff) | `make trunk-report` |
-| clk_core skew | 0.6 ns or less | **0.605 ns (ss, open)**, 0.218 ns (ff) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.466 / 1.627 / 1.753 ns (ss) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.363 / 0.103 / 0.193 ns (ss) | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 4.0% (3.46 of 86.7 mW, estimate) | `make check-power` (clean copy of the faults check, release run) |
+| regional gate clock pin from the port | 1.0 ns or less | 0.453 ns (ss), 0.199 ns (ff) | `make trunk-report` |
+| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | 3.441 ns (ss), 1.275 ns (ff) | `make trunk-report` |
+| clk_core skew | 0.6 ns or less | 0.510 ns (ss), 0.200 ns (ff) | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.421 / 1.621 / 1.753 ns (ss) | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.338 / 0.100 / 0.207 ns (ss) | `make trunk-report` |
+| idle standard-cell power against full load | 15% or less | 4.0% (3.48 of 87.1 mW, estimate) | `make check-power` (release run) |
 | static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (2.97 mV on VPWR, 3.06 mV on VGND, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan-final` |
 | starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan`, sign-off `goals` |
 | DRC, LVS, antennas | clean | clean: DRC 3 of 3 decks, LVS match, 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
-| power at the workload | recorded | 191.9 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
+| power at the workload | recorded | 192.3 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
 | cells | about 36,000 planned, 72,000 at most | 56,519 synthesized | sign-off `size` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 18 of 20; 19 of 20 on the RTL since the case `narrow`, `runs/mutants.rst`) | sign-off `coverage`, `mutants` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 19 of 20) | sign-off `coverage`, `mutants` |
 | scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,090 flops); no unknown control output in 2,195 checks | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | worst 4.6 ps (ss), 2.6 ps (tt), 1.9 ps (ff) over 884 port checks each; LEF pins and netlist ports equal | `make check-views` |
+| hand-off views against the flat block | 50 ps per port | worst 4.9 ps (ss), 2.6 ps (tt), 2.1 ps (ff) over 884 port checks each; LEF pins and netlist ports equal | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
