@@ -18,7 +18,8 @@ commit e05591d. The clone built synthesis, the layout and the views first
 (``make gds views``) and renewed the sign-off record
 (``signoff run --only size,placement,slack,power,routing,exceptions,constrained,bench --record``),
 whose file was committed and pulled before the run. The run took
-83 minutes on 14 cores, 38 of them in DRC and 28 in the faults check.
+83 minutes on 14 cores. DRC ended 38 minutes in, and the faults check
+took 28 minutes after it.
 
 Verdict: **SIGNOFF PASS**, 32 checks passed, frozen and levels not
 applicable (excerpt in ``runs/excerpts/release_1.0.txt``)::
