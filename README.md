@@ -114,6 +114,12 @@ placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
 DEF. It ends with a line `N passed, N failed`.
 
+To rebuild release 1.0 from a clean clone beside the checkout (so that the
+locked limits are read), run `make gds views` and then
+`make signoff SIGNOFF_FLAGS=--release`. `make views` writes the hand-off
+views (LEF, Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
+`build/views/`, and the committed ones in `views/` must equal them.
+
 `make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state, power ratio, the floorplan check on the routed layout and the hand-off view checks); with the layout built, it took 83 minutes on 14 of this machine's cores with `SIGNOFF_FLAGS=--release`, whose faults check also simulates the power fault's netlist, and the build from synthesis to the views takes about 25 minutes more. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`, and `make risks`, which measures the known risks and the integration figures on the routed layout (`runs/risks.rst`). `make eco` runs the ECO stage between route and finish, which repairs what the routed block misses on its own extraction and lists every cell and net it changed in `build/flow/eco_changes.txt` (`runs/eco.rst`); `make equivalence-eco` proves its netlist equal to the RTL.
 
 ## Tools
