@@ -6,19 +6,25 @@ FLOW_DIR = $(BUILD)/flow
 THREADS = 6
 SIGNOFF_CORES = 8
 
+# Speed grade of clk_core (MHz): the flow's target, and the grade that the
+# constraints, sign-off configuration and own checks are read at
+SPEED_GRADE = 90
+SIGNOFF_CONFIG = signoff/$(if $(filter 78.75,$(SPEED_GRADE)),dscd,dscd$(SPEED_GRADE)).toml
+DESIGN_FILE = $(if $(filter 78.75,$(SPEED_GRADE)),design.json,design$(SPEED_GRADE).json)
+
 include flow/config.mk
 include tools/tools.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+SDC_FILES = constraints/grade.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 SRAM_LIB = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CELL_LEF = $(FLOW_DIR)/lib/sky130_fd_sc_hd.lef
 STAGES = floorplan pdn scan place cts groute route eco finish
 
-export THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
+export SPEED_GRADE DESIGN_FILE THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
 
 .PHONY: synth floorplan pdn scan place cts groute route eco finish gds ci check-model ci-signoff ci-flow equivalence equivalence-eco early check-floorplan picture layout-picture clean FORCE
 
@@ -44,7 +50,7 @@ endef
 
 $(SYNTH_DIR)/synth.hash: FORCE
 	@test -z "$(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))" || { echo "missing RTL: $(filter-out $(wildcard $(RTL_FILES)),$(RTL_FILES))"; exit 1; }
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk $(SDC_FILES),$(RTL_FILES) $(THREADS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk flow/config.mk $(SDC_FILES),$(RTL_FILES) $(THREADS) $(SPEED_GRADE))
 
 $(NETLIST): $(SYNTH_DIR)/synth.hash $(SRAM_LIB)
 	$(synthesize)
@@ -67,7 +73,7 @@ $(CELL_LEF): $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef flow/cell_lef.py
 	python3 flow/cell_lef.py $< > $@
 
 $(FLOW_DIR)/floorplan.hash: $(NETLIST) $(SRAM_LEF) $(CELL_LEF) FORCE
-	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(SDC_FILES) tools/tools.mk,)
+	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(SDC_FILES) tools/tools.mk,$(SPEED_GRADE))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
 	$(call layout_stage,floorplan,netlist)
 
@@ -93,7 +99,7 @@ $(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
 $(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/stitch.tcl flow/taps.tcl flow/config.mk $(SDC_FILES),)
+	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/stitch.tcl flow/taps.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(call layout_stage,cts,place)
 
@@ -110,7 +116,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 # Repair on the routed block's own extraction; where nothing misses, the
 # routed database goes on unchanged. Its report is eco_changes.txt.
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/eco_sizes.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),)
+	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/eco_sizes.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call layout_stage,eco,route)
 

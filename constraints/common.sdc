@@ -26,24 +26,25 @@ set_max_transition 0.75 [current_design]
 
 # Stream crossing, clk_rx to clk_core and back. Gray pointers and the beat
 # storage behind them must arrive within one clk_core period so that a
-# pointer never skews past the next core edge.
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
+# pointer never skews past the next core edge. The bound is clk_core's
+# functional period at the speed grade, in shift mode too.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
 # Hold has no meaning between asynchronous clocks; the maximum delay above stays
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 
 # Burst crossing, clk_core to clk_mem and the completion count back, bounded
 # like the stream crossing by the faster clock
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_mem]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_mem] -to [get_clocks clk_core]
 # Asynchronous clocks, so no hold check; the bound above stays
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks clk_core]
 
 # Ring crossing, clk_cfg to clk_core and back, bounded by the faster clock
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_max_delay 12.698 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Asynchronous clocks, so no hold check; the bound above stays
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -1,8 +1,10 @@
 # Functional mode: the four clocks at their own periods
 
-# clk_core, main clock from the chip clock generator
-create_clock -name clk_core -period 12.698 [get_ports clk_core]
-set_clock_uncertainty -setup 0.381 [get_clocks clk_core]
+source constraints/grade.sdc
+
+# clk_core, main clock from the chip clock generator, at the speed grade's period
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.050 [get_clocks clk_core]
 
 # clk_rx, with the input stream
@@ -67,9 +69,9 @@ set_input_delay -clock clk_rx 0.0 [get_ports rst_rx_n]
 set_input_delay -clock clk_mem 0.0 [get_ports rst_mem_n]
 set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 # Reset pins are asynchronous to every clock and reach first stages in each
-# domain. The edge must arrive within 10 ns, under one clk_core period, so
-# that every flag asserts within one edge of the count that the reset
-# lengths allow for.
+# domain. The edge must arrive within 10 ns, under one clk_core period at
+# either grade, so that every flag asserts within one edge of the count that
+# the reset lengths allow for.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_mem_n rst_cfg_n}]
 # No hold check on an asynchronous pin; the bound above stays
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_mem_n rst_cfg_n}]

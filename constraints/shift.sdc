@@ -1,5 +1,7 @@
 # Scan shift: every clock at 20 MHz with scan_en and scan_mode high
 
+source constraints/grade.sdc
+
 # Shift clocks
 foreach clock_name {clk_core clk_rx clk_mem clk_cfg} {
     create_clock -name $clock_name -period 50.0 [get_ports $clock_name]

@@ -18,10 +18,12 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "78.75" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "78.75" }
 
 # scan chains and their ports are stitched after placement
 [[inserted]]
