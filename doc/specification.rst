@@ -6,7 +6,8 @@ scales each decoded source down by 2 or 4 in each direction, and writes the
 scaled windows into a frame buffer through a 128-bit AXI4 write master. It is
 one flat sky130hd block (top module ``dscd``) with ``DECODER_COUNT`` slice
 decoders (1 or 2, 2 as built) and nine ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros, closed at 78.75 MHz on ``clk_core`` at ss, 1.60 V, 100 C.
+macros. One layout serves two speed grades of ``clk_core``, 78.75 MHz and
+90 MHz, each at ss, 1.60 V, 100 C.
 
 The coding tools follow DSC 1.2 (VESA Display Stream Compression Standard,
 version 1.2, sections 6.3 to 6.8) in a reduced form that is defined exactly
@@ -43,8 +44,8 @@ Clocks and resets
      - period (ns)
      - source
    * - ``clk_core``
-     - 78.75 MHz
-     - 12.698
+     - 78.75 or 90 MHz
+     - 12.698 or 11.111
      - chip clock generator
    * - ``clk_rx``
      - 50 MHz
@@ -101,13 +102,13 @@ up from zero.
      - 2
    * - ``rst_rx_n``
      - 6
-     - 6
+     - 7
      - n/a
      - n/a
      - n/a
    * - ``rst_mem_n``
      - 6
-     - 5
+     - 6
      - n/a
      - n/a
      - n/a
@@ -119,9 +120,52 @@ up from zero.
      - n/a
 
 For example, ``rst_rx_n`` stops the stream FIFO's write half by 60 ns, the
-core flag asserts between 63.5 and 88.9 ns, and the ``clk_rx`` pointers are
-reset no earlier than 120 ns. The ring FIFOs have no flag for ``rst_cfg_n``
-because a ring reset alone does not clear them.
+core flag asserts between 76.2 and 101.6 ns at 78.75 MHz, and the ``clk_rx``
+pointers are reset no earlier than 120 ns. The ring FIFOs have no flag for
+``rst_cfg_n`` because a ring reset alone does not clear them.
+
+The counts hold at both speed grades of ``clk_core``. The table below gives
+each step's window after the pin falls, in ns, with the faster grade's
+figures in the same row where they differ. Each row's close window must
+start after its stop and end before its reset.
+
+.. list-table:: Reset windows after the pin falls (ns, 78.75 / 90 MHz)
+   :header-rows: 1
+
+   * - reset
+     - stop, by
+     - close, in clk_core
+     - close, in clk_rx
+     - close, in clk_mem
+     - close, in clk_cfg
+     - reset, from
+   * - ``rst_core_n``
+     - 38.1 / 33.3
+     - n/a
+     - 40 to 80
+     - 48 to 80
+     - 40 to 120
+     - 152.4 / 133.3
+   * - ``rst_rx_n``
+     - 60
+     - 76.2 to 101.6 / 66.7 to 88.9
+     - n/a
+     - n/a
+     - n/a
+     - 120
+   * - ``rst_mem_n``
+     - 48
+     - 63.5 to 88.9 / 55.6 to 77.8
+     - n/a
+     - n/a
+     - n/a
+     - 96
+
+With the earlier counts (k = 6 for ``rst_rx_n`` and 5 for ``rst_mem_n``)
+the core's flags could assert at 55.6 and 44.4 ns at 90 MHz, before the
+``clk_rx`` and ``clk_mem`` halves had stopped. One more edge on each flag
+removes that overlap, and both flags still assert before the own resets at
+either grade.
 
 .. list-table:: Minimum reset length
    :header-rows: 1
@@ -129,7 +173,7 @@ because a ring reset alone does not clear them.
    * - reset
      - minimum low time
    * - ``rst_core_n``
-     - 16 ``clk_core`` periods (203.2 ns)
+     - 16 ``clk_core`` periods (203.2 ns at 78.75 MHz, 177.8 ns at 90 MHz)
    * - ``rst_rx_n``
      - 8 ``clk_rx`` periods (160 ns)
    * - ``rst_mem_n``

@@ -134,14 +134,14 @@ module dscd #(
   logic core_in_reset_cfg;
   logic ring_reset_seen;
 
-  reset_sync #(.DELAY(5)) u_flag_rx_in_core (
+  reset_sync #(.DELAY(6)) u_flag_rx_in_core (
     .clk       (clk_core),
     .rst_pin_n (rst_rx_n),
     .scan_mode (scan_mode),
     .rst_n     (rx_seen_core_n)
   );
 
-  reset_sync #(.DELAY(4)) u_flag_mem_in_core (
+  reset_sync #(.DELAY(5)) u_flag_mem_in_core (
     .clk       (clk_core),
     .rst_pin_n (rst_mem_n),
     .scan_mode (scan_mode),

@@ -40,7 +40,7 @@ module axi_write_master_tb;
   reset_sync #(.DELAY(6)) u_reset_mem (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_int_n));
   reset_sync #(.DELAY(0)) u_reset_mem_port (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_port_n));
   reset_sync #(.DELAY(1)) u_seen_mem (.clk(clk_mem), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_seen_n));
-  reset_sync #(.DELAY(4)) u_flag_mem_in_core (.clk(clk_core), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_flag_n));
+  reset_sync #(.DELAY(5)) u_flag_mem_in_core (.clk(clk_core), .rst_pin_n(rst_mem_n), .scan_mode(1'b0), .rst_n(mem_flag_n));
   reset_sync #(.DELAY(3)) u_flag_core_in_mem (.clk(clk_mem), .rst_pin_n(rst_core_n), .scan_mode(1'b0), .rst_n(core_flag_n));
 
   assign core_rst_n = core_int_n & mem_flag_n;
