@@ -259,6 +259,20 @@ risks:
 	    --groute $(FLOW_DIR)/groute.odb --congestion $(FLOW_DIR)/groute_congestion.rpt \
 	    --out $(CHECKS_DIR)/risks --tool $(LAYOUT_TOOL) --jobs $(THREADS) --layout "$(RISKS_LAYOUT)"
 
+# Setup at the speed grade on sign-off's parasitics of the routed layout:
+# failing endpoints by class, the decoder loops, the gate enables and hold
+# at ff. It reads the flow's outputs and rebuilds nothing. The faults target
+# feeds the script bad inputs, each of which must stop it.
+GRADE_PARASITICS = $(SIGNOFF_PARASITICS)
+GRADE_DIR = $(CHECKS_DIR)/grade_paths_$(SPEED_GRADE)
+.PHONY: grade-paths grade-paths-faults
+grade-paths:
+	python3 scripts/grade_paths.py --def $(FLOW_DIR)/final.def --spef $(GRADE_PARASITICS)/ss_100C_1v60.spef --corner ss \
+	    --hold-spef $(GRADE_PARASITICS)/ff_n40C_1v95.spef --out $(GRADE_DIR) --tool $(LAYOUT_TOOL) --jobs 2
+
+grade-paths-faults:
+	bash tests/grade_paths/bad_inputs.sh $(FLOW_DIR)/final.def $(GRADE_PARASITICS)/ss_100C_1v60.spef $(LAYOUT_TOOL) $(CHECKS_DIR)/grade_paths_faults
+
 # Sign-off: every result rebuilt up to the stream, then the sign-off command
 # and each of the project's own checks that this Makefile has
 PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
