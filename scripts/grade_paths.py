@@ -285,13 +285,15 @@ def gate_section(records):
     for gate, path in sorted(gates):
         if path is None:
             fail(f"no enable path into {gate}")
+        data, wire_share, _ = shares(path)
         rows.append((gate, f"{path['slack']:.3f}", instance(path["start"]), text_value(path["launch"]),
-                     text_value(path["capture"]), text_value(skew(path)), f"{path['depth']} ({path['buffers']})"))
+                     text_value(path["capture"]), text_value(skew(path)), f"{path['depth']} ({path['buffers']})",
+                     f"{data:.3f}", f"{wire_share:.0f}"))
     text = heading("Regional gate enables")
     text += ["Worst setup path into the enable of each regional clock gate. The gate sees",
              "its clock near the root, while the launching register is clocked at a leaf.", ""]
     text += table(("gate", "slack (ns)", "launching register", "launch clock (ns)", "gate clock (ns)", "skew (ns)",
-                   "depth"), rows)
+                   "depth", "data (ns)", "wire %"), rows)
     return text, [("gate_enable_slack", min(path["slack"] for _, path in gates))]
 
 
