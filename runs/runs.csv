@@ -29,3 +29,5 @@ release-1.0,full RTL,sign-off,0.420,0.000,0.173,0,,861210,runs/release_1.0.rst
 finer-tap-steps,full RTL,sign-off,1.057,0.000,0.170,0,,868220,runs/clock_insertion.rst
 driver-wire-3500,full RTL,sign-off,0.701,0.000,0.176,,,,runs/eco.rst
 driver-split-eco,full RTL,sign-off,1.057,0.000,0.170,,,,runs/eco.rst
+speed-grade-90-release,full RTL,routing,-0.483,-10.451,0.170,,,,runs/speed_grade_90.rst
+trial-synthesis-90,full RTL,synthesis,-7.710,,,,,,runs/speed_grade_90.rst
