@@ -47,7 +47,6 @@ export PLACE_DENSITY = 0.60
 export PLACE_SEED = 7
 export LOOP_RECONSTRUCTION = *u_recon_*
 export LOOP_RATE_CONTROL = *u_rate_control*
-export LOOP_HISTORY = *u_color_history*
 
 # Clock tree: trunks of buffers at most CLOCK_TRUNK_STEP um apart, at most
 # CLOCK_DRIVER_FANOUT trunks and CLOCK_DRIVER_WIRE um of their wire on each
@@ -69,9 +68,6 @@ export CLOCK_TRUNK_LAYERS = met3-met4
 export CLOCK_DRIVER_FANOUT = 4
 export CLOCK_DRIVER_WIRE = 5000
 export CLOCK_TAP_SINKS = 1000
-# registers of the reconstruction loop, lanes and colour history, behind one
-# tap in each decoder region
-export CLOCK_LOOP_SINKS = $(LOOP_RECONSTRUCTION) $(LOOP_HISTORY)
 export CLOCK_MAX_SKEW = 0.15
 export CLOCK_GATE_BIN = 0.05
 export CLOCK_PAD_TOLERANCE = 0.02

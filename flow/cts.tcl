@@ -189,34 +189,8 @@ proc build_group {clock name source_net source_place loads} {
         }
     }
     move_loads $gates $source_net
-
-    # A decoder core's lane and history registers close its one-cycle loops,
-    # so they share one tap whatever its size. Launch and capture then differ
-    # only by the leaf tree below it, not by two taps' padding.
-    set loop {}
-    set rest {}
-    foreach load $plain {
-        set inst_name [[[lindex $load 2] getInst] getName]
-        set in_loop 0
-        foreach pattern $::env(CLOCK_LOOP_SINKS) {
-            if {[string match $pattern $inst_name]} {
-                set in_loop 1
-                break
-            }
-        }
-        if {$in_loop} {
-            lappend loop $load
-        } else {
-            lappend rest $load
-        }
-    }
-    set parts [split_loads $rest $::env(CLOCK_TAP_SINKS)]
-    if {[llength $loop]} {
-        set parts [linsert $parts 0 $loop]
-        puts "Clock tree: $name loop tap with [llength $loop] sinks"
-    }
     set index 0
-    foreach part $parts {
+    foreach part [split_loads $plain $::env(CLOCK_TAP_SINKS)] {
         set centre [load_centroid $part]
         set driver_net [driver_for $name $source_net $source_place $centre]
         set tap [run_trunk clock_tap_${name}_$index $driver_net $source_place $centre]
