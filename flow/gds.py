@@ -109,7 +109,13 @@ def main():
     empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name != args.top]
     if empty:
         sys.exit(f"gds: no layout for {len(empty)} cells, such as {', '.join(sorted(empty)[:5])}")
-    result.write(args.out)
+
+    # The stream carries no write time, so that a rebuild from the same DEF
+    # gives the same bytes and its SHA-256 can stand in the release record
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"gds: wrote {args.out} with {result.cells()} cells")
 
 

@@ -172,8 +172,9 @@ them equal to the ones just built (6 of 6 items).
      - 145,032,458
      - 2c1030365471d5ca99fb3bcd3a201052714f0a3f7145eefc925180f42d6ed349
 
-The GDS's checksum changes with every stream, since the stream writer puts
-the date in its header.
+The release GDS above carries its write time, so its checksum changed with
+every stream. The stream is now written without times, and the same final
+DEF gives the GDS 5c775434... (``runs/gds_repeatable.rst``).
 
 Open and untested
 -----------------
