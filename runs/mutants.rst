@@ -36,13 +36,14 @@ input tells it apart from the design.
    * - 22 (all)
      - ``clock_control.sv`` line 101, decoder 0: the wake-up count is not
        loaded when a measurement starts
-     - no rate-buffer write ever finds the decoder's clock enable low
+     - no rate-buffer write ever finds the decoder's clock enable low,
+       for either decoder
      - proved equivalent (``tests/proofs/wake_write.sh``)
 
-The three proofs are run by hand and are not part of ``make ci``. Each
-script exits 0 only on a finished proof, so a time-out or an undecided
-engine fails it. Each also takes ``--variant``, which changes the logic the
-proof rests on, and then fails.
+``make proofs`` runs the three proofs, and ``make ci`` runs it as one of
+its steps. Each script exits 0 only on a finished proof, so a time-out or
+an undecided engine fails it. Each also takes ``--variant``, which changes
+the logic the proof rests on, and then fails.
 
 Mutant 98
 ---------
@@ -160,7 +161,9 @@ Mutant 22
 ---------
 
 The mutant differs only in a cycle in which the parser writes decoder 0's
-rate buffer while that decoder's clock enable is low. We looked for an
+rate buffer while that decoder's clock enable is low. Decoder 1 is built
+from the same generate loops, and the same argument and proof are run for
+it as well, since the wake-up count of the specification covers both. We looked for an
 input sequence that gives one and found none. The parser pushes a chunk's
 descriptor before its first word. The decoder takes the descriptor only to start a line, its ``busy`` register
 covers every cycle in which the line is active, and the demultiplexer
@@ -171,14 +174,15 @@ malformed or cut packet, a receiver reset (the parser fills the rest of the
 chunk) and a core reset (which clears both sides) do not break this.
 
 ``tests/proofs/wake_write.sh`` proves it on the whole block by k-induction
-(multiclock, depth 12 steps of the free clock, about 130 s). Kept are the parser,
-decoder 0's line control and demultiplexer, and the clock control with the
+(multiclock, depth 12 steps of the free clock), once for each decoder. Each
+decoder's proof is a task of its own. Kept are the parser, the proved
+decoder's line control and demultiplexer, and the clock control with the
 regional gates, whose cell model is a latch open while ``clk_core`` is low.
 ``clk_core`` itself is free. Cut out, with outputs free in every cycle,
 are the stream FIFO (so any beats, well formed or not), the register file
 (so any binding and configuration at any time), the reset synchronizers
-(so any reset of any domain), the scaler, writer and AXI master, decoder
-1's outputs to the parser, decoder 0's datapath and every SRAM. The scan
+(so any reset of any domain), the scaler, writer and AXI master, the other
+decoder's outputs to the parser, both decoders' datapaths and every SRAM. The scan
 enable is left free as well, so the result also holds in shift mode. The
 assertion is sampled at every rising edge of ``clk_core`` out of reset, with
 these invariants:
@@ -205,9 +209,39 @@ these invariants:
    * - decoder
      - an active line keeps ``busy`` high and the demultiplexer active
 
-With ``--variant`` the decoder's enable leaves out ``desc_valid``. The base
-case then finds a trace from reset in which the chunk's first write meets
-the stopped decoder at step 11.
+The checker takes the decoder as a parameter (``WAKE_DECODER``, defined by
+each task), and its invariants are the same for both. On this branch both
+tasks pass, run side by side on two cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - decoder
+     - base case
+     - induction
+     - time
+   * - 0
+     - pass, 12 steps
+     - pass
+     - 119 s
+   * - 1
+     - pass, 12 steps
+     - pass
+     - 38 s
+
+The script took 119 s in all, against 110 s for decoder 0 alone before.
+
+With ``--variant N`` decoder N's enable leaves out its own ``desc_valid``
+bit, and only that decoder's proof runs, at depth 24. For either decoder
+the base case then finds a trace from reset in which the chunk's first
+write meets the stopped decoder at step 11::
+
+    summary:   failed assertion dscd.\u_wake_write_check.no_write_while_stopped at wake_write_check.sv:73.7-73.79 step 11
+    [wake_write_decoder1] DONE (FAIL, rc=2)
+
+By hand we also ran decoder 1's proof at depth 12 on the variant that
+changes decoder 0 alone, and it passed (118 s), so each task checks the
+enable of its own decoder.
 
 So ``WAKE`` reads 0 on this design in every case, and the bench's
 ``WAKE-UP`` lines (the clock back one cycle ahead of every first write)

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Proves that the parser never writes decoder 0's rate buffer while that decoder's clock enable is low
+# Proves that the parser never writes a decoder's rate buffer while that decoder's clock enable is low
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -10,13 +10,20 @@ cd "$work"
 
 cp "$root"/rtl/*.sv "$root"/tb/models/sky130_fd_sc_hd__sdlclkp_4.v "$root"/tests/proofs/wake_write_check.sv src/
 
-# With --variant the decoder's enable leaves out a pending descriptor, so a
-# chunk's first write finds the decoder stopped and the proof must fail
+# With --variant N decoder N's enable leaves out a pending descriptor, so a
+# chunk's first write finds that decoder stopped and its proof must fail.
+# Only that decoder's proof runs then.
 depth=12
+tasks="decoder0 decoder1"
 if [ "$1" = "--variant" ]; then
+  case "$2" in
+    0|1) ;;
+    *) echo "wake_write: --variant takes a decoder, 0 or 1"; exit 2 ;;
+  esac
   depth=24
-  sed -i 's/assign decoder_enable = decoder_busy | desc_valid | /assign decoder_enable = decoder_busy | /' src/clock_control.sv
-  grep -q "assign decoder_enable = decoder_busy | {" src/clock_control.sv
+  tasks="decoder$2"
+  sed -i "s/assign decoder_enable = decoder_busy | desc_valid | /assign decoder_enable = decoder_busy | (desc_valid \& ~(DECODER_COUNT'(1) << $2)) | /" src/clock_control.sv
+  grep -q "assign decoder_enable = decoder_busy | (desc_valid & ~(DECODER_COUNT'(1) << $2)) | {" src/clock_control.sv
 fi
 
 cat > src/macro_stub.sv <<'STUB'
@@ -37,10 +44,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 endmodule
 STUB
 
-# Kept: the parser, decoder 0's control and demultiplexer, the clock control
-# and its gates (the cell model's latch, with clk_core free). Every other unit,
-# decoder 1's outputs to the parser, the SRAMs, the reset synchronizers and
-# the scan enable are cut, so they take any value in any cycle.
+# Kept: the parser, the proved decoder's control and demultiplexer, the clock
+# control and its gates (the cell model's latch, with clk_core free). Every
+# other unit, the other decoder's outputs to the parser, the SRAMs, the reset
+# synchronizers and the scan enable are cut, so they take any value in any
+# cycle.
 cut=""
 for module in stream_fifo config_registers ring_node reset_sync scaler mosaic_writer axi_write_master \
               vlc_unit rate_control reconstruction color_history line_window inverse_transform; do
@@ -49,6 +57,10 @@ done
 sources=$(cd src && ls *.sv *.v | tr '\n' ' ')
 
 cat > wake_write.sby <<SBY
+[tasks]
+decoder0
+decoder1
+
 [options]
 mode prove
 multiclock on
@@ -58,10 +70,12 @@ depth $depth
 smtbmc yices
 
 [script]
-read_slang --top dscd $cut $sources
+decoder0: read_slang --top dscd -D WAKE_DECODER=0 $cut $sources
+decoder1: read_slang --top dscd -D WAKE_DECODER=1 $cut $sources
 hierarchy -top dscd
 cutpoint -blackbox
-cutpoint w:g_decoder?1?.u_slice_decoder.busy w:g_decoder?1?.u_slice_decoder.desc_read_pointer w:g_decoder?1?.u_slice_decoder.rb_free_pointer
+decoder0: cutpoint w:g_decoder?1?.u_slice_decoder.busy w:g_decoder?1?.u_slice_decoder.desc_read_pointer w:g_decoder?1?.u_slice_decoder.rb_free_pointer
+decoder1: cutpoint w:g_decoder?0?.u_slice_decoder.busy w:g_decoder?0?.u_slice_decoder.desc_read_pointer w:g_decoder?0?.u_slice_decoder.rb_free_pointer
 delete -output
 opt_clean
 chformal -assert -remove a:src=slice_decoder.sv* a:src=clock_control.sv*
@@ -71,6 +85,9 @@ prep -top dscd
 $(for file in $sources; do echo "src/$file"; done)
 SBY
 
-timeout 1200 sby -f wake_write.sby > sby.log 2>&1 || true
-grep -E "summary|DONE" sby.log | tail -8
-grep -q "DONE (PASS" sby.log
+# Each decoder's proof is its own task, and every one must end in a pass
+timeout 1200 sby -j 2 -f wake_write.sby $tasks > sby.log 2>&1 || true
+grep -E "summary: (engine|successful)|DONE" sby.log
+for task in $tasks; do
+  grep -q "\[wake_write_$task\] DONE (PASS" sby.log || { echo "wake_write: no proof for $task"; exit 1; }
+done

@@ -1,5 +1,7 @@
-// Invariants of the parser, decoder 0 and its wake-up, bound into dscd
-module wake_write_check (
+// Invariants of the parser, one decoder and its wake-up, bound into dscd
+module wake_write_check #(
+  parameter int DECODER = 0
+) (
   input logic        clk_core,
   input logic        rst_n,
   input logic        rb_write_enable,
@@ -54,7 +56,7 @@ module wake_write_check (
   logic [9:0]  last_words;
   logic [10:0] header_total;
 
-  assign writing = (parser_state == PAYLOAD || parser_state == FILL) && target == 1'b0;
+  assign writing = (parser_state == PAYLOAD || parser_state == FILL) && target == 1'(DECODER);
   assign desc_count = desc_write_pointer - desc_read_pointer;
   assign last_entry = entry[2'(desc_write_pointer - 3'd1)];
   assign last_start = last_entry[36:27];
@@ -104,28 +106,33 @@ module wake_write_check (
 
 endmodule
 
-bind dscd wake_write_check u_wake_write_check (
+// WAKE_DECODER picks the decoder, 0 unless the proof script defines it
+`ifndef WAKE_DECODER
+`define WAKE_DECODER 0
+`endif
+
+bind dscd wake_write_check #(.DECODER(`WAKE_DECODER)) u_wake_write_check (
   .clk_core           (clk_core),
   .rst_n              (rst_core_int_n),
-  .rb_write_enable    (rb_write_enable[0]),
-  .decoder_enable     (u_clock_control.decoder_enable[0]),
+  .rb_write_enable    (rb_write_enable[`WAKE_DECODER]),
+  .decoder_enable     (u_clock_control.decoder_enable[`WAKE_DECODER]),
   .parser_state       (u_chunk_parser.state),
   .target             (u_chunk_parser.target),
   .remaining          (u_chunk_parser.remaining),
-  .issue_pointer      (u_chunk_parser.issue_pointer[0]),
-  .rb_write_pointer   (rb_write_pointer[0]),
-  .desc_write_pointer (u_chunk_parser.desc_write_pointer[0]),
-  .desc_read_pointer  (desc_read_pointer[0]),
-  .entry              (u_chunk_parser.g_decoder[0].desc_entry),
+  .issue_pointer      (u_chunk_parser.issue_pointer[`WAKE_DECODER]),
+  .rb_write_pointer   (rb_write_pointer[`WAKE_DECODER]),
+  .desc_write_pointer (u_chunk_parser.desc_write_pointer[`WAKE_DECODER]),
+  .desc_read_pointer  (desc_read_pointer[`WAKE_DECODER]),
+  .entry              (u_chunk_parser.g_decoder[`WAKE_DECODER].desc_entry),
   .held_valid         (u_chunk_parser.held_valid),
   .held_present       (u_chunk_parser.held_present),
   .word               (u_chunk_parser.word),
   .check_total        (u_chunk_parser.check_total),
   .check_oversize     (u_chunk_parser.check_oversize),
-  .line_active        (g_decoder[0].u_slice_decoder.line_active),
-  .busy               (g_decoder[0].u_slice_decoder.busy),
-  .demux_active       (g_decoder[0].u_slice_decoder.u_substream_demux.active),
-  .draining           (g_decoder[0].u_slice_decoder.u_substream_demux.draining),
-  .chunk_start        (g_decoder[0].u_slice_decoder.u_substream_demux.chunk_start),
-  .chunk_words        (g_decoder[0].u_slice_decoder.u_substream_demux.chunk_words)
+  .line_active        (g_decoder[`WAKE_DECODER].u_slice_decoder.line_active),
+  .busy               (g_decoder[`WAKE_DECODER].u_slice_decoder.busy),
+  .demux_active       (g_decoder[`WAKE_DECODER].u_slice_decoder.u_substream_demux.active),
+  .draining           (g_decoder[`WAKE_DECODER].u_slice_decoder.u_substream_demux.draining),
+  .chunk_start        (g_decoder[`WAKE_DECODER].u_slice_decoder.u_substream_demux.chunk_start),
+  .chunk_words        (g_decoder[`WAKE_DECODER].u_slice_decoder.u_substream_demux.chunk_words)
 );

@@ -54,11 +54,10 @@ Known weaknesses:
   (`flow/eco_sizes.tcl`), since the driver split has no rebalancing of its
   own. The instance names are those of this layout, and a change ahead of
   the ECO stage needs the list looked at again.
-- The wake-up count never starts on this design. A proof shows that no
-  rate-buffer write finds decoder 0's clock enable low
-  (`tests/proofs/wake_write.sh`; decoder 1 is built the same way but was not
-  proved), so the 0-cycle figure does not show the margin left
-  (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
+- The wake-up count never starts on this design. A proof shows, for each
+  decoder, that no rate-buffer write finds its clock enable low
+  (`tests/proofs/wake_write.sh`), so the 0-cycle figure does not show the
+  margin left (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
 - The timing models do not hold the reset pins' 10 ns budget, which ignores
   clock latency (`runs/views.rst`).
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
