@@ -178,5 +178,6 @@ Not checked, and weak points
   or that a top can join the met5 straps.
 * The views' ss extraction has 1,954,908 pieces of metal, the flow's own
   ``final_slow.spef`` 1,955,480. The difference has not been traced.
-* The GDS stream writes dates, so the GDS's SHA-256 in the manifest
-  changes whenever the stream is rebuilt.
+* The GDS stream wrote dates at the time of this run, so the GDS's SHA-256
+  in the manifest changed whenever the stream was rebuilt. It is now
+  written without them (``runs/gds_repeatable.rst``).
