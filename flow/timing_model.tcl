@@ -15,7 +15,7 @@ read_spef $views_dir/$::env(TOP)_$corner.spef
 
 set library $::env(TOP)_func_$corner
 set path $views_dir/$library.lib
-write_timing_model -library_name $library $path
+write_timing_model -library_name $library $path.raw
 
 # Area of the die rather than of the placed cells, and the leakage of the
 # whole block, which the written model leaves out
@@ -29,12 +29,69 @@ if {![regexp {"Total":\s*\{[^\}]*"leakage":\s*([-0-9.e+]+)} $power -> leakage]} 
 }
 set leakage [format %.3f [expr {$leakage * 1e9}]]
 
-set handle [open $path]
+# The reset pins' budget ignores clock latency, but an arc written with the
+# tree propagated is taken against the clock port, so it comes out early by
+# the insertion delay. These pins get their arcs from a second model with
+# ideal clocks, which gives the delay to the first flop plus its setup.
+unset_propagated_clock [all_clocks]
+set ideal_path $views_dir/${library}_ideal.lib
+write_timing_model -library_name $library $ideal_path
+set handle [open $ideal_path]
+set ideal [read $handle]
+close $handle
+file delete $ideal_path
+
+proc group_range {text header} {
+    set start [string first $header $text]
+    if {$start < 0} {
+        error "no $header in the timing model"
+    }
+    set depth 0
+    for {set index [expr {$start + [string length $header] - 1}]} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" {incr depth}
+            "\}" {
+                if {[incr depth -1] == 0} {
+                    return [list $start $index]
+                }
+            }
+        }
+    }
+    error "$header is not closed in the timing model"
+}
+
+# The model is edited from the raw file, so that a failed edit leaves no
+# model for make to take as built
+set handle [open $path.raw]
 set text [read $handle]
 close $handle
+file delete $path.raw
 if {![regsub {(\n\s*cell \("[^"]+"\) \{\n(\s*))area : [-0-9.e+]+;} $text "\\1area : $area;\n\\2cell_leakage_power : $leakage;" text]} {
     error "no cell area in $path"
 }
+
+# The two models number their tables apart, so the reset pins take theirs
+# along under new names (reset_template_N), placed ahead of the cell
+set used {}
+foreach port {rst_core_n rst_rx_n rst_mem_n rst_cfg_n} {
+    set header "pin(\"$port\") \{"
+    set pin [string range $ideal {*}[group_range $ideal $header]]
+    foreach template [regexp -all -inline {template_[0-9]+} $pin] {
+        dict set used $template 1
+    }
+    set text [string replace $text {*}[group_range $text $header] [string map {(template_ (reset_template_} $pin]]
+}
+set tables ""
+foreach template [dict keys $used] {
+    set table [string range $ideal {*}[group_range $ideal "lu_table_template($template) \{"]]
+    append tables "  [string map [list ($template) (reset_$template)] $table]\n"
+}
+if {![regexp -indices {\n\s*cell \("[^"]+"\) \{} $text cell]} {
+    error "no cell in $path"
+}
+set at [expr {[lindex $cell 0] + 1}]
+set text "[string range $text 0 $at-1]$tables[string range $text $at end]"
+
 set handle [open $path w]
 puts -nonewline $handle $text
 close $handle

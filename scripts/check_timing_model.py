@@ -5,7 +5,6 @@ final netlist with that corner's parasitics and once on the model inside a
 wrapper. They must agree within the limit."""
 
 import argparse
-import fnmatch
 import json
 import os
 import shlex
@@ -67,9 +66,6 @@ def main():
     with open(args.design) as handle:
         design = json.load(handle)
     top = design["top"]
-    # The reset pins' budget ignores the clock latency, which a Liberty model
-    # cannot carry, so their figures are listed but not held to the limit
-    asynchronous = [reset["port"] for reset in [design["reset"]] + design.get("more_resets", [])]
 
     os.makedirs(args.out, exist_ok=True)
     try:
@@ -106,10 +102,6 @@ def main():
                     faults.append(f"{corner} {name} {check}: flat {flat}, model {abstract}")
                     continue
                 difference = float(abstract) - float(flat)
-                if any(fnmatch.fnmatchcase(name, pattern) for pattern in asynchronous):
-                    summary.append(f"{corner} {name} {check}: flat {flat}, model {abstract} "
-                                   f"({difference * 1000:+.1f} ps, asynchronous, not held to the limit)")
-                    continue
                 timed += 1
                 if check not in worst or abs(difference) > abs(worst[check][0]):
                     worst[check] = (difference, name, flat, abstract)
