@@ -189,6 +189,14 @@ slack is the worst of each group in mode func.
 Every budget has a minimum delay of 0 ns. The reset pins are asynchronous,
 so only their maximum delay is bounded.
 
+In the timing models each reset pin's setup arcs give the delay to the
+first flop plus its setup, with no clock tree, so the chip should bound the
+reset paths with latency ignored, as the block's SDC does. Timed as
+ordinary clocked inputs, the same arcs are pessimistic by the block's
+insertion delay. Models written before this change (release 1.0) had the
+insertion taken off, and were optimistic under the bound by up to 2.99 ns
+at ss.
+
 Resets
 ------
 

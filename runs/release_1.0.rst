@@ -188,7 +188,10 @@ Open and untested
   (``runs/mutants.rst``), and sign-off does not run them.
 * The timing models leave out the reset pins' budget and mode shift, and
   their figures, like every figure that rests on the SRAM's typical-only
-  view, are estimates (``runs/views.rst``).
+  view, are estimates (``runs/views.rst``). The model script has since
+  been changed to carry the reset budget, and models written by it on this
+  layout hold it within 40 ps. The release's committed models were not
+  renewed.
 * The ECO stage's hold repair runs although no hold end is under its margin,
   and the driver split needs hand sizes to keep the tree balanced
   (``runs/eco.rst``).

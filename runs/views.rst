@@ -157,13 +157,9 @@ all three in 59 s:
 Not checked, and weak points
 ----------------------------
 
-* The four reset pins are timed by a 10 ns bound that ignores clock
-  latency. A Liberty model cannot hold that, because its arcs are taken
-  against the clock pin through the tree. The check lists their figures
-  but does not hold them to the limit. The model is optimistic by the
-  insertion delay, up to 2.39 ns at ss (``rst_mem_n``: flat 6.061 ns,
-  model 8.451 ns), 1.30 ns at tt and 0.85 ns at ff, so the chip must time
-  the resets on the netlist or by the bound in the SDC view.
+* The four reset pins' 10 ns bound ignores clock latency. At the time of
+  this run the models did not hold it and the check only listed their
+  figures. Both have changed since (see "Reset pins in the models" below).
 * The ring ports and ``scan_out`` are budgeted against the mean clock
   arrival. A model has no registers to average, so the check takes these
   budgets at the clock port on both sides, and the comparison holds. The
@@ -181,3 +177,125 @@ Not checked, and weak points
 * The GDS stream wrote dates at the time of this run, so the GDS's SHA-256
   in the manifest changed whenever the stream was rebuilt. It is now
   written without them (``runs/gds_repeatable.rst``).
+
+Reset pins in the models
+------------------------
+
+The four reset pins are bounded by ``set_max_delay 10.0
+-ignore_clock_latency`` in ``constraints/func.sdc``, so the flat block
+checks the delay from the pin to each first flop plus that flop's setup
+against 10 ns, with no clock tree on either side. The written models gave
+each reset pin one ``setup_rising`` arc per clock that it reaches, taken
+with the clock tree propagated. Such an arc is measured against the clock
+port and so has the capturing flop's insertion delay taken off. A chip
+that applies the same bound to the model (as the check does) then sees
+the reset paths early by that insertion. At ss the arc of ``rst_cfg_n``
+against ``clk_cfg`` was -0.807 ns at the smallest slews, where the path
+with its setup takes 0.721 ns.
+
+Liberty has no arc for a bound that ignores latency, but a setup arc
+written with ideal clocks carries exactly that figure. ``flow/timing_model.tcl``
+now writes a second model after the first, with ``unset_propagated_clock``,
+and takes each reset pin's group from it. The two models number their
+lookup tables apart, so the tables that these pins use are copied in as
+``reset_template_N``. Every other pin of the model is left byte for byte as
+before. The second model took the session at ss from 14.1 to 14.8 s to
+16.2 to 16.8 s on two threads (two runs each).
+``scripts/check_timing_model.py`` now holds the reset pins to its 50 ps
+limit like every other port.
+
+Both were tried on the views of the release layout (commit 135ed0b) with
+that layout's model constraints. The three models were written again, and
+the check was run on the old and new models with the release's
+constraints:
+
+.. list-table:: Reset pins, setup slack under the 10 ns bound (ns)
+   :header-rows: 1
+
+   * - corner
+     - pin
+     - flat block
+     - old model
+     - new model
+   * - ss
+     - ``rst_core_n``
+     - 2.980
+     - 4.432
+     - 2.947
+   * - ss
+     - ``rst_rx_n``
+     - 7.414
+     - 10.404
+     - 7.386
+   * - ss
+     - ``rst_mem_n``
+     - 7.388
+     - 9.075
+     - 7.363
+   * - ss
+     - ``rst_cfg_n``
+     - 8.991
+     - 10.521
+     - 8.952
+   * - tt
+     - ``rst_core_n``
+     - 6.309
+     - 7.126
+     - 6.291
+   * - tt
+     - ``rst_rx_n``
+     - 8.669
+     - 10.315
+     - 8.654
+   * - tt
+     - ``rst_mem_n``
+     - 8.666
+     - 9.607
+     - 8.652
+   * - tt
+     - ``rst_cfg_n``
+     - 9.502
+     - 10.344
+     - 9.479
+   * - ff
+     - ``rst_core_n``
+     - 7.607
+     - 8.157
+     - 7.602
+   * - ff
+     - ``rst_rx_n``
+     - 9.142
+     - 10.236
+     - 9.138
+   * - ff
+     - ``rst_mem_n``
+     - 9.144
+     - 9.774
+     - 9.140
+   * - ff
+     - ``rst_cfg_n``
+     - 9.683
+     - 10.241
+     - 9.676
+
+With the old models the check now fails, as it should::
+
+    FAIL ss rst_rx_n setup: flat 7.4139, model 10.4037 (+2989.8 ps)
+    12 faults
+
+With the new ones it passes 888 port checks at each corner::
+
+    ss worst setup difference -39.7 ps at rst_cfg_n (flat 8.9913, model 8.9516)
+    0 faults
+
+The new arcs are 4 to 40 ps pessimistic. With ideal clocks each flop's
+setup is taken at the clock port's slew rather than the tree's, and we
+left that small error on the safe side. A chip that times the reset pins
+as ordinary clocked inputs instead of by the bound gets arcs that are
+pessimistic by the insertion delay. The model session wrote the same
+bytes twice at ss, and OpenSTA reads all three models without a message.
+
+The committed models in ``views/`` are still those of the release and do
+not carry the bound. They are renewed by the next ``make views``, because
+``flow/timing_model.tcl`` is among the views' inputs. No Makefile change is
+needed for this.

@@ -58,8 +58,11 @@ Known weaknesses:
   decoder, that no rate-buffer write finds its clock enable low
   (`tests/proofs/wake_write.sh`), so the 0-cycle figure does not show the
   margin left (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
-- The timing models do not hold the reset pins' 10 ns budget, which ignores
-  clock latency (`runs/views.rst`).
+- The committed timing models of release 1.0 do not hold the reset pins'
+  10 ns budget, which ignores clock latency. The model script now writes
+  these pins' arcs with ideal clocks, which holds it within 40 ps on the
+  release layout, and the next `make views` renews the models
+  (`runs/views.rst`).
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
   judges utilization on the floorplan DEF alone, and takes a buffer's
   polarity from its output pin's name (Y inverts), as the kit names them
