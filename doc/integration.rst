@@ -193,9 +193,8 @@ In the timing models each reset pin's setup arcs give the delay to the
 first flop plus its setup, with no clock tree, so the chip should bound the
 reset paths with latency ignored, as the block's SDC does. Timed as
 ordinary clocked inputs, the same arcs are pessimistic by the block's
-insertion delay. Models written before this change (release 1.0) had the
-insertion taken off, and were optimistic under the bound by up to 2.99 ns
-at ss.
+insertion delay. The models committed with release 1.0 had the insertion
+taken off, and were optimistic under the bound by up to 2.99 ns at ss.
 
 Resets
 ------
