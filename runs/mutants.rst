@@ -163,8 +163,8 @@ Mutant 22
 The mutant differs only in a cycle in which the parser writes decoder 0's
 rate buffer while that decoder's clock enable is low. Decoder 1 is built
 from the same generate loops, and the same argument and proof are run for
-it as well, since the wake-up count of the specification covers both. We looked for an
-input sequence that gives one and found none. The parser pushes a chunk's
+it as well, since the wake-up rule covers both. We looked for an input
+sequence that gives one and found none. The parser pushes a chunk's
 descriptor before its first word. The decoder takes the descriptor only to start a line, its ``busy`` register
 covers every cycle in which the line is active, and the demultiplexer
 retires the line only when the whole chunk has been written. So from the
@@ -181,9 +181,9 @@ regional gates, whose cell model is a latch open while ``clk_core`` is low.
 ``clk_core`` itself is free. Cut out, with outputs free in every cycle,
 are the stream FIFO (so any beats, well formed or not), the register file
 (so any binding and configuration at any time), the reset synchronizers
-(so any reset of any domain), the scaler, writer and AXI master, the other
-decoder's outputs to the parser, both decoders' datapaths and every SRAM. The scan
-enable is left free as well, so the result also holds in shift mode. The
+(so any reset of any domain), the scaler, writer and AXI master, the
+other decoder's outputs to the parser, both decoders' datapaths and every
+SRAM. The scan enable is left free as well, so the result also holds in shift mode. The
 assertion is sampled at every rising edge of ``clk_core`` out of reset, with
 these invariants:
 
@@ -210,8 +210,8 @@ these invariants:
      - an active line keeps ``busy`` high and the demultiplexer active
 
 The checker takes the decoder as a parameter (``WAKE_DECODER``, defined by
-each task), and its invariants are the same for both. On this branch both
-tasks pass, run side by side on two cores:
+each task), and its invariants are the same for both. On the RTL of commit
+2b5f72b both tasks pass, run side by side on two cores:
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,8 @@ tasks pass, run side by side on two cores:
      - pass
      - 38 s
 
-The script took 119 s in all, against 110 s for decoder 0 alone before.
+The script took 119 s in all, against 110 s for decoder 0 alone before,
+and ``make proofs`` with all three proofs 155 s.
 
 With ``--variant N`` decoder N's enable leaves out its own ``desc_valid``
 bit, and only that decoder's proof runs, at depth 24. For either decoder
