@@ -172,8 +172,9 @@ them equal to the ones just built (6 of 6 items).
      - 145,032,458
      - 2c1030365471d5ca99fb3bcd3a201052714f0a3f7145eefc925180f42d6ed349
 
-The GDS's checksum changes with every stream, since the stream writer puts
-the date in its header.
+The release GDS above carries its write time, so its checksum changed with
+every stream. The stream is now written without times, and the same final
+DEF gives the GDS 5c775434... (``runs/gds_repeatable.rst``).
 
 Open and untested
 -----------------
@@ -187,7 +188,10 @@ Open and untested
   (``runs/mutants.rst``), and sign-off does not run them.
 * The timing models leave out the reset pins' budget and mode shift, and
   their figures, like every figure that rests on the SRAM's typical-only
-  view, are estimates (``runs/views.rst``).
+  view, are estimates (``runs/views.rst``). The model script has since
+  been changed to carry the reset budget, and models written by it on this
+  layout hold it within 40 ps. The release's committed models were not
+  renewed.
 * The ECO stage's hold repair runs although no hold end is under its margin,
   and the driver split needs hand sizes to keep the tree balanced
   (``runs/eco.rst``).
