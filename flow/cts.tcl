@@ -294,10 +294,7 @@ set tree_nets [lmap net [dict keys $taps] { expr {[dict exists $macro_taps $net]
 foreach iterm $leaf_gates {
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-# The builder would hold some leaf trees back for hold between them (up to
-# 0.46 ns on run 90a), which sets the latest tap and so every tap's padding.
-# The padding below balances the taps, and hold repair covers the rest.
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters -apply_ndr full -no_tree_balance
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters -apply_ndr full
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
