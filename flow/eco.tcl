@@ -62,7 +62,8 @@ proc write_report {before after status} {
     dict for {key value} $before {
         puts $report [format "%-24s %10s %10s" $key $value [dict get $after $key]]
     }
-    puts $report [exec python3 flow/eco_changes.py $::flow_dir/route.def $::flow_dir/eco.def --fill {*}$::env(FILL_CELLS)]
+    puts $report [exec python3 flow/eco_changes.py $::flow_dir/route.def $::flow_dir/eco.def --fill {*}$::env(FILL_CELLS) \
+        --lef $::env(CELL_LEF) $::env(SRAM_LEF)]
     close $report
 }
 

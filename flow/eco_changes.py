@@ -38,6 +38,26 @@ def read_def(path):
     return units, cells, nets
 
 
+def read_lef(paths):
+    """Class and area in um2 of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                    masters[name] = ["", 0.0]
+                elif name and words[:1] == ["CLASS"]:
+                    masters[name][0] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[:1] == ["SIZE"]:
+                    masters[name][1] = float(words[1]) * float(words[3])
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return masters
+
+
 def until_end(lines):
     for line in lines:
         yield line
@@ -50,7 +70,9 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--fill", nargs="*", default=[], help="masters of fill and decap cells, counted only")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files, for the cell area")
     arguments = parser.parse_args()
+    masters = read_lef(arguments.lef)
 
     units, cells_before, nets_before = read_def(arguments.before)
     _, cells_after, nets_after = read_def(arguments.after)
@@ -89,6 +111,18 @@ def main():
         if name not in nets_after:
             net_lines.append(f"net removed {name}")
 
+    # Cell area as sign-off counts it: standard cells and diodes, without
+    # fill, decap, well taps or macros
+    def cell_area(cells):
+        area = 0.0
+        for master, _ in cells.values():
+            if master not in masters:
+                sys.exit(f"eco_changes.py: {master} is in no LEF file given")
+            kind, size = masters[master]
+            if not is_fill(master) and kind in ("CORE", "CORE ANTENNACELL"):
+                area += size
+        return area
+
     fill_before = sum(1 for master, _ in cells_before.values() if is_fill(master))
     fill_after = sum(1 for master, _ in cells_after.values() if is_fill(master))
     counts = [
@@ -101,6 +135,8 @@ def main():
         ("nets_rerouted", sum(line.startswith("net rerouted") for line in net_lines)),
         ("fill_cells_before", fill_before),
         ("fill_cells_after", fill_after),
+        ("cell_area_before_um2", f"{cell_area(cells_before):.1f}"),
+        ("cell_area_after_um2", f"{cell_area(cells_after):.1f}"),
     ]
     for key, value in counts:
         print(f"{key} {value}")
