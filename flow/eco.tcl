@@ -212,9 +212,11 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$sized} break
 }
 
-# Setup, then hold, to the flow's margins
+# Setup, then hold, to the flow's margins. Hold repair buffers only the
+# ends under the margin, since the ends that meet it need nothing.
+source tools/repair_options.tcl
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 
 # New and resized cells are legalized among cells that stay where they are
 array set changed {}
