@@ -67,11 +67,9 @@ proc write_report {before after status} {
     close $report
 }
 
-# Nothing to repair and nothing sized by hand: the routed database goes on
-# as it is. The copies take the time of now, because make compares it with
-# the stamp's.
-source flow/eco_sizes.tcl
-if {![needs_repair $before_figures] && ![llength $eco_sizes]} {
+# Nothing to repair: the routed database goes on as it is. The copies take
+# the time of now, because make compares it with the stamp's.
+if {![needs_repair $before_figures]} {
     foreach suffix {odb def v} {
         file copy -force $flow_dir/route.$suffix $flow_dir/eco.$suffix
         file mtime $flow_dir/eco.$suffix [clock seconds]
@@ -81,34 +79,31 @@ if {![needs_repair $before_figures] && ![llength $eco_sizes]} {
     exit
 }
 
-# Places, masters and pins of every cell and net before the repair
+# Places, masters and pins of every cell and net, against which the cells
+# to legalize and the nets to route again are found
 remove_fillers
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+proc cell_state {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $cells
 }
-set nets_before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets_before [$net getName] [net_pins $net]
+proc net_state {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return $nets
 }
+set cells_before [cell_state]
+set nets_before [net_state]
 
 global_route -start_incremental
-
-# Hand sizes first, so that repair sees them
-foreach {name master} $eco_sizes {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [[ord::get_db] findMaster $master] eq "NULL"} {
-        error "ECO: cannot size $name to $master"
-    }
-    puts "ECO: $name from [[$inst getMaster] getName] to $master, by hand"
-    $inst setDoNotTouch false
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setDoNotTouch true
-}
 
 # Slew, capacitance and fanout, the scan nets included
 unset_dont_touch [get_cells scan_enable_tree_*]
@@ -212,60 +207,124 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$sized} break
 }
 
+# A split moves the arrival of every tap behind the driver, so those taps
+# are padded again, to the latest sink of their clock among the taps that
+# the split left alone. Wires come from the extraction. The nets that a
+# split or a pad changes are estimated by the timer, so tap_estimate has
+# nothing to do.
+proc pad_behind_split {split_cells} {
+    set behind_split {}
+    set clock_latency {}
+    dict for {tap clock} [find_taps] {
+        set feed $tap
+        set behind 0
+        while {![llength [$feed getBTerms]]} {
+            set driver [[$feed getFirstOutput] getInst]
+            if {[$driver getName] in $split_cells} {
+                set behind 1
+            }
+            set feed [[$driver findITerm [expr {[string match *dlclkp* [[$driver getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        }
+        set latest_here [latest [clock_sinks $tap]]
+        if {$behind} {
+            dict set behind_split $tap [list $clock $latest_here]
+        } elseif {![dict exists $clock_latency $clock] || $latest_here > [dict get $clock_latency $clock]} {
+            dict set clock_latency $clock $latest_here
+        }
+    }
+
+    set clock_cells {clock_trunk_* clock_driver_* clock_tap_* clock_macro_* clock_gates_*}
+    unset_dont_touch [get_cells $clock_cells]
+    foreach round {1 2 3} {
+        dict for {tap entry} $behind_split {
+            pad_tap $tap [dict get $clock_latency [lindex $entry 0]]
+        }
+    }
+    set_dont_touch [get_cells $clock_cells]
+    dict for {tap entry} $behind_split {
+        lassign $entry clock latest_here
+        puts [format "ECO: tap %s padded to %.3f ns, from %.3f to %.3f ns, %d delay cells, %s" [$tap getName] \
+            [dict get $clock_latency $clock] $latest_here [latest [clock_sinks $tap]] [pads_of $tap] \
+            [[[[$tap getFirstOutput] getInst] getMaster] getName]]
+    }
+}
+
+if {[llength $clock_split]} {
+    source flow/taps.tcl
+    set tap_estimate {}
+    set split_cells [concat $clock_split [lmap name $clock_split { string cat $name _split }]]
+    pad_behind_split $split_cells
+}
+
 # Setup, then hold, to the flow's margins. Hold repair buffers only the
 # ends under the margin, since the ends that meet it need nothing.
 source tools/repair_options.tcl
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 
-# New and resized cells are legalized among cells that stay where they are
-array set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-        set changed($name) 1
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]} {
-        lassign [dict get $cells_before $name] master location orient status
-        $inst setPlacementStatus $status
-        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+# New and resized cells are legalized among cells that stay where they
+# are. The wires of every net whose pins changed or moved are then taken
+# off, and those nets routed again.
+proc route_changes {cells_before nets_before} {
+    set block [ord::get_db_block]
+    array set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
             set changed($name) 1
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
-}
-puts "ECO: [array size changed] cells added, resized or moved"
-
-# The wires of every net whose pins changed or moved are taken off, and
-# those nets routed again
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[info exists changed([[$iterm getInst] getName])]} {
-                set touched 1
-                break
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]} {
+            lassign [dict get $cells_before $name] master location orient status
+            $inst setPlacementStatus $status
+            if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+                set changed($name) 1
             }
         }
     }
-    if {!$touched} continue
-    lappend rerouted $net
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    puts "ECO: [array size changed] cells added, resized or moved"
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[info exists changed([[$iterm getInst] getName])]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {!$touched} continue
+        incr rerouted
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
+    puts "ECO: $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $::flow_dir/eco_drc.rpt -verbose 1
 }
-puts "ECO: [llength $rerouted] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+route_changes $cells_before $nets_before
+
+# The first padding saw the split nets by estimate. Now that they are
+# routed, the taps behind them are padded once more on their extraction.
+if {[llength $clock_split]} {
+    extract_corners
+    set cells_before [cell_state]
+    set nets_before [net_state]
+    global_route -start_incremental
+    pad_behind_split $split_cells
+    route_changes $cells_before $nets_before
+}
 
 # Antennas on the new routes, repaired and routed again until none is left
 for {set round 1} {$round <= 3} {incr round} {

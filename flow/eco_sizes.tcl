@@ -1,2 +1,0 @@
-# Cells sized by hand on the routed block: instance and new master
-set eco_sizes {}
