@@ -116,7 +116,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 # Repair on the routed block's own extraction; where nothing misses, the
 # routed database goes on unchanged. Its report is eco_changes.txt.
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/eco_sizes.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
+	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/taps.tcl tools/repair_options.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call layout_stage,eco,route)
 
