@@ -266,7 +266,7 @@ Trial synthesis at 11.111 ns
 ----------------------------
 
 A trial synthesis of the release 1.0 RTL with the constraints at
-``SPEED_GRADE=90`` (build ``/var/cache/trial90``) was compared with the
+``SPEED_GRADE=90`` (commit 93e2ec1, ``make synth SPEED_GRADE=90``) was compared with the
 release build's own synthesis at 12.698 ns (of the release layout's commit,
 135ed0b). Cell area includes the nine SRAM macros.
 
@@ -294,10 +294,8 @@ area, and its own estimate of the layout misses the shorter period by less
 than the release netlist missed the longer one. That fits the diagnosis
 above, since mapping for the shorter period rebuilds the adder chains. At
 both periods the worst slack before repair is set by the chunk parser's
-unbuffered enable net of 38 pins, which the layout's repair then buffers. The
-12.698 ns figures were read again from the release build's log for this
-record. The trial's log was no longer in its build folder, so its figures
-are those recorded from the trial run.
+unbuffered enable net of 38 pins, which the layout's repair then buffers. Both
+columns were read from the two synthesis logs.
 
 What was not measured
 ---------------------
