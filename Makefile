@@ -7,15 +7,20 @@ THREADS = 6
 SIGNOFF_CORES = 8
 
 # Speed grade of clk_core (MHz): the flow's target, and the grade that the
-# constraints, sign-off configuration and own checks are read at
+# constraints, sign-off configuration and own checks are read at. Sign-off
+# and the hand-off constraints cover every grade of SIGNOFF_GRADES.
 SPEED_GRADE = 90
-SIGNOFF_CONFIG = signoff/$(if $(filter 78.75,$(SPEED_GRADE)),dscd,dscd$(SPEED_GRADE)).toml
-DESIGN_FILE = $(if $(filter 78.75,$(SPEED_GRADE)),design.json,design$(SPEED_GRADE).json)
+SIGNOFF_GRADES = 90 78.75
+grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))
+grade_design = $(if $(filter 78.75,$(1)),design.json,design$(1).json)
+SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
 
 include flow/config.mk
 include tools/tools.mk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
 SDC_FILES = constraints/grade.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -138,7 +143,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
-VIEW_FILES = $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_func_%.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(SIGNOFF_GRADES:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_func_%.lib) $(VIEW_SDC)
 RELEASE_FILES = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) $(VIEWS_DIR)/$(TOP).def $(VIEWS_DIR)/$(TOP).gds
 export VIEWS_DIR
 
@@ -156,11 +162,23 @@ $(VIEWS_DIR)/abstract.lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_pg.v $(VIEW_
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.lef
 	python3 scripts/abstract_lef.py $< > $@.new && mv $@.new $@
 
-$(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
-	$(call layout_view,sdc_view,sdc_$*,VIEW_MODE=$*)
+# Constraints of each mode at each grade (dscd_func_90.sdc). Both modes
+# follow the grade, since the crossing bounds are clk_core's period in shift
+# too. The session names its file after the mode alone, so each one writes
+# into a folder of its own that links the parasitics.
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_grade = $(word 2,$(subst _, ,$(1)))
+$(VIEW_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef)
+	@rm -rf $(VIEWS_DIR)/session_$* && mkdir -p $(VIEWS_DIR)/session_$*
+	@for corner in $(VIEW_CORNERS); do ln -s ../$(TOP)_$$corner.spef $(VIEWS_DIR)/session_$*/; done
+	$(call layout_view,sdc_view,sdc_$*,VIEW_MODE=$(call view_mode,$*) SPEED_GRADE=$(call view_grade,$*) VIEWS_DIR=$(VIEWS_DIR)/session_$*)
+	mv $(VIEWS_DIR)/session_$*/$(TOP)_$(call view_mode,$*).sdc $@
+	rm -r $(VIEWS_DIR)/session_$*
 
 # The models' constraints leave out the driving cells, whose delay would
-# count into every arc
+# count into every arc. They are read at make's grade. The other grade's
+# setup uncertainty moves only clk_core's minimum period in the models
+# (0.048 ns), within the 1% that a rebuilt Liberty view may differ by.
 $(VIEWS_DIR)/model_func.sdc: $(VIEWS_DIR)/views.hash
 	sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEWS_DIR)/model_common.sdc
 	sed 's#constraints/common.sdc#$(VIEWS_DIR)/model_common.sdc#' constraints/func.sdc > $@
@@ -176,18 +194,24 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/views.hash
 $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 	python3 scripts/view_manifest.py $(RELEASE_FILES) > $@.new && mv $@.new $@
 
-# CI: the model and cases, the mutant proofs, sign-off's design and bench
-# checks, the flow through placement with its
+# CI: the model and cases, the grades' design files, the mutant proofs,
+# sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, and sign-off's early checks on the placed DEF
 ci:
-	@bash scripts/ci_steps.sh check-model proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early
+	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early
 
 # The reference model's own round trips, and the committed cases replayed
 # against it
 check-model:
 	python3 model/check_model.py
 	python3 tests/gen_cases.py --verify
+
+# Each grade's design file, sign-off configuration, limits and constraints
+# give clk_core one period, and the design files differ in nothing else
+.PHONY: check-grades
+check-grades:
+	python3 scripts/check_grades.py $(foreach grade,$(SIGNOFF_GRADES),$(grade):signoff/$(call grade_name,$(grade)).toml:$(call grade_design,$(grade)))
 
 # Proofs that the surviving mutants of sign-off's draw are equivalent
 PROOFS = history_shift window_pop wake_write
@@ -196,7 +220,7 @@ proofs:
 	@for proof in $(PROOFS); do echo "proof $$proof"; BUILD_DIR=$(abspath $(BUILD)) sh tests/proofs/$$proof.sh || exit 1; done
 
 ci-signoff:
-	signoff run signoff/dscd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 
 ci-flow: $(FLOW_DIR)/place.odb
 
@@ -207,13 +231,14 @@ equivalence-eco: $(FLOW_DIR)/eco.odb
 	$(call equivalence,eco)
 
 early: $(FLOW_DIR)/place.odb
-	signoff run signoff/dscd.toml --early $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
 check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
 
-# The project's own checks. They read the flow's outputs and rebuild nothing.
-CHECKS_DIR = $(BUILD)/checks
+# The project's own checks, at make's grade. They read the flow's outputs and
+# rebuild nothing.
+CHECKS_DIR = $(BUILD)/checks/$(SIGNOFF_NAME)
 .PHONY: check-scan check-xprop check-power check-floorplan-final
 
 check-scan:
@@ -241,7 +266,7 @@ check-floorplan-final:
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
 # left them
-SIGNOFF_PARASITICS = $(BUILD)/signoff/dscd/parasitics
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 SIGNOFF_SPEF = --spef slow=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef --spef fast=$(SIGNOFF_PARASITICS)/ff_n40C_1v95.spef
 TRUNK_CORNERS = slow fast
 .PHONY: trunk-report
@@ -259,17 +284,25 @@ risks:
 	    --groute $(FLOW_DIR)/groute.odb --congestion $(FLOW_DIR)/groute_congestion.rpt \
 	    --out $(CHECKS_DIR)/risks --tool $(LAYOUT_TOOL) --jobs $(THREADS) --layout "$(RISKS_LAYOUT)"
 
-# Sign-off: every result rebuilt up to the stream, then the sign-off command
-# and each of the project's own checks that this Makefile has
+# Sign-off: every result rebuilt up to the stream at make's grade, then at
+# each grade the sign-off command and each of the project's own checks that
+# this Makefile has. The second grade reads the same layout and views, and
+# its steps have no prerequisites, so nothing is rebuilt for it.
 PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-grade signoff-run
 signoff: $(FLOW_DIR)/final.gds views
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
+	    echo "=== speed grade $$grade MHz"; \
+	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade signoff-grade || status=1; \
+	done; exit $$status
+
+signoff-grade:
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)
 
 # SIGNOFF_FLAGS="--release --record" for a release run that renews runs/signoff.csv
 SIGNOFF_FLAGS =
 signoff-run:
-	signoff run signoff/dscd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 picture: $(FLOW_DIR)/place.odb
 	$(call picture,place)
