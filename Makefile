@@ -176,9 +176,9 @@ $(VIEW_SDC): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.s
 	rm -r $(VIEWS_DIR)/session_$*
 
 # The models' constraints leave out the driving cells, whose delay would
-# count into every arc. They are read at make's grade. The other grade's
-# setup uncertainty moves only clk_core's minimum period in the models
-# (0.048 ns), within the 1% that a rebuilt Liberty view may differ by.
+# count into every arc. They are read at make's grade, whose setup
+# uncertainty counts into clk_core's minimum period in the models (0.048 ns
+# less at 90 MHz than at 78.75 MHz, and nothing else moves).
 $(VIEWS_DIR)/model_func.sdc: $(VIEWS_DIR)/views.hash
 	sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEWS_DIR)/model_common.sdc
 	sed 's#constraints/common.sdc#$(VIEWS_DIR)/model_common.sdc#' constraints/func.sdc > $@
