@@ -310,3 +310,94 @@ What was not measured
   endpoint.
 * This is one layout and one clock tree. The layout of 6211e88 was not
   timed at the grade here.
+
+Closing the grade
+=================
+
+The layout was then built for the grade, with the 90 MHz constraints as the
+flow's target, in the order that the plan gives. Every figure below is from
+sign-off's parasitics of the run named (``signoff run --only
+parasitics,electrical,clocks,slack`` at the 90 MHz grade), the trunk report
+on those parasitics and ``make grade-paths``.
+
+Synthesis at the grade's period was enough for timing (run 90a). It maps
+58,427 cells (13,092 registers, 3,203,597.7 um2 with the macros), and the
+layout met setup at 11.111 ns by +0.896 ns at ss with no other change. Its
+misses were on the clock: decoder 1's memory taps behind a driver that the
+ECO stage split came 0.2 ns early (skew 0.680 ns), and the ECO stage's hold
+repair still added 359 buffers for two slew misses. The decoder loops sit
+at +0.985 to +1.635 ns, with 0.08 to 0.22 ns of clock skew against them,
+and the loop registers of each core span 0.136 and 0.062 ns over three
+taps.
+
+Putting each core's 1,728 lane and history registers behind one tap (run
+90b) cut that spread to 0.043 ns, but the big tap became the latest
+clk_core sink (3.46 ns), every other tap was padded up to it, and the paths
+into the loops from the line window lost 0.34 ns of skew. Worst setup fell
+to +0.394 ns and two memory address pins missed the slew limit, so the
+change was taken back. Building the leaf trees without the tree builder's
+wait for hold between them (run 90c) left the latest arrival where it was
+(3.389 ns in the flow's estimate after the tree) and cost 0.08 ns of setup,
+so it was taken back at the tree stage.
+
+Run 90d adds the ECO stage's new padding (the taps behind a split driver
+are padded again by their arrival, with no instance named in the flow) and
+hold repair only at the ends that miss. It added 9 cells where run 90a's
+ECO added 373, and brought the skew to 0.539 ns.
+
+.. list-table:: Runs of the grade (sign-off's parasitics, ss unless named)
+   :header-rows: 1
+
+   * - run
+     - commit
+     - setup func ss (ns)
+     - hold func ff (ns)
+     - clk_core insertion / skew (ns)
+     - ECO cells added
+     - result
+   * - 90a
+     - 0adea5c
+     - +0.896
+     - +0.143
+     - 3.462 / 0.680
+     - 373
+     - skew over 0.6 ns
+   * - 90b
+     - dfe51d8
+     - +0.394
+     - +0.143
+     - 3.46 (loop taps latest)
+     - 491
+     - two slew misses, taken back
+   * - 90c
+     - 8e7b7f3
+     - not routed
+     - not routed
+     - 3.389 (flow's estimate)
+     - not run
+     - no gain, taken back
+   * - 90d
+     - 47ef4ee
+     - +0.896
+     - +0.144
+     - 3.463 / 0.539
+     - 9
+     - layout of main
+
+On run 90d, setup and hold at 11.111 ns are +0.896 / +0.602 ns at ss,
++3.865 / +0.282 ns at tt and +4.215 / +0.144 ns at ff in mode func, and
++7.416 / +0.602, +9.277 / +0.282 and +10.113 / +0.144 ns in mode shift.
+The regional gates' clock pins are reached at 0.434 ns, and the gate
+enables keep at least +2.200 ns at ss. The other clocks' insertion and
+skew at ss are 2.366 / 0.397 ns (clk_rx), 1.761 / 0.132 ns (clk_mem) and
+1.777 / 0.236 ns (clk_cfg). Global routing of run 90a left 332 tracks over
+the adjusted capacity on 314 gcell edges, all with free tracks (the release
+layout had 931), and detailed routing finished clean, so no density or
+region was planned for the colour history.
+
+The clk_core insertion of 3.463 ns stays 13 ps over the 3.45 ns that the
+grade keeps for the difference between the flow's extraction and
+sign-off's, though under the specification's 3.5 ns. The latest sinks are
+the write master's beat FIFO behind its leaf gates (3 levels, 1.04 ns
+below the gate), and the memory taps are padded to them. It is listed as
+open.
