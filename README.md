@@ -7,7 +7,8 @@ pixels per clock each, scales each source down by 2 or 4 in each direction,
 and writes the scaled windows into a frame buffer through a 128-bit AXI4
 write master. Configuration registers sit on the chip's register ring. It is
 one flat sky130hd block with nine 512 x 32 SRAMs and four asynchronous
-clocks, timed at 78.75 MHz on `clk_core` at ss, 1.60 V, 100 C.
+clocks. One layout serves two speed grades of `clk_core`, 78.75 MHz and
+90 MHz, each timed at ss, 1.60 V, 100 C.
 
 ![Routed layout](runs/layout.png)
 
@@ -17,23 +18,32 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-Release 1.0 is the layout that commit 135ed0b builds (`runs/release_1.0.rst`).
-The RTL is frozen at full size (`runs/rtl_freeze.rst`) and passes all twelve
-bench runs, on the RTL and on both netlists from random starts. The clock
-tree was reworked for clk_core insertion and skew
-(`runs/clock_insertion.rst`): the regional gates sit in the middle of the
-core, every tap is padded to the latest sink of its clock in steps of about
-0.1 ns, and the ECO stage splits the two trunk drivers whose loads missed
-the slew limit (`runs/eco.rst`). On sign-off's parasitics clk_core insertion
-is 3.441 ns and skew 0.510 ns at ss.
+Main's layout is now built for the 90 MHz grade (`SPEED_GRADE = 90`, the
+flow's target) and is **not signed off at either grade**: the release runs
+of the sign-off command (`signoff run signoff/dscd90.toml --release` and
+`signoff run signoff/dscd.toml --release` from a clean clone) have not been
+run on it. Release 1.0, signed off at 78.75 MHz (SIGNOFF PASS, 32 checks,
+`runs/release_1.0.rst`), is the layout that commit 135ed0b builds; check
+that commit out and run `make signoff SIGNOFF_FLAGS=--release` to rebuild
+it, since its flow and constraints differ from main's.
 
-The release run of the sign-off command on this layout, from a clean clone
-beside the checkout (`make signoff SIGNOFF_FLAGS=--release`, commit
-e05591d), ended **SIGNOFF PASS**: 32 checks passed, lock, rebuilt, faults
-(9 of 9) and record among them, and frozen and levels were not applicable.
-`signoff/pending` is empty. The project's own checks in the same run passed:
-the trunk report, scan shift, four-state run, power ratio, the routed
-floorplan check and the view checks (`runs/release_1.0.rst`).
+On main's layout (run 90d, `runs/speed_grade_90.rst`), `signoff run
+--only parasitics,electrical,clocks,slack` at the 90 MHz grade passes, with
+setup +0.896 ns at ss (11.111 ns) and hold +0.144 ns at ff in mode func.
+The trunk report gives clk_core insertion 3.463 ns and skew 0.539 ns at ss,
+so insertion is 13 ps over the 3.45 ns kept in hand for extraction
+differences (listed in `signoff/pending`). The core's reset flags for
+`rst_rx_n` and `rst_mem_n` take one more clk_core edge, as the
+specification's reset table requires at 11.111 ns. Each grade has its own
+design file and sign-off configuration (`design90.json`,
+`signoff/dscd90.toml`), the constraints take clk_core's period from
+`constraints/grade.sdc`, and the views were renewed from this layout.
+
+Not run on this layout: the release runs at both grades (bench, gate-level
+runs including the reset runs at both periods, power, IR, DRC, LVS, faults,
+record), the project's own checks at 78.75 MHz, and the decode rate at
+90 MHz through sign-off. Some own checks still print no grade beside their
+figures.
 
 Known weaknesses:
 
@@ -47,22 +57,17 @@ Known weaknesses:
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
-- The ECO stage runs its whole repair once any miss starts it, so on the
-  release layout two slew misses brought 359 hold buffers as well
-  (`runs/eco.rst`).
-- Three memory taps carry delay cells sized by hand in the ECO stage
-  (`flow/eco_sizes.tcl`), since the driver split has no rebalancing of its
-  own. The instance names are those of this layout, and a change ahead of
-  the ECO stage needs the list looked at again.
+- The ECO stage pads again the taps behind a clock driver that it splits and
+  repairs hold only at the ends that miss (`runs/eco.rst`); on run 90d it
+  added 9 cells. The padding after the split has been run on two layouts
+  only.
 - The wake-up count never starts on this design. A proof shows, for each
   decoder, that no rate-buffer write finds its clock enable low
   (`tests/proofs/wake_write.sh`), so the 0-cycle figure does not show the
   margin left (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
-- The committed timing models of release 1.0 do not hold the reset pins'
-  10 ns budget, which ignores clock latency. The model script now writes
-  these pins' arcs with ideal clocks, which holds it within 40 ps on the
-  release layout, and the next `make views` renews the models
-  (`runs/views.rst`).
+- The timing models now write the reset pins' arcs with ideal clocks, which
+  holds their 10 ns budget within 40 ps on the release layout
+  (`runs/views.rst`); the view checks have not been run on main's layout.
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
   judges utilization on the floorplan DEF alone, and takes a buffer's
   polarity from its output pin's name (Y inverts), as the kit names them
