@@ -31,3 +31,7 @@ driver-wire-3500,full RTL,sign-off,0.701,0.000,0.176,,,,runs/eco.rst
 driver-split-eco,full RTL,sign-off,1.057,0.000,0.170,,,,runs/eco.rst
 speed-grade-90-release,full RTL,routing,-0.483,-10.451,0.170,,,,runs/speed_grade_90.rst
 trial-synthesis-90,full RTL,synthesis,-7.710,,,,,,runs/speed_grade_90.rst
+grade-90a,full RTL,sign-off parasitics,0.896,0.000,0.143,332,0,,runs/speed_grade_90.rst
+grade-90b-loop-tap,full RTL,sign-off parasitics,0.394,0.000,0.143,339,,,runs/speed_grade_90.rst
+grade-90c-no-tree-wait,full RTL,clock tree,0.222,0.000,0.138,,,,runs/speed_grade_90.rst
+grade-90d,full RTL,sign-off parasitics,0.896,0.000,0.144,332,0,868394,runs/speed_grade_90.rst

@@ -401,3 +401,12 @@ sign-off's, though under the specification's 3.5 ns. The latest sinks are
 the write master's beat FIFO behind its leaf gates (3 levels, 1.04 ns
 below the gate), and the memory taps are padded to them. It is listed as
 open.
+
+At the 78.75 MHz grade (``signoff run signoff/dscd.toml --only
+parasitics,electrical,slack``) the same layout meets setup by +1.687 ns at
+ss and hold by +0.144 ns at ff, and passes the electrical limits.
+
+Run 90d was built with ``THREADS=8`` from the clock tree on, while the
+Makefile's default is 6. Whether a clean rebuild at the default gives the
+same routed DEF was not checked, and the release runs of the sign-off
+command at both grades were not run on this layout.
