@@ -179,3 +179,57 @@ Second review
        free slot. An outstanding read is forgotten at either reset, and the
        master's next retry starts it again.
      - ``+test=ring``, ``+test=reset_cfg``, ``+test=reset_core``
+
+Speed grade review
+------------------
+
+The plan's 90 MHz grade was read against the requirements, the grade's
+limits and the released project. The tests marked not run wait for the
+release runs of the sign-off command at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test
+   * - G1
+     - The setup budget was read off the better of two clock trees; the
+       same placement gave +0.420 and +1.057 ns at 78.75 MHz.
+     - serious
+     - The loops' slack and clock share are measured on every layout of
+       the grade. A tap of their own for each core's loop registers was
+       tried and taken back (run 90b).
+     - ``make grade-paths`` on the release layout and on runs 90a, 90b and
+       90d (``runs/speed_grade_90.rst``)
+   * - G2
+     - Synthesis at 11.111 ns can leave the 46% utilization band of the
+       floorplan check on a locked outline.
+     - serious
+     - The outline stays frozen and the grade's utilization is printed
+       beside the freeze's 46.00%.
+     - trial synthesis (cell area +0.13%); the floorplan check on run 90d's
+       layout not run
+   * - G3
+     - The core's flags for ``rst_rx_n`` and ``rst_mem_n`` can assert at
+       55.6 and 44.4 ns at 11.111 ns, before those domains stop.
+     - serious
+     - One more clk_core edge on each flag (k = 7 and 6), for both grades.
+     - the specification's reset windows at both periods; the bench's reset
+       runs at both periods on the RTL and the routed netlist not run
+   * - G4
+     - Three hand sizes tie the ECO stage to one layout.
+     - serious
+     - The ECO stage pads again the taps behind a driver that it splits, and
+       repairs hold only at the ends that miss.
+     - trunk report and ECO change report of the release layout and run 90d
+       (``runs/eco.rst``, ``runs/speed_grade_90.rst``)
+   * - G5
+     - Sign-off would run the grade's bench at 12.698 ns.
+     - serious
+     - A design file and sign-off configuration for each grade, the SDC's
+       period from ``constraints/grade.sdc``.
+     - ``signoff run signoff/dscd90.toml --only bench`` not yet run on main
