@@ -32,7 +32,7 @@ On main's layout (run 90d, `runs/speed_grade_90.rst`), `signoff run
 setup +0.896 ns at ss (11.111 ns) and hold +0.144 ns at ff in mode func.
 The trunk report gives clk_core insertion 3.463 ns and skew 0.539 ns at ss.
 At the 78.75 MHz grade the same layout meets setup by +1.687 ns and hold by
-+0.144 ns. Insertion is 13 ps over the 3.45 ns kept in hand for extraction
++0.144 ns. clk_core insertion is 13 ps over the 3.45 ns kept in hand for extraction
 differences (listed in `signoff/pending`). The core's reset flags for
 `rst_rx_n` and `rst_mem_n` take one more clk_core edge, as the
 specification's reset table requires at 11.111 ns. Each grade has its own
