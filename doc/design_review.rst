@@ -219,7 +219,8 @@ release runs of the sign-off command at both grades.
      - serious
      - One more clk_core edge on each flag (k = 7 and 6), for both grades.
      - the specification's reset windows at both periods; the bench's reset
-       runs at both periods on the RTL and the routed netlist not run
+       runs pass on the RTL at 11.111 ns (CI); at 12.698 ns and on the
+       routed netlist not run
    * - G4
      - Three hand sizes tie the ECO stage to one layout.
      - serious
@@ -232,4 +233,6 @@ release runs of the sign-off command at both grades.
      - serious
      - A design file and sign-off configuration for each grade, the SDC's
        period from ``constraints/grade.sdc``.
-     - ``signoff run signoff/dscd90.toml --only bench`` not yet run on main
+     - ``signoff run signoff/dscd90.toml --only lock,design,bench,coverage,mutants``
+       in CI on a clean clone of main: every bench run with
+       ``+period_ns=11.111``, workload 310.6 Mpixel/s
