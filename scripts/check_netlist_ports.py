@@ -7,6 +7,8 @@ import json
 import re
 import sys
 
+import speed_grade
+
 SUPPLY_PORTS = {"VPWR": ("inout", None), "VGND": ("inout", None)}
 RANGE = r"(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?"
 RTL_PORT = re.compile(r"^(input|output|inout)\s+(?:(?:logic|wire|reg)\s+)?(?:signed\s+)?" + RANGE + r"\s*(\w+)$")
@@ -89,13 +91,18 @@ def compare(label, expected, found):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", help="a design file in place of the grade's")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--power-netlist", required=True)
     args = parser.parse_args()
-
-    with open(args.design) as handle:
-        design = json.load(handle)
+    try:
+        grade = speed_grade.current()
+    except speed_grade.GradeError as error:
+        sys.exit(f"port check: {error}")
+    design = grade.design
+    if args.design:
+        with open(args.design) as handle:
+            design = json.load(handle)
     top = design["top"]
     try:
         expected = rtl_ports(design["files"], top)
@@ -109,7 +116,7 @@ def main():
     for fault in faults:
         print(f"FAIL {fault}")
     bits = sum(1 if kind[1] is None else abs(kind[1][0] - kind[1][1]) + 1 for kind in expected.values())
-    print(f"{top}: {len(expected)} ports ({bits} bits) in the RTL; {len(faults)} faults")
+    print(f"{top}: {len(expected)} ports ({bits} bits) in the RTL; {len(faults)} faults ({grade.label})")
     sys.exit(1 if faults else 0)
 
 

@@ -9,6 +9,8 @@ import shutil
 import subprocess
 import sys
 
+import speed_grade
+
 FLOW_DIR = os.environ.get("FLOW_DIR", "build/flow")
 STAGE_NETLISTS = ["final.v", "route.v", "cts.v", "place.v"]
 CHAINS = 8
@@ -121,6 +123,11 @@ def main():
         print(__doc__)
         return 2
     build = sys.argv[1]
+    try:
+        label = speed_grade.current().label
+    except speed_grade.GradeError as error:
+        print(f"SCAN FAIL: {error}")
+        return 1
     netlist = sys.argv[2] if len(sys.argv) > 2 else newest_netlist()
     if not netlist or not os.path.isfile(netlist):
         print(f"SCAN FAIL: no stitched netlist in {FLOW_DIR}")
@@ -134,7 +141,7 @@ def main():
     # A copy, so that a stage rerun in the flow cannot change it under the simulator
     copy = os.path.join(build, "netlist.v")
     shutil.copyfile(netlist, copy)
-    print(f"netlist: {netlist}")
+    print(f"netlist: {netlist}, {label} (the shift runs at 50 ns on every clock)")
 
     # Lengths from the flow's stitching report, checked against a trace of
     # each chain from scan_out back to scan_in
@@ -177,7 +184,7 @@ def main():
     text = open(log).read() if os.path.isfile(log) else ""
     for line in text.splitlines():
         if line.startswith(("chain ", "FIGURE")):
-            print(line)
+            print(f"{line} ({label})")
 
     figures = dict(re.findall(r"^FIGURE (\w+) (\d+)$", text, re.M))
     if "scan_chains_passed" not in figures:
@@ -187,9 +194,9 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     if status != 0 or passed != CHAINS or failures or "SCAN PASS" not in text:
-        print(f"SCAN FAIL: {passed} of {CHAINS} chains shift (see {log})")
+        print(f"SCAN FAIL: {passed} of {CHAINS} chains shift at the {label} (see {log})")
         return 1
-    print(f"SCAN PASS: {passed} of {CHAINS} chains shift, {sum(lengths.values())} flops")
+    print(f"SCAN PASS: {passed} of {CHAINS} chains shift, {sum(lengths.values())} flops, {label}")
     return 0
 
 

@@ -6,13 +6,13 @@ wrapper. They must agree within the limit."""
 
 import argparse
 import fnmatch
-import json
 import os
 import shlex
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import speed_grade
 from check_netlist_ports import ParseError, netlist_ports
 
 LIMIT_NS = 0.050
@@ -46,6 +46,10 @@ def session(args, corner, side, top):
                                 stdout=handle, stderr=subprocess.STDOUT).returncode
     if status or not os.path.exists(out):
         raise RuntimeError(f"the {side} session at {corner} failed, see {log}")
+    try:
+        args.grade.check_session(open(log).read(), log)
+    except speed_grade.GradeError as error:
+        raise RuntimeError(str(error))
     slacks = {}
     with open(out) as handle:
         for line in handle:
@@ -59,13 +63,16 @@ def main():
     parser.add_argument("--session", required=True, help="command that runs a timing script")
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--out", default="build/checks/views")
-    parser.add_argument("--design", default="design.json")
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
+    try:
+        args.grade = speed_grade.current()
+    except speed_grade.GradeError as error:
+        sys.exit(f"model check: {error}")
+    label = args.grade.label
 
-    with open(args.design) as handle:
-        design = json.load(handle)
+    design = args.grade.design
     top = design["top"]
     # The reset pins' budget ignores the clock latency, which a Liberty model
     # cannot carry, so their figures are listed but not held to the limit
@@ -108,20 +115,20 @@ def main():
                 difference = float(abstract) - float(flat)
                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in asynchronous):
                     summary.append(f"{corner} {name} {check}: flat {flat}, model {abstract} "
-                                   f"({difference * 1000:+.1f} ps, asynchronous, not held to the limit)")
+                                   f"({difference * 1000:+.1f} ps, asynchronous, not held to the limit, {label})")
                     continue
                 timed += 1
                 if check not in worst or abs(difference) > abs(worst[check][0]):
                     worst[check] = (difference, name, flat, abstract)
                 if abs(difference) > LIMIT_NS:
-                    faults.append(f"{corner} {name} {check}: flat {flat}, model {abstract} ({difference * 1000:+.1f} ps)")
+                    faults.append(f"{corner} {name} {check}: flat {flat}, model {abstract} ({difference * 1000:+.1f} ps, {label})")
         for check, (difference, name, flat, abstract) in sorted(worst.items()):
             summary.append(f"{corner} worst {check} difference {difference * 1000:+.1f} ps at {name} "
-                           f"(flat {flat}, model {abstract})")
-        summary.append(f"{corner}: {timed} port checks compared, limit {LIMIT_NS * 1000:.0f} ps")
+                           f"(flat {flat}, model {abstract}, {label})")
+        summary.append(f"{corner}: {timed} port checks compared at the {label}, limit {LIMIT_NS * 1000:.0f} ps")
 
     report = summary + [f"FAIL {fault}" for fault in faults]
-    report.append(f"{len(faults)} faults")
+    report.append(f"{len(faults)} faults at the {label}")
     with open(os.path.join(args.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))

@@ -16,6 +16,7 @@ link_design $::env(SLACK_TOP)
 # the mean clock arrival is taken at the clock port instead, on both sides,
 # since a model has no registers to average.
 read_sdc constraints/func.sdc
+puts "clk_core period [format %.3f [get_property [get_clocks clk_core] period]]"
 set_propagated_clock [all_clocks]
 
 if {$::env(SLACK_SIDE) eq "block"} {

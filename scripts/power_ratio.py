@@ -3,12 +3,13 @@
 
 Usage: power_ratio.py BUILD_DIR [NETLIST.v]
 """
-import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+
+import speed_grade
 
 FLOW_DIR = os.environ.get("FLOW_DIR", "build/flow")
 KIT = os.environ.get("KIT", os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref"))
@@ -84,8 +85,8 @@ def cell_models(netlist, build):
     return path
 
 
-def build_simulation(netlist, cells, build):
-    bench = json.load(open("design.json"))["bench"]
+def build_simulation(netlist, cells, build, grade):
+    bench = grade.design["bench"]
     includes = [f"-I{folder}" for folder in bench.get("inc", [])]
     command = ["verilator", "--cc", "--exe", "--build", "-j", BUILD_JOBS, "--timing",
                "--timescale", bench.get("timescale", "1ns/1ps"),
@@ -100,16 +101,15 @@ def build_simulation(netlist, cells, build):
     return os.path.join(build, "obj", "activity")
 
 
-def simulate(binary, test, build, names, windows=None):
-    """Runs of one test side by side, plain or each with its activity window"""
-    bench = json.load(open("design.json"))["bench"]
-    plusargs = next((entry.split() for entry in bench["plusargs"] if f"+test={test}" in entry.split()), None)
+def simulate(binary, test, build, names, grade, windows=None):
+    """Runs of one test side by side, plain or each with its activity window,
+    with clk_core at the grade's period"""
+    plusargs = next((entry.split() for entry in grade.design["bench"]["plusargs"] if f"+test={test}" in entry.split()), None)
     if plusargs is None:
         raise CheckError(f"the bench has no run +test={test}")
-    period_ns = json.load(open("design.json"))["clocks"][0]["period_ns"]
     processes = []
     for index, name in enumerate(names):
-        command = [binary, "+verilator+seed+1", *plusargs, f"+period_ns={period_ns}"]
+        command = [binary, "+verilator+seed+1", *plusargs, f"+period_ns={grade.period_ns}"]
         if windows:
             open_ns, close_ns = windows[index]
             command += [f"+saif_file={build}/{name}.saif", f"+saif_open_ns={open_ns}", f"+saif_close_ns={close_ns}"]
@@ -152,11 +152,15 @@ def window_activity(start, end, output):
     return duration
 
 
-def power(definition, spef, stage, saif, build, name):
+def power(definition, spef, stage, saif, build, name, grade):
     environment = dict(os.environ, KIT=KIT, SRAM_LEF=SRAM_LEF, POWER_DEF=definition, POWER_SPEF=spef,
                        POWER_SAIF=saif, POWER_SCOPE=SCOPE, POWER_STAGE=stage)
-    status, text = run(["openroad", "-no_splash", "-exit", "scripts/power_ratio.tcl"],
-                       os.path.join(build, f"{name}_power.log"), env=environment)
+    log = os.path.join(build, f"{name}_power.log")
+    status, text = run(["openroad", "-no_splash", "-exit", "scripts/power_ratio.tcl"], log, env=environment)
+    try:
+        grade.check_session(text, log)
+    except speed_grade.GradeError as error:
+        raise CheckError(str(error))
     groups = {}
     for line in text.splitlines():
         match = POWER_ROW.match(line.strip())
@@ -176,6 +180,11 @@ def main():
         print(__doc__)
         return 2
     build = sys.argv[1]
+    try:
+        grade = speed_grade.current()
+    except speed_grade.GradeError as error:
+        print(f"POWER FAIL: {error}")
+        return 1
     os.makedirs(build, exist_ok=True)
     # A netlist given here is simulated in place of the layout's own, whose
     # DEF and parasitics stay, so it must keep every instance name
@@ -189,6 +198,7 @@ def main():
         return 1
     parasitics = f"parasitics from {spef}" if spef else "wires estimated from placement"
     print(f"layout: {stage} ({netlist}, {definition}), {parasitics}")
+    print(f"{grade.label}: clk_core {grade.period_ns} ns from {grade.design_file}")
 
     # Copies, so that a stage rerun in the flow cannot change them under the check
     netlist_copy = os.path.join(build, "netlist.v")
@@ -197,25 +207,25 @@ def main():
     shutil.copyfile(definition, definition_copy)
 
     try:
-        binary = build_simulation(netlist_copy, cell_models(netlist_copy, build), build)
+        binary = build_simulation(netlist_copy, cell_models(netlist_copy, build), build, grade)
         # Each window is the one that the bench prints for its run, and the
         # netlist is simulated so that gated clocks really stop
         results = {}
         for test, (start_figure, end_figure) in RUNS.items():
-            text, = simulate(binary, test, build, [test])
+            text, = simulate(binary, test, build, [test], grade)
             figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", text, re.M))
             if "BENCH PASS" not in text or start_figure not in figures or end_figure not in figures:
                 raise CheckError(f"the {test} run on the netlist did not pass or printed no window (see {build}/{test}.log)")
             start_ns, end_ns = float(figures[start_figure]), float(figures[end_figure])
-            simulate(binary, test, build, [f"{test}_open", f"{test}_window"], [(start_ns, start_ns), (start_ns, end_ns)])
+            simulate(binary, test, build, [f"{test}_open", f"{test}_window"], grade, [(start_ns, start_ns), (start_ns, end_ns)])
             window = os.path.join(build, f"{test}_activity.saif")
             duration = window_activity(f"{build}/{test}_open.saif", f"{build}/{test}_window.saif", window)
-            groups, share = power(definition_copy, spef, stage, window, build, test)
+            groups, share = power(definition_copy, spef, stage, window, build, test, grade)
             if share < LEAST_ANNOTATED:
                 raise CheckError(f"the {test} activity covers {100 * share:.1f}% of the pins, under {100 * LEAST_ANNOTATED:.0f}%")
             cells = groups["Total"][3] - groups["Macro"][3]
             results[test] = cells
-            print(f"{test}: window {start_ns:.1f} to {end_ns:.1f} ns ({duration / 1000.0:.1f} ns traced), "
+            print(f"{test} at the {grade.label}: window {start_ns:.1f} to {end_ns:.1f} ns ({duration / 1000.0:.1f} ns traced), "
                   f"{100 * share:.1f}% of pins annotated")
             for group in ("Sequential", "Combinational", "Clock", "Macro"):
                 internal, switching, leakage, total = groups[group]
@@ -231,17 +241,17 @@ def main():
         note += ", wires estimated from placement"
     elif "slow" in os.path.basename(spef):
         note += ", wires extracted at the slow corner"
-    print(f"FIGURE workload_cell_power_mw {results['workload']:.3f}")
-    print(f"FIGURE idle_cell_power_mw {results['idle']:.3f}")
-    print(f"FIGURE idle_power_ratio_pct {ratio:.1f}")
+    print(f"FIGURE workload_cell_power_mw {results['workload']:.3f} ({grade.label})")
+    print(f"FIGURE idle_cell_power_mw {results['idle']:.3f} ({grade.label})")
+    print(f"FIGURE idle_power_ratio_pct {ratio:.1f} ({grade.label})")
     print(f"({note}; {stage} layout)")
-    row = f"idle_power_ratio_pct  {ratio:.1f}% against {LIMIT_PCT:.0f}% ({stage} layout, {note})"
+    row = f"idle_power_ratio_pct  {ratio:.1f}% against {LIMIT_PCT:.0f}% at the {grade.label} ({stage} layout, {note})"
     with open(os.path.join(build, "pending.txt"), "w") as handle:
         handle.write(row + "\n" if ratio > LIMIT_PCT else "")
     if ratio > LIMIT_PCT:
         print(f"POWER FAIL: {row}")
         return 1
-    print(f"POWER PASS: idle {ratio:.1f}% of full load, limit {LIMIT_PCT:.0f}%")
+    print(f"POWER PASS: idle {ratio:.1f}% of full load at the {grade.label}, limit {LIMIT_PCT:.0f}%")
     return 0
 
 

@@ -8,6 +8,7 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_def $::env(POWER_DEF)
 read_sdc constraints/func.sdc
+puts "clk_core period [format %.3f [get_property [get_clocks clk_core] period]]"
 if {$::env(POWER_STAGE) eq "routed"} {
     set_propagated_clock [all_clocks]
 }

@@ -9,8 +9,9 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import speed_grade
+
 CORNERS = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
-PERIOD = 12.698
 GROUPS = {
     "history_0": "colour history, decoder 0",
     "history_1": "colour history, decoder 1",
@@ -34,6 +35,11 @@ def session(args, script, name, environment):
                                 env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
     if status or not os.path.exists(out):
         sys.exit(f"risks: the session {name} failed, see {log}")
+    if name in CORNERS:
+        try:
+            args.grade.check_session(open(log).read(), log)
+        except speed_grade.GradeError as error:
+            sys.exit(f"risks: {error}")
     records = {}
     with open(out) as handle:
         lines = [line.rstrip("\n").split("\t") for line in handle]
@@ -123,7 +129,7 @@ def loop_section(ss):
     return text, figures
 
 
-def line_store_section(ss):
+def line_store_section(ss, period):
     reads = paths(ss, "line_store_read")
     addresses = paths(ss, "line_store_address")
     rows = []
@@ -136,7 +142,7 @@ def line_store_section(ss):
                      f"{address['slack']:.3f}"))
     text = ["Line-store reads (ss)", "---------------------", "",
             f"Read data leaves the macro after the falling edge and is captured at the next",
-            f"rising edge, half a period ({PERIOD / 2:.3f} ns) later, beside the macro. The",
+            f"rising edge, half a period ({period / 2:.3f} ns) later, beside the macro. The",
             "memory's view is typical only, with a 10% derate, so these slacks are estimates.", ""]
     text += table(("line store", "read slack (ns)", "capturing register", "read address slack (ns)"), rows)
     figures = [("line_store_read_slack", min(path["slack"] for path in reads.values())),
@@ -305,7 +311,6 @@ PORT_BUDGETS = {
     "ring_outputs": ("``ring_out_*``", "``clk_cfg``", "output delay 16.0", "mean arrival"),
     "resets": ("``rst_*_n``", "own domain", "input delay 0, at most 10.0 to every first stage", "clock pin"),
 }
-PERIODS = {"clk_core": "12.698", "clk_rx": "20.0", "clk_mem": "16.0", "clk_cfg": "40.0"}
 
 
 def list_table(title, header, rows):
@@ -316,13 +321,15 @@ def list_table(title, header, rows):
     return text + [""]
 
 
-def integration_tables(corners, layout):
+def integration_tables(corners, layout, grade):
     """The clock and port tables of the integration notes, ready to paste."""
+    periods = {clock["port"]: str(clock["period_ns"]) for clock in grade.design["clocks"]}
+    layout = f"{layout}, {grade.label}"
     insertion = {}
     for corner, records in corners.items():
         for clock, _, earliest, mean, latest in records["insertion"]:
             insertion.setdefault(clock, {})[corner] = f"{earliest} / {mean} / {latest}"
-    rows = [[f"``{clock}``", PERIODS[clock]] + [insertion[clock][corner] for corner in CORNERS] for clock in PERIODS]
+    rows = [[f"``{clock}``", periods[clock]] + [insertion[clock][corner] for corner in CORNERS] for clock in periods]
     text = list_table(f"Clock insertion in ns (``make risks``, {layout})",
                       ["clock", "period (ns)", "ss earliest / mean / latest", "tt earliest / mean / latest",
                        "ff earliest / mean / latest"], rows)
@@ -349,6 +356,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--layout", default="this layout", help="how the pasted tables name the layout")
     args = parser.parse_args()
+    try:
+        args.grade = speed_grade.current()
+    except speed_grade.GradeError as error:
+        sys.exit(f"risks: {error}")
 
     if "KIT" not in os.environ:
         sys.exit("risks: KIT, the cell and memory kit folder, is not set")
@@ -370,20 +381,21 @@ def main():
 
     text = ["Known risks and integration figures", "===================================", "",
             f"Layout {args.def_file}, sign-off parasitics {args.parasitics},",
-            f"global routes {args.groute}.", ""]
+            f"global routes {args.groute}. Timed at the {args.grade.label} (clk_core {args.grade.period_ns} ns).", ""]
     figures = []
-    for part in (gate_section(corners["ss"]), loop_section(corners["ss"]), line_store_section(corners["ss"]),
+    for part in (gate_section(corners["ss"]), loop_section(corners["ss"]), line_store_section(corners["ss"], args.grade.period_ns),
                  congestion_section(results["congestion"], args.congestion),
                  integration_section(corners, args.def_file)):
         text += part[0]
         figures += part[1]
-    text += ["Figures", "-------", ""]
+    title = f"Figures at the {args.grade.label}"
+    text += [title, "-" * len(title), ""]
     text += [f"    {key}  {value:.3f}" if isinstance(value, float) else f"    {key}  {value}" for key, value in figures]
     report = "\n".join(text) + "\n"
     with open(os.path.join(args.out, "risks.txt"), "w") as handle:
         handle.write(report)
     with open(os.path.join(args.out, "integration_tables.rst"), "w") as handle:
-        handle.write(integration_tables(corners, args.layout))
+        handle.write(integration_tables(corners, args.layout, args.grade))
     print(report, end="")
 
 

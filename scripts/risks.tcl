@@ -18,6 +18,7 @@ read_def $::env(RISKS_DEF)
 read_spef $::env(RISKS_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+puts "clk_core period [format %.3f [get_property [get_clocks clk_core] period]]"
 set_propagated_clock [all_clocks]
 read_spef $::env(RISKS_SPEF)
 

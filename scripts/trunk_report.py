@@ -8,6 +8,8 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
+import speed_grade
+
 CORNERS = {"slow": "ss", "fast": "ff"}
 
 # Targets in ns: gate clock pins, then insertion and skew of each clock
@@ -27,6 +29,10 @@ def dump(corner, args):
                                 env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
     if status or not os.path.exists(out):
         sys.exit(f"trunk report: the {corner} corner's session failed, see {log}")
+    try:
+        args.grade.check_session(open(log).read(), log)
+    except speed_grade.GradeError as error:
+        sys.exit(f"trunk report: {error}")
     return out
 
 
@@ -197,6 +203,11 @@ def main():
     parser.add_argument("--tool", default="openroad")
     args = parser.parse_args()
     args.spef = dict(item.split("=", 1) for item in args.spef)
+    try:
+        args.grade = speed_grade.current()
+    except speed_grade.GradeError as error:
+        sys.exit(f"trunk report: {error}")
+    label = args.grade.label
     corners = args.corner or list(CORNERS)
     if not os.path.exists(args.def_file):
         sys.exit(f"trunk report: no layout {args.def_file}")
@@ -222,9 +233,11 @@ def main():
     lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
     lines.insert(1, "  ".join("-" * width for width in widths))
     misses = [(key, value, limit) for key, value, limit in figures if value > limit]
+    lines.insert(0, f"Trunk report at the {label} (clk_core {args.grade.period_ns} ns)")
+    lines.insert(1, "")
     lines.append("")
     for key, value, limit in figures:
-        lines.append(f"{key}  {value:.3f} ns against {limit}{'' if value <= limit else '  MISS'}")
+        lines.append(f"{key}  {value:.3f} ns against {limit} ({label}){'' if value <= limit else '  MISS'}")
     if stages:
         lines.append("")
         lines.append("Clock path by stage, latest and earliest sink of each region (ns)")
@@ -234,7 +247,7 @@ def main():
             if index == 0:
                 lines.append("  ".join("-" * width for width in widths))
     lines.append("")
-    lines.append(f"trunk report: {'PASS' if not misses else f'{len(misses)} targets missed'}")
+    lines.append(f"trunk report, {label}: {'PASS' if not misses else f'{len(misses)} targets missed'}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     with open(os.path.join(args.out, "trunk_report.txt"), "w") as handle:

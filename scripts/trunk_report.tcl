@@ -14,6 +14,7 @@ read_def $::env(TRUNK_DEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+puts "clk_core period [format %.3f [get_property [get_clocks clk_core] period]]"
 set_propagated_clock [all_clocks]
 
 # Parasitics: sign-off's SPEF of this corner when given, else the kit's

@@ -2,13 +2,13 @@
 `timescale 1ns/1ps
 module xprop_tb;
 
-  localparam real CORE_NS = 12.698;
   localparam real RX_NS = 20.0;
   localparam real MEM_NS = 16.0;
   localparam real CFG_NS = 40.0;
 
-  // Minimum reset lengths of the specification
-  localparam real CORE_RESET_NS = 16 * CORE_NS;
+  // Minimum reset lengths of the specification. The core's is 16 clk_core
+  // periods, which follow the speed grade.
+  localparam int CORE_RESET_CYCLES = 16;
   localparam real RX_RESET_NS = 8 * RX_NS;
   localparam real MEM_RESET_NS = 8 * MEM_NS;
   localparam real CFG_RESET_NS = 8 * CFG_NS;
@@ -17,6 +17,9 @@ module xprop_tb;
   localparam int CHECK_CYCLES = 400;
   localparam logic [3:0] BLOCK_NODE = 4'd10;
   localparam logic [3:0] OTHER_NODE = 4'd3;
+
+  // clk_core's period at the speed grade, given as +core_ns=PERIOD
+  real core_ns;
 
   logic clk_core;
   logic clk_rx;
@@ -87,13 +90,17 @@ module xprop_tb;
 
   // Clocks at their own periods, first edges apart so that no reset pin moves on an edge
   initial begin
+    if (!$value$plusargs("core_ns=%f", core_ns)) begin
+      $fatal(1, "no clk_core period: give +core_ns=PERIOD");
+    end
+    $display("clk_core period %.3f", core_ns);
     clk_core = 1'b0;
     #3.1;
     forever begin
       clk_core = 1'b1;
-      #(CORE_NS / 2.0);
+      #(core_ns / 2.0);
       clk_core = 1'b0;
-      #(CORE_NS / 2.0);
+      #(core_ns / 2.0);
     end
   end
 
@@ -143,8 +150,10 @@ module xprop_tb;
     rst_cfg_n = 1'b0;
   end
 
+  // The period is read at time 0, so the length is taken after the fall
   initial begin
-    #(RESET_FALL_NS + CORE_RESET_NS);
+    #RESET_FALL_NS;
+    #(CORE_RESET_CYCLES * core_ns);
     rst_core_n = 1'b1;
   end
 
