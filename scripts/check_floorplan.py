@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+import speed_grade
+
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
 DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
@@ -18,6 +20,8 @@ PLANNED_ORIENT = {"line_store_0": "MX", "line_store_1": "R0",
 SCAN_TWIN = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+_\d+$")
 METALS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 TECH_LEF = "sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
 failures = []
 
 
@@ -209,27 +213,47 @@ def role(name):
     return None, None
 
 
-def check_utilization(floorplan, cells, config):
+def check_outline(floorplan, placed, cells, config, label):
+    """The outline frozen at RTL freeze, and the netlist's utilization of its
+    core. The outline is held and the utilization only reported, since a
+    netlist mapped for another grade fills the frozen core as it needs."""
     dbu = floorplan["dbu"]
-    area = 0.0
-    for master, _ in floorplan["components"].values():
-        width, height = cells[master]["size"]
-        area += width * height
+    row_height = round(ROW_HEIGHT * dbu)
     core_x0 = min(row[0] for row in floorplan["rows"])
     core_y0 = min(row[1] for row in floorplan["rows"])
     core_x1 = max(row[0] + row[2] for row in floorplan["rows"])
-    core_y1 = max(row[1] for row in floorplan["rows"]) + 2720
-    core = (core_x1 - core_x0) * (core_y1 - core_y0) / dbu / dbu
-    utilization = 100.0 * area / core
-    target = float(config["UTILIZATION"])
-    print(f"utilization at the floorplan {utilization:.2f}% (target {target:.0f}%)")
-    if abs(utilization - target) > 0.5:
-        fail(f"utilization {utilization:.2f}% is not the {target:.0f}% of the floorplan")
+    core_y1 = max(row[1] for row in floorplan["rows"]) + row_height
+
+    # The frozen core with the flow's margins, rounded to sites and rows
+    core_width = round(float(config["FROZEN_CORE_WIDTH"]) * dbu)
+    core_height = round(float(config["FROZEN_CORE_HEIGHT"]) * dbu)
+    margin = float(config["CORE_MARGIN"])
+    margin_x = round(margin / SITE_WIDTH) * round(SITE_WIDTH * dbu)
+    margin_y = round(margin / ROW_HEIGHT) * row_height
+    frozen_die = [0, 0, core_width + 2 * margin_x, core_height + 2 * margin_y]
+    print(f"frozen outline: die {frozen_die[2] / dbu:.2f} x {frozen_die[3] / dbu:.2f} um, "
+          f"core {core_width / dbu:.2f} x {core_height / dbu:.2f} um at ({margin_x / dbu:.2f}, {margin_y / dbu:.2f})")
+    for name, design in (("floorplan", floorplan), ("layout", placed)):
+        die = design["die"]
+        if die != frozen_die:
+            fail(f"the {name}'s die {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um "
+                 f"at ({die[0] / dbu:.2f}, {die[1] / dbu:.2f}) is not the frozen outline")
+    if (core_x0, core_y0, core_x1 - core_x0, core_y1 - core_y0) != (margin_x, margin_y, core_width, core_height):
+        fail(f"the rows span ({core_x0 / dbu:.2f}, {core_y0 / dbu:.2f}) to ({core_x1 / dbu:.2f}, {core_y1 / dbu:.2f}) um, "
+             f"not the frozen core")
     die = floorplan["die"]
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     print(f"outline {(die[2] - die[0]) / dbu:.2f} x {(die[3] - die[1]) / dbu:.2f} um, {aspect:.3f}:1")
     if abs(aspect - float(config["ASPECT"])) > 0.01:
         fail(f"outline aspect {aspect:.3f} is not {config['ASPECT']}:1")
+
+    area = 0.0
+    for master, _ in floorplan["components"].values():
+        width, height = cells[master]["size"]
+        area += width * height
+    utilization = 100.0 * area / ((core_x1 - core_x0) * (core_y1 - core_y0) / dbu / dbu)
+    print(f"utilization at the floorplan {utilization:.2f}% of the frozen core, against "
+          f"{float(config['UTILIZATION']):.2f}% at the freeze ({label})")
     return (core_x0, core_y0, core_x1, core_y1)
 
 
@@ -536,6 +560,10 @@ def main():
     arguments = [argument for argument in arguments if argument != "--routed"]
     if len(arguments) != 2:
         sys.exit(__doc__)
+    try:
+        label = speed_grade.current().label
+    except speed_grade.GradeError as error:
+        sys.exit(f"check_floorplan: {error}")
     config = settings()
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
     cells = {}
@@ -545,9 +573,9 @@ def main():
     read_vias(os.path.join(kit, TECH_LEF), vias)
     placed = read_def(arguments[0])
     floorplan = read_def(arguments[1])
-    print(f"layout {arguments[0]}{' (routed)' if routed else ''}, floorplan {arguments[1]}")
+    print(f"layout {arguments[0]}{' (routed)' if routed else ''}, floorplan {arguments[1]}, {label}")
     check_masters(placed, cells)
-    core = check_utilization(floorplan, cells, config)
+    core = check_outline(floorplan, placed, cells, config, label)
     check_macros(placed, cells, config, core)
     check_pins(placed, config)
     check_gates(placed, cells, config, core)
@@ -555,9 +583,9 @@ def main():
     check_routing(placed, config, vias, routed)
     check_scan(placed, cells, config)
     if failures:
-        print(f"check_floorplan: {len(failures)} failures")
+        print(f"check_floorplan: {len(failures)} failures ({label})")
         sys.exit(1)
-    print("check_floorplan: floorplan, pins, layers and scan chains hold")
+    print(f"check_floorplan: outline, floorplan, pins, layers and scan chains hold ({label})")
 
 
 if __name__ == "__main__":
