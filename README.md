@@ -99,6 +99,31 @@ Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
 has nothing to judge.
 
+## Speed grades
+
+One RTL and one layout serve two speed grades of clk_core, 90 MHz
+(11.111 ns) and 78.75 MHz (12.698 ns). Every other target is the same at
+both. The grade is chosen by `SPEED_GRADE` (`90` or `78.75`), which make
+passes to the constraints, the sign-off configuration and the project's own
+checks. `constraints/grade.sdc` has no default, so a session that is not
+told the grade stops. The flow builds the layout at make's grade, which is
+90 by default.
+
+| grade | design file | sign-off configuration | locked limits | hand-off constraints |
+| --- | --- | --- | --- | --- |
+| 90 MHz | `design90.json` | `signoff/dscd90.toml` | `signoff/dscd90.limits.toml` | `views/dscd_func_90.sdc`, `views/dscd_shift_90.sdc` |
+| 78.75 MHz | `design.json` | `signoff/dscd.toml` | `signoff/dscd.limits.toml` | `views/dscd_func_78.75.sdc`, `views/dscd_shift_78.75.sdc` |
+
+What both configurations share is written once, in
+`signoff/dscd_shared.toml`. The LEF and the Liberty models serve both grades.
+`make check-grades` (in CI) holds the two design files equal except for
+clk_core's period. `make signoff` builds the layout and views once, then
+runs the sign-off command and the project's own checks at each grade of
+`SIGNOFF_GRADES` (default `90 78.75`) on that same layout. Each grade keeps
+its results in its own folders (`build/signoff/dscd90/`,
+`build/checks/dscd90/`, and `dscd` for 78.75 MHz). A single check runs at
+another grade as, for example, `make check-views SPEED_GRADE=78.75`.
+
 ## Building and testing
 
 The test command, which CI runs:
@@ -114,9 +139,9 @@ placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
 DEF. It ends with a line `N passed, N failed`.
 
-To rebuild release 1.0 from a clean clone beside the checkout (so that the
-locked limits are read), run `make gds views` and then
-`make signoff SIGNOFF_FLAGS=--release`. `make views` writes the hand-off
+To rebuild release 1.0, check out its commit 61ae294 in a clean clone
+beside the checkout (so that the locked limits are read), run
+`make gds views` and then `make signoff SIGNOFF_FLAGS=--release`. `make views` writes the hand-off
 views (LEF, Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
 `build/views/`, and the committed ones in `views/` must equal them.
 
