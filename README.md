@@ -40,11 +40,17 @@ design file and sign-off configuration (`design90.json`,
 `signoff/dscd90.toml`), the constraints take clk_core's period from
 `constraints/grade.sdc`, and the views were renewed from this layout.
 
-Not run on this layout: the release runs at both grades (bench, gate-level
-runs including the reset runs at both periods, power, IR, DRC, LVS, faults,
-record), the project's own checks at 78.75 MHz, and the decode rate at
-90 MHz through sign-off. Some own checks still print no grade beside their
-figures.
+On the same layout the view checks pass at both grades (888 port checks a
+corner, models within 36.6 ps of flat timing, worst at `rst_mem_n` at ss),
+and the routed floorplan check passes with a utilization of 46.07% at the
+floorplan against 46.00% at the freeze. CI on main runs every bench run at
+11.111 ns on the RTL (workload 310.6 Mpixel/s against 276.0).
+
+Not run on this layout: the release runs at both grades (gate-level runs
+with the reset runs, power, IR, DRC, LVS, faults, record), the other own
+checks (trunk report through `make`, scan shift, four-state run, power
+ratio) at either grade, and a clean rebuild at the default thread count
+(run 90d was built with 8 threads from the clock tree on).
 
 Known weaknesses:
 
