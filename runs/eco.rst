@@ -186,11 +186,12 @@ NOT-EQUIVALENT (exit 1)`` after 6.5 minutes, which stops make.
 Weaknesses and what was not checked
 -----------------------------------
 
-* Hold repair is generous: for 24 ends under the 0.15 ns margin it added
-  509 buffers and resized 116 cells, because it also pads ends that meet the
-  margin narrowly. An ECO of a few ends therefore reroutes about 1,500
-  nets. We kept to OpenROAD's options of ``repair_timing``, which have no
-  setting that limits it to the failing ends.
+* Hold repair was generous: for 24 ends under the 0.15 ns margin it added
+  509 buffers and resized 116 cells, because the repair also pads ends that
+  meet the margin narrowly. It now buffers only the ends under the margin
+  (last section), through an option of the layout tool's own that
+  ``tools/repair_options.tcl`` holds. Ends repaired so come out close to
+  the margin, with little hold slack in hand.
 * The clock sizing only moves a driver up within its own cell family, one
   size per round, until its loads meet 90% of the 0.75 ns limit. It does
   not restore the tree's balance: the planted tap came back at
@@ -201,8 +202,8 @@ Weaknesses and what was not checked
   and 100% of the slew limit start no repair, though a repair, once
   started, works to the 10% margin.
 * The stage repairs timing and electrical misses only. It applies no
-  netlist change from RTL (no patch in ``eco/``). Hand sizes can be listed
-  in ``flow/eco_sizes.tcl``; the list is empty in the release.
+  netlist change from RTL (no patch in ``eco/``), and no flow file names an
+  instance of one layout (``flow/eco_sizes.tcl`` is gone, last section).
 * Its timing is the flow's extraction. On the layout of cf8083e that agrees
   with sign-off to 0.28 ns of setup and 0.008 ns of hold at the worst path
   (flow +0.634 / +0.175 ns, sign-off +0.914 / +0.167 ns).
@@ -233,9 +234,14 @@ buffers as well, although no end was under the hold margin:
     nets_rerouted 838
 
 Of the 500 cells added, 451 are ``clkbuf_1`` and 41 ``buf_1`` from the hold
-repair. They cost area and power (cell area 861,210 um2 against 861,190 before
-the stage) and no timing target. That the hold repair runs when only the
-electrical limits fail is a weakness of the stage. ``make equivalence-eco``
+repair. They cost area and power and no timing target: at 3.75 um2 each the
+492 buffers alone take 1,847 um2. The change report of that run gave no
+area. The figures that this record first quoted for it, 861,210 against
+861,190 um2, are sign-off's cell area of the layout of 6211e88 after its ECO
+and of the layout of commit 6b1b2dc, which was placed and routed anew, so
+their difference of 20 um2 says nothing about the stage. The change report
+now counts the area itself (last section). That the hold repair ran when
+only the electrical limits failed was a weakness of the stage then. ``make equivalence-eco``
 proved the stage's netlist on this layout equal to the RTL (exit 0).
 
 A list of hand sizes was also tried on this layout: four early clock taps
@@ -351,3 +357,58 @@ Of the 376 cells added, 2 are the drivers' twins (clkbuf_16), 335
 ``clkbuf_1`` and 24 ``buf_1`` are hold buffers, and 5 are antenna diodes.
 ``make equivalence-eco`` proved this netlist equal to the RTL as well
 (``Verdict: EQUIVALENT (exit 0)``).
+
+Padding behind a split, and hold at the missing ends
+----------------------------------------------------
+
+The hand sizes of 135ed0b named three instances of the release layout, so
+they held for that layout alone: a new placement renames or moves the taps
+that they fixed. The stage now pads those taps itself. When it splits a
+driver, it finds every tap whose trunk passes through the driver or its
+twin and pads it with the clock stage's own procedure (``pad_tap`` in
+``flow/taps.tcl``), to the latest sink of its clock among the taps that the
+split left alone. It does so once before setup and hold repair, with the
+timer's estimate on the changed nets and the extraction on the rest, and
+once more after the changes are routed and extracted, before hold is
+repaired again. ``flow/eco_sizes.tcl`` is gone, and no flow file names an
+instance.
+
+The hold buffers on the release layout came from the layout tool's hold
+repair itself: with no end under the margin it reported no violation and
+then padded 957 ends that met hold narrowly. Every buffer went to an end
+that already met the 0.15 ns margin (the worst fast-corner end stayed at
+0.177 ns). The stage now asks for buffers at the ends under the margin
+alone, with the option in ``tools/repair_options.tcl``. The change report
+counts cell area as sign-off does: standard cells and diodes from their LEF
+sizes, without fill, decap, well taps or macros.
+
+On main's layout (run 90d, ``runs/speed_grade_90.rst``) the stage found 7
+slew misses on its own extraction, split two clock drivers
+(``clock_driver_decoder0_2`` at 0.698 ns, ``clock_driver_decoder1_2`` at
+0.787 ns), padded the six memory taps behind them to 3.442 ns and, after
+routing, to 3.448 ns, and found no hold end under the margin:
+
+::
+
+    status repaired
+    setup_slack_slow              0.764      0.764
+    hold_slack_slow               0.602      0.601
+    hold_slack_fast               0.154      0.154
+    slew_violations                   7          0
+    clock_drivers_sized               0          2
+    router_violations                 -          0
+    antenna_violations                -          0
+    cells_added 9
+    cells_resized 12
+    cells_moved 3
+    nets_rerouted 53
+    cell_area_before_um2 868341.6
+    cell_area_after_um2 868394.1
+
+The 9 cells added are the two drivers' twins (clkbuf_16), three delay
+cells of the memory taps, two slew buffers and two antenna loads; the same
+layout's earlier ECO (run 90a, whole hold repair) added 373. Clock skew on
+sign-off's parasitics is 0.539 ns against 0.680 ns on run 90a.
+``make equivalence-eco`` was not run on this netlist: on the release
+layout's netlist with the same stage it ended inconclusive at its 900 s
+budget, and the cause was not found.

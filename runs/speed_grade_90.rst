@@ -383,6 +383,13 @@ ECO added 373, and brought the skew to 0.539 ns.
      - 3.463 / 0.539
      - 9
      - layout of main
+   * - 90e
+     - f3fa400 (branch h-clock)
+     - +0.652 (flow's extraction)
+     - +0.165 (flow's extraction)
+     - 3.776 / 0.573 (flow's extraction)
+     - 9
+     - tree later, taken back
 
 On run 90d, setup and hold at 11.111 ns are +0.896 / +0.602 ns at ss,
 +3.865 / +0.282 ns at tt and +4.215 / +0.144 ns at ff in mode func, and
@@ -402,11 +409,28 @@ the write master's beat FIFO behind its leaf gates (3 levels, 1.04 ns
 below the gate), and the memory taps are padded to them. It is listed as
 open.
 
+Run 90e tried to lower it at its cause, the leaf-gate taps. The latest
+clk_core taps are the trunks to the write master's beat FIFO gates, and
+their driver beside the regional output gate carries four trunks (0.512 ns
+at ss on run 90d). Each bin of leaf gates was given a driver of its own,
+and the latest tap of each clock was sized to its fastest driver before the
+others were padded to it. The tree came out later: the regional output
+gate then drives six drivers instead of three, its output reads 0.11 ns
+later, and the gate taps behind the new drivers arrive 0.1 to 0.14 ns
+later. At global route the latest tap read 3.691 ns against 3.380 ns on run
+90d, and on the routed layout the trunk report gave 3.776 ns and skew
+0.573 ns on the flow's extraction, where run 90d reads 3.463 ns on the same
+extraction (equal to its figure on sign-off's parasitics). Worst setup on
+the flow's extraction fell from +0.764 to +0.652 ns. The change was taken
+back; it stays on branch h-clock (f3fa400), and sign-off's parasitics were
+not extracted for it.
+
 At the 78.75 MHz grade (``signoff run signoff/dscd.toml --only
 parasitics,electrical,slack``) the same layout meets setup by +1.687 ns at
 ss and hold by +0.144 ns at ff, and passes the electrical limits.
 
 Run 90d was built with ``THREADS=8`` from the clock tree on, while the
-Makefile's default is 6. Whether a clean rebuild at the default gives the
-same routed DEF was not checked, and the release runs of the sign-off
-command at both grades were not run on this layout.
+Makefile's default is 6. A clean clone of 9258d76, built by ``make gds`` at
+the default, gave the same placed, tree and final DEF, byte for byte
+(final DEF SHA-256 10289b8f26316b5a...), so the thread count does not change
+the layout.
