@@ -184,8 +184,8 @@ Speed grade review
 ------------------
 
 The plan's 90 MHz grade was read against the requirements, the grade's
-limits and the released project. The tests marked not run wait for the
-release runs of the sign-off command at both grades.
+limits and the released project. The release runs named below are those of
+``runs/release_1.1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -211,16 +211,21 @@ release runs of the sign-off command at both grades.
      - serious
      - The outline stays frozen and the grade's utilization is printed
        beside the freeze's 46.00%.
-     - trial synthesis (cell area +0.13%); the floorplan check on run 90d's
-       layout not run
+     - trial synthesis (cell area +0.13%); ``make check-floorplan-final``
+       on run 90d passes with 46.07% at the floorplan beside the freeze's
+       46.00%, and again in ``make signoff`` at both grades
    * - G3
      - The core's flags for ``rst_rx_n`` and ``rst_mem_n`` can assert at
        55.6 and 44.4 ns at 11.111 ns, before those domains stop.
      - serious
      - One more clk_core edge on each flag (k = 7 and 6), for both grades.
-     - the specification's reset windows at both periods; the bench's reset
-       runs pass on the RTL at 11.111 ns (CI); at 12.698 ns and on the
-       routed netlist not run
+     - the specification's reset windows at both periods; the bench's five
+       reset runs pass on the RTL at 11.111 ns (CI, and sign-off's bench
+       check) and at 12.698 ns (sign-off's bench check), and on the routed
+       netlist at both periods from four initial states each (sign-off's
+       gatesim check in the release runs, functional cell models without
+       delays; ``runs/excerpts/reset_runs_rtl.txt`` and
+       ``reset_runs_routed.txt``)
    * - G4
      - Three hand sizes tie the ECO stage to one layout.
      - serious

@@ -409,6 +409,10 @@ The 9 cells added are the two drivers' twins (clkbuf_16), three delay
 cells of the memory taps, two slew buffers and two antenna loads; the same
 layout's earlier ECO (run 90a, whole hold repair) added 373. Clock skew on
 sign-off's parasitics is 0.539 ns against 0.680 ns on run 90a.
-``make equivalence-eco`` was not run on this netlist: on the release
-layout's netlist with the same stage it ended inconclusive at its 900 s
-budget, and the cause was not found.
+``make equivalence-eco`` proved this netlist equal to the RTL in 28 s
+(``Verdict: EQUIVALENT (exit 0)``, scan enable held low, the run starting
+from all four resets). On the release layout, run through the stage with
+both padding passes while it was written, the same job had ended
+inconclusive at its 900 s budget, and so had a later rerun on the release
+netlist that had been proved equal before; why those runs did not decide
+was not found.
