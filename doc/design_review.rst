@@ -232,7 +232,10 @@ limits and the released project. The release runs named below are those of
      - The ECO stage pads again the taps behind a driver that it splits, and
        repairs hold only at the ends that miss.
      - trunk report and ECO change report of the release layout and run 90d
-       (``runs/eco.rst``, ``runs/speed_grade_90.rst``)
+       (``runs/eco.rst``, ``runs/speed_grade_90.rst``); run 90d's ECO
+       netlist proved equal to the RTL (``make equivalence-eco``); the
+       release runs at both grades pass on the layout that this stage
+       finished (``runs/release_1.1.rst``)
    * - G5
      - Sign-off would run the grade's bench at 12.698 ns.
      - serious
@@ -240,4 +243,6 @@ limits and the released project. The release runs named below are those of
        period from ``constraints/grade.sdc``.
      - ``signoff run signoff/dscd90.toml --only lock,design,bench,coverage,mutants``
        in CI on a clean clone of main: every bench run with
-       ``+period_ns=11.111``, workload 310.6 Mpixel/s
+       ``+period_ns=11.111``, workload 310.6 Mpixel/s; the release runs of
+       ``signoff/dscd90.toml`` and ``signoff/dscd.toml`` (SIGNOFF PASS each)
+       ran the bench, gate-level and power runs at 11.111 and 12.698 ns

@@ -36,3 +36,5 @@ grade-90b-loop-tap,full RTL,sign-off parasitics,0.394,0.000,0.143,339,,,runs/spe
 grade-90c-no-tree-wait,full RTL,clock tree,0.222,0.000,0.138,,,,runs/speed_grade_90.rst
 grade-90d,full RTL,sign-off parasitics,0.896,0.000,0.144,332,0,868394,runs/speed_grade_90.rst
 grade-90e-gate-drivers,full RTL,flow extraction,0.652,0.000,0.165,,0,,runs/speed_grade_90.rst
+release-1.1-90,full RTL,sign-off release,0.896,0.000,0.144,,0,868394,runs/release_1.1.rst
+release-1.1-78.75,full RTL,sign-off release,1.687,0.000,0.144,,0,868394,runs/release_1.1.rst

@@ -434,3 +434,11 @@ Makefile's default is 6. A clean clone of 9258d76, built by ``make gds`` at
 the default, gave the same placed, tree and final DEF, byte for byte
 (final DEF SHA-256 10289b8f26316b5a...), so the thread count does not change
 the layout.
+
+Release
+-------
+
+The release runs of both configurations on run 90d's layout, in clean
+clones, ended SIGNOFF PASS at 90 MHz and at 78.75 MHz, and the project's own
+checks passed at both grades (``runs/release_1.1.rst``). The insertion
+margin above stays open.

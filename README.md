@@ -18,39 +18,26 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-Main's layout is now built for the 90 MHz grade (`SPEED_GRADE = 90`, the
-flow's target) and is **not signed off at either grade**: the release runs
-of the sign-off command (`signoff run signoff/dscd90.toml --release` and
-`signoff run signoff/dscd.toml --release` from a clean clone) have not been
-run on it. Release 1.0, signed off at 78.75 MHz (SIGNOFF PASS, 32 checks,
-`runs/release_1.0.rst`), is the layout that commit 135ed0b builds; check
-that commit out and run `make signoff SIGNOFF_FLAGS=--release` to rebuild
-it, since its flow and constraints differ from main's.
+**Release 1.1 is signed off at both speed grades on one layout**
+(`runs/release_1.1.rst`): `signoff run signoff/dscd90.toml --release`
+(90 MHz, clk_core 11.111 ns) and `signoff run signoff/dscd.toml --release`
+(78.75 MHz, 12.698 ns), each in a clean clone through `make signoff
+SIGNOFF_FLAGS=--release`, ended **SIGNOFF PASS** with 32 checks passed
+(frozen and levels not applicable), and the project's own checks passed at
+both grades (7 passed, 0 failed each). The layout is the one that commit
+47ef4ee builds (run 90d, `runs/speed_grade_90.rst`), with the 90 MHz
+constraints as the flow's target; clean clones rebuild its final DEF and
+GDS byte for byte.
 
-On main's layout (run 90d, `runs/speed_grade_90.rst`), `signoff run
---only parasitics,electrical,clocks,slack` at the 90 MHz grade passes, with
-setup +0.896 ns at ss (11.111 ns) and hold +0.144 ns at ff in mode func.
-The trunk report gives clk_core insertion 3.463 ns and skew 0.539 ns at ss.
-At the 78.75 MHz grade the same layout meets setup by +1.687 ns and hold by
-+0.144 ns. clk_core insertion is 13 ps over the 3.45 ns kept in hand for extraction
-differences (listed in `signoff/pending`). The core's reset flags for
-`rst_rx_n` and `rst_mem_n` take one more clk_core edge, as the
-specification's reset table requires at 11.111 ns. Each grade has its own
-design file and sign-off configuration (`design90.json`,
-`signoff/dscd90.toml`), the constraints take clk_core's period from
-`constraints/grade.sdc`, and the views were renewed from this layout.
+One item of the grade's own bars stays open in `signoff/pending`: clk_core
+insertion is 3.463 ns at ss, under the specification's 3.5 ns but 13 ps over
+the 3.45 ns kept for differences between the flow's extraction and
+sign-off's (the two read the same 3.463 ns on this layout). It names no
+check of the sign-off command.
 
-On the same layout the view checks pass at both grades (888 port checks a
-corner, models within 36.6 ps of flat timing, worst at `rst_mem_n` at ss),
-and the routed floorplan check passes with a utilization of 46.07% at the
-floorplan against 46.00% at the freeze. CI on main runs every bench run at
-11.111 ns on the RTL (workload 310.6 Mpixel/s against 276.0).
-
-Not run on this layout: the release runs at both grades (gate-level runs
-with the reset runs, power, IR, DRC, LVS, faults, record), the other own
-checks (trunk report through `make`, scan shift, four-state run, power
-ratio) at either grade, and a clean rebuild at the default thread count
-(run 90d was built with 8 threads from the clock tree on).
+Release 1.0, signed off at 78.75 MHz alone (`runs/release_1.0.rst`), is the
+layout of commit 135ed0b; its record is at 61ae294 (see Building and
+testing).
 
 Known weaknesses:
 
@@ -72,9 +59,11 @@ Known weaknesses:
   decoder, that no rate-buffer write finds its clock enable low
   (`tests/proofs/wake_write.sh`), so the 0-cycle figure does not show the
   margin left (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
-- The timing models now write the reset pins' arcs with ideal clocks, which
-  holds their 10 ns budget within 40 ps on the release layout
-  (`runs/views.rst`); the view checks have not been run on main's layout.
+- The timing models write the reset pins' arcs with ideal clocks, which
+  holds their 10 ns budget within 36.6 ps of flat timing on the release 1.1
+  layout (`runs/views.rst`, `runs/release_1.1.rst`).
+- The gate-level runs of sign-off use functional cell models without
+  delays; timing rests on static analysis alone.
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
   judges utilization on the floorplan DEF alone, and takes a buffer's
   polarity from its output pin's name (Y inverts), as the kit names them
@@ -82,32 +71,36 @@ Known weaknesses:
 
 ## Targets and results
 
-Figures come from the release layout (commit 135ed0b): slack, power and
-the other sign-off figures from the release run in a clean clone
-(`runs/release_1.0.rst`), clock figures from the trunk report on sign-off's
-parasitics, unless the row names another run.
+Figures come from the release 1.1 layout (commit 47ef4ee, run 90d): slack,
+power and the other sign-off figures from the release runs of each grade in
+clean clones (`runs/release_1.1.rst`), clock figures from the trunk report of
+those runs on sign-off's parasitics. Where the grades share a figure, it is
+given once.
 
-| target | limit | measured | source |
-| --- | --- | --- | --- |
-| sustained decode rate, 2560-wide source at 2 x 2 | 241.5 Mpixel/s or more | 271.8 Mpixel/s | bench `+test=workload` |
-| setup and hold slack, extracted, func and shift, ss / tt / ff, 5% OCV | 0 ns or more | all met: func setup +1.057 / +4.181 / +4.873 ns, hold +0.651 / +0.314 / +0.170 ns; shift setup +8.504 / +10.603 / +11.518 ns, hold +0.666 / +0.315 / +0.170 ns | sign-off `slack` |
-| decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist of cf8083e (the clock returns one cycle ahead of the write) | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.453 ns (ss), 0.199 ns (ff) | `make trunk-report` |
-| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less | 3.441 ns (ss), 1.275 ns (ff) | `make trunk-report` |
-| clk_core skew | 0.6 ns or less | 0.510 ns (ss), 0.200 ns (ff) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.421 / 1.621 / 1.753 ns (ss) | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.338 / 0.100 / 0.207 ns (ss) | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 4.0% (3.48 of 87.1 mW, estimate) | `make check-power` (release run) |
-| static IR drop per rail, 8 mW per SRAM | 3% or less | 0.17% (2.97 mV on VPWR, 3.06 mV on VGND, estimate) | sign-off `ir` |
-| signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | sign-off `routing`, `make check-floorplan-final` |
-| starting utilization, outline | 46%, 1.4:1 | 46.00%, 3,179.98 x 2,273.92 um (1.398:1) | `make check-floorplan`, sign-off `goals` |
-| DRC, LVS, antennas | clean | clean: DRC 3 of 3 decks, LVS match, 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
-| power at the workload | recorded | 192.3 mW (tt, SRAMs estimated from their typical view) | sign-off `power` |
-| cells | about 36,000 planned, 72,000 at most | 56,519 synthesized | sign-off `size` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (28 of 30, 19 of 20) | sign-off `coverage`, `mutants` |
-| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,090 flops); no unknown control output in 2,195 checks | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | worst 4.9 ps (ss), 2.6 ps (tt), 2.1 ps (ff) over 884 port checks each; LEF pins and netlist ports equal | `make check-views` |
+| target | limit | 90 MHz grade (11.111 ns) | 78.75 MHz grade (12.698 ns) | source |
+| --- | --- | --- | --- | --- |
+| sustained decode rate, 2560-wide source at 2 x 2 | 276.0 / 241.5 Mpixel/s or more | 310.6 Mpixel/s | 271.8 Mpixel/s | bench `+test=workload`, sign-off `goals` |
+| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.896 / +3.865 / +4.215 ns | +1.687 / +4.288 / +4.961 ns | sign-off `slack` |
+| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +7.416 / +9.277 / +10.113 ns | +9.003 / +10.864 / +11.700 ns | sign-off `slack` |
+| hold slack, extracted, func and shift, ss / tt / ff | 0 ns or more | +0.602 / +0.282 / +0.144 ns | same | sign-off `slack` |
+| regional gate enables, setup at ss | 0 ns or more | +2.200 ns or more | +3.739 ns or more | `make grade-paths` |
+| decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist (the clock returns one cycle ahead of the write) | same | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.434 ns (ss), 0.189 ns (ff) | same | `make trunk-report` |
+| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less (3.45 ns kept for extraction differences) | 3.463 ns (ss), 1.293 ns (ff); 13 ps over the 3.45 ns, listed in `signoff/pending` | same | `make trunk-report` |
+| clk_core skew | 0.6 ns or less | 0.539 ns (ss), 0.236 ns (ff) | same | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.366 / 1.761 / 1.777 ns (ss) | same | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.397 / 0.132 / 0.236 ns (ss) | same | `make trunk-report` |
+| idle standard-cell power against full load | 15% or less | 3.9% (3.92 of 99.4 mW, estimate) | 4.2% (3.68 of 87.2 mW, estimate) | `make check-power` |
+| static IR drop per rail, 8 mW per SRAM | 3% or less | 0.178% (3.21 mV on VGND, estimate) | 0.170% (3.06 mV on VGND, estimate) | sign-off `ir` |
+| signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | same | sign-off `routing`, `make check-floorplan-final` |
+| starting utilization, outline | 46%, 1.4:1 | 46.07% at the floorplan (46.00% at the freeze), 3,179.98 x 2,273.92 um (1.398:1) | same | `make check-floorplan-final`, sign-off `goals` |
+| DRC, LVS, antennas | clean | clean: DRC 3 of 3, LVS match, 0 antenna nets | same | sign-off `drc`, `lvs`, `antenna` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | same | sign-off `electrical` |
+| power at the workload | recorded | 208.9 mW (tt, SRAMs estimated from their typical view) | 192.4 mW | sign-off `power` |
+| cells | about 36,000 planned, 72,000 at most | 58,418 synthesized (80,467 placed with tree, repair and tap cells) | same | sign-off `size` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 97.6%, branches 96.0%; 28 of 30, 19 of 20 | same | sign-off `coverage`, `mutants` |
+| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,092 flops); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
+| hand-off views against the flat block | 50 ps per port | worst 36.6 ps (ss, `rst_mem_n`), 20.3 ps (tt), 6.0 ps (ff) over 888 port checks each; LEF pins and netlist ports equal | same | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
@@ -153,13 +146,17 @@ placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
 DEF. It ends with a line `N passed, N failed`.
 
-To rebuild release 1.0, check out its commit 61ae294 in a clean clone
-beside the checkout (so that the locked limits are read), run
-`make gds views` and then `make signoff SIGNOFF_FLAGS=--release`. `make views` writes the hand-off
+To rebuild release 1.1, clone the project beside its checkout (so that the
+locked limits are read), check out 94665e3 or a later commit of main, and
+run `make gds views` and then `make signoff SIGNOFF_FLAGS=--release`, which
+signs the layout off at both grades one after the other
+(`SIGNOFF_GRADES=90` or `SIGNOFF_GRADES=78.75` for one). To rebuild release
+1.0, check out its commit 61ae294 the same way and run the same two
+commands; its flow and RTL differ from main's. `make views` writes the hand-off
 views (LEF, Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
 `build/views/`, and the committed ones in `views/` must equal them.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state, power ratio, the floorplan check on the routed layout and the hand-off view checks); with the layout built, it took 83 minutes on 14 of this machine's cores with `SIGNOFF_FLAGS=--release`, whose faults check also simulates the power fault's netlist, and the build from synthesis to the views takes about 25 minutes more. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`, and `make risks`, which measures the known risks and the integration figures on the routed layout (`runs/risks.rst`). `make eco` runs the ECO stage between route and finish, which repairs what the routed block misses on its own extraction and lists every cell and net it changed in `build/flow/eco_changes.txt` (`runs/eco.rst`); `make equivalence-eco` proves its netlist equal to the RTL.
+`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state, power ratio, the floorplan check on the routed layout and the hand-off view checks); with the layout built, one grade took about 98 minutes on 7 of this machine's cores with `SIGNOFF_FLAGS=--release` (both grades ran side by side in two clones), whose faults check also simulates the power fault's netlist, and the build from synthesis to the views took 11 minutes more on 6 cores. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`, and `make risks`, which measures the known risks and the integration figures on the routed layout (`runs/risks.rst`). `make eco` runs the ECO stage between route and finish, which repairs what the routed block misses on its own extraction and lists every cell and net it changed in `build/flow/eco_changes.txt` (`runs/eco.rst`); `make equivalence-eco` proves its netlist equal to the RTL.
 
 ## Tools
 
