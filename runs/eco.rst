@@ -204,6 +204,13 @@ Weaknesses and what was not checked
 * The stage repairs timing and electrical misses only. It applies no
   netlist change from RTL (no patch in ``eco/``), and no flow file names an
   instance of one layout (``flow/eco_sizes.tcl`` is gone, last section).
+* Hold is not repaired again after the second padding, which moves the
+  clocks of the taps behind a split once more (on run 90d six memory taps,
+  by up to 0.11 ns); sign-off's hold check passes on that layout (+0.144 ns
+  at ff). A tap behind a split with no other tap on its clock has no target
+  to be padded to: the stage would then stop with an error rather than
+  write a layout. clk_mem has a single register tap; no split of its
+  driver happened on this layout.
 * Its timing is the flow's extraction. On the layout of cf8083e that agrees
   with sign-off to 0.28 ns of setup and 0.008 ns of hold at the worst path
   (flow +0.634 / +0.175 ns, sign-off +0.914 / +0.167 ns).
