@@ -8,19 +8,22 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-The figures below are those of the layout that commit 135ed0b builds, the
-layout of release 1.0 (``runs/release_1.0.rst``). Each table names the run that made it. The clock,
-port and pin tables come from ``make risks`` on that layout with
-sign-off's parasitics (run record "The known risks, measured on the
-signed-off layout"). It writes the clock and port tables exactly as they
-stand here, in ``integration_tables.rst`` beside its report.
+The figures below are those of the layout that commit 47ef4ee builds, the
+layout of release 1.1 (``runs/release_1.1.rst``), which serves both speed
+grades of ``clk_core``: 90 MHz (11.111 ns) and 78.75 MHz (12.698 ns). Each
+table names the run that made it. The clock, port and pin tables come from
+``make risks`` on that layout with sign-off's parasitics of the 90 MHz
+grade's release check. It writes the clock and port tables exactly as they
+stand here, in ``integration_tables.rst`` beside its report; at the
+78.75 MHz grade it writes the same figures with the longer period, since the
+port budgets do not follow ``clk_core``'s period.
 
 Pins
 ----
 
 Signals use met1 to met4. Met5 carries only the supply.
 
-.. list-table:: Pin placement (``make risks``, layout of commit 135ed0b)
+.. list-table:: Pin placement (``make risks``, layout of commit 47ef4ee)
    :header-rows: 1
 
    * - ports
@@ -30,31 +33,35 @@ Signals use met1 to met4. Met5 carries only the supply.
    * - ``s_axis_*``
      - west
      - met3
-     - y 827 to 1,254
+     - y 794 to 1,224
    * - ``m_axi_*``
      - east
      - met3
-     - y 751 to 1,400
+     - y 770 to 1,373
    * - ``clk_core``
      - south
      - met2
      - x 1,590 (the middle of the edge)
-   * - ``clk_cfg``, ``rst_cfg_n``, ``ring_*``, ``scan_en``, ``scan_mode``, ``scan_out[7:0]``
+   * - ``clk_cfg``, ``rst_cfg_n``, ``ring_*``, ``scan_en``, ``scan_out[7:0]``
      - south
      - met2
-     - x 1,476 to 1,744
+     - x 1,500 to 1,740
    * - ``clk_rx``, ``rst_rx_n``
      - south
      - met2
-     - x 25 and 152
+     - x 25 and 620
    * - ``clk_mem``, ``rst_mem_n``
      - south
      - met2
-     - x 3,070 and 2,438
+     - x 3,070 and 2,393
    * - ``rst_core_n``
      - south
      - met2
-     - x 391
+     - x 1,527
+   * - ``scan_mode``
+     - south
+     - met2
+     - x 917
    * - ``scan_in[2:0]``, ``scan_in[7:3]``
      - south
      - met2
@@ -84,7 +91,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks``, layout of commit 135ed0b)
+.. list-table:: Clock insertion in ns (``make risks``, layout of commit 47ef4ee (release 1.1), 90 MHz grade)
    :header-rows: 1
 
    * - clock
@@ -93,29 +100,31 @@ and the latest late arrival. The display engine should be balanced to the
      - tt earliest / mean / latest
      - ff earliest / mean / latest
    * - ``clk_core``
-     - 12.698
-     - 2.896 / 3.163 / 3.442
-     - 1.606 / 1.753 / 1.920
-     - 1.060 / 1.162 / 1.276
+     - 11.111
+     - 2.887 / 3.154 / 3.464
+     - 1.582 / 1.741 / 1.942
+     - 1.038 / 1.150 / 1.294
    * - ``clk_rx``
      - 20.0
-     - 2.083 / 2.242 / 2.422
-     - 1.127 / 1.228 / 1.316
-     - 0.745 / 0.813 / 0.880
+     - 1.969 / 2.177 / 2.366
+     - 1.073 / 1.187 / 1.279
+     - 0.712 / 0.783 / 0.861
    * - ``clk_mem``
      - 16.0
-     - 1.438 / 1.529 / 1.622
-     - 0.808 / 0.865 / 0.919
-     - 0.538 / 0.580 / 0.621
+     - 1.550 / 1.655 / 1.761
+     - 0.878 / 0.939 / 1.002
+     - 0.590 / 0.633 / 0.678
    * - ``clk_cfg``
      - 40.0
-     - 1.489 / 1.617 / 1.753
-     - 0.799 / 0.882 / 0.953
-     - 0.529 / 0.584 / 0.633
+     - 1.487 / 1.615 / 1.777
+     - 0.807 / 0.881 / 0.956
+     - 0.536 / 0.582 / 0.626
 
 The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns,
-and its skew over all sinks is 0.510 ns against 0.6 ns (trunk report on
-sign-off's parasitics of the same layout). The
+and its skew over all sinks is 0.539 ns against 0.6 ns (trunk report on
+sign-off's parasitics of the same layout). The latest arrival, 3.463 ns in
+the trunk report, keeps 37 ps under the limit, less than the 50 ps that the
+grade keeps for extraction differences. The
 memories' clock pins count in these rows, and their timing view is typical
 only.
 
@@ -126,7 +135,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit 135ed0b)
+.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit 47ef4ee (release 1.1), 90 MHz grade)
    :header-rows: 1
 
    * - ports
@@ -140,49 +149,49 @@ slack is the worst of each group in mode func.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 3.919
-     - 1.178
-     - 0.341
+     - 2.750
+     - 1.224
+     - 0.372
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.384
-     - 3.457
-     - 1.196
+     - 6.525
+     - 3.168
+     - 1.111
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 1.495
-     - 1.780
-     - 0.513
+     - 1.686
+     - 1.278
+     - 0.331
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 3.814
-     - 2.316
-     - 0.807
+     - 3.809
+     - 2.449
+     - 0.855
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 14.654
-     - 0.709
-     - 0.205
+     - 15.754
+     - 0.731
+     - 0.197
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 20.822
-     - 0.740
-     - 0.197
+     - 20.424
+     - 0.724
+     - 0.186
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 3.030
+     - 5.528
      - not timed
      - not timed
 
@@ -212,7 +221,7 @@ running.
      - minimum low time
      - what it clears
    * - ``rst_core_n``
-     - 16 ``clk_core`` periods (203.2 ns)
+     - 16 ``clk_core`` periods (177.8 ns at 90 MHz, 203.2 ns at 78.75 MHz)
      - configuration, parser, decoders, scaler and mosaic writer
    * - ``rst_rx_n``
      - 8 ``clk_rx`` periods (160 ns)
@@ -250,7 +259,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report, layout of commit 135ed0b; ``make check-scan``)
+.. list-table:: Scan chains (the flow's stitching report, layout of commit 47ef4ee; ``make check-scan``)
    :header-rows: 1
 
    * - chains
@@ -258,7 +267,7 @@ which the tester holds inactive while it shifts. Chain i runs from
      - length (flops)
    * - 0 to 4
      - ``clk_core``
-     - 2,267 each
+     - 2,267, 2,268, 2,267, 2,268, 2,267
    * - 5
      - ``clk_rx``
      - 1,229
@@ -269,46 +278,47 @@ which the tester holds inactive while it shifts. Chain i runs from
      - ``clk_cfg``
      - 258
 
-All 13,090 flops are on a chain. ``make check-scan`` shifted a pattern
+All 13,092 flops are on a chain. ``make check-scan`` shifted a pattern
 through each of the eight chains on the layout's netlist. Capture was not
 simulated.
 
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (layout of commit 135ed0b)
+.. list-table:: Power at tt (layout of commit 47ef4ee, release 1.1)
    :header-rows: 1
 
    * - case
-     - standard cells (mW)
-     - memories (mW, estimate)
+     - standard cells at 90 / 78.75 MHz (mW)
+     - memories at 90 / 78.75 MHz (mW, estimate)
      - run
    * - full load, the workload run
-     - 87.1
-     - 39.3
-     - ``make check-power``
+     - 99.4 / 87.2
+     - 44.9 / 39.3
+     - ``make check-power`` in the release runs
    * - idle, no slice bound and the stream quiet
-     - 3.48
-     - 0.16
-     - ``make check-power``
+     - 3.92 / 3.68
+     - 0.16 / 0.16
+     - ``make check-power`` in the release runs
    * - workload, as sign-off computes it
-     - 82.2
-     - 110.1
-     - sign-off ``power`` (192.3 mW in all)
+     - 93.5 / 82.3
+     - 115.4 / 110.1
+     - sign-off ``power`` (208.9 / 192.4 mW in all)
 
-Idle standard-cell power is 4.0% of full load. The memories' figures rest
-on their typical-only view and are estimates. Sign-off adds the 8 mW per
-memory that the sign-off limits state (``power.macro_mw``) to what the view
-gives (38.1 mW), so the two runs give them 39.3 and 110.1 mW. The chip's supply should allow
+Idle standard-cell power is 3.9% of full load at 90 MHz and 4.2% at
+78.75 MHz. The memories' figures rest on their typical-only view and are
+estimates. Sign-off adds the 8 mW per memory that the sign-off limits state
+(``power.macro_mw``) to what the view gives (43.4 and 38.1 mW), so the two
+runs give them 44.9 and 115.4 mW at 90 MHz. The chip's supply should allow
 for the larger.
 
 The grid has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um),
 both at a 120 um pitch, and joins each memory's met4 ring. It is fed
 through the block pins, which are the met5 straps themselves, 21 for
 ``VPWR`` and 24 for ``VGND``. Sign-off's static IR drop, with 8 mW for
-each active memory, is 2.97 mV on ``VPWR`` and 3.06 mV on ``VGND``, 0.17%
-of 1.8 V on each rail (sign-off ``ir``, an estimate because of the
-memories' view). The 3% allowed on each rail is shared between the levels,
+each active memory, is 3.12 mV on ``VPWR`` and 3.21 mV on ``VGND`` at
+90 MHz (2.97 and 3.06 mV at 78.75 MHz), under 0.18% of 1.8 V on each rail (sign-off ``ir``, an estimate because of
+the memories' view). The 3% allowed on each rail is shared between the levels,
 so this leaves about 2.8% for the chip's grid down to these straps.
 
 Limits of the views
