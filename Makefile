@@ -19,6 +19,7 @@ DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
 
 include flow/config.mk
 include tools/tools.mk
+include eco/eco.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
