@@ -246,3 +246,84 @@ limits and the released project. The release runs named below are those of
        ``+period_ns=11.111``, workload 310.6 Mpixel/s; the release runs of
        ``signoff/dscd90.toml`` and ``signoff/dscd.toml`` (SIGNOFF PASS each)
        ran the bench, gate-level and power runs at 11.111 and 12.698 ns
+
+Functional ECO review
+---------------------
+
+The plan's functional ECO of release 1.2 (read-to-clear status counts on the
+routed release 1.1 block) was read against the requirements and the plan in
+the same way. Its tests run on the patched copies of the RTL and bench. The
+runs are not done yet, so each result reads TBD-RELEASE until it is filled
+in from the release run of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test
+   * - E1
+     - With a write-one-to-clear, the drop count reads 7, a chunk dropped
+       two cycles later makes it 8, and the clear, at least one ring slot
+       (40 ns) after the read, zeroes the 8 unread. Sent back to back, the
+       clear can be taken ahead of a refused read and lose all seven.
+     - serious
+     - Read and clear are one access. A read of ``STATUS_DROPS_RC`` (0x05)
+       returns the counts and zeroes them in the cycle it is performed, an
+       error in that cycle counts as 1 after it, and 0x03 stays a plain
+       read. A reply lost to a ring reset loses its counts, and the
+       specification says so.
+     - bench run with reads of 0x05 between trains of dropped chunks, the
+       sum of the counts read equal to the drops and tag errors made.
+       Result: TBD-RELEASE (to be filled from the release run)
+   * - E2
+     - A driver that writes back the 0x00050006 it read, with one clear bit
+       per field, clears the tag count and leaves the drop count at 6,
+       which it then reports again as new.
+     - minor
+     - Removed with E1. No write clears a count.
+     - the same bench run writes all ones to 0x03 and 0x05 and reads both
+       counts unchanged. Result: TBD-RELEASE (to be filled from the
+       release run)
+   * - E3
+     - The clear comes through the ring crossing and each error through the
+       stream crossing and the parser, so no port sequence can aim an
+       error at the clear's cycle. A design where the clear wins reads 0,
+       as the correct one does for an error one cycle earlier.
+     - minor
+     - A sweep of reads of 0x05 across a train of one-beat dropped chunks.
+       Assertions in the patched ``config_registers`` that a clear and an
+       error in one cycle leave the field at 1, cover points
+       (``clear_drop_same_cycle``, ``clear_tag_same_cycle``) that the sweep
+       must hit, and a unit bench that drives that cycle directly.
+     - the sweep with its cover point hit, the assertions, the unit bench
+       of ``config_registers``, both seen to fail on a fault where the
+       clear wins, and the mutants of the patched RTL. Result: TBD-RELEASE
+       (to be filled from the release run)
+   * - E4
+     - A check that the changed block's trunk equals release 1.1's printed
+       figures (3.463 and 0.539 ns) fails on a rebuild that reads 3.470 and
+       0.544 ns, within the limits, and cannot tell a rebuild's change from
+       one that the ECO made.
+     - minor
+     - The trunk report of the changed block is compared with that of the
+       frozen layout built in the same run, and both are held to the
+       specification's 3.5 ns insertion and 0.6 ns skew.
+     - trunk reports of the changed block and of the frozen layout in the
+       same release run, equal. Result: TBD-RELEASE (to be filled from the
+       release run)
+   * - E5
+     - The hand-off views are those of release 1.2, but register tables
+       changed only in a patched copy would still say that 0x05 is
+       unmapped and the version is 1, and an integrator would report the
+       new behaviour as a defect.
+     - minor
+     - The interface and the specification are edited in place and give
+       each register in both versions. Only RTL, bench, model and test
+       cases are patches.
+     - the register tables of the Degu-DSCD interface and specification
+       (section Registers of each) list 0x05 and version 2 beside release
+       1.1's behaviour, and this table names E1 to E5

@@ -8,7 +8,9 @@ master. It is configured through registers on the chip's register ring.
 This document gives everything that a testbench sees at the ports and
 registers. The coding rules that make the pixels are in the Degu-DSCD
 specification, section Coding, and the Python model in ``model/`` gives
-every decoded pixel and every frame-buffer byte.
+every decoded pixel and every frame-buffer byte. It covers releases 1.1
+and 1.2 of the block, which differ only in the status-count registers
+(see Registers).
 
 Clocks and resets
 -----------------
@@ -338,6 +340,11 @@ kept through the other resets. Reserved bits read as 0, unmapped addresses
 read as 0, and writes to read-only or unmapped addresses are ignored.
 Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
 
+Software tells the two versions of the block apart by ``CONFIG[7:0]``:
+release 1.1 reads version 1 and release 1.2 reads version 2. They differ
+only at address 0x05, which release 1.2 maps to a read-to-clear view of the
+status counts (access RC). A row that names no release holds for both.
+
 .. list-table::
    :header-rows: 1
 
@@ -352,7 +359,8 @@ Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
    * - 0x01
      - ``CONFIG``
      - RO
-     - 7:0 version (1), 15:8 ``DECODER_COUNT``
+     - 7:0 version (1 in release 1.1, 2 in release 1.2), 15:8
+       ``DECODER_COUNT``
    * - 0x02
      - ``STATUS``
      - RO
@@ -361,14 +369,19 @@ Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
    * - 0x03
      - ``STATUS_DROPS``
      - RO
-     - 15:0 dropped or repaired chunks, 31:16 line-tag errors, both
-       saturating
+     - 15:0 dropped or repaired chunks, 31:16 line-tag errors, each
+       saturating at 65,535. A read clears nothing.
    * - 0x04
      - ``WAKE``
      - RO
      - 7:0 and 15:8, largest wake-up delay of decoders 0 and 1 in
        ``clk_core`` cycles, from the first rate-buffer write of an idle
        decoder to its first clock
+   * - 0x05
+     - ``STATUS_DROPS_RC``
+     - RC in release 1.2, unmapped in release 1.1
+     - release 1.2: the fields of ``STATUS_DROPS``, and the read zeroes
+       both counts. Release 1.1: reads 0
    * - +0x0
      - ``BIND``
      - RW
@@ -403,6 +416,31 @@ quiet, no burst outstanding), so ``STATUS[3:0]`` reads 0. The registers and
 the ring stay reachable because they run on the ungated clock. A decoder's
 clock runs by the fourth ``clk_core`` edge after the first rate-buffer write
 of a chunk for it, and ``WAKE`` must never read more than 4.
+
+Status counts
+~~~~~~~~~~~~~
+
+The two counts of ``STATUS_DROPS`` follow the parser's table in Steering
+and errors. Each stops at 65,535, so a field that reads 65,535 means at
+least that many. In release 1.1 only ``rst_core_n`` clears them, and that
+reset also clears every binding.
+
+In release 1.2 a read of ``STATUS_DROPS_RC`` (0x05) returns both counts as
+they stand in the ``clk_core`` cycle in which the read is performed, and
+zeroes them in that same cycle. A driver that reads 0x05 from time to time
+therefore gets the errors counted since its previous read, and the sum of
+its reads is the number of errors, unless a field reached 65,535 in
+between. An error counted in the cycle of the clear is not in the reply,
+and its field reads 1 afterwards, so the next read reports it. For
+example, with 7 drops counted, a read of 0x05 performed in the cycle of
+the eighth drop returns 7, and the next read returns 1 plus the drops
+after it. Writes to 0x03 and 0x05 are ignored, so no write clears a count.
+
+A read of ``STATUS_DROPS`` (0x03) never clears, so a diagnostic tool can
+watch the counts without taking them from the driver. Every read of 0x05
+takes the counts away from any other reader, so one driver should own it.
+
+In release 1.1 a read of 0x05 returns 0 and clears nothing.
 
 Scan
 ----
@@ -538,12 +576,54 @@ Resets at the ports
        unmarked from the node's second ``clk_cfg`` edge after the pin falls
        until its internal reset releases. The ring FIFOs are not cleared by
        this reset, so a write taken before the node stopped is still
-       performed, and read data for the forgotten read is discarded.
+       performed, and read data for the forgotten read is discarded. A
+       read of 0x05 lost this way has still cleared the counts (see Status
+       counts and their clear).
 
 A packet for node 10 in the first cycles after a reset either passes
 unmarked or is taken, and it is never lost. A ring write that left with
 ``done`` before a core reset took hold is cleared by the reset like every
 other register value. A ring reset alone loses no write that left with ``done``.
+
+Status counts and their clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below are those of release 1.2. In release 1.1 address 0x05 is
+unmapped, and a read of it changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a read of 0x05 and the ring master's retries of it
+     - the node queues the read once and answers every retry from the
+       outstanding read, so the read reaches the registers exactly once and
+       the counts are cleared once. The reply carries the counts that this
+       clear removed.
+   * - a read of 0x05 and a ring reset (``rst_cfg_n``) before its reply
+       leaves the node
+     - a read that the node has taken is still performed, because a ring
+       reset clears neither ring FIFO, so the counts are zeroed. Its reply
+       is discarded, and the master's retry starts a new read that returns
+       only the errors counted after the clear. The counts of the first
+       read are lost, and nothing at the ring marks the loss.
+   * - a read of 0x05 and a core reset (``rst_core_n``)
+     - the reset zeroes the counts itself and forgets the outstanding read.
+       The retry returns the errors counted since the reset.
+   * - a clear and an error in one ``clk_core`` cycle
+     - the error is counted after the clear. The reply leaves it out, the
+       field reads 1, and the next read of 0x03 or 0x05 includes it.
+   * - a clear and a saturated field
+     - the field restarts from 0, or from 1 with an error in the same
+       cycle.
+   * - reads of 0x03 and of 0x05
+     - performed one at a time in the order the node takes them, since the
+       node holds one read outstanding. A read of 0x03 returns the counts
+       since the last read of 0x05 or the last core reset, and clears
+       nothing.
+   * - a write to 0x03 or 0x05 and the counts
+     - the write is ignored and both counts are unchanged.
 
 Configuration during a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

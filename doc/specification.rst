@@ -215,9 +215,10 @@ What each reset alone does:
   configuration is kept. The two ring FIFOs are not cleared by a ring reset,
   because only ``rst_core_n`` restarts their ``clk_cfg`` halves, so a write
   taken before the node stopped is still performed, and read data that
-  arrives for a forgotten read is discarded. The node's pass-through register
-  has no reset and forwards from the first ``clk_cfg`` edge after the pin
-  rises.
+  arrives for a forgotten read is discarded. A read of ``STATUS_DROPS_RC``
+  lost this way has still cleared the counts (see Registers). The node's
+  pass-through register has no reset and forwards from the first
+  ``clk_cfg`` edge after the pin rises.
 
 Modes
 -----
@@ -475,7 +476,9 @@ and ``done`` clear is for this node:
   outstanding.
 
 Requests reach the registers in the order the node takes them. Writes take
-effect in that order.
+effect in that order. A read that the node takes reaches the registers
+exactly once, because its retries are answered from the outstanding read and
+never queued again.
 
 Registers
 ---------
@@ -483,6 +486,12 @@ Registers
 All registers are 32 bits, on ``clk_core``, cleared by ``rst_core_n``.
 Reserved bits read as 0, unmapped addresses read as 0 and ignore writes.
 Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
+
+Release 1.2 changes only the status counts, as a functional ECO of the
+routed release 1.1 block. It maps a read-to-clear view of them at 0x05
+(access RC) and raises the version in ``CONFIG[7:0]`` from 1 to 2, so that
+software can tell the two apart. A row that names no release holds for
+both.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +507,8 @@ Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 7:0 version (1), 15:8 ``DECODER_COUNT``
+     - 7:0 version (1 in release 1.1, 2 in release 1.2), 15:8
+       ``DECODER_COUNT``
    * - 0x02
      - ``STATUS``
      - RO
@@ -508,13 +518,18 @@ Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
      - ``STATUS_DROPS``
      - RO
      - 15:0 dropped or repaired chunks, 31:16 chunks with an out-of-sequence
-       line tag (both saturate)
+       line tag (both saturate at 65,535). A read clears nothing.
    * - 0x04
      - ``WAKE``
      - RO
      - 7:0 and 15:8, the largest wake-up delay seen for decoders 0 and 1, in
        ``clk_core`` cycles from the first rate-buffer write of an idle
        decoder to its first clock
+   * - 0x05
+     - ``STATUS_DROPS_RC``
+     - RC in release 1.2, unmapped in release 1.1
+     - release 1.2: the fields of ``STATUS_DROPS``, and the read zeroes
+       both counts. Release 1.1: reads 0
    * - +0x0
      - ``BIND``
      - RW
@@ -548,6 +563,42 @@ Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
 and its window take ``SLICE``, ``RATE``, ``SCALE``, ``WBASE`` and
 ``WSTRIDE`` at the start of each picture, so a write during a picture applies
 from the next one.
+
+Read-to-clear status counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the two counts of ``STATUS_DROPS`` stop at 65,535 and only
+``rst_core_n`` clears them, which also unbinds every source. A controller
+that runs for weeks on a lossy network saturates them, and its software then
+cannot tell a new fault from an old one without stopping the video.
+
+In release 1.2 a read of ``STATUS_DROPS_RC`` returns the counts as they stand
+in the ``clk_core`` cycle in which the read is performed and zeroes both in
+that cycle. An error counted in the same cycle is counted after the clear,
+so its field reads 1 at the next read. Writes to 0x03 and 0x05 are
+ignored. The counts read from 0x05 therefore add up to every drop and tag
+error, unless a field saturated between two reads. Reads of
+``STATUS_DROPS`` stay non-destructive, for diagnostics alongside the driver.
+
+We made the clear part of the read rather than a write-one-to-clear. A clear
+written after the read reaches the registers at least one ring slot (40 ns)
+later, and every error counted in between would be cleared without ever being
+read. A driver that clears by writing back the value it read would also clear
+only some bits. With one clear bit per field, for example, writing back
+0x00050006 clears the tag count and leaves the six drops to be reported
+again.
+
+The read-to-clear depends on each read reaching the registers exactly once,
+which the ring node guarantees (see Register ring). A reply can still be lost
+when ``rst_cfg_n`` falls after the node has taken the read and before the
+reply has left. The read is performed anyway, since a ring reset clears neither ring FIFO, its data is
+discarded, and the counts that it cleared are lost. A core reset clears the
+counts itself.
+
+The clear is decoded from the captured read (``access_address`` 0x05, not a
+write) in ``config_registers``. Each count keeps its own leaf clock gate,
+enabled by an error while the count is below 65,535 or by the clear, and no
+register is added.
 
 Clock gating and wake-up
 ------------------------
