@@ -13,9 +13,17 @@ SPEED_GRADE = 90
 SIGNOFF_GRADES = 90 78.75
 grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))
 grade_design = $(if $(filter 78.75,$(1)),design.json,design$(1).json)
-SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))
+
+# Layout that the own checks and the views read: the flow's, or with
+# LAYOUT_DIR=build/eco the changed block of release 1.2, which has its own
+# sign-off configuration and design file at each grade (dscd90_eco.toml,
+# design90_eco.json). The floorplan, libraries and stitching report stay
+# those of the flow.
+LAYOUT_DIR = $(FLOW_DIR)
+LAYOUT_SUFFIX = $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),,_eco)
+SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))$(LAYOUT_SUFFIX)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
-DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
+DESIGN_FILE = $(basename $(call grade_design,$(SPEED_GRADE)))$(LAYOUT_SUFFIX).json
 
 include flow/config.mk
 include tools/tools.mk
@@ -30,7 +38,7 @@ SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CELL_LEF = $(FLOW_DIR)/lib/sky130_fd_sc_hd.lef
 STAGES = floorplan pdn scan place cts groute route eco finish
 
-export SPEED_GRADE DESIGN_FILE THREADS SYNTH_DIR FLOW_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
+export SPEED_GRADE DESIGN_FILE THREADS SYNTH_DIR FLOW_DIR LAYOUT_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
 
 .PHONY: synth floorplan pdn scan place cts groute route eco finish gds ci check-model ci-signoff ci-flow equivalence equivalence-eco early check-floorplan picture layout-picture clean FORCE
 
@@ -140,8 +148,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 
 # Hand-off views of the routed block: the abstract, timing models in
 # functional mode at each corner, netlists, the constraints of both modes,
-# parasitics, DEF and GDS, and the size and SHA-256 of those not committed
-VIEWS_DIR = $(BUILD)/views
+# parasitics, DEF and GDS, and the size and SHA-256 of those not committed.
+# The changed block's views go into a folder of its own.
+VIEWS_DIR = $(if $(LAYOUT_SUFFIX),$(LAYOUT_DIR)/views,$(BUILD)/views)
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(SIGNOFF_GRADES:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
@@ -152,8 +161,8 @@ export VIEWS_DIR
 .PHONY: views
 views: $(VIEWS_DIR)/manifest.txt
 
-$(VIEWS_DIR)/views.hash: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds FORCE
-	$(call stamp,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
+$(VIEWS_DIR)/views.hash: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds FORCE
+	$(call stamp,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
 	    flow/views_setup.tcl flow/views.tcl flow/sdc_view.tcl flow/timing_model.tcl scripts/abstract_lef.py scripts/layout_shapes.py \
 	    scripts/view_manifest.py $(SDC_FILES) tools/tools.mk,)
 
@@ -188,9 +197,9 @@ $(VIEWS_DIR)/$(TOP)_func_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/model_fu
 	$(call layout_view,timing_model,model_$*,VIEW_CORNER=$*)
 
 $(VIEWS_DIR)/$(TOP).def: $(VIEWS_DIR)/views.hash
-	cp $(FLOW_DIR)/final.def $@
+	cp $(LAYOUT_DIR)/final.def $@
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/views.hash
-	cp $(FLOW_DIR)/final.gds $@
+	cp $(LAYOUT_DIR)/final.gds $@
 
 $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 	python3 scripts/view_manifest.py $(RELEASE_FILES) > $@.new && mv $@.new $@
@@ -237,13 +246,15 @@ early: $(FLOW_DIR)/place.odb
 check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
 
-# The project's own checks, at make's grade. They read the flow's outputs and
-# rebuild nothing.
+# The project's own checks, at make's grade. They read the outputs of the
+# flow, or those of LAYOUT_DIR, and rebuild nothing.
 CHECKS_DIR = $(BUILD)/checks/$(SIGNOFF_NAME)
 .PHONY: check-scan check-xprop check-power check-floorplan-final
 
+# The changed block's chains are traced in its own netlist against the
+# flow's stitching report, since the ECO adds no register
 check-scan:
-	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
+	python3 scripts/check_scan.py $(CHECKS_DIR)/scan $(if $(LAYOUT_SUFFIX),$(LAYOUT_DIR)/final.v)
 
 check-xprop:
 	python3 scripts/check_xprop.py $(CHECKS_DIR)/xprop
@@ -252,17 +263,19 @@ check-power:
 	python3 scripts/power_ratio.py $(CHECKS_DIR)/power
 
 # The views against the final DEF, the RTL's ports and the flat block's
-# slack at each port
+# slack at each port. The changed block's abstract is held to the frozen
+# layout's DEF as well, so that its pins are those of release 1.1.
 .PHONY: check-views
 check-views:
-	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def
+	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	$(if $(LAYOUT_SUFFIX),python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def)
 	python3 scripts/check_netlist_ports.py --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_pg.v
 	python3 scripts/check_timing_model.py --session "$(TIMING_SESSION)" --views $(VIEWS_DIR) --out $(CHECKS_DIR)/views
 
 # The floorplan and scan settings again on the routed layout, through the
 # buffers, diodes and fill that routing adds, with the wires' layers
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --routed $(FLOW_DIR)/final.def $(FLOW_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def
 
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
@@ -272,7 +285,15 @@ SIGNOFF_SPEF = --spef slow=$(SIGNOFF_PARASITICS)/ss_100C_1v60.spef --spef fast=$
 TRUNK_CORNERS = slow fast
 .PHONY: trunk-report
 trunk-report:
-	python3 scripts/trunk_report.py --def $(FLOW_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF) $(addprefix --corner ,$(TRUNK_CORNERS))
+	python3 scripts/trunk_report.py --def $(LAYOUT_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF) $(addprefix --corner ,$(TRUNK_CORNERS))
+
+# The changed block's trunk report against the frozen layout's, line for
+# line, and both within the targets. Sign-off extracts only the block that
+# it judges, so the report extracts both layouts by the same rules here.
+.PHONY: trunk-compare
+trunk-compare:
+	python3 scripts/trunk_compare.py --frozen $(FLOW_DIR)/final.def --changed $(LAYOUT_DIR)/final.def \
+	    --out $(CHECKS_DIR)/trunk_compare $(addprefix --corner ,$(TRUNK_CORNERS))
 
 # Known risks on the routed layout with sign-off's parasitics: the gate
 # enables, the reconstruction loop, the line-store reads and routing use at
@@ -303,7 +324,7 @@ grade-paths-faults:
 # each grade the sign-off command and each of the project's own checks that
 # this Makefile has. The second grade reads the same layout and views, and
 # its steps have no prerequisites, so nothing is rebuilt for it.
-PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+PROJECT_CHECKS = $(filter trunk-report $(if $(LAYOUT_SUFFIX),trunk-compare) check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-grade signoff-run
 signoff: $(FLOW_DIR)/final.gds views
 	@status=0; for grade in $(SIGNOFF_GRADES); do \

@@ -4,7 +4,7 @@
 
 source flow/views_setup.tcl
 read_view_libraries {ss tt ff}
-read_db $flow_dir/final.odb
+read_db $layout_dir/final.odb
 
 set mode $::env(VIEW_MODE)
 set ::clock_tree_built 1

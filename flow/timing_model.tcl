@@ -6,7 +6,7 @@
 source flow/views_setup.tcl
 set corner $::env(VIEW_CORNER)
 read_view_libraries $corner
-read_db $flow_dir/final.odb
+read_db $layout_dir/final.odb
 
 set ::clock_tree_built 1
 read_sdc $views_dir/model_func.sdc

@@ -1,7 +1,7 @@
 # Abstract, netlists and parasitics of the routed block
 
 source flow/views_setup.tcl
-read_db $flow_dir/final.odb
+read_db $layout_dir/final.odb
 
 # Abstract: shapes kept near the edge, the inside of each layer closed
 write_abstract_lef -edge_detail 3 $views_dir/abstract.lef

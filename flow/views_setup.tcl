@@ -1,7 +1,7 @@
 # Technology, the libraries of each view corner and the routed block
 
 set kit $::env(KIT)
-set flow_dir $::env(FLOW_DIR)
+set layout_dir $::env(LAYOUT_DIR)
 set views_dir $::env(VIEWS_DIR)
 
 # View corners: cell library and extraction rules of each

@@ -12,6 +12,7 @@ import sys
 import speed_grade
 
 FLOW_DIR = os.environ.get("FLOW_DIR", "build/flow")
+LAYOUT_DIR = os.environ.get("LAYOUT_DIR", FLOW_DIR)
 KIT = os.environ.get("KIT", os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref"))
 CELL_LIBERTY = os.path.join(KIT, "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib")
 SRAM_LEF = os.environ.get("SRAM_LEF", os.path.join(FLOW_DIR, "lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"))
@@ -39,14 +40,14 @@ def run(command, log, **options):
 
 def layout():
     """Netlist, DEF, parasitics and the name of the stage"""
-    final_netlist = os.path.join(FLOW_DIR, "final.v")
-    final_def = os.path.join(FLOW_DIR, "final.def")
+    final_netlist = os.path.join(LAYOUT_DIR, "final.v")
+    final_def = os.path.join(LAYOUT_DIR, "final.def")
     if os.path.isfile(final_netlist) and os.path.isfile(final_def):
         # Nominal extraction where the flow writes one, else the slow corner's
-        spefs = [os.path.join(FLOW_DIR, name) for name in SPEF_FILES]
+        spefs = [os.path.join(LAYOUT_DIR, name) for name in SPEF_FILES]
         spef = next((path for path in spefs if os.path.isfile(path)), "")
         return final_netlist, final_def, spef, "routed"
-    return os.path.join(FLOW_DIR, "place.v"), os.path.join(FLOW_DIR, "place.def"), "", "placed"
+    return os.path.join(LAYOUT_DIR, "place.v"), os.path.join(LAYOUT_DIR, "place.def"), "", "placed"
 
 
 def update(path, text):

@@ -2,8 +2,9 @@
 # deliberate test bug: ties the enable of every regional clock gate high in
 # the routed netlist, so that no region's tree ever stops
 import re
+import sys
 
-NETLIST = "build/flow/final.v"
+NETLIST = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.v"
 GATE = re.compile(r"(sky130_fd_sc_hd__sdlclkp_4 \\u_clock_control\.\S*u_gate_\w+\.u_cell\s+\(\.CLK\([^)]*\),\s*\.GATE\()[^)]*(\))")
 
 text = open(NETLIST).read()

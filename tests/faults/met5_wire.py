@@ -3,7 +3,7 @@
 import os
 import sys
 
-path = "build/flow/final.def"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.def"
 section = None
 moved = None
 with open(path) as source, open(path + ".new", "w") as target:

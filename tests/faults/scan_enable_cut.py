@@ -4,7 +4,7 @@
 import re
 import sys
 
-path = "build/flow/final.v"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/final.v"
 flop = re.compile(r"(sky130_fd_sc_hd__s\w*df\w*_\d+ \\u_axi_write_master\.beat_index\[0\]\S* +\([^;]*?\.SCE\()[^)]*(\))", re.S)
 text = open(path).read()
 text, count = flop.subn(r"\g<1>1'b0\g<2>", text, count=1)
