@@ -26,3 +26,4 @@ $(ECO_SRC)/applied.txt: $(ECO_DIR)/src.hash
 	done
 	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks under $(ECO_SRC)"; exit 1; fi
 	@for p in $(ECO_PATCHES); do sha256sum $$p; done > $@
+include eco/measure.mk
