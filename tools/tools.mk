@@ -61,3 +61,10 @@ endef
 
 # The timing sessions of the view checks, each given its script
 TIMING_SESSION = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+
+# One layout session of any script: $(1) is the script, $(2) its log and
+# $(3) the settings that it takes from the environment
+define layout_session
+	$(3) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@$(call layout_log_check,$(2))
+endef
