@@ -140,10 +140,10 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 	$(call layout_stage,finish,eco)
 
 # The stream: kit cells and the memory from their own GDS
+GDS_SOURCES = --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(SRAM_LEF) \
+    --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds --gds $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
-	python3 flow/gds.py --top $(TOP) --def $(FLOW_DIR)/final.def \
-	    --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(SRAM_LEF) \
-	    --gds $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds --gds $(KIT)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	python3 flow/gds.py --top $(TOP) --def $(FLOW_DIR)/final.def $(GDS_SOURCES) \
 	    --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 
 # Hand-off views of the routed block: the abstract, timing models in

@@ -26,4 +26,23 @@ $(ECO_SRC)/applied.txt: $(ECO_DIR)/src.hash
 	done
 	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks under $(ECO_SRC)"; exit 1; fi
 	@for p in $(ECO_PATCHES); do sha256sum $$p; done > $@
+
+# The ECO on the routed release 1.1 block, after the flow's own ECO stage
+# and finish: database, DEF, netlist, SPEF at both corners and GDS under
+# $(ECO_DIR), with the list of what it added or changed
+.PHONY: eco-layout
+eco-layout: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/layout.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.odb eco/status_clear.tcl flow/setup.tcl flow/config.mk flow/eco_changes.py $(SDC_FILES) tools/tools.mk,$(SPEED_GRADE))
+
+$(ECO_DIR)/final.odb: export CORNERS = $(TREE_CORNERS)
+$(ECO_DIR)/final.odb: export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(ECO_DIR)/final.odb: $(ECO_DIR)/layout.hash
+	$(call layout_session,eco/status_clear.tcl,$(ECO_DIR)/layout.log,STAGE_INPUT=final ECO_DIR=$(ECO_DIR))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --top $(TOP) --def $(ECO_DIR)/final.def $(GDS_SOURCES) \
+	    --out $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
 include eco/measure.mk
