@@ -45,4 +45,5 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --top $(TOP) --def $(ECO_DIR)/final.def $(GDS_SOURCES) \
 	    --out $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
 
+include eco/signoff.mk
 include eco/measure.mk
