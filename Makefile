@@ -29,7 +29,10 @@ include flow/config.mk
 include tools/tools.mk
 include eco/eco.mk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# The frozen design's RTL, whatever LAYOUT_DIR says. The changed block's
+# design file names the patched copies, and a synthesis of those here would
+# rebuild the frozen layout from them.
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call grade_design,$(SPEED_GRADE))"))["files"]))')
 UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
 SDC_FILES = constraints/grade.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
