@@ -164,8 +164,13 @@ export VIEWS_DIR
 .PHONY: views
 views: $(VIEWS_DIR)/manifest.txt
 
-$(VIEWS_DIR)/views.hash: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds FORCE
-	$(call stamp,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
+# The changed block's views never remake the layout behind them: the frozen
+# flow's stamps hold make's thread count and grade, so a setting given for
+# the views alone would rebuild it
+VIEWS_LAYOUT = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
+$(VIEWS_DIR)/views.hash: $(if $(LAYOUT_SUFFIX),,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds) FORCE
+	@for file in $(VIEWS_LAYOUT); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
+	$(call stamp,$(VIEWS_LAYOUT) $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
 	    flow/views_setup.tcl flow/views.tcl flow/sdc_view.tcl flow/timing_model.tcl scripts/abstract_lef.py scripts/layout_shapes.py \
 	    scripts/view_manifest.py $(SDC_FILES) tools/tools.mk,)
 
