@@ -215,9 +215,10 @@ $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 # CI: the model and cases, the grades' design files, the mutant proofs,
 # sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
-# netlist with the RTL, and sign-off's early checks on the placed DEF
+# netlist with the RTL, sign-off's early checks on the placed DEF, and the
+# steps of the changed block that need no layout (eco/signoff.mk)
 ci:
-	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early
+	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early $(ECO_CI_STEPS)
 
 # The reference model's own round trips, and the committed cases replayed
 # against it
@@ -331,14 +332,26 @@ grade-paths-faults:
 # Sign-off: every result rebuilt up to the stream at make's grade, then at
 # each grade the sign-off command and each of the project's own checks that
 # this Makefile has. The second grade reads the same layout and views, and
-# its steps have no prerequisites, so nothing is rebuilt for it.
+# its steps have no prerequisites, so nothing is rebuilt for it. Release 1.2
+# judges the changed block that the ECO makes of the frozen layout
+# (eco/signoff.mk), and RELEASE=1.1 the frozen layout alone.
+RELEASE = 1.2
 PROJECT_CHECKS = $(filter trunk-report $(if $(LAYOUT_SUFFIX),trunk-compare) check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
-.PHONY: signoff signoff-grade signoff-run
-signoff: $(FLOW_DIR)/final.gds views
-	@status=0; for grade in $(SIGNOFF_GRADES); do \
+.PHONY: signoff signoff-1.1 signoff-grade signoff-run
+signoff: signoff-$(RELEASE)
+
+# Every grade of SIGNOFF_GRADES, with $(1) added to make's settings and the
+# steps $(2) ahead of them
+define signoff_grades
+	@status=0; for step in $(2); do bash scripts/ci_steps.sh $$step || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
 	    echo "=== speed grade $$grade MHz"; \
-	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade signoff-grade || status=1; \
+	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade $(1) signoff-grade || status=1; \
 	done; exit $$status
+endef
+
+signoff-1.1: $(FLOW_DIR)/final.gds views
+	$(call signoff_grades,)
 
 signoff-grade:
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)

@@ -46,3 +46,25 @@ eco-equivalence: private RTL_FILES = $(ECO_RTL_FILES)
 eco-equivalence: private EQUIV_DIR = $(realpath $(ECO_DIR))/eqcheck
 eco-equivalence: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 	$(call equivalence,final)
+
+# Sign-off of release 1.2: the frozen layout rebuilt, the patches applied and
+# synthesized, the ECO and the changed block's views, then the ECO netlist's
+# equivalence and, at each grade, the sign-off command and the own checks on
+# the changed block
+.PHONY: signoff-1.2
+signoff-1.2: $(FLOW_DIR)/final.gds eco-src eco-synth eco-layout
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) views
+	$(call signoff_grades,LAYOUT_DIR=$(ECO_DIR),eco-equivalence)
+
+# CI of the changed block, without a layout: the design files, the patches
+# applied, sign-off's design and bench checks at every grade with coverage
+# and mutants at make's grade, the unit bench and the cover points of the
+# read-to-clear. The ECO netlist's equivalence needs the routed layout and
+# runs in make signoff.
+ECO_CI_STEPS = check-eco-design eco-src $(SIGNOFF_GRADES:%=ci-eco-signoff-%) eco-unit eco-cover
+ECO_CI_DIR = $(BUILD)/ci
+ECO_CI_MAKE_GRADE = ,coverage,mutants
+
+ci-eco-signoff-%: $(ECO_SRC)/applied.txt
+	signoff run signoff/$(call eco_name,$*).toml --only lock,design,bench$(if $(filter $*,$(SPEED_GRADE)),$(ECO_CI_MAKE_GRADE)) \
+	    -j $(SIGNOFF_CORES) --out $(ECO_CI_DIR)/$(call eco_name,$*)
