@@ -47,3 +47,4 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 
 include eco/signoff.mk
 include eco/measure.mk
+include eco/bench.mk
