@@ -144,17 +144,41 @@ places the block (stopping on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply), holds the
 placed design to the floorplan and scan settings, proves the placed netlist
 equal to the RTL, and runs the sign-off command's early checks on the placed
-DEF. It ends with a line `N passed, N failed`.
+DEF. For the changed block of release 1.2 it checks that `design_eco.json`
+and `design90_eco.json` follow the frozen design files, applies the patches
+in `eco/` to copies under `build/eco/src/`, runs the sign-off command's
+lock, design and bench checks of `signoff/dscd90_eco.toml` and
+`signoff/dscd_eco.toml` (with coverage and mutants of the patched RTL at
+90 MHz), the unit testbench of the patched `config_registers` and the cover
+points of the read-to-clear in the bench. It ends with a line
+`N passed, N failed`.
 
-To rebuild release 1.1, clone the project beside its checkout (so that the
-locked limits are read), check out 94665e3 or a later commit of main, and
-run `make gds views` and then `make signoff SIGNOFF_FLAGS=--release`, which
-signs the layout off at both grades one after the other
-(`SIGNOFF_GRADES=90` or `SIGNOFF_GRADES=78.75` for one). To rebuild release
-1.0, check out its commit 61ae294 the same way and run the same two
-commands; its flow and RTL differ from main's. `make views` writes the hand-off
-views (LEF, Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
-`build/views/`, and the committed ones in `views/` must equal them.
+CI has no routed layout, so whatever needs one runs only in `make signoff`:
+the ECO itself (`make eco-layout`), the synthesis of the patched RTL
+(`make eco-synth`), the proof that the ECO netlist equals the patched RTL
+(`make eco-equivalence`), the changed block's views, and the sign-off
+command and the project's own checks on the changed block at both grades.
+
+To rebuild release 1.2, clone the project beside its checkout (so that the
+locked limits are read) and run `make signoff SIGNOFF_FLAGS=--release` on
+main. It builds the frozen layout of release 1.1 to GDS, applies the patches
+and synthesizes the patched RTL, runs the ECO on the frozen layout into
+`build/eco/`, builds the changed block's views in `build/eco/views/` and
+proves the ECO netlist equal to the patched RTL. It then signs the changed
+block off at both grades, one after the other, with `signoff/dscd90_eco.toml`
+and `signoff/dscd_eco.toml` and the project's own checks
+(`SIGNOFF_GRADES=90` or `SIGNOFF_GRADES=78.75` for one). Release 1.1 is main
+with the ECO left out: run `make gds views` and then
+`make signoff RELEASE=1.1 SIGNOFF_FLAGS=--release`, which signs the frozen
+layout off with `signoff/dscd90.toml` and `signoff/dscd.toml`. Keep the
+default thread count, at which a clean clone rebuilds the frozen layout byte
+for byte. To rebuild release 1.0, check out its commit 61ae294 the same way
+and run `make gds views` and `make signoff SIGNOFF_FLAGS=--release`; its flow
+and RTL differ from main's. `make views` writes the hand-off views (LEF,
+Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
+`build/views/`, or to `build/eco/views/` for the changed block with
+`LAYOUT_DIR=build/eco`, and the committed ones in `views/` must equal those
+of the release that is signed off.
 
 `make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state, power ratio, the floorplan check on the routed layout and the hand-off view checks); with the layout built, one grade took about 98 minutes on 7 of this machine's cores with `SIGNOFF_FLAGS=--release` (both grades ran side by side in two clones), whose faults check also simulates the power fault's netlist, and the build from synthesis to the views took 11 minutes more on 6 cores. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`, and `make risks`, which measures the known risks and the integration figures on the routed layout (`runs/risks.rst`). `make eco` runs the ECO stage between route and finish, which repairs what the routed block misses on its own extraction and lists every cell and net it changed in `build/flow/eco_changes.txt` (`runs/eco.rst`); `make equivalence-eco` proves its netlist equal to the RTL.
 
