@@ -26,7 +26,7 @@ status=0
 # and values set off by the control characters 0x01 and 0x02
 if [ ! -s "$build/coverage.dat" ]; then
   echo "no coverage file from the run" >&2
-  exit 1
+  exit $(( status ? status : 1 ))
 fi
 python3 - "$build/coverage.dat" <<'PYTHON'
 import sys
