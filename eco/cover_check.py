@@ -67,8 +67,11 @@ def main():
         hits[words[1].rsplit(".", 1)[-1]] = int(words[2])
 
     print(f"run {' '.join(plusargs)}: log {log}")
-    for name in REPORTED:
-        print(f"cover {name}: {hits[name] if name in hits else 'not in the design'}")
+    if hits:
+        for name in REPORTED:
+            print(f"cover {name}: {hits[name] if name in hits else 'not in the design'}")
+    else:
+        print("no cover point reported")
     text = open(log).read() if os.path.isfile(log) else ""
     last = text.strip().splitlines()[-1] if text.strip() else ""
     passed = "BENCH PASS" in text and "BENCH FAIL" not in text
