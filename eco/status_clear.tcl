@@ -130,8 +130,16 @@ proc drive_pin {iterm name master_name pins} {
     }
     $iterm disconnect
     $iterm connect $new_net
-    add_cell $name $master_name [concat $connections [list [output_pin $master_name] $new_net]]
+    set inst [add_cell $name $master_name [concat $connections [list [output_pin $master_name] $new_net]]]
+    anchor $inst [$iterm getInst]
     return $new_net
+}
+
+# A cell that takes over a pin starts beside that pin's cell; the others
+# start between the cells that they connect to
+set anchors {}
+proc anchor {inst beside} {
+    dict set ::anchors $inst [$beside getLocation]
 }
 proc output_pin {master_name} {
     expr {[regexp {^(nor|nand|o21bai|inv)} $master_name] ? "Y" : "X"}
@@ -166,7 +174,17 @@ proc clock_nets {} {
     return $names
 }
 
+# Slew, capacitance and fanout misses, with the scan ports' case analysis
+# lifted, since sign-off holds the nets that it makes constant to them too
+proc electrical_misses {} {
+    unset_case_analysis $::held_ports
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    set_case_analysis 0 $::held_ports
+    return $count
+}
+
 extract_corners
+set electrical_before [electrical_misses]
 set cells_before [cell_state]
 set nets_before [net_state]
 set clock_names [clock_nets]
@@ -185,14 +203,23 @@ set prefix u_config_registers.eco
 # Address decode, two gates deep: 0x05 clears and reads as 0x03, and 0x01
 # gives the version. Each decode is the NOR of a term that any upper address
 # bit sets and one that the low bits set unless they match.
+# The low address bits feed both decodes, and their registers are small, so
+# each gets a buffer of its own beside the register
+for {set bit 0} {$bit < 4} {incr bit} {
+    set copy [add_net ${prefix}_address_$bit]
+    anchor [add_cell ${prefix}_address_${bit}_buffer buf_2 [list A $address($bit) X $copy]] [[$address($bit) getFirstOutput] getInst]
+    set low_address($bit) $copy
+}
 set upper_any [add_net ${prefix}_upper_any]
 add_cell ${prefix}_upper_any_gate or4_2 [list A $address(7) B $address(6) C $address(5) D $address(4) X $upper_any]
 set not_five [add_net ${prefix}_not_five]
-add_cell ${prefix}_not_five_gate nand4bb_2 [list A_N $address(3) B_N $address(1) C $address(2) D $address(0) Y $not_five]
+add_cell ${prefix}_not_five_gate nand4bb_4 [list A_N $low_address(3) B_N $low_address(1) C $low_address(2) D $low_address(0) Y $not_five]
 set not_one [add_net ${prefix}_not_one]
-add_cell ${prefix}_not_one_gate or4b_2 [list A $address(3) B $address(2) C $address(1) D_N $address(0) X $not_one]
+add_cell ${prefix}_not_one_gate or4b_2 [list A $low_address(3) B $low_address(2) C $low_address(1) D_N $low_address(0) X $not_one]
 set read_clear [add_net ${prefix}_read_clear]
-add_cell ${prefix}_read_clear_gate nor4b_2 [list A $upper_any B $not_five C $access_write D_N $access_valid Y $read_clear]
+set read_clear_decoded [add_net ${prefix}_read_clear_decoded]
+set read_clear_gate [add_cell ${prefix}_read_clear_gate nor4b_2 [list A $upper_any B $not_five C $access_write D_N $access_valid Y $read_clear_decoded]]
+set read_clear_buffer [add_cell ${prefix}_read_clear_buffer buf_6 [list A $read_clear_decoded X $read_clear]]
 
 # The read mux and the write decode see 0x05 as 0x03 (bit 1 set, bit 2
 # clear). Scan paths keep the register's own output, so a load that reaches
@@ -221,13 +248,14 @@ foreach {bit master data_pin} {1 o21bai_2 B1_N 2 o21a_2 B1} {
     }
     set mapped [add_net ${prefix}_read_address_$bit]
     move_loads $address($bit) $moved $mapped
-    add_cell ${prefix}_read_address_${bit}_gate $master [list A1 $upper_any A2 $not_five $data_pin $address($bit) [output_pin $master] $mapped]
+    set gate [add_cell ${prefix}_read_address_${bit}_gate $master [list A1 $upper_any A2 $not_five $data_pin $address($bit) [output_pin $master] $mapped]]
+    anchor $gate [[$address($bit) getFirstOutput] getInst]
     puts "ECO: access_address\[$bit\] remapped on [llength $moved] loads"
 }
 
 # Version 2 at 0x01: bit 0 cleared and bit 1 set on the read data into every
 # word of the response FIFO
-foreach {bit master data_pin} {0 o21a_2 B1 1 o21bai_2 B1_N} {
+foreach {bit master data_pin} {0 o21a_4 B1 1 o21bai_4 B1_N} {
     set vias {}
     set root NULL
     for {set entry 0} {$entry < 4} {incr entry} {
@@ -243,14 +271,50 @@ foreach {bit master data_pin} {0 o21a_2 B1 1 o21bai_2 B1_N} {
     }
     set versioned [add_net ${prefix}_version_$bit]
     move_loads $root $vias $versioned
-    add_cell ${prefix}_version_${bit}_gate $master [list A1 $upper_any A2 $not_one $data_pin $root [output_pin $master] $versioned]
+    set gate [add_cell ${prefix}_version_${bit}_gate $master [list A1 $upper_any A2 $not_one $data_pin $root [output_pin $master] $versioned]]
+    anchor $gate [[$root getFirstOutput] getInst]
     puts "ECO: read data bit $bit taken from [$root getName] for [llength $vias] loads"
 }
 
 # Counters: the gate opens for an error or the clear, and the clear loads
 # zero, or one where an error comes in the same cycle
+# The pulse is taken where its net, or a buffer or inverter behind it, runs
+# nearest to the counter, so that the register's own wire does not grow. An
+# inverted copy gets an inverter of its own.
+proc nearest_copy {net x y} {
+    set best [list $net 0]
+    set best_distance inf
+    set nets [list [list $net 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net inverted
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} continue
+            lassign [$inst getLocation] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $entry
+            }
+            if {[passes_on $inst]} {
+                set flips [regexp {__(inv|clkinv)} [[$inst getMaster] getName]]
+                lappend nets [list [output_net $inst] [expr {$inverted ^ $flips}]]
+            }
+        }
+    }
+    return $best
+}
+
 foreach {name register pulse_register gate_name} $counters {
-    set pulse [register_net $pulse_register]
+    set first_bit [register_cell $register\[0\]]
+    lassign [nearest_copy [register_net $pulse_register] {*}[$first_bit getLocation]] pulse inverted
+    puts "ECO: $pulse_register taken from [$pulse getName][expr {$inverted ? ", inverted" : ""}]"
+    if {$inverted} {
+        set copy [add_net ${prefix}_${name}_pulse]
+        anchor [add_cell ${prefix}_${name}_pulse_gate inv_2 [list A $pulse Y $copy]] $first_bit
+        set pulse $copy
+    }
     set clear [add_net ${prefix}_${name}_clear]
     add_cell ${prefix}_${name}_clear_buffer buf_4 [list A $read_clear X $clear]
     set gate [$block findInst $gate_name]
@@ -272,8 +336,13 @@ puts "ECO: [llength $cells_added] cells added by hand"
 # Every new cell starts at the middle of the placed cells that it connects
 # to, the new ones included once they have a place
 set placed {}
+dict for {inst location} $anchors {
+    $inst setLocation {*}$location
+    lappend placed $inst
+}
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $cells_added {
+        if {[dict exists $anchors $inst]} continue
         set x 0
         set y 0
         set count 0
@@ -297,6 +366,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
     }
 }
+# The decode gate's output is weak, so the clear's buffer sits beside it
+$read_clear_buffer setLocation {*}[$read_clear_gate getLocation]
 if {[llength $placed] != [llength $cells_added]} {
     error "ECO: [expr {[llength $cells_added] - [llength $placed]}] new cells have no placed neighbour"
 }
@@ -508,7 +579,10 @@ dict for {key value} $final_figures {
     puts $report "[lindex [split $key _] 1] [lindex [split $key _] 0] new $value"
 }
 close $report
+set electrical_after [electrical_misses]
+unset_case_analysis $held_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 $held_ports
 
 # The layout with faults is reported but not written as the result
 write_def $eco_dir/final.def
@@ -518,6 +592,7 @@ puts $report "filler cells removed around them $fillers_removed"
 puts $report "new paths after the first route $routed_figures"
 puts $report "new paths at the end $final_figures"
 puts $report "router violations $markers, antenna violations $antenna_count, wiring faults $wiring_faults"
+puts $report "slew, capacitance and fanout misses $electrical_before before, $electrical_after after"
 set changes [exec python3 flow/eco_changes.py $flow_dir/final.def $eco_dir/final.def --fill {*}$::env(FILL_CELLS) \
     --lef $::env(CELL_LEF) $::env(SRAM_LEF)]
 set clock_nets_changed {}
@@ -530,8 +605,9 @@ puts $report "clock nets whose wires changed [llength $clock_nets_changed] $cloc
 puts $report $changes
 close $report
 puts "ECO: [llength $clock_nets_changed] clock nets changed"
-if {$markers || $antenna_count || $wiring_faults} {
-    error "ECO: $markers router violations, $antenna_count antenna violations, $wiring_faults wiring faults"
+if {$markers || $antenna_count || $wiring_faults || $electrical_after > $electrical_before} {
+    error "ECO: $markers router violations, $antenna_count antenna violations, $wiring_faults wiring faults,\
+        $electrical_after electrical misses against $electrical_before before"
 }
 write_verilog $eco_dir/final.v
 write_db $eco_dir/final.odb
