@@ -6,14 +6,12 @@ synth = "build/eco/synth/dscd.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
-# Release 1.1's final DEF, built in the same run, is the start. The ECO takes
-# out the filler and decap cells where it places its own cells and fills the
-# gaps again afterwards, so those instances are left out of the comparison.
+# Release 1.1's final DEF, built in the same run, is the start. Filler and
+# decap cells, which the ECO takes out where it places its own cells and puts
+# back in the gaps left after, are not compared.
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler and decap cells (FILLER_*) are removed where the ECO places its new cells and put back in the gaps left after; they carry no logic"
 
 # ECO size
 [[goal]]
