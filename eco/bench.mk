@@ -1,5 +1,6 @@
 # Tests of the patched register file: its unit testbench, and the cover
 # points of the read-to-clear in the bench run that sweeps reads across drops
+# and line-tag errors
 
 ECO_COVER_RUN = malformed
 COVER_SIM = tools/cover_sim.sh

@@ -4,9 +4,9 @@
 Usage: cover_check.py DESIGN_FILE RUN BUILD_DIR
 
 RUN names the run by its test (malformed). The simulator command comes from
-the environment (COVER_SIM). The check fails unless the run passes, every
-cover point of the read-to-clear is reported, and a read-to-clear met a
-drop in its own cycle at least once.
+the environment (COVER_SIM). The check fails unless the run passes and a
+read-to-clear met a drop, and another a line-tag error, in its own cycle at
+least once.
 """
 import json
 import os
@@ -14,8 +14,7 @@ import subprocess
 import sys
 
 CLOCK_GATE_MODEL = "sky130_fd_sc_hd__sdlclkp_4.v"
-REQUIRED = "clear_drop_same_cycle"
-REPORTED = ["clear_drop_same_cycle", "clear_tag_same_cycle"]
+COVER_POINTS = ["clear_drop_same_cycle", "clear_tag_same_cycle"]
 
 
 def fail(message):
@@ -68,7 +67,7 @@ def main():
 
     print(f"run {' '.join(plusargs)}: log {log}")
     if hits:
-        for name in REPORTED:
+        for name in COVER_POINTS:
             print(f"cover {name}: {hits[name] if name in hits else 'not in the design'}")
     else:
         print("no cover point reported")
@@ -80,11 +79,12 @@ def main():
             if "ERROR" in line or "Assertion failed" in line or "%Error" in line:
                 print(line)
         return fail(f"the run did not pass (status {result.returncode}, last line: {last})")
-    missing = [name for name in REPORTED if name not in hits]
+    missing = [name for name in COVER_POINTS if name not in hits]
     if missing:
         return fail(f"no cover point {', '.join(missing)} in the design")
-    if hits[REQUIRED] < 1:
-        return fail(f"{REQUIRED} was never hit")
+    never = [name for name in COVER_POINTS if hits[name] < 1]
+    if never:
+        return fail(f"{', '.join(never)} never hit")
     print("ECO COVER PASS")
     return 0
 

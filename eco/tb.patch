@@ -74,7 +74,7 @@
          if (word.len() != 0) begin
            words.push_back(word);
          end
-@@ -1828,6 +1838,156 @@
+@@ -1828,6 +1838,172 @@
      if (data != lines) begin
        fail($sformatf("LINES of decoder 0 reads %08h after the second pass, expected %08h", data, lines));
      end
@@ -95,12 +95,28 @@
 +    tags_taken += int'(data[31:16]);
 +  endtask
 +
-+  task automatic keep_taking();
++  task automatic keep_taking(int longest_gap);
 +    while (taking) begin
 +      take_counts();
-+      repeat (pick(0, 24)) @(posedge clk_cfg);
++      repeat (pick(0, longest_gap)) @(posedge clk_cfg);
 +    end
 +    taker_done = 1'b1;
++  endtask
++
++  task automatic start_taking(int longest_gap);
++    taking = 1'b1;
++    taker_done = 1'b0;
++    fork
++      keep_taking(longest_gap);
++    join_none
++  endtask
++
++  task automatic stop_taking();
++    taking = 1'b0;
++    while (!taker_done) begin
++      @(posedge clk_cfg);
++    end
++    take_counts();
 +  endtask
 +
 +  task automatic expect_counts(logic [7:0] address, logic [31:0] expected, string when);
@@ -176,17 +192,9 @@
 +    injected = 0;
 +    for (int pass = 0; pass < 3; pass++) begin
 +      inject_percent = pick(10, 50);
-+      taking = 1'b1;
-+      taker_done = 1'b0;
-+      fork
-+        keep_taking();
-+      join_none
++      start_taking(24);
 +      replay();
-+      taking = 1'b0;
-+      while (!taker_done) begin
-+        @(posedge clk_cfg);
-+      end
-+      take_counts();
++      stop_taking();
 +    end
 +    inject_percent = 0;
 +    check_taken(3 * case_drops + injected, 3 * case_tags, "replays");
@@ -218,6 +226,14 @@
 +      take_counts();
 +    end
 +    check_taken(8 * 64, 0, "sweep");
++
++    // The same across a picture of short chunks, each with a wrong line tag
++    drops_taken = 0;
++    tags_taken = 0;
++    start_taking(1);
++    run_case("tags", 1'b0, 1'b0);
++    stop_taking();
++    check_taken(int'(info_value("drops")), int'(info_value("tag_errors")), "line-tag train");
 +
 +    // A saturated drop count, cleared, with the ring quiet meanwhile
 +    push_short_drops(65535 + 40);
