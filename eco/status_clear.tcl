@@ -379,8 +379,8 @@ foreach inst $cells_added {
 # sites beside their loads. Every cell of the release 1.1 layout is locked
 # while they are legalized.
 set fill_masters $::env(FILL_CELLS)
-set window_x 15000
-set window_y 8160
+set window_x 30000
+set window_y 13600
 set windows {}
 foreach inst $cells_added {
     lassign [$inst getLocation] x y
@@ -407,6 +407,7 @@ foreach inst $cells_added {
 
 # Legalize what is not locked, take the wires off every net whose pins
 # changed or moved, and route those nets again
+set farthest_move {0 none}
 proc route_changes {cells_before nets_before} {
     set block [ord::get_db_block]
     array set changed {}
@@ -418,7 +419,19 @@ proc route_changes {cells_before nets_before} {
             $inst setPlacementStatus LOCKED
         }
     }
+    set starts {}
+    foreach name [array names changed] {
+        dict set starts $name [[$block findInst $name] getLocation]
+    }
     detailed_placement
+    dict for {name start} $starts {
+        lassign $start x y
+        lassign [[$block findInst $name] getLocation] legal_x legal_y
+        set distance [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]
+        if {$distance > [lindex $::farthest_move 0]} {
+            set ::farthest_move [list $distance $name]
+        }
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $cells_before $name]} {
@@ -589,6 +602,7 @@ write_def $eco_dir/final.def
 set report [open $eco_dir/changes.txt w]
 puts $report "hand-mapped cells [llength $cells_added]"
 puts $report "filler cells removed around them $fillers_removed"
+puts $report "farthest move in legalization [lindex $farthest_move 0] um, [lindex $farthest_move 1]"
 puts $report "new paths after the first route $routed_figures"
 puts $report "new paths at the end $final_figures"
 puts $report "router violations $markers, antenna violations $antenna_count, wiring faults $wiring_faults"
