@@ -14,7 +14,7 @@ eco-measure:
 	    spef=$(ECO_MEASURE_PARASITICS)/$$(test $$corner = ss && echo ss_100C_1v60 || echo ff_n40C_1v95).spef; \
 	    layout=$$(test $$grade = $(firstword $(SIGNOFF_GRADES)) -a $$corner = ss && echo MEASURE_LAYOUT_OUT=$(ECO_MEASURE_DIR)/layout.txt); \
 	    echo "grade $$grade, corner $$corner: $$name.txt"; \
-	    env SPEED_GRADE=$$grade MEASURE_CORNER=$$corner MEASURE_DEF=$(FLOW_DIR)/final.def MEASURE_SPEF=$$spef \
+	    env SPEED_GRADE=$$grade MEASURE_CORNER=$$corner MEASURE_DEF=$(LAYOUT_DIR)/final.def MEASURE_SPEF=$$spef \
 	        MEASURE_OUT=$$name.txt $$layout \
 	        $(LAYOUT_TOOL) -threads $(ECO_MEASURE_THREADS) -no_splash -exit scripts/eco_measure.tcl > $$name.log 2>&1 \
 	        || { tail -20 $$name.log; exit 1; }; \
