@@ -74,7 +74,7 @@
          if (word.len() != 0) begin
            words.push_back(word);
          end
-@@ -1828,6 +1838,172 @@
+@@ -1828,6 +1838,174 @@
      if (data != lines) begin
        fail($sformatf("LINES of decoder 0 reads %08h after the second pass, expected %08h", data, lines));
      end
@@ -235,7 +235,9 @@
 +    stop_taking();
 +    check_taken(int'(info_value("drops")), int'(info_value("tag_errors")), "line-tag train");
 +
-+    // A saturated drop count, cleared, with the ring quiet meanwhile
++    // A saturated drop count, cleared, with the ring quiet meanwhile. The
++    // line-tag count is saturated only in the unit testbench, because each
++    // tag error costs a decoded chunk.
 +    push_short_drops(65535 + 40);
 +    wait_idle();
 +    expect_counts(ADDRESS_DROPS, 32'h0000_FFFF, "after 65,575 dropped chunks");
