@@ -343,3 +343,162 @@ here. The paths that the change creates (request and pulses into the
 counters, request into the counter gates) cannot be timed before the
 change, so the figures above bound them only through the stand-in paths
 and the clock arrivals.
+
+The ECO
+-------
+
+``make eco-layout`` runs ``eco/status_clear.tcl`` on the database that the
+flow's finish stage writes (``build/flow/final.odb``), and writes the
+changed block to ``build/eco``: database, DEF, netlist, SPEF at both
+corners, GDS and ``changes.txt``, the list of every cell and net that it
+added or changed. It finds registers by their Q nets, which carry the RTL
+names, the two counter gates by their instance names, and the response FIFO
+words through their D pins, so it serves any rebuild of the frozen commit.
+
+The new logic is mapped by hand to kit cells, 50 in all:
+
+.. list-table:: Cells of the ECO
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - address decode, two gates deep
+     - ``or4_2`` (an upper bit set), ``nand4bb_4`` (not 0x05), ``or4b_2``
+       (not 0x01), ``nor4b_2`` (the clear), ``buf_6`` for the clear, four
+       ``buf_2`` for address bits 0 to 3
+   * - 0x05 read as 0x03
+     - ``o21bai_2`` on address bit 1 and ``o21a_2`` on bit 2, ahead of their
+       functional loads (the scan inputs keep the register's own output)
+   * - version 2
+     - ``o21a_4`` and ``o21bai_4`` on bits 0 and 1 of the read data, ahead of
+       the four response FIFO words
+   * - counters
+     - one ``buf_4`` of the clear and one ``or2_1`` gate enable for each
+       counter, ``mux2_1`` on bit 0 (clear loads the pulse), ``and2b_1`` on
+       bits 1 to 15 (clear loads zero)
+   * - drop pulse
+     - ``inv_2``: the pulse's nearest copy to the drop counter is inverted
+
+The pulses are taken from the copy of their net, through the buffers and
+inverters that timing repair put behind the register, that runs nearest to
+the counter. Taken from the register itself, the tag pulse grew a 1 mm wire
+and a 2.5 ns slew in an early run. A cell that takes over a pin starts
+beside that pin's cell, and the rest start between the cells that they
+connect to. The script then removes the filler and decap cells within
+30 um and five rows of every new cell (1,390), legalizes the new cells with
+every other cell locked (the farthest moved 17.5 um), takes the wires off
+the nets whose pins changed and routes them again, and puts the fill back.
+No hold pad was needed, and the script would add delay cells only ahead of
+the new ends. It stops on any router, antenna or wiring fault and on any
+slew, capacitance or fanout miss that the block did not have before.
+
+With the low address bits and the clear on their own buffers, a first
+version of 44 cells grew to 50: the address registers are ``sdfxtp_1``
+flops, and the decode's inputs on their Q nets raised their slew to 0.83 ns
+at ss, over the 0.75 ns limit.
+
+.. list-table:: Worst slack of each path group, release 1.1 and release 1.2, sign-off's parasitics (ns)
+   :header-rows: 1
+
+   * - group
+     - setup at ss, 90 MHz, 1.1
+     - setup at ss, 90 MHz, 1.2
+     - hold at ff, 1.1
+     - hold at ff, 1.2
+   * - captured request to counter D pins
+     - no path
+     - 4.531
+     - no path
+     - 0.543
+   * - captured request to counter gate enables
+     - no path
+     - 4.901
+     - no path
+     - 0.798
+   * - captured request to response FIFO words
+     - 4.519
+     - 1.855
+     - 0.579
+     - 0.421
+   * - pulses to counter D pins
+     - no path
+     - 7.466
+     - no path
+     - 0.357
+   * - pulses to counter gate enables
+     - 7.574
+     - 7.005
+     - 0.481
+     - 0.575
+   * - counter Q to counter D
+     - 4.523
+     - 4.165
+     - 0.281
+     - 0.347
+   * - counter Q to response FIFO words
+     - 6.935
+     - 6.928
+     - 0.283
+     - 0.285
+
+The release 1.2 figures come from ``make eco-measure LAYOUT_DIR=build/eco``
+on the parasitics that sign-off extracted from the changed block in its
+record run (``runs/excerpts/eco_measure_1.2.txt``). The read path loses
+2.66 ns at 90 MHz, most of it in the ``or4_2`` of the upper address bits
+(2.18 ns at ss into five loads up to 150 um apart), and keeps 1.855 ns. At
+78.75 MHz it keeps 3.394 ns.
+
+Clock tree and trunk report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No clock cell, place or sink changes, and sign-off's ``frozen`` check holds
+the clock tree. The router still moves wires of three clock nets by a track
+or two where it makes way for the new nets (``clknet_0__000623_`` and two
+leaves of the request capture gate). ``make trunk-compare`` extracts the
+frozen layout and the changed block by the same rules and compares their
+trunk reports line by line:
+
+.. list-table:: Trunk reports at 90 MHz, frozen layout and release 1.2 (ns)
+   :header-rows: 1
+
+   * - figure
+     - frozen
+     - release 1.2
+   * - clk_core insertion and skew at ss
+     - 3.463, 0.539
+     - 3.463, 0.539
+   * - clk_core insertion and skew at ff
+     - 1.293, 0.236
+     - 1.293, 0.236
+   * - ungated region at ss, earliest and latest
+     - 2.971, 3.390
+     - 2.973, 3.398
+   * - clk_cfg insertion and skew at ss
+     - 1.777, 0.236
+     - 1.779, 0.237
+
+Nineteen of the report's lines differ, by 1 to 8 ps, and the largest
+difference at one clock pin is 10.7 ps at ss (the request capture
+registers). The clock nets around the request registers gain coupling to
+the new wires, and their branch arrives later. We tried three ways to keep
+the clock wires as they were: the plain incremental route, the clock nets
+given to the router first and, in another run, held under dont_touch (the
+router moved the same nets), and three times the usual spacing on every
+changed net, which made the router move 58 clock nets. None made the
+reports equal, so the comparison fails and the item is open in
+``signoff/pending``. Both reports meet the specification's limits.
+
+Equivalence
+~~~~~~~~~~~
+
+``make eco-equivalence`` proves the ECO netlist equal to the patched RTL
+(verdict EQUIVALENT, with scan held off and the scan outputs taken off both
+sides). Sign-off's ``equiv`` (against a synthesis of the patched RTL) and
+``rtl`` run in the release runs (``runs/release_1.2.rst``).
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+Setup at ff, hold at ss and the shift mode of the new paths were not timed
+by ``make eco-measure``. Sign-off's ``slack`` check times every path in both
+modes at ss, tt and ff.
