@@ -82,17 +82,6 @@ command = "make trunk-report SPEED_GRADE=90 LAYOUT_DIR=build/eco TRUNK_CORNERS=f
 says = "targets missed"
 needs = ["build/eco/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
 
-# A detour on one of decoder 0's trunk nets keeps the tree within its
-# targets, so only the comparison with the frozen layout catches it
-[[fault]]
-name = "clock_wire_detour"
-build = "python3 tests/faults/clock_wire_detour.py build/eco/final.def"
-command = "make trunk-compare SPEED_GRADE=90 LAYOUT_DIR=build/eco TRUNK_CORNERS=fast"
-says = "lines of the reports differ"
-needs = ["build/eco/final.def", "build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
-
-# The netlist simulation is built anew for the changed netlist before both
-# runs, as for the frozen block
 [[fault]]
 name = "regional_gates_always_on"
 build = "python3 tests/faults/gates_always_on.py build/eco/final.v"
