@@ -18,6 +18,19 @@ stand here, in ``integration_tables.rst`` beside its report; at the
 78.75 MHz grade it writes the same figures with the longer period, since the
 port budgets do not follow ``clk_core``'s period.
 
+Release 1.2 is the same layout with a functional ECO in the register file
+(``STATUS_DROPS_RC`` at 0x05 and version 2, ``runs/eco_1.2.rst``): 50 cells
+added among the request and counter registers, with no cell moved and the
+clock tree's cells, places and sinks unchanged. Its hand-off views are in
+``views/release_1.2/``. The LEF and the constraints of both modes at both
+grades are byte for byte those of release 1.1, so pins, outline and port
+budgets stand as given here, and only the Liberty models differ, by the
+changed block's leakage and port timing. The tables below were not measured
+again on the changed block. ``make check-views LAYOUT_DIR=build/eco`` holds
+its Liberty models to its flat timing (worst 36.6 ps over 888 port checks a
+corner), and the trunk report of the changed block reads the same clk_core
+insertion and skew as below.
+
 Pins
 ----
 
