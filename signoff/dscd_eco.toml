@@ -89,3 +89,19 @@ command = "make check-power SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
 says = "POWER FAIL"
 needs = ["build/eco/final.v", "build/eco/final.def", "build/eco/final_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 release = true
+
+# A clear that wins over an error in its own cycle, planted in the RTL patch:
+# the unit testbench stops on the patched register file's assertion, and the
+# bench's sums of the counts read fall short
+[[fault]]
+name = "clear_wins_unit"
+patch = "eco/faults/clear_wins.patch"
+build = "make eco-src"
+command = "make eco-unit"
+says = "clear_drop_rule"
+
+[[fault]]
+name = "clear_wins_bench"
+patch = "eco/faults/clear_wins.patch"
+build = "make eco-src"
+fails = "bench"
