@@ -252,9 +252,9 @@ Functional ECO review
 
 The plan's functional ECO of release 1.2 (read-to-clear status counts on the
 routed release 1.1 block) was read against the requirements and the plan in
-the same way. Its tests run on the patched copies of the RTL and bench. The
-runs are not done yet, so each result reads TBD-RELEASE until it is filled
-in from the release run of release 1.2.
+the same way. Its tests run on the patched copies of the RTL and bench
+(``make eco-src``), and the results below are those of the release runs of
+release 1.2 (``runs/release_1.2.rst``) and of the runs named in each row.
 
 .. list-table::
    :header-rows: 1
@@ -276,18 +276,22 @@ in from the release run of release 1.2.
        error in that cycle counts as 1 after it, and 0x03 stays a plain
        read. A reply lost to a ring reset loses its counts, and the
        specification says so.
-     - bench run with reads of 0x05 between trains of dropped chunks, the
-       sum of the counts read equal to the drops and tag errors made.
-       Result: TBD-RELEASE (to be filled from the release run)
+     - bench run ``+test=malformed``: three replays of the malformed case
+       with 10 to 50% more dropped chunks and reads of 0x05 at random
+       moments sum to the drops and tag errors made (29 and 3), a train of
+       128 chunks with wrong line tags read back to back sums to 128, and
+       65,575 one-beat drops saturate the drop count, which 0x05 reads as
+       65,535 and clears. It passes at both grades in the release runs, on
+       the RTL and on both netlists (sign-off ``bench`` and ``gatesim``).
    * - E2
      - A driver that writes back the 0x00050006 it read, with one clear bit
        per field, clears the tag count and leaves the drop count at 6,
        which it then reports again as new.
      - minor
      - Removed with E1. No write clears a count.
-     - the same bench run writes all ones to 0x03 and 0x05 and reads both
-       counts unchanged. Result: TBD-RELEASE (to be filled from the
-       release run)
+     - the same bench run writes all ones to 0x03 and 0x05, and reads every
+       address from 0x00 to 0x3F but 0x05, and 0x45 and 0x85, and both
+       counts stay as they were. Passes as E1.
    * - E3
      - The clear comes through the ring crossing and each error through the
        stream crossing and the parser, so no port sequence can aim an
@@ -299,10 +303,17 @@ in from the release run of release 1.2.
        error in one cycle leave the field at 1, cover points
        (``clear_drop_same_cycle``, ``clear_tag_same_cycle``) that the sweep
        must hit, and a unit bench that drives that cycle directly.
-     - the sweep with its cover point hit, the assertions, the unit bench
-       of ``config_registers``, both seen to fail on a fault where the
-       clear wins, and the mutants of the patched RTL. Result: TBD-RELEASE
-       (to be filled from the release run)
+     - the sweep (eight trains of 64 one-beat drops, 16 reads of 0x05 queued
+       in each, summing to 512) and the tag train hit
+       ``clear_drop_same_cycle`` 39 times and ``clear_tag_same_cycle`` 7
+       times at 90 MHz (38 and 10 at 78.75 MHz, ``make eco-cover``). The
+       unit bench (``make eco-unit``) drives a clear with an error in its
+       own cycle and the cycle before, below and at saturation. With
+       ``eco/faults/clear_wins.patch`` the unit bench stops on
+       ``clear_drop_rule`` and the bench's sums fall short (sign-off
+       ``faults``). Mutants of the patched RTL: 28 of 30 and 19 of 20, the
+       one drawn in ``config_registers`` caught; 34 mutants of the changed
+       logic written by hand were all caught by the malformed run.
    * - E4
      - A check that the changed block's trunk equals release 1.1's printed
        figures (3.463 and 0.539 ns) fails on a rebuild that reads 3.470 and
@@ -313,8 +324,12 @@ in from the release run of release 1.2.
        frozen layout built in the same run, and both are held to the
        specification's 3.5 ns insertion and 0.6 ns skew.
      - trunk reports of the changed block and of the frozen layout in the
-       same release run, equal. Result: TBD-RELEASE (to be filled from the
-       release run)
+       same release run, equal (``make trunk-compare``). Not met: clk_core
+       insertion and skew are equal (3.463 and 0.539 ns at ss, 1.293 and
+       0.236 ns at ff), but 19 lines differ by 1 to 8 ps, from coupling of
+       the new wires to clock nets around the request registers. Both are
+       within the limits. Open in ``signoff/pending``
+       (``runs/eco_1.2.rst``).
    * - E5
      - The hand-off views are those of release 1.2, but register tables
        changed only in a patched copy would still say that 0x05 is

@@ -39,3 +39,5 @@ grade-90e-gate-drivers,full RTL,flow extraction,0.652,0.000,0.165,,0,,runs/speed
 release-1.1-90,full RTL,sign-off release,0.896,0.000,0.144,,0,868394,runs/release_1.1.rst
 release-1.1-78.75,full RTL,sign-off release,1.687,0.000,0.144,,0,868394,runs/release_1.1.rst
 eco-1.2,release 1.2 ECO of 50 cells on the release 1.1 layout,flow extraction,0.764,0.000,0.154,,0,868820,runs/eco_1.2.rst
+release-1.2-90,release 1.2 ECO of 50 cells,sign-off release,0.896,0.000,0.144,,0,868820,runs/release_1.2.rst
+release-1.2-78.75,release 1.2 ECO of 50 cells,sign-off release,1.687,0.000,0.144,,0,868820,runs/release_1.2.rst

@@ -18,28 +18,55 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-**Release 1.1 is signed off at both speed grades on one layout**
-(`runs/release_1.1.rst`): `signoff run signoff/dscd90.toml --release`
-(90 MHz, clk_core 11.111 ns) and `signoff run signoff/dscd.toml --release`
-(78.75 MHz, 12.698 ns), each in a clean clone through `make signoff
-SIGNOFF_FLAGS=--release`, ended **SIGNOFF PASS** with 32 checks passed
-(frozen and levels not applicable), and the project's own checks passed at
-both grades (7 passed, 0 failed each). The layout is the one that commit
-47ef4ee builds (run 90d, `runs/speed_grade_90.rst`), with the 90 MHz
-constraints as the flow's target; clean clones rebuild its final DEF and
-GDS byte for byte.
+**Release 1.2 is signed off at both speed grades** (`runs/release_1.2.rst`):
+`signoff run signoff/dscd90_eco.toml --release` (90 MHz) and
+`signoff run signoff/dscd_eco.toml --release` (78.75 MHz), each in a clean
+clone at commit af9f34f through `make signoff SIGNOFF_FLAGS=--release`,
+ended **SIGNOFF PASS** with 33 checks passed each (levels not applicable).
+The project's own checks passed at both grades except the trunk
+comparison below. Release 1.2 is release 1.1's layout with a functional ECO in the register file: a read of the new
+`STATUS_DROPS_RC` (0x05) returns the drop and line-tag error counts and
+clears them in the same cycle, and `CONFIG[7:0]` reads version 2
+(`doc/interface.rst`, section Registers). The ECO (`eco/status_clear.tcl`,
+`runs/eco_1.2.rst`) adds 50 cells to the routed block and moves, removes or
+resizes none. The RTL, bench and test-case changes are patches in `eco/`,
+applied to copies by `make eco-src`, so main's `rtl/`, `tb/` and `tests/`
+are still release 1.1's. The hand-off views of release 1.2 are in
+`views/release_1.2/`; its LEF and constraints equal release 1.1's.
 
-One item of the grade's own bars stays open in `signoff/pending`: clk_core
-insertion is 3.463 ns at ss, under the specification's 3.5 ns but 13 ps over
-the 3.45 ns kept for differences between the flow's extraction and
-sign-off's (the two read the same 3.463 ns on this layout). It names no
-check of the sign-off command.
+Open in `signoff/pending`, both outside the sign-off command's checks:
 
+- The trunk report of the changed block equals the frozen layout's in
+  clk_core insertion and skew (3.463 and 0.539 ns at ss, 1.293 and
+  0.236 ns at ff), but 19 of its lines differ by 1 to 8 ps, so the
+  comparison `make trunk-compare` fails at both grades. The new wires
+  couple to clock nets around the request registers, and the router moves
+  three clock wires by a track; three routing attempts did not remove the
+  difference (`runs/eco_1.2.rst`). Both reports meet the specification's
+  limits.
+- clk_core insertion is 3.463 ns at ss, under the specification's 3.5 ns
+  but 13 ps over the 3.45 ns kept for differences between the flow's
+  extraction and sign-off's, as in release 1.1.
+
+Release 1.1 (`runs/release_1.1.rst`) is the same layout without the ECO,
+signed off at both grades with `signoff/dscd90.toml` and `signoff/dscd.toml`
+(SIGNOFF PASS, 32 checks each); the layout is the one that commit 47ef4ee
+builds (run 90d, `runs/speed_grade_90.rst`), and clean clones rebuild its
+final DEF and GDS byte for byte, and release 1.2's ECO on it as well.
 Release 1.0, signed off at 78.75 MHz alone (`runs/release_1.0.rst`), is the
 layout of commit 135ed0b; its record is at 61ae294 (see Building and
 testing).
 
 Known weaknesses:
+
+- The read-to-clear's line-tag count is saturated only in the unit
+  testbench, since each tag error costs a decoded chunk; the bench
+  saturates the drop count. The sign-off command's mutant draw put one
+  mutant in `config_registers` (caught); 34 mutants of the changed logic
+  written by hand were caught by the bench's malformed run.
+- Main's locked bench writes `"\r"`, which the four-state simulator reads as
+  the letter r, so 6 of its 12 runs fail there; the patched bench of release
+  1.2 compares against 0x0D. The sign-off command's simulator reads both.
 
 - Sign-off `mutants` passes but still lists three survivors, because its own
   proofs stop undecided after a minute: a wake-up term in `clock_control`,
@@ -71,7 +98,10 @@ Known weaknesses:
 
 ## Targets and results
 
-Figures come from the release 1.1 layout (commit 47ef4ee, run 90d): slack,
+The release 1.2 runs (`runs/release_1.2.rst`) gave the same slack, clock,
+IR and decode-rate figures as below, since the worst paths lie outside the
+change; its power is 208.9 / 192.4 mW and its cell area 868,820 um2 with 50
+cells added. Figures come from the release 1.1 layout (commit 47ef4ee, run 90d): slack,
 power and the other sign-off figures from the release runs of each grade in
 clean clones (`runs/release_1.1.rst`), clock figures from the trunk report of
 those runs on sign-off's parasitics. Where the grades share a figure, it is
@@ -151,7 +181,10 @@ lock, design and bench checks of `signoff/dscd90_eco.toml` and
 `signoff/dscd_eco.toml` (with coverage and mutants of the patched RTL at
 90 MHz), the unit testbench of the patched `config_registers` and the cover
 points of the read-to-clear in the bench. It ends with a line
-`N passed, N failed`.
+`N passed, N failed`. On a fresh clone with an empty HOME it passed all 16
+steps at commit 253b49b in 28 minutes, with 3 sign-off cores and 4 threads
+while two release runs shared the machine; on its own at the default 8
+cores it is expected near 20 minutes, which was not timed.
 
 CI has no routed layout, so whatever needs one runs only in `make signoff`:
 the ECO itself (`make eco-layout`), the synthesis of the patched RTL
@@ -201,7 +234,9 @@ NumPy are used as well, with the sky130A PDK in `$PDK_ROOT`.
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout scripts and settings by stage |
 | `tools/` | tool command lines and notes |
+| `eco/` | release 1.2: RTL, bench and case patches, the ECO script, its make targets and fault |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and run records |
+| `views/` | hand-off views of release 1.1; `views/release_1.2/` those of release 1.2 |
