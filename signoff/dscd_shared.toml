@@ -40,3 +40,17 @@ build = "python3 tests/faults/scan_enable_cut.py"
 command = "make check-scan"
 says = "SCAN FAIL"
 needs = ["build/flow/final.v"]
+
+# A read-to-clear that wins over an error of its own cycle: the register
+# file's unit testbench stops on its assertion, and the bench's sums of the
+# counts read fall short
+[[fault]]
+name = "clear_wins_unit"
+patch = "tests/faults/clear_wins.patch"
+command = "make unit-config"
+says = "clear_drop_rule"
+
+[[fault]]
+name = "clear_wins_bench"
+patch = "tests/faults/clear_wins.patch"
+fails = "bench"

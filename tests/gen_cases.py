@@ -390,6 +390,23 @@ def case_malformed():
     return write_case(case, {})
 
 
+def case_tags():
+    case = Case("tags")
+    source = 12
+    config = Slice(6, 128, 24, 5, 2, 2, 0x00420000, 0x40)
+    case.configure(0, config)
+    case.bind(0, source, 0)
+
+    # Every chunk carries line tag 5, so each is a line-tag error: the first
+    # because it is not 0, the others because 5 never follows 5
+    for line, chunk in enumerate(encode(picture(6, 128, 44), config, 0, source)):
+        words = list(chunk)
+        fields = model.parse_header(words[0])
+        words[0] = model.make_header(fields["y_words"], fields["co_words"], fields["cg_words"], 0, 5)
+        case.packet(source, line == 0, words)
+    return write_case(case, {})
+
+
 def case_lines():
     case = Case("lines")
     source = 6
@@ -574,8 +591,8 @@ def main():
         return
 
     summary = []
-    for build in (case_workload, case_small, case_rebind, case_malformed, case_lines, case_widths, case_history,
-                  case_narrow):
+    for build in (case_workload, case_small, case_rebind, case_malformed, case_tags, case_lines, case_widths,
+                  case_history, case_narrow):
         block = build()
         verify_case(CASES / build.__name__[5:])
         summary.append(f"{build.__name__[5:]:10s} pixels {block.pixels:6d}  bytes {len(block.writes):6d}  "

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cover points of the changed register file in one bench run of the changed block.
+"""Cover points of the register file in one bench run.
 
 Usage: cover_check.py DESIGN_FILE RUN BUILD_DIR
 
@@ -18,7 +18,7 @@ COVER_POINTS = ["clear_drop_same_cycle", "clear_tag_same_cycle"]
 
 
 def fail(message):
-    print(f"ECO COVER FAIL: {message}")
+    print(f"COVER FAIL: {message}")
     return 1
 
 
