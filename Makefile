@@ -96,7 +96,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
 	$(call layout_stage,scan,pdn)
 
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/scan.odb flow/place.tcl,)
+	$(call stamp,$(FLOW_DIR)/scan.odb $(FLOW_DIR)/floorplan.def $(SRAM_LEF) flow/place.tcl flow/spares.tcl flow/spare_plan.py scripts/spare_geometry.py flow/config.mk,)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call layout_stage,place,scan)
 
@@ -107,7 +107,7 @@ $(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
 $(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/stitch.tcl flow/taps.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
+	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/spares.tcl flow/stitch.tcl flow/taps.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(call layout_stage,cts,place)
 
@@ -129,7 +129,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call layout_stage,eco,route)
 
 $(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$(FLOW_DIR)/eco.odb flow/finish.tcl,)
+	$(call stamp,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/spares.tcl,)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
 	$(call layout_stage,finish,eco)
 

@@ -48,6 +48,17 @@ export PLACE_SEED = 7
 export LOOP_RECONSTRUCTION = *u_recon_*
 export LOOP_RATE_CONTROL = *u_rate_control*
 
+# Spare cells: gate groups with a tie cell spread over the legal area
+# outside the macros' channels, and spare flops on leaf nets of every
+# clock's tree, added after the tree (um)
+export SPARE_GROUPS = 55
+export SPARE_GATES = nand2_2 nand2_2 nor2_2 nor2_2 and2_2 or2_2 inv_2 inv_2 mux2_2 xor2_2 a21oi_2 o21ai_2 buf_4
+export SPARE_GROUP_WIDTH = 35
+export SPARE_FLOPS = 110
+export SPARE_REGION_FLOPS = 8
+export SPARE_CLOCK_FLOPS = 4
+export SPARE_FLOP_REACH = 30
+
 # Clock tree: trunks of buffers at most CLOCK_TRUNK_STEP um apart, at most
 # CLOCK_DRIVER_FANOUT trunks and CLOCK_DRIVER_WIRE um of their wire on each
 # CLOCK_DRIVER_BUFFER beside a source, leaf trees of at most CLOCK_TAP_SINKS
@@ -69,6 +80,10 @@ export CLOCK_DRIVER_FANOUT = 4
 export CLOCK_DRIVER_WIRE = 5000
 export CLOCK_TAP_SINKS = 1000
 export CLOCK_MAX_SKEW = 0.15
+# latest clk_core sink at global route of release 1.1 (run 90d), and how
+# much later the tree may come out before the flow stops (ns)
+export CLOCK_LATEST_REFERENCE = 3.380
+export CLOCK_LATEST_ALLOWANCE = 0.020
 export CLOCK_GATE_BIN = 0.05
 export CLOCK_PAD_TOLERANCE = 0.02
 export CLOCK_MACRO_ALLOWANCE = 0.06

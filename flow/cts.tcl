@@ -335,6 +335,13 @@ foreach {name group} $groups {
     }
 }
 detailed_placement
+
+# Spare flops on leaf nets, ahead of the padding that counts them
+source flow/spares.tcl
+add_spare_flops $taps $flow_dir/spare_flops.txt
+detailed_placement
+check_spare_flops $flow_dir/spare_flops.txt
+fix_spares
 estimate_parasitics -placement
 
 # Padding, on wires estimated from the placement

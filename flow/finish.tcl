@@ -46,6 +46,18 @@ report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 $held_ports
 report_design_area
 
+# Spare cells keep their supplies, and their dont_touch list goes out
+source flow/spares.tcl
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "Finish: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+write_dont_touch $flow_dir/final_dont_touch.txt
+
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v

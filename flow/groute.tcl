@@ -37,6 +37,21 @@ set tap_estimate {estimate_parasitics -global_routing}
 # short by the difference
 set macro_allowance $::env(CLOCK_MACRO_ALLOWANCE)
 balance_taps $taps $flow_dir/groute_taps.txt
+
+# The tree stops here when its latest clk_core sink is later than release
+# 1.1's at this stage by more than the allowance, since that layout came
+# out at 3.463 ns at sign-off from 3.380 ns here
+set latest_core 0.0
+dict for {tap clock} $taps {
+    if {$clock eq "clk_core"} {
+        set latest_core [expr {max($latest_core, [latest [clock_sinks $tap]])}]
+    }
+}
+set latest_bar [expr {$::env(CLOCK_LATEST_REFERENCE) + $::env(CLOCK_LATEST_ALLOWANCE)}]
+puts [format "Clock tree: latest clk_core sink %.3f ns at global route, bar %.3f ns" $latest_core $latest_bar]
+if {$latest_core > $latest_bar} {
+    error [format "Clock tree: latest clk_core sink %.3f ns is later than %.3f ns" $latest_core $latest_bar]
+}
 set_dont_touch [get_cells {clock_trunk_* clock_driver_* clock_tap_* clock_macro_* clock_gates_*}]
 detailed_placement
 global_route -end_incremental

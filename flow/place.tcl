@@ -19,8 +19,13 @@ repair_design -case_ports
 repair_tie_fanout -separation 2 $::env(TIE_CELL)/LO
 repair_tie_fanout -separation 2 $::env(TIE_CELL)/HI
 
+# Spare groups
+source flow/spares.tcl
+add_spare_groups $flow_dir/spare_plan.txt
+
 # Legal placement
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -96,6 +101,7 @@ foreach inst [$block getInsts] {
 check_power_grid -net VPWR
 check_power_grid -net VGND
 
+write_dont_touch $flow_dir/place_dont_touch.txt
 write_db $flow_dir/place.odb
 write_def $flow_dir/place.def
 write_verilog $flow_dir/place.v
