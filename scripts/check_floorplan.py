@@ -3,13 +3,16 @@
 
 Usage: check_floorplan.py [--routed] LAYOUT.def FLOORPLAN.def
 With --routed the layout must hold routed wires, whose layers are checked too.
-Reads flow/config.mk, constraints/common.sdc and the cell and memory LEFs.
+Reads flow/config.mk, constraints/common.sdc and the cell and memory LEFs,
+and beside the layout the spare lists that the flow writes (STAGE_dont_touch.txt,
+spare_plan.txt, and spare_flops.txt once the clock tree is built).
 """
 import os
 import re
 import sys
 from collections import defaultdict
 
+import check_spares
 import speed_grade
 
 MACRO = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -87,7 +90,7 @@ def read_vias(path, vias):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}, "vias": {},
+    design = {"components": {}, "status": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}, "vias": {},
               "wires": {}, "net_vias": {}, "grid": {}}
     section = None
     statement = ""
@@ -167,6 +170,8 @@ def parse_statement(design, section, text):
         placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
         location = (int(placed.group(2)), int(placed.group(3)), placed.group(4)) if placed else None
         design["components"][match.group(1)] = (match.group(2), location)
+        if placed:
+            design["status"][match.group(1)] = placed.group(1)
     elif section == "PINS":
         name = re.match(r"- (\S+)", text).group(1)
         placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
@@ -471,10 +476,14 @@ def check_scan(placed, cells, config):
         return None
 
     flops = [name for name, (master, _) in components.items() if SCAN_TWIN.search(master)]
+    # Spare flops capture nothing and stay out of the chains. The spare
+    # check holds their tied data and open outputs.
     plain = [name for name, (master, _) in components.items()
-             if re.search(r"__(e)?df\w+_\d+$", master)]
+             if re.search(r"__(e)?df\w+_\d+$", master) and not check_spares.SPARE_FLOP.match(name)]
     if plain:
         fail(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
+    spares = sum(1 for name in components if check_spares.SPARE_FLOP.match(name))
+    print(f"{spares} spare flops left out of the chains")
     domains = {name: clock_root(pin_net.get((name, "CLK"))) for name in flops}
     chain_clocks = re.search(r"set scan_chain_clocks \{([^}]*)\}", open("constraints/common.sdc").read()).group(1).split()
     if chain_clocks != config["SCAN_CHAINS"].split():
@@ -582,10 +591,11 @@ def main():
     check_layers(config)
     check_routing(placed, config, vias, routed)
     check_scan(placed, cells, config)
+    check_spares.check(placed, arguments[0], arguments[1], cells, config, routed, fail)
     if failures:
         print(f"check_floorplan: {len(failures)} failures ({label})")
         sys.exit(1)
-    print(f"check_floorplan: outline, floorplan, pins, layers and scan chains hold ({label})")
+    print(f"check_floorplan: outline, floorplan, pins, layers, scan chains and spare cells hold ({label})")
 
 
 if __name__ == "__main__":

@@ -54,3 +54,33 @@ says = "clear_drop_rule"
 name = "clear_wins_bench"
 patch = "tests/faults/clear_wins.patch"
 fails = "bench"
+
+# Spare cells of the routed block. Each fault damages the copy's final DEF or
+# the dont_touch list beside it, and the floorplan check must name the miss.
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py build/flow/final.def"
+command = "make check-floorplan-final"
+says = "legal-area points are more than"
+needs = ["build/flow/final.def", "build/flow/floorplan.def", "build/flow/final_dont_touch.txt", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+
+[[fault]]
+name = "spare_dont_touch_dropped"
+build = "python3 tests/faults/spare_dont_touch_dropped.py build/flow/final_dont_touch.txt"
+command = "make check-floorplan-final"
+says = "is not dont_touch"
+needs = ["build/flow/final.def", "build/flow/floorplan.def", "build/flow/final_dont_touch.txt", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+
+[[fault]]
+name = "spare_input_untied"
+build = "python3 tests/faults/spare_input_untied.py build/flow/final.def"
+command = "make check-floorplan-final"
+says = "input A of spare cell"
+needs = ["build/flow/final.def", "build/flow/floorplan.def", "build/flow/final_dont_touch.txt", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+
+[[fault]]
+name = "spare_flop_wrong_net"
+build = "python3 tests/faults/spare_flop_wrong_net.py build/flow/final.def"
+command = "make check-floorplan-final"
+says = "spare flop spare_flop_decoder0_0 of region decoder0 is clocked from"
+needs = ["build/flow/final.def", "build/flow/floorplan.def", "build/flow/final_dont_touch.txt", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
