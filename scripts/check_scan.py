@@ -8,6 +8,7 @@ import re
 import shutil
 import subprocess
 import sys
+from collections import Counter
 
 import speed_grade
 
@@ -20,6 +21,7 @@ CELL_MODELS = [os.path.join(KIT, "sky130_fd_sc_hd/verilog/primitives.v"),
                os.path.join(KIT, "sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")]
 SRAM_MODEL = "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 HARNESS = "tests/scan/scan_shift_tb.sv"
+SPARE_FLOP = re.compile(r"^spare_flop_([a-z]\w*?)_\d+$")
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]]+)\s*$")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)", re.S)
@@ -106,6 +108,25 @@ def trace_chain(chain, cells, drivers):
     return flops, invert
 
 
+def spare_flops(cells, drivers, failures):
+    """Spare flops by region. Each must hold a tie cell's constant and drive
+    nothing, which is why it can stay out of the chains."""
+    regions = Counter()
+    for name, (master, pins) in cells.items():
+        match = SPARE_FLOP.match(name)
+        if not match:
+            continue
+        regions[match.group(1)] += 1
+        if "SCD" in pins:
+            failures.append(f"spare flop {name} is a scan flop ({master})")
+        if pins.get("Q") or pins.get("Q_N"):
+            failures.append(f"spare flop {name} drives {pins.get('Q') or pins.get('Q_N')}")
+        source, _ = drivers.get(pins.get("D", ""), (None, None))
+        if source is None or source == "assign" or not cells[source][0].endswith("__conb_1"):
+            failures.append(f"spare flop {name} has data {pins.get('D') or 'open'}, not from a tie cell")
+    return regions
+
+
 def read_report(path):
     lengths = {}
     if not os.path.isfile(path):
@@ -152,6 +173,12 @@ def main():
         print(f"SCAN FAIL: {error}")
         return 1
     cells, drivers = read_netlist(copy, cell_outputs())
+
+    # Spare flops, outside the chains
+    regions = spare_flops(cells, drivers, failures)
+    print(f"spare flops left out of the chains: {sum(regions.values())} "
+          f"({', '.join(f'{region} {count}' for region, count in sorted(regions.items())) or 'none in this netlist'}), "
+          f"since their data is tied and their outputs drive nothing")
     lengths = {}
     inverts = {}
     for chain in range(CHAINS):
