@@ -79,6 +79,10 @@ export CLOCK_TRUNK_LAYERS = met3-met4
 export CLOCK_DRIVER_FANOUT = 4
 export CLOCK_DRIVER_WIRE = 5000
 export CLOCK_TAP_SINKS = 1000
+# The ungated registers (synchronizers, wake-up and reset flags) are few and
+# spread over the whole core, where one leaf tree took six levels and came
+# out 0.3 ns late, so they are split by place into smaller taps
+export CLOCK_UNGATED_TAP_SINKS = 40
 export CLOCK_MAX_SKEW = 0.15
 # latest clk_core sink at global route of release 1.1 (run 90d), and how
 # much later the tree may come out before the flow stops (ns)

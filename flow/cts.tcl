@@ -173,7 +173,10 @@ proc driver_for {name source_net source_place to} {
 set taps {}
 set macro_taps {}
 set groups {}
-proc build_group {clock name source_net source_place loads} {
+proc build_group {clock name source_net source_place loads {tap_sinks 0}} {
+    if {!$tap_sinks} {
+        set tap_sinks $::env(CLOCK_TAP_SINKS)
+    }
     set gates {}
     set macro_pins {}
     set plain {}
@@ -190,7 +193,7 @@ proc build_group {clock name source_net source_place loads} {
     }
     move_loads $gates $source_net
     set index 0
-    foreach part [split_loads $plain $::env(CLOCK_TAP_SINKS)] {
+    foreach part [split_loads $plain $tap_sinks] {
         set centre [load_centroid $part]
         set driver_net [driver_for $name $source_net $source_place $centre]
         set tap [run_trunk clock_tap_${name}_$index $driver_net $source_place $centre]
@@ -247,7 +250,7 @@ foreach gate $gates {
     [$gate findITerm CLK] connect $root_net
 }
 set ungated_net [run_trunk clock_trunk_ungated $root_net $cluster $cluster]
-build_group clk_core ungated $ungated_net $cluster $ungated_loads
+build_group clk_core ungated $ungated_net $cluster $ungated_loads $::env(CLOCK_UNGATED_TAP_SINKS)
 
 # Each regional gate drives its own planned tree over its region
 foreach gate $gates {
@@ -294,6 +297,23 @@ set tree_nets [lmap net [dict keys $taps] { expr {[dict exists $macro_taps $net]
 foreach iterm $leaf_gates {
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
+# A leaf gate that the placer pulled away from its registers goes to their
+# middle, so that the tree below it stays shallow. Beat FIFO gates 540 um
+# from their entries got five levels and 0.3 ns more insertion.
+set gate_reach 50.0
+set moved_gates 0
+foreach iterm $leaf_gates {
+    set inst [$iterm getInst]
+    set registers [lmap sink [[[$inst findITerm GCLK] getNet] getITerms] { expr {[$sink isInputSignal] ? [$sink getInst] : [continue]} }]
+    lassign [centroid $registers] x y
+    lassign [$inst getLocation] gate_x gate_y
+    if {hypot([microns $gate_x] - $x, [microns $gate_y] - $y) > $gate_reach} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        incr moved_gates
+    }
+}
+puts "Clock tree: $moved_gates leaf gates moved to their registers"
+detailed_placement
 clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters -apply_ndr full
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
