@@ -782,3 +782,86 @@ own pins.
 ``scripts/trunk_report.py`` measures each of these on the routed and
 extracted layout at ss and ff, with each gate's arrival and each region's
 insertion and skew, and the run records give its tables.
+
+Spare cells
+-----------
+
+Once the block is on silicon, a fix can change only metal and vias, so the
+base layers carry spare cells that such a fix wires in. Release 1.3 is the
+first layout with them. A spare group is 13 gates with one tie cell, placed
+together and fixed, and chosen for the fixes that a register file, a gate
+enable or a datapath control usually needs.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``nand2_2``, ``nor2_2``, ``inv_2``
+     - 2 each
+   * - ``and2_2``, ``or2_2``, ``mux2_2``, ``xor2_2``, ``a21oi_2``,
+       ``o21ai_2``, ``buf_4``
+     - 1 each
+   * - ``conb_1``, whose ``LO`` output ties every input of the group
+     - 1
+
+Every gate output is open. A group is named by its place on the spare grid
+and each cell by its kind (``spare_5_0_nand2_2_1`` is the second NAND of
+the group in column 5, row 0). The flow writes the list of groups with
+their places (``build/flow/spare_plan.txt``) and the list of ``dont_touch``
+cells read back from the database, because DEF does not carry it.
+
+The groups cover the legal standard-cell area, which is the rows outside
+every macro's zone and outside the regional gate cluster. A macro's zone is
+the macro grown by the 30 um edge channel, out to the core's edge where less
+than 60 um would be left, so no group sits in a macro's halo or channel.
+On the frozen floorplan the legal area is A = 3.969 mm2, and 55 groups give
+a pitch of p = sqrt(A / 55) = 268.6 um. Two groups sit on the band face of
+each line store on the north and south edges, at a quarter and three
+quarters of its width, for the store's write pipeline in the edge channel,
+which has no legal area of its own. The other 43 start on a square grid of
+pitch p and are spread by centroidal relaxation over the legal area.
+
+The distance from a standard cell to the centre of its nearest group is
+held to two bars derived from this floorplan.
+
+.. list-table:: Distance bars
+   :header-rows: 1
+
+   * - cells
+     - bar
+     - derivation
+   * - outside every macro zone, and every legal site
+     - 257.1 um
+     - p / sqrt(2) from the far corner of a pitch square, plus p / 4 for
+       groups moved off the square grid by the outline and the macros
+   * - in a macro zone (the edge channels' write pipelines)
+     - 526.6 um
+     - the zone's depth from the core edge past the line store, 479.2 um,
+       and across, a quarter of the store's width plus the edge channel and
+       half a 35 um group, 218.3 um
+
+Spare flops (``dfrtp_1``) are added after the clock tree, so that they never
+stretch a leaf cluster. Each one is placed within 30 um of an existing leaf
+buffer and joined to that buffer's net, where it adds about 1.7 fF and no
+level, before the taps are padded. There are 110 of them: four each on
+``clk_rx``, ``clk_mem`` and ``clk_cfg``, and the rest on the ``clk_core``
+regions in proportion to their registers, at least eight a region, spread
+over each region's leaf buffers. Data is tied low and reset inactive by a
+tie cell of each flop's own, and the output is open. The flops stay out of
+the scan chains, since they capture nothing.
+
+The gates and all tie cells are ``dont_touch``, set after their supplies
+are joined, so that no repair step resizes, buffers or removes them. The
+spare flops are fixed but not ``dont_touch``, because the tree builder
+cannot reconnect a ``dont_touch`` flop's clock pin, and their tied data and
+open output give repair nothing to act on. Ties are routed in metal like
+any other net, so that a fix can cut them without touching a base layer.
+
+A fix on silicon picks the nearest group, cuts the tie from the inputs that
+it needs, and routes the logic's nets to them and from the output, in metal
+and vias only. A new register takes a spare flop of the right region, whose
+clock is already balanced with its neighbours. The flow stops when the
+latest ``clk_core`` sink at global route comes out more than 20 ps later
+than release 1.1's 3.380 ns, since that layout reached 3.463 ns at sign-off
+from there.
