@@ -41,3 +41,7 @@ release-1.1-78.75,full RTL,sign-off release,1.687,0.000,0.144,,0,868394,runs/rel
 eco-1.2,release 1.2 ECO of 50 cells on the release 1.1 layout,flow extraction,0.764,0.000,0.154,,0,868820,runs/eco_1.2.rst
 release-1.2-90,release 1.2 ECO of 50 cells,sign-off release,0.896,0.000,0.144,,0,868820,runs/release_1.2.rst
 release-1.2-78.75,release 1.2 ECO of 50 cells,sign-off release,1.687,0.000,0.144,,0,868820,runs/release_1.2.rst
+spares-tree-as-1.1,full RTL with spare cells,global route,,,,,,,runs/layout_1.3.rst
+spares-none-tree-only,full RTL without spare cells,clock tree,,,,,,,runs/layout_1.3.rst
+spares-leaf-gates-moved,full RTL with spare cells,global route,,,,,,,runs/layout_1.3.rst
+spares-ungated-taps-40,full RTL with spare cells,route,0.425,0.000,0.175,0,0,,runs/layout_1.3.rst

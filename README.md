@@ -169,51 +169,47 @@ The test command, which CI runs:
 
 It checks the reference model and the committed test cases, runs the
 proofs of the surviving mutants (`tests/proofs/`), the sign-off command's
-design, bench, coverage and mutant checks, synthesizes and
-places the block (stopping on an unconstrained endpoint, a constraint that
-matches nothing, an illegal macro or an unconnected supply), holds the
-placed design to the floorplan and scan settings, proves the placed netlist
-equal to the RTL, and runs the sign-off command's early checks on the placed
-DEF. For the changed block of release 1.2 it checks that `design_eco.json`
-and `design90_eco.json` follow the frozen design files, applies the patches
-in `eco/` to copies under `build/eco/src/`, runs the sign-off command's
-lock, design and bench checks of `signoff/dscd90_eco.toml` and
-`signoff/dscd_eco.toml` (with coverage and mutants of the patched RTL at
-90 MHz), the unit testbench of the patched `config_registers` and the cover
-points of the read-to-clear in the bench. It ends with a line
-`N passed, N failed`. On a fresh clone with an empty HOME it passed all 16
-steps at commit 253b49b in 28 minutes, with 3 sign-off cores and 4 threads
-while two release runs shared the machine; on its own at the default 8
-cores it is expected near 20 minutes, which was not timed.
+lock, design, bench, coverage and mutant checks, synthesizes and places the
+block with its spare groups (stopping on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+holds the placed design to the floorplan, scan and spare-cell settings,
+proves the placed netlist equal to the RTL, runs the sign-off command's early
+checks on the placed DEF, the register file's unit testbench
+(`make unit-config`) and the cover points of the read-to-clear in the bench
+(`make cover`). It ends with a line `N passed, N failed`. CI_TIME_PLACEHOLDER
 
-CI has no routed layout, so whatever needs one runs only in `make signoff`:
-the ECO itself (`make eco-layout`), the synthesis of the patched RTL
-(`make eco-synth`), the proof that the ECO netlist equals the patched RTL
-(`make eco-equivalence`), the changed block's views, and the sign-off
-command and the project's own checks on the changed block at both grades.
+CI has no routed layout, so the clock tree with the spare flops, routing,
+the views and the sign-off command's and the project's own checks of the
+routed block run only in `make signoff`.
 
-To rebuild release 1.2, clone the project beside its checkout (so that the
-locked limits are read) and run `make signoff SIGNOFF_FLAGS=--release` on
-main. It builds the frozen layout of release 1.1 to GDS, applies the patches
-and synthesizes the patched RTL, runs the ECO on the frozen layout into
-`build/eco/`, builds the changed block's views in `build/eco/views/` and
-proves the ECO netlist equal to the patched RTL. It then signs the changed
-block off at both grades, one after the other, with `signoff/dscd90_eco.toml`
-and `signoff/dscd_eco.toml` and the project's own checks
-(`SIGNOFF_GRADES=90` or `SIGNOFF_GRADES=78.75` for one). Release 1.1 is main
-with the ECO left out: run `make gds views` and then
-`make signoff RELEASE=1.1 SIGNOFF_FLAGS=--release`, which signs the frozen
-layout off with `signoff/dscd90.toml` and `signoff/dscd.toml`. Keep the
-default thread count, at which a clean clone rebuilds the frozen layout byte
-for byte. To rebuild release 1.0, check out its commit 61ae294 the same way
-and run `make gds views` and `make signoff SIGNOFF_FLAGS=--release`; its flow
-and RTL differ from main's. `make views` writes the hand-off views (LEF,
-Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
-`build/views/`, or to `build/eco/views/` for the changed block with
-`LAYOUT_DIR=build/eco`, and the committed ones in `views/` must equal those
-of the release that is signed off.
+`make signoff` builds the layout to GDS and the hand-off views, then runs the
+whole sign-off command and the project's own checks (trunk report, scan
+shift, four-state, power ratio, the floorplan and spare-cell check on the
+routed layout and the hand-off view checks) at each grade of
+`SIGNOFF_GRADES`. A release run is `make signoff SIGNOFF_FLAGS=--release` in
+a clean clone beside the checkout, so that the locked limits are read.
+SIGNOFF_TIME_PLACEHOLDER Keep the default thread count, at which a clean clone
+rebuilds the layout byte for byte. `make views` writes the hand-off views
+(LEF, Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
+`build/views/`, and the committed ones in `views/` must equal those of the
+release that is signed off.
 
-`make signoff` builds the layout to GDS and runs the whole sign-off command and the project's own checks (trunk report, scan shift, four-state, power ratio, the floorplan check on the routed layout and the hand-off view checks); with the layout built, one grade took about 98 minutes on 7 of this machine's cores with `SIGNOFF_FLAGS=--release` (both grades ran side by side in two clones), whose faults check also simulates the power fault's netlist, and the build from synthesis to the views took 11 minutes more on 6 cores. Other targets: `make synth`, `make place`, `make picture`, `make layout-picture`, `make clean`, and `make risks`, which measures the known risks and the integration figures on the routed layout (`runs/risks.rst`). `make eco` runs the ECO stage between route and finish, which repairs what the routed block misses on its own extraction and lists every cell and net it changed in `build/flow/eco_changes.txt` (`runs/eco.rst`); `make equivalence-eco` proves its netlist equal to the RTL.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, each in a
+clone of its own outside `/work`, where the sign-off command's lock check has
+nothing to compare and reads N/A, and the release's own limit copies stand
+(the locked bench is now release 1.2's, which older commits do not carry).
+`doc/releases.rst` gives the commit and commands of each and the result of
+trying them: release 1.0 at 61ae294, release 1.1 at 94665e3 (its 90 MHz
+release run's commit, with the layout inputs of 47ef4ee) and release 1.2 at
+af9f34f.
+
+Other targets: `make synth`, `make place`, `make picture`,
+`make layout-picture`, `make clean`, and `make risks`, which measures the
+known risks and the integration figures on the routed layout
+(`runs/risks.rst`). `make eco` runs the ECO stage between route and finish,
+which repairs what the routed block misses on its own extraction and lists
+every cell and net it changed in `build/flow/eco_changes.txt`
+(`runs/eco.rst`); `make equivalence-eco` proves its netlist equal to the RTL.
 
 ## Tools
 
@@ -234,9 +230,8 @@ NumPy are used as well, with the sky130A PDK in `$PDK_ROOT`.
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | layout scripts and settings by stage |
 | `tools/` | tool command lines and notes |
-| `eco/` | release 1.2: RTL, bench and case patches, the ECO script, its make targets and fault |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and run records |
-| `views/` | hand-off views of release 1.1; `views/release_1.2/` those of release 1.2 |
+| `views/` | hand-off views of release 1.3 |
