@@ -342,3 +342,81 @@ release 1.2 (``runs/release_1.2.rst``) and of the runs named in each row.
      - the register tables of the Degu-DSCD interface and specification
        (section Registers of each) list 0x05 and version 2 beside release
        1.1's behaviour, and this table names E1 to E5
+
+Since release 1.3 the read-to-clear is part of the RTL, bench and cases
+themselves, and its tests run on main: the unit testbench with
+``make unit-config``, the cover points with ``make cover``, and the fault
+``tests/faults/clear_wins.patch`` in both sign-off configurations.
+
+Spare cells review
+------------------
+
+The plan's spare cells of release 1.3 were read against the requirements,
+the flow scripts, the run records and the sign-off command's notes. The
+results below are those of the release runs of release 1.3
+(``runs/release_1.3.rst``) and of the runs named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test
+   * - S1
+     - Marking every new cell ``dont_touch`` before the placement stage's
+       supply connection leaves their supply pins open, and a
+       ``dont_touch`` flop stops the tree builder when it reconnects the
+       clock pin. DEF does not carry ``dont_touch``, so a check of it on
+       the DEF can neither read it nor be damaged.
+     - serious
+     - Supplies are joined first, and only the spare gates and tie cells
+       are ``dont_touch``. Spare flops are fixed but free. The spare step
+       writes the ``dont_touch`` list from the database, and the floorplan
+       check reads it.
+     - The placement stage and the final stage stop on any open supply pin
+       and passed with the 1,004 spare cells in, and the clock tree stage
+       completed with the 117 flops (``runs/layout_1.3.rst``). The check
+       fails on a list with one gate dropped ("is not dont_touch"), also
+       as a sign-off fault (``spare_dont_touch_dropped``).
+   * - S2
+     - Spare flops placed on the grid stretch their region's leaf clusters
+       and add a level on an unpadded tap, so that clk_core insertion
+       passes 3.5 ns.
+     - serious
+     - Spare flops are added after the tree, each within 30 um of a leaf
+       buffer of its region and on that buffer's net, in proportion to the
+       region's registers. The flow stops when the latest clk_core sink at
+       global route is more than 20 ps later than release 1.1's 3.380 ns.
+     - S2_RESULT_PLACEHOLDER
+   * - S3
+     - With no group in a channel, a line store's write pipeline in the
+       edge channel is about 470 um from the nearest legal group site, so a
+       250 um rule fails, and a 300 um grid gives 33 to 55 groups by its
+       offset.
+     - serious
+     - The pitch is derived from the legal area (268.6 um for 55 groups on
+       3.969 mm2), two groups sit on each edge line store's band face, and
+       the bars are derived from the floorplan: 257.1 um in the open area
+       and 526.6 um in a macro's zone (specification, section Spare
+       cells).
+     - The CI floorplan check holds 55 of 55 groups (within 10%), the
+       farthest cell outside the zones at 234.5 um, inside them at
+       514.2 um and the farthest legal site at 235.8 um. On a DEF with
+       group ``spare_3_6`` removed it fails with 250 cells past the open
+       bar, also as a sign-off fault (``spare_group_removed``,
+       ``runs/spare_checks.rst``).
+   * - S4
+     - Release 1.2's commit keeps the release 1.1 bench, so its rebuild
+       beside the new lock ends in a lock failure, as release 1.0's
+       rebuild already does.
+     - minor
+     - An older release is rebuilt from its commit in a clone of its own
+       outside ``/work``, where the lock check reads N/A and the release's
+       own limit copies stand. The fold lands first.
+     - Releases 1.0 (61ae294), 1.1 (94665e3, since 47ef4ee has no 90 MHz
+       configuration) and 1.2 (af9f34f) were cloned as the README and
+       ``doc/releases.rst`` say: the lock check read N/A and synthesis, the
+       first build step, reached the recorded cell counts each time.

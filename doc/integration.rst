@@ -18,18 +18,21 @@ stand here, in ``integration_tables.rst`` beside its report; at the
 78.75 MHz grade it writes the same figures with the longer period, since the
 port budgets do not follow ``clk_core``'s period.
 
-Release 1.2 is the same layout with a functional ECO in the register file
-(``STATUS_DROPS_RC`` at 0x05 and version 2, ``runs/eco_1.2.rst``): 50 cells
-added among the request and counter registers, with no cell moved and the
-clock tree's cells, places and sinks unchanged. Its hand-off views are in
-``views/release_1.2/``. The LEF and the constraints of both modes at both
-grades are byte for byte those of release 1.1, so pins, outline and port
-budgets stand as given here, and only the Liberty models differ, by the
-changed block's leakage and port timing. The tables below were not measured
-again on the changed block. ``make check-views LAYOUT_DIR=build/eco`` holds
-its Liberty models to its flat timing (worst 36.6 ps over 888 port checks a
-corner), and the trunk report of the changed block reads the same clk_core
-insertion and skew as below.
+Release 1.3 is a new layout of the same RTL with release 1.2's register
+change written in, on the same outline, pins and grid, and with spare cells
+for later metal-only fixes (specification, section Spare cells). Chip
+integration sees them only as cells inside the block: 55 groups of 13 gates
+with a tie cell and 117 spare flops, 1,004 cells and 9,010 um2 in all
+(about 1% of the standard-cell area). They add no port, their outputs are
+open and their inputs tied, so they change no port timing, and the spare
+flops are clocked from leaf nets of their region's tree without adding a
+level. They appear in the netlists, the DEF, the GDS and the leakage of the
+Liberty models of ``views/``, and the spare flops are outside the scan
+chains. A metal-only fix of the block changes its GDS and netlist but not
+its outline or pins, so the top's floorplan stands through such a fix.
+
+Release 1.2, a 50-cell functional ECO on the release 1.1 layout, is
+rebuilt from its own commit (``doc/releases.rst``).
 
 Pins
 ----

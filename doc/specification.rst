@@ -844,10 +844,12 @@ held to two bars derived from this floorplan.
 Spare flops (``dfrtp_1``) are added after the clock tree, so that they never
 stretch a leaf cluster. Each one is placed within 30 um of an existing leaf
 buffer and joined to that buffer's net, where it adds about 1.7 fF and no
-level, before the taps are padded. There are 110 of them: four each on
+level, before the taps are padded. About 110 are planned: four each on
 ``clk_rx``, ``clk_mem`` and ``clk_cfg``, and the rest on the ``clk_core``
 regions in proportion to their registers, at least eight a region, spread
-over each region's leaf buffers. Data is tied low and reset inactive by a
+over each region's leaf buffers. The parser and ungated regions are raised
+to eight, so the layout has 117 (33 each for the decoders, 23 for the
+output region). Data is tied low and reset inactive by a
 tie cell of each flop's own, and the output is open. The flops stay out of
 the scan chains, since they capture nothing.
 
