@@ -390,7 +390,15 @@ results below are those of the release runs of release 1.3
        buffer of its region and on that buffer's net, in proportion to the
        region's registers. The flow stops when the latest clk_core sink at
        global route is more than 20 ps later than release 1.1's 3.380 ns.
-     - S2_RESULT_PLACEHOLDER
+     - The flow stopped twice at global route on later trees (3.674 and
+       3.708 ns, ``runs/layout_1.3.rst``), whose cause was the new
+       placement, not the spares, as a run without spares showed. After the
+       tree fix the latest sink was 3.379 ns there. The release 1.3 trunk
+       report beside release 1.1's, at ss: clk_core insertion 3.432 against
+       3.463 ns, skew 0.564 against 0.539 ns, gate pins 0.441 against
+       0.434 ns, each region's latest within 3.432 ns, the other clocks
+       within 2.180 ns (``runs/release_1.3.rst``). The 117 spare flops sit
+       11.8 um or less from their leaf buffers.
    * - S3
      - With no group in a channel, a line store's write pipeline in the
        edge channel is about 470 um from the nearest legal group site, so a

@@ -18,119 +18,111 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-**Release 1.2 is signed off at both speed grades** (`runs/release_1.2.rst`):
-`signoff run signoff/dscd90_eco.toml --release` (90 MHz) and
-`signoff run signoff/dscd_eco.toml --release` (78.75 MHz), each in a clean
-clone at commit af9f34f through `make signoff SIGNOFF_FLAGS=--release`,
-ended **SIGNOFF PASS** with 33 checks passed each (levels not applicable).
-The project's own checks passed at both grades except the trunk
-comparison below. Release 1.2 is release 1.1's layout with a functional ECO in the register file: a read of the new
-`STATUS_DROPS_RC` (0x05) returns the drop and line-tag error counts and
-clears them in the same cycle, and `CONFIG[7:0]` reads version 2
-(`doc/interface.rst`, section Registers). The ECO (`eco/status_clear.tcl`,
-`runs/eco_1.2.rst`) adds 50 cells to the routed block and moves, removes or
-resizes none. The RTL, bench and test-case changes are patches in `eco/`,
-applied to copies by `make eco-src`, so main's `rtl/`, `tb/` and `tests/`
-are still release 1.1's. The hand-off views of release 1.2 are in
-`views/release_1.2/`; its LEF and constraints equal release 1.1's.
+**Release 1.3 is signed off at both speed grades** (`runs/release_1.3.rst`):
+`signoff run signoff/dscd90.toml --release` (90 MHz) and
+`signoff run signoff/dscd.toml --release` (78.75 MHz), each in a clean clone
+at commit e1d5314 through `make signoff SIGNOFF_FLAGS=--release`, ended
+**SIGNOFF PASS** with 32 checks passed each (frozen and levels not
+applicable), and the project's own checks passed at both grades
+(7 of 7 at each grade: trunk report, scan shift, four-state, power ratio,
+the routed floorplan and spare-cell check, and the view checks). Nothing is open in `signoff/pending`.
 
-Open in `signoff/pending`, both outside the sign-off command's checks:
+Release 1.3 is a new base layout. The RTL, bench and test cases now hold
+release 1.2's register change: a read of `STATUS_DROPS_RC` (0x05) returns the
+drop and line-tag error counts and clears them in the same cycle, and
+`CONFIG[7:0]` reads version 2 (`doc/interface.rst`, section Registers). Main's
+RTL was proved equal to the netlist that release 1.2 signed off, and all 12
+bench runs now pass in the four-state simulator as well
+(`runs/four_state_bench.rst`).
 
-- The trunk report of the changed block equals the frozen layout's in
-  clk_core insertion and skew (3.463 and 0.539 ns at ss, 1.293 and
-  0.236 ns at ff), but 19 of its lines differ by 1 to 8 ps, so the
-  comparison `make trunk-compare` fails at both grades. The new wires
-  couple to clock nets around the request registers, and the router moves
-  three clock wires by a track; three routing attempts did not remove the
-  difference (`runs/eco_1.2.rst`). Both reports meet the specification's
-  limits.
-- clk_core insertion is 3.463 ns at ss, under the specification's 3.5 ns
-  but 13 ps over the 3.45 ns kept for differences between the flow's
-  extraction and sign-off's, as in release 1.1.
+Spare cells. The layout carries 55 spare groups for metal-only fixes, each
+13 gates (two each of `nand2_2`, `nor2_2` and `inv_2`, and one each of
+`and2_2`, `or2_2`, `mux2_2`, `xor2_2`, `a21oi_2`, `o21ai_2` and `buf_4`) with
+a `conb_1` that ties every input, outputs open, fixed and `dont_touch`. They
+cover the 3.969 mm2 of legal standard-cell area at a pitch of 268.6 um
+derived from it, with two groups on each edge line store's band face, so
+that every cell outside the macros' zones is within 257.1 um of a group and
+every cell in an edge channel within 526.6 um. 117 spare flops (`dfrtp_1`,
+data tied low, reset inactive) sit on leaf nets of every clock's tree, added
+after the tree, at most 11.8 um from their leaf buffer and outside the scan
+chains. All 1,004 spare cells take 9,010 um2, 1% of the cell area. The
+floorplan check in CI holds them to the plan (specification, section Spare
+cells; `runs/spare_checks.rst`).
 
-Release 1.1 (`runs/release_1.1.rst`) is the same layout without the ECO,
-signed off at both grades with `signoff/dscd90.toml` and `signoff/dscd.toml`
-(SIGNOFF PASS, 32 checks each); the layout is the one that commit 47ef4ee
-builds (run 90d, `runs/speed_grade_90.rst`), and clean clones rebuild its
-final DEF and GDS byte for byte, and release 1.2's ECO on it as well.
-Release 1.0, signed off at 78.75 MHz alone (`runs/release_1.0.rst`), is the
-layout of commit 135ed0b; its record is at 61ae294 (see Building and
-testing).
+Release 1.2 (`runs/release_1.2.rst`, commit af9f34f) is release 1.1's layout
+with the register change as a 50-cell functional ECO, signed off at both
+grades. Release 1.1 (`runs/release_1.1.rst`, layout of 47ef4ee) and release
+1.0 (`runs/release_1.0.rst`, layout of 135ed0b, record at 61ae294) are the
+earlier layouts. Each older release is rebuilt from its own commit
+(`doc/releases.rst`).
 
 Known weaknesses:
 
+- The metal-only ECO that the spares are for has not been tried on this
+  layout; their places, ties, clocks and `dont_touch` are checked, not
+  their use.
+- The regional gate enables (`make grade-paths`) and the integration notes'
+  clock and port tables (`make risks`) were not measured again on the
+  release 1.3 layout; the tables in `doc/integration.rst` are release 1.1's.
 - The read-to-clear's line-tag count is saturated only in the unit
   testbench, since each tag error costs a decoded chunk; the bench
-  saturates the drop count. The sign-off command's mutant draw put one
-  mutant in `config_registers` (caught); 34 mutants of the changed logic
-  written by hand were caught by the bench's malformed run.
-- Main's locked bench writes `"\r"`, which the four-state simulator reads as
-  the letter r, so 6 of its 12 runs fail there; the patched bench of release
-  1.2 compares against 0x0D. The sign-off command's simulator reads both.
-
+  saturates the drop count. A reply lost to a ring reset loses its counts,
+  as the specification says.
 - Sign-off `mutants` passes but still lists three survivors, because its own
   proofs stop undecided after a minute: a wake-up term in `clock_control`,
   the head bypass of the line window and a term in `color_history`. Each is
   proved equivalent by a script in `tests/proofs/` (`runs/mutants.rst`),
-  which `make proofs` runs in CI; sign-off does not run them. The fourth
-  survivor of the earlier draw, in the line-window start, is killed by the
-  bench run `lines`.
+  which `make proofs` runs in CI; sign-off does not run them.
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
 - The ECO stage pads again the taps behind a clock driver that it splits and
-  repairs hold only at the ends that miss (`runs/eco.rst`); on run 90d it
-  added 9 cells. The padding after the split has been run on two layouts
-  only.
+  repairs hold only at the ends that miss (`runs/eco.rst`).
 - The wake-up count never starts on this design. A proof shows, for each
   decoder, that no rate-buffer write finds its clock enable low
   (`tests/proofs/wake_write.sh`), so the 0-cycle figure does not show the
   margin left (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
 - The timing models write the reset pins' arcs with ideal clocks, which
-  holds their 10 ns budget within 36.6 ps of flat timing on the release 1.1
-  layout (`runs/views.rst`, `runs/release_1.1.rst`).
+  holds their 10 ns budget within 35.7 ps of flat timing
+  (`runs/views.rst`).
 - The gate-level runs of sign-off use functional cell models without
   delays; timing rests on static analysis alone.
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
-  judges utilization on the floorplan DEF alone, and takes a buffer's
-  polarity from its output pin's name (Y inverts), as the kit names them
-  (`runs/own_check_faults.rst`).
+  judges the starting utilization on the floorplan DEF alone, and takes a
+  buffer's polarity from its output pin's name (Y inverts), as the kit
+  names them (`runs/own_check_faults.rst`).
 
 ## Targets and results
 
-The release 1.2 runs (`runs/release_1.2.rst`) gave the same slack, clock,
-IR and decode-rate figures as below, since the worst paths lie outside the
-change; its power is 208.9 / 192.4 mW and its cell area 868,820 um2 with 50
-cells added. Figures come from the release 1.1 layout (commit 47ef4ee, run 90d): slack,
-power and the other sign-off figures from the release runs of each grade in
-clean clones (`runs/release_1.1.rst`), clock figures from the trunk report of
-those runs on sign-off's parasitics. Where the grades share a figure, it is
-given once.
+Figures come from the release 1.3 runs of each grade in clean clones
+(`runs/release_1.3.rst`): slack, power and the other sign-off figures from
+the sign-off command, clock figures from the trunk report of the 90 MHz run
+on sign-off's parasitics. Where the grades share a figure, it is given once.
 
 | target | limit | 90 MHz grade (11.111 ns) | 78.75 MHz grade (12.698 ns) | source |
 | --- | --- | --- | --- | --- |
 | sustained decode rate, 2560-wide source at 2 x 2 | 276.0 / 241.5 Mpixel/s or more | 310.6 Mpixel/s | 271.8 Mpixel/s | bench `+test=workload`, sign-off `goals` |
-| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.896 / +3.865 / +4.215 ns | +1.687 / +4.288 / +4.961 ns | sign-off `slack` |
-| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +7.416 / +9.277 / +10.113 ns | +9.003 / +10.864 / +11.700 ns | sign-off `slack` |
-| hold slack, extracted, func and shift, ss / tt / ff | 0 ns or more | +0.602 / +0.282 / +0.144 ns | same | sign-off `slack` |
-| regional gate enables, setup at ss | 0 ns or more | +2.200 ns or more | +3.739 ns or more | `make grade-paths` |
+| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.508 / +3.817 / +4.238 ns | +0.715 / +3.817 / +4.968 ns | sign-off `slack` |
+| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +6.731 / +8.891 / +9.897 ns | +8.318 / +10.478 / +11.484 ns | sign-off `slack` |
+| hold slack, extracted, func / shift, ss / tt / ff | 0 ns or more | +0.614 / +0.291 / +0.167 ns, shift +0.641 / +0.302 / +0.174 ns | same | sign-off `slack` |
 | decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist (the clock returns one cycle ahead of the write) | same | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.434 ns (ss), 0.189 ns (ff) | same | `make trunk-report` |
-| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less (3.45 ns kept for extraction differences) | 3.463 ns (ss), 1.293 ns (ff); 13 ps over the 3.45 ns, listed in `signoff/pending` | same | `make trunk-report` |
-| clk_core skew | 0.6 ns or less | 0.539 ns (ss), 0.236 ns (ff) | same | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.366 / 1.761 / 1.777 ns (ss) | same | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.397 / 0.132 / 0.236 ns (ss) | same | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 3.9% (3.92 of 99.4 mW, estimate) | 4.2% (3.68 of 87.2 mW, estimate) | `make check-power` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.441 ns (ss), 0.191 ns (ff) | same | `make trunk-report` |
+| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less (3.45 ns kept for extraction differences) | 3.432 ns (ss), 1.259 ns (ff) | same | `make trunk-report` |
+| clk_core skew | 0.6 ns or less | 0.564 ns (ss), 0.206 ns (ff) | same | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.180 / 1.917 / 1.634 ns (ss) | same | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.227 / 0.126 / 0.204 ns (ss) | same | `make trunk-report` |
+| idle standard-cell power against full load | 15% or less | 4.0% (4.01 of 99.8 mW, estimate) | 4.3% (3.74 of 87.6 mW, estimate) | `make check-power` |
 | static IR drop per rail, 8 mW per SRAM | 3% or less | 0.178% (3.21 mV on VGND, estimate) | 0.170% (3.06 mV on VGND, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | same | sign-off `routing`, `make check-floorplan-final` |
-| starting utilization, outline | 46%, 1.4:1 | 46.07% at the floorplan (46.00% at the freeze), 3,179.98 x 2,273.92 um (1.398:1) | same | `make check-floorplan-final`, sign-off `goals` |
+| starting utilization, outline | 46%, 1.4:1 | 46.07% at the floorplan (46.00% at the freeze), 3,179.98 x 2,273.92 um (1.398:1); 49.34% routed with the spares | same | `make check-floorplan-final`, sign-off `goals` |
 | DRC, LVS, antennas | clean | clean: DRC 3 of 3, LVS match, 0 antenna nets | same | sign-off `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | same | sign-off `electrical` |
-| power at the workload | recorded | 208.9 mW (tt, SRAMs estimated from their typical view) | 192.4 mW | sign-off `power` |
-| cells | about 36,000 planned, 72,000 at most | 58,418 synthesized (80,467 placed with tree, repair and tap cells) | same | sign-off `size` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 97.6%, branches 96.0%; 28 of 30, 19 of 20 | same | sign-off `coverage`, `mutants` |
-| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,092 flops); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | worst 36.6 ps (ss, `rst_mem_n`), 20.3 ps (tt), 6.0 ps (ff) over 888 port checks each; LEF pins and netlist ports equal | same | `make check-views` |
+| power at the workload | recorded | 209.2 mW (tt, SRAMs estimated from their typical view) | 192.6 mW | sign-off `power` |
+| cells | about 36,000 planned, 72,000 at most | 58,460 synthesized (81,890 placed with tree, repair, taps and 1,004 spare cells) | same | sign-off `size` |
+| spare cells | about 55 groups within 10%, each cell within the derived distance | 55 groups, 117 flops; farthest cell 234.5 um (bar 257.1), in an edge channel 514.2 um (bar 526.6) | same | `make check-floorplan-final` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 97.6%, branches 96.2%; 28 of 30, 19 of 20 | same | sign-off `coverage`, `mutants` |
+| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,092 flops, 117 spare flops left out); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
+| hand-off views against the flat block | 50 ps per port | worst 35.7 ps (ss, `rst_cfg_n`), 19.4 ps (tt), 5.4 ps (ff) over 888 port checks each; LEF pins and netlist ports equal | same | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
@@ -188,7 +180,10 @@ shift, four-state, power ratio, the floorplan and spare-cell check on the
 routed layout and the hand-off view checks) at each grade of
 `SIGNOFF_GRADES`. A release run is `make signoff SIGNOFF_FLAGS=--release` in
 a clean clone beside the checkout, so that the locked limits are read.
-SIGNOFF_TIME_PLACEHOLDER Keep the default thread count, at which a clean clone
+For release 1.3 the build from synthesis to the views took about 20 minutes
+on 6 threads, and the sign-off command and own checks of one grade about
+95 minutes on 7 cores with both grades side by side in two clones (76
+minutes on 6 cores for the second 78.75 MHz attempt). Keep the default thread count, at which a clean clone
 rebuilds the layout byte for byte. `make views` writes the hand-off views
 (LEF, Liberty at ss, tt and ff, netlists, SDC, SPEF, DEF and GDS) to
 `build/views/`, and the committed ones in `views/` must equal those of the
