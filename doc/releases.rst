@@ -1,10 +1,10 @@
 Releases
 ========
 
-The dscd block has been released three times. Every release is one routed
+The dscd block has been released four times. Every release is one routed
 layout of the same flat sky130hd block, and each one is rebuilt from its
 own commit with the flow and sign-off configuration of that commit. Main is
-release 1.3, whose layout is being made now.
+release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -34,10 +34,13 @@ release 1.3, whose layout is being made now.
        ``signoff/dscd90_eco.toml`` and ``signoff/dscd_eco.toml`` (SIGNOFF
        PASS, 33 checks each, ``runs/release_1.2.rst``).
    * - 1.3
-     - main
+     - e1d5314
      - The read-to-clear of release 1.2 written into the RTL, testbench and
-       cases (from dfe8418). Its layout is being made and it is not
-       released.
+       cases, and a new layout with 55 spare groups and 117 spare flops.
+       Signed off at both grades with ``signoff/dscd90.toml`` and
+       ``signoff/dscd.toml`` (SIGNOFF PASS, 32 checks each,
+       ``runs/release_1.3.rst``). It is rebuilt on main, in a clone beside
+       the checkout, with ``make signoff SIGNOFF_FLAGS=--release``.
 
 Rebuilding an older release
 ---------------------------

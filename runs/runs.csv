@@ -45,3 +45,5 @@ spares-tree-as-1.1,full RTL with spare cells,global route,,,,,,,runs/layout_1.3.
 spares-none-tree-only,full RTL without spare cells,clock tree,,,,,,,runs/layout_1.3.rst
 spares-leaf-gates-moved,full RTL with spare cells,global route,,,,,,,runs/layout_1.3.rst
 spares-ungated-taps-40,full RTL with spare cells,route,0.425,0.000,0.175,0,0,,runs/layout_1.3.rst
+release-1.3-90,full RTL with spare cells,sign-off release,0.508,0.000,0.167,,0,875112,runs/release_1.3.rst
+release-1.3-78.75,full RTL with spare cells,sign-off release,0.715,0.000,0.167,,0,875112,runs/release_1.3.rst
