@@ -175,13 +175,24 @@ routed stand-in, release 1.2's ``final.def`` with groups from this plan and
 flops on its own leaf nets inserted by a scratch script. Each stopped make
 with the same messages.
 
+Routed layout
+-------------
+
+The routed layout of the release (run 13c, ``runs/layout_1.3.rst``) then
+passed the routed check in the flow's build and in both release runs:
+55 of 55 groups, 117 spare flops at most 11.8 um from their leaf buffers,
+the farthest cell outside the macro zones 234.5 um from a group (bar
+257.1 um), the farthest in a zone 514.2 um (bar 526.6 um) and the farthest
+legal-area point 235.8 um (bar 257.1 um). The four damages were run by hand
+on copies of that ``final.def`` and its lists, and each check failed with its
+message (a removed ``spare_3_6`` left 250 cells past the open bar, up to
+380.1 um). In both release runs the sign-off command's ``faults`` check ran
+the four as its own faults and passed 15 of 15 (``runs/release_1.3.rst``).
+``make layout-picture`` drew ``runs/layout.png`` from the routed layout.
+
 Not run
 -------
 
-No routed layout with spares exists, so neither the clean routed check nor
-the four faults have been run on one, and ``make layout-picture`` still draws
-release 1.2. Until a routed run lands, ``make check-floorplan-final`` fails on
-the old ``final.def`` (no ``final_dont_touch.txt``, no groups), and so would
-the four faults' clean runs. The picture script was tried on ``place.def``,
-``cts.def`` and the stand-in, where each group shows as a cyan plus sign and
-each flop as a white cross, over their highlighted cells.
+The damages that are not sign-off faults (an output used, a cell unfixed,
+the flop damages other than the wrong net) were run on the placed layout,
+``cts.def`` and the stand-in, not on the routed layout.
