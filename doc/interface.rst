@@ -8,9 +8,10 @@ master. It is configured through registers on the chip's register ring.
 This document gives everything that a testbench sees at the ports and
 registers. The coding rules that make the pixels are in the Degu-DSCD
 specification, section Coding, and the Python model in ``model/`` gives
-every decoded pixel and every frame-buffer byte. It covers releases 1.1
-and 1.2 of the block, which differ only in the status-count registers
-(see Registers).
+every decoded pixel and every frame-buffer byte. It covers releases 1.1,
+1.2 and 1.3 of the block. Releases 1.2 and 1.3 have the same registers, and
+release 1.1 differs from them only in the status-count registers (see
+Registers).
 
 Clocks and resets
 -----------------
@@ -341,9 +342,11 @@ read as 0, and writes to read-only or unmapped addresses are ignored.
 Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
 
 Software tells the two versions of the block apart by ``CONFIG[7:0]``:
-release 1.1 reads version 1 and release 1.2 reads version 2. They differ
-only at address 0x05, which release 1.2 maps to a read-to-clear view of the
-status counts (access RC). A row that names no release holds for both.
+release 1.1 reads version 1, and releases 1.2 and 1.3 read version 2. They
+differ only at address 0x05, which release 1.2 maps to a read-to-clear view
+of the status counts (access RC). Release 1.3 has the registers of release
+1.2 exactly, so what is said of release 1.2 below holds for it too. A row
+that names no release holds for all.
 
 .. list-table::
    :header-rows: 1
