@@ -85,7 +85,7 @@ def main():
     never = [name for name in COVER_POINTS if hits[name] < 1]
     if never:
         return fail(f"{', '.join(never)} never hit")
-    print("ECO COVER PASS")
+    print("COVER PASS")
     return 0
 
 

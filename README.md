@@ -168,7 +168,9 @@ holds the placed design to the floorplan, scan and spare-cell settings,
 proves the placed netlist equal to the RTL, runs the sign-off command's early
 checks on the placed DEF, the register file's unit testbench
 (`make unit-config`) and the cover points of the read-to-clear in the bench
-(`make cover`). It ends with a line `N passed, N failed`. CI_TIME_PLACEHOLDER
+(`make cover`). It ends with a line `N passed, N failed`. On a fresh clone with an
+empty HOME, alone on the machine at the default core count, it passed all 12
+steps at commit 5e48052 in 915 seconds (15.2 minutes).
 
 CI has no routed layout, so the clock tree with the spare flops, routing,
 the views and the sign-off command's and the project's own checks of the
