@@ -144,7 +144,9 @@ told the grade stops. The flow builds the layout at make's grade, which is
 | 78.75 MHz | `design.json` | `signoff/dscd.toml` | `signoff/dscd.limits.toml` | `views/dscd_func_78.75.sdc`, `views/dscd_shift_78.75.sdc` |
 
 What both configurations share is written once, in
-`signoff/dscd_shared.toml`. The LEF and the Liberty models serve both grades.
+`signoff/dscd_shared.toml`. The locked limits `signoff/dscd_eco.limits.toml` and
+`signoff/dscd90_eco.limits.toml`, the same as each grade's, are kept for the
+configurations of the next ECO on this layout, and nothing reads them now. The LEF and the Liberty models serve both grades.
 `make check-grades` (in CI) holds the two design files equal except for
 clk_core's period. `make signoff` builds the layout and views once, then
 runs the sign-off command and the project's own checks at each grade of
@@ -229,6 +231,6 @@ NumPy are used as well, with the sky130A PDK in `$PDK_ROOT`.
 | `tools/` | tool command lines and notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review, releases |
 | `runs/` | table of runs and run records |
 | `views/` | hand-off views of release 1.3 |
