@@ -8,8 +8,8 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-The figures below are those of the layout that commit 47ef4ee builds, the
-layout of release 1.1 (``runs/release_1.1.rst``), which serves both speed
+The figures below are those of the layout of release 1.3 (commit e1d5314,
+``runs/release_1.3.rst``), which serves both speed
 grades of ``clk_core``: 90 MHz (11.111 ns) and 78.75 MHz (12.698 ns). Each
 table names the run that made it. The clock, port and pin tables come from
 ``make risks`` on that layout with sign-off's parasitics of the 90 MHz
@@ -19,7 +19,7 @@ stand here, in ``integration_tables.rst`` beside its report; at the
 port budgets do not follow ``clk_core``'s period.
 
 Release 1.3 is a new layout of the same RTL with release 1.2's register
-change written in, on the same outline, pins and grid, and with spare cells
+change written in, on the same outline, pin edges and grid, and with spare cells
 for later metal-only fixes (specification, section Spare cells). Chip
 integration sees them only as cells inside the block: 55 groups of 13 gates
 with a tie cell and 117 spare flops, 1,004 cells and 9,010 um2 in all
@@ -37,9 +37,13 @@ rebuilt from its own commit (``doc/releases.rst``).
 Pins
 ----
 
-Signals use met1 to met4. Met5 carries only the supply.
+Signals use met1 to met4. Met5 carries only the supply. The pins keep their
+edges and layers from release 1.1, but the pin placer put several at other
+places along their edges for the new netlist (``s_axis_*`` and ``m_axi_*``
+by up to 70 um, ``rst_core_n``, ``rst_rx_n`` and ``scan_mode`` by up to
+800 um), so a top built on release 1.1's LEF must take release 1.3's.
 
-.. list-table:: Pin placement (``make risks``, layout of commit 47ef4ee)
+.. list-table:: Pin placement (``make risks``, layout of release 1.3 (commit e1d5314))
    :header-rows: 1
 
    * - ports
@@ -49,11 +53,11 @@ Signals use met1 to met4. Met5 carries only the supply.
    * - ``s_axis_*``
      - west
      - met3
-     - y 794 to 1,224
+     - y 747 to 1,151
    * - ``m_axi_*``
      - east
      - met3
-     - y 770 to 1,373
+     - y 781 to 1,378
    * - ``clk_core``
      - south
      - met2
@@ -61,23 +65,23 @@ Signals use met1 to met4. Met5 carries only the supply.
    * - ``clk_cfg``, ``rst_cfg_n``, ``ring_*``, ``scan_en``, ``scan_out[7:0]``
      - south
      - met2
-     - x 1,500 to 1,740
+     - x 1,549 to 1,748
    * - ``clk_rx``, ``rst_rx_n``
      - south
      - met2
-     - x 25 and 620
+     - x 25 and 157
    * - ``clk_mem``, ``rst_mem_n``
      - south
      - met2
-     - x 3,070 and 2,393
+     - x 3,070 and 2,411
    * - ``rst_core_n``
      - south
      - met2
-     - x 1,527
+     - x 1,722
    * - ``scan_mode``
      - south
      - met2
-     - x 917
+     - x 133
    * - ``scan_in[2:0]``, ``scan_in[7:3]``
      - south
      - met2
@@ -107,7 +111,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks``, layout of commit 47ef4ee (release 1.1), 90 MHz grade)
+.. list-table:: Clock insertion in ns (``make risks``, layout of release 1.3 (commit e1d5314), 90 MHz grade)
    :header-rows: 1
 
    * - clock
@@ -117,29 +121,29 @@ and the latest late arrival. The display engine should be balanced to the
      - ff earliest / mean / latest
    * - ``clk_core``
      - 11.111
-     - 2.887 / 3.154 / 3.464
-     - 1.582 / 1.741 / 1.942
-     - 1.038 / 1.150 / 1.294
+     - 2.830 / 3.117 / 3.432
+     - 1.573 / 1.725 / 1.899
+     - 1.037 / 1.144 / 1.260
    * - ``clk_rx``
      - 20.0
-     - 1.969 / 2.177 / 2.366
-     - 1.073 / 1.187 / 1.279
-     - 0.712 / 0.783 / 0.861
+     - 1.908 / 2.043 / 2.181
+     - 1.041 / 1.124 / 1.210
+     - 0.680 / 0.748 / 0.811
    * - ``clk_mem``
      - 16.0
-     - 1.550 / 1.655 / 1.761
-     - 0.878 / 0.939 / 1.002
-     - 0.590 / 0.633 / 0.678
+     - 1.705 / 1.808 / 1.917
+     - 0.959 / 1.019 / 1.081
+     - 0.638 / 0.679 / 0.722
    * - ``clk_cfg``
      - 40.0
-     - 1.487 / 1.615 / 1.777
-     - 0.807 / 0.881 / 0.956
-     - 0.536 / 0.582 / 0.626
+     - 1.392 / 1.519 / 1.634
+     - 0.756 / 0.834 / 0.914
+     - 0.501 / 0.554 / 0.610
 
 The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns,
-and its skew over all sinks is 0.539 ns against 0.6 ns (trunk report on
-sign-off's parasitics of the same layout). The latest arrival, 3.463 ns in
-the trunk report, keeps 37 ps under the limit, less than the 50 ps that the
+and its skew over all sinks is 0.564 ns against 0.6 ns (trunk report on
+sign-off's parasitics of the same layout). The latest arrival, 3.432 ns in
+the trunk report, keeps 68 ps under the limit, more than the 50 ps that the
 grade keeps for extraction differences. The
 memories' clock pins count in these rows, and their timing view is typical
 only.
@@ -151,7 +155,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks``, layout of commit 47ef4ee (release 1.1), 90 MHz grade)
+.. list-table:: Port budgets and slack in ns (``make risks``, layout of release 1.3 (commit e1d5314), 90 MHz grade)
    :header-rows: 1
 
    * - ports
@@ -165,49 +169,49 @@ slack is the worst of each group in mode func.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 2.750
-     - 1.224
-     - 0.372
+     - 4.381
+     - 1.183
+     - 0.302
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.525
-     - 3.168
-     - 1.111
+     - 6.665
+     - 3.140
+     - 1.077
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 1.686
-     - 1.278
-     - 0.331
+     - 0.715
+     - 1.390
+     - 0.369
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 3.809
-     - 2.449
-     - 0.855
+     - 3.550
+     - 2.602
+     - 0.904
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 15.754
-     - 0.731
-     - 0.197
+     - 14.744
+     - 0.654
+     - 0.204
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 20.424
-     - 0.724
-     - 0.186
+     - 20.341
+     - 0.680
+     - 0.196
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 5.528
+     - 5.031
      - not timed
      - not timed
 
@@ -275,7 +279,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report, layout of commit 47ef4ee; ``make check-scan``)
+.. list-table:: Scan chains (the flow's stitching report, layout of release 1.3, commit e1d5314; ``make check-scan``)
    :header-rows: 1
 
    * - chains
@@ -294,14 +298,15 @@ which the tester holds inactive while it shifts. Chain i runs from
      - ``clk_cfg``
      - 258
 
-All 13,092 flops are on a chain. ``make check-scan`` shifted a pattern
+All 13,092 functional flops are on a chain, and the 117 spare flops are
+left out, since they capture nothing. ``make check-scan`` shifted a pattern
 through each of the eight chains on the layout's netlist. Capture was not
 simulated.
 
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (layout of commit 47ef4ee, release 1.1)
+.. list-table:: Power at tt (layout of release 1.3, commit e1d5314)
    :header-rows: 1
 
    * - case
@@ -309,19 +314,19 @@ Power and supply
      - memories at 90 / 78.75 MHz (mW, estimate)
      - run
    * - full load, the workload run
-     - 99.4 / 87.2
+     - 99.8 / 87.6
      - 44.9 / 39.3
      - ``make check-power`` in the release runs
    * - idle, no slice bound and the stream quiet
-     - 3.92 / 3.68
+     - 4.01 / 3.74
      - 0.16 / 0.16
      - ``make check-power`` in the release runs
    * - workload, as sign-off computes it
-     - 93.5 / 82.3
+     - 93.8 / 82.5
      - 115.4 / 110.1
-     - sign-off ``power`` (208.9 / 192.4 mW in all)
+     - sign-off ``power`` (209.2 / 192.6 mW in all)
 
-Idle standard-cell power is 3.9% of full load at 90 MHz and 4.2% at
+Idle standard-cell power is 4.0% of full load at 90 MHz and 4.3% at
 78.75 MHz. The memories' figures rest on their typical-only view and are
 estimates. Sign-off adds the 8 mW per memory that the sign-off limits state
 (``power.macro_mw``) to what the view gives (43.4 and 38.1 mW), so the two

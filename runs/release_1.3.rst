@@ -306,9 +306,12 @@ Open and untested
   row left.
 - The metal-only ECO that uses the spares has not been tried. The spares'
   placement, ties and clocks are checked, not their use.
-- The regional gate enables (``make grade-paths``) and the integration
-  tables (``make risks``) were not measured again on this layout. The
-  integration notes' clock and port tables are release 1.1's.
+- ``make grade-paths`` and ``make risks`` ran on the working build of this
+  layout (byte for byte the release DEF) with the record runs' parasitics,
+  not in the release clones. The regional gate enables keep +1.277 ns of
+  setup at ss at 90 MHz (release 1.1: +2.200) and +2.816 ns at 78.75 MHz
+  (+3.739), the parser gate the worst. The pin placer moved several pins
+  along their edges for the new netlist (``doc/integration.rst``).
 - The spare flops are 117, seven over the planned 110, because small
   regions get eight each.
 - As before: VESA conformance is untested, scan capture is not simulated,

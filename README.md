@@ -61,9 +61,10 @@ Known weaknesses:
 - The metal-only ECO that the spares are for has not been tried on this
   layout; their places, ties, clocks and `dont_touch` are checked, not
   their use.
-- The regional gate enables (`make grade-paths`) and the integration notes'
-  clock and port tables (`make risks`) were not measured again on the
-  release 1.3 layout; the tables in `doc/integration.rst` are release 1.1's.
+- The regional gate enables keep less setup than in release 1.1 (+1.277 ns
+  at ss at 90 MHz against +2.200, parser gate the worst; +2.816 ns at
+  78.75 MHz), and the pins moved along their edges, so a top built on
+  release 1.1's LEF must take release 1.3's (`doc/integration.rst`).
 - The read-to-clear's line-tag count is saturated only in the unit
   testbench, since each tag error costs a decoded chunk; the bench
   saturates the drop count. A reply lost to a ring reset loses its counts,
