@@ -106,6 +106,7 @@ on sign-off's parasitics. Where the grades share a figure, it is given once.
 | setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.508 / +3.817 / +4.238 ns | +0.715 / +3.817 / +4.968 ns | sign-off `slack` |
 | setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +6.731 / +8.891 / +9.897 ns | +8.318 / +10.478 / +11.484 ns | sign-off `slack` |
 | hold slack, extracted, func / shift, ss / tt / ff | 0 ns or more | +0.614 / +0.291 / +0.167 ns, shift +0.641 / +0.302 / +0.174 ns | same | sign-off `slack` |
+| regional gate enables, setup at ss | 0 ns or more | +1.277 ns or more | +2.816 ns or more | `make grade-paths` |
 | decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist (the clock returns one cycle ahead of the write) | same | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
 | regional gate clock pin from the port | 1.0 ns or less | 0.441 ns (ss), 0.191 ns (ff) | same | `make trunk-report` |
 | clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less (3.45 ns kept for extraction differences) | 3.432 ns (ss), 1.259 ns (ff) | same | `make trunk-report` |
