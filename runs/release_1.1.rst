@@ -225,11 +225,11 @@ and take ``sha256sum build/flow/final.gds``; ``make views`` copies it to
 Rebuilding
 ----------
 
-Release 1.1: clone the project beside its checkout (the locked limits lie
-in ``../shared/lock``), check out 94665e3 (or a later commit of main whose layout inputs are unchanged), and run ``make gds views`` and
-then ``make signoff SIGNOFF_FLAGS=--release``, which signs the layout off at
-both grades one after the other, or with ``SIGNOFF_GRADES=90`` or
-``SIGNOFF_GRADES=78.75`` at one.
+Release 1.1 is rebuilt from commit 94665e3 in a clone of its own outside
+``/work``, where the lock check reads N/A, with ``make gds views`` and then
+``make signoff SIGNOFF_FLAGS=--release``, which signs the layout off at both
+grades one after the other, or with ``SIGNOFF_GRADES=90`` or
+``SIGNOFF_GRADES=78.75`` at one (``doc/releases.rst``).
 
 Release 1.0: check out its commit 61ae294 in a clean clone beside the
 checkout and run ``make gds views`` and ``make signoff
