@@ -231,8 +231,8 @@ Release 1.1 is rebuilt from commit 94665e3 in a clone of its own outside
 grades one after the other, or with ``SIGNOFF_GRADES=90`` or
 ``SIGNOFF_GRADES=78.75`` at one (``doc/releases.rst``).
 
-Release 1.0: check out its commit 61ae294 in a clean clone beside the
-checkout and run ``make gds views`` and ``make signoff
+Release 1.0: check out its commit 61ae294 in a clone of its own outside
+``/work`` and run ``make gds views`` and ``make signoff
 SIGNOFF_FLAGS=--release``. Its flow, constraints and RTL differ from this
 release's (one grade, the earlier reset flags and ECO stage), so main's
 Makefile does not rebuild it.
