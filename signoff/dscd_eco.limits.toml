@@ -1,6 +1,6 @@
-# Degu-DSCD sign-off limits of the 78.75 MHz grade after the functional ECO
-# of release 1.2 (clearable status counters): the same block, outline and
-# targets as the 78.75 MHz grade of release 1.1, from the specification
+# Degu-DSCD sign-off limits of the 78.75 MHz grade for a change made as an
+# ECO on a frozen layout: the same block, outline and targets as the
+# 78.75 MHz grade, from the specification
 
 kind = "block"
 kit = "sky130hd"
