@@ -14,15 +14,24 @@ SIGNOFF_GRADES = 90 78.75
 grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))
 grade_design = $(if $(filter 78.75,$(1)),design.json,design$(1).json)
 
-# Layout that the own checks and the views read
+# Layout that the own checks and the views read: the flow's, or with
+# LAYOUT_DIR=build/eco the changed block of release 1.4, which has its own
+# sign-off configuration and design file at each grade (dscd90_eco.toml,
+# design90_eco.json). The floorplan, libraries and stitching report stay
+# those of the flow.
 LAYOUT_DIR = $(FLOW_DIR)
-SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))
+LAYOUT_SUFFIX = $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),,_eco)
+SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))$(LAYOUT_SUFFIX)
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
-DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
+DESIGN_FILE = $(basename $(call grade_design,$(SPEED_GRADE)))$(LAYOUT_SUFFIX).json
 
 include flow/config.mk
 include tools/tools.mk
+include eco/eco.mk
 
+# The frozen design's RTL, whatever LAYOUT_DIR says. The changed block's
+# design file names the patched copies, and a synthesis of those here would
+# rebuild the frozen layout from them.
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call grade_design,$(SPEED_GRADE))"))["files"]))')
 UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
 SDC_FILES = constraints/grade.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
@@ -143,7 +152,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # Hand-off views of the routed block: the abstract, timing models in
 # functional mode at each corner, netlists, the constraints of both modes,
 # parasitics, DEF and GDS, and the size and SHA-256 of those not committed.
-VIEWS_DIR = $(BUILD)/views
+# The changed block's views go into a folder of its own.
+VIEWS_DIR = $(if $(LAYOUT_SUFFIX),$(LAYOUT_DIR)/views,$(BUILD)/views)
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(SIGNOFF_GRADES:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
@@ -154,8 +164,11 @@ export VIEWS_DIR
 .PHONY: views
 views: $(VIEWS_DIR)/manifest.txt
 
+# The changed block's views never remake the layout behind them: the frozen
+# flow's stamps hold make's thread count and grade, so a setting given for
+# the views alone would rebuild it
 VIEWS_LAYOUT = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-$(VIEWS_DIR)/views.hash: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds FORCE
+$(VIEWS_DIR)/views.hash: $(if $(LAYOUT_SUFFIX),,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds) FORCE
 	@for file in $(VIEWS_LAYOUT); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
 	$(call stamp,$(VIEWS_LAYOUT) $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
 	    flow/views_setup.tcl flow/views.tcl flow/sdc_view.tcl flow/timing_model.tcl scripts/abstract_lef.py scripts/layout_shapes.py \
@@ -203,9 +216,10 @@ $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 # sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
 # netlist with the RTL, sign-off's early checks on the placed DEF, the
-# register file's unit testbench and the cover points of its read-to-clear
+# register file's unit testbench, the cover points of its read-to-clear, and
+# the steps of the changed block that need no layout (eco/signoff.mk)
 ci:
-	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early unit-config cover
+	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early unit-config cover $(ECO_CI_STEPS)
 
 # The register file's unit testbench, and the cover points of the
 # read-to-clear in the bench run that sweeps reads across drops and line-tag
@@ -258,8 +272,10 @@ check-floorplan: $(FLOW_DIR)/place.odb
 CHECKS_DIR = $(BUILD)/checks/$(SIGNOFF_NAME)
 .PHONY: check-scan check-xprop check-power check-floorplan-final
 
+# The changed block's chains are traced in its own netlist against the
+# flow's stitching report, since the ECO adds no register
 check-scan:
-	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
+	python3 scripts/check_scan.py $(CHECKS_DIR)/scan $(if $(LAYOUT_SUFFIX),$(LAYOUT_DIR)/final.v)
 
 check-xprop:
 	python3 scripts/check_xprop.py $(CHECKS_DIR)/xprop
@@ -268,10 +284,12 @@ check-power:
 	python3 scripts/power_ratio.py $(CHECKS_DIR)/power
 
 # The views against the final DEF, the RTL's ports and the flat block's
-# slack at each port
+# slack at each port. The changed block's abstract is held to the frozen
+# layout's DEF as well, so that its pins are those of release 1.3.
 .PHONY: check-views
 check-views:
 	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
+	$(if $(LAYOUT_SUFFIX),python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def)
 	python3 scripts/check_netlist_ports.py --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_pg.v
 	python3 scripts/check_timing_model.py --session "$(TIMING_SESSION)" --views $(VIEWS_DIR) --out $(CHECKS_DIR)/views
 
@@ -326,9 +344,13 @@ grade-paths-faults:
 # Sign-off: every result rebuilt up to the stream at make's grade, then at
 # each grade the sign-off command and each of the project's own checks that
 # this Makefile has. The second grade reads the same layout and views, and
-# its steps have no prerequisites, so nothing is rebuilt for it.
-PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
-.PHONY: signoff signoff-grade signoff-run
+# its steps have no prerequisites, so nothing is rebuilt for it. Release 1.4
+# judges the changed block that the ECO makes of the frozen layout
+# (eco/signoff.mk), and RELEASE=1.3 the frozen layout alone.
+RELEASE = 1.4
+PROJECT_CHECKS = $(filter trunk-report $(if $(LAYOUT_SUFFIX),trunk-compare) check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+.PHONY: signoff signoff-1.3 signoff-grade signoff-run
+signoff: signoff-$(RELEASE)
 
 # Every grade of SIGNOFF_GRADES, with $(1) added to make's settings and the
 # steps $(2) ahead of them
@@ -340,7 +362,7 @@ define signoff_grades
 	done; exit $$status
 endef
 
-signoff: $(FLOW_DIR)/final.gds views
+signoff-1.3: $(FLOW_DIR)/final.gds views
 	$(call signoff_grades,)
 
 signoff-grade:

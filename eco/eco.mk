@@ -1,0 +1,50 @@
+# Release 1.4: the metal-only ECO (read-to-clear AXI error flag) on the
+# routed block of release 1.3, made with its spare gates alone. The frozen design's RTL, bench, model and cases stay
+# as they are at the top of the repository; the changes are the patches in
+# eco/, applied in name order to copies under $(ECO_SRC).
+
+ECO_DIR = $(BUILD)/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_TREES = rtl tb model tests
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied.txt
+
+# The copies are made anew when a patch or a patched tree changes, and a
+# patch that does not apply exactly (no fuzz, no offset, no reject) stops make
+$(ECO_DIR)/src.hash: FORCE
+	$(call stamp,$(ECO_PATCHES) eco/eco.mk $(shell git ls-files $(ECO_TREES) 2>/dev/null || find $(ECO_TREES) -type f),)
+
+$(ECO_SRC)/applied.txt: $(ECO_DIR)/src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	@for p in $(ECO_PATCHES); do \
+	    echo "apply $$p"; \
+	    out=$$(patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $$p) || { echo "$$out"; echo "$$p does not apply"; exit 1; }; \
+	    if echo "$$out" | grep -qiE 'offset|fuzz|reject|hunk .* failed'; then echo "$$out"; echo "$$p does not apply cleanly"; exit 1; fi; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "rejected hunks under $(ECO_SRC)"; exit 1; fi
+	@for p in $(ECO_PATCHES); do sha256sum $$p; done > $@
+
+# The ECO on the routed release 1.3 block: database, DEF, netlist, SPEF at
+# both corners and GDS under $(ECO_DIR), with the list of the spare cells
+# that it used and of the nets that it rerouted
+.PHONY: eco-layout
+eco-layout: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/layout.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.odb eco/error_clear.tcl flow/setup.tcl flow/config.mk flow/eco_changes.py $(SDC_FILES) tools/tools.mk,$(SPEED_GRADE))
+
+$(ECO_DIR)/final.odb: export CORNERS = $(TREE_CORNERS)
+$(ECO_DIR)/final.odb: export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(ECO_DIR)/final.odb: $(ECO_DIR)/layout.hash
+	$(call layout_session,eco/error_clear.tcl,$(ECO_DIR)/layout.log,STAGE_INPUT=final ECO_DIR=$(ECO_DIR))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
+	python3 flow/gds.py --top $(TOP) --def $(ECO_DIR)/final.def $(GDS_SOURCES) \
+	    --out $@ > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+
+include eco/signoff.mk
+include eco/measure.mk
+include eco/bench.mk

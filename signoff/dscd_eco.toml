@@ -1,0 +1,107 @@
+# Sign-off configuration of the changed block of release 1.2 (clearable
+# status counters) at the 78.75 MHz speed grade
+include = ["signoff/dscd_eco.limits.toml", "signoff/dscd_eco_shared.toml"]
+design = "design_eco.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "78.75" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "78.75" }
+
+# Own checks of the changed block
+
+# Hand-off views of release 1.2, each equal to the one that make views has
+# just built from the changed block
+[[rebuilt]]
+committed = "views/release_1.2/dscd.lef"
+built = "build/eco/views/dscd.lef"
+
+[[rebuilt]]
+committed = "views/release_1.2/dscd_func_*.lib"
+built = "build/eco/views/dscd_func_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1.2/dscd_*_78.75.sdc"
+built = "build/eco/views/dscd_*_78.75.sdc"
+
+# Faults of the own checks, each planted in the changed block's files in the
+# copy and caught by its check's own message
+[[fault]]
+name = "met5_signal_wire"
+build = "python3 tests/faults/met5_wire.py build/eco/final.def"
+command = "make check-floorplan-final SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "1 signal wires on met5"
+needs = ["build/eco/final.def", "build/flow/floorplan.def"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/eco/final.v"
+command = "make check-scan SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "SCAN FAIL"
+needs = ["build/eco/final.v", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "lef_pins_buried"
+build = "python3 tests/faults/damage_view.py buried-pins build/eco/views"
+command = "make check-views SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "lies under an obstruction"
+needs = ["build/eco/final.def", "build/flow/final.def", "build/eco/views/dscd.v", "build/eco/views/dscd_pg.v", "build/eco/views/dscd_ss.spef", "build/eco/views/dscd_tt.spef", "build/eco/views/dscd_ff.spef", "build/eco/views/dscd_func_ss.lib", "build/eco/views/dscd_func_tt.lib", "build/eco/views/dscd_func_ff.lib"]
+
+[[fault]]
+name = "netlist_port_missing"
+build = "python3 tests/faults/damage_view.py missing-port build/eco/views"
+command = "make check-views SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "scan_in missing"
+needs = ["build/eco/final.def", "build/flow/final.def", "build/eco/views/dscd.v", "build/eco/views/dscd_pg.v", "build/eco/views/dscd_ss.spef", "build/eco/views/dscd_tt.spef", "build/eco/views/dscd_ff.spef", "build/eco/views/dscd_func_ss.lib", "build/eco/views/dscd_func_tt.lib", "build/eco/views/dscd_func_ff.lib"]
+
+[[fault]]
+name = "model_fast_as_slow"
+build = "python3 tests/faults/damage_view.py fast-as-slow build/eco/views"
+command = "make check-views SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "FAIL ff"
+needs = ["build/eco/final.def", "build/flow/final.def", "build/eco/views/dscd.v", "build/eco/views/dscd_pg.v", "build/eco/views/dscd_ss.spef", "build/eco/views/dscd_tt.spef", "build/eco/views/dscd_ff.spef", "build/eco/views/dscd_func_ss.lib", "build/eco/views/dscd_func_tt.lib", "build/eco/views/dscd_func_ff.lib"]
+
+# The patched copies are made again from the damaged RTL
+[[fault]]
+patch = "tests/faults/wlast_reset.patch"
+build = "make eco-src"
+command = "make check-xprop SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "m_axi_wlast is unknown"
+
+# The trunk report extracts the changed block at ff first, as the frozen
+# block's fault does
+[[fault]]
+name = "resistive_trunk"
+build = "make trunk-report SPEED_GRADE=78.75 LAYOUT_DIR=build/eco TRUNK_CORNERS=fast CHECKS_DIR=build/fault_checks SIGNOFF_PARASITICS=build/fault_none && python3 tests/faults/resistive_trunk.py"
+command = "make trunk-report SPEED_GRADE=78.75 LAYOUT_DIR=build/eco TRUNK_CORNERS=fast SIGNOFF_PARASITICS=build/fault_parasitics"
+says = "targets missed"
+needs = ["build/eco/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
+
+[[fault]]
+name = "regional_gates_always_on"
+build = "python3 tests/faults/gates_always_on.py build/eco/final.v"
+command = "make check-power SPEED_GRADE=78.75 LAYOUT_DIR=build/eco"
+says = "POWER FAIL"
+needs = ["build/eco/final.v", "build/eco/final.def", "build/eco/final_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+release = true
+
+# A clear that wins over an error in its own cycle, planted in the RTL patch:
+# the unit testbench stops on the patched register file's assertion, and the
+# bench's sums of the counts read fall short
+[[fault]]
+name = "clear_wins_unit"
+patch = "eco/faults/clear_wins.patch"
+build = "make eco-src"
+command = "make eco-unit"
+says = "clear_drop_rule"
+
+[[fault]]
+name = "clear_wins_bench"
+patch = "eco/faults/clear_wins.patch"
+build = "make eco-src"
+fails = "bench"
