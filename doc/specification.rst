@@ -7,7 +7,9 @@ scaled windows into a frame buffer through a 128-bit AXI4 write master. It is
 one flat sky130hd block (top module ``dscd``) with ``DECODER_COUNT`` slice
 decoders (1 or 2, 2 as built) and nine ``sky130_sram_2kbyte_1rw1r_32x512_8``
 macros. One layout serves two speed grades of ``clk_core``, 78.75 MHz and
-90 MHz, each at ss, 1.60 V, 100 C.
+90 MHz, each at ss, 1.60 V, 100 C. Release 1.3 is that layout, and release
+1.4 is a metal-only change of it that makes the AXI error flag clearable
+(see Registers).
 
 The coding tools follow DSC 1.2 (VESA Display Stream Compression Standard,
 version 1.2, sections 6.3 to 6.8) in a reduced form that is defined exactly
@@ -209,14 +211,17 @@ What each reset alone does:
   their flops are cleared by a conventional reset synchronizer (asynchronous
   assert, release at the second edge), while the crossing halves follow the
   delayed internal reset. The core side drops its count of outstanding bursts and the burst
-  FIFOs' contents. Frame-buffer writes in flight are lost.
+  FIFOs' contents. Frame-buffer writes in flight are lost. In release 1.3
+  this reset also clears ``STATUS.axi_error``, and release 1.4 keeps the
+  flag (see Clearable AXI error flag).
 * ``rst_cfg_n`` stops the ring node taking packets from its second
   ``clk_cfg`` edge after the pin falls, and clears its outstanding read. The
   configuration is kept. The two ring FIFOs are not cleared by a ring reset,
   because only ``rst_core_n`` restarts their ``clk_cfg`` halves, so a write
   taken before the node stopped is still performed, and read data that
   arrives for a forgotten read is discarded. A read of ``STATUS_DROPS_RC``
-  lost this way has still cleared the counts (see Registers). The node's
+  or ``ERROR_RC`` lost this way has still cleared the counts or the flag
+  (see Registers). The node's
   pass-through register has no reset and forwards from the first
   ``clk_cfg`` edge after the pin rises.
 
@@ -433,7 +438,7 @@ INCR bursts of 16-byte beats (AWSIZE 4 and AWBURST INCR are the interface
 defaults and have no ports), one ID, no read channels. A burst's W beats
 follow its AW in order, and the next burst's beats follow the last. The
 master accepts any BRESP and sets ``STATUS.axi_error`` for SLVERR or
-DECERR.
+DECERR (see Clearable AXI error flag).
 
 Register ring
 -------------
@@ -487,11 +492,13 @@ All registers are 32 bits, on ``clk_core``, cleared by ``rst_core_n``.
 Reserved bits read as 0, unmapped addresses read as 0 and ignore writes.
 Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
 
-Release 1.2 changes only the status counts, as a functional ECO of the
-routed release 1.1 block. It maps a read-to-clear view of them at 0x05
-(access RC) and raises the version in ``CONFIG[7:0]`` from 1 to 2, so that
-software can tell the two apart. A row that names no release holds for
-both.
+Release 1.4 changes only the AXI error flag, as a metal-only change of the
+routed release 1.3 block. It maps a read-to-clear view of the flag at 0x06
+(``ERROR_RC``), keeps the flag through a memory-port reset, and raises the
+version in ``CONFIG[7:0]`` from 2 to 3, so that software can tell the two
+apart. A row that names no release holds for both. The read-to-clear
+status counts at 0x05 came with release 1.2 and are part of both. Release
+1.1 (version 1) has no register at 0x05.
 
 .. list-table::
    :header-rows: 1
@@ -507,13 +514,17 @@ both.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 7:0 version (1 in release 1.1, 2 in release 1.2), 15:8
+     - 7:0 version (2 in release 1.3, 3 in release 1.4), 15:8
        ``DECODER_COUNT``
    * - 0x02
      - ``STATUS``
      - RO
      - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on,
-       4 ``axi_error`` (sticky), 7:5 reserved, 15:8 outstanding bursts
+       4 ``axi_error``, 7:5 reserved, 15:8 outstanding bursts.
+       ``axi_error`` is sticky. Release 1.3: cleared by ``rst_core_n``, and
+       by ``rst_mem_n`` alone. Release 1.4: cleared by ``rst_core_n`` and by
+       a read of 0x06, kept through ``rst_mem_n``, ``rst_rx_n`` and
+       ``rst_cfg_n``
    * - 0x03
      - ``STATUS_DROPS``
      - RO
@@ -527,9 +538,13 @@ both.
        decoder to its first clock
    * - 0x05
      - ``STATUS_DROPS_RC``
-     - RC in release 1.2, unmapped in release 1.1
-     - release 1.2: the fields of ``STATUS_DROPS``, and the read zeroes
-       both counts. Release 1.1: reads 0
+     - RC
+     - the fields of ``STATUS_DROPS``, and the read zeroes both counts
+   * - 0x06
+     - ``ERROR_RC``
+     - RC in release 1.4, unmapped in release 1.3
+     - release 1.4: 4 ``axi_error``, and the read clears it. Release 1.3:
+       reads 0
    * - +0x0
      - ``BIND``
      - RW
@@ -567,18 +582,16 @@ from the next one.
 Read-to-clear status counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 the two counts of ``STATUS_DROPS`` stop at 65,535 and only
-``rst_core_n`` clears them, which also unbinds every source. A controller
-that runs for weeks on a lossy network saturates them, and its software then
-cannot tell a new fault from an old one without stopping the video.
-
-In release 1.2 a read of ``STATUS_DROPS_RC`` returns the counts as they stand
-in the ``clk_core`` cycle in which the read is performed and zeroes both in
-that cycle. An error counted in the same cycle is counted after the clear,
-so its field reads 1 at the next read. Writes to 0x03 and 0x05 are
-ignored. The counts read from 0x05 therefore add up to every drop and tag
-error, unless a field saturated between two reads. Reads of
-``STATUS_DROPS`` stay non-destructive, for diagnostics alongside the driver.
+The two counts of ``STATUS_DROPS`` stop at 65,535. A controller that runs
+for weeks on a lossy network would saturate them, and only ``rst_core_n``,
+which also unbinds every source, would bring them back. A read of
+``STATUS_DROPS_RC`` therefore returns the counts as they stand in the
+``clk_core`` cycle in which the read is performed and zeroes both in that
+cycle. An error counted in the same cycle is counted after the clear, so
+its field reads 1 at the next read. Writes to 0x03 and 0x05 are ignored.
+The counts read from 0x05 add up to every drop and tag error, unless a
+field saturated between two reads. Reads of ``STATUS_DROPS`` stay
+non-destructive, for diagnostics alongside the driver.
 
 We made the clear part of the read rather than a write-one-to-clear. A clear
 written after the read reaches the registers at least one ring slot (40 ns)
@@ -591,14 +604,150 @@ again.
 The read-to-clear depends on each read reaching the registers exactly once,
 which the ring node guarantees (see Register ring). A reply can still be lost
 when ``rst_cfg_n`` falls after the node has taken the read and before the
-reply has left. The read is performed anyway, since a ring reset clears neither ring FIFO, its data is
-discarded, and the counts that it cleared are lost. A core reset clears the
-counts itself.
+reply has left. The read is performed anyway, since a ring reset clears
+neither ring FIFO. Its data is discarded, and the counts that it cleared are
+lost. A core reset clears the counts itself.
 
 The clear is decoded from the captured read (``access_address`` 0x05, not a
 write) in ``config_registers``. Each count keeps its own leaf clock gate,
 enabled by an error while the count is below 65,535 or by the clear, and no
 register is added.
+
+Clearable AXI error flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.axi_error`` is set by a write response with SLVERR or DECERR and
+then stays set. In release 1.3 only a reset clears it, so one error hides
+every later one, and the wall controller's software cannot tell a new
+memory fault from an old one. In release 1.4 a read of ``ERROR_RC`` (0x06)
+returns the flag in bit 4 and clears it in the ``clk_core`` cycle in which
+the read is performed. An error that reaches the flag in that same cycle
+wins, so the flag stays set and the next read returns it. The other bits
+of 0x06 read 0 and writes to it are ignored. ``STATUS`` keeps a plain read
+of the flag for diagnostics. In release 1.3 address 0x06 is unmapped.
+
+Read and clear are one access for the same reason as at 0x05. With a
+write-one-to-clear, software would read ``STATUS``, see bit 4 and then write
+the clear. The reply and the write take at least two ring passes, and an
+error that reaches the flag in between would be cleared without any read
+returning it. A read of 0x06 reaches the registers exactly once, but as at
+0x05 its reply can be lost to a ring reset after the read was performed.
+The flag is then cleared and no read returns it.
+
+Release 1.3 keeps a sticky copy of the error in ``clk_mem`` (``error_seen``)
+and sets the ``clk_core`` flag from its synchronized level, so a clear on
+the core side alone would be undone one cycle later. In release 1.4 that
+``clk_mem`` flop holds a pulse instead. It is high for exactly the
+``clk_mem`` cycle after a counted response with an error (``response_seen``
+and ``response_error`` registered, the master not draining and no memory
+reset seen) and low otherwise. The existing two-flop synchronizer
+(``u_error_sync``) carries it into ``clk_core``, where the flag's next state
+is ``error_synced | (axi_error & ~clear)``. The clear is decoded in
+``config_registers`` from the captured read (``access_valid``, not
+``access_write``, ``access_address`` 0x06) in the cycle in which the read
+is performed, and the read mux returns the flag in bit 4 for 0x06 and
+version 3 for 0x01. No register is added, so the scan chains, the clock
+tree's sinks and the crossings keep their structure.
+
+The pulse lasts one ``clk_mem`` period (16 ns). That is longer than a
+``clk_core`` period at either grade, and the difference is the time left
+for the synchronizer's capture window, so at least one ``clk_core`` edge
+samples the pulse cleanly.
+
+.. list-table:: Error pulse against the ``clk_core`` period
+   :header-rows: 1
+
+   * - grade
+     - ``clk_core`` period (ns)
+     - pulse less one period (ns)
+   * - 78.75 MHz
+     - 12.698
+     - 3.302
+   * - 90 MHz
+     - 11.111
+     - 4.889
+
+The synchronized pulse is therefore one or two ``clk_core`` cycles long.
+Two errors in consecutive ``clk_mem`` cycles keep the level high for 32 ns,
+and a clear in either cycle of a two-cycle synchronized pulse leaves the
+flag set.
+
+An error passes these edges on its way to the flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what is registered
+   * - ``clk_mem`` edge m
+     - the response handshake (``response_seen``, ``response_error``)
+   * - ``clk_mem`` edge m + 1
+     - the pulse, which falls again at m + 2
+   * - ``clk_core`` edge c, the first to sample the pulse cleanly
+     - first stage of ``u_error_sync``
+   * - ``clk_core`` edge c + 1
+     - second stage, ``error_synced``
+   * - ``clk_core`` edge c + 2
+     - ``axi_error``
+
+A read of 0x06 performed in any of the three ``clk_core`` cycles that end at
+c, c + 1 and c + 2 does not return this error, and the flag is set at c + 2
+after the read's clear, so the next read returns it. The read that ends at
+c + 2 is the same-cycle case above. In time, an error whose response was
+taken up to one ``clk_mem`` period and three ``clk_core`` periods before the
+read (54.1 ns at 78.75 MHz, 49.3 ns at 90 MHz) can be set after it. A read
+never loses an error.
+
+The same pulse can also be returned twice. When the synchronized pulse
+lasts two cycles and a read is performed in the cycle that ends at c + 3,
+it returns the flag set and leaves it set, and the next read returns it
+again.
+Software should take a set bit at 0x06 as at least one error since about
+the previous read, and not as a count.
+
+.. list-table:: The flag at each reset alone
+   :header-rows: 1
+
+   * - reset
+     - release 1.3
+     - release 1.4
+   * - ``rst_core_n``
+     - cleared by the core's internal reset
+     - cleared by the core's internal reset
+   * - ``rst_mem_n``
+     - cleared when the core's memory-reset flag asserts, at the sixth
+       ``clk_core`` edge after the pin falls, and clear after the release
+     - kept
+   * - ``rst_rx_n``
+     - kept
+     - kept
+   * - ``rst_cfg_n``
+     - kept
+     - kept, unless a read of 0x06 whose reply was lost has cleared it
+
+In release 1.3 the flag and its synchronizer are reset by the crossing
+half's reset, ``burst_core_rst_n`` = ``rst_core_int_n & mem_seen_core_n``.
+The memory-reset flag (``u_flag_mem_in_core``, DELAY 5) asserts between
+63.5 and 88.9 ns after ``rst_mem_n`` falls (55.6 to 77.8 ns at 90 MHz) and
+clears the flag, although every other register is kept through this reset.
+The ``clk_mem`` copy is cleared by the memory domain's internal reset
+before the crossing half leaves reset, so the flag stays clear.
+
+In release 1.4 the flag is reset by ``rst_core_int_n`` alone. The
+synchronizer keeps the crossing half's reset and the pulse flop its own
+(the ``clk_mem`` reset, or the ``clk_mem`` flag of a core reset), so a reset
+of either side holds the pulse low and cannot set the flag. The DRAM
+controller's port shares ``rst_mem_n`` and gives no response while the pin
+is low. An error response taken before the pin falls sets the flag by
+54.1 ns after the fall (49.3 ns at 90 MHz), before the crossing half's reset
+can clear the synchronizer at 63.5 ns (55.6 ns), so it is kept too.
+
+The clear path starts at the captured request registers and ends at the
+flag, both on the ungated ``clk_core``, and has the 11.111 ns period less
+0.333 ns of uncertainty at 90 MHz. The flag's reset pin moves to the core
+reset's tree, which adds a recovery and removal check at ss and ff. Every
+new path is checked for hold at ff in both modes, because a spare gate
+beside its registers can be faster than the logic it replaces.
 
 Clock gating and wake-up
 ------------------------
@@ -867,3 +1016,51 @@ clock is already balanced with its neighbours. The flow stops when the
 latest ``clk_core`` sink at global route comes out more than 20 ps later
 than release 1.1's 3.380 ns, since that layout reached 3.463 ns at sign-off
 from there.
+
+Release 1.4 is the first metal-only change made with them. Its netlist
+change uses spare gates only. No cell is added, removed, moved or resized,
+filler included, met5 and via4 stay as they are, and only the changed nets
+are routed again. The gates come from the groups nearest the register
+file's decode and read mux, the flag's next state in the ``clk_core`` half
+of the write master, and the pulse in its ``clk_mem`` half. No spare flop is
+used. Each used gate loses ``dont_touch``, its unused inputs stay tied, and
+every other spare stays as it was. The release record lists the used
+spares by name and function.
+
+A metal-only change cannot add an antenna diode, and with met5 and via4
+frozen no jumper can go above met4. The longest run into each receiving pin
+is therefore derived from its gate area. On met1 to met4 a gate may take
+about 400 times its area in side wall while no diffusion is on the net, and
+about 2,900 times once a ``_2`` or ``_4`` driver's output diffusion joins on
+the same layer. A met3 or met4 run has about 1.6 um2 of side wall per um.
+
+.. list-table:: Longest met3 or met4 run into a spare input
+   :header-rows: 1
+
+   * - receiving pin
+     - gate area (um2)
+     - longest run (um)
+   * - ``and2_2`` input
+     - 0.126
+     - about 230
+   * - ``mux2_2`` select
+     - 0.318
+     - about 580
+   * - any, where the long layer reaches the gate before the driver's
+       diffusion joins
+     -
+     - about 30
+
+Longer nets are repeated at spare groups on the way (a ``buf_4`` or a pair
+of ``inv_2``), ended on large-gate pins, or given unused spare inputs of
+the receiving group as extra gate area, and jumpers stay on met1 to met3.
+The captured request registers are ``sdfxtp_1`` flops whose outputs are
+close to the 0.75 ns slew limit, so a tap takes its literal from an existing
+buffer or decode output where one exists.
+
+The changed block is held to the frozen layout built in the same run.
+Every clock sink's arrival at ss and ff must be within 15 ps of the frozen
+layout's, insertion and skew must meet the clock targets, and ``clk_core``
+insertion must stay within 3.45 ns, which keeps 50 ps under the target for
+extraction differences. A layer-by-layer XOR of the two GDS may show no
+change below mcon, and changes on mcon only at pins of reconnected cells.
