@@ -8,10 +8,10 @@ master. It is configured through registers on the chip's register ring.
 This document gives everything that a testbench sees at the ports and
 registers. The coding rules that make the pixels are in the Degu-DSCD
 specification, section Coding, and the Python model in ``model/`` gives
-every decoded pixel and every frame-buffer byte. It covers releases 1.1,
-1.2 and 1.3 of the block. Releases 1.2 and 1.3 have the same registers, and
-release 1.1 differs from them only in the status-count registers (see
-Registers).
+every decoded pixel and every frame-buffer byte. It covers releases 1.3
+and 1.4 of the block, which differ only in the AXI error flag (see
+Registers). Release 1.4 is a metal-only change of the release 1.3 layout,
+and its ports and their timing are those of release 1.3.
 
 Clocks and resets
 -----------------
@@ -337,16 +337,33 @@ Registers
 ---------
 
 All registers are 32 bits on ``clk_core``, cleared by ``rst_core_n`` and
-kept through the other resets. Reserved bits read as 0, unmapped addresses
+kept through the other resets, except ``STATUS.axi_error`` in release 1.3,
+which ``rst_mem_n`` also clears. Reserved bits read as 0, unmapped addresses
 read as 0, and writes to read-only or unmapped addresses are ignored.
 Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
 
-Software tells the two versions of the block apart by ``CONFIG[7:0]``:
-release 1.1 reads version 1, and releases 1.2 and 1.3 read version 2. They
-differ only at address 0x05, which release 1.2 maps to a read-to-clear view
-of the status counts (access RC). Release 1.3 has the registers of release
-1.2 exactly, so what is said of release 1.2 below holds for it too. A row
-that names no release holds for all.
+Software tells the versions of the block apart by ``CONFIG[7:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - releases
+     - registers
+   * - 1
+     - 1.1
+     - no register at 0x05 or 0x06
+   * - 2
+     - 1.2, 1.3
+     - read-to-clear status counts at 0x05, 0x06 unmapped
+   * - 3
+     - 1.4
+     - as version 2, with the read-to-clear AXI error flag at 0x06
+
+Releases 1.3 and 1.4 differ at three places: 0x06, which release 1.4 maps
+to a read-to-clear view of ``STATUS.axi_error`` (access RC), the version,
+and what a reset of the memory port alone does to the flag. A row that
+names no release holds for both.
 
 .. list-table::
    :header-rows: 1
@@ -362,13 +379,16 @@ that names no release holds for all.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 7:0 version (1 in release 1.1, 2 in release 1.2), 15:8
+     - 7:0 version (2 in release 1.3, 3 in release 1.4), 15:8
        ``DECODER_COUNT``
    * - 0x02
      - ``STATUS``
      - RO
      - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on, 4
-       ``axi_error`` (sticky), 15:8 outstanding bursts
+       ``axi_error``, 15:8 outstanding bursts. ``axi_error`` is sticky.
+       Release 1.3: cleared by ``rst_core_n``, and by ``rst_mem_n`` alone.
+       Release 1.4: cleared by ``rst_core_n`` and by a read of 0x06, kept
+       through ``rst_mem_n``, ``rst_rx_n`` and ``rst_cfg_n``
    * - 0x03
      - ``STATUS_DROPS``
      - RO
@@ -382,9 +402,13 @@ that names no release holds for all.
        decoder to its first clock
    * - 0x05
      - ``STATUS_DROPS_RC``
-     - RC in release 1.2, unmapped in release 1.1
-     - release 1.2: the fields of ``STATUS_DROPS``, and the read zeroes
-       both counts. Release 1.1: reads 0
+     - RC
+     - the fields of ``STATUS_DROPS``, and the read zeroes both counts
+   * - 0x06
+     - ``ERROR_RC``
+     - RC in release 1.4, unmapped in release 1.3
+     - release 1.4: 4 ``axi_error``, other bits 0, and the read clears the
+       flag. Release 1.3: reads 0
    * - +0x0
      - ``BIND``
      - RW
@@ -425,10 +449,10 @@ Status counts
 
 The two counts of ``STATUS_DROPS`` follow the parser's table in Steering
 and errors. Each stops at 65,535, so a field that reads 65,535 means at
-least that many. In release 1.1 only ``rst_core_n`` clears them, and that
-reset also clears every binding.
+least that many. ``rst_core_n`` clears them, and that reset also clears
+every binding.
 
-In release 1.2 a read of ``STATUS_DROPS_RC`` (0x05) returns both counts as
+A read of ``STATUS_DROPS_RC`` (0x05) returns both counts as
 they stand in the ``clk_core`` cycle in which the read is performed, and
 zeroes them in that same cycle. A driver that reads 0x05 from time to time
 therefore gets the errors counted since its previous read, and the sum of
@@ -443,7 +467,45 @@ A read of ``STATUS_DROPS`` (0x03) never clears, so a diagnostic tool can
 watch the counts without taking them from the driver. Every read of 0x05
 takes the counts away from any other reader, so one driver should own it.
 
-In release 1.1 a read of 0x05 returns 0 and clears nothing.
+AXI error flag
+~~~~~~~~~~~~~~
+
+``STATUS.axi_error`` is set by a write response with ``m_axi_bresp[1]``
+high (SLVERR or DECERR) and stays set until it is cleared.
+
+In release 1.4 a read of ``ERROR_RC`` (0x06) returns the flag in bit 4 as
+it stands in the ``clk_core`` cycle in which the read is performed, and
+clears it in that same cycle. The other bits read 0, and writes to 0x02 and
+0x06 are ignored, so no write clears the flag. An error that reaches the
+flag in the cycle of the clear wins. The flag stays set, the reply leaves
+that error out, and the next read of 0x06 returns it. A driver that reads
+0x06 from time to time therefore finds every error in the first read
+performed after that error has set the flag, and never loses one.
+
+An error reaches the flag some time after its response. The response
+handshake is registered at a ``clk_mem`` edge, the error pulse rises at the
+next one, and the flag is set at the third ``clk_core`` edge that follows
+(two synchronizer stages and the flag). A response with an error taken up
+to 54.1 ns before the read at 78.75 MHz (49.3 ns at 90 MHz) can therefore be
+missing from the reply and set the flag after the clear. For example, a
+SLVERR taken 20 ns before a read of 0x06 that finds the flag clear is not
+in that reply, which reads 0, and the next read returns 1.
+
+The synchronized error lasts one or two ``clk_core`` cycles. When it lasts
+two and a read is performed in the cycle after the flag was set, that read
+returns 1 and the flag stays set, so the next read returns 1 for the same
+error. A set bit means at least one error since about the previous read of
+0x06, and one error can be reported twice.
+
+A read of ``STATUS`` (0x02) never clears the flag, so a diagnostic tool
+can watch it without taking it from the driver. Every read of 0x06 takes
+the flag away from any other reader, so one driver should own it.
+
+In release 1.3 a read of 0x06 returns 0 and clears nothing, and only a
+reset clears the flag: ``rst_core_n``, or ``rst_mem_n`` alone, at the sixth
+``clk_core`` edge after the pin falls (63.5 to 88.9 ns, 55.6 to 77.8 ns at
+90 MHz). A driver for both releases should check the version before it
+relies on 0x06.
 
 Scan
 ----
@@ -568,7 +630,10 @@ Resets at the ports
        as the pin falls and stay low until the second ``clk_mem`` edge after
        it rises. Bursts in flight and in the burst FIFOs are lost, and
        the outstanding count drops to zero. Later lines are written in full.
-     - unchanged
+     - release 1.3: ``STATUS.axi_error`` reads 0 from the sixth
+       ``clk_core`` edge after the pin falls, and stays 0 after the reset.
+       Release 1.4: unchanged, the flag is kept, with every error whose
+       response was taken before the pin fell
    * - ``rst_cfg_n`` alone
      - unchanged
      - unchanged
@@ -580,8 +645,9 @@ Resets at the ports
        until its internal reset releases. The ring FIFOs are not cleared by
        this reset, so a write taken before the node stopped is still
        performed, and read data for the forgotten read is discarded. A
-       read of 0x05 lost this way has still cleared the counts (see Status
-       counts and their clear).
+       read of 0x05 or 0x06 lost this way has still cleared the counts or
+       the flag (see Status counts and their clear, and AXI error flag and
+       its clear).
 
 A packet for node 10 in the first cycles after a reset either passes
 unmarked or is taken, and it is never lost. A ring write that left with
@@ -590,9 +656,6 @@ other register value. A ring reset alone loses no write that left with ``done``.
 
 Status counts and their clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The cases below are those of release 1.2. In release 1.1 address 0x05 is
-unmapped, and a read of it changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -627,6 +690,53 @@ unmapped, and a read of it changes nothing.
        nothing.
    * - a write to 0x03 or 0x05 and the counts
      - the write is ignored and both counts are unchanged.
+
+AXI error flag and its clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cases below are those of release 1.4. In release 1.3 address 0x06 is
+unmapped, and a read of it changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a read of 0x06 and the ring master's retries of it
+     - the node queues the read once and answers every retry from the
+       outstanding read, so the flag is cleared once. The reply carries
+       the flag as it stood before that clear.
+   * - a read of 0x06 and a ring reset (``rst_cfg_n``) before its reply
+       leaves the node
+     - the read that the node has taken is still performed and clears the
+       flag. Its reply is discarded, and the master's retry starts a new
+       read that returns only errors after the clear. An error reported by
+       the lost reply is lost, and nothing at the ring marks the loss.
+   * - a read of 0x06 and a core reset (``rst_core_n``)
+     - the reset clears the flag itself and forgets the outstanding read.
+       The retry returns the errors since the reset.
+   * - a clear and an error reaching the flag in one ``clk_core`` cycle
+     - the error wins. The reply leaves it out, the flag stays set, and the
+       next read of 0x02 or 0x06 returns it.
+   * - a clear and an error in the synchronizer (response taken up to
+       54.1 ns before the read, 49.3 ns at 90 MHz)
+     - the reply may leave the error out. The flag is set after the clear,
+       and the next read returns it.
+   * - a clear in the cycle after the flag was set, with the synchronized
+       error two cycles long
+     - the reply returns 1 and the flag stays set, so the next read
+       returns the same error again.
+   * - reads of 0x02 and of 0x06
+     - performed one at a time in the order the node takes them, since the
+       node holds one read outstanding. A read of 0x02 clears nothing.
+   * - reads of 0x05 and of 0x06
+     - each clears only its own counts or flag.
+   * - a write to 0x02 or 0x06
+     - ignored, and the flag is unchanged.
+   * - an error and a memory-port reset (``rst_mem_n``)
+     - the flag is kept through the reset with every error whose response
+       was taken before the pin fell. The port gives no response while its
+       reset is low.
 
 Configuration during a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
