@@ -34,6 +34,62 @@ its outline or pins, so the top's floorplan stands through such a fix.
 Release 1.2, a 50-cell functional ECO on the release 1.1 layout, is
 rebuilt from its own commit (``doc/releases.rst``).
 
+Release 1.4
+-----------
+
+Release 1.4 is the release 1.3 layout with a metal-only change that makes
+the AXI error flag clearable (specification, section Clearable AXI error
+flag). The change is wired from spare gates alone. No cell is added,
+removed, moved or resized, and met5 and via4 are untouched, so the outline,
+pins, grid, clock tree and scan chains are those of release 1.3. The gates
+that it uses are no longer spare, and its release record lists them.
+
+.. list-table:: Hand-off views of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+   * - LEF
+     - unchanged
+   * - SDC of both modes at both grades
+     - unchanged
+   * - Liberty models at ss, tt and ff
+     - renewed from the changed block
+   * - netlists, parasitics, DEF and GDS
+     - renewed from the changed block
+
+The change adds no port, and the first and last registers of every port
+path stay as they are, so the pin and port tables below should hold for
+release 1.4. They were measured on release 1.3 and not again on the changed
+block, whose own figures go into its release record.
+
+What the chip sees change is at the registers.
+
+.. list-table:: Register behaviour that differs
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - ``CONFIG[7:0]``
+     - version 2
+     - version 3
+   * - 0x06
+     - unmapped, reads 0
+     - ``ERROR_RC``: bit 4 returns ``STATUS.axi_error``, and the read
+       clears it
+   * - ``STATUS.axi_error`` at ``rst_mem_n`` alone
+     - cleared
+     - kept
+
+On release 1.3 a memory error reported before a reset of the DRAM
+controller's write port reads 0 after that reset. The flag then means an
+error since the last core or memory-port reset, and only those resets
+clear it. On release 1.4 it means an error since the last read of 0x06 or
+core reset. The wall controller's driver should read ``CONFIG[7:0]`` first
+and use 0x06 only on version 3, because on version 2 it reads 0 and would
+hide every error.
+
 Pins
 ----
 
@@ -249,7 +305,8 @@ running.
    * - ``rst_mem_n``
      - 8 ``clk_mem`` periods (128 ns)
      - the AXI write master, and on the core side the count of outstanding
-       bursts and the burst FIFOs' contents
+       bursts and the burst FIFOs' contents. In release 1.3 also
+       ``STATUS.axi_error``, which release 1.4 keeps
    * - ``rst_cfg_n``
      - 8 ``clk_cfg`` periods (320 ns)
      - the ring node's outstanding read
