@@ -328,8 +328,9 @@ release 1.2 (``runs/release_1.2.rst``) and of the runs named in each row.
        insertion and skew are equal (3.463 and 0.539 ns at ss, 1.293 and
        0.236 ns at ff), but 19 lines differ by 1 to 8 ps, from coupling of
        the new wires to clock nets around the request registers. Both are
-       within the limits. Open in ``signoff/pending``
-       (``runs/eco_1.2.rst``).
+       within the limits. It stayed open for release 1.2
+       (``runs/eco_1.2.rst``), and the equality is no longer the bar (see
+       below).
    * - E5
      - The hand-off views are those of release 1.2, but register tables
        changed only in a patched copy would still say that 0x05 is
@@ -347,6 +348,14 @@ Since release 1.3 the read-to-clear is part of the RTL, bench and cases
 themselves, and its tests run on main: the unit testbench with
 ``make unit-config``, the cover points with ``make cover``, and the fault
 ``tests/faults/clear_wins.patch`` in both sign-off configurations.
+
+The exact equality of E4 was listed as too strict after release 1.2. The
+changed block missed it by 1 to 8 ps on 19 lines, from coupling of the new
+wires to clock nets, with both blocks within the limits, and any
+change that adds wires beside clock nets can do the same. From release
+1.4 on, the bar is every clock sink's arrival at ss and ff within 15 ps of
+the frozen layout's in the same run, insertion and skew within the
+specification's limits, and ``clk_core`` insertion within 3.45 ns.
 
 Spare cells review
 ------------------
@@ -428,3 +437,113 @@ results below are those of the release runs of release 1.3
        configuration) and 1.2 (af9f34f) were cloned as the README and
        ``doc/releases.rst`` say: the lock check read N/A and synthesis, the
        first build step, reached the recorded cell counts each time.
+
+Metal-only ECO review
+---------------------
+
+The plan's metal-only ECO of release 1.4 (a read-to-clear view of the AXI
+error flag on the routed release 1.3 block, wired from spare gates alone)
+was read against the requirements, the RTL, the kit's LEF and Liberty, the
+run records and the sign-off command's notes. Four serious faults and one
+minor were shown. The tests run on the patched copies of the RTL and bench
+and on the changed block. A result marked to be recorded has not been run
+yet, and the release record of release 1.4 fills it in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test
+   * - M1
+     - With about 1.6 um2 of side wall per um of met3 or met4, a 1 mm clear
+       net into a ``mux2_2`` select (0.318 um2) has an antenna ratio of
+       about 5,000, and one 250 um hop into an ``and2_2`` input
+       (0.126 um2) about 3,200, against about 2,900 even with a driver's
+       diffusion on the net. The flow cures antennas with diodes, which a
+       metal-only change cannot add, and with met5 and via4 frozen no
+       jumper can go above met4.
+     - serious
+     - The longest run into each receiving pin is derived from the LEF
+       (about 230 um into an ``and2_2`` input, 580 um into a ``mux2_2``
+       select). Longer nets are repeated at spare groups, ended on
+       large-gate pins or given unused spare inputs as gate area, and
+       jumpers stay on met1 to met3. The ECO script runs the antenna check
+       and stops before writing on a violation.
+     - sign-off ``antenna`` on both ECO configurations with no antenna
+       net, and the ECO script's stop seen once on a net routed past its
+       derived length. To be recorded.
+   * - M2
+     - The flag is reset by the crossing half's reset
+       (``burst_core_rst_n``). After a SLVERR, ``rst_mem_n`` alone for
+       128 ns asserts the memory-reset flag at the sixth ``clk_core``
+       edge, the flag clears and software reads 0, although the register
+       table keeps registers through the other resets. The bench reads
+       bit 4 in one run only, so release 1.3 already differs from its
+       documents unseen.
+     - serious
+     - The patched flag is reset by ``rst_core_int_n`` alone, its reset pin
+       moved to the nearest net of the core reset's tree with recovery and
+       removal checked at ss and ff. The synchronizer keeps the crossing
+       half's reset. The documents give release 1.3's behaviour as it is
+       beside release 1.4's.
+     - the patched bench's ``rst_mem_n``-alone run sets the flag and reads
+       it set after the reset on release 1.4, and the same run fails at
+       that read on release 1.3's RTL. To be recorded.
+   * - M3
+     - With a write-one-to-clear, software reads ``STATUS`` with bit 4 set
+       and then writes the clear, at least two ring passes later. An error
+       that reaches the flag in between is cleared with it, and the next
+       read returns 0, so no software sequence can see that error.
+     - serious
+     - ``ERROR_RC`` (0x06) returns the flag in bit 4 and clears it in the
+       cycle the read is performed, and an error in that cycle wins.
+       ``STATUS`` stays a plain read. A reply lost to a ring reset loses
+       the flag, as at 0x05, and the documents say so.
+     - a bench train of errors and reads of 0x06 in which every error is
+       returned by a read or still set at the end. An assertion and a cover
+       point in the patched RTL for a clear and an error in one cycle, with
+       a unit bench that drives that cycle. A sign-off fault in which the
+       clear wins. To be recorded.
+   * - M4
+     - The decode taps about ten ``sdfxtp_1`` outputs (``access_valid``,
+       ``access_write``, ``access_address``), which reach the 0.75 ns slew
+       limit near 50 fF at ss. The nearest group can be 235 um away, 15 to
+       20 fF of wire and 0.2 to 0.3 ns more slew. Release 1.2 already saw
+       0.83 ns with gates beside these registers and added four buffers,
+       which a metal-only change cannot add.
+     - serious
+     - Each tap's load is measured on release 1.3 first. Literals come from
+       existing buffer or decode outputs where they exist, found by
+       structure and proved by the equivalence checks. The read-to-clear
+       needs no data bit. The ECO script stops on any new slew,
+       capacitance or fanout miss.
+     - sign-off ``electrical`` on both ECO configurations, and the slew of
+       each tapped net before and after the change in the run record. To
+       be recorded.
+   * - M5
+     - The counted-response enable has no RTL net, and the memory-reset
+       term comes from the reset synchronizer's scan-mode multiplexer, not
+       from a register, so the pulse needs about three spare gates or a
+       traced enable, not one.
+     - minor
+     - The plan's gate count is corrected to 16 to 24 in all, and the nets
+       are named. There is no timing effect at 16 ns.
+     - the ``rtl`` and ``equiv`` proofs of the ECO netlist, and the list of
+       used spares in the run record. To be recorded.
+
+The review also worked through these and found that they hold: the spare
+mix covers the change from two or three groups, the 16 ns pulse is wider
+than a ``clk_core`` period at either grade, errors back to back or one
+cycle apart are seen, a clear in either cycle of a two-cycle synchronized
+pulse leaves the flag set, ``rst_core_n`` alone and ``rst_cfg_n`` alone
+behave, and the keep list of the frozen layout, met5 and via4 and zero
+added cells are reachable.
+
+Note that with a two-cycle synchronized pulse a read performed in the cycle
+after the flag was set returns it and leaves it set, so one error can be
+returned by two reads (specification, section Clearable AXI error flag).
+A check that demands exactly one read per error would fail on that case.
