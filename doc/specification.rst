@@ -1040,16 +1040,15 @@ the same layer. A met3 or met4 run has about 1.6 um2 of side wall per um.
    * - receiving pin
      - gate area (um2)
      - longest run (um)
+     - longest run before the driver's diffusion joins (um)
    * - ``and2_2`` input
      - 0.126
      - about 230
+     - about 30
    * - ``mux2_2`` select
      - 0.318
      - about 580
-   * - any, where the long layer reaches the gate before the driver's
-       diffusion joins
-     -
-     - about 30
+     - about 80
 
 Longer nets are repeated at spare groups on the way (a ``buf_4`` or a pair
 of ``inv_2``), ended on large-gate pins, or given unused spare inputs of
