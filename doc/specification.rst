@@ -637,15 +637,17 @@ The flag is then cleared and no read returns it.
 Release 1.3 keeps a sticky copy of the error in ``clk_mem`` (``error_seen``)
 and sets the ``clk_core`` flag from its synchronized level, so a clear on
 the core side alone would be undone one cycle later. In release 1.4 that
-``clk_mem`` flop holds a pulse instead. It is high for exactly the
-``clk_mem`` cycle after a counted response with an error (``response_seen``
-and ``response_error`` registered, the master not draining and no memory
-reset seen) and low otherwise. The existing two-flop synchronizer
-(``u_error_sync``) carries it into ``clk_core``, where the flag's next state
-is ``error_synced | (axi_error & ~clear)``. The clear is decoded in
-``config_registers`` from the captured read (``access_valid``, not
-``access_write``, ``access_address`` 0x06) in the cycle in which the read
-is performed, and the read mux returns the flag in bit 4 for 0x06 and
+``clk_mem`` flop holds a pulse instead, and keeps its name so that the
+equivalence proofs match it on the routed netlist. It is high for exactly
+the ``clk_mem`` cycle after a counted response with an error
+(``response_seen`` and ``response_error`` registered, the master not
+draining and no memory reset seen) and low otherwise. The existing two-flop
+synchronizer (``u_error_sync``) carries it into ``clk_core``, where the
+flag's next state is ``error_synced | (axi_error & ~error_clear)``. The
+clear (``error_clear``) is decoded in ``config_registers`` from the
+captured read (``access_valid``, not ``access_write``, ``access_address``
+0x06) in the cycle in which the read is performed, and the read mux
+returns the flag in bit 4 for 0x06 and
 version 3 for 0x01. No register is added, so the scan chains, the clock
 tree's sinks and the crossings keep their structure.
 
@@ -733,7 +735,8 @@ clears the flag, although every other register is kept through this reset.
 The ``clk_mem`` copy is cleared by the memory domain's internal reset
 before the crossing half leaves reset, so the flag stays clear.
 
-In release 1.4 the flag is reset by ``rst_core_int_n`` alone. The
+In release 1.4 the flag is reset by ``rst_core_int_n`` alone (the write
+master's ``error_rst_n``). The
 synchronizer keeps the crossing half's reset and the pulse flop its own
 (the ``clk_mem`` reset, or the ``clk_mem`` flag of a core reset), so a reset
 of either side holds the pulse low and cannot set the flag. The DRAM
