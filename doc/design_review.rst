@@ -504,10 +504,11 @@ yet, and the release record of release 1.4 fills it in.
        ``STATUS`` stays a plain read. A reply lost to a ring reset loses
        the flag, as at 0x05, and the documents say so.
      - a bench train of errors and reads of 0x06 in which every error is
-       returned by a read or still set at the end. An assertion and a cover
-       point in the patched RTL for a clear and an error in one cycle, with
-       a unit bench that drives that cycle. A sign-off fault in which the
-       clear wins. To be recorded.
+       returned by a read or still set at the end. An assertion
+       (``clear_error_rule``) and a cover point (``clear_error_same_cycle``)
+       in the patched write master for a clear and an error in one cycle,
+       with a unit bench that drives that cycle. A sign-off fault in which
+       the clear wins. To be recorded.
    * - M4
      - The decode taps about ten ``sdfxtp_1`` outputs (``access_valid``,
        ``access_write``, ``access_address``), which reach the 0.75 ns slew
