@@ -29,17 +29,38 @@ $(ECO_SRC)/applied.txt: $(ECO_DIR)/src.hash
 
 # The ECO on the routed release 1.3 block: database, DEF, netlist, SPEF at
 # both corners and GDS under $(ECO_DIR), with the list of the spare cells
-# that it used and of the nets that it rerouted
-.PHONY: eco-layout
+# that it used and of the nets that it rerouted. Each step reruns when its
+# inputs' content changes.
+.PHONY: eco-plan eco-netlist eco-route eco-layout
+eco-route: $(ECO_DIR)/routed_changed.def
+eco-plan: $(ECO_DIR)/plan.txt
+eco-netlist: $(ECO_DIR)/patched.odb
 eco-layout: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/layout.hash: $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$(FLOW_DIR)/final.odb eco/error_clear.tcl flow/setup.tcl flow/config.mk flow/eco_changes.py $(SDC_FILES) tools/tools.mk,$(SPEED_GRADE))
+ECO_CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+$(ECO_DIR)/plan.hash: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/spare_plan.txt eco/plan.py,)
+$(ECO_DIR)/plan.txt: $(ECO_DIR)/plan.hash
+	python3 eco/plan.py --netlist $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --liberty $(ECO_CELL_LIB) \
+	    --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --tech-lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	    --spares $(FLOW_DIR)/spare_plan.txt --out $(ECO_DIR) > $(ECO_DIR)/plan.log 2>&1 || { tail -5 $(ECO_DIR)/plan.log; exit 1; }
+
+$(ECO_DIR)/patched.hash: $(ECO_DIR)/plan.txt FORCE
+	$(call stamp,$(FLOW_DIR)/final.odb $(ECO_DIR)/plan.txt eco/error_clear.tcl eco/apply_plan.tcl flow/setup.tcl flow/spares.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
+$(ECO_DIR)/patched.odb: $(ECO_DIR)/patched.hash
+	$(call layout_session,eco/error_clear.tcl,$(ECO_DIR)/patched.log,STAGE_INPUT=final ECO_DIR=$(ECO_DIR))
+
+$(ECO_DIR)/route.hash: $(ECO_DIR)/patched.odb FORCE
+	$(call stamp,$(FLOW_DIR)/final.def $(ECO_DIR)/plan.txt $(ECO_DIR)/changed_nets.txt eco/route_changed.tcl eco/apply_plan.tcl $(CELL_LEF) $(SRAM_LEF),$(SIGNAL_LAYERS))
+$(ECO_DIR)/routed_changed.def: $(ECO_DIR)/route.hash
+	$(call layout_session,eco/route_changed.tcl,$(ECO_DIR)/route.log,ECO_DIR=$(ECO_DIR))
+
+$(ECO_DIR)/spliced.def: $(ECO_DIR)/routed_changed.def eco/splice_def.py
+	python3 eco/splice_def.py $(ECO_DIR)/patched.def $< $(ECO_DIR)/changed_nets.txt $@
 
 $(ECO_DIR)/final.odb: export CORNERS = $(TREE_CORNERS)
-$(ECO_DIR)/final.odb: export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-$(ECO_DIR)/final.odb: $(ECO_DIR)/layout.hash
-	$(call layout_session,eco/error_clear.tcl,$(ECO_DIR)/layout.log,STAGE_INPUT=final ECO_DIR=$(ECO_DIR))
+$(ECO_DIR)/final.odb: $(ECO_DIR)/spliced.def eco/finish.tcl
+	$(call layout_session,eco/finish.tcl,$(ECO_DIR)/finish.log,ECO_DIR=$(ECO_DIR))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --top $(TOP) --def $(ECO_DIR)/final.def $(GDS_SOURCES) \
