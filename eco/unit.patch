@@ -174,7 +174,26 @@
  
    int unsigned burst_address [BURSTS];
    int          burst_beats [BURSTS];
-@@ -368,6 +372,52 @@
+@@ -227,6 +231,8 @@
+   int          responses_sent = 0;
+   bit          hold_wready = 1'b0;
+   bit          hold_awready = 1'b0;
++  bit          hold_bvalid = 1'b0;
++  bit          send_bvalid = 1'b0;
+ 
+   // Previous cycle, for the stability rules
+   logic         last_awvalid = 1'b0;
+@@ -331,7 +337,8 @@
+         responses_sent++;
+       end
+ 
+-      if ((!bvalid || bready) && responses.size() > 0 && response_due[0] <= $time && ($urandom % 4) != 0) begin
++      if ((!bvalid || bready) && responses.size() > 0 && response_due[0] <= $time && !hold_bvalid
++          && (send_bvalid || ($urandom % 4) != 0)) begin
+         bvalid <= 1'b1;
+         bresp <= burst_response[responses[0]];
+       end else if (bready) begin
+@@ -368,6 +375,52 @@
      end
    end
  
@@ -227,7 +246,7 @@
    // Helpers
    task automatic wait_core(input int cycles);
      repeat (cycles) @(posedge clk_core);
-@@ -403,6 +453,7 @@
+@@ -403,6 +456,7 @@
      int start;
      int tries;
      int after_reset;
@@ -235,7 +254,7 @@
  
      aw_percent = address_only ? 20 : 90;
      w_percent = address_only ? 60 : 15;
-@@ -424,6 +475,15 @@
+@@ -424,6 +478,15 @@
      rst_core_n = 1'b0;
      mark_touched();
      first_new = next_burst + 1;
@@ -251,7 +270,7 @@
      if (tries >= 100000) begin
        $display("ERROR no traffic for the clk_core reset (address only %b)", address_only);
        errors++;
-@@ -450,11 +510,95 @@
+@@ -450,11 +513,95 @@
        errors++;
      end
      wait_done("clk_core reset", limit - after_reset);
@@ -348,13 +367,12 @@
    endtask
  
    initial begin
-@@ -488,8 +632,37 @@
+@@ -488,8 +635,74 @@
      // The same with only an address waiting, so the drain must outlast the flag
      core_reset_alone(1'b1, 360);
  
 +    // Clears around single errors, from a clear flag and from a set one, then
-+    // clears held across an error as back-to-back reads give them. The last
-+    // error stays set for the clk_mem reset.
++    // clears held across an error as back-to-back reads give them
 +    count_start = completed_count;
 +    burst_start = limit;
 +    pulse_check = 1'b1;
@@ -381,13 +399,51 @@
 +    $display("axi_write_master_tb: %0d errors among %0d bursts against clears, %0d of them in the clear's own cycle",
 +             error_bursts, limit - burst_start, same_cycle_clears);
 +
++    // A clk_core reset with one SLVERR response held back and then given in
++    // each clk_mem cycle from the reset on, so that in one of them the pulse
++    // rises as the burst FIFO's clk_mem half enters its reset. No error may
++    // be left to set the flag once the reset is over.
++    for (int edge_count = 0; edge_count < 8; edge_count++) begin
++      hold_bvalid = 1'b1;
++      burst_response[limit] = 2'b10;
++      limit++;
++      while (!(responses.size() > 0 && response_due[0] <= $time)) begin
++        @(posedge clk_mem);
++      end
++      @(negedge clk_core);
++      rst_core_n = 1'b0;
++      mark_touched();
++      repeat (edge_count) @(posedge clk_mem);
++      @(negedge clk_mem);
++      hold_bvalid = 1'b0;
++      send_bvalid = 1'b1;
++      while (responses.size() > 0) begin
++        @(posedge clk_mem);
++      end
++      send_bvalid = 1'b0;
++      wait_core(16 - edge_count);
++      @(negedge clk_core);
++      rst_core_n = 1'b1;
++      wait (core_rst_n);
++      wait_core(40);
++      if (axi_error) begin
++        $display("ERROR axi_error set after a clk_core reset with SLVERR given %0d clk_mem edges into it", edge_count);
++        errors++;
++      end
++    end
++
++    // The flag set for the clk_mem reset
++    count_start = completed_count;
++    burst_start = limit;
++    error_with_clear(0, 0);
++
      // clk_mem reset alone, for its minimum of 8 periods, at beat 5 with WREADY low
 -    limit = 480;
 +    limit += 120;
      start = 0;
      do begin
        @(negedge clk_mem);
-@@ -514,6 +687,10 @@
+@@ -514,6 +727,10 @@
      mark_touched();
      after_reset = next_burst;
      wait_done("clk_mem reset", limit - after_reset);
@@ -398,7 +454,7 @@
  
      // Every burst that no reset touched is answered and in memory
      touched = 0;
-@@ -535,6 +712,23 @@
+@@ -535,6 +752,23 @@
        end
      end
  
