@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Holds a placed or routed layout and the flow's settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py [--routed] LAYOUT.def FLOORPLAN.def
+Usage: check_floorplan.py [--routed] [--used-spares LIST] LAYOUT.def FLOORPLAN.def
 With --routed the layout must hold routed wires, whose layers are checked too.
+With --used-spares the spare cells in LIST are held to their listed nets
+instead of their ties (a change's list of used spare cells).
 Reads flow/config.mk, constraints/common.sdc and the cell and memory LEFs,
 and beside the layout the spare lists that the flow writes (STAGE_dont_touch.txt,
-spare_plan.txt, and spare_flops.txt once the clock tree is built).
+spare_plan.txt, and spare_flops.txt once the clock tree is built). The plan and
+the flop list are read beside the floorplan where the layout has none.
 """
 import os
 import re
@@ -567,6 +570,13 @@ def main():
     arguments = sys.argv[1:]
     routed = "--routed" in arguments
     arguments = [argument for argument in arguments if argument != "--routed"]
+    used_spares = None
+    if "--used-spares" in arguments:
+        index = arguments.index("--used-spares")
+        used_spares = arguments[index + 1] if index + 1 < len(arguments) else None
+        arguments = arguments[:index] + arguments[index + 2:]
+        if used_spares is None:
+            sys.exit(__doc__)
     if len(arguments) != 2:
         sys.exit(__doc__)
     try:
@@ -591,7 +601,7 @@ def main():
     check_layers(config)
     check_routing(placed, config, vias, routed)
     check_scan(placed, cells, config)
-    check_spares.check(placed, arguments[0], arguments[1], cells, config, routed, fail)
+    check_spares.check(placed, arguments[0], arguments[1], cells, config, routed, fail, used_spares)
     if failures:
         print(f"check_floorplan: {len(failures)} failures ({label})")
         sys.exit(1)

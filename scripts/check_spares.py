@@ -93,7 +93,7 @@ class Connections:
         return tap, None
 
 
-def check_groups(layout, cells, config, connections, dont_touch, fail):
+def check_groups(layout, cells, config, connections, dont_touch, used, fail):
     gates = Counter(config["SPARE_GATES"].split())
     kit = gates + Counter({TIE: 1})
     groups = defaultdict(dict)
@@ -121,10 +121,11 @@ def check_groups(layout, cells, config, connections, dont_touch, fail):
             if index >= kit.get(cell, 0):
                 fail(f"spare cell {name} is numbered past the {kit.get(cell, 0)} of its kind")
 
-    # Tie nets reach the group's own pins only, and every gate input is on one
+    # Tie nets reach the group's own pins only, and every unused gate input is on one
+    group_ties = {}
     for group, members in sorted(groups.items()):
         ties = [name for name, (cell, _) in members.items() if cell == TIE]
-        tie_nets = {}
+        tie_nets = group_ties.setdefault(group, {})
         for tie in ties:
             for pin in ("LO", "HI"):
                 net = connections.net_of.get((tie, pin))
@@ -135,7 +136,7 @@ def check_groups(layout, cells, config, connections, dont_touch, fail):
                 if strangers:
                     fail(f"tie net {net} of {group} also reaches {', '.join(strangers[:3])}")
         for name, (cell, _) in sorted(members.items()):
-            if cell == TIE:
+            if cell == TIE or name in used:
                 continue
             master = connections.master(name)
             for pin in sorted(master["inputs"]):
@@ -153,7 +154,91 @@ def check_groups(layout, cells, config, connections, dont_touch, fail):
         for tie in ties:
             if dont_touch is not None and tie not in dont_touch:
                 fail(f"tie cell {tie} is not dont_touch")
-    return groups
+    return groups, group_ties
+
+
+def read_used(path, fail):
+    """Spare cells that a change used, from its list: master, group,
+    function and the net of each pin"""
+    if not os.path.isfile(path):
+        fail(f"no list of used spares {path}")
+        return None
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        pins = dict(word.split("=", 1) for word in words[4:] if word.count("=") == 1 and not word.startswith("="))
+        if len(words) < 5 or len(pins) != len(words) - 4 or any(not net for net in pins.values()):
+            fail(f"{path} line {number} is not INSTANCE MASTER GROUP FUNCTION PIN=NET...: {line.strip()}")
+            return None
+        if words[0] in used:
+            fail(f"{path} lists {words[0]} twice")
+            return None
+        master = words[1] if words[1].startswith(KIT_PREFIX) else KIT_PREFIX + words[1]
+        used[words[0]] = (master, words[2], words[3], pins)
+    if not used:
+        fail(f"{path} lists no spare cell")
+        return None
+    return used
+
+
+def check_used(layout, connections, groups, group_ties, used, dont_touch, fail):
+    """Each used spare is the listed member of its group, with exactly the
+    listed pins and nets, its unused inputs on its own group's tie net"""
+    plain = {net.replace("\\", ""): net for net in layout["nets"]}
+    other_ties = {net: group for group, nets in group_ties.items() for net in nets}
+    rows = []
+    for name, (master, group, function, pins) in sorted(used.items()):
+        rows.append((name, master.replace(KIT_PREFIX, ""), group, function))
+        if name not in layout["components"]:
+            fail(f"used spare {name} is not in the layout")
+            continue
+        match = GROUP_CELL.match(name)
+        if not match:
+            fail(f"used spare {name} is not a member of a spare group")
+            continue
+        if match.group(1) != group:
+            fail(f"used spare {name} belongs to group {match.group(1)}, listed in {group}")
+        if group not in groups:
+            fail(f"used spare {name} is listed in group {group}, which is not in the layout")
+        found = layout["components"][name][0]
+        if found != master:
+            fail(f"used spare {name} is {found}, listed as {master}")
+        if match.group(2) == TIE:
+            fail(f"used spare {name} is a tie cell of its group")
+
+        # Pins and nets as listed, against the DEF and the cell's LEF pins
+        cell = connections.master(name)
+        signal = cell["inputs"] | cell["outputs"]
+        for pin in sorted(set(pins) - signal):
+            fail(f"used spare {name} has no pin {pin} in its LEF")
+        for pin in sorted(signal - set(pins)):
+            fail(f"pin {pin} of used spare {name} is not listed")
+        for pin in sorted(set(pins) & signal):
+            net = connections.net_of.get((name, pin))
+            listed = plain.get(pins[pin].replace("\\", ""), pins[pin])
+            if net != listed:
+                fail(f"pin {pin} of used spare {name} is on {f'net {net}' if net else 'no net'} "
+                     f"in the layout, listed on {pins[pin]}")
+            if net is None:
+                continue
+            if pin in cell["inputs"] and net in other_ties and other_ties[net] != group:
+                fail(f"input {pin} of used spare {name} is on tie net {net} of {other_ties[net]}, not of {group}")
+            if pin in cell["outputs"]:
+                if net in other_ties or net in group_ties.get(group, {}):
+                    fail(f"output {pin} of used spare {name} drives tie net {net}")
+                elif len(layout["nets"].get(net, [])) < 2:
+                    fail(f"output {pin} of used spare {name} drives nothing on net {net}")
+        if dont_touch is not None and name in dont_touch:
+            fail(f"used spare {name} is still dont_touch")
+
+    # Used spares by name, master, group and function
+    header = ("used spare", "master", "group", "function")
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    print(f"used spares: {len(rows)} cells in {len(set(row[2] for row in rows))} groups")
+    for row in [header] + rows:
+        print("  " + "  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
 
 
 def check_plan(groups, path, spacing, fail):
@@ -326,7 +411,7 @@ def check_distances(layout, cells, groups, floorplan, spacing, group_width, fail
             fail(f"{over} {kind} are more than {bar:.1f} um from a spare group, the farthest {summary}")
 
 
-def check(layout, layout_path, floorplan_path, cells, config, routed, fail):
+def check(layout, layout_path, floorplan_path, cells, config, routed, fail, used_path=None):
     folder = os.path.dirname(os.path.abspath(layout_path))
     stem = os.path.splitext(os.path.basename(layout_path))[0]
     connections = Connections(layout, cells)
@@ -347,8 +432,26 @@ def check(layout, layout_path, floorplan_path, cells, config, routed, fail):
         if layout["status"].get(name) != "FIXED":
             fail(f"spare cell {name} is {layout['status'].get(name, 'unplaced')}, not FIXED")
 
-    groups = check_groups(layout, cells, config, connections, dont_touch, fail)
-    check_flops(layout, cells, config, connections, dont_touch, routed, os.path.join(folder, "spare_flops.txt"), fail)
+    # Spares that a change used, from its list, and the rest as placed
+    used = {}
+    if used_path:
+        used = read_used(used_path, fail)
+        if used is None:
+            return
+    groups, group_ties = check_groups(layout, cells, config, connections, dont_touch, used, fail)
+    if used:
+        check_used(layout, connections, groups, group_ties, used, dont_touch, fail)
+
+    # A metal-only change keeps the plan and the spare flops, so their lists
+    # may stay beside the frozen floorplan
+    frozen_folder = os.path.dirname(os.path.abspath(floorplan_path))
+    lists = {}
+    for name in ("spare_plan.txt", "spare_flops.txt"):
+        lists[name] = os.path.join(folder, name)
+        if not os.path.isfile(lists[name]) and os.path.isfile(os.path.join(frozen_folder, name)):
+            lists[name] = os.path.join(frozen_folder, name)
+            print(f"{name}: none beside the layout, read from {lists[name]}")
+    check_flops(layout, cells, config, connections, dont_touch, routed, lists["spare_flops.txt"], fail)
 
     # Distances, with the bars derived from the floorplan
     lef = os.environ.get("SRAM_LEF") or os.path.join(os.path.dirname(os.path.abspath(floorplan_path)), "lib", MACRO + ".lef")
@@ -364,6 +467,6 @@ def check(layout, layout_path, floorplan_path, cells, config, routed, fail):
     area = floorplan.legal_area()
     spacing = spare_geometry.pitch(area, int(config["SPARE_GROUPS"]))
     print(f"legal standard-cell area {area / 1e6:.3f} mm2")
-    check_plan(groups, os.path.join(folder, "spare_plan.txt"), spacing, fail)
+    check_plan(groups, lists["spare_plan.txt"], spacing, fail)
     check_distances(layout, cells, {name: list(members) for name, members in groups.items()},
                     floorplan, spacing, float(config["SPARE_GROUP_WIDTH"]), fail)
