@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
-"""Trunk report of a changed block against that of the frozen layout: both
-extracted here by the same rules, both within the targets, and the same
-clock trees with equal reports."""
+"""Clock arrival at every sink of a changed block against the frozen layout,
+both extracted here by the same rules, with each trunk report's targets"""
 
 import argparse
 import os
@@ -12,8 +11,15 @@ from concurrent.futures import ThreadPoolExecutor
 import speed_grade
 
 CORNERS = ("slow", "fast")
+LABELS = {"slow": "ss", "fast": "ff"}
 VERDICT = "trunk report, "
 
+# A metal-only change may move clock wires by a track or two where its nets
+# pass, so each sink may differ by this much. clk_core insertion keeps 50 ps
+# of the specification's 3.5 ns for the difference between this extraction
+# and sign-off's.
+SINK_TOLERANCE = 0.015
+CORE_INSERTION = 3.45
 
 def report(name, def_file, args):
     """Runs the trunk report on one layout with its own extraction. Returns
@@ -51,23 +57,56 @@ def read_tree(path):
 
 
 def compare_trees(corner, args, faults):
-    """The same pins under the same parents, and the largest arrival difference"""
+    """The same sinks under the same parents in both layouts, and the largest
+    arrival difference at a sink of each clock, late or early"""
     frozen = read_tree(os.path.join(args.out, "frozen", f"clock_{corner}.txt"))
     changed = read_tree(os.path.join(args.out, "changed", f"clock_{corner}.txt"))
+    label = LABELS[corner]
+    for name, tree in (("frozen", frozen), ("changed", changed)):
+        if not any(kind == "sink" for (kind, _, _), _ in tree.values()):
+            faults.append(f"{label}: no clock sinks in the {name} layout's dump")
     only_frozen = sorted(set(frozen) - set(changed))
     only_changed = sorted(set(changed) - set(frozen))
     moved = sorted(pin for pin in set(frozen) & set(changed) if frozen[pin][0] != changed[pin][0])
-    for label, pins in (("only in the frozen layout", only_frozen), ("only in the changed block", only_changed),
-                        ("under another parent", moved)):
+    for text, pins in (("only in the frozen layout", only_frozen), ("only in the changed block", only_changed),
+                       ("under another parent or clock", moved)):
         if pins:
-            faults.append(f"{corner}: {len(pins)} clock pins {label}, such as {pins[0]}")
-    worst = (0.0, "")
-    for pin in set(frozen) & set(changed):
-        for index in (0, 1):
-            difference = abs(changed[pin][1][index] - frozen[pin][1][index])
+            faults.append(f"{label}: {len(pins)} clock pins {text}, such as {pins[0]}")
+
+    rows = []
+    table = []
+    clocks = sorted({node[0][1] for node in frozen.values() if node[0][0] == "sink"}
+                    | {node[0][1] for node in changed.values() if node[0][0] == "sink"})
+    for clock in clocks:
+        frozen_sinks = {pin for pin, node in frozen.items() if node[0][:2] == ("sink", clock)}
+        changed_sinks = {pin for pin, node in changed.items() if node[0][:2] == ("sink", clock)}
+        both = frozen_sinks & changed_sinks
+        worst = (-1.0, "-")
+        for pin in sorted(both):
+            (late_before, early_before), (late_after, early_after) = frozen[pin][1], changed[pin][1]
+            difference = max(abs(late_after - late_before), abs(early_after - early_before))
+            table.append((pin, clock, late_before, late_after, early_before, early_after, difference))
             if difference > worst[0]:
                 worst = (difference, pin)
-    return len(frozen), worst
+        worst = (max(worst[0], 0.0), worst[1])
+        passed = worst[0] <= SINK_TOLERANCE and len(both) == len(frozen_sinks) == len(changed_sinks)
+        rows.append((label, clock, len(frozen_sinks), len(changed_sinks), len(both), worst[0], worst[1], passed))
+        if worst[0] > SINK_TOLERANCE:
+            over = sum(1 for row in table if row[1] == clock and row[6] > SINK_TOLERANCE)
+            faults.append(f"{label}: {over} sinks of {clock} differ by more than {SINK_TOLERANCE * 1000:.0f} ps, "
+                          f"the worst {worst[1]} by {worst[0] * 1000:.1f} ps")
+        if not len(both) == len(frozen_sinks) == len(changed_sinks):
+            faults.append(f"{label}: {clock} has {len(frozen_sinks)} sinks in the frozen layout and "
+                          f"{len(changed_sinks)} in the changed block, {len(both)} in both")
+
+    # Every sink's arrivals, worst first, for the record
+    with open(os.path.join(args.out, f"sinks_{corner}.txt"), "w") as handle:
+        handle.write("# sink clock late_frozen late_changed early_frozen early_changed difference (ns)\n")
+        for pin, clock, *values in sorted(table, key=lambda row: -row[6]):
+            handle.write(f"{pin} {clock} " + " ".join(f"{value:.4f}" for value in values) + "\n")
+
+    core = [node[1][0] for node in changed.values() if node[0][:2] == ("sink", "clk_core")]
+    return rows, max(core) if core else None
 
 
 def main():
@@ -107,33 +146,46 @@ def main():
         if not lines[-1].endswith(": PASS"):
             faults.append(f"the {name} layout misses its targets: {lines[-1]}")
 
-    frozen_lines, changed_lines = results["frozen"][0], results["changed"][0]
-    differing = [(number, before, after) for number, (before, after)
-                 in enumerate(zip(frozen_lines, changed_lines), 1) if before != after]
-    if len(frozen_lines) != len(changed_lines):
-        faults.append(f"the reports have {len(frozen_lines)} and {len(changed_lines)} lines")
-    if differing:
-        faults.append(f"{len(differing)} lines of the reports differ")
-        for number, before, after in differing[:10]:
-            print(f"line {number} frozen:  {before}")
-            print(f"line {number} changed: {after}")
-
     try:
+        rows = []
         for corner in args.corners:
-            pins, (difference, pin) = compare_trees(corner, args, faults)
-            print(f"{corner}: {pins} clock pins, largest arrival difference {difference * 1000:.2f} ps"
-                  f"{f' at {pin}' if pin else ''}")
+            corner_rows, insertion = compare_trees(corner, args, faults)
+            rows += corner_rows
+            if corner == "slow":
+                if insertion is None:
+                    faults.append("ss: no clk_core sinks in the changed block")
+                elif insertion > CORE_INSERTION:
+                    faults.append(f"ss: clk_core insertion {insertion:.3f} ns in the changed block, "
+                                  f"over {CORE_INSERTION} ns")
+                else:
+                    print(f"ss: clk_core insertion {insertion:.3f} ns in the changed block, bar {CORE_INSERTION} ns")
     except (OSError, ValueError) as error:
         sys.exit(f"TRUNK COMPARE FAIL: {error}")
+    if "slow" not in args.corners:
+        print(f"note: ss is not compared, so the {CORE_INSERTION} ns bar on clk_core insertion is not checked")
+
+    header = ("corner", "clock", "sinks frozen", "sinks changed", "compared", "worst (ps)", "worst sink", "")
+    table = [header] + [(corner, clock, str(frozen), str(changed), str(both), f"{worst * 1000:.2f}", pin,
+                         "" if passed else "MISS")
+                        for corner, clock, frozen, changed, both, worst, pin, passed in rows]
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    print()
+    for index, row in enumerate(table):
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+        if index == 0:
+            print("  ".join("-" * width for width in widths).rstrip())
+    print()
 
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
         print(f"TRUNK COMPARE FAIL: {len(faults)} faults ({label})")
         return 1
-    print(f"TRUNK COMPARE PASS: {len(frozen_lines)} lines equal, the same clock trees, both within the targets ({label})")
+    compared = sum(row[4] for row in rows)
+    print(f"TRUNK COMPARE PASS: {compared} sink arrivals within {SINK_TOLERANCE * 1000:.0f} ps of the frozen "
+          f"layout's at {' and '.join(LABELS[corner] for corner in args.corners)}, the same clock trees, "
+          f"both within the targets ({label})")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
