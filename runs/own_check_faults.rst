@@ -152,3 +152,214 @@ of the layout and in the faults run, not yet within a whole ``make signoff``.
 The scan check read no stitching report (``scan_chains.txt`` is not among the
 flow's outputs of that layout), so the chain lengths came from its own trace
 of the netlist.
+
+Checks of the metal-only ECO of release 1.4
+-------------------------------------------
+
+Three checks judge the changed block of release 1.4 against the routed
+release 1.3 layout that ``make gds`` builds from main. Each was run on that
+layout alone, on damaged or scripted copies of its DEF and GDS in the build
+folder, and on the outputs of the ECO script of 8c83f1b, copied as soon as
+they were written (``final.def`` with SHA-256 ``c6c3fb23...`` and the lists).
+Its ``final.gds`` (``d13d309e...``) has the same bytes as a stream of that
+DEF made here by the flow's stream script.
+
+GDS layer XOR
+~~~~~~~~~~~~~
+
+``scripts/gds_xor.py`` reads both GDS files, requires ``dscd`` as the only
+top cell in each, and XORs every layer and datatype found in either. The XOR
+runs in KLayout's deep mode, which keeps the hierarchy, so each standard cell
+is compared once and the result is the flat difference. Layer names come from
+the kit's KLayout layer properties of sky130A, and the rule follows the name,
+so a pin or label datatype goes with its metal (``met2.pin`` with met2). Text
+labels are not shapes, and they are compared cell by cell by string and
+place. The rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - may change
+   * - met1, via, met2, via2, met3, via3, met4
+     - yes
+   * - mcon
+     - only inside the placed outline of a cell in ``reconnected_cells.txt``
+       (place from the changed block's DEF, size from the cell LEF)
+   * - via4, met5
+     - no
+   * - every other layer (li1, poly, diffusion, wells, implants, markers) and
+       any layer that the kit's table does not name
+     - no
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - release 1.3 against itself
+     - ``GDS XOR PASS: 0 layers changed``, 51 layers, 168 s, 0.74 GB
+   * - a 2 um poly square at the die's centre (``tests/faults/gds_poly_shape.py``)
+     - ``FAIL poly.drawing 66/20 changed (2 shapes, 0.706 um2, 0 labels)``
+   * - met2, via and one mcon inside ``spare_5_0_and2_2_0``, listed
+     - ``GDS XOR PASS: 3 layers changed (mcon.drawing, via.drawing,
+       met2.drawing)``
+   * - the same without the list
+     - ``FAIL mcon.drawing 67/44 changed outside the reconnected cells``
+   * - plus one mcon outside that cell and one via4 cut
+     - both named, exit 1
+   * - top cell renamed, file missing
+     - ``has top cells other, not dscd alone``, ``no GDS``
+   * - the ECO of 8c83f1b
+     - ``GDS XOR FAIL: mcon.drawing 67/44 changed outside the reconnected
+       cells (8 shapes, 0 labels)``, 283 s, 1.13 GB
+
+The ECO changes only routing layers and mcon. The table below has the
+layers that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes changed
+     - area (um2)
+   * - mcon
+     - 27
+     - 0.780
+   * - met1 and via
+     - 57 and 63
+     - 17.651 and 1.417
+   * - met2 and via2
+     - 70 and 58
+     - 26.901 and 2.320
+   * - met3 and via3
+     - 56 and 56
+     - 410.139 and 2.240
+   * - met4
+     - 27
+     - 291.200
+
+Nothing changed below mcon, on via4 or on met5. Eight of the 27 mcon
+changes lie outside the reconnected cells, in ``rebuffer20688``,
+``rebuffer8719``, ``rebuffer12026``, ``_069681_`` and the unused spare
+``spare_7_2_xor2_2_0``. Each of these cells keeps its nets but sits on a net
+that the ECO rerouted (a tapped net or a group's tie net), and the router
+placed its pin's contact again at another access point. Either the ECO keeps
+the contacts of pins whose net it does not change, or its list of reconnected
+cells names these cells as well. The check keeps the rule as the
+specification states it, so the ECO fails it today.
+
+Deep mode used one core in every run. The time is spread over the 51
+layers at 2 to 9 s each when nothing differs, and the ECO's run took longer
+on the layers of the top cell that it changed (met1 41 s, met2 19 s).
+
+Trunk comparison
+~~~~~~~~~~~~~~~~
+
+``scripts/trunk_compare.py`` no longer requires the two trunk reports to be
+equal line for line. It still runs the trunk report on both layouts, each
+extracted by the kit's rules in its own session at ss and ff, and fails when
+either misses the specification's insertion, skew or gate limits. It then
+reads the report's dump of every clock pin and requires, for every register,
+clock-gate and macro clock pin of every clock, the same sink under the same
+parent in both layouts, and late and early arrival within 15 ps of the frozen
+layout's. clk_core insertion in the changed block must be 3.45 ns or less at
+ss. It prints the sink counts, the worst sink of each clock and corner, and
+writes every sink's arrivals, worst first, to ``sinks_slow.txt`` and
+``sinks_fast.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - release 1.3 against itself
+     - ``TRUNK COMPARE PASS: 26454 sink arrivals within 15 ps``, 13,227 sinks
+       at each corner (clk_core 11,460, clk_rx 1,233, clk_mem 272, clk_cfg
+       262), clk_core insertion 3.432 ns, 135 s, 1.3 GB
+   * - a 100 um met2 stub on the leaf net of one register
+       (``tests/faults/clock_leaf_detour.py``)
+     - ``FAIL ss: 1 sinks of clk_core differ by more than 15 ps, the worst
+       g_decoder\[1\].u_slice_decoder.u_line_store_y.read_data\[1\]$_DFFE_PP_/CLK
+       by 47.9 ps`` and 17.7 ps at ff, both trunk reports within their
+       targets, 132 s
+   * - the same with a 1 mm stub
+     - 339.4 ps at ss, and clk_core insertion 3.570 ns over 3.45 ns
+   * - the ECO of 8c83f1b
+     - ``TRUNK COMPARE PASS``, worst sink
+       ``u_config_registers.drop_count\[11\]$_DFF_PP0_/CLK`` 13.6 ps later at
+       ss (3.7 ps at ff), 190 sinks over 5 ps and 36 over 10 ps, clk_mem
+       0.3 ps, clk_rx and clk_cfg unchanged, clk_core insertion 3.432 ns,
+       111 s
+
+The ECO's worst sink keeps only 1.4 ps of the 15 ps. Along its path the
+difference is 3.8 ps at the clock pin of the drop counters' gate
+(``u_config_registers.u_drop_gate``), 10.5 ps at its output and 13.6 ps at
+the registers. The wires of these clock nets are the same in both DEFs, so
+the added delay must come from coupling to the ECO's new wires beside the
+gate's output net.
+
+The fault picks the leaf net with the fewest registers that has a straight
+met2 to met4 wire, so the change reaches one sink and the trunk reports stay
+within their targets. The 1 mm stub was dropped because it also broke the
+insertion limit.
+
+Spare check with used spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check_floorplan.py --routed --used-spares LIST`` holds each cell of the
+ECO's ``used_spares.txt`` to its line. It must be a member of the named group
+and of the named master, and every signal pin of its LEF must be listed and
+on exactly that net in the DEF. No input may be on another group's tie net,
+the output must drive a load, and the cell must have left the ``dont_touch``
+list. Every spare that is not listed is held as before (tied, open,
+``dont_touch``). The plan and the spare flop list are read beside the
+floorplan when the changed layout has none, because the ECO changes neither.
+Without a list the check prints exactly what it printed before on release
+1.3 (12 s).
+
+The list and DEF were first made by a scripted change of release 1.3's DEF
+(``spare_5_0_and2_2_0`` and ``spare_5_0_inv_2_0`` on new nets, the and2's
+second input on the group's HI tie, and one buffer input moved onto the
+inverter):
+
+.. list-table::
+   :header-rows: 1
+
+   * - damage
+     - what the check printed
+   * - none
+     - pass, the two cells listed with master, group and function (20 s)
+   * - output of the unlisted ``spare_0_1_inv_2_0`` on a net
+       (``tests/faults/spare_output_used.py``)
+     - ``FAIL output Y of spare cell spare_0_1_inv_2_0 is on net
+       spare_0_1_inv_2_0_used, not open``
+   * - input A of the listed and2 moved onto ``spare_5_0_tie_lo``
+       (``tests/faults/used_spare_pin_moved.py``)
+     - ``FAIL pin A of used spare spare_5_0_and2_2_0 is on net
+       spare_5_0_tie_lo in the layout, listed on _002103_``
+   * - list names a cell that is not placed
+     - ``FAIL used spare spare_5_0_inv_2_7 is not in the layout``, and the
+       real inverter fails as an unlisted spare
+   * - wrong group, wrong master, a pin left out, a line without ``=``, no
+       list file
+     - each named, for example ``FAIL pin X of used spare
+       spare_5_0_and2_2_0 is not listed``
+   * - used cells still on the ``dont_touch`` list
+     - ``FAIL used spare spare_5_0_and2_2_0 is still dont_touch``
+
+On the ECO of 8c83f1b the check passes with nine used spares: seven gates and
+one ``buf_4`` in ``spare_6_3`` (``address_six``, ``clear_read``, ``clear``,
+``flag_next``, ``read_four_n``, ``read_four``, ``read_zero``,
+``read_zero_drive``) and the ``nor2_2`` of the error pulse in ``spare_7_2``
+(16 s).
+
+Not run
+~~~~~~~
+
+The three checks ran by hand and have no ``[[fault]]`` in the sign-off
+configurations yet, so none has run inside ``signoff run`` or ``make
+signoff``. The ECO had written no ``rerouted_nets.txt``, which no check reads.
+Only the 78.75 MHz grade was run. The check that a used spare's unused inputs
+are on a tie net of another group was seen only through a list that names the
+wrong group, not through a DEF whose input is on another group's tie.
