@@ -14,12 +14,13 @@ CORNERS = ("slow", "fast")
 LABELS = {"slow": "ss", "fast": "ff"}
 VERDICT = "trunk report, "
 
-# A metal-only change may move clock wires by a track or two where its nets
-# pass, so each sink may differ by this much. clk_core insertion keeps 50 ps
-# of the specification's 3.5 ns for the difference between this extraction
-# and sign-off's.
+# A metal-only change routes new wires beside clock nets and may move some
+# of theirs by a track, so each sink may differ by this much. clk_core
+# insertion keeps 50 ps of the specification's 3.5 ns for the difference
+# between this extraction and sign-off's.
 SINK_TOLERANCE = 0.015
 CORE_INSERTION = 3.45
+
 
 def report(name, def_file, args):
     """Runs the trunk report on one layout with its own extraction. Returns
