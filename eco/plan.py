@@ -389,19 +389,22 @@ def main():
     # The change, gate by gate: function, master, inputs by pin, and the
     # loads that move to its output
     gates_plan = [
-        ("address_six", "and2_2", {"A": "low_six", "B": "upper_zero"}, []),
-        ("clear_read", "nand2_2", {"A": "valid", "B": "address_six"}, []),
-        ("clear", "nor2_2", {"A": "write", "B": "clear_read"}, []),
-        ("flag_next", "mux2_2", {"A0": "flag_next_old", "A1": "synced", "S": "clear"}, [(flag_cell, "D")]),
-        ("read_four_n", "a21oi_2", {"A1": "address_six", "A2": "flag", "B1": "response_four"}, []),
-        ("read_four", "inv_2", {"A": "read_four_n"}, "response_four"),
-        ("read_zero", "nand2_2", {"A": "response_zero_n", "B": "not_one"}, []),
-        ("read_zero_drive", "buf_4", {"A": "read_zero"}, "response_zero"),
-        ("error_pulse", "nor2_2", {"A": "enable_error_not_a", "B": "enable_error_not_b"}, [(pulse_cell, "D")]),
+        ("address_six", "and2_2", {"A": "low_six", "B": "upper_zero"}, [], [flag_cell]),
+        ("valid_n", "inv_2", {"A": "valid"}, [], []),
+        ("read_request", "nor2_2", {"A": "write", "B": "valid_n"}, [], []),
+        ("read_request_drive", "buf_4", {"A": "read_request"}, [], []),
+        ("clear_n", "nand2_2", {"A": "read_request_drive", "B": "address_six"}, [], [flag_cell]),
+        ("flag_next", "mux2_2", {"A0": "synced", "A1": "flag_next_old", "S": "clear_n"}, [(flag_cell, "D")], []),
+        ("read_four_n", "a21oi_2", {"A1": "address_six", "A2": "flag", "B1": "response_four"}, [], []),
+        ("read_four", "inv_2", {"A": "read_four_n"}, "response_four", []),
+        ("read_zero", "nand2_2", {"A": "response_zero_n", "B": "not_one"}, [], []),
+        ("read_zero_drive", "buf_4", {"A": "read_zero"}, "response_zero", []),
+        ("error_pulse", "nor2_2", {"A": "enable_error_not_a", "B": "enable_error_not_b"}, [], []),
+        ("error_pulse_drive", "buf_4", {"A": "error_pulse"}, [(pulse_cell, "D")], []),
     ]
 
     used, plan, points = set(), [], {}
-    for function, master, inputs, moved in gates_plan:
+    for function, master, inputs, moved, toward in gates_plan:
         if isinstance(moved, str):
             moved = list(netlist.loads[literals[moved]])
         known = []
@@ -410,6 +413,7 @@ def main():
                 known.append(place(netlist.driver[literals[net]][0]))
             elif net in points:
                 known.append(points[net])
+        known += [place(cell) for cell in toward]
         if moved:
             loads = [place(cell) for cell, _ in moved]
             known.append((sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads)))

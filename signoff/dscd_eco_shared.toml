@@ -6,18 +6,27 @@ synth = "build/eco/synth/dscd.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
-# Release 1.1's final DEF, built in the same run, is the start. Filler and
-# decap cells, which the ECO takes out where it places its own cells and puts
-# back in the gaps left after, are not compared.
+# Release 1.3's final DEF, built in the same run, is the start. The change
+# is metal-only: every cell, fill included, stays where it was, and the
+# grid's top (met5 and via4) is not touched.
 [frozen]
 start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
 
-# ECO size
+# ECO size: spare cells alone
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
