@@ -128,14 +128,26 @@
        read_register(ADDRESS_STATUS, status);
        last_status = status;
        if (status[3:0] == 4'h0 && status[15:8] == 8'h00 && u_memory.quiet() && u_axi_checker.quiet()) begin
-@@ -1562,23 +1575,42 @@
+@@ -1562,33 +1575,70 @@
      end
    endtask
  
 -  // Responses of bursts from before the reset arrive after it. The first
 -  // round runs under the workload, so the stream is busy as well.
++  // One held response let out after the given clk_mem edge from the fall of
++  // rst_core_n, so that it is answered as the write master's clk_mem half
++  // enters its reset
++  task automatic release_in_core_reset(int edge_number);
++    @(negedge rst_core_n);
++    repeat (edge_number) @(posedge clk_mem);
++    #1;
++    u_memory.response_limit = u_memory.responses_taken + 1;
++    u_memory.hold_responses = 1'b0;
++  endtask
++
 +  // Responses of bursts from before the reset arrive after it, all of them
-+  // errors that the master must drop. The first round runs under the
++  // errors that the master must drop, and one of them in round r is given
++  // after the r-th clk_mem edge of the reset. The first round runs under the
 +  // workload, so the stream is busy as well, and sets the error flag first.
    task automatic test_reset_core();
      u_axi_checker.allow_empty_beats = 1'b1;
@@ -171,10 +183,17 @@
 +      foreach (u_memory.address_queue[i]) begin
 +        u_memory.response_code[u_memory.address_queue[i].number] = 2'b10;
 +      end
++      fork
++        release_in_core_reset(round);
++      join_none
        pulse_reset(CORE);
        forget_registers();
        #(real'(pick(0, 400)));
-@@ -1589,6 +1621,8 @@
+       u_memory.hold_responses = 1'b0;
++      u_memory.response_limit = -1;
+       u_stream.flush_after_packet();
+       stop_chatter();
+       wait_play();
        forget_registers();
        read_and_check(8'h10);
        read_and_check(8'h20);
@@ -183,7 +202,7 @@
        load_case("small");
        replay();
      end
-@@ -1597,10 +1631,14 @@
+@@ -1597,10 +1647,14 @@
      end
    endtask
  
@@ -198,7 +217,7 @@
        u_memory.clear_frame();
        u_memory.check_bytes = 1'b1;
        u_stream.gap_percent = pick(0, 40);
-@@ -1629,32 +1667,40 @@
+@@ -1629,32 +1683,40 @@
        wait_play();
        u_memory.check_bytes = 1'b1;
        replay();
@@ -240,7 +259,7 @@
        replay();
      end
    endtask
-@@ -1676,6 +1722,7 @@
+@@ -1676,6 +1738,7 @@
  
    task automatic test_reset_cfg();
      logic [7:0] targets [8];
@@ -248,7 +267,7 @@
  
      // Writes taken before the node stopped are kept
      targets = '{8'h12, 8'h13, 8'h14, 8'h15, 8'h22, 8'h23, 8'h24, 8'h25};
-@@ -1694,15 +1741,19 @@
+@@ -1694,15 +1757,19 @@
        read_and_check(targets[i]);
      end
  
@@ -269,7 +288,7 @@
      for (int round = 0; round < 3; round++) begin
        start_chatter(round);
        repeat (pick(2, 9)) @(posedge clk_cfg);
-@@ -1727,6 +1778,7 @@
+@@ -1727,6 +1794,7 @@
      for (int round = 0; round < 2; round++) begin
        check_reset_edges(CFG);
      end
@@ -277,7 +296,7 @@
    endtask
  
    // All four resets at their minimum lengths from a random moment, with the
-@@ -1782,6 +1834,7 @@
+@@ -1782,6 +1850,7 @@
  
    task automatic test_axi_backpressure();
      logic [31:0] status;
@@ -285,7 +304,7 @@
      u_memory.aw_stall_percent = 60;
      u_memory.w_stall_percent = 40;
      u_memory.b_delay_max = 24;
-@@ -1793,12 +1846,334 @@
+@@ -1793,12 +1862,334 @@
      if (status[4]) begin
        fail("STATUS.axi_error set with every response OKAY");
      end
@@ -620,7 +639,7 @@
    endtask
  
    task automatic test_rebind();
-@@ -2077,6 +2452,11 @@
+@@ -2077,6 +2468,11 @@
      swap_decoders = 1'b0;
      inject_percent = 0;
      injected = 0;
