@@ -295,8 +295,18 @@ check-views:
 
 # The floorplan and scan settings again on the routed layout, through the
 # buffers, diodes and fill that routing adds, with the wires' layers
+# The changed block's spares are held to its list of used spares.
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def
+	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def \
+	    $(if $(LAYOUT_SUFFIX),--used-spares $(LAYOUT_DIR)/used_spares.txt)
+
+# The changed block's GDS against the frozen layout's, layer by layer: the
+# change is metal-only, and a contact may change only at the pins of the
+# cells on the nets that it changed
+.PHONY: check-gds-xor
+check-gds-xor:
+	python3 scripts/gds_xor.py --frozen $(FLOW_DIR)/final.gds --changed $(LAYOUT_DIR)/final.gds \
+	    --def $(LAYOUT_DIR)/final.def --reconnected $(LAYOUT_DIR)/changed_net_cells.txt
 
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
@@ -348,7 +358,7 @@ grade-paths-faults:
 # judges the changed block that the ECO makes of the frozen layout
 # (eco/signoff.mk), and RELEASE=1.3 the frozen layout alone.
 RELEASE = 1.4
-PROJECT_CHECKS = $(filter trunk-report $(if $(LAYOUT_SUFFIX),trunk-compare) check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+PROJECT_CHECKS = $(filter trunk-report $(if $(LAYOUT_SUFFIX),trunk-compare check-gds-xor) check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-1.3 signoff-grade signoff-run
 signoff: signoff-$(RELEASE)
 

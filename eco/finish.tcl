@@ -25,6 +25,14 @@ set_dont_touch [get_cells [split [string trim [read $handle]] \n]]
 close $handle
 
 set failures {}
+proc stop_on_failures {} {
+    if {[llength $::failures]} {
+        foreach failure $::failures {
+            puts "ECO FAIL: $failure"
+        }
+        error "ECO: [llength $::failures] new violations, nothing written"
+    }
+}
 
 # Derived run lengths: a changed net's wire on each of met1 to met4 stays
 # within the antenna side-area ratio, with its driver's diffusion joined,
@@ -107,6 +115,7 @@ set antennas [check_antennas -report_file $eco_dir/eco_antenna.rpt]
 if {$antennas != 0} {
     lappend failures "$antennas antenna violations"
 }
+stop_on_failures
 
 # Extraction as in the flow's finish stage
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -153,12 +162,8 @@ foreach corner $::env(CORNERS) {
 }
 close $report
 
-if {[llength $failures]} {
-    foreach failure $failures {
-        puts "ECO FAIL: $failure"
-    }
-    error "ECO: [llength $failures] new violations, nothing written"
-}
+
+stop_on_failures
 
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def

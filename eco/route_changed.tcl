@@ -65,7 +65,9 @@ global_route -congestion_iterations 20
 global_route -start_incremental
 set check_dont_touch 0
 source eco/apply_plan.tcl
+
 global_route -end_incremental
+
 detailed_route -bridge_antennas -no_timing -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $eco_dir/route_drc.rpt -verbose 1
 
