@@ -1,5 +1,5 @@
-# Sign-off configuration of the changed block of release 1.2 (clearable
-# status counters) at the 90 MHz speed grade
+# Sign-off configuration of the changed block of release 1.4 (read-to-clear
+# AXI error flag, a metal-only ECO on release 1.3) at the 90 MHz speed grade
 include = ["signoff/dscd90_eco.limits.toml", "signoff/dscd_eco_shared.toml"]
 design = "design90_eco.json"
 
@@ -13,21 +13,20 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { SPEED_GRADE = "90" }
 
-# Own checks of the changed block
-
-# Hand-off views of release 1.2, each equal to the one that make views has
-# just built from the changed block
+# Hand-off views of release 1.4, each equal to the one that make views has
+# just built from the changed block. The abstract and the constraints are
+# release 1.3's, since the change keeps every pin and port.
 [[rebuilt]]
-committed = "views/release_1.2/dscd.lef"
+committed = "views/dscd.lef"
 built = "build/eco/views/dscd.lef"
 
 [[rebuilt]]
-committed = "views/release_1.2/dscd_func_*.lib"
-built = "build/eco/views/dscd_func_*.lib"
+committed = "views/dscd_*_90.sdc"
+built = "build/eco/views/dscd_*_90.sdc"
 
 [[rebuilt]]
-committed = "views/release_1.2/dscd_*_90.sdc"
-built = "build/eco/views/dscd_*_90.sdc"
+committed = "views/release_1.4/dscd_func_*.lib"
+built = "build/eco/views/dscd_func_*.lib"
 
 # Faults of the own checks, each planted in the changed block's files in the
 # copy and caught by its check's own message
@@ -36,7 +35,14 @@ name = "met5_signal_wire"
 build = "python3 tests/faults/met5_wire.py build/eco/final.def"
 command = "make check-floorplan-final SPEED_GRADE=90 LAYOUT_DIR=build/eco"
 says = "1 signal wires on met5"
-needs = ["build/eco/final.def", "build/flow/floorplan.def"]
+needs = ["build/eco/final.def", "build/eco/used_spares.txt", "build/flow/floorplan.def", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/eco/final_dont_touch.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+
+[[fault]]
+name = "used_spare_pin_moved"
+build = "python3 tests/faults/used_spare_pin_moved.py build/eco/final.def build/eco/used_spares.txt"
+command = "make check-floorplan-final SPEED_GRADE=90 LAYOUT_DIR=build/eco"
+says = "of used spare"
+needs = ["build/eco/final.def", "build/eco/used_spares.txt", "build/flow/floorplan.def", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/eco/final_dont_touch.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 
 [[fault]]
 name = "scan_enable_cut"
@@ -82,6 +88,32 @@ command = "make trunk-report SPEED_GRADE=90 LAYOUT_DIR=build/eco TRUNK_CORNERS=f
 says = "targets missed"
 needs = ["build/eco/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
 
+# One clock leaf taken round a detour in the changed block: the comparison
+# with the frozen layout names the late register
+[[fault]]
+name = "clock_leaf_detour"
+build = "python3 tests/faults/clock_leaf_detour.py build/eco/final.def"
+command = "make trunk-compare SPEED_GRADE=90 LAYOUT_DIR=build/eco TRUNK_CORNERS=fast"
+says = "TRUNK COMPARE FAIL"
+needs = ["build/eco/final.def", "build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
+
+# A poly shape in the changed block's GDS: the layer XOR names the layer
+[[fault]]
+name = "gds_poly_shape"
+build = "python3 tests/faults/gds_poly_shape.py build/eco/final.gds"
+command = "make check-gds-xor SPEED_GRADE=90 LAYOUT_DIR=build/eco"
+says = "poly.drawing"
+needs = ["build/eco/final.gds", "build/flow/final.gds", "build/eco/final.def", "build/eco/changed_net_cells.txt"]
+
+# One new net routed past its derived antenna length: the ECO's finish stops
+# before it writes the database
+[[fault]]
+name = "eco_net_past_derived_length"
+build = "python3 tests/faults/eco_long_net.py build/eco/spliced.def"
+command = "make -o build/eco/spliced.def build/eco/final.odb SPEED_GRADE=90"
+says = "past its derived"
+needs = ["build/eco/spliced.def", "build/eco/changed_nets.txt", "build/eco/final_dont_touch.txt", "build/flow/lib/sky130_fd_sc_hd.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
+
 [[fault]]
 name = "regional_gates_always_on"
 build = "python3 tests/faults/gates_always_on.py build/eco/final.v"
@@ -90,18 +122,18 @@ says = "POWER FAIL"
 needs = ["build/eco/final.v", "build/eco/final.def", "build/eco/final_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 release = true
 
-# A clear that wins over an error in its own cycle, planted in the RTL patch:
-# the unit testbench stops on the patched register file's assertion, and the
-# bench's sums of the counts read fall short
+# A clear that wins over an error of its own cycle, planted in the RTL patch:
+# the unit testbench stops on the write master's assertion, and the bench
+# fails on it too
 [[fault]]
-name = "clear_wins_unit"
-patch = "eco/faults/clear_wins.patch"
+name = "flag_clear_wins_unit"
+patch = "eco/faults/flag_clear_wins.patch"
 build = "make eco-src"
 command = "make eco-unit"
-says = "clear_drop_rule"
+says = "clear_error_rule"
 
 [[fault]]
-name = "clear_wins_bench"
-patch = "eco/faults/clear_wins.patch"
+name = "flag_clear_wins_bench"
+patch = "eco/faults/flag_clear_wins.patch"
 build = "make eco-src"
 fails = "bench"

@@ -49,11 +49,6 @@ from = ["u_stream_fifo.write_gray", "u_stream_fifo.read_gray", "u_ring_node.u_re
 reason = "Gray-coded FIFO pointers and the Gray-coded completion count, one bit changing per step"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_axi_write_master.error_seen"]
-reason = "sticky error level, set once and cleared only by reset"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_stream_fifo.g_entry[*].entry_beat", "u_ring_node.u_request_fifo.g_entry[*].entry_data", "u_ring_node.u_response_fifo.g_entry[*].entry_data", "u_axi_write_master.u_command_fifo.g_entry[*].entry_data", "u_axi_write_master.u_beat_fifo.g_entry[*].entry_data"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written, and not written again until the synchronized read pointer frees them"

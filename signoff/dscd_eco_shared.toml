@@ -1,6 +1,15 @@
 # Sign-off settings that both speed grades of the changed block share
 include = ["signoff/dscd_common.toml"]
 
+# The write master's error pulse of release 1.4: one clk_mem cycle (16 ns)
+# is longer than a clk_core period at either grade plus the synchronizer's
+# capture window, so at least one clk_core edge samples it when it is
+# steady; consecutive errors keep the level high for their whole run
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_write_master.error_seen"]
+reason = "one-cycle error pulse of clk_mem, wider than a clk_core period at both grades"
+
 [files]
 synth = "build/eco/synth/dscd.v"
 def = "build/eco/final.def"

@@ -1,6 +1,12 @@
 # Sign-off settings that both speed grades of dscd share
 include = ["signoff/dscd_common.toml"]
 
+# The write master's error level of release 1.3
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_write_master.error_seen"]
+reason = "sticky error level, set once and cleared only by reset"
+
 [files]
 synth = "build/synth/dscd.v"
 def = "build/flow/final.def"
