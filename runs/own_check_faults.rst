@@ -162,7 +162,9 @@ layout alone, on damaged or scripted copies of its DEF and GDS in the build
 folder, and on the outputs of the ECO script of 8c83f1b, copied as soon as
 they were written (``final.def`` with SHA-256 ``c6c3fb23...`` and the lists).
 Its ``final.gds`` (``d13d309e...``) has the same bytes as a stream of that
-DEF made here by the flow's stream script.
+DEF made here by the flow's stream script. A later ECO run after 27cc3af
+(``final.def`` ``8701d574...``, twelve used spares in three groups) was
+copied and checked as well, and its results follow each table.
 
 GDS layer XOR
 ~~~~~~~~~~~~~
@@ -199,7 +201,8 @@ place. The rule:
      - result
    * - release 1.3 against itself
      - ``GDS XOR PASS: 0 layers changed``, 51 layers, 168 s, 0.74 GB
-   * - a 2 um poly square at the die's centre (``tests/faults/gds_poly_shape.py``)
+   * - a 2 um poly square at the die's centre
+       (``tests/faults/gds_poly_shape.py``)
      - ``FAIL poly.drawing 66/20 changed (2 shapes, 0.706 um2, 0 labels)``
    * - met2, via and one mcon inside ``spare_5_0_and2_2_0``, listed
      - ``GDS XOR PASS: 3 layers changed (mcon.drawing, via.drawing,
@@ -249,6 +252,14 @@ the contacts of pins whose net it does not change, or its list of reconnected
 cells names these cells as well. The check keeps the rule as the
 specification states it, so the ECO fails it today.
 
+The later ECO run fails in the same way, with 16 of its 44 changed mcon
+shapes outside the reconnected cells (275 s). They lie in the same four
+existing cells and in five unused spares of ``spare_7_1`` and ``spare_7_2``,
+each on a tie net or tapped net that the ECO rerouted. Again nothing changed
+below mcon, on via4 or on met5. The poly fault on a copy of that GDS is named
+as well (``FAIL poly.drawing 66/20 changed (2 shapes, 0.706 um2, 0
+labels)``).
+
 Deep mode used one core in every run. The time is spread over the 51
 layers at 2 to 9 s each when nothing differs, and the ECO's run took longer
 on the layers of the top cell that it changed (met1 41 s, met2 19 s).
@@ -292,7 +303,11 @@ writes every sink's arrivals, worst first, to ``sinks_slow.txt`` and
        0.3 ps, clk_rx and clk_cfg unchanged, clk_core insertion 3.432 ns,
        111 s
 
-The ECO's worst sink keeps only 1.4 ps of the 15 ps. Along its path the
+The later ECO run passes as well, with the same register 10.7 ps later at
+ss (3.1 ps at ff) and the largest clk_cfg and clk_mem differences at 0.1
+and 0.5 ps (114 s).
+
+The first ECO run's worst sink keeps only 1.4 ps of the 15 ps. Along its path the
 difference is 3.8 ps at the clock pin of the drop counters' gate
 (``u_config_registers.u_drop_gate``), 10.5 ps at its output and 13.6 ps at
 the registers. The wires of these clock nets are the same in both DEFs, so
@@ -302,7 +317,11 @@ gate's output net.
 The fault picks the leaf net with the fewest registers that has a straight
 met2 to met4 wire, so the change reaches one sink and the trunk reports stay
 within their targets. The 1 mm stub was dropped because it also broke the
-insertion limit.
+insertion limit. On a copy of the ECO's DEF the fault picks the same leaf net
+and gives the same 47.9 and 17.7 ps (97 s). With one register's line taken
+out of the changed block's ss dump, the comparison alone (run on the two
+dumps from Python) gives ``clk_core has 11460 sinks in the frozen layout and
+11459 in the changed block``.
 
 Spare check with used spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,14 +371,23 @@ On the ECO of 8c83f1b the check passes with nine used spares: seven gates and
 one ``buf_4`` in ``spare_6_3`` (``address_six``, ``clear_read``, ``clear``,
 ``flag_next``, ``read_four_n``, ``read_four``, ``read_zero``,
 ``read_zero_drive``) and the ``nor2_2`` of the error pulse in ``spare_7_2``
-(16 s).
+(16 s). The later run passes with twelve: the same group less one
+``nor2_2``, three cells of ``spare_7_1`` for the read request and a second
+``buf_4`` in ``spare_7_2`` to drive the error pulse (13 s). Both faults were
+caught on copies of the first run's DEF as well. Input A
+of the first used cell (``spare_6_3_and2_2_0``, on ``_005877_``) moved onto
+``spare_6_3_tie_lo`` is named, and ``spare_0_1_inv_2_0``, which the ECO
+leaves unused, fails as before.
 
 Not run
 ~~~~~~~
 
 The three checks ran by hand and have no ``[[fault]]`` in the sign-off
 configurations yet, so none has run inside ``signoff run`` or ``make
-signoff``. The ECO had written no ``rerouted_nets.txt``, which no check reads.
-Only the 78.75 MHz grade was run. The check that a used spare's unused inputs
-are on a tie net of another group was seen only through a list that names the
-wrong group, not through a DEF whose input is on another group's tie.
+signoff``. A fault of the XOR cannot pass the faults check while the ECO
+fails the XOR itself, since its clean copy must pass first. The ECO writes
+``changed_nets.txt`` rather than ``rerouted_nets.txt``, and none of the
+three checks reads either. Only the 78.75 MHz grade was run. The rule that
+no input of a used spare may sit on another group's tie net was seen only
+through a list that names the wrong group, not through a DEF whose input is
+on another group's tie.
