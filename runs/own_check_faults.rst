@@ -307,8 +307,8 @@ The later ECO run passes as well, with the same register 10.7 ps later at
 ss (3.1 ps at ff) and the largest clk_cfg and clk_mem differences at 0.1
 and 0.5 ps (114 s).
 
-The first ECO run's worst sink keeps only 1.4 ps of the 15 ps. Along its path the
-difference is 3.8 ps at the clock pin of the drop counters' gate
+The first ECO run's worst sink keeps only 1.4 ps of the 15 ps. Along its
+path the difference is 3.8 ps at the clock pin of the drop counters' gate
 (``u_config_registers.u_drop_gate``), 10.5 ps at its output and 13.6 ps at
 the registers. The wires of these clock nets are the same in both DEFs, so
 the added delay must come from coupling to the ECO's new wires beside the
