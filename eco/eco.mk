@@ -55,12 +55,10 @@ $(ECO_DIR)/route.hash: $(ECO_DIR)/patched.odb FORCE
 $(ECO_DIR)/routed_changed.def: $(ECO_DIR)/route.hash
 	$(call layout_session,eco/route_changed.tcl,$(ECO_DIR)/route.log,ECO_DIR=$(ECO_DIR))
 
-$(ECO_DIR)/spliced.def: $(ECO_DIR)/routed_changed.def eco/splice_def.py
-	python3 eco/splice_def.py $(ECO_DIR)/patched.def $< $(ECO_DIR)/changed_nets.txt $@
-
 $(ECO_DIR)/final.odb: export CORNERS = $(TREE_CORNERS)
-$(ECO_DIR)/final.odb: $(ECO_DIR)/spliced.def eco/finish.tcl
-	$(call layout_session,eco/finish.tcl,$(ECO_DIR)/finish.log,ECO_DIR=$(ECO_DIR))
+$(ECO_DIR)/final.odb: export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(ECO_DIR)/final.odb: $(ECO_DIR)/routed_changed.def $(ECO_DIR)/patched.odb eco/finish.tcl eco/import_wiring.tcl
+	$(call layout_session,eco/finish.tcl,$(ECO_DIR)/finish.log,FLOW_DIR=$(ECO_DIR) STAGE_INPUT=patched ECO_DIR=$(ECO_DIR))
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	python3 flow/gds.py --top $(TOP) --def $(ECO_DIR)/final.def $(GDS_SOURCES) \

@@ -1,28 +1,31 @@
-# The ECO block from its spliced DEF: derived wire lengths, antennas, slew,
-# load and fanout, extracted timing at both corners, and the final views.
-# Any new violation stops the session before it writes a result.
+# The ECO block: the patched database with the changed nets' new wiring,
+# derived wire lengths, antennas, slew, load and fanout, extracted timing at
+# both corners, and the final views. Any new violation stops the session
+# before it writes a result.
 
 set ::clock_tree_built 1
-set kit $::env(KIT)
+source flow/setup.tcl
 set eco_dir $::env(ECO_DIR)
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $::env(CELL_LEF)
-read_lef $::env(SRAM_LEF)
-set corner_libraries {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib}
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-    read_liberty -corner $corner $kit/sky130_fd_sc_hd/lib/[dict get $corner_libraries $corner]
-    read_liberty -corner $corner $::env(SRAM_LIB)
-}
-read_def $eco_dir/spliced.def
-read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-set handle [open $eco_dir/final_dont_touch.txt]
-set_dont_touch [get_cells [split [string trim [read $handle]] \n]]
+# The changed nets' wires from the routing session
+source eco/import_wiring.tcl
+set handle [open $eco_dir/changed_nets.txt]
+set changed [split [string trim [read $handle]] \n]
 close $handle
+set names {}
+foreach name $changed {
+    dict set names $name 1
+}
+set entries [read_net_entries $eco_dir/routed_changed.def $names]
+foreach name $changed {
+    if {![dict exists $entries $name]} {
+        error "ECO: the routed DEF lacks $name"
+    }
+    import_wiring [$block findNet $name] [dict get $entries $name]
+}
 
 set failures {}
 proc stop_on_failures {} {
@@ -38,13 +41,28 @@ proc stop_on_failures {} {
 # within the antenna side-area ratio, with its driver's diffusion joined,
 # times the gate area of its receiving pins
 proc side_ratio {layer diffusion} {
-    set points {0 400 0.0125 400 0.0225 2609 22.5 11600}
+    set points $::side_ratios($layer)
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
         if {$diffusion <= $x1} {
             return [expr {$x1 == $x0 ? $y0 : $y0 + ($y1 - $y0) * ($diffusion - $x0) / ($x1 - $x0)}]
         }
     }
     return [lindex $points end]
+}
+set handle [open $::env(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef]
+set layer ""
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER (\S+)\s*$} $line -> name]} {
+        set layer $name
+    } elseif {[regexp {ANTENNADIFFSIDEAREARATIO PWL \((.*)\) ;} $line -> curve]} {
+        set side_ratios($layer) [regexp -all -inline {[0-9.]+} $curve]
+    }
+}
+close $handle
+foreach layer {met1 met2 met3 met4} {
+    if {![info exists side_ratios($layer)]} {
+        error "ECO: no side-area antenna ratio of $layer in the technology LEF"
+    }
 }
 proc pin_area {iterm kind} {
     set mterm [$iterm getMTerm]
@@ -63,9 +81,6 @@ proc pin_area {iterm kind} {
 }
 set report [open $eco_dir/eco_nets.txt w]
 puts $report "# Changed nets of the release 1.4 ECO: wire length by layer (um) against the derived limit"
-set handle [open $eco_dir/changed_nets.txt]
-set changed [split [string trim [read $handle]] \n]
-close $handle
 foreach name $changed {
     set net [$block findNet $name]
     set gate 0.0

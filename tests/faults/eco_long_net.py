@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Fault: one of the ECO's new nets routed past its derived antenna length,
-a met3 run of 400 um added to the flag's next-state net in the spliced DEF"""
+a met3 run of 400 um added to the flag's next-state net in the routing session's DEF"""
 import re
 import sys
 
-path = sys.argv[1] if len(sys.argv) > 1 else "build/eco/spliced.def"
+path = sys.argv[1] if len(sys.argv) > 1 else "build/eco/routed_changed.def"
 NET = "eco_flag_next"
 RUN = 400000
 
