@@ -109,10 +109,10 @@ needs = ["build/eco/final.gds", "build/flow/final.gds", "build/eco/final.def", "
 # before it writes the database
 [[fault]]
 name = "eco_net_past_derived_length"
-build = "python3 tests/faults/eco_long_net.py build/eco/spliced.def"
-command = "make -o build/eco/spliced.def build/eco/final.odb SPEED_GRADE=78.75"
+build = "python3 tests/faults/eco_long_net.py build/eco/routed_changed.def"
+command = "make -o build/eco/routed_changed.def -o build/eco/patched.odb build/eco/final.odb SPEED_GRADE=78.75"
 says = "past its derived"
-needs = ["build/eco/spliced.def", "build/eco/changed_nets.txt", "build/eco/final_dont_touch.txt", "build/flow/lib/sky130_fd_sc_hd.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
+needs = ["build/eco/routed_changed.def", "build/eco/patched.odb", "build/eco/changed_nets.txt", "build/flow/lib/sky130_fd_sc_hd.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
 
 [[fault]]
 name = "regional_gates_always_on"
