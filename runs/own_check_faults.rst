@@ -258,7 +258,11 @@ existing cells and in five unused spares of ``spare_7_1`` and ``spare_7_2``,
 each on a tie net or tapped net that the ECO rerouted. Again nothing changed
 below mcon, on via4 or on met5. The poly fault on a copy of that GDS is named
 as well (``FAIL poly.drawing 66/20 changed (2 shapes, 0.706 um2, 0
-labels)``).
+labels)``). Given the ECO's list of every cell on a changed net
+(``changed_net_cells.txt``, 132 cells) in place of ``reconnected_cells.txt``,
+the later run passes (``GDS XOR PASS: 8 layers changed``, 283 s). That list
+allows more than the specification's rule, which names only the reconnected
+cells.
 
 Deep mode used one core in every run. The time is spread over the 51
 layers at 2 to 9 s each when nothing differs, and the ECO's run took longer
