@@ -217,7 +217,7 @@
        u_memory.clear_frame();
        u_memory.check_bytes = 1'b1;
        u_stream.gap_percent = pick(0, 40);
-@@ -1629,32 +1683,40 @@
+@@ -1629,32 +1683,70 @@
        wait_play();
        u_memory.check_bytes = 1'b1;
        replay();
@@ -233,6 +233,14 @@
 -  // rounds stop at other beats.
 +  // rounds stop at other beats. The first burst of each round is answered
 +  // with SLVERR, and the error flag must be kept through the reset.
++  //
++  // In the last six rounds the ring is otherwise quiet, the pin falls 4 ns
++  // later each round after a clk_cfg edge, and a read of STATUS is posted
++  // two clk_cfg edges later, so that over the rounds it is performed in the
++  // cycles around the release of the core's flag. The core
++  // drops its count of outstanding bursts in the reset, so only bursts issued
++  // since can be outstanding, and the command FIFO, the address register and
++  // the two length slots hold seven at most.
    task automatic test_reset_mem();
      for (int round = 0; round < 12; round++) begin
 +      int errors_before;
@@ -250,16 +258,41 @@
        u_memory.stall_burst = -1;
 +      wait_error_reached(errors_before);
        #(real'(pick(0, 100)));
-       start_chatter(0);
+-      start_chatter(0);
        $display("mem reset at beat %0d of burst %0d", u_memory.stall_beat, u_memory.bursts_accepted - 1);
-       pulse_reset(MEM);
-       stop_chatter();
+-      pulse_reset(MEM);
+-      stop_chatter();
++      if (round < 6) begin
++        start_chatter(0);
++        pulse_reset(MEM);
++        stop_chatter();
++      end else begin
++        logic [31:0] status;
++        ring_reads_held = 1'b1;
++        @(posedge clk_cfg);
++        #(8.0 + 4.0 * real'(round - 6));
++        fork
++          pulse_reset(MEM);
++          begin
++            repeat (2) @(posedge clk_cfg);
++            #1;
++            read_register(ADDRESS_STATUS, status);
++          end
++        join
++        ring_reads_held = 1'b0;
++        if (verbose) begin
++          $display("STATUS %08h at the release", status);
++        end
++        if (status[15:8] > 8'd7) begin
++          fail($sformatf("STATUS %08h after rst_mem_n alone: %0d bursts outstanding", status, status[15:8]));
++        end
++      end
        wait_play();
 +      take_error_flag($sformatf("after mem reset %0d", round));
        replay();
      end
    endtask
-@@ -1676,6 +1738,7 @@
+@@ -1676,6 +1768,7 @@
  
    task automatic test_reset_cfg();
      logic [7:0] targets [8];
@@ -267,7 +300,7 @@
  
      // Writes taken before the node stopped are kept
      targets = '{8'h12, 8'h13, 8'h14, 8'h15, 8'h22, 8'h23, 8'h24, 8'h25};
-@@ -1694,15 +1757,19 @@
+@@ -1694,15 +1787,19 @@
        read_and_check(targets[i]);
      end
  
@@ -288,7 +321,7 @@
      for (int round = 0; round < 3; round++) begin
        start_chatter(round);
        repeat (pick(2, 9)) @(posedge clk_cfg);
-@@ -1727,6 +1794,7 @@
+@@ -1727,6 +1824,7 @@
      for (int round = 0; round < 2; round++) begin
        check_reset_edges(CFG);
      end
@@ -296,7 +329,7 @@
    endtask
  
    // All four resets at their minimum lengths from a random moment, with the
-@@ -1782,6 +1850,7 @@
+@@ -1782,6 +1880,7 @@
  
    task automatic test_axi_backpressure();
      logic [31:0] status;
@@ -304,7 +337,7 @@
      u_memory.aw_stall_percent = 60;
      u_memory.w_stall_percent = 40;
      u_memory.b_delay_max = 24;
-@@ -1793,12 +1862,334 @@
+@@ -1793,12 +1892,334 @@
      if (status[4]) begin
        fail("STATUS.axi_error set with every response OKAY");
      end
@@ -639,7 +672,7 @@
    endtask
  
    task automatic test_rebind();
-@@ -2077,6 +2468,11 @@
+@@ -2077,6 +2498,11 @@
      swap_decoders = 1'b0;
      inject_percent = 0;
      injected = 0;
