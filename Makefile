@@ -318,9 +318,10 @@ TRUNK_CORNERS = slow fast
 trunk-report:
 	python3 scripts/trunk_report.py --def $(LAYOUT_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF) $(addprefix --corner ,$(TRUNK_CORNERS))
 
-# The changed block's trunk report against the frozen layout's, line for
-# line, and both within the targets. Sign-off extracts only the block that
-# it judges, so the report extracts both layouts by the same rules here.
+# The changed block's clock sinks against the frozen layout's, each within
+# 15 ps at ss and ff, and both trunk reports within the targets. Sign-off
+# extracts only the block that it judges, so both layouts are extracted by
+# the same rules here.
 .PHONY: trunk-compare
 trunk-compare:
 	python3 scripts/trunk_compare.py --frozen $(FLOW_DIR)/final.def --changed $(LAYOUT_DIR)/final.def \

@@ -45,6 +45,13 @@ says = "of used spare"
 needs = ["build/eco/final.def", "build/eco/used_spares.txt", "build/flow/floorplan.def", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/eco/final_dont_touch.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
 
 [[fault]]
+name = "unlisted_spare_output_used"
+build = "python3 tests/faults/spare_output_used.py build/eco/final.def"
+command = "make check-floorplan-final SPEED_GRADE=90 LAYOUT_DIR=build/eco"
+says = "not open"
+needs = ["build/eco/final.def", "build/eco/used_spares.txt", "build/flow/floorplan.def", "build/flow/spare_plan.txt", "build/flow/spare_flops.txt", "build/eco/final_dont_touch.txt", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]
+
+[[fault]]
 name = "scan_enable_cut"
 build = "python3 tests/faults/scan_enable_cut.py build/eco/final.v"
 command = "make check-scan SPEED_GRADE=90 LAYOUT_DIR=build/eco"
@@ -93,8 +100,8 @@ needs = ["build/eco/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_
 [[fault]]
 name = "clock_leaf_detour"
 build = "python3 tests/faults/clock_leaf_detour.py build/eco/final.def"
-command = "make trunk-compare SPEED_GRADE=90 LAYOUT_DIR=build/eco TRUNK_CORNERS=fast"
-says = "TRUNK COMPARE FAIL"
+command = "make trunk-compare SPEED_GRADE=90 LAYOUT_DIR=build/eco TRUNK_CORNERS=slow"
+says = "differ by more than 15 ps"
 needs = ["build/eco/final.def", "build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib"]
 
 # A poly shape in the changed block's GDS: the layer XOR names the layer
