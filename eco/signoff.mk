@@ -49,22 +49,21 @@ eco-equivalence: $(ECO_DIR)/final.odb $(ECO_NETLIST)
 
 # Sign-off of release 1.4: the frozen layout rebuilt, the patches applied and
 # synthesized, the ECO and the changed block's views, then the ECO netlist's
-# equivalence and, at each grade, the sign-off command and the own checks on
-# the changed block
+# equivalence, the unit benches and the cover point of the same-cycle clear,
+# and at each grade the sign-off command and the own checks on the changed
+# block
 .PHONY: signoff-1.4
 signoff-1.4: $(FLOW_DIR)/final.gds eco-src eco-synth eco-layout
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) views
-	$(call signoff_grades,LAYOUT_DIR=$(ECO_DIR),eco-equivalence)
+	$(call signoff_grades,LAYOUT_DIR=$(ECO_DIR),eco-equivalence eco-unit eco-cover)
 
 # CI of the changed block, without a layout: the design files, the patches
-# applied, sign-off's design and bench checks at every grade with coverage
-# and mutants at make's grade, the unit bench and the cover points of the
-# read-to-clear. The ECO netlist's equivalence needs the routed layout and
-# runs in make signoff.
-ECO_CI_STEPS = check-eco-design eco-src $(SIGNOFF_GRADES:%=ci-eco-signoff-%) eco-unit eco-cover
+# applied, the unit benches of the patched register file and write master,
+# and sign-off's design and bench checks of the patched RTL at make's grade.
+# Coverage and mutants of the patched RTL, the other grade's bench and the
+# cover point run in make signoff, which CI's time leaves out.
+ECO_CI_STEPS = check-eco-design eco-src eco-unit ci-eco-signoff-$(SPEED_GRADE)
 ECO_CI_DIR = $(BUILD)/ci
-ECO_CI_MAKE_GRADE = ,coverage,mutants
 
 ci-eco-signoff-%: $(ECO_SRC)/applied.txt
-	signoff run signoff/$(call eco_name,$*).toml --only lock,design,bench$(if $(filter $*,$(SPEED_GRADE)),$(ECO_CI_MAKE_GRADE)) \
-	    -j $(SIGNOFF_CORES) --out $(ECO_CI_DIR)/$(call eco_name,$*)
+	signoff run signoff/$(call eco_name,$*).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(ECO_CI_DIR)/$(call eco_name,$*)
