@@ -67,3 +67,9 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 include eco/signoff.mk
 include eco/measure.mk
 include eco/bench.mk
+
+# Picture of the change for the release record, about 700 pixels wide
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.odb
+	ECO_DIR=$(ECO_DIR) PICTURE_OUT=runs/eco_1.4.png QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/picture.log; exit 1; }
