@@ -264,3 +264,13 @@ Open and untested
 - As in release 1.1: VESA conformance is untested, the scan check simulates
   shift only, the gate-level runs use cell models without delays, and the
   SRAM-based figures are estimates.
+
+Later note
+----------
+
+The exact equality of the trunk reports that failed here was listed as too
+strict, since new wires beside clock nets move sink arrivals by a few
+picoseconds without any change of the tree. From release 1.4 the
+comparison holds every clock sink's arrival within 15 ps of the frozen
+layout's at ss and ff, with insertion and skew within the specification and
+clk_core insertion within 3.45 ns (``runs/release_1.4.rst``).
