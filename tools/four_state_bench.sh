@@ -28,6 +28,9 @@ run_bench() {
   local plusargs=$1
   local name=${plusargs//+/}
   name=${name// /,}
+  # A cases folder given as a plusarg (the changed block's design files
+  # point the bench at the patched cases) would put slashes in the name
+  name=${name//\//_}
   local start status=0
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
