@@ -43,19 +43,19 @@ dscd90_eco,bench_idle_start_ns,3803.3
 dscd90_eco,bench_mpixel_s,310.6
 dscd90_eco,bench_workload_end_ns,272148
 dscd90_eco,bench_workload_start_ns,140282
-dscd90_eco,cell_area_um2,868820
+dscd90_eco,cell_area_um2,875112
 dscd90_eco,core_area_um2,7.11624e+06
 dscd90_eco,die_area_um2,7.23102e+06
 dscd90_eco,excepted_endpoints,1788
 dscd90_eco,exceptions,20
-dscd90_eco,hold_slack_ns,0.144133
+dscd90_eco,hold_slack_ns,0.167057
 dscd90_eco,max_delays_ns,21.111
 dscd90_eco,period_ns,11.111
-dscd90_eco,power_mw,208.926
-dscd90_eco,setup_slack_ns,0.895751
-dscd90_eco,synth_cells,58460
+dscd90_eco,power_mw,209.221
+dscd90_eco,setup_slack_ns,0.507795
+dscd90_eco,synth_cells,58209
 dscd90_eco,timed_endpoints,69693
-dscd90_eco,wire_length_um,3.74093e+06
+dscd90_eco,wire_length_um,3.83831e+06
 dscd_eco,bench_cycles,11867
 dscd_eco,bench_idle_end_ns,8803.3
 dscd_eco,bench_idle_start_ns,3803.3
