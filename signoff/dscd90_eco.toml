@@ -79,10 +79,10 @@ command = "make check-views SPEED_GRADE=90 LAYOUT_DIR=build/eco"
 says = "FAIL ff"
 needs = ["build/eco/final.def", "build/flow/final.def", "build/eco/views/dscd.v", "build/eco/views/dscd_pg.v", "build/eco/views/dscd_ss.spef", "build/eco/views/dscd_tt.spef", "build/eco/views/dscd_ff.spef", "build/eco/views/dscd_func_ss.lib", "build/eco/views/dscd_func_tt.lib", "build/eco/views/dscd_func_ff.lib"]
 
-# The patched copies are made again from the damaged RTL
+# The damage goes into the patched copies, on top of the ECO's patches
 [[fault]]
-patch = "tests/faults/wlast_reset.patch"
-build = "make eco-src"
+name = "wlast_reset"
+build = "make eco-src && patch -d build/eco/src -p1 < tests/faults/wlast_reset.patch"
 command = "make check-xprop SPEED_GRADE=90 LAYOUT_DIR=build/eco"
 says = "m_axi_wlast is unknown"
 
@@ -109,7 +109,7 @@ needs = ["build/eco/final.def", "build/flow/final.def", "build/flow/lib/sky130_s
 name = "gds_poly_shape"
 build = "python3 tests/faults/gds_poly_shape.py build/eco/final.gds"
 command = "make check-gds-xor SPEED_GRADE=90 LAYOUT_DIR=build/eco"
-says = "poly.drawing"
+says = "GDS XOR FAIL: poly.drawing"
 needs = ["build/eco/final.gds", "build/flow/final.gds", "build/eco/final.def", "build/eco/changed_net_cells.txt"]
 
 # One new net routed past its derived antenna length: the ECO's finish stops
