@@ -62,16 +62,16 @@ dscd_eco,bench_idle_start_ns,3803.3
 dscd_eco,bench_mpixel_s,271.8
 dscd_eco,bench_workload_end_ns,310340
 dscd_eco,bench_workload_start_ns,159642
-dscd_eco,cell_area_um2,868820
+dscd_eco,cell_area_um2,875112
 dscd_eco,core_area_um2,7.11624e+06
 dscd_eco,die_area_um2,7.23102e+06
 dscd_eco,excepted_endpoints,1788
 dscd_eco,exceptions,20
-dscd_eco,hold_slack_ns,0.144133
+dscd_eco,hold_slack_ns,0.167057
 dscd_eco,max_delays_ns,22.698
 dscd_eco,period_ns,12.698
-dscd_eco,power_mw,192.361
-dscd_eco,setup_slack_ns,1.68654
-dscd_eco,synth_cells,58460
+dscd_eco,power_mw,192.61
+dscd_eco,setup_slack_ns,0.715072
+dscd_eco,synth_cells,58209
 dscd_eco,timed_endpoints,69693
-dscd_eco,wire_length_um,3.74093e+06
+dscd_eco,wire_length_um,3.83831e+06
