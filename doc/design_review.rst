@@ -446,8 +446,8 @@ error flag on the routed release 1.3 block, wired from spare gates alone)
 was read against the requirements, the RTL, the kit's LEF and Liberty, the
 run records and the sign-off command's notes. Four serious faults and one
 minor were shown. The tests run on the patched copies of the RTL and bench
-and on the changed block. A result marked to be recorded has not been run
-yet, and the release record of release 1.4 fills it in.
+and on the changed block, and the results come from the release 1.4 runs
+(``runs/release_1.4.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -475,7 +475,11 @@ yet, and the release record of release 1.4 fills it in.
        and stops before writing on a violation.
      - sign-off ``antenna`` on both ECO configurations with no antenna
        net, and the ECO script's stop seen once on a net routed past its
-       derived length. To be recorded.
+       derived length. Result: no antenna net at either grade; every
+       changed net within its derived run (nearest 132.2 of 266 um on
+       met3); the fault ``eco_net_past_derived_length`` stops the finish
+       with "457.2 um on met3, past its derived 250 um"
+       (``runs/release_1.4.rst``).
    * - M2
      - The flag is reset by the crossing half's reset
        (``burst_core_rst_n``). After a SLVERR, ``rst_mem_n`` alone for
@@ -492,7 +496,13 @@ yet, and the release record of release 1.4 fills it in.
        beside release 1.4's.
      - the patched bench's ``rst_mem_n``-alone run sets the flag and reads
        it set after the reset on release 1.4, and the same run fails at
-       that read on release 1.3's RTL. To be recorded.
+       that read on release 1.3's RTL. Result: the run passes on the patched
+       RTL at both grades (sign-off ``bench``, 18 of 18 items); on release
+       1.3's RTL it fails with "STATUS reads 00000000 after mem reset 0,
+       expected axi_error 1" (21689.3 ns at 78.75 MHz, 20140.2 ns at
+       90 MHz). The flag's reset pin is on ``net25582`` of the core reset's
+       tree, with recovery +4.259 ns at ss and removal +1.717 ns at ff
+       (90 MHz).
    * - M3
      - With a write-one-to-clear, software reads ``STATUS`` with bit 4 set
        and then writes the clear, at least two ring passes later. An error
@@ -508,7 +518,14 @@ yet, and the release record of release 1.4 fills it in.
        (``clear_error_rule``) and a cover point (``clear_error_same_cycle``)
        in the patched write master for a clear and an error in one cycle,
        with a unit bench that drives that cycle. A sign-off fault in which
-       the clear wins. To be recorded.
+       the clear wins. Result: a train of 27 errors with random reads of
+       0x02 and 0x06 and a sweep of single errors against a read lose no
+       error (the sweep at 78.75 MHz: 11 taken by the racing read, 17 by the
+       next, 4 by both); the cover point is hit 9 times at 90 MHz and 12 at
+       78.75 MHz (``make eco-cover``), the unit bench drives the cycle 8 to
+       11 times a run (``make eco-unit``), and the faults
+       ``flag_clear_wins_unit`` and ``flag_clear_wins_bench`` are caught on
+       ``clear_error_rule`` at both grades.
    * - M4
      - The decode taps about ten ``sdfxtp_1`` outputs (``access_valid``,
        ``access_write``, ``access_address``), which reach the 0.75 ns slew
@@ -523,8 +540,12 @@ yet, and the release record of release 1.4 fills it in.
        needs no data bit. The ECO script stops on any new slew,
        capacitance or fanout miss.
      - sign-off ``electrical`` on both ECO configurations, and the slew of
-       each tapped net before and after the change in the run record. To
-       be recorded.
+       each tapped net before and after the change in the run record.
+       Result: ``electrical`` passes 19 of 19 items at both grades. The
+       first ECO read 0.693 and 0.712 ns on the request buffers; with the
+       read request formed beside them they read 0.605 and 0.584 ns
+       (0.360 and 0.353 ns before the change), and no changed net exceeds
+       0.638 ns at ss (``make eco-measure``).
    * - M5
      - The counted-response enable has no RTL net, and the memory-reset
        term comes from the reset synchronizer's scan-mode multiplexer, not
@@ -534,7 +555,10 @@ yet, and the release record of release 1.4 fills it in.
      - The plan's gate count is corrected to 16 to 24 in all, and the nets
        are named. There is no timing effect at 16 ns.
      - the ``rtl`` and ``equiv`` proofs of the ECO netlist, and the list of
-       used spares in the run record. To be recorded.
+       used spares in the run record. Result: both pass at both grades, and
+       ``make eco-equivalence`` proves the ECO netlist equal to the patched
+       RTL. The pulse takes one NOR of the old enable's two inverted terms
+       and a ``buf_4``; the whole change 12 spare cells in three groups.
 
 The review also worked through these and found that they hold: the spare
 mix covers the change from two or three groups, the 16 ns pulse is wider

@@ -1,10 +1,10 @@
 Releases
 ========
 
-The dscd block has been released four times. Every release is one routed
+The dscd block has been released five times. Every release is one routed
 layout of the same flat sky130hd block, and each one is rebuilt from its
 own commit with the flow and sign-off configuration of that commit. Main is
-release 1.3.
+release 1.4, and builds release 1.3 as well.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,17 @@ release 1.3.
        cases, and a new layout with 55 spare groups and 117 spare flops.
        Signed off at both grades with ``signoff/dscd90.toml`` and
        ``signoff/dscd.toml`` (SIGNOFF PASS, 32 checks each,
-       ``runs/release_1.3.rst``). It is rebuilt on main, in a clone beside
-       the checkout, with ``make signoff SIGNOFF_FLAGS=--release``.
+       ``runs/release_1.3.rst``). Main rebuilds it, in a clone beside the
+       checkout, with ``make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release``.
+   * - 1.4
+     - main
+     - A metal-only ECO on the routed block of release 1.3, made from 12 of
+       its spare cells: ``ERROR_RC`` at 0x06 reads and clears the AXI error
+       flag, the flag is kept through a memory-port reset, and
+       ``CONFIG[7:0]`` reads version 3. Signed off at both grades with
+       ``signoff/dscd90_eco.toml`` and ``signoff/dscd_eco.toml``
+       (``runs/release_1.4.rst``). Main builds it with ``make signoff
+       SIGNOFF_FLAGS=--release``, whose default is ``RELEASE = 1.4``.
 
 Rebuilding an older release
 ---------------------------
@@ -116,6 +125,26 @@ It then signs off the changed block at both grades with
     cd /var/tmp/dscd-1.2
     git checkout af9f34f
     make signoff SIGNOFF_FLAGS=--release
+
+Releases 1.3 and 1.4 on main
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Main holds both, so they are signed off in a clone beside the checkout,
+where the lock check compares the limits and the testbench with the locked
+copies. ``make signoff`` with the default ``RELEASE = 1.4`` builds release
+1.3's layout to GDS, applies the patches in ``eco/`` to copies, synthesizes
+the patched RTL, runs the ECO on the routed block and builds the changed
+block's views. It then proves the ECO netlist equal to the patched RTL, runs
+the patched unit benches and the cover point of the same-cycle clear, and
+signs off the changed block at each grade with ``signoff/dscd90_eco.toml``
+and ``signoff/dscd_eco.toml``. ``RELEASE=1.3`` signs off the frozen layout
+with the base configurations ``signoff/dscd90.toml`` and
+``signoff/dscd.toml``::
+
+    git clone /work/main /work/dscd-release
+    cd /work/dscd-release
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_GRADES=90
+    make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release SIGNOFF_GRADES=90
 
 Tried
 -----
