@@ -47,3 +47,6 @@ spares-leaf-gates-moved,full RTL with spare cells,global route,,,,,,,runs/layout
 spares-ungated-taps-40,full RTL with spare cells,route,0.425,0.000,0.175,0,0,,runs/layout_1.3.rst
 release-1.3-90,full RTL with spare cells,sign-off release,0.508,0.000,0.167,,0,875112,runs/release_1.3.rst
 release-1.3-78.75,full RTL with spare cells,sign-off release,0.715,0.000,0.167,,0,875112,runs/release_1.3.rst
+eco-1.4,release 1.3 layout with the metal-only ECO,finish,0.425,0.000,0.175,,0,,runs/release_1.4.rst
+release-1.4-90,release 1.3 layout with the metal-only ECO,sign-off release,0.508,0.000,0.167,,0,875112,runs/release_1.4.rst
+release-1.4-78.75,release 1.3 layout with the metal-only ECO,sign-off release,0.715,0.000,0.167,,0,875112,runs/release_1.4.rst
