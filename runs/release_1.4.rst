@@ -504,6 +504,10 @@ Open and untested
   pulse lasts two clk_core cycles (specification, section Clearable AXI
   error flag); the bench's race sweep saw this 4 times at 78.75 MHz. No
   error was lost.
+- The global router moved two changed nets' antenna risks to other layers
+  by metal jumpers (``tools/excerpts/eco_1.4.txt``); which layers they use
+  was not checked against the plan's met1 to met3, only that nothing is on
+  via4 or met5 and that no antenna violation is left.
 - The stop on a net past its derived length is shown with a wire added to
   the routed DEF; the router did not meet a least length set on a net.
 - The derived run lengths use the side-area ratio with the driver's
