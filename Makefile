@@ -14,25 +14,16 @@ SIGNOFF_GRADES = 90 78.75
 grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))
 grade_design = $(if $(filter 78.75,$(1)),design.json,design$(1).json)
 
-# Layout that the own checks and the views read: the flow's, or with
-# LAYOUT_DIR=build/eco the changed block of release 1.4, which has its own
-# sign-off configuration and design file at each grade (dscd90_eco.toml,
-# design90_eco.json). The floorplan, libraries and stitching report stay
-# those of the flow.
+# Layout that the own checks and the views read: the flow's
 LAYOUT_DIR = $(FLOW_DIR)
-LAYOUT_SUFFIX = $(if $(filter $(FLOW_DIR),$(LAYOUT_DIR)),,_eco)
-SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))$(LAYOUT_SUFFIX)
+SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
-DESIGN_FILE = $(basename $(call grade_design,$(SPEED_GRADE)))$(LAYOUT_SUFFIX).json
+DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
 
 include flow/config.mk
 include tools/tools.mk
-include eco/eco.mk
 
-# The frozen design's RTL, whatever LAYOUT_DIR says. The changed block's
-# design file names the patched copies, and a synthesis of those here would
-# rebuild the frozen layout from them.
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call grade_design,$(SPEED_GRADE))"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 UNIT_MODULES = stream_fifo chunk_parser slice_decoder scaler mosaic_writer axi_write_master ring_node config_registers clock_control
 SDC_FILES = constraints/grade.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -43,7 +34,7 @@ STAGES = floorplan pdn scan place cts groute route eco finish
 
 export SPEED_GRADE DESIGN_FILE THREADS SYNTH_DIR FLOW_DIR LAYOUT_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
 
-.PHONY: synth floorplan pdn scan place cts groute route eco finish gds ci check-model ci-signoff ci-flow equivalence equivalence-eco early check-floorplan picture layout-picture clean FORCE
+.PHONY: synth floorplan pdn scan place cts groute route eco finish gds ci check-model ci-signoff ci-flow equivalence equivalence-eco equivalence-release early check-floorplan picture layout-picture clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -152,8 +143,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # Hand-off views of the routed block: the abstract, timing models in
 # functional mode at each corner, netlists, the constraints of both modes,
 # parasitics, DEF and GDS, and the size and SHA-256 of those not committed.
-# The changed block's views go into a folder of its own.
-VIEWS_DIR = $(if $(LAYOUT_SUFFIX),$(LAYOUT_DIR)/views,$(BUILD)/views)
+VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(SIGNOFF_GRADES:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
@@ -164,11 +154,8 @@ export VIEWS_DIR
 .PHONY: views
 views: $(VIEWS_DIR)/manifest.txt
 
-# The changed block's views never remake the layout behind them: the frozen
-# flow's stamps hold make's thread count and grade, so a setting given for
-# the views alone would rebuild it
 VIEWS_LAYOUT = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds
-$(VIEWS_DIR)/views.hash: $(if $(LAYOUT_SUFFIX),,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds) FORCE
+$(VIEWS_DIR)/views.hash: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds FORCE
 	@for file in $(VIEWS_LAYOUT); do test -f $$file || { echo "views: no $$file"; exit 1; }; done
 	$(call stamp,$(VIEWS_LAYOUT) $(CELL_LEF) $(SRAM_LEF) $(SRAM_LIB) \
 	    flow/views_setup.tcl flow/views.tcl flow/sdc_view.tcl flow/timing_model.tcl scripts/abstract_lef.py scripts/layout_shapes.py \
@@ -215,22 +202,32 @@ $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 # CI: the model and cases, the grades' design files, the mutant proofs,
 # sign-off's design and bench checks, the flow through placement with its
 # gates, the floorplan and scan settings, the equivalence of the placed
-# netlist with the RTL, sign-off's early checks on the placed DEF, the
-# register file's unit testbench, the cover points of its read-to-clear, and
-# the steps of the changed block that need no layout (eco/signoff.mk)
+# netlist with the RTL, sign-off's early checks on the placed DEF, the unit
+# testbenches of the register file and the write master, and the cover
+# points of the register file's read-to-clear
 ci:
-	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early unit-config cover $(ECO_CI_STEPS)
+	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early unit cover
 
-# The register file's unit testbench, and the cover points of the
-# read-to-clear in the bench run that sweeps reads across drops and line-tag
-# errors
-COVER_RUN = malformed
-.PHONY: unit-config cover
+# Unit testbenches of the register file (a read-to-clear against a drop or
+# line-tag error of its own cycle) and of the write master (the AXI error
+# flag's clear against an error of its own cycle, which no port of the block
+# can aim at that cycle)
+.PHONY: unit unit-config unit-write-master cover cover-error
+unit: unit-config unit-write-master
 unit-config:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run.sh config_registers
+unit-write-master:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run.sh axi_write_master
 
+# Cover points of the read-to-clear registers in one bench run each: the
+# register file's counts in the run that sweeps reads across drops and
+# line-tag errors, and the AXI error flag's clear meeting an error in the
+# run that answers writes with SLVERR
+COVER_SIM = tools/cover_sim.sh
 cover:
-	COVER_SIM=tools/cover_sim.sh python3 tests/cover_check.py $(DESIGN_FILE) $(COVER_RUN) $(BUILD)/cover
+	COVER_SIM=$(COVER_SIM) python3 tests/cover_check.py $(DESIGN_FILE) malformed $(BUILD)/cover
+cover-error:
+	COVER_SIM=$(COVER_SIM) python3 tests/cover_check.py $(DESIGN_FILE) axi_backpressure $(BUILD)/cover_error tests/cover_points/error_flag.txt
 
 # The reference model's own round trips, and the committed cases replayed
 # against it
@@ -261,6 +258,18 @@ equivalence: $(FLOW_DIR)/place.odb
 equivalence-eco: $(FLOW_DIR)/eco.odb
 	$(call equivalence,eco)
 
+# Main's RTL against the netlist of a released layout (RELEASE_NETLIST, such
+# as release 1.4's final.v), with main's synthesis stages as hints: the proof
+# that folding a metal-only change into the RTL kept the function
+RELEASE_NETLIST =
+RELEASE_SRAM_LIB := $(SRAM_LIB)
+equivalence-release: private FLOW_DIR = $(patsubst %/,%,$(dir $(RELEASE_NETLIST)))
+equivalence-release: private SRAM_LIB = $(RELEASE_SRAM_LIB)
+equivalence-release: private EQUIV_DIR = $(realpath $(BUILD))/eqcheck_release
+equivalence-release: $(NETLIST) $(SRAM_LIB)
+	@test -f "$(RELEASE_NETLIST)" || { echo "equivalence-release: no netlist '$(RELEASE_NETLIST)'"; exit 1; }
+	$(call equivalence,$(basename $(notdir $(RELEASE_NETLIST))))
+
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
@@ -268,14 +277,12 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
 
 # The project's own checks, at make's grade. They read the outputs of the
-# flow, or those of LAYOUT_DIR, and rebuild nothing.
+# flow and rebuild nothing.
 CHECKS_DIR = $(BUILD)/checks/$(SIGNOFF_NAME)
 .PHONY: check-scan check-xprop check-power check-floorplan-final
 
-# The changed block's chains are traced in its own netlist against the
-# flow's stitching report, since the ECO adds no register
 check-scan:
-	python3 scripts/check_scan.py $(CHECKS_DIR)/scan $(if $(LAYOUT_SUFFIX),$(LAYOUT_DIR)/final.v)
+	python3 scripts/check_scan.py $(CHECKS_DIR)/scan
 
 check-xprop:
 	python3 scripts/check_xprop.py $(CHECKS_DIR)/xprop
@@ -284,29 +291,17 @@ check-power:
 	python3 scripts/power_ratio.py $(CHECKS_DIR)/power
 
 # The views against the final DEF, the RTL's ports and the flat block's
-# slack at each port. The changed block's abstract is held to the frozen
-# layout's DEF as well, so that its pins are those of release 1.3.
+# slack at each port
 .PHONY: check-views
 check-views:
 	python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(LAYOUT_DIR)/final.def
-	$(if $(LAYOUT_SUFFIX),python3 scripts/check_lef.py $(VIEWS_DIR)/$(TOP).lef $(FLOW_DIR)/final.def)
 	python3 scripts/check_netlist_ports.py --netlist $(VIEWS_DIR)/$(TOP).v --power-netlist $(VIEWS_DIR)/$(TOP)_pg.v
 	python3 scripts/check_timing_model.py --session "$(TIMING_SESSION)" --views $(VIEWS_DIR) --out $(CHECKS_DIR)/views
 
 # The floorplan and scan settings again on the routed layout, through the
 # buffers, diodes and fill that routing adds, with the wires' layers
-# The changed block's spares are held to its list of used spares.
 check-floorplan-final:
-	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def \
-	    $(if $(LAYOUT_SUFFIX),--used-spares $(LAYOUT_DIR)/used_spares.txt)
-
-# The changed block's GDS against the frozen layout's, layer by layer: the
-# change is metal-only, and a contact may change only at the pins of the
-# cells on the nets that it changed
-.PHONY: check-gds-xor
-check-gds-xor:
-	python3 scripts/gds_xor.py --frozen $(FLOW_DIR)/final.gds --changed $(LAYOUT_DIR)/final.gds \
-	    --def $(LAYOUT_DIR)/final.def --reconnected $(LAYOUT_DIR)/changed_net_cells.txt
+	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def
 
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
@@ -317,15 +312,6 @@ TRUNK_CORNERS = slow fast
 .PHONY: trunk-report
 trunk-report:
 	python3 scripts/trunk_report.py --def $(LAYOUT_DIR)/final.def --out $(CHECKS_DIR)/trunk $(SIGNOFF_SPEF) $(addprefix --corner ,$(TRUNK_CORNERS))
-
-# The changed block's clock sinks against the frozen layout's, each within
-# 15 ps at ss and ff, and both trunk reports within the targets. Sign-off
-# extracts only the block that it judges, so both layouts are extracted by
-# the same rules here.
-.PHONY: trunk-compare
-trunk-compare:
-	python3 scripts/trunk_compare.py --frozen $(FLOW_DIR)/final.def --changed $(LAYOUT_DIR)/final.def \
-	    --out $(CHECKS_DIR)/trunk_compare $(addprefix --corner ,$(TRUNK_CORNERS))
 
 # Known risks on the routed layout with sign-off's parasitics: the gate
 # enables, the reconstruction loop, the line-store reads and routing use at
@@ -352,29 +338,19 @@ grade-paths:
 grade-paths-faults:
 	bash tests/grade_paths/bad_inputs.sh $(FLOW_DIR)/final.def $(GRADE_PARASITICS)/ss_100C_1v60.spef $(LAYOUT_TOOL) $(CHECKS_DIR)/grade_paths_faults
 
-# Sign-off: every result rebuilt up to the stream at make's grade, then at
-# each grade the sign-off command and each of the project's own checks that
-# this Makefile has. The second grade reads the same layout and views, and
-# its steps have no prerequisites, so nothing is rebuilt for it. Release 1.4
-# judges the changed block that the ECO makes of the frozen layout
-# (eco/signoff.mk), and RELEASE=1.3 the frozen layout alone.
-RELEASE = 1.4
-PROJECT_CHECKS = $(filter trunk-report $(if $(LAYOUT_SUFFIX),trunk-compare check-gds-xor) check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
-.PHONY: signoff signoff-1.3 signoff-grade signoff-run
-signoff: signoff-$(RELEASE)
-
-# Every grade of SIGNOFF_GRADES, with $(1) added to make's settings and the
-# steps $(2) ahead of them
-define signoff_grades
-	@status=0; for step in $(2); do bash scripts/ci_steps.sh $$step || status=1; done; \
+# Sign-off: every result rebuilt up to the stream at make's grade, the cover
+# point of the AXI error flag's clear, then at each grade the sign-off
+# command and each of the project's own checks that this Makefile has. The
+# second grade reads the same layout and views, and its steps have no
+# prerequisites, so nothing is rebuilt for it.
+PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+.PHONY: signoff signoff-grade signoff-run
+signoff: $(FLOW_DIR)/final.gds views
+	@status=0; bash scripts/ci_steps.sh cover-error || status=1; \
 	for grade in $(SIGNOFF_GRADES); do \
 	    echo "=== speed grade $$grade MHz"; \
-	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade $(1) signoff-grade || status=1; \
+	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade signoff-grade || status=1; \
 	done; exit $$status
-endef
-
-signoff-1.3: $(FLOW_DIR)/final.gds views
-	$(call signoff_grades,)
 
 signoff-grade:
 	@bash scripts/ci_steps.sh signoff-run $(PROJECT_CHECKS)

@@ -5,11 +5,14 @@
 // goes back to clk_core. Once clk_core is seen in reset, and until every
 // burst already addressed has its response, beats are sent with zero strobes
 // in place of the lost data, responses are dropped and no command is taken.
+// A counted response with an error sends a one-cycle pulse to clk_core, where
+// it sets axi_error until the core reset or a clear from the register file.
 module axi_write_master (
   input  logic         scan_en,
 
   input  logic         clk_output,
   input  logic         core_rst_n,
+  input  logic         error_rst_n,
   input  logic         core_reset_seen,
   input  logic         clk_core,
   input  logic         cmd_valid,
@@ -23,6 +26,7 @@ module axi_write_master (
   input  logic         wd_last,
   output logic [7:0]   completed_count,
   output logic         axi_error,
+  input  logic         error_clear,
 
   input  logic         clk_mem,
   input  logic         mem_rst_n,
@@ -247,11 +251,20 @@ module axi_write_master (
     if (!mem_fifo_rst_n) begin
       completed_binary <= 8'd0;
       completed_gray <= 8'd0;
-      error_seen <= 1'b0;
     end else if (response_seen && !draining && !mem_reset_seen) begin
       completed_binary <= completed_binary + 8'd1;
       completed_gray <= (completed_binary + 8'd1) ^ ((completed_binary + 8'd1) >> 1);
-      error_seen <= error_seen | response_error;
+    end
+  end
+
+  // Error pulse, one clk_mem cycle per counted response with an error. The
+  // flop keeps its release 1.3 name, because the change reuses it on the
+  // routed netlist and the equivalence proofs match registers by name.
+  always_ff @(posedge clk_mem or negedge mem_fifo_rst_n) begin
+    if (!mem_fifo_rst_n) begin
+      error_seen <= 1'b0;
+    end else begin
+      error_seen <= response_seen && !draining && !mem_reset_seen && response_error;
     end
   end
 
@@ -285,11 +298,24 @@ module axi_write_master (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       completed_count <= 8'd0;
-      axi_error <= 1'b0;
     end else begin
       completed_count <= binary_synced;
-      axi_error <= axi_error | error_synced;
     end
   end
+
+  // The flag is reset by the core reset alone, so it is kept through a
+  // memory-port reset. An error that reaches it in a clear's cycle wins.
+  always_ff @(posedge clk_core or negedge error_rst_n) begin
+    if (!error_rst_n) begin
+      axi_error <= 1'b0;
+    end else begin
+      axi_error <= error_synced | (axi_error & ~error_clear);
+    end
+  end
+
+  clear_error_rule : assert property (@(posedge clk_core) disable iff (error_rst_n !== 1'b1)
+                                      error_clear && error_synced |=> axi_error);
+  clear_error_same_cycle : cover property (@(posedge clk_core) disable iff (error_rst_n !== 1'b1)
+                                           error_clear && error_synced);
 
 endmodule

@@ -5,7 +5,8 @@
 // counter, sits behind its own gate, so the file draws no clock power while
 // the ring is quiet. A read of STATUS_DROPS_RC (0x05) returns the status
 // counts and zeroes them in the cycle that it is performed; an error counted
-// in that same cycle sets its field to 1.
+// in that same cycle sets its field to 1. A read of ERROR_RC (0x06) returns
+// the AXI error flag and clears it in the same way, through error_clear.
 module config_registers #(
   parameter int DECODER_COUNT = 2
 ) (
@@ -37,6 +38,7 @@ module config_registers #(
   input  logic                           output_clock_on,
   input  logic [DECODER_COUNT-1:0]       decoder_clock_on,
   input  logic                           axi_error,
+  output logic                           error_clear,
   input  logic [7:0]                     outstanding,
   input  logic [DECODER_COUNT-1:0][7:0]  wake_delay,
   input  logic [DECODER_COUNT-1:0][15:0] lines_decoded,
@@ -44,7 +46,7 @@ module config_registers #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h44534344;
-  localparam logic [7:0]  VERSION = 8'd2;
+  localparam logic [7:0]  VERSION = 8'd3;
 
   assign req_ready = 1'b1;
 
@@ -82,6 +84,9 @@ module config_registers #(
   // Read-to-clear of the status counts, decoded from the captured read
   logic read_clear;
   assign read_clear = access_valid && !access_write && (access_address == 8'h05);
+
+  // Read-to-clear of the AXI error flag, which the write master holds
+  assign error_clear = access_valid && !access_write && (access_address == 8'h06);
 
   // Status counters
   logic        drop_clk;
@@ -155,6 +160,7 @@ module config_registers #(
       8'h02: global_read = {16'd0, outstanding, status_clocks};
       8'h03, 8'h05: global_read = {tag_error_count, drop_count};
       8'h04: global_read = {16'd0, wake_field};
+      8'h06: global_read = {27'd0, axi_error, 4'd0};
       default: global_read = '0;
     endcase
   end

@@ -394,6 +394,7 @@ module dscd #(
   logic [7:0]   outstanding;
   logic         writer_busy;
   logic         axi_error;
+  logic         error_clear;
 
   mosaic_writer #(.DECODER_COUNT(DECODER_COUNT)) u_mosaic_writer (
     .clk_output      (clk_output),
@@ -425,6 +426,7 @@ module dscd #(
     .scan_en           (scan_en),
     .clk_output        (clk_output),
     .core_rst_n        (burst_core_rst_n),
+    .error_rst_n       (rst_core_int_n),
     .core_reset_seen   (core_reset_seen),
     .clk_core          (clk_core),
     .cmd_valid         (cmd_valid),
@@ -438,6 +440,7 @@ module dscd #(
     .wd_last           (wd_last),
     .completed_count   (completed_count),
     .axi_error         (axi_error),
+    .error_clear       (error_clear),
     .clk_mem           (clk_mem),
     .mem_rst_n         (rst_mem_int_n),
     .mem_port_rst_n    (rst_mem_port_n),
@@ -540,6 +543,7 @@ module dscd #(
     .output_clock_on  (output_clock_on),
     .decoder_clock_on (decoder_clock_on),
     .axi_error        (axi_error),
+    .error_clear      (error_clear),
     .outstanding      (outstanding),
     .wake_delay       (wake_delay),
     .lines_decoded    (lines_decoded),

@@ -1,11 +1,14 @@
 # Sign-off settings that both speed grades of dscd share
 include = ["signoff/dscd_common.toml"]
 
-# The write master's error level of release 1.3
+# The write master's error pulse: one clk_mem cycle (16 ns) is longer than a
+# clk_core period at either grade plus the synchronizer's capture window, so
+# at least one clk_core edge samples it when it is steady; consecutive errors
+# keep the level high for their whole run
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_axi_write_master.error_seen"]
-reason = "sticky error level, set once and cleared only by reset"
+reason = "one-cycle error pulse of clk_mem, wider than a clk_core period at both grades"
 
 [files]
 synth = "build/synth/dscd.v"
@@ -59,6 +62,21 @@ says = "clear_drop_rule"
 [[fault]]
 name = "clear_wins_bench"
 patch = "tests/faults/clear_wins.patch"
+fails = "bench"
+
+# The AXI error flag's clear that wins over an error of its own cycle: the
+# write master's unit testbench stops on its assertion, and the bench fails
+# on it too. No port of the block can aim an error at the clearing cycle, so
+# the unit testbench drives it directly.
+[[fault]]
+name = "flag_clear_wins_unit"
+patch = "tests/faults/flag_clear_wins.patch"
+command = "make unit-write-master"
+says = "clear_error_rule"
+
+[[fault]]
+name = "flag_clear_wins_bench"
+patch = "tests/faults/flag_clear_wins.patch"
 fails = "bench"
 
 # Spare cells of the routed block. Each fault damages the copy's final DEF or

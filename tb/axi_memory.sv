@@ -47,6 +47,8 @@ module axi_memory (
   int stall_beat = 0;
   bit stalled;
   int error_burst = -1;
+  logic [1:0] response_code [int];
+  int response_limit = -1;
   int long_stall_percent = 0;
   int aw_hold;
   int w_hold;
@@ -59,6 +61,8 @@ module axi_memory (
   int bursts_accepted;
   int bursts_written;
   int responses_taken;
+  int error_responses;
+  realtime error_times [$];
   int errors;
   longint cycle;
   realtime last_write_time;
@@ -77,6 +81,7 @@ module axi_memory (
     bursts_accepted = 0;
     bursts_written = 0;
     responses_taken = 0;
+    error_responses = 0;
     errors = 0;
     cycle = 0;
     last_write_time = 0.0;
@@ -201,21 +206,36 @@ module axi_memory (
       end
       wready <= !stalled && w_hold == 0 && !stall(w_stall_percent);
 
-      // Response channel, held high until taken
+      // Response channel, held high until taken. With response_limit set,
+      // only that many responses are ever given.
       if (bvalid && bready) begin
         void'(response_queue.pop_front());
         responses_taken++;
+        if (bresp[1]) begin
+          realtime now;
+          now = $realtime;
+          error_responses++;
+          error_times.push_back(now);
+        end
       end
       if (!bvalid || bready) begin
-        if (response_queue.size() != 0 && !hold_responses && b_hold == 0 && response_queue[0].due <= cycle) begin
+        if (response_queue.size() != 0 && !hold_responses && b_hold == 0 && response_queue[0].due <= cycle
+            && (response_limit < 0 || responses_taken < response_limit)) begin
           bvalid <= 1'b1;
-          bresp <= response_queue[0].number == error_burst ? 2'b10 : 2'b00;
+          bresp <= response_answer(response_queue[0].number);
         end else begin
           bvalid <= 1'b0;
         end
       end
     end
   end
+
+  function automatic logic [1:0] response_answer(int number);
+    if (response_code.exists(number)) begin
+      return response_code[number];
+    end
+    return number == error_burst ? 2'b10 : 2'b00;
+  endfunction
 
   function automatic void clear_frame();
     frame.delete();

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Cover points of the register file in one bench run.
+"""Cover points of the read-to-clear registers in one bench run.
 
-Usage: cover_check.py DESIGN_FILE RUN BUILD_DIR
+Usage: cover_check.py DESIGN_FILE RUN BUILD_DIR [POINTS_FILE]
 
 RUN names the run by its test (malformed). The simulator command comes from
-the environment (COVER_SIM). The check fails unless the run passes and a
-read-to-clear met a drop, and another a line-tag error, in its own cycle at
-least once.
+the environment (COVER_SIM). The check fails unless the run passes and every
+cover point is hit at least once. POINTS_FILE names the points, one a line
+(# starts a comment); without it they are the register file's, a read-to-clear
+meeting a drop and a line-tag error in its own cycle.
 """
 import json
 import os
@@ -23,10 +24,18 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         print(__doc__)
         return 2
-    design_path, run, build = sys.argv[1:]
+    design_path, run, build = sys.argv[1:4]
+    points = COVER_POINTS
+    if len(sys.argv) == 5:
+        if not os.path.isfile(sys.argv[4]):
+            return fail(f"no cover point list {sys.argv[4]}")
+        lines = [line.split("#", 1)[0].strip() for line in open(sys.argv[4])]
+        points = [line for line in lines if line]
+        if not points or any(len(line.split()) != 1 for line in points):
+            return fail(f"{sys.argv[4]} does not list one cover point a line")
     simulator = os.environ.get("COVER_SIM")
     if not simulator:
         return fail("COVER_SIM is not set")
@@ -67,7 +76,7 @@ def main():
 
     print(f"run {' '.join(plusargs)}: log {log}")
     if hits:
-        for name in COVER_POINTS:
+        for name in points:
             print(f"cover {name}: {hits[name] if name in hits else 'not in the design'}")
     else:
         print("no cover point reported")
@@ -79,10 +88,10 @@ def main():
             if "ERROR" in line or "Assertion failed" in line or "%Error" in line:
                 print(line)
         return fail(f"the run did not pass (status {result.returncode}, last line: {last})")
-    missing = [name for name in COVER_POINTS if name not in hits]
+    missing = [name for name in points if name not in hits]
     if missing:
         return fail(f"no cover point {', '.join(missing)} in the design")
-    never = [name for name in COVER_POINTS if hits[name] < 1]
+    never = [name for name in points if hits[name] < 1]
     if never:
         return fail(f"{', '.join(never)} never hit")
     print("COVER PASS")

@@ -1,6 +1,7 @@
 // Unit testbench of the AXI write master: back-pressure on every channel with
-// protocol checks, then a clk_core reset alone mid-burst and a clk_mem reset
-// alone at beat 5 with WREADY low
+// protocol checks, then a clk_core reset alone mid-burst, clears of the error
+// flag in each cycle around an error, and a clk_mem reset alone at beat 5
+// with WREADY low
 `timescale 1ns/1ps
 module axi_write_master_tb;
 
@@ -61,6 +62,7 @@ module axi_write_master_tb;
   logic         wd_last;
   logic [7:0]   completed_count;
   logic         axi_error;
+  logic         error_clear = 1'b0;
   logic         awvalid;
   logic         awready;
   logic [31:0]  awaddr;
@@ -78,6 +80,7 @@ module axi_write_master_tb;
     .scan_en           (1'b0),
     .clk_output        (clk_core),
     .core_rst_n        (core_rst_n),
+    .error_rst_n       (core_int_n),
     .core_reset_seen   (core_reset_seen),
     .clk_core          (clk_core),
     .cmd_valid         (cmd_valid),
@@ -91,6 +94,7 @@ module axi_write_master_tb;
     .wd_last           (wd_last),
     .completed_count   (completed_count),
     .axi_error         (axi_error),
+    .error_clear       (error_clear),
     .clk_mem           (clk_mem),
     .mem_rst_n         (mem_int_n),
     .mem_port_rst_n    (mem_port_n),
@@ -118,7 +122,7 @@ module axi_write_master_tb;
 
   // Bursts: one per 256-byte block, in order, from a random 16-byte offset
   // to at most the block's end, with a random tail
-  localparam int BURSTS = 600;
+  localparam int BURSTS = 720;
 
   int unsigned burst_address [BURSTS];
   int          burst_beats [BURSTS];
@@ -227,6 +231,8 @@ module axi_write_master_tb;
   int          responses_sent = 0;
   bit          hold_wready = 1'b0;
   bit          hold_awready = 1'b0;
+  bit          hold_bvalid = 1'b0;
+  bit          send_bvalid = 1'b0;
 
   // Previous cycle, for the stability rules
   logic         last_awvalid = 1'b0;
@@ -331,7 +337,8 @@ module axi_write_master_tb;
         responses_sent++;
       end
 
-      if ((!bvalid || bready) && responses.size() > 0 && response_due[0] <= $time && ($urandom % 4) != 0) begin
+      if ((!bvalid || bready) && responses.size() > 0 && response_due[0] <= $time && !hold_bvalid
+          && (send_bvalid || ($urandom % 4) != 0)) begin
         bvalid <= 1'b1;
         bresp <= burst_response[responses[0]];
       end else if (bready) begin
@@ -365,6 +372,52 @@ module axi_write_master_tb;
     if (!mem_int_n && bready) begin
       $display("ERROR BREADY high during the clk_mem reset at %0t", $time);
       errors++;
+    end
+  end
+
+  // The flag against its cycle rule: set by the synchronized pulse, kept
+  // until a clear, and reset by the core reset alone
+  logic flag_model = 1'b0;
+  int   same_cycle_clears = 0;
+
+  always @(posedge clk_core or negedge core_int_n) begin
+    if (!core_int_n) begin
+      flag_model <= 1'b0;
+    end else begin
+      flag_model <= u_dut.error_synced | (flag_model & ~error_clear);
+      if (error_clear && u_dut.error_synced) begin
+        same_cycle_clears++;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (core_int_n !== 1'bx && axi_error !== flag_model) begin
+      $display("ERROR axi_error is %b, expected %b at %0t", axi_error, flag_model, $time);
+      errors++;
+    end
+  end
+
+  // The clk_mem pulse is high for one cycle, two edges after each error
+  // response, while no reset or drain is under way
+  logic [1:0] error_due = 2'b00;
+  bit         pulse_check = 1'b0;
+  int         pulses_checked = 0;
+  int         dropped_errors = 0;
+
+  always @(posedge clk_mem) begin
+    if (pulse_check) begin
+      if (u_dut.error_seen !== error_due[1]) begin
+        $display("ERROR clk_mem error pulse is %b, expected %b at %0t", u_dut.error_seen, error_due[1], $time);
+        errors++;
+      end
+      if (error_due[1]) begin
+        pulses_checked++;
+      end
+    end
+    error_due <= {error_due[0], bvalid && bready && bresp[1]};
+    if (bvalid && bready && bresp[1] && core_int_n && u_dut.draining) begin
+      dropped_errors++;
     end
   end
 
@@ -403,6 +456,7 @@ module axi_write_master_tb;
     int start;
     int tries;
     int after_reset;
+    int dropped_start;
 
     aw_percent = address_only ? 20 : 90;
     w_percent = address_only ? 60 : 15;
@@ -424,6 +478,15 @@ module axi_write_master_tb;
     rst_core_n = 1'b0;
     mark_touched();
     first_new = next_burst + 1;
+
+    // The bursts cut by the reset are answered with SLVERR, and their
+    // responses are dropped, so none may set the flag after the reset
+    for (int i = 0; i < BURSTS; i++) begin
+      if (burst_touched[i] && !burst_answered[i]) begin
+        burst_response[i] = 2'b10;
+      end
+    end
+    dropped_start = dropped_errors;
     if (tries >= 100000) begin
       $display("ERROR no traffic for the clk_core reset (address only %b)", address_only);
       errors++;
@@ -450,11 +513,95 @@ module axi_write_master_tb;
       errors++;
     end
     wait_done("clk_core reset", limit - after_reset);
+    if (axi_error || dropped_errors == dropped_start) begin
+      $display("ERROR clk_core reset: flag %b after %0d SLVERR responses of cut bursts", axi_error,
+               dropped_errors - dropped_start);
+      errors++;
+    end
     if (zero_beats == start || old_open != 0) begin
       $display("ERROR clk_core reset: %0d beats without strobes, %0d old bursts open", zero_beats - start, old_open);
       errors++;
     end
-    $display("axi_write_master_tb: a clk_core reset drained %0d beats without strobes", zero_beats - start);
+    $display("axi_write_master_tb: a clk_core reset drained %0d beats without strobes and dropped %0d SLVERR responses",
+             zero_beats - start, dropped_errors - dropped_start);
+  endtask
+
+  // One clear, then bursts answered OKAY and EXOKAY, which must leave the
+  // flag clear
+  int count_start;
+  int burst_start;
+  int error_bursts = 0;
+
+  task automatic quiet_clear();
+    @(negedge clk_core);
+    error_clear = 1'b1;
+    @(negedge clk_core);
+    error_clear = 1'b0;
+    burst_response[limit] = 2'b00;
+    burst_response[limit + 1] = 2'b01;
+    limit += 2;
+    wait_done("clear", count_start + limit - burst_start);
+    if (axi_error) begin
+      $display("ERROR axi_error set after a clear with no error at %0t", $time);
+      errors++;
+    end
+  endtask
+
+  // One burst answered OKAY and one with SLVERR, and a clear held for the
+  // given number of cycles from the given cycle after the synchronizer's
+  // first stage shows the error. Offset 0 clears in the cycle before the
+  // error reaches the flag, offset 1 in the cycle in which it does.
+  task automatic error_with_clear(input int offset, input int length);
+    int  cycles;
+    bit  flag_before;
+    bit  same_cycle;
+    bit  error_late;
+    bit  expected;
+    flag_before = axi_error;
+    burst_response[limit] = 2'b00;
+    burst_response[limit + 1] = 2'b10;
+    limit += 2;
+    error_bursts++;
+    cycles = 0;
+    @(negedge clk_core);
+    while (!(u_dut.u_error_sync.stage1 && !u_dut.error_synced) && cycles < 20000) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    if (cycles >= 20000) begin
+      $display("ERROR no error pulse for burst %0d", limit - 1);
+      errors++;
+    end
+    same_cycle = 1'b0;
+    error_late = 1'b0;
+    if (length > 0) begin
+      repeat (offset) @(negedge clk_core);
+      error_clear = 1'b1;
+      repeat (length) begin
+        same_cycle = u_dut.error_synced;
+        @(negedge clk_core);
+      end
+      error_clear = 1'b0;
+    end
+    repeat (4) begin
+      error_late |= u_dut.error_synced;
+      @(negedge clk_core);
+    end
+    wait_done("error and clear", count_start + limit - burst_start);
+
+    // The flag ends set when the error reached it in the last clear's cycle
+    // or after it. The synchronized pulse lasts one or two cycles, so a
+    // single clear at offset 1 always meets it and one at offset 3 never.
+    expected = length == 0 || same_cycle || error_late;
+    if (axi_error != expected) begin
+      $display("ERROR flag %b after burst %0d with a clear from offset %0d for %0d cycles (flag before %b)",
+               axi_error, limit - 1, offset, length, flag_before);
+      errors++;
+    end
+    if (length == 1 && ((offset == 1 && !same_cycle) || (offset == 3 && expected))) begin
+      $display("ERROR synchronized error not in the cycles expected around offset %0d", offset);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -488,8 +635,74 @@ module axi_write_master_tb;
     // The same with only an address waiting, so the drain must outlast the flag
     core_reset_alone(1'b1, 360);
 
+    // Clears around single errors, from a clear flag and from a set one, then
+    // clears held across an error as back-to-back reads give them
+    count_start = completed_count;
+    burst_start = limit;
+    pulse_check = 1'b1;
+    quiet_clear();
+    quiet_clear();
+    for (int round = 0; round < 3; round++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        quiet_clear();
+        error_with_clear(offset, 1);
+        error_with_clear(0, 0);
+        error_with_clear(offset, 1);
+      end
+    end
+    error_with_clear(0, 4);
+    error_with_clear(1, 3);
+    error_with_clear(0, 0);
+    wait_core(20);
+    pulse_check = 1'b0;
+    if (same_cycle_clears < 6 || pulses_checked != error_bursts) begin
+      $display("ERROR %0d clears met the error in their own cycle, %0d pulses checked for %0d errors",
+               same_cycle_clears, pulses_checked, error_bursts);
+      errors++;
+    end
+    $display("axi_write_master_tb: %0d errors among %0d bursts against clears, %0d of them in the clear's own cycle",
+             error_bursts, limit - burst_start, same_cycle_clears);
+
+    // A clk_core reset with one SLVERR response held back and then given in
+    // each clk_mem cycle from the reset on, so that in one of them the pulse
+    // rises as the burst FIFO's clk_mem half enters its reset. No error may
+    // be left to set the flag once the reset is over.
+    for (int edge_count = 0; edge_count < 8; edge_count++) begin
+      hold_bvalid = 1'b1;
+      burst_response[limit] = 2'b10;
+      limit++;
+      while (!(responses.size() > 0 && response_due[0] <= $time)) begin
+        @(posedge clk_mem);
+      end
+      @(negedge clk_core);
+      rst_core_n = 1'b0;
+      mark_touched();
+      repeat (edge_count) @(posedge clk_mem);
+      @(negedge clk_mem);
+      hold_bvalid = 1'b0;
+      send_bvalid = 1'b1;
+      while (responses.size() > 0) begin
+        @(posedge clk_mem);
+      end
+      send_bvalid = 1'b0;
+      wait_core(16 - edge_count);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+      wait (core_rst_n);
+      wait_core(40);
+      if (axi_error) begin
+        $display("ERROR axi_error set after a clk_core reset with SLVERR given %0d clk_mem edges into it", edge_count);
+        errors++;
+      end
+    end
+
+    // The flag set for the clk_mem reset
+    count_start = completed_count;
+    burst_start = limit;
+    error_with_clear(0, 0);
+
     // clk_mem reset alone, for its minimum of 8 periods, at beat 5 with WREADY low
-    limit = 480;
+    limit += 120;
     start = 0;
     do begin
       @(negedge clk_mem);
@@ -514,6 +727,10 @@ module axi_write_master_tb;
     mark_touched();
     after_reset = next_burst;
     wait_done("clk_mem reset", limit - after_reset);
+    if (!axi_error) begin
+      $display("ERROR axi_error lost to a clk_mem reset alone");
+      errors++;
+    end
 
     // Every burst that no reset touched is answered and in memory
     touched = 0;
@@ -533,6 +750,23 @@ module axi_write_master_tb;
           end
         end
       end
+    end
+
+    // The core reset clears the flag
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_core(16);
+    if (axi_error) begin
+      $display("ERROR axi_error kept in a clk_core reset");
+      errors++;
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    wait (core_rst_n);
+    wait_core(8);
+    if (axi_error) begin
+      $display("ERROR axi_error set after a clk_core reset");
+      errors++;
     end
 
     if (errors != 0) begin

@@ -33,6 +33,7 @@ module config_registers_tb;
   logic                           output_clock_on;
   logic [DECODER_COUNT-1:0]       decoder_clock_on;
   logic                           axi_error;
+  logic                           error_clear;
   logic [7:0]                     outstanding;
   logic [DECODER_COUNT-1:0][7:0]  wake_delay;
   logic [DECODER_COUNT-1:0][15:0] lines_decoded;
@@ -64,6 +65,7 @@ module config_registers_tb;
     .output_clock_on  (output_clock_on),
     .decoder_clock_on (decoder_clock_on),
     .axi_error        (axi_error),
+    .error_clear      (error_clear),
     .outstanding      (outstanding),
     .wake_delay       (wake_delay),
     .lines_decoded    (lines_decoded),
@@ -82,10 +84,11 @@ module config_registers_tb;
   function automatic logic [31:0] expected_value(input logic [7:0] address);
     case (address)
       8'h00: return 32'h44534344;
-      8'h01: return {16'd0, 8'(DECODER_COUNT), 8'd2};
+      8'h01: return {16'd0, 8'(DECODER_COUNT), 8'd3};
       8'h02: return {16'd0, outstanding, 3'd0, axi_error, decoder_clock_on, output_clock_on, parser_clock_on};
       8'h03, 8'h05: return {16'(tag_model), 16'(drops_model)};
       8'h04: return {16'd0, wake_delay[1], wake_delay[0]};
+      8'h06: return {27'd0, axi_error, 4'd0};
       8'h16: return {pictures_started[0], lines_decoded[0]};
       8'h26: return {pictures_started[1], lines_decoded[1]};
       default: return model[address];
@@ -190,6 +193,29 @@ module config_registers_tb;
     drops_model = 0;
     tag_model = 0;
   endtask
+
+  // The flag's clear is high exactly in the cycle that a read of 0x06 is
+  // performed, the cycle after the request
+  logic clear_due = 1'b0;
+  int   clears = 0;
+  int   error_reads = 0;
+
+  always @(posedge clk_core) begin
+    clear_due <= rst_n && req_valid && !req_write && req_address == 8'h06;
+    if (rst_n && req_valid && !req_write && req_address == 8'h06) begin
+      error_reads++;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (error_clear !== (clear_due && rst_n)) begin
+      $display("ERROR error_clear is %b, expected %b at %0t", error_clear, clear_due && rst_n, $time);
+      errors++;
+    end
+    if (error_clear === 1'b1) begin
+      clears++;
+    end
+  end
 
   // Status inputs move at random
   always @(posedge clk_core) begin
@@ -303,6 +329,22 @@ module config_registers_tb;
       clear_cycle(pattern[0], pattern[1], pattern[2], pattern[3]);
     end
 
+    // The flag's alias: reads with the flag high and low, writes of all ones,
+    // and reads of its neighbours back to back with it
+    for (int index = 0; index < 200; index++) begin
+      logic [7:0] address;
+      address = 8'h02 + 8'($urandom % 5);
+      access(($urandom % 3) == 0, address, ($urandom % 2) == 0 ? 32'hFFFFFFFF : $urandom);
+      @(negedge clk_core);
+      req_valid = 1'b1;
+      req_write = ($urandom % 3) == 0;
+      req_address = 8'h06;
+      req_data = 32'hFFFFFFFF;
+      access(1'b0, address, 32'd0);
+    end
+    access(1'b1, 8'h06, 32'hFFFFFFFF);
+    access(1'b0, 8'h06, 32'd0);
+
     // Requests, clears and errors at random in every cycle against a cycle
     // model. A request is captured at the end of its cycle and performed in
     // the next, and errors of that cycle count after its clear.
@@ -322,7 +364,7 @@ module config_registers_tb;
         read_odds = (cycle / 5000) % 2 == 0 ? 2 : 12;
         @(negedge clk_core);
         if (performed_valid && !performed_write) begin
-          expected = {16'(tag_model), 16'(drops_model)};
+          expected = expected_value(performed_address);
           reads++;
           if (!rsp_valid || rsp_data != expected) begin
             $display("ERROR read %02h gave %h (valid %b), expected %h at %0t", performed_address, rsp_data,
@@ -339,7 +381,12 @@ module config_registers_tb;
         tag_model = clear ? int'(tag) : saturating(tag_model, tag);
         req_valid = ($urandom % read_odds) == 0;
         req_write = ($urandom % 4) == 0;
-        req_address = ($urandom % 2) == 0 ? 8'h05 : 8'h03;
+        case ($urandom % 8)
+          0, 1, 2, 3: req_address = 8'h05;
+          4, 5: req_address = 8'h03;
+          6: req_address = 8'h06;
+          default: req_address = 8'h02;
+        endcase
         req_data = ($urandom % 2) == 0 ? 32'hFFFFFFFF : $urandom;
         performed_valid = req_valid;
         performed_write = req_write;
@@ -367,7 +414,12 @@ module config_registers_tb;
     end
     check_outputs();
 
-    $display("config_registers: %0d reads checked, %0d errors", reads, errors);
+    if (clears != error_reads || clears < 500) begin
+      $display("ERROR %0d clears of the AXI error flag for %0d reads of 0x06", clears, error_reads);
+      errors++;
+    end
+
+    $display("config_registers: %0d reads checked, %0d of them of 0x06, %0d errors", reads, error_reads, errors);
     if (errors != 0) begin
       $fatal(1, "config_registers FAIL");
     end

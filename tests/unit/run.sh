@@ -14,6 +14,7 @@ case $name in
   chunk_parser)     sources="rtl/chunk_parser.sv" ;;
   ring_node)        sources="$wrappers rtl/async_fifo.sv rtl/ring_node.sv" ;;
   config_registers) sources="$wrappers rtl/config_registers.sv" ;;
+  axi_write_master) sources="$wrappers rtl/async_fifo.sv rtl/axi_write_master.sv" ;;
   clock_control)    sources="$wrappers rtl/clock_control.sv" ;;
   *) echo "unknown unit $name" >&2; exit 2 ;;
 esac

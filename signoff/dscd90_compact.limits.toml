@@ -1,6 +1,6 @@
-# Degu-DSCD sign-off limits of the 78.75 MHz grade for a change made as an
-# ECO on a frozen layout: the same block, outline and targets as the
-# 78.75 MHz grade, from the specification
+# Degu-DSCD sign-off limits of the compact outline at the 90 MHz grade,
+# from the specification: the same block and targets as the standard
+# outline's 90 MHz grade, in a smaller die
 
 kind = "block"
 kit = "sky130hd"
@@ -23,8 +23,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 12.698
-uncertainty_ns = [0.05, 0.381]
+period_ns = 11.111
+uncertainty_ns = [0.05, 0.333]
 
 [[timing.clock]]
 name = "clk_rx"
@@ -109,14 +109,17 @@ modes = ["func", "shift"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-# sustained decode rate of the workload run
+# sustained decode rate of the workload run with clk_core at 90 MHz: the
+# 78.75 MHz grade's 241.5 Mpixel/s scaled by the clock, so that the grade
+# keeps the same rate per core cycle
 [[goal]]
 figure = "bench_mpixel_s"
-min = 241.5
+min = 276.0
 
-# outline fixed at RTL freeze: a 1.4:1 rectangle at 46% starting
-# utilization, die 3,179.98 x 2,273.92 um
+# compact outline, fixed from the RTL-freeze figures that fixed the
+# standard outline: a 1.4:1 rectangle at 60% starting utilization, die
+# 2,778.40 x 1,982.88 um
 [[goal]]
 figure = "die_area_um2"
-min = 7230900
-max = 7231100
+min = 5509100
+max = 5509400
