@@ -2,7 +2,17 @@
 
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
-FLOW_DIR = $(BUILD)/flow
+
+# Outline of the layout: standard, the block of the requirements, or
+# compact, the derivative with its own outline requirement. Both lay out the
+# one synthesis, each in a folder of its own (build/flow and build/views, or
+# build/compact/flow and build/compact/views), with the compact outline's
+# settings in flow/compact.mk over those of flow/config.mk.
+OUTLINE = standard
+OUTLINE_SUFFIX = $(if $(filter compact,$(OUTLINE)),_compact,$(if $(filter standard,$(OUTLINE)),,$(error OUTLINE is standard or compact, not $(OUTLINE))))
+OUTLINE_BUILD = $(BUILD)$(if $(OUTLINE_SUFFIX),/compact)
+FLOW_DIR = $(OUTLINE_BUILD)/flow
+FLOW_CONFIG = flow/config.mk$(if $(OUTLINE_SUFFIX), flow/compact.mk)
 THREADS = 6
 SIGNOFF_CORES = 8
 
@@ -11,8 +21,8 @@ SIGNOFF_CORES = 8
 # and the hand-off constraints cover every grade of SIGNOFF_GRADES.
 SPEED_GRADE = 90
 SIGNOFF_GRADES = 90 78.75
-grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))
-grade_design = $(if $(filter 78.75,$(1)),design.json,design$(1).json)
+grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))$(OUTLINE_SUFFIX)
+grade_design = $(if $(filter 78.75,$(1)),design,design$(1))$(OUTLINE_SUFFIX).json
 
 # Layout that the own checks and the views read: the flow's
 LAYOUT_DIR = $(FLOW_DIR)
@@ -20,7 +30,7 @@ SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
 
-include flow/config.mk
+include $(FLOW_CONFIG)
 include tools/tools.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -30,9 +40,12 @@ NETLIST = $(SYNTH_DIR)/$(TOP).v
 SRAM_LIB = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib
 SRAM_LEF = $(FLOW_DIR)/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 CELL_LEF = $(FLOW_DIR)/lib/sky130_fd_sc_hd.lef
+# Each outline's pin plan (scripts/pin_plan.py), from which the floorplan
+# places every signal pin
+PIN_PLAN = flow/pins_$(OUTLINE).txt
 STAGES = floorplan pdn scan place cts groute route eco finish
 
-export SPEED_GRADE DESIGN_FILE THREADS SYNTH_DIR FLOW_DIR LAYOUT_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
+export OUTLINE PIN_PLAN SPEED_GRADE DESIGN_FILE THREADS SYNTH_DIR FLOW_DIR LAYOUT_DIR NETLIST SRAM_LIB SRAM_LEF CELL_LEF RTL_FILES UNIT_MODULES
 
 .PHONY: synth floorplan pdn scan place cts groute route eco finish gds ci check-model ci-signoff ci-flow equivalence equivalence-eco equivalence-release early check-floorplan picture layout-picture clean FORCE
 
@@ -81,7 +94,7 @@ $(CELL_LEF): $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef flow/cell_lef.py
 	python3 flow/cell_lef.py $< > $@
 
 $(FLOW_DIR)/floorplan.hash: $(NETLIST) $(SRAM_LEF) $(CELL_LEF) FORCE
-	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) flow/setup.tcl flow/floorplan.tcl flow/config.mk $(SDC_FILES) tools/tools.mk,$(SPEED_GRADE))
+	$(call stamp,$(NETLIST) $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) flow/setup.tcl flow/floorplan.tcl flow/macros_$(OUTLINE).tcl flow/pins.tcl $(PIN_PLAN) $(FLOW_CONFIG) $(SDC_FILES) tools/tools.mk,$(SPEED_GRADE))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.hash
 	$(call layout_stage,floorplan,netlist)
 
@@ -96,7 +109,7 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.hash
 	$(call layout_stage,scan,pdn)
 
 $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
-	$(call stamp,$(FLOW_DIR)/scan.odb $(FLOW_DIR)/floorplan.def $(SRAM_LEF) flow/place.tcl flow/spares.tcl flow/spare_plan.py scripts/spare_geometry.py flow/config.mk,)
+	$(call stamp,$(FLOW_DIR)/scan.odb $(FLOW_DIR)/floorplan.def $(SRAM_LEF) flow/place.tcl flow/spares.tcl flow/spare_plan.py scripts/spare_geometry.py $(FLOW_CONFIG),)
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call layout_stage,place,scan)
 
@@ -107,24 +120,24 @@ $(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
 $(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/spares.tcl flow/stitch.tcl flow/taps.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
+	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/spares.tcl flow/stitch.tcl flow/taps.tcl $(FLOW_CONFIG) $(SDC_FILES),$(SPEED_GRADE))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.hash
 	$(call layout_stage,cts,place)
 
 $(FLOW_DIR)/groute.hash: $(FLOW_DIR)/cts.odb FORCE
-	$(call stamp,$(FLOW_DIR)/cts.odb flow/groute.tcl flow/taps.tcl flow/config.mk,)
+	$(call stamp,$(FLOW_DIR)/cts.odb flow/groute.tcl flow/taps.tcl $(FLOW_CONFIG),)
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/groute.hash
 	$(call layout_stage,groute,cts)
 
 $(FLOW_DIR)/route.hash: $(FLOW_DIR)/groute.odb FORCE
-	$(call stamp,$(FLOW_DIR)/groute.odb flow/route.tcl flow/config.mk,)
+	$(call stamp,$(FLOW_DIR)/groute.odb flow/route.tcl $(FLOW_CONFIG),)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call layout_stage,route,groute)
 
 # Repair on the routed block's own extraction; where nothing misses, the
 # routed database goes on unchanged. Its report is eco_changes.txt.
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/taps.tcl tools/repair_options.tcl flow/eco_changes.py flow/antenna_check.tcl flow/config.mk $(SDC_FILES),$(SPEED_GRADE))
+	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/taps.tcl tools/repair_options.tcl flow/eco_changes.py flow/antenna_check.tcl $(FLOW_CONFIG) $(SDC_FILES),$(SPEED_GRADE))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call layout_stage,eco,route)
 
@@ -143,7 +156,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # Hand-off views of the routed block: the abstract, timing models in
 # functional mode at each corner, netlists, the constraints of both modes,
 # parasitics, DEF and GDS, and the size and SHA-256 of those not committed.
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR = $(OUTLINE_BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(SIGNOFF_GRADES:%=$(VIEWS_DIR)/$(TOP)_$(mode)_%.sdc))
@@ -273,8 +286,10 @@ equivalence-release: $(NETLIST) $(SRAM_LIB)
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
+# The placed floorplan against its plan, and each pin against the pin plan
 check-floorplan: $(FLOW_DIR)/place.odb
 	python3 scripts/check_floorplan.py $(FLOW_DIR)/place.def $(FLOW_DIR)/floorplan.def
+	python3 scripts/check_pins.py $(FLOW_DIR)/place.def $(PIN_PLAN)
 
 # The project's own checks, at make's grade. They read the outputs of the
 # flow and rebuild nothing.
@@ -302,6 +317,7 @@ check-views:
 # buffers, diodes and fill that routing adds, with the wires' layers
 check-floorplan-final:
 	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def
+	python3 scripts/check_pins.py $(LAYOUT_DIR)/final.def $(PIN_PLAN)
 
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run

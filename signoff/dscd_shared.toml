@@ -36,6 +36,14 @@ command = "make check-floorplan -o build/flow/place.odb"
 says = "u_rate_buffer.u_macro is R180, planned R0"
 needs = ["build/flow/place.def", "build/flow/floorplan.def"]
 
+# One pin moved by a track from its place in the pin plan
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/pin_moved.py build/flow/place.def"
+command = "make check-floorplan -o build/flow/place.odb"
+says = "pin scan_in[0] is met2"
+needs = ["build/flow/place.def", "build/flow/floorplan.def"]
+
 [[fault]]
 name = "met5_signal_wire"
 build = "python3 tests/faults/met5_wire.py"
