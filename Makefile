@@ -21,8 +21,9 @@ SIGNOFF_CORES = 8
 # and the hand-off constraints cover every grade of SIGNOFF_GRADES.
 SPEED_GRADE = 90
 SIGNOFF_GRADES = 90 78.75
-grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))$(OUTLINE_SUFFIX)
-grade_design = $(if $(filter 78.75,$(1)),design,design$(1))$(OUTLINE_SUFFIX).json
+outline_suffix = $(if $(filter compact,$(or $(2),$(OUTLINE))),_compact)
+grade_name = $(if $(filter 78.75,$(1)),dscd,dscd$(1))$(call outline_suffix,$(1),$(2))
+grade_design = $(if $(filter 78.75,$(1)),design,design$(1))$(call outline_suffix,$(1),$(2)).json
 
 # Layout that the own checks and the views read: the flow's
 LAYOUT_DIR = $(FLOW_DIR)
@@ -249,10 +250,14 @@ check-model:
 	python3 tests/gen_cases.py --verify
 
 # Each grade's design file, sign-off configuration, limits and constraints
-# give clk_core one period, and the design files differ in nothing else
+# give clk_core one period, and the design files of an outline differ in
+# nothing else. The compact outline's files are those that
+# scripts/outline_configs.py writes from the standard ones.
 .PHONY: check-grades
 check-grades:
-	python3 scripts/check_grades.py $(foreach grade,$(SIGNOFF_GRADES),$(grade):signoff/$(call grade_name,$(grade)).toml:$(call grade_design,$(grade)))
+	python3 scripts/outline_configs.py --check
+	python3 scripts/check_grades.py $(foreach grade,$(SIGNOFF_GRADES),$(grade):signoff/$(call grade_name,$(grade),standard).toml:$(call grade_design,$(grade),standard))
+	python3 scripts/check_grades.py $(foreach grade,$(SIGNOFF_GRADES),$(grade):signoff/$(call grade_name,$(grade),compact).toml:$(call grade_design,$(grade),compact))
 
 # Proofs that the surviving mutants of sign-off's draw are equivalent
 PROOFS = history_shift window_pop wake_write

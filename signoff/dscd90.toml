@@ -21,21 +21,21 @@ built = "build/views/dscd_*_90.sdc"
 # Each view check catches a damaged view
 [[fault]]
 name = "lef_pins_buried"
-build = "python3 tests/faults/damage_view.py buried-pins"
+build = "python3 tests/faults/damage_view.py buried-pins build/views"
 command = "make check-views SPEED_GRADE=90"
 says = "lies under an obstruction"
 needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
 
 [[fault]]
 name = "netlist_port_missing"
-build = "python3 tests/faults/damage_view.py missing-port"
+build = "python3 tests/faults/damage_view.py missing-port build/views"
 command = "make check-views SPEED_GRADE=90"
 says = "scan_in missing"
 needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
 
 [[fault]]
 name = "model_fast_as_slow"
-build = "python3 tests/faults/damage_view.py fast-as-slow"
+build = "python3 tests/faults/damage_view.py fast-as-slow build/views"
 command = "make check-views SPEED_GRADE=90"
 says = "FAIL ff"
 needs = ["build/flow/final.def", "build/views/dscd.v", "build/views/dscd_pg.v", "build/views/dscd_ss.spef", "build/views/dscd_tt.spef", "build/views/dscd_ff.spef", "build/views/dscd_func_ss.lib", "build/views/dscd_func_tt.lib", "build/views/dscd_func_ff.lib"]
@@ -61,7 +61,7 @@ needs = ["build/flow/final.def", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512
 # fails on its own gate-edge check before the ratio is computed.
 [[fault]]
 name = "regional_gates_always_on"
-build = "python3 tests/faults/gates_always_on.py"
+build = "python3 tests/faults/gates_always_on.py build/flow/final.v"
 command = "make check-power SPEED_GRADE=90"
 says = "POWER FAIL"
 needs = ["build/flow/final.v", "build/flow/final.def", "build/flow/final_slow.spef", "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"]

@@ -1,5 +1,5 @@
-# Sign-off settings of the dscd block that every configuration shares, the
-# release 1.1 grades and the changed block of release 1.2 alike
+# Sign-off settings of the dscd block that every configuration of the
+# standard outline shares
 patience = 3
 
 # the layout uses a run-time copy of the macro's LEF with an antenna gate

@@ -46,14 +46,14 @@ needs = ["build/flow/place.def", "build/flow/floorplan.def"]
 
 [[fault]]
 name = "met5_signal_wire"
-build = "python3 tests/faults/met5_wire.py"
+build = "python3 tests/faults/met5_wire.py build/flow/final.def"
 command = "make check-floorplan-final"
 says = "1 signal wires on met5"
 needs = ["build/flow/final.def", "build/flow/floorplan.def"]
 
 [[fault]]
 name = "scan_enable_cut"
-build = "python3 tests/faults/scan_enable_cut.py"
+build = "python3 tests/faults/scan_enable_cut.py build/flow/final.v"
 command = "make check-scan"
 says = "SCAN FAIL"
 needs = ["build/flow/final.v"]
