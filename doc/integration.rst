@@ -8,87 +8,43 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-The figures below are those of the layout of release 1.3 (commit e1d5314,
-``runs/release_1.3.rst``), which serves both speed
+Release 2.0 comes in two outlines, built from the same RTL. The standard
+outline is the block above, and its pins equal those of releases 1.3 and
+1.4 in layer, rectangle and order, so a top built on release 1.3's LEF
+takes release 2.0's without a change. The compact outline is a derivative
+of about 5.51 mm2 (die 2,778.40 x 1,982.88 um) for a smaller floorplan
+slot. It has the same ports and registers, with every interface on the same
+edge and in the same pin order along it, but the pins sit at other places
+along the edges. A chip takes the views of one outline: ``views/`` for the
+standard outline and ``views/compact/`` for the compact one. Both keep the
+top module name ``dscd``, so the netlists, LEF macro and SDC of the two
+must not be mixed in one chip.
+
+The figures below are those of the release 1.3 layout (commit e1d5314,
+``runs/release_1.3.rst``), which release 1.4 kept, and the release 2.0
+figures of each outline will replace them. That layout serves both speed
 grades of ``clk_core``: 90 MHz (11.111 ns) and 78.75 MHz (12.698 ns). Each
 table names the run that made it. The clock, port and pin tables come from
 ``make risks`` on that layout with sign-off's parasitics of the 90 MHz
 grade's release check. It writes the clock and port tables exactly as they
 stand here, in ``integration_tables.rst`` beside its report; at the
 78.75 MHz grade it writes the same figures with the longer period, since the
-port budgets do not follow ``clk_core``'s period.
+port budgets do not follow ``clk_core``'s period. Release 1.4's metal-only
+change adds no port and leaves the first and last registers of every port
+path as they are, so the pin and port tables should hold for it, but they
+were not measured again on the changed block.
 
-Release 1.3 is a new layout of the same RTL with release 1.2's register
-change written in, on the same outline, pin edges and grid, and with spare cells
-for later metal-only fixes (specification, section Spare cells). Chip
-integration sees them only as cells inside the block: 55 groups of 13 gates
-with a tie cell and 117 spare flops, 1,004 cells and 9,010 um2 in all
-(about 1% of the standard-cell area). They add no port, their outputs are
-open and their inputs tied, so they change no port timing, and the spare
-flops are clocked from leaf nets of their region's tree without adding a
-level. They appear in the netlists, the DEF, the GDS and the leakage of the
-Liberty models of ``views/``, and the spare flops are outside the scan
-chains. A metal-only fix of the block changes its GDS and netlist but not
-its outline or pins, so the top's floorplan stands through such a fix.
-
-Release 1.2, a 50-cell functional ECO on the release 1.1 layout, is
-rebuilt from its own commit (``doc/releases.rst``).
-
-Release 1.4
------------
-
-Release 1.4 is the release 1.3 layout with a metal-only change that makes
-the AXI error flag clearable (specification, section Clearable AXI error
-flag). The change is wired from spare gates alone. No cell is added,
-removed, moved or resized, and met5 and via4 are untouched, so the outline,
-pins, grid, clock tree and scan chains are those of release 1.3. The gates
-that it uses are no longer spare, and its release record lists them.
-
-.. list-table:: Hand-off views of release 1.4 against release 1.3
-   :header-rows: 1
-
-   * - view
-     - release 1.4
-   * - LEF
-     - unchanged
-   * - SDC of both modes at both grades
-     - unchanged
-   * - Liberty models at ss, tt and ff
-     - renewed from the changed block
-   * - netlists, parasitics, DEF and GDS
-     - renewed from the changed block
-
-The change adds no port, and the first and last registers of every port
-path stay as they are, so the pin and port tables below should hold for
-release 1.4. They were measured on release 1.3 and not again on the changed
-block, whose own figures go into its release record.
-
-What the chip sees change is at the registers.
-
-.. list-table:: Register behaviour that differs
-   :header-rows: 1
-
-   * - item
-     - release 1.3
-     - release 1.4
-   * - ``CONFIG[7:0]``
-     - version 2
-     - version 3
-   * - 0x06
-     - unmapped, reads 0
-     - ``ERROR_RC``: bit 4 returns ``STATUS.axi_error``, and the read
-       clears it
-   * - ``STATUS.axi_error`` at ``rst_mem_n`` alone
-     - cleared
-     - kept
-
-On release 1.3 a memory error reported before a reset of the DRAM
-controller's write port reads 0 after that reset. The flag then means an
-error since the last core or memory-port reset, and only those resets
-clear it. On release 1.4 it means an error since the last read of 0x06 or
-core reset. The wall controller's driver should read ``CONFIG[7:0]`` first
-and use 0x06 only on version 3, because on version 2 it reads 0 and would
-hide every error.
+The layout carries spare cells for metal-only fixes (specification, section
+Spare cells). Chip integration sees them only as cells inside the block. In
+the release 1.3 layout they are 55 groups of 13 gates with a tie cell and
+117 spare flops, 1,004 cells and 9,010 um2 in all (about 1% of the
+standard-cell area). They add no port, their outputs are open and their
+inputs tied, so they change no port timing, and the spare flops are clocked
+from leaf nets of their region's tree without adding a level. They appear
+in the netlists, the DEF, the GDS and the leakage of the Liberty models,
+and the spare flops are outside the scan chains. A metal-only fix of the
+block changes its GDS and netlist but not its outline or pins, so the top's
+floorplan stands through such a fix.
 
 Pins
 ----
@@ -98,6 +54,8 @@ edges and layers from release 1.1, but the pin placer put several at other
 places along their edges for the new netlist (``s_axis_*`` and ``m_axi_*``
 by up to 70 um, ``rst_core_n``, ``rst_rx_n`` and ``scan_mode`` by up to
 800 um), so a top built on release 1.1's LEF must take release 1.3's.
+Release 2.0's standard outline places every pin where release 1.3 has it,
+and the compact outline's pin places will be given with its figures.
 
 .. list-table:: Pin placement (``make risks``, layout of release 1.3 (commit e1d5314))
    :header-rows: 1
@@ -305,8 +263,7 @@ running.
    * - ``rst_mem_n``
      - 8 ``clk_mem`` periods (128 ns)
      - the AXI write master, and on the core side the count of outstanding
-       bursts and the burst FIFOs' contents. In release 1.3 also
-       ``STATUS.axi_error``, which release 1.4 keeps
+       bursts and the burst FIFOs' contents. ``STATUS.axi_error`` is kept
    * - ``rst_cfg_n``
      - 8 ``clk_cfg`` periods (320 ns)
      - the ring node's outstanding read
@@ -327,6 +284,11 @@ The block is node 10 on the ring. It forwards every packet one ``clk_cfg``
 cycle later, and the ring master must resend any packet for node 10 that
 comes back without its done bit, reads included, because a read's data
 returns in a later pass of the same packet.
+
+``CONFIG[7:0]`` reads version 3. The wall controller's driver reads and
+clears the AXI error flag with one read of ``ERROR_RC`` (0x06), so a set
+bit means an error since the last read of 0x06 or core reset. A reset of
+the DRAM controller's write port (``rst_mem_n``) keeps the flag.
 
 Scan
 ----
@@ -410,3 +372,63 @@ Limits of the views
   defines bit for bit. Its bitstream is therefore its own, and conformance
   with VESA's reference model is untested. The encoder that feeds it must
   produce that form, and the project's Python model is its reference.
+
+Earlier releases
+----------------
+
+Release 1.3 was a new layout of the same RTL with release 1.2's register
+change written in, on release 1.1's outline, pin edges and grid, and it
+added the spare cells. Release 1.2 was a 50-cell functional ECO on the
+release 1.1 layout. Every release before 2.0 is rebuilt from its own commit
+(``doc/releases.rst``).
+
+Release 1.4 was the release 1.3 layout with a metal-only change that made
+the AXI error flag clearable (specification, section Clearable AXI error
+flag). The change was wired from spare gates alone. No cell was added,
+removed, moved or resized, and met5 and via4 were untouched, so the
+outline, pins, grid, clock tree and scan chains are those of release 1.3.
+The gates that it used are no longer spare, and its release record lists
+them. Release 2.0 builds the same logic from its RTL in new layouts, with
+the ports and registers of release 1.4.
+
+.. list-table:: Hand-off views of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+   * - LEF
+     - unchanged
+   * - SDC of both modes at both grades
+     - unchanged
+   * - Liberty models at ss, tt and ff
+     - renewed from the changed block
+   * - netlists, parasitics, DEF and GDS
+     - renewed from the changed block
+
+At the ports and registers, release 1.3 differs from the current block
+only as below. The registers of older releases are listed in the interface
+document, section Earlier releases.
+
+.. list-table:: Register behaviour of release 1.3
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 1.4 and later
+   * - ``CONFIG[7:0]``
+     - version 2
+     - version 3
+   * - 0x06
+     - unmapped, reads 0
+     - ``ERROR_RC``: bit 4 returns ``STATUS.axi_error``, and the read
+       clears it
+   * - ``STATUS.axi_error`` at ``rst_mem_n`` alone
+     - cleared
+     - kept
+
+On release 1.3 a memory error reported before a reset of the DRAM
+controller's write port reads 0 after that reset. The flag then means an
+error since the last core or memory-port reset, and only those resets
+clear it. A driver that serves several releases should read
+``CONFIG[7:0]`` first and use 0x06 only on version 3, because on version 2
+it reads 0 and would hide every error.

@@ -8,10 +8,11 @@ master. It is configured through registers on the chip's register ring.
 This document gives everything that a testbench sees at the ports and
 registers. The coding rules that make the pixels are in the Degu-DSCD
 specification, section Coding, and the Python model in ``model/`` gives
-every decoded pixel and every frame-buffer byte. It covers releases 1.3
-and 1.4 of the block, which differ only in the AXI error flag (see
-Registers). Release 1.4 is a metal-only change of the release 1.3 layout,
-and its ports and their timing are those of release 1.3.
+every decoded pixel and every frame-buffer byte. It describes the block
+from release 2.0 on. Release 2.0 builds release 1.4's logic from its RTL
+and changes nothing at the ports or registers, so everything here holds for
+release 1.4 as well. What earlier releases did differently is listed in
+Earlier releases at the end.
 
 Clocks and resets
 -----------------
@@ -337,33 +338,11 @@ Registers
 ---------
 
 All registers are 32 bits on ``clk_core``, cleared by ``rst_core_n`` and
-kept through the other resets, except ``STATUS.axi_error`` in release 1.3,
-which ``rst_mem_n`` also clears. Reserved bits read as 0, unmapped addresses
+kept through the other resets. Reserved bits read as 0, unmapped addresses
 read as 0, and writes to read-only or unmapped addresses are ignored.
 Decoder d has its block at ``0x10 + 0x10 * d`` (0x10 and 0x20 as built).
-
-Software tells the versions of the block apart by ``CONFIG[7:0]``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - version
-     - releases
-     - registers
-   * - 1
-     - 1.1
-     - no register at 0x05 or 0x06
-   * - 2
-     - 1.2, 1.3
-     - read-to-clear status counts at 0x05, 0x06 unmapped
-   * - 3
-     - 1.4
-     - as version 2, with the read-to-clear AXI error flag at 0x06
-
-Releases 1.3 and 1.4 differ at three places: 0x06, which release 1.4 maps
-to a read-to-clear view of ``STATUS.axi_error`` (access RC), the version,
-and what a reset of the memory port alone does to the flag. A row that
-names no release holds for both.
+``CONFIG[7:0]`` reads version 3, by which software tells this block from
+earlier releases (see Earlier releases).
 
 .. list-table::
    :header-rows: 1
@@ -379,16 +358,14 @@ names no release holds for both.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 7:0 version (2 in release 1.3, 3 in release 1.4), 15:8
-       ``DECODER_COUNT``
+     - 7:0 version (3), 15:8 ``DECODER_COUNT``
    * - 0x02
      - ``STATUS``
      - RO
      - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on, 4
-       ``axi_error``, 15:8 outstanding bursts. ``axi_error`` is sticky.
-       Release 1.3: cleared by ``rst_core_n``, and by ``rst_mem_n`` alone.
-       Release 1.4: cleared by ``rst_core_n`` and by a read of 0x06, kept
-       through ``rst_mem_n``, ``rst_rx_n`` and ``rst_cfg_n``
+       ``axi_error``, 15:8 outstanding bursts. ``axi_error`` is sticky,
+       cleared by ``rst_core_n`` and by a read of 0x06, and kept through
+       ``rst_mem_n``, ``rst_rx_n`` and ``rst_cfg_n``
    * - 0x03
      - ``STATUS_DROPS``
      - RO
@@ -406,9 +383,8 @@ names no release holds for both.
      - the fields of ``STATUS_DROPS``, and the read zeroes both counts
    * - 0x06
      - ``ERROR_RC``
-     - RC in release 1.4, unmapped in release 1.3
-     - release 1.4: 4 ``axi_error``, other bits 0, and the read clears the
-       flag. Release 1.3: reads 0
+     - RC
+     - 4 ``axi_error``, other bits 0, and the read clears the flag
    * - +0x0
      - ``BIND``
      - RW
@@ -473,9 +449,9 @@ AXI error flag
 ``STATUS.axi_error`` is set by a write response with ``m_axi_bresp[1]``
 high (SLVERR or DECERR) and stays set until it is cleared.
 
-In release 1.4 a read of ``ERROR_RC`` (0x06) returns the flag in bit 4 as
-it stands in the ``clk_core`` cycle in which the read is performed, and
-clears it in that same cycle. The other bits read 0, and writes to 0x02 and
+A read of ``ERROR_RC`` (0x06) returns the flag in bit 4 as it stands in
+the ``clk_core`` cycle in which the read is performed, and clears it in
+that same cycle. The other bits read 0, and writes to 0x02 and
 0x06 are ignored, so no write clears the flag. An error that reaches the
 flag in the cycle of the clear wins. The flag stays set, the reply leaves
 that error out, and the next read of 0x06 returns it. A driver that reads
@@ -500,12 +476,6 @@ error. A set bit means at least one error since about the previous read of
 A read of ``STATUS`` (0x02) never clears the flag, so a diagnostic tool
 can watch it without taking it from the driver. Every read of 0x06 takes
 the flag away from any other reader, so one driver should own it.
-
-In release 1.3 a read of 0x06 returns 0 and clears nothing, and only a
-reset clears the flag: ``rst_core_n``, or ``rst_mem_n`` alone, at the sixth
-``clk_core`` edge after the pin falls (63.5 to 88.9 ns, 55.6 to 77.8 ns at
-90 MHz). A driver for both releases should check the version before it
-relies on 0x06.
 
 Scan
 ----
@@ -630,9 +600,7 @@ Resets at the ports
        as the pin falls and stay low until the second ``clk_mem`` edge after
        it rises. Bursts in flight and in the burst FIFOs are lost, and
        the outstanding count drops to zero. Later lines are written in full.
-     - release 1.3: ``STATUS.axi_error`` reads 0 from the sixth
-       ``clk_core`` edge after the pin falls, and stays 0 after the reset.
-       Release 1.4: unchanged, the flag is kept, with every error whose
+     - unchanged. ``STATUS.axi_error`` is kept, with every error whose
        response was taken before the pin fell
    * - ``rst_cfg_n`` alone
      - unchanged
@@ -694,9 +662,6 @@ Status counts and their clear
 AXI error flag and its clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cases below are those of release 1.4. In release 1.3 address 0x06 is
-unmapped, and a read of it changes nothing.
-
 .. list-table::
    :header-rows: 1
 
@@ -756,3 +721,38 @@ with a cleared history, ``qp = RATE.init_qp`` and fullness 0. A picture
 that never receives all its lines (for example after a rebind or a dropped
 chunk) leaves the decoder at its last line, and the next first chunk
 restarts it the same way.
+
+Earlier releases
+----------------
+
+The ports and their timing budgets are those of release 1.3. Release 1.4
+made the AXI error flag clearable as a metal-only change of the release 1.3
+layout, and release 2.0 builds the same logic from its RTL, so both read
+version 3 and behave as this document describes. Software tells the earlier
+releases apart by ``CONFIG[7:0]``, and their registers differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - releases
+     - registers against version 3
+   * - 1
+     - 1.0, 1.1
+     - as version 2, without ``STATUS_DROPS_RC``, so 0x05 reads 0 as well
+   * - 2
+     - 1.2, 1.3
+     - 0x06 is unmapped, reads 0 and clears nothing, and ``rst_mem_n``
+       alone clears ``STATUS.axi_error``
+   * - 3
+     - 1.4, 2.0
+     - the current block
+
+In release 1.3 only a reset clears the flag: ``rst_core_n``, or
+``rst_mem_n`` alone. A memory-port reset clears it at the sixth
+``clk_core`` edge after the pin falls (63.5 to 88.9 ns after the fall at
+78.75 MHz, 55.6 to 77.8 ns at 90 MHz), and it reads 0 after the reset,
+although every other register is kept. The flag there means an error since
+the last core or memory-port reset. A driver that serves several releases
+should read ``CONFIG[7:0]`` first and use 0x06 only on version 3, because on
+version 2 it reads 0 and would hide every error.

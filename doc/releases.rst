@@ -1,10 +1,11 @@
 Releases
 ========
 
-The dscd block has been released five times. Every release is one routed
-layout of the same flat sky130hd block, and each one is rebuilt from its
-own commit with the flow and sign-off configuration of that commit. Main is
-release 1.4, and builds release 1.3 as well.
+The dscd block has been released five times, and main holds release 2.0.
+Releases 1.0 to 1.4 are each one routed layout of the same flat sky130hd
+block, and each one is rebuilt from its own commit with the flow and
+sign-off configuration of that commit. Release 2.0 has two layouts of one
+RTL, the standard outline and the compact outline.
 
 .. list-table::
    :header-rows: 1
@@ -39,17 +40,30 @@ release 1.4, and builds release 1.3 as well.
        cases, and a new layout with 55 spare groups and 117 spare flops.
        Signed off at both grades with ``signoff/dscd90.toml`` and
        ``signoff/dscd.toml`` (SIGNOFF PASS, 32 checks each,
-       ``runs/release_1.3.rst``). Main rebuilds it, in a clone beside the
-       checkout, with ``make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release``.
+       ``runs/release_1.3.rst``). Rebuilt at 61907e2 with ``RELEASE=1.3``.
    * - 1.4
-     - main
+     - 61907e2
      - A metal-only ECO on the routed block of release 1.3, made from 12 of
        its spare cells: ``ERROR_RC`` at 0x06 reads and clears the AXI error
        flag, the flag is kept through a memory-port reset, and
        ``CONFIG[7:0]`` reads version 3. Signed off at both grades with
-       ``signoff/dscd90_eco.toml`` and ``signoff/dscd_eco.toml``
-       (``runs/release_1.4.rst``). Main builds it with ``make signoff
-       SIGNOFF_FLAGS=--release``, whose default is ``RELEASE = 1.4``.
+       ``signoff/dscd90_eco.toml`` and ``signoff/dscd_eco.toml`` (SIGNOFF
+       PASS, 33 checks each, ``runs/release_1.4.rst``). The release runs
+       were made at 5e7fe0d. The commits after it, up to 61907e2, change
+       run records, excerpts and documents only.
+   * - 2.0
+     - main
+     - Release 1.4's change written into the RTL, testbench and unit
+       benches, and the RTL proved equivalent to the release 1.4 ECO netlist
+       (``make equivalence-release``). The patches, ECO scripts and ECO
+       configurations leave main. Ports and registers are those of release
+       1.4, and ``CONFIG[7:0]`` still reads version 3. The standard outline is a new layout on release 1.3's
+       outline, macro places, grid and spare plan, with every pin placed
+       from a committed plan equal to release 1.3's pins. The compact
+       outline is a derivative of the same RTL on a smaller die, with the
+       same ports and pin order. Each outline has a sign-off configuration
+       at each grade (``signoff/dscd90.toml`` and ``signoff/dscd.toml``,
+       ``signoff/dscd90_compact.toml`` and ``signoff/dscd_compact.toml``).
 
 Rebuilding an older release
 ---------------------------
@@ -59,17 +73,19 @@ example under ``/var/tmp``. Inside ``/work`` the sign-off command's lock
 check compares the checkout's limits and testbench with the locked copies,
 and those now belong to the newest release. The testbench in ``tb/`` at
 each older commit differs from the locked one (at af9f34f it is still the
-release 1.1 bench, and the release 1.2 bench is a patch in ``eco/``), so
-the lock check would fail although nothing in that release changed. The lock of each older release was compared when it was
-released, and the limit copies under ``signoff/`` at its commit stand.
+release 1.1 bench with the release 1.2 bench as a patch in ``eco/``, and at
+61907e2 the release 1.3 bench with release 1.4's as a patch), so the lock
+check would fail although nothing in that release changed. The lock of
+each older release was compared when it was released, and the limit copies
+under ``signoff/`` at its commit stand.
 Outside ``/work`` the lock check has nothing to compare and reads N/A.
 
 Note that the READMEs at these commits still say to clone beside the
 project's checkout so that the locked limits are read. That held while the
 release was the newest one, and no longer does.
 
-Keep the Makefile's default thread count (``THREADS = 6`` at all three
-commits). The thread count is part of the synthesis stamp, and the clean
+Keep the Makefile's default thread count (``THREADS = 6`` at every
+commit above). The thread count is part of the synthesis stamp, and the clean
 clones that rebuilt the final DEF and GDS byte for byte ran at the default.
 
 The build from synthesis to the views takes about 11 minutes on 6 cores,
@@ -126,39 +142,62 @@ It then signs off the changed block at both grades with
     git checkout af9f34f
     make signoff SIGNOFF_FLAGS=--release
 
-Releases 1.3 and 1.4 on main
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3
+~~~~~~~~~~~
 
-Main holds both, so they are signed off in a clone beside the checkout,
-where the lock check compares the limits and the testbench with the locked
-copies. ``make signoff`` with the default ``RELEASE = 1.4`` builds release
-1.3's layout to GDS, applies the patches in ``eco/`` to copies, synthesizes
-the patched RTL, runs the ECO on the routed block and builds the changed
-block's views. It then proves the ECO netlist equal to the patched RTL, runs
-the patched unit benches and the cover point of the same-cycle clear, and
-signs off the changed block at each grade with ``signoff/dscd90_eco.toml``
-and ``signoff/dscd_eco.toml``. ``RELEASE=1.3`` signs off the frozen layout
-with the base configurations ``signoff/dscd90.toml`` and
-``signoff/dscd.toml``::
+Release 1.3 is rebuilt at 61907e2, the last commit that holds both release
+1.3 and release 1.4. There ``RELEASE=1.3`` builds the frozen layout to GDS
+and signs it off at both grades with the base configurations
+``signoff/dscd90.toml`` and ``signoff/dscd.toml``::
 
-    git clone /work/main /work/dscd-release
-    cd /work/dscd-release
-    make signoff SIGNOFF_FLAGS=--release SIGNOFF_GRADES=90
-    make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release SIGNOFF_GRADES=90
+    git clone /work/main /var/tmp/dscd-1.3
+    cd /var/tmp/dscd-1.3
+    git checkout 61907e2
+    make signoff RELEASE=1.3 SIGNOFF_FLAGS=--release
+
+The release 1.4 runs rebuilt release 1.3's final DEF (69da218d) and GDS
+(91bd7f0a) byte for byte (``runs/release_1.4.rst``). The base configurations at 61907e2 differ from
+those of e1d5314 by one crossing entry, the write master's error level,
+which moved from the common settings to each release's shared settings.
+They were not run in full at 61907e2. The release 1.4 clones ran them with
+``--only lock,rebuilt,design,crossings,structure,equiv`` and passed 6 of 6
+checks at each grade.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is rebuilt from its own commit 61907e2, whose ``make signoff``
+defaults to ``RELEASE = 1.4``. It builds release 1.3's layout to GDS,
+applies the patches in ``eco/`` to copies under ``build/eco/src``,
+synthesizes the patched RTL, runs the ECO on the routed block and builds
+the changed block's views. It then proves the ECO netlist equal to the
+patched RTL, runs the patched unit benches and the cover point of the
+same-cycle clear, and signs off the changed block at each grade with
+``signoff/dscd90_eco.toml`` and ``signoff/dscd_eco.toml``::
+
+    git clone /work/main /var/tmp/dscd-1.4
+    cd /var/tmp/dscd-1.4
+    git checkout 61907e2
+    make signoff SIGNOFF_FLAGS=--release
+
+The grades can also run side by side in two clones, one grade each with
+``SIGNOFF_GRADES``. Two sign-off runs that reach their routing checks
+together can exceed the machine's memory, so the second should start when
+the first is past its routing check.
 
 Tried
 -----
 
-Each instruction was tried as a new user would, in a fresh clone under
-``/var/tmp`` that was deleted afterwards. The lock check ran as
-``signoff run CONFIG --only lock --out DIR``, with the 90 MHz configuration
-of the commit, or ``signoff/dscd.toml`` for release 1.0, which has no other.
-Its line reads N/A, with the note that there are no locked copies to
-compare, and the run then ends ``SIGNOFF FAIL``, because a run that judges
-nothing fails. The first build step, ``make synth``, ran under
+Each instruction for releases 1.0 to 1.2 was tried as a new user would, in a
+fresh clone under ``/var/tmp`` that was deleted afterwards. The lock check
+ran as ``signoff run CONFIG --only lock --out DIR``, with the 90 MHz
+configuration of the commit, or ``signoff/dscd.toml`` for release 1.0, which
+has no other. Its line reads N/A, with the note that there are no locked
+copies to compare, and the run then ends ``SIGNOFF FAIL``, because a run
+that judges nothing fails. The first build step, ``make synth``, ran under
 ``nice`` with ``THREADS=3`` instead of the default 6 to stay within the
-cores we had, so its netlists were not compared with the release builds
-byte for byte. Their cell counts and areas equal the synthesis figures in
+cores we had, so its netlists were not compared with the release builds byte
+for byte. Their cell counts and areas equal the synthesis figures in
 ``runs/speed_grade_90.rst`` (56,528 cells for release 1.0, 58,427 for run
 90d).
 
@@ -212,3 +251,44 @@ No full rebuild was run, so the layouts, views and release verdicts were
 not reproduced by these tries. The 78.75 MHz configurations of releases
 1.1 (at 94665e3) and 1.2 were not tried. The command output is in
 ``tools/excerpts/release_rebuilds.txt``.
+
+Releases 1.3 and 1.4 were tried up to synthesis at 61907e2, one after the
+other, each in a fresh clone under ``/tmp`` with its ``build`` folder
+linked to a folder outside the clone. Both ran at the default thread count
+and at make's default grade (90 MHz), and the clones and build folders
+were deleted afterwards. For release 1.4 we ran the two targets of
+``eco/eco.mk`` and ``eco/signoff.mk`` that apply the patches to copies and
+synthesize the patched RTL. The lock check and the layout stages were not
+run, so neither layout nor any release verdict was reproduced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+     - result
+     - time
+     - date
+   * - 1.4
+     - 61907e2
+     - ``make eco-src eco-synth``
+     - ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/unit.patch`` applied
+       exactly, and the patched RTL synthesized to 58,209 cells and 9
+       macros, 3,201,410.6 um2 (58,411 cells summed over the unit
+       syntheses in ``build/eco/synth/cell_counts.txt``)
+     - 24 s
+     - 2026-12-25
+   * - 1.3
+     - 61907e2
+     - ``make synth RELEASE=1.3``
+     - synthesized to 58,460 cells and 9 macros, 3,202,332.7 um2 (58,604
+       cells summed over the unit syntheses in
+       ``build/synth/cell_counts.txt``)
+     - 24 s
+     - 2026-12-25
+
+The release 1.3 netlist has the cell count that ``runs/release_1.3.rst``
+gives after synthesis, and the patched netlist the count that
+``runs/release_1.4.rst`` gives for the patched RTL. Neither netlist was
+compared with the release builds byte for byte.
