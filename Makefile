@@ -214,13 +214,19 @@ $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 	python3 scripts/view_manifest.py $(RELEASE_FILES) > $@.new && mv $@.new $@
 
 # CI: the model and cases, the grades' design files, the mutant proofs,
-# sign-off's design and bench checks, the flow through placement with its
-# gates, the floorplan and scan settings, the equivalence of the placed
-# netlist with the RTL, sign-off's early checks on the placed DEF, the unit
-# testbenches of the register file and the write master, and the cover
-# points of the register file's read-to-clear
+# sign-off's design and bench checks, one synthesis placed in both outlines
+# with each outline's floorplan check, the equivalence of its placed netlist
+# with the RTL and sign-off's early checks on its placed DEF, the scan and
+# four-state settings, the unit testbenches of the register file and the
+# write master, and the cover points of the register file's read-to-clear
+CI_OUTLINE_STEPS = ci-flow check-floorplan equivalence early
 ci:
-	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff ci-flow check-floorplan check-scan check-xprop equivalence early unit cover
+	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff $(CI_OUTLINE_STEPS) $(CI_OUTLINE_STEPS:%=%-compact) \
+	    check-scan check-xprop unit cover
+
+# A step of the compact outline, such as early-compact
+$(CI_OUTLINE_STEPS:%=%-compact): %-compact:
+	$(MAKE) --no-print-directory OUTLINE=compact $*
 
 # Unit testbenches of the register file (a read-to-clear against a drop or
 # line-tag error of its own cycle) and of the write master (the AXI error
@@ -359,16 +365,26 @@ grade-paths:
 grade-paths-faults:
 	bash tests/grade_paths/bad_inputs.sh $(FLOW_DIR)/final.def $(GRADE_PARASITICS)/ss_100C_1v60.spef $(LAYOUT_TOOL) $(CHECKS_DIR)/grade_paths_faults
 
-# Sign-off: every result rebuilt up to the stream at make's grade, the cover
-# point of the AXI error flag's clear, then at each grade the sign-off
-# command and each of the project's own checks that this Makefile has. The
-# second grade reads the same layout and views, and its steps have no
-# prerequisites, so nothing is rebuilt for it.
+# Sign-off: the cover point of the AXI error flag's clear, then each outline
+# of SIGNOFF_OUTLINES in turn (both, or the one that OUTLINE names on make's
+# command line): every result rebuilt up to the stream and the views, then
+# at each grade the sign-off command and each of the project's own checks
+# that this Makefile has. The second grade reads the same layout and views,
+# and its steps have no prerequisites, so nothing is rebuilt for it. One
+# sign-off run at a time, since two in their routing checks at once have
+# run out of memory.
+SIGNOFF_OUTLINES = $(if $(filter command line,$(origin OUTLINE)),$(OUTLINE),standard compact)
 PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
-.PHONY: signoff signoff-grade signoff-run
-signoff: $(FLOW_DIR)/final.gds views
+.PHONY: signoff signoff-outline signoff-grade signoff-run
+signoff:
 	@status=0; bash scripts/ci_steps.sh cover-error || status=1; \
-	for grade in $(SIGNOFF_GRADES); do \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	    echo "=== $$outline outline"; \
+	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || status=1; \
+	done; exit $$status
+
+signoff-outline: $(FLOW_DIR)/final.gds views
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
 	    echo "=== speed grade $$grade MHz"; \
 	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade signoff-grade || status=1; \
 	done; exit $$status
