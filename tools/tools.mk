@@ -29,7 +29,7 @@ endef
 # (scan_en held low, scan_out taken off both sides): $(1) is the stage,
 # place or eco. The checker refuses links and inputs in its own folder, so
 # it runs in the real build folder with the inputs one level below.
-EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+EQUIV_DIR = $(realpath $(BUILD))$(if $(OUTLINE_SUFFIX),/compact)/eqcheck
 CELL_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 equiv_dir = $(EQUIV_DIR)$(if $(filter-out place,$(1)),_$(1))
 define equivalence
