@@ -330,6 +330,16 @@ check-floorplan-final:
 	python3 scripts/check_floorplan.py --routed $(LAYOUT_DIR)/final.def $(FLOW_DIR)/floorplan.def
 	python3 scripts/check_pins.py $(LAYOUT_DIR)/final.def $(PIN_PLAN)
 
+# The standard outline's abstract keeps every pin of release 1.4's (61907e2):
+# the same layer and rectangles, direction and use, and the same size
+LEF_PINS_REFERENCE = 61907e2:views/dscd.lef
+.PHONY: check-lef-pins
+check-lef-pins:
+	@test -z "$(OUTLINE_SUFFIX)" || { echo "check-lef-pins: the compact outline has no earlier abstract"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	git show $(LEF_PINS_REFERENCE) > $(CHECKS_DIR)/reference.lef
+	python3 scripts/lef_pins.py $(CHECKS_DIR)/reference.lef $(VIEWS_DIR)/$(TOP).lef
+
 # Trunk report: each regional gate's clock arrival, and insertion and skew
 # by region and clock at ss and ff, on sign-off's parasitics where a run
 # left them
@@ -374,7 +384,7 @@ grade-paths-faults:
 # sign-off run at a time, since two in their routing checks at once have
 # run out of memory.
 SIGNOFF_OUTLINES = $(if $(filter command line,$(origin OUTLINE)),$(OUTLINE),standard compact)
-PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final,$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
+PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final $(if $(OUTLINE_SUFFIX),,check-lef-pins),$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-outline signoff-grade signoff-run
 signoff:
 	@status=0; bash scripts/ci_steps.sh cover-error || status=1; \
