@@ -24,19 +24,19 @@ dscd90,bench_idle_start_ns,3803.3
 dscd90,bench_mpixel_s,310.6
 dscd90,bench_workload_end_ns,272148
 dscd90,bench_workload_start_ns,140282
-dscd90,cell_area_um2,875112
+dscd90,cell_area_um2,881367
 dscd90,core_area_um2,7.11624e+06
 dscd90,die_area_um2,7.23102e+06
 dscd90,excepted_endpoints,1788
 dscd90,exceptions,20
-dscd90,hold_slack_ns,0.167057
+dscd90,hold_slack_ns,0.175185
 dscd90,max_delays_ns,21.111
 dscd90,period_ns,11.111
-dscd90,power_mw,209.218
-dscd90,setup_slack_ns,0.507795
-dscd90,synth_cells,58460
+dscd90,power_mw,209.41
+dscd90,setup_slack_ns,0.522529
+dscd90,synth_cells,58209
 dscd90,timed_endpoints,69693
-dscd90,wire_length_um,3.83578e+06
+dscd90,wire_length_um,3.7494e+06
 dscd90_eco,bench_cycles,11867
 dscd90_eco,bench_idle_end_ns,8803.3
 dscd90_eco,bench_idle_start_ns,3803.3
