@@ -5,19 +5,19 @@ dscd,bench_idle_start_ns,3803.3
 dscd,bench_mpixel_s,271.8
 dscd,bench_workload_end_ns,310340
 dscd,bench_workload_start_ns,159642
-dscd,cell_area_um2,875112
+dscd,cell_area_um2,881367
 dscd,core_area_um2,7.11624e+06
 dscd,die_area_um2,7.23102e+06
 dscd,excepted_endpoints,1788
 dscd,exceptions,20
-dscd,hold_slack_ns,0.167057
+dscd,hold_slack_ns,0.175185
 dscd,max_delays_ns,22.698
 dscd,period_ns,12.698
-dscd,power_mw,192.607
-dscd,setup_slack_ns,0.715072
-dscd,synth_cells,58460
+dscd,power_mw,192.775
+dscd,setup_slack_ns,1.28181
+dscd,synth_cells,58209
 dscd,timed_endpoints,69693
-dscd,wire_length_um,3.83578e+06
+dscd,wire_length_um,3.7494e+06
 dscd90,bench_cycles,11867
 dscd90,bench_idle_end_ns,8803.3
 dscd90,bench_idle_start_ns,3803.3
