@@ -414,7 +414,7 @@ picture: $(FLOW_DIR)/place.odb
 layout-picture: export PICTURE_RESOLUTION = 3.55
 layout-picture: $(FLOW_DIR)/final.odb
 	$(call picture,final)
-	cp $(FLOW_DIR)/final.png runs/layout.png
+	cp $(FLOW_DIR)/final.png runs/layout$(OUTLINE_SUFFIX).png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

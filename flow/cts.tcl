@@ -27,6 +27,16 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     }
 }
+# Placement's rebuffering can hang functional loads on a chain's old
+# scan_out buffer, which the stitch then keeps, and its name would clash
+# with the new buffer's
+foreach inst [$block getInsts] {
+    if {![regexp {^scan_out_buffer_\d+$} [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 2} {
+        $inst rename [$inst getName]_kept
+    }
+}
 stitch_chains $scan_flops $flow_dir/scan_chains.txt
 remove_scan_enable_tree
 build_scan_enable_tree

@@ -41,31 +41,43 @@ def main():
     width, _ = floorplan.macro_size
     anchors = [nearest(samples, x + width * share, face) for _, x, face in floorplan.edge_stores() for share in (0.25, 0.75)]
 
-    # Seeds on the square lattice whose offset lands nearest the count
+    # Seeds on the square lattice, offsets whose count lands nearest first
     core_left, core_bottom, core_right, core_top = floorplan.core
-    best = None
+    lattices = []
     for step_x in range(OFFSET_STEPS):
         for step_y in range(OFFSET_STEPS):
-            points = [(x, y)
-                      for y in numpy.arange(core_bottom + spacing * step_y / OFFSET_STEPS, core_top, spacing)
-                      for x in numpy.arange(core_left + spacing * step_x / OFFSET_STEPS, core_right, spacing)
-                      if is_legal(x, y)]
-            if best is None or abs(len(points) - groups) < abs(len(best) - groups):
-                best = points
-    seeds = numpy.array(best)
+            lattices.append([(x, y)
+                             for y in numpy.arange(core_bottom + spacing * step_y / OFFSET_STEPS, core_top, spacing)
+                             for x in numpy.arange(core_left + spacing * step_x / OFFSET_STEPS, core_right, spacing)
+                             if is_legal(x, y)])
+    lattices.sort(key=lambda points: abs(len(points) - groups))
     anchors = numpy.array(anchors)
-    clearance = numpy.sqrt(((seeds[:, None, :] - anchors[None, :, :]) ** 2).sum(-1)).min(1)
-    seeds = seeds[numpy.sort(numpy.argsort(-clearance, kind="stable")[:groups - len(anchors)])]
 
-    # Centroidal relaxation over the legal area, anchors held
-    centres = numpy.vstack([anchors, seeds])
-    for _ in range(RELAXATION_ROUNDS):
-        owner = ((samples[:, None, :] - centres[None, :, :]) ** 2).sum(-1).argmin(1)
-        for index in range(len(anchors), len(centres)):
-            members = samples[owner == index]
-            if len(members):
-                centres[index] = members.mean(0)
-    centres = numpy.array([nearest(samples, x, y) for x, y in centres])
+    # Centroidal relaxation over the legal area, anchors held. Where a legal
+    # site is left past the open-area bar, as a narrow strip can be, the next
+    # offset is tried, and the best cover is kept.
+    bar = spare_geometry.open_bar(spacing)
+    best = None
+    for points in lattices:
+        if best is not None and abs(len(points) - groups) > abs(len(lattices[0]) - groups):
+            break
+        seeds = numpy.array(points)
+        clearance = numpy.sqrt(((seeds[:, None, :] - anchors[None, :, :]) ** 2).sum(-1)).min(1)
+        seeds = seeds[numpy.sort(numpy.argsort(-clearance, kind="stable")[:groups - len(anchors)])]
+        centres = numpy.vstack([anchors, seeds])
+        for _ in range(RELAXATION_ROUNDS):
+            owner = ((samples[:, None, :] - centres[None, :, :]) ** 2).sum(-1).argmin(1)
+            for index in range(len(anchors), len(centres)):
+                members = samples[owner == index]
+                if len(members):
+                    centres[index] = members.mean(0)
+        centres = numpy.array([nearest(samples, x, y) for x, y in centres])
+        farthest = numpy.sqrt(((samples[:, None, :] - centres[None, :, :]) ** 2).sum(-1)).min(1).max()
+        if best is None or farthest < best[0]:
+            best = (farthest, centres)
+        if farthest <= bar:
+            break
+    centres = best[1]
 
     # Names by lattice cell, the next free column on a clash
     taken = set()

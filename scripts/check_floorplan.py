@@ -5,7 +5,8 @@ Usage: check_floorplan.py [--routed] [--used-spares LIST] LAYOUT.def FLOORPLAN.d
 With --routed the layout must hold routed wires, whose layers are checked too.
 With --used-spares the spare cells in LIST are held to their listed nets
 instead of their ties (a change's list of used spare cells).
-Reads flow/config.mk, constraints/common.sdc and the cell and memory LEFs,
+Reads flow/config.mk (and over it flow/compact.mk at OUTLINE=compact, whose
+plan has rules of its own), constraints/common.sdc and the cell and memory LEFs,
 and beside the layout the spare lists that the flow writes (STAGE_dont_touch.txt,
 spare_plan.txt, and spare_flops.txt once the clock tree is built). The plan and
 the flop list are read beside the floorplan where the layout has none.
@@ -23,6 +24,9 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
               "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 PLANNED_ORIENT = {"line_store_0": "MX", "line_store_1": "R0",
                   "rate_buffer_0": "R0", "rate_buffer_1": "MX", "window_buffer": "R0"}
+# The compact outline mirrors decoder 1's band store east to west
+COMPACT_ORIENT = dict(PLANNED_ORIENT, **{"line_store_1 cg": "MY"})
+OUTLINE = os.environ.get("OUTLINE", "standard")
 SCAN_TWIN = re.compile(r"sky130_fd_sc_hd__s(e)?df\w+_\d+$")
 METALS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 TECH_LEF = "sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
@@ -36,12 +40,16 @@ def fail(message):
     print(f"FAIL {message}")
 
 
-def settings():
+def settings(outline=None):
+    """The flow's settings of an outline: flow/config.mk, and over it the
+    compact outline's flow/compact.mk"""
+    outline = outline or OUTLINE
     values = {}
-    for line in open("flow/config.mk"):
-        match = re.match(r"export\s+(\w+)\s*=\s*(.*)", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
+    for path in ["flow/config.mk"] + (["flow/compact.mk"] if outline == "compact" else []):
+        for line in open(path):
+            match = re.match(r"export\s+(\w+)\s*=\s*(.*)", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip()
     return values
 
 
@@ -260,9 +268,42 @@ def check_outline(floorplan, placed, cells, config, label):
         width, height = cells[master]["size"]
         area += width * height
     utilization = 100.0 * area / ((core_x1 - core_x0) * (core_y1 - core_y0) / dbu / dbu)
-    print(f"utilization at the floorplan {utilization:.2f}% of the frozen core, against "
-          f"{float(config['UTILIZATION']):.2f}% at the freeze ({label})")
+    if OUTLINE == "compact":
+        check_compact_outline(config, cells)
+        print(f"utilization at the floorplan {utilization:.2f}% of the compact core, against the compact "
+              f"outline's {float(config['UTILIZATION']):.2f}% ({label})")
+    else:
+        print(f"utilization at the floorplan {utilization:.2f}% of the frozen core, against "
+              f"{float(config['UTILIZATION']):.2f}% at the freeze ({label})")
     return (core_x0, core_y0, core_x1, core_y1)
+
+
+def check_compact_outline(config, cells):
+    """The compact core from the standard outline's frozen core by the
+    specification's rule, U x core = C + M (1 - t) + t x core: the cells and
+    macros that fixed the standard core at its utilization give the compact
+    core at the compact utilization, shaped at the aspect ratio with the
+    flow's margins and rounded to rows and sites"""
+    standard = settings("standard")
+    taps = SITE_WIDTH / (2.0 * float(config["TAP_DISTANCE"]))
+    frozen = float(standard["FROZEN_CORE_WIDTH"]) * float(standard["FROZEN_CORE_HEIGHT"])
+    content = frozen * (float(standard["UTILIZATION"]) / 100.0 - taps)
+    macros = 9 * cells[MACRO]["size"][0] * cells[MACRO]["size"][1]
+    area = content / (float(config["UTILIZATION"]) / 100.0 - taps)
+    aspect = float(config["ASPECT"])
+    margin = float(config["CORE_MARGIN"])
+    margin_x = round(margin / SITE_WIDTH) * SITE_WIDTH
+    margin_y = round(margin / ROW_HEIGHT) * ROW_HEIGHT
+    excess = 2 * aspect * margin_y - 2 * margin_x
+    height = (-excess + (excess * excess + 4 * aspect * area) ** 0.5) / (2 * aspect)
+    height = round(height / ROW_HEIGHT) * ROW_HEIGHT
+    width = round(area / height / SITE_WIDTH) * SITE_WIDTH
+    print(f"compact outline: C {content - macros * (1 - taps):.0f} um2 from the frozen standard core, "
+          f"core {area / 1e6:.3f} mm2 at {config['UTILIZATION']}%, {width:.2f} x {height:.2f} um, "
+          f"die {(width + 2 * margin_x) * (height + 2 * margin_y):.0f} um2")
+    if abs(width - float(config["FROZEN_CORE_WIDTH"])) > 0.001 or abs(height - float(config["FROZEN_CORE_HEIGHT"])) > 0.001:
+        fail(f"the compact core {config['FROZEN_CORE_WIDTH']} x {config['FROZEN_CORE_HEIGHT']} um is not the "
+             f"{width:.2f} x {height:.2f} um that the rule gives")
 
 
 def check_macros(placed, cells, config, core):
@@ -287,8 +328,11 @@ def check_macros(placed, cells, config, core):
             width, height = height, width
         box = (x, y, x + width, y + height)
         boxes.append((name, box))
-        if DEF_ORIENT[orient] != PLANNED_ORIENT[kind]:
-            fail(f"{name} is {DEF_ORIENT[orient]}, planned {PLANNED_ORIENT[kind]}")
+        planned = PLANNED_ORIENT[kind]
+        if OUTLINE == "compact":
+            planned = COMPACT_ORIENT.get(f"{kind} {lane}", COMPACT_ORIENT[kind])
+        if DEF_ORIENT[orient] != planned:
+            fail(f"{name} is {DEF_ORIENT[orient]}, planned {planned}")
         if x % 5 or y % 5:
             fail(f"{name} is off the manufacturing grid")
         middle_y = (core[1] + core[3]) / 2
@@ -327,11 +371,68 @@ def check_macros(placed, cells, config, core):
         fail("the south row has no gap over the middle of the edge")
     else:
         print(f"south clock gap {south_gap / dbu:.1f} um")
+    if OUTLINE == "compact":
+        check_compact_places(placed, boxes, core, edge, channel)
     narrow = [row for row in placed["rows"] if row[2] < min_row]
     if narrow:
         fail(f"{len(narrow)} rows narrower than {min_row / dbu:.0f} um, the first at "
              f"({narrow[0][0] / dbu:.2f}, {narrow[0][1] / dbu:.2f})")
     print(f"{len(boxes)} macros checked")
+
+
+def check_compact_places(placed, boxes, core, edge, channel):
+    """The compact outline's macro places: decoder 0's stores in the north
+    row, decoder 1's Y and Co stores along the south edge either side of the
+    clock gap and its Cg store low in the band's east end, the rate buffers
+    stacked at the band's west end and the window buffer above decoder 1's
+    band store"""
+    dbu = placed["dbu"]
+    row = ROW_HEIGHT * dbu
+    places = {role(name): (name, box) for name, box in boxes}
+    planned = [("line_store_0", lane) for lane in ("y", "co", "cg")] + [("line_store_1", lane) for lane in ("y", "co", "cg")] + \
+        [("rate_buffer_0", None), ("rate_buffer_1", None), ("window_buffer", None)]
+    missing = [f"{kind} {lane or ''}".strip() for kind, lane in planned if (kind, lane) not in places]
+    if missing:
+        fail(f"the compact plan's macros {', '.join(missing)} are not placed")
+        return
+    box = {key: places[key][1] for key in planned}
+    name = {key: places[key][0] for key in planned}
+    middle_x = (core[0] + core[2]) / 2
+    middle_y = (core[1] + core[3]) / 2
+
+    def edge_row(key, side):
+        gap = core[3] - box[key][3] if side == "north" else box[key][1] - core[1]
+        if not edge <= gap <= edge + row:
+            fail(f"{name[key]} is {gap / dbu:.1f} um from the {side} core edge, not in the {side} row")
+
+    for lane in ("y", "co", "cg"):
+        edge_row(("line_store_0", lane), "north")
+    for lane in ("y", "co"):
+        edge_row(("line_store_1", lane), "south")
+    north_bottom = min(box[("line_store_0", lane)][1] for lane in ("y", "co", "cg"))
+    south_top = max(box[("line_store_1", lane)][3] for lane in ("y", "co"))
+    band = (south_top + channel, north_bottom - channel)
+
+    clock = placed["pins"]["clk_core"][0][0]
+    if not box[("line_store_1", "y")][2] < clock < box[("line_store_1", "co")][0]:
+        fail("clk_core is not in the clock gap between decoder 1's Y and Co stores")
+    for key in (("line_store_1", "cg"), ("rate_buffer_0", None), ("rate_buffer_1", None), ("window_buffer", None)):
+        if box[key][1] < band[0] or box[key][3] > band[1]:
+            fail(f"{name[key]} leaves the middle band ({band[0] / dbu:.1f} to {band[1] / dbu:.1f} um)")
+    for key in (("rate_buffer_0", None), ("rate_buffer_1", None)):
+        if box[key][2] > middle_x:
+            fail(f"{name[key]} is not at the band's west end")
+    for key in (("line_store_1", "cg"), ("window_buffer", None)):
+        if box[key][0] < middle_x:
+            fail(f"{name[key]} is not at the band's east end")
+    if box[("rate_buffer_0", None)][1] < box[("rate_buffer_1", None)][3]:
+        fail("decoder 0's rate buffer is not above decoder 1's")
+    if box[("line_store_1", "cg")][3] > middle_y:
+        fail(f"{name[('line_store_1', 'cg')]} is not in the band's south half beside decoder 1")
+    if box[("window_buffer", None)][1] < box[("line_store_1", "cg")][3]:
+        fail("the window buffer is not above decoder 1's band store")
+    print(f"compact plan: band {band[0] / dbu:.1f} to {band[1] / dbu:.1f} um, clock gap "
+          f"{box[('line_store_1', 'y')][2] / dbu:.1f} to {box[('line_store_1', 'co')][0] / dbu:.1f} um")
 
 
 def check_pins(placed, config):
@@ -367,9 +468,13 @@ def check_gates(placed, cells, config, core):
     dbu = placed["dbu"]
     middle_x = (core[0] + core[2]) / 2
     height = float(config["GATE_CLUSTER_HEIGHT"]) * dbu
+    # the south row is the stores along the south edge, which in the compact
+    # outline leaves out decoder 1's band store
+    edge = float(config["MACRO_EDGE_CHANNEL"]) * dbu
     south_top = max(location[1] + cells[MACRO]["size"][1] * dbu
                     for name, (master, location) in placed["components"].items()
-                    if master == MACRO and role(name)[0] == "line_store_1")
+                    if master == MACRO and role(name)[0] == "line_store_1"
+                    and location[1] - core[1] <= edge + ROW_HEIGHT * dbu)
     north_bottom = min(location[1]
                        for name, (master, location) in placed["components"].items()
                        if master == MACRO and role(name)[0] == "line_store_0")
@@ -377,10 +482,13 @@ def check_gates(placed, cells, config, core):
     if place == "gap":
         bottom, top, where = south_top, south_top + height, "north of the clock gap"
     elif place == "middle":
-        # the cluster is centred between the two line-store rows, to a row
-        centre = (south_top + north_bottom) / 2
+        # the cluster is centred between the two line-store rows, to a row,
+        # less the drop that the compact outline gives it
+        drop = float(config.get("GATE_CLUSTER_DROP", 0))
+        centre = (south_top + north_bottom) / 2 - drop * dbu
         row = 2.72 * dbu
-        bottom, top, where = centre - height / 2 - row, centre + height / 2 + row, "half-way between the line stores"
+        where = "half-way between the line stores" if not drop else f"{drop:.0f} um below half-way between the line stores"
+        bottom, top = centre - height / 2 - row, centre + height / 2 + row
     else:
         fail(f"GATE_CLUSTER_PLACE is {place}, neither gap nor middle")
         return
@@ -393,6 +501,31 @@ def check_gates(placed, cells, config, core):
         if not inside:
             fail(f"regional gate {name} at ({x / dbu:.0f}, {y / dbu:.0f}) um is outside the cluster {where}")
     print(f"{len(gates)} regional clock gates in the cluster {where}")
+    if OUTLINE == "compact":
+        check_gate_centroid(placed, cells, config, gates)
+
+
+def check_gate_centroid(placed, cells, config, gates):
+    """The gates' cluster within the reach of the centroid of clk_core's
+    registers, and on the vertical middle line"""
+    dbu = placed["dbu"]
+    _, pin_net, clock_root = netlist_view(placed, cells)
+    places = []
+    for name, (master, location) in placed["components"].items():
+        if location and SCAN_TWIN.search(master) and clock_root(pin_net.get((name, "CLK"))) == "clk_core":
+            width, height = cells[master]["size"]
+            places.append((location[0] / dbu + width / 2, location[1] / dbu + height / 2))
+    if not places:
+        fail("no clk_core registers found for the gates' centroid rule")
+        return
+    centroid = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+    cluster = (sum(x for x, _, _ in gates.values()) / len(gates) / dbu, sum(y for _, y, _ in gates.values()) / len(gates) / dbu)
+    distance = ((centroid[0] - cluster[0]) ** 2 + (centroid[1] - cluster[1]) ** 2) ** 0.5
+    reach = float(config["GATE_CENTROID_REACH"])
+    print(f"clk_core registers: {len(places)}, centroid ({centroid[0]:.1f}, {centroid[1]:.1f}) um, "
+          f"{distance:.1f} um from the gates' cluster (bar {reach:.0f} um)")
+    if distance > reach:
+        fail(f"the gates' cluster is {distance:.1f} um from the centroid of clk_core's registers, over {reach:.0f} um")
 
 
 def check_layers(config):
@@ -446,7 +579,9 @@ def check_routing(placed, config, vias, routed):
         fail(f"grid straps on {sorted(strap_layers)}, not met4 and met5")
 
 
-def check_scan(placed, cells, config):
+def netlist_view(placed, cells):
+    """Each component's cell, each pin's net, and the clock port at the root
+    of a clock net through buffers and clock gates"""
     components = placed["components"]
     unknown = {"outputs": set(), "inputs": set(), "class": ""}
     master_of = {name: cells.get(master, unknown) for name, (master, _) in components.items()}
@@ -478,6 +613,12 @@ def check_scan(placed, cells, config):
                 return None
         return None
 
+    return master_of, pin_net, clock_root
+
+
+def check_scan(placed, cells, config):
+    components = placed["components"]
+    master_of, pin_net, clock_root = netlist_view(placed, cells)
     flops = [name for name, (master, _) in components.items() if SCAN_TWIN.search(master)]
     # Spare flops capture nothing and stay out of the chains. The spare
     # check holds their tied data and open outputs.

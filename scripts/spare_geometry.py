@@ -40,6 +40,22 @@ class Floorplan:
     def set_macro_size(self, width, height):
         self.macro_size = (width, height)
         self.zones = [self.zone(x, y) for _, _, x, y, _ in self.macros]
+        self.zones += self.bridges(self.zones)
+
+    def bridges(self, zones):
+        """The strips between two facing zones that are narrower than two
+        edge channels, which belong to the channel between their macros.
+        They follow the macros' own zones in the list."""
+        found = []
+        for index, first in enumerate(zones):
+            for second in zones[index + 1:]:
+                low_x, high_x = max(first[0], second[0]), min(first[2], second[2])
+                low_y, high_y = max(first[1], second[1]), min(first[3], second[3])
+                if high_x > low_x and 0 < low_y - high_y < 2 * self.edge_channel:
+                    found.append((low_x, high_y, high_x, low_y))
+                elif high_y > low_y and 0 < low_x - high_x < 2 * self.edge_channel:
+                    found.append((high_x, low_y, low_x, high_y))
+        return found
 
     def zone(self, x, y):
         """A macro grown by the edge channel, and out to the core's edge

@@ -1,0 +1,50 @@
+# Layout settings of the compact outline, over those of flow/config.mk
+
+# Floorplan: the derivative's own outline, fixed from the standard outline's
+# freeze figures at 60% (die 2,778.40 x 1,982.88 um)
+export UTILIZATION = 60
+export FROZEN_CORE_WIDTH = 2758.16
+export FROZEN_CORE_HEIGHT = 1961.12
+
+# The regional gates' cluster must lie within GATE_CENTROID_REACH of the
+# centroid of clk_core's registers (um), which the floorplan check holds.
+# Decoder 1's core lies against its read faces on the south row, so the
+# centroid lies below the band's middle (about 70 um on the first compact
+# placements), and the cluster is dropped by that.
+export GATE_CENTROID_REACH = 70
+export GATE_CLUSTER_DROP = 70
+
+# The south clock gap holds the run of south pins around clk_core (the ring,
+# clocks and resets), whose pins follow each other closer than this (um)
+export SOUTH_GAP_PIN_RUN = 80
+
+# Channels where two pin faces meet: the rate buffers' write ports,
+# decoder 1's band store reading under the window buffer's write port,
+# decoder 1's south store reading under the band store, and between decoder
+# 0's stores, whose write buses climb to the north edge. They are twice the
+# usual width for the two buses, and at 78 um the row snap keeps them within
+# the 80 um under which the floorplan blocks a channel for global
+# placement, so that logic stays out of them.
+export BAND_CHANNEL = 78
+
+# Height of the clock gap that the ring node and register file may fill
+# beside the ring pins (um), about twice their 21,000 um2 of cells across
+# the gap; above it the gap is left to wires, so that decoder 1's colour
+# history stays out of it
+export GAP_LOGIC = 160
+
+# Decoder 1's band store stands this far from the east edge (um), east of
+# the window buffer, so that it covers as little of the Co store's read face
+# as the output strip allows
+export BAND_STORE_STRIP = 100
+
+# Power grid: a whole number of pitches across the core, nearest the
+# standard outline's 120 um, so that the straps are symmetric about the
+# middle lines (23 met4 straps across, 16 met5 straps up)
+export MET4_PITCH = 119.92
+export MET5_PITCH = 122.57
+
+# Clock tree: the decoder cores are strung out along the band from their
+# rate buffers to the scaler, so a tap of 1,000 registers spanned one with a
+# fourth leaf level and came out 0.4 ns late; taps of half that keep three
+export CLOCK_TAP_SINKS = 500
