@@ -845,12 +845,14 @@ Floorplan
 
 The die is a 1.4:1 rectangle, wide side east to west. Utilization counts
 standard cells, taps and macros over the core area, at the floorplan with
-the synthesized netlist. With cells C = 642,066 um2, macros
-M = 2,560,846 um2 and taps taking t = 1.64% of the free rows, a starting
-utilization of 46% gives a core of (C + M (1 - t)) / (0.46 - t) = 7.13 mm2,
-that is 3,163.9 x 2,252.2 um inside a 10 um margin. The south row's clock gap
-is W - 2,872 um = 290.7 um, centred on the south edge. This outline is fixed
-at RTL freeze.
+the synthesized netlist. With cells C, macros M = 2,560,846 um2 and taps
+taking t = 1.64% of the free rows, a starting utilization U gives a core of
+(C + M (1 - t)) / (U - t). The frozen core is 3,159.74 x 2,252.16 um
+(7.116 mm2) inside a 10 um margin, which at 46% implies C = 637,786 um2. The
+642,066 um2 of the first synthesis gives 7.13 mm2 and 3,163.9 um of width,
+so it is not the figure that fixed the outline. The south row's clock gap is
+at most W - 2,872 um = 287.7 um and 286.6 um on the site grid, centred on the
+south edge. This outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1066,3 +1068,191 @@ layout's, insertion and skew must meet the clock targets, and ``clk_core``
 insertion must stay within 3.45 ns, which keeps 50 ps under the target for
 extraction differences. A layer-by-layer XOR of the two GDS may show no
 change below mcon, and changes on mcon only at pins of reconnected cells.
+
+Compact outline
+---------------
+
+The compact outline is a derivative of the block for controllers whose
+floorplan slot is smaller. It lays out the same RTL and the same synthesized
+netlist in a die of 24% less area. Its outline is a requirement of its own,
+stated in this section, and every other target of this specification holds
+for it unchanged. The standard outline stays the block of the requirements,
+with its 46% starting utilization, so the compact outline is never read as
+that target met or missed. A chip takes the views of one outline or the
+other.
+
+Outline requirement
+~~~~~~~~~~~~~~~~~~~
+
+The compact outline is fixed from the figures that fixed the standard
+outline at RTL freeze, so that it never follows a later netlist. By the rule
+of the floorplan, U x core = C + M (1 - t) + t x core, the frozen standard
+core holds C + M (1 - t) = 7,116,239 um2 x (0.46 - t) = 3,156,561 um2. At a
+starting utilization of 60% the same cells and macros give a core of
+3,156,561 / (0.60 - t) = 5.409 mm2. Shaped at 1.4:1 with the standard
+outline's margins of 22 sites and 4 rows, it rounds to 721 rows and 5,996
+sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - standard outline
+     - compact outline
+   * - starting utilization
+     - 46%
+     - 60%
+   * - core (um)
+     - 3,159.74 x 2,252.16
+     - 2,758.16 x 1,961.12
+   * - die (um)
+     - 3,179.98 x 2,273.92
+     - 2,778.40 x 1,982.88
+   * - die area (um2)
+     - 7,231,020
+     - 5,509,234
+   * - aspect ratio
+     - 1.398:1
+     - 1.401:1
+
+The floorplan check derives the compact core from the standard one by this
+rule and fails if the settings differ from it. The synthesized netlist
+fills 60.05% of the compact core at the floorplan.
+
+Floorplan
+~~~~~~~~~
+
+The standard floorplan does not scale down. Its south row puts two line
+stores west of a clock gap centred on the edge, which needs a core at least
+2,872 um wide plus the gap, and the compact core is 2,758 um wide. West of
+the gap there is room for exactly one store (30 + 683.1 + 40 + 683.1 um
+would end at 1,446 um, past the first ring pin at 1,353 um). Vertically the
+core holds the two line-store rows with their edge channels and a middle
+band of 1,063 um between the rows, which takes two macros stacked with
+their channels.
+
+The data still flows west to east. Decoder 1 keeps one line store on each
+side of the clock gap and takes its third into the band's east end, low and
+beside its core, because the band's west end holds the rate buffers and its
+middle the two decoder cores.
+
+.. list-table:: Macros of the compact outline (lower left corner, um)
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+     - reason
+   * - decoder 0 line stores Y, Co, Cg
+     - (286.58, 1,523.20), (1,047.88, 1,523.20), (1,809.18, 1,523.20)
+     - MX
+     - north row, centred, read port facing the band
+   * - decoder 1 line store Y
+     - (639.86, 43.52)
+     - R0
+     - south row, against the west side of the clock gap
+   * - decoder 1 line store Co
+     - (1,568.14, 43.52)
+     - R0
+     - south row, against the east side of the clock gap
+   * - decoder 1 line store Cg
+     - (1,984.90, 538.56)
+     - MY
+     - band, low, 100 um from the east edge; read port turned west to the
+       core
+   * - rate buffer of decoder 0
+     - (190.44, 1,066.24)
+     - R0
+     - band, west end, on top, reading to the north-east
+   * - rate buffer of decoder 1
+     - (190.44, 571.20)
+     - MX
+     - band, west end, below, reading to the south
+   * - window buffer
+     - (1,885.08, 1,033.60)
+     - R0
+     - band, east end, above decoder 1's Cg store, 200 um from the east
+       edge
+
+No macro is turned by 90 degrees. The clock gap runs from 1,322.96 to
+1,568.14 um. It holds ``clk_core`` and the run of south pins around it, the
+ring, ``clk_cfg``, the resets of the core and ring and ``scan_en``, from
+1,353.1 to 1,538.0 um, with an edge channel on each side. The other south
+pins lie under the stores and reach the band through the edge channel.
+
+Channels are at least 30 um at every pin face and at least 40 um between
+macros, as in the standard outline, and no row under 14 um is left beside a
+macro. Where two pin faces meet, the channel is 78 um: between decoder 0's
+stores, whose write buses climb to the north edge, between the two rate
+buffers' write ports, between decoder 1's Co store and its Cg store above
+it, and between the Cg store and the window buffer. At 78 um the row grid
+keeps them within the 80 um under which the floorplan blocks a channel for
+global placement, so that logic stays out of them. The edge channels of the
+two rows and the gap above 160 um from the edge are blocked the same way,
+so that the ring node and the register file stay beside the ring pins in
+the gap's lower part and decoder 1's colour history stays out of it. The
+half-cycle line-store read is captured at each store's read face, and the
+second stage sits in the decoder core.
+
+Clock trunk
+~~~~~~~~~~~
+
+``clk_core`` enters at the middle of the south edge (1,389.36 um) and the
+trunk runs 0.91 mm north through the clock gap to the cluster of regional
+gates, a 60 x 30 um box on the vertical middle line from 908.48 to
+938.48 um, 70 um below the middle of the band. It is shorter than the
+standard outline's 1.1 mm. The cluster is dropped because decoder 1's core
+lies against its south read faces, which pulls the centroid of ``clk_core``'s
+registers below the band's middle. The centroid lies east of the middle
+line as well, because the output units hold about 2,700 ``clk_core``
+registers at the east end against about 600 of the parser at the west, and
+no arrangement of the nine macros in this core moves the decoder cores far
+enough west to balance them. On the placed layout the centroid is at
+(1,534.5, 920.7) um, 138 um from the cluster, against the 70 um that the
+plan asks, and the floorplan check fails on it. A tap serves at most
+500 registers instead of 1,000, because the decoder cores are strung out
+along the band from the rate buffers to the scaler, and taps of 1,000 got a
+fourth leaf level. The rest of the tree is built as in the standard
+outline.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the standard outline's, with met4 and met5 straps, block pins on
+met5, and each macro's met4 ring joined by the met5 straps over it. The
+pitch is the whole division of the compact core nearest the standard
+outline's 120 um: 23 met4 straps at 2,758.16 / 23 = 119.92 um across and
+16 met5 straps at 1,961.12 / 16 = 122.57 um up, each strap half a pitch from
+the core edges, so that the grid is symmetric about the middle lines. At
+this pitch every macro ring is crossed by three or four met5 straps. The
+block draws the same current as the standard outline over shorter straps,
+so the static IR drop is expected near the standard outline's 0.18%.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups and flops follow the standard outline's plan: the same
+group of 13 gates and a tie cell, 55 groups, and about 110 flops on leaf
+nets of every clock. A channel between two macros whose legal strip is
+narrower than two edge channels belongs to the channel, so the 78 um
+channels carry no group. On the compact floorplan the legal area is
+A = 2.152 mm2, and 55 groups give a pitch of p = sqrt(A / 55) = 197.8 um.
+Two groups sit on the band face of each store of the north and south rows,
+ten in all, and the other 45 are spread by centroidal relaxation over the
+legal area. Where a relaxed plan leaves a legal site past the open-area bar,
+the next lattice offset of the same count is tried.
+
+.. list-table:: Distance bars of the compact outline
+   :header-rows: 1
+
+   * - cells
+     - bar
+     - derivation
+   * - outside every macro zone, and every legal site
+     - 189.3 um
+     - p / sqrt(2) + p / 4, as in the standard outline
+   * - in a macro zone (the edge channels' write pipelines)
+     - 526.6 um
+     - the zone's depth from the core edge past the line store, 479.2 um,
+       and across, a quarter of the store's width plus the edge channel and
+       half a group, 218.3 um, as in the standard outline

@@ -1,0 +1,259 @@
+Compact outline: first placement and global route
+=================================================
+
+These runs lay out the one synthesis of release 2.0 in the compact outline
+(specification, section "Compact outline") at the 90 MHz grade, through
+placement, the clock tree and global route. Fifteen runs were made from the
+same netlist, each changing the floorplan or a setting for a cause read off
+the run before. None reached detailed routing. Every run ended at global
+route, where the flow stops when the latest ``clk_core`` sink is later than
+3.40 ns, and no run got global route free of overflow.
+
+First run
+---------
+
+The first run had the floorplan as first drawn: decoder 1's Y and Co stores
+against the two sides of the clock gap, its Cg store low at the band's east
+end under the window buffer (both 200 um from the east edge), the rate
+buffers stacked at the band's west end, the north row centred, 80 um
+channels wherever two pin faces meet, and the standard outline's taps of up
+to 1,000 registers. Placement with ideal clocks gave +0.434 ns of setup at
+ss. Global route overflowed on 4.3% of the die:
+
+.. code-block:: text
+
+   met1   443543  164049  36.99%   9 / 0 / 9671
+   met2   471668  196101  41.58%   0 / 7 / 6184
+   met3   411312  197758  48.08%   5 / 0 / 7406
+   met4   541881  140544  25.94%   0 / 2 / 900
+   Total 1868404  698452  37.38%  14 / 9 / 24161
+   Tightest area (1573.2, 27.6) (1600.8, 55.2) um: 140% of what detailed routing can fill
+
+The standard outline's own global route overflows by 477 at 21% of the
+capacity. We summed the congestion report's overflow over 200 um tiles to
+read where it lay.
+
+.. list-table:: Overflow of the first run by region
+   :header-rows: 1
+
+   * - region
+     - overflow
+     - what is there
+   * - clock gap, x 1,200 to 1,600 um, y 0 to 600 um
+     - 8,870
+     - decoder 1's colour history (864 registers, centred at (1,453, 244) um),
+       the ring pins' fan-in and the trunk
+   * - channel between decoder 1's Co store and its Cg store, and its mouths
+     - 5,180
+     - the Co store's read bus, the scaler's second lane and decoder 1's
+       inverse transform, with repair buffers that placement put in the
+       80 um channel
+   * - channel between the Cg store and the window buffer
+     - 4,950
+     - the mosaic packer's word entries and the window buffer's write bus
+   * - pocket between decoder 1's rate buffer and its Y store
+     - 3,290
+     - decoder 1's substream demultiplexer and VLC windows
+   * - channel between the two rate buffers (the parser's write buses)
+     - under 50
+     -
+
+The parser's write buses route cleanly, in this run and every later one.
+The congestion sits in the channels beside the band's macros and in the
+gap. The colour history follows decoder 1's core, which lies over the gap
+between its two south stores, and its move-to-front wiring fills met2 and
+met3 where the ring pins already crowd them.
+
+The tree came out late. With 1,000 registers a tap, decoder 1's taps spanned
+its core, which runs from the rate buffer at the west to the scaler in the
+east, and got a fourth leaf level. The latest ``clk_core`` sink was 3.566 ns
+on placement estimates and 4.577 ns on the global routes, against the
+standard outline's 3.30 ns, and the flow stopped.
+
+Fixes
+-----
+
+Each change below went into the next run for the cause named. The table
+gives every run's figures.
+
+* Taps of at most 500 registers (``CLOCK_TAP_SINKS``): three leaf levels
+  again, and the tree's latest sink on placement estimates fell from 3.57 to
+  3.20 ns.
+* Channels where two pin faces meet at 78 um, so that the row grid keeps
+  them within the 80 um under which the floorplan blocks a channel for
+  global placement, and the clock gap blocked as well.
+* Blocking the whole gap pushed the ring node and register file into the
+  edge channel under the Co store (run 3). Their leaf clock gates went with
+  them, and the ungated branch came out at 3.98 ns. The gap is now blocked
+  only above 160 um from the edge, which keeps the ring node and register
+  file beside the ring pins, and the rows' edge channels are blocked too.
+* Routability-driven placement (run 4) swelled cells everywhere and cost
+  0.6 ns of setup without easing the overflow, so it was dropped.
+* Decoder 1's Cg store moved 100 um further east than the window buffer, so
+  that it covers less of the Co store's read face (runs 6 and 9 gave the
+  lowest overflow).
+* The channels between decoder 0's stores widened to 78 um after run 7, in
+  which its write buses, climbing to the north edge, overflowed them by
+  5,500.
+* A lower target density (0.50, runs 5 and 12), a narrower parser strip
+  (run 14) and wider edge channels (45 um, run 12) moved the hot spots
+  without removing them and were dropped.
+* Run 5 stopped in the clock tree stage: placement's rebuffering had hung
+  functional loads on a chain's old ``scan_out`` buffer, which the stitch
+  then keeps, and the new buffer's name clashed with it. The clock tree
+  script now renames such a buffer before the stitch. No standard layout has
+  one.
+
+.. list-table:: Runs of the compact outline at 90 MHz (setup at ss)
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at placement (ns)
+     - latest clk_core sink, tree / global route (ns)
+     - overflow
+   * - 1
+     - first floorplan
+     - +0.434
+     - 3.566 / 4.577
+     - 24,161
+   * - 2
+     - taps of 500, 78 um channels blocked, gap blocked
+     - +0.008
+     - 3.201 / 5.737
+     - 15,378
+   * - 3
+     - rate buffers reading into the channel between them, window buffer at
+       the band's top, 111 um under the Cg store
+     - +0.443
+     - 3.975 / -
+     - 23,640
+   * - 4
+     - run 2 with routability-driven placement
+     - -0.598
+     - 3.337 / 4.067
+     - 22,945
+   * - 5
+     - density 0.50, Cg store 100 um from the east edge
+     - -0.346
+     - stopped in the stitch
+     -
+   * - 6
+     - Cg store 100 um from the east edge
+     - -0.577
+     - 3.441 / 3.834
+     - 7,211
+   * - 7
+     - Cg store 150 um, 40 um between the rate buffers
+     - +0.024
+     - 3.646 / 4.808
+     - 23,850
+   * - 8
+     - 78 um between decoder 0's stores
+     - -0.513
+     - 3.379 / 4.328
+     - 12,764
+   * - 9
+     - gap blocked above 160 um only
+     - -0.185
+     - 3.329 / 3.667
+     - 7,809
+   * - 10
+     - window buffer at the band's top, 111 um under the Cg store
+     - -0.244
+     - 3.408 / 4.060
+     - 18,066
+   * - 11
+     - Cg store 200 um from the east edge
+     - -0.141
+     - 3.238 / 4.091
+     - 11,279
+   * - 12
+     - edge channels 45 um, density 0.50
+     - -0.144
+     - 3.428 / 3.637
+     - 10,466
+   * - 13
+     - edge channels blocked, gap open to 220 um
+     - -0.558
+     - 3.389 / 3.717
+     - 13,269
+   * - 14
+     - parser strip 100 um
+     - -0.677
+     - 3.445 / -
+     - 11,805
+   * - 15
+     - run 9 with the edge channels blocked (the committed floorplan)
+     - -0.588
+     - 3.425 / 3.762
+     - 11,597
+
+Settings that each fixed one hot spot moved the overflow elsewhere, and two
+runs that differed in one channel often differed by a factor of two in
+overflow. We read that as the band running close to its routing capacity
+everywhere (36 to 38% of it on average, against 21% in the standard
+outline), so that each placement finds a different spot to overflow.
+
+The committed floorplan (run 15)
+--------------------------------
+
+The layout picture below is the placement of run 15, with spare groups as
+cyan crosses.
+
+.. image:: compact_place.png
+
+Placement with ideal clocks misses by 0.588 ns on decoder 1's
+reconstruction loop, as in the standard outline before the tree.
+
+.. code-block:: text
+
+   g_decoder[1].u_slice_decoder.u_recon_cg.from_limit[1][3]$_DFFE_PP_/D   10.48   11.07   -0.59 (VIOLATED)
+   u_clock_control.u_gate_output.u_cell/GATE                               10.32    7.08    3.23 (MET)
+
+After the tree and repair the clock tree stage reports +0.317 ns of setup at
+ss and +0.139 ns of hold at ff on placement estimates, and each regional
+gate's clock pin at 0.407 ns. Global route then overflows by 11,597 (1.4% of
+the die above 100%) in three places: the pocket under decoder 1's rate
+buffer (2,570), the channel under decoder 1's Cg store and the area west of
+it (5,280), where decoder 1's line window (619 registers, centred at
+(1,942, 484) um) sits at the channel's mouth, and the east strip beside the
+Cg store (2,310), where the AXI master's burst FIFO lies. The latest
+``clk_core`` sink is 3.425 ns on placement estimates and 3.762 ns on the
+global routes. The FIFO's entry gates and decoder 1's far taps grow by 0.1 to
+0.3 ns from the tree to the global routes, where the standard outline's grow
+by 0.02 ns, because their clock nets detour round the congestion.
+
+The floorplan check passes on run 15's placement but for one rule: the gate
+cluster is 137.8 um from the centroid of ``clk_core``'s registers, at
+(1,534.5, 920.7) um, against 70 um. The cluster sits at the centroid's
+height. The centroid lies 145 um east of the middle line because the output
+units hold about 2,700 ``clk_core`` registers at the east end against about
+600 of the parser at the west, and neither the north row's place nor the
+output strip's width moved the decoder cores west (runs with the north row
+against the west edge and with a 400 um output strip left the decoders'
+centroids within 30 um).
+
+The line-store reads pass their face registers and reach the decoder's line
+window. On run 15's placement, from the face registers' centroid to the
+line window's, decoder 0's Y and Cg reads run 573 and 963 um and decoder 1's
+Y, Co and Cg reads 929, 501 and 697 um, so two of the six are over the
+plan's 0.8 mm.
+
+The floorplan check fails, as it must, on a copy of the placed DEF with
+decoder 1's Cg store unmirrored (``is R0, planned MY``), on one with the
+window buffer moved under that store (``the window buffer is not above
+decoder 1's band store``), and on a copy of the settings with a core 10 sites
+wider (``is not the 2758.16 x 1961.12 um that the rule gives``).
+
+Not done
+--------
+
+* No run reached detailed routing, so routed timing, DRC, antennas, the
+  trunk report, IR drop and the finish are unchecked for the compact
+  outline (see "Compact outline: detailed route and finish").
+* The gate cluster's distance from the register centroid (137.8 um) and two
+  line-store reads over 0.8 mm miss the plan.
+* Sign-off's early check on run 15's placed DEF passed its five checks
+  (lock, placement, constrained, sdc, exceptions), with ideal clocks and no
+  parasitics.
