@@ -572,3 +572,112 @@ Note that with a two-cycle synchronized pulse a read performed in the cycle
 after the flag was set returns it and leaves it set, so one error can be
 returned by two reads (specification, section Clearable AXI error flag).
 A check that demands exactly one read per error would fail on that case.
+
+Two-outline review
+------------------
+
+The plan of release 2.0 (release 1.4 folded into the RTL, the standard
+outline rebuilt with its pins fixed, and a compact outline from the same
+RTL) was read against the requirements, the specification's outline rule,
+the run records of releases 1.3 and 1.4 and the sign-off command's notes.
+Two serious faults and two minor were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test
+   * - D1
+     - The requirements give the block's outline as 1.4:1 at 46% starting
+       utilization, fixed at RTL freeze, and no target is relaxed. The
+       compact core is sized at 60% long after the freeze, and its limits
+       hold only a die area, so all four configurations could pass while a
+       targets table showed 60% against the 46% target.
+     - serious
+     - The standard outline is the block of the requirements and keeps
+       every target, its 46% outline included. The compact outline is a
+       derivative with an outline requirement of its own, stated in the
+       specification (section Compact outline) and fixed now, and every
+       other target holds for it unchanged. The README gives each outline
+       its own targets table.
+     - release runs of ``dscd`` and ``dscd90`` with the frozen standard
+       outline's die-area goal, the floorplan check's utilization of each
+       outline against its own requirement, and the README's two tables.
+       Result: ``goals`` passes 3 of 3 in both standard release
+       runs on the frozen die of 7,231,020 um2, and the standard floorplan
+       check reads 46.04% at the floorplan. The compact floorplan reads
+       60.05% against its own 60% (``make check-floorplan OUTLINE=compact``).
+       The README gives each outline its own table. The compact
+       configurations have not run yet.
+   * - D2
+     - A new synthesis and placement move the figures. Release 1.3's own
+       fold moved the latest clk_core sink at global route from 3.380 to
+       3.674 ns, and builds of the same RTL have differed by 0.6 ns on the
+       loop paths, so a rebuild could meet every target and still miss
+       release 1.3's +0.508 ns, 3.432 ns and 0.564 ns.
+     - serious
+     - The bars are the specification's targets with the project's
+       margins: slack of 0 or more in every mode and corner, clk_core
+       insertion of 3.45 ns or less and skew of 0.6 ns or less, gate clock
+       pins within 1.0 ns, positive gate-enable slack, the idle ratio, IR
+       drop and the decode rate. Release 1.3's figures are reported beside
+       them, and a retune of the tree's stop and padding is planned for.
+     - the four release runs and the trunk reports, with release 1.3's
+       figures in the record's comparison table. Result: both standard release runs meet every
+       bar (setup +0.523 ns at 90 MHz and +1.282 ns at 78.75 MHz, hold
+       +0.175 ns, insertion 3.421 ns, skew 0.553 ns, gate pins 0.459 ns,
+       gate enables +0.633 and +2.172 ns, idle 4.1% and 4.4%, IR drop
+       0.178%), with release 1.3's figures beside them in
+       ``runs/release_2.0.rst``. The tree needed no retune (latest sink at
+       global route 3.294 ns against the flow's 3.400 ns stop). The compact
+       outline has not reached sign-off.
+   * - D3
+     - The specification states C = 642,066 um2, which does not reproduce
+       the frozen core (3,159.74 x 2,252.16 um implies about 637,786 um2).
+       With the stated C the compact die rounds to 5,516,791 um2, and with
+       the current netlist to 5,517,704, both within a row of a 5.52 mm2
+       limit.
+     - minor
+     - The compact core is frozen from the frozen standard core:
+       2,758.16 x 1,961.12 um (5,996 sites by 721 rows), die
+       2,778.40 x 1,982.88 um, 5,509,234 um2. The locked goal holds the die
+       area to that window, and the specification corrects C.
+     - sign-off ``goals`` on ``dscd_compact`` and ``dscd90_compact``.
+       Result: the specification derives the frozen compact
+       core and corrects C. The compact floorplan is 2,758.16 x 1,961.12 um
+       of core in a die of 2,778.40 x 1,982.88 um. The compact ``goals``
+       check has not run yet.
+   * - D4
+     - The write master's unit bench that drives a clear and an error in one
+       cycle, and the cover point ``clear_error_same_cycle``, ran from the
+       ECO's make include, and the faults that let the clear win patched the
+       ECO's RTL patch. After the fold none of them would run, and no port
+       can aim an error at the clearing cycle.
+     - minor
+     - Both move into the main Makefile (the unit bench in CI's
+       ``make unit``, the cover point in ``make signoff`` as
+       ``make cover-error``), and the faults are rewritten against
+       ``rtl/axi_write_master.sv`` and kept in the base configurations.
+     - CI's unit step, the cover point in ``make signoff``, and the faults
+       caught in the release runs. Result: ``make unit`` (in CI) runs the write master's
+       unit bench, which passes. ``make cover-error`` hit the cover point 9 times
+       in each standard release clone, at make's grade of 90 MHz alone
+       (``COVER PASS``), and the faults
+       ``flag_clear_wins_unit`` (caught on ``clear_error_rule``) and
+       ``flag_clear_wins_bench`` are among the 18 faults caught at each
+       grade.
+
+The review also worked through these and found that they hold: the compact
+arithmetic (a core of about 2,758 x 1,961 um, in which the standard south
+row needs at least 2,912 um and does not fit, the middle band of about
+1,068 um holds the 873 um rate-buffer stack, and the north row needs
+2,189 um), the 152 west, 193 east and 124 south pins on the shorter edges,
+the shorter trunk with gate pins under 1.0 ns, half-cycle reads, gate
+enables and port budgets unchanged, IR drop with a large margin, a spare
+pitch of about 203 um on about 2.26 mm2 of legal area, the fold's RTL equal
+to the patched RTL already proved against the ECO netlist, and the lock's
+names with its testbench equal to the patched release 1.4 bench.
