@@ -50,3 +50,8 @@ release-1.3-78.75,full RTL with spare cells,sign-off release,0.715,0.000,0.167,,
 eco-1.4,release 1.3 layout with the metal-only ECO,finish,0.425,0.000,0.175,,0,,runs/release_1.4.rst
 release-1.4-90,release 1.3 layout with the metal-only ECO,sign-off release,0.508,0.000,0.167,,0,875112,runs/release_1.4.rst
 release-1.4-78.75,release 1.3 layout with the metal-only ECO,sign-off release,0.715,0.000,0.167,,0,875112,runs/release_1.4.rst
+standard-2.0-groute,release 2.0 standard outline,global route,0.429,0.000,0.150,448,,,runs/release_2.0.rst
+release-2.0-90,release 2.0 standard outline,sign-off release,0.523,0.000,0.175,,0,881367,runs/release_2.0.rst
+release-2.0-78.75,release 2.0 standard outline,sign-off release,1.282,0.000,0.175,,0,881367,runs/release_2.0.rst
+compact-first,compact outline,global route (clock stop),0.434,,,24161,,,runs/compact_place.rst
+compact-run15,compact outline,global route (clock stop),0.317,0.000,0.139,11597,,911623,runs/compact_place.rst
