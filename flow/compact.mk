@@ -33,10 +33,11 @@ export BAND_CHANNEL = 78
 # history stays out of it
 export GAP_LOGIC = 160
 
-# Decoder 1's band store stands this far from the east edge (um), east of
-# the window buffer, so that it covers as little of the Co store's read face
-# as the output strip allows
-export BAND_STORE_STRIP = 100
+# Decoder 1's band store stands this far from the east edge (um), under the
+# window buffer. At 100 um the AXI master's beat FIFO (1,160 registers) was
+# squeezed into the strip beside it, which overflowed by about 2,300, so the
+# strip is as wide as the output strip beside the window buffer.
+export BAND_STORE_STRIP = 200
 
 # Power grid: a whole number of pitches across the core, nearest the
 # standard outline's 120 um, so that the straps are symmetric about the
@@ -48,3 +49,17 @@ export MET5_PITCH = 122.57
 # rate buffers to the scaler, so a tap of 1,000 registers spanned one with a
 # fourth leaf level and came out 0.4 ns late; taps of half that keep three
 export CLOCK_TAP_SINKS = 500
+
+# Only the root trunk and the regional gates' outputs keep the double
+# width and spacing. In the band's channels and the output strip the wider
+# nets found no room on met3 and met4 and detoured on the global routes (a
+# tap net of two loads took 5.3 mm), and with the rule kept on the trunks
+# to the taps one tap still came out 0.5 ns late once its neighbours were
+# padded.
+export CLOCK_RULE_REACH = root
+
+# Routing: capacity kept back at global route. With the standard outline's
+# values the overflow lay along the whole south half of the band, not in one
+# pinch, and the same placement with these values overflowed by 3,364
+# instead of 11,597, so the compact outline keeps back less.
+export ROUTE_ADJUSTMENTS = met1 0.3 met2 0.3 met3 0.2 met4 0.1

@@ -291,14 +291,17 @@ detailed_placement
 
 # Leaf trees below every tap and every leaf clock gate. Trunk nets, which
 # reach no register, are kept to met3 and met4 for their low resistance,
-# at twice the width and spacing.
+# at twice the width and spacing. CLOCK_RULE_REACH root keeps that rule to
+# the ports, the root trunk and the regional gates' outputs.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 create_ndr -name clock_trunk -width *2 -spacing *2
+set rule_reach [expr {[info exists ::env(CLOCK_RULE_REACH)] ? $::env(CLOCK_RULE_REACH) : "tree"}]
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[llength [$net getBTerms]] && [$net getSigType] eq "CLOCK"} {
         assign_ndr -ndr clock_trunk -net [$net getName]
     } elseif {$driver ne "NULL" && [regexp {^clock_(trunk|driver|tap|macro|gates)_|u_clock_control\..*u_gate_\w+\.u_cell$} [[$driver getInst] getName]]} {
+        if {$rule_reach eq "root" && ![regexp {^clock_trunk_|u_clock_control\..*u_gate_\w+\.u_cell$} [[$driver getInst] getName]]} continue
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
@@ -324,7 +327,7 @@ foreach iterm $leaf_gates {
 }
 puts "Clock tree: $moved_gates leaf gates moved to their registers"
 detailed_placement
-clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters -apply_ndr full
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $::env(CLOCK_MAX_SKEW) -no_inverters -apply_ndr [expr {$rule_reach eq "tree" ? "full" : "none"}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -103,11 +103,10 @@ if {$lower_y < $band_bottom} {
 put_macro $rate_buffer(1) $rate_x $lower_y MX
 
 # East end of the band: decoder 1's Cg store low, beside its core and over
-# the east end of its Co store, and the window buffer above it. The Cg store
-# stands east of the window buffer by what the output strip can spare, so
-# that it covers less of the Co store's read face, and is mirrored east to
-# west, so that its read port (top face, and the read address on the west
-# face) turns to the core. The window buffer writes from the west and
+# the east end of its Co store, and the window buffer above it, both
+# BAND_STORE_STRIP from the east edge. The Cg store is mirrored east to west,
+# so that its read port (top face, and the read address on the west face)
+# turns to the core. The window buffer writes from the west and
 # bottom faces and reads toward the burst reader and the AXI master on the
 # east.
 set east_x [snap_down_x [expr {$core_right - $::env(OUTPUT_STRIP) - $macro_width}]]
