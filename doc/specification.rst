@@ -1156,10 +1156,10 @@ middle the two decoder cores.
      - R0
      - south row, against the east side of the clock gap
    * - decoder 1 line store Cg
-     - (1,984.90, 538.56)
+     - (1,885.08, 538.56)
      - MY
-     - band, low, 100 um from the east edge; read port turned west to the
-       core
+     - band, east end, low, under the window buffer and 200 um from the
+       east edge; read port turned west to the core
    * - rate buffer of decoder 0
      - (190.44, 1,066.24)
      - R0
@@ -1194,6 +1194,26 @@ the gap's lower part and decoder 1's colour history stays out of it. The
 half-cycle line-store read is captured at each store's read face, and the
 second stage sits in the decoder core.
 
+The Cg store and the window buffer both stand 200 um from the east edge, so
+that the strip beside them is the output strip's full width. The AXI
+master's beat FIFO (eight entries of 144 registers) stays beside the
+``m_axi_*`` pins, nearly all between 682 and 1,202 um up the east edge,
+and with the Cg store 100 um from the edge the strip beside it overflowed
+at global route. The Cg store then covers the east 366 um of the Co store,
+and the channel between them is the floorplan's tightest. It carries the
+Co read bus and the Cg write bus, and also the register file's fields, the
+scan-enable tree and the clock trunks that leave the gap eastward.
+
+Routing
+~~~~~~~
+
+Global route keeps back less of each layer than in the standard outline:
+30% of met1 and met2, 20% of met3 and 10% of met4, against 45%, 45%, 35%
+and 10%. With the standard outline's values the compact band used 34% of
+the adjusted capacity on average, against 21% in the standard outline, and
+overflowed along the whole south half of the band rather than in one
+place. Signals stay on met1 to met4.
+
 Clock trunk
 ~~~~~~~~~~~
 
@@ -1207,13 +1227,21 @@ registers below the band's middle. The centroid lies east of the middle
 line as well, because the output units hold about 2,700 ``clk_core``
 registers at the east end against about 600 of the parser at the west, and
 no arrangement of the nine macros in this core moves the decoder cores far
-enough west to balance them. On the placed layout the centroid is at
-(1,534.5, 920.7) um, 138 um from the cluster, against the 70 um that the
-plan asks, and the floorplan check fails on it. A tap serves at most
-500 registers instead of 1,000, because the decoder cores are strung out
-along the band from the rate buffers to the scaler, and taps of 1,000 got a
-fourth leaf level. The rest of the tree is built as in the standard
-outline.
+enough west to balance them. On the routed layout the centroid is at
+(1,561.7, 907.8) um, 173 um from the cluster, against the 70 um that the
+plan asks, and the floorplan check fails on it. The beat FIFO alone, about
+1,160 registers 1,300 um east of the middle line, moves the centroid about
+130 um east.
+
+A tap serves at most 500 registers instead of 1,000, because the decoder
+cores are strung out along the band from the rate buffers to the scaler,
+and taps of 1,000 got a fourth leaf level. Only the clock ports, the root
+trunk and the regional gates' outputs take the double width and spacing.
+The trunks from the drivers to the taps, the tap nets and the leaf levels
+keep the default rule, because at the double rule they found no room in
+the band's channels and the output strip, and their global routes went
+round the macros (one tap net of two loads took 5.3 mm). The rest of the
+tree is built as in the standard outline.
 
 Power grid
 ~~~~~~~~~~
@@ -1236,7 +1264,7 @@ group of 13 gates and a tie cell, 55 groups, and about 110 flops on leaf
 nets of every clock. A channel between two macros whose legal strip is
 narrower than two edge channels belongs to the channel, so the 78 um
 channels carry no group. On the compact floorplan the legal area is
-A = 2.152 mm2, and 55 groups give a pitch of p = sqrt(A / 55) = 197.8 um.
+A = 2.148 mm2, and 55 groups give a pitch of p = sqrt(A / 55) = 197.6 um.
 Two groups sit on the band face of each store of the north and south rows,
 ten in all, and the other 45 are spread by centroidal relaxation over the
 legal area. Where a relaxed plan leaves a legal site past the open-area bar,
@@ -1249,7 +1277,7 @@ the next lattice offset of the same count is tried.
      - bar
      - derivation
    * - outside every macro zone, and every legal site
-     - 189.3 um
+     - 189.1 um
      - p / sqrt(2) + p / 4, as in the standard outline
    * - in a macro zone (the edge channels' write pipelines)
      - 526.6 um

@@ -257,3 +257,191 @@ Not done
 * Sign-off's early check on run 15's placed DEF passed its five checks
   (lock, placement, constrained, sdc, exceptions), with ideal clocks and no
   parasitics.
+
+Second round: capacity, the beat FIFO and the clock nets
+--------------------------------------------------------
+
+Thirteen more runs (16 to 28) started from the committed floorplan of run
+15 and the same netlist. Runs 26 and 28 reached detailed routing and the
+finish, and their routes are recorded in "Compact outline: detailed route
+and finish".
+
+Capacity. Summed over 200 um tiles, run 15's 11,597 of overflow lay along
+the whole south half of the band, from the pocket under decoder 1's rate
+buffer to the east strip, with the average use of the adjusted capacity at
+34% against 21% in the standard outline. We routed run 15's own placement
+again with less capacity kept back (met1 0.3, met2 0.3, met3 0.2 and met4
+0.1 instead of 0.45, 0.45, 0.35 and 0.1), and the overflow fell to 3,364:
+
+.. code-block:: text
+
+   met1   575241  140687  24.46%  6 / 0 / 1190
+   met2   588773  186276  31.64%  0 / 7 /  890
+   met3   491765  192088  39.06%  3 / 0 / 1029
+   met4   542192  119067  21.96%  0 / 2 /  255
+   Total 2197971  638118  29.03%  9 / 9 / 3364
+
+What was left sat in three places: the pocket under decoder 1's rate
+buffer, the channel between decoder 1's Co and Cg stores, and the 100 um
+strip beside the Cg store (919). That strip holds the AXI master's beat
+FIFO, eight entries of 144 registers each, which the placer keeps beside the
+``m_axi_*`` pins, nearly all between 682 and 1,202 um up the east edge. The
+compact settings now keep back the smaller capacities, and the Cg store
+stands 200 um from the east edge, under the window buffer, so that the beat
+FIFO has the output strip's full width (run 16). Global route then
+overflowed by 89.
+
+Clock nets. From run 16 on the overflow stayed under 250, but one or two
+taps came out 0.3 to 0.75 ns later on the global routes than on the
+placement, each time a different one, and the flow's clock stop fired.
+Tracing the worst one of run 21 showed the cause:
+
+.. code-block:: text
+
+   clock_tap_decoder1_8_1 (clkbuf_8)  in 2.153  out 3.299
+     tap net guides 5341 um, loads 2
+     clknet_leaf_2_clock_tap_decoder1_8_1_out  guides 1532 um, loads 18
+
+The tap's driver sat in the channel under the Cg store, and its net, like
+every clock net, was routed on met3 and met4 at twice the width and
+spacing. The channel had no room for it, so the global route went round
+the macros. We first split the taps whose registers surround a macro (runs
+17 and 19 to 21). That cured one tap and made another late, so it was
+dropped. Routing run 21's tree again with the rule taken off the tap nets
+and the levels below them left no tap far behind the others. Run 22 did
+that in the flow, and one tap still jumped from 3.160 to 3.681 ns while its
+neighbours were padded. Run 23 keeps the rule on the ports, the root trunk
+and the regional gates' outputs only, and the tree then came out at
+3.366 ns on the global routes, inside the flow's 3.40 ns stop.
+
+Tried and dropped:
+
+* Less wire on each driver beside a regional gate (``CLOCK_DRIVER_WIRE``
+  2,000 um, run 17). Each gate then drove 10 to 12 drivers and took 0.67 to
+  0.74 ns instead of 0.50, and the tree came out at 3.608 ns on the
+  placement.
+* Decoder 1's Cg store turned by 180 degrees (run 18), so that both of its
+  line window's reads face one channel. The channel overflowed by 2,640.
+* The channel between the Co and Cg stores widened to 111 um with its own
+  blockage (run 24). Overflow rose to 3,763, about 3,000 of it in that
+  channel, and a tap came out at 3.753 ns.
+* One site of padding beside every cell at placement (run 25). Wire use
+  rose to 30.6%, overflow to 3,444, and the tree to 3.878 ns on the
+  placement.
+* Run 26's settings with 3,000 um of trunk wire on each driver (run 27),
+  after run 26's routed tree came out late (see the route record). The
+  gates then drove more drivers, the tree came out at 3.393 ns on the
+  placement and 3.488 ns on the global routes, and the flow stopped.
+* The wide rule kept on the trunks to the taps, with decoder 1's taps round
+  its Cg store split by side (run 28). It passed the clock stop at
+  3.353 ns and was routed, but came out worse than run 26 (see the route
+  record).
+
+.. list-table:: Runs 16 to 28 at 90 MHz (setup at ss; overflow of the first global route)
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at placement (ns)
+     - latest clk_core sink, tree / global route (ns)
+     - overflow
+   * - 15
+     - committed floorplan (for comparison)
+     - -0.588
+     - 3.425 / 3.762
+     - 11,597
+   * - 16
+     - compact capacities, Cg store 200 um from the east edge
+     - -0.116
+     - 3.288 / 3.848
+     - 89
+   * - 17
+     - 16 with 2,000 um of wire a driver and taps halved round macros
+     - -0.116
+     - 3.608 / stopped
+     -
+   * - 18
+     - 16 with the Cg store turned by 180 degrees
+     - -1.463
+     - 3.513 / stopped
+     - 3,095
+   * - 19
+     - 16 with every tap round a macro split by side
+     - -0.116
+     - 3.240 / 4.128
+     - 63
+   * - 20
+     - 19 in decoder 1 only
+     - -0.116
+     - 3.246 / 3.517
+     - 122
+   * - 21
+     - 19 in decoder 1 and the output units
+     - -0.116
+     - 3.240 / 3.691
+     - 90
+   * - 22
+     - 16 with the wide rule off the taps and leaf levels
+     - -0.116
+     - 3.270 / 3.681
+     - 177
+   * - 23
+     - 16 with the wide rule on the root trunk and gate outputs only
+     - -0.116
+     - 3.326 / 3.366
+     - 247
+   * - 24
+     - 23 with a 111 um channel under the Cg store
+     - -0.376
+     - 3.361 / 3.753
+     - 3,763
+   * - 25
+     - 23 with one site of padding
+     - -0.388
+     - 3.878 / 4.444
+     - 3,444
+   * - 26
+     - 23 again, routed
+     - -0.116
+     - 3.326 / 3.366
+     - 247
+   * - 27
+     - 26 with 3,000 um of wire a driver
+     - -0.116
+     - 3.393 / 3.488
+     - 71
+   * - 28
+     - 22 with decoder 1's taps split round its Cg store, routed
+     - -0.116
+     - 3.260 / 3.353
+     - 273
+
+Run 23 and run 26 are the same settings and gave the same figures, and a
+rebuild at the committed settings gives run 26's routed layout unchanged.
+After the clock tree stage their setup is +0.128 ns at ss and hold +0.139 ns
+at ff. The global route stage's repair inserted 290 buffers for slew and
+load, resized 4,357 cells for setup and added 355 hold buffers, and still
+left -0.276 ns of setup at ss on the output region's gate enable and -0.08
+ns on decoder 1's line window. About 220 of the new slew buffers went round
+the mouth of the channel under the Cg store, and the overflow there rose
+from 247 to 2,586 in the incremental route:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 230 gcell edges exceed the adjusted capacity by 247 tracks; all have free tracks.
+   [INFO GRT-9010] 1336 gcell edges exceed the adjusted capacity by 2586 tracks; all have free tracks.
+
+The overflow is nearly all horizontal and lies between 450 and 560 um, where
+the register file's fields (``wbase_value``, ``wstride_value``), the
+scan-enable tree and the ungated clock trunks leave the gap eastward between
+the Co and Cg stores. Every edge still had free tracks, and detailed routing
+of run 26 ended with no violation, but the route was started against the
+rule of a global route without overflow.
+
+The floorplan check on run 26 fails on two rules. The gates' cluster is
+173.3 um from the ``clk_core`` register centroid at (1,561.7, 907.8) um,
+further than run 15's 137.8 um, because the beat FIFO now spreads across
+the 200 um strip at the east edge. ``spare_flop_parser_4`` is 93.1 um from
+its leaf buffer (bar 30 um). The tree stage placed the flop 12.3 um from
+that buffer, and the stage's repair then resized the buffer to
+``bufbuf_16`` and moved it.
