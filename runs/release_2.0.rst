@@ -314,23 +314,74 @@ Compact outline
 ---------------
 
 The compact outline's floorplan is derived in the specification (section
-Compact outline), and its first placements and global routes are in
-``runs/compact_place.rst``. It has not reached detailed routing in a state
-fit for sign-off, so neither compact configuration has run, and the
-comparison of the compact outline against the standard one is still to
-come. What CI checks of it on every commit is its placement: the floorplan
-and pin checks, the equivalence of the placed netlist with the RTL and the
-sign-off command's early checks. The floorplan check fails on the regional
-gate cluster, which lies 137.8 um from the centroid of clk_core's registers
-against the 70 um that the plan sets.
+Compact outline). Its first placements and global routes are in
+``runs/compact_place.rst`` and its first routed layout in
+``runs/compact_route.rst`` (picture ``runs/layout_compact.png``). That
+layout (run 26) routes with no router or antenna violation and meets setup
+and hold at the flow's own report, but it misses three bars, so neither
+compact configuration has run and the comparison of the compact outline
+with the standard one is still to come.
+
+.. list-table:: First routed compact layout (run 26) against the standard outline, 90 MHz, flow's own extraction
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - standard
+     - compact
+   * - setup at ss / hold at ff (ns)
+     - 0 or more
+     - +0.380 / +0.174
+     - +0.098 / +0.125
+   * - clk_core insertion / skew at ss (ns)
+     - 3.45 / 0.6 or less
+     - 3.421 / 0.553
+     - **3.615** / 0.599
+   * - latest clk_core sink at global route (ns)
+     - the flow's stop at 3.400
+     - 3.294
+     - 3.366
+   * - regional gate clock pins at ss (ns)
+     - 1.0 or less
+     - 0.459
+     - 0.417
+   * - slew misses
+     - none
+     - 0
+     - **5** (two signal pins at 1.26 and 1.06 ns, three on the ungated
+       clk_core branch at 0.95 to 0.99 ns, limit 0.75 ns)
+   * - gate cluster to the clk_core register centroid (um)
+     - 70 or less
+     - within
+     - **173.3**
+   * - global route, tracks over the adjusted capacity
+     - no edge short of tracks
+     - 448
+     - 247 (2,586 after the stage's repair)
+   * - utilization at the floorplan / routed
+     - 46% / 60% of each outline's core
+     - 46.04% / 49.43%
+     - 60.05% / about 65%
+
+The routed tree came out 0.25 ns later than at global route, against about
+0.08 ns in the standard outline, and the cause is not yet found. The beat
+FIFO's 1,160 registers at the east edge pull the clk_core register centroid
+about 130 um east of the middle line, where the plan keeps the gate
+cluster. One spare flop ended 93.1 um from its leaf buffer after the tree
+stage's repair moved the buffer. What CI checks of the compact outline on
+every commit is its placement: the floorplan and pin checks, the
+equivalence of the placed netlist with the RTL and the sign-off command's
+early checks. Its floorplan check fails on the gate cluster's distance.
 
 Open and untested
 -----------------
 
 * The gate-level run above, listed in ``signoff/pending`` for both
   standard configurations. Neither standard configuration is signed off.
-* The compact outline: routing, every sign-off check, its views in
-  ``views/compact/``, its trunk report and own checks, and its release runs.
+* The compact outline: its clk_core insertion (3.615 ns), five slew misses,
+  the gate cluster's distance to the register centroid, one spare flop's
+  reach, every sign-off check, its views in ``views/compact/``, its own
+  checks and its release runs.
 * The regional gate enables of the standard outline keep less slack than
   release 1.3 (+0.633 ns at 90 MHz against +1.277), positive at both grades.
 * Not rerun for this release: the known-risk report (``make risks``) and

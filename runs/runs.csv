@@ -55,3 +55,5 @@ release-2.0-90,release 2.0 standard outline,sign-off release,0.523,0.000,0.175,,
 release-2.0-78.75,release 2.0 standard outline,sign-off release,1.282,0.000,0.175,,0,881367,runs/release_2.0.rst
 compact-first,compact outline,global route (clock stop),0.434,,,24161,,,runs/compact_place.rst
 compact-run15,compact outline,global route (clock stop),0.317,0.000,0.139,11597,,911623,runs/compact_place.rst
+compact-run26,compact outline,finish,0.098,0.000,0.125,247,0,891679,runs/compact_route.rst
+compact-run28,compact outline,finish (dropped),-0.293,,0.083,273,0,,runs/compact_route.rst

@@ -27,8 +27,8 @@ yet** (`runs/release_2.0.rst`).
 | --- | --- | --- | --- | --- |
 | standard | 90 MHz | `signoff/dscd90.toml` | clean clone at f068510 | SIGNOFF FAIL: 31 checks passed, `gatesim` failed one run of 24 (listed in `signoff/pending`), own checks 7 of 7 |
 | standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 1813eba | SIGNOFF FAIL: 31 checks passed, the same `gatesim` run failed, own checks 7 of 7 |
-| compact | 90 MHz | `signoff/dscd90_compact.toml` | not run | the layout is not routed yet |
-| compact | 78.75 MHz | `signoff/dscd_compact.toml` | not run | the layout is not routed yet |
+| compact | 90 MHz | `signoff/dscd90_compact.toml` | not run | the first routed layout misses clk_core insertion, slew and the gate cluster's place |
+| compact | 78.75 MHz | `signoff/dscd_compact.toml` | not run | as at 90 MHz |
 
 The one failing run is the gate-level `reset_cfg` run of the final netlist
 from one random start (seed 2) of the sign-off command's three. At the
@@ -54,8 +54,9 @@ every pin placed from a plan that equals release 1.3's pins, so a top built
 on release 1.3's or 1.4's abstract takes release 2.0's unchanged (471 pins
 equal). Every timing, clock, power, drop and layout target of the standard
 outline is met at both grades (table below). The compact outline has a
-first floorplan on its frozen die of 2,778.40 x 1,982.88 um, placed in CI;
-its global route still overflows, so it is not yet routed
+floorplan on its frozen die of 2,778.40 x 1,982.88 um, placed in CI, and a
+first routed layout that misses clk_core insertion (3.615 ns against
+3.45), five slew limits and the gate cluster's place
 (`runs/compact_place.rst`, `runs/compact_route.rst`).
 
 Spare cells. Each layout carries 55 spare groups for metal-only fixes, each
@@ -79,12 +80,13 @@ Known weaknesses:
 
 - The standard outline is not signed off at either grade because of the
   gate-level run above, which the locked bench fails from one random start.
-- The compact outline is not routed. Its global route overflows around
-  decoder 1's stores and the east strip, its clock tree reads 3.76 ns at
-  global route against the flow's 3.40 ns stop, and its regional gate
-  cluster is 137.8 um from the clk_core register centroid against 70 um
-  (`runs/compact_place.rst`). `make check-floorplan OUTLINE=compact` fails
-  on that distance, so CI does too.
+- The compact outline is not signed off. Its first routed layout misses
+  clk_core insertion (3.615 ns, the routed tree 0.25 ns later than at
+  global route for a cause not yet found), five slew limits, and the
+  regional gate cluster's place, 173.3 um from the clk_core register
+  centroid against 70 um, since the beat FIFO at the east edge pulls the
+  centroid east. `make check-floorplan OUTLINE=compact` fails on that
+  distance, so CI does too.
 - The regional gate enables keep less setup than in release 1.3 (+0.633 ns
   at ss at 90 MHz against +1.277, the output gate the worst; +2.172 ns at
   78.75 MHz), positive at both grades.
@@ -170,7 +172,10 @@ standard outline's. It is not routed yet, so it has no sign-off figures.
 | starting utilization | 60% of the compact core | 60.05% at the floorplan | `make check-floorplan` |
 | pins | the standard order on each edge | 469 of 469 on the compact plan | `make check-floorplan` |
 | regional gate cluster | within 70 um of the clk_core register centroid | 137.8 um (missed) | `make check-floorplan` |
-| global route | no overflow | 11,597 tracks over (not routed) | `runs/compact_place.rst` |
+| setup / hold at the flow's report, 90 MHz | 0 ns or more | +0.098 / +0.125 ns (not on sign-off's parasitics) | `runs/compact_route.rst` |
+| clk_core insertion / skew at ss | 3.45 / 0.6 ns or less | 3.615 ns (missed) / 0.599 ns | `make trunk-report OUTLINE=compact` |
+| slew | Liberty's and the SDC's limits | 5 misses | flow's report |
+| routing | no router or antenna violation | 0 and 0 | flow's report |
 | every other target | as the standard outline | not yet measured | |
 
 Figures that rest on the SRAM's typical-only timing and power view are
@@ -242,8 +247,11 @@ of the register file and of the write master (`make unit`, the second
 driving an error into the AXI error flag in the cycle of its clear, which no
 port can aim at), and the cover points of the register file's read-to-clear
 in the bench (`make cover`). It ends with a line `N passed, N failed`.
-Release 2.0's CI has not yet been timed alone on a fresh clone. Release
-1.4's, with the ECO steps that left with it, took 981 seconds.
+On a fresh clone with an empty HOME, alone on the machine at the default
+core count, it ran its 16 steps at commit 84fdf2e in 961 seconds
+(16.0 minutes): 15 passed, and `check-floorplan-compact` failed on the
+compact outline's gate cluster, 169.6 um from the centroid of clk_core's
+registers against 70 um (a listed miss, see the weaknesses).
 
 CI has no routed layout, so the clock tree with the spare flops, routing,
 the views and the sign-off command's and the project's own checks of the
