@@ -49,7 +49,7 @@ stops its halves of the crossings. Every neighbouring domain sees the pin
 through a flag that asserts at its own k-th edge and releases at its third
 edge after the pin rises, with k from the specification's reset timing
 table (3 in ``clk_rx``, 4 in ``clk_mem`` and 2 in ``clk_cfg`` for
-``rst_core_n``; 6 and 5 in ``clk_core`` for ``rst_rx_n`` and ``rst_mem_n``).
+``rst_core_n``; 7 and 6 in ``clk_core`` for ``rst_rx_n`` and ``rst_mem_n``).
 
 .. list-table:: Minimum reset length
    :header-rows: 1

@@ -6,10 +6,12 @@ scales each decoded source down by 2 or 4 in each direction, and writes the
 scaled windows into a frame buffer through a 128-bit AXI4 write master. It is
 one flat sky130hd block (top module ``dscd``) with ``DECODER_COUNT`` slice
 decoders (1 or 2, 2 as built) and nine ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros. One layout serves two speed grades of ``clk_core``, 78.75 MHz and
-90 MHz, each at ss, 1.60 V, 100 C. Release 1.3 is that layout, and release
-1.4 is a metal-only change of it that makes the AXI error flag clearable
-(see Registers).
+macros. Release 2.0 lays the block out in two outlines, the standard
+outline of this specification and a compact derivative (see Compact
+outline). Each layout serves two speed grades of ``clk_core``, 78.75 MHz and
+90 MHz, each at ss, 1.60 V, 100 C. The logic is that of release 1.4, which
+release 2.0 builds from its RTL, and what earlier releases did differently
+is listed in Earlier releases.
 
 The coding tools follow DSC 1.2 (VESA Display Stream Compression Standard,
 version 1.2, sections 6.3 to 6.8) in a reduced form that is defined exactly
@@ -211,9 +213,8 @@ What each reset alone does:
   their flops are cleared by a conventional reset synchronizer (asynchronous
   assert, release at the second edge), while the crossing halves follow the
   delayed internal reset. The core side drops its count of outstanding bursts and the burst
-  FIFOs' contents. Frame-buffer writes in flight are lost. In release 1.3
-  this reset also clears ``STATUS.axi_error``, and release 1.4 keeps the
-  flag (see Clearable AXI error flag).
+  FIFOs' contents. Frame-buffer writes in flight are lost.
+  ``STATUS.axi_error`` is kept (see Clearable AXI error flag).
 * ``rst_cfg_n`` stops the ring node taking packets from its second
   ``clk_cfg`` edge after the pin falls, and clears its outstanding read. The
   configuration is kept. The two ring FIFOs are not cleared by a ring reset,
@@ -492,13 +493,8 @@ All registers are 32 bits, on ``clk_core``, cleared by ``rst_core_n``.
 Reserved bits read as 0, unmapped addresses read as 0 and ignore writes.
 Decoder d (0 or 1) has its block at ``0x10 + 0x10 * d``.
 
-Release 1.4 changes only the AXI error flag, as a metal-only change of the
-routed release 1.3 block. It maps a read-to-clear view of the flag at 0x06
-(``ERROR_RC``), keeps the flag through a memory-port reset, and raises the
-version in ``CONFIG[7:0]`` from 2 to 3, so that software can tell the two
-apart. A row that names no release holds for both. The read-to-clear
-status counts at 0x05 came with release 1.2 and are part of both. Release
-1.1 (version 1) has no register at 0x05.
+Earlier releases differ at 0x01, 0x02, 0x05 and 0x06 (see Earlier
+releases).
 
 .. list-table::
    :header-rows: 1
@@ -514,17 +510,14 @@ status counts at 0x05 came with release 1.2 and are part of both. Release
    * - 0x01
      - ``CONFIG``
      - RO
-     - 7:0 version (2 in release 1.3, 3 in release 1.4), 15:8
-       ``DECODER_COUNT``
+     - 7:0 version (3), 15:8 ``DECODER_COUNT``
    * - 0x02
      - ``STATUS``
      - RO
      - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on,
        4 ``axi_error``, 7:5 reserved, 15:8 outstanding bursts.
-       ``axi_error`` is sticky. Release 1.3: cleared by ``rst_core_n``, and
-       by ``rst_mem_n`` alone. Release 1.4: cleared by ``rst_core_n`` and by
-       a read of 0x06, kept through ``rst_mem_n``, ``rst_rx_n`` and
-       ``rst_cfg_n``
+       ``axi_error`` is sticky, cleared by ``rst_core_n`` and by a read of
+       0x06, and kept through ``rst_mem_n``, ``rst_rx_n`` and ``rst_cfg_n``
    * - 0x03
      - ``STATUS_DROPS``
      - RO
@@ -542,9 +535,8 @@ status counts at 0x05 came with release 1.2 and are part of both. Release
      - the fields of ``STATUS_DROPS``, and the read zeroes both counts
    * - 0x06
      - ``ERROR_RC``
-     - RC in release 1.4, unmapped in release 1.3
-     - release 1.4: 4 ``axi_error``, and the read clears it. Release 1.3:
-       reads 0
+     - RC
+     - 4 ``axi_error``, other bits 0, and the read clears the flag
    * - +0x0
      - ``BIND``
      - RW
@@ -617,14 +609,14 @@ Clearable AXI error flag
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``STATUS.axi_error`` is set by a write response with SLVERR or DECERR and
-then stays set. In release 1.3 only a reset clears it, so one error hides
-every later one, and the wall controller's software cannot tell a new
-memory fault from an old one. In release 1.4 a read of ``ERROR_RC`` (0x06)
+then stays set. A flag that only a reset clears would hide every error
+after the first, and the wall controller's software could not tell a new
+memory fault from an old one. A read of ``ERROR_RC`` (0x06) therefore
 returns the flag in bit 4 and clears it in the ``clk_core`` cycle in which
 the read is performed. An error that reaches the flag in that same cycle
 wins, so the flag stays set and the next read returns it. The other bits
 of 0x06 read 0 and writes to it are ignored. ``STATUS`` keeps a plain read
-of the flag for diagnostics. In release 1.3 address 0x06 is unmapped.
+of the flag for diagnostics.
 
 Read and clear are one access for the same reason as at 0x05. With a
 write-one-to-clear, software would read ``STATUS``, see bit 4 and then write
@@ -634,22 +626,18 @@ returning it. A read of 0x06 reaches the registers exactly once, but as at
 0x05 its reply can be lost to a ring reset after the read was performed.
 The flag is then cleared and no read returns it.
 
-Release 1.3 keeps a sticky copy of the error in ``clk_mem`` (``error_seen``)
-and sets the ``clk_core`` flag from its synchronized level, so a clear on
-the core side alone would be undone one cycle later. In release 1.4 that
-``clk_mem`` flop holds a pulse instead, and keeps its name so that the
-equivalence proofs match it on the routed netlist. It is high for exactly
-the ``clk_mem`` cycle after a counted response with an error
+The write master sends the error to ``clk_core`` as a pulse rather than a
+level, because a clear on the core side alone would be undone one cycle
+later by a synchronized level. Its ``clk_mem`` flop ``error_seen`` is high
+for exactly the ``clk_mem`` cycle after a counted response with an error
 (``response_seen`` and ``response_error`` registered, the master not
-draining and no memory reset seen) and low otherwise. The existing two-flop
+draining and no memory reset seen) and low otherwise. A two-flop
 synchronizer (``u_error_sync``) carries it into ``clk_core``, where the
 flag's next state is ``error_synced | (axi_error & ~error_clear)``. The
 clear (``error_clear``) is decoded in ``config_registers`` from the
 captured read (``access_valid``, not ``access_write``, ``access_address``
 0x06) in the cycle in which the read is performed, and the read mux
-returns the flag in bit 4 for 0x06 and
-version 3 for 0x01. No register is added, so the scan chains, the clock
-tree's sinks and the crossings keep their structure.
+returns the flag in bit 4 for 0x06 and version 3 for 0x01.
 
 The pulse lasts one ``clk_mem`` period (16 ns). That is longer than a
 ``clk_core`` period at either grade, and the difference is the time left
@@ -711,46 +699,30 @@ the previous read, and not as a count.
    :header-rows: 1
 
    * - reset
-     - release 1.3
-     - release 1.4
+     - flag
    * - ``rst_core_n``
      - cleared by the core's internal reset
-     - cleared by the core's internal reset
    * - ``rst_mem_n``
-     - cleared when the core's memory-reset flag asserts, at the sixth
-       ``clk_core`` edge after the pin falls, and clear after the release
      - kept
    * - ``rst_rx_n``
      - kept
-     - kept
    * - ``rst_cfg_n``
-     - kept
      - kept, unless a read of 0x06 whose reply was lost has cleared it
 
-In release 1.3 the flag and its synchronizer are reset by the crossing
-half's reset, ``burst_core_rst_n`` = ``rst_core_int_n & mem_seen_core_n``.
-The memory-reset flag (``u_flag_mem_in_core``, DELAY 5) asserts between
-63.5 and 88.9 ns after ``rst_mem_n`` falls (55.6 to 77.8 ns at 90 MHz) and
-clears the flag, although every other register is kept through this reset.
-The ``clk_mem`` copy is cleared by the memory domain's internal reset
-before the crossing half leaves reset, so the flag stays clear.
-
-In release 1.4 the flag is reset by ``rst_core_int_n`` alone (the write
-master's ``error_rst_n``). The
-synchronizer keeps the crossing half's reset and the pulse flop its own
-(the ``clk_mem`` reset, or the ``clk_mem`` flag of a core reset), so a reset
-of either side holds the pulse low and cannot set the flag. The DRAM
-controller's port shares ``rst_mem_n`` and gives no response while the pin
-is low. An error response taken before the pin falls sets the flag by
-54.1 ns after the fall (49.3 ns at 90 MHz), before the crossing half's reset
-can clear the synchronizer at 63.5 ns (55.6 ns), so it is kept too.
+The flag is reset by ``rst_core_int_n`` alone (the write master's
+``error_rst_n``). The synchronizer keeps the crossing half's reset and the
+pulse flop its own (the ``clk_mem`` reset, or the ``clk_mem`` flag of a core
+reset), so a reset of either side holds the pulse low and cannot set the
+flag. The DRAM controller's port shares ``rst_mem_n`` and gives no response
+while the pin is low. An error response taken before the pin falls sets
+the flag by 54.1 ns after the fall (49.3 ns at 90 MHz), before the crossing
+half's reset can clear the synchronizer at 63.5 ns (55.6 ns), so it is kept
+too.
 
 The clear path starts at the captured request registers and ends at the
 flag, both on the ungated ``clk_core``, and has the 11.111 ns period less
-0.333 ns of uncertainty at 90 MHz. The flag's reset pin moves to the core
-reset's tree, which adds a recovery and removal check at ss and ff. Every
-new path is checked for hold at ff in both modes, because a spare gate
-beside its registers can be faster than the logic it replaces.
+0.333 ns of uncertainty at 90 MHz. The flag's reset pin is on the core
+reset's tree and has a recovery and removal check at ss and ff.
 
 Clock gating and wake-up
 ------------------------
@@ -941,10 +913,10 @@ Spare cells
 -----------
 
 Once the block is on silicon, a fix can change only metal and vias, so the
-base layers carry spare cells that such a fix wires in. Release 1.3 is the
-first layout with them. A spare group is 13 gates with one tie cell, placed
-together and fixed, and chosen for the fixes that a register file, a gate
-enable or a datapath control usually needs.
+base layers carry spare cells that such a fix wires in. Every layout from
+release 1.3 on carries them. A spare group is 13 gates with one tie cell,
+placed together and fixed, and chosen for the fixes that a register file, a
+gate enable or a datapath control usually needs.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -1022,17 +994,7 @@ latest ``clk_core`` sink at global route comes out more than 20 ps later
 than release 1.1's 3.380 ns, since that layout reached 3.463 ns at sign-off
 from there.
 
-Release 1.4 is the first metal-only change made with them. Its netlist
-change uses spare gates only. No cell is added, removed, moved or resized,
-filler included, met5 and via4 stay as they are, and only the changed nets
-are routed again. The gates come from the groups nearest the register
-file's decode and read mux, the flag's next state in the ``clk_core`` half
-of the write master, and the pulse in its ``clk_mem`` half. No spare flop is
-used. Each used gate loses ``dont_touch``, its unused inputs stay tied, and
-every other spare stays as it was. The release record lists the used
-spares by name and function.
-
-A metal-only change cannot add an antenna diode, and with met5 and via4
+A metal-only fix cannot add an antenna diode, and with met5 and via4
 frozen no jumper can go above met4. The longest run into each receiving pin
 is therefore derived from its gate area. On met1 to met4 a gate may take
 about 400 times its area in side wall while no diffusion is on the net, and
@@ -1062,12 +1024,67 @@ The captured request registers are ``sdfxtp_1`` flops whose outputs are
 close to the 0.75 ns slew limit, so a tap takes its literal from an existing
 buffer or decode output where one exists.
 
-The changed block is held to the frozen layout built in the same run.
+A changed block is held to the frozen layout built in the same run.
 Every clock sink's arrival at ss and ff must be within 15 ps of the frozen
 layout's, insertion and skew must meet the clock targets, and ``clk_core``
 insertion must stay within 3.45 ns, which keeps 50 ps under the target for
 extraction differences. A layer-by-layer XOR of the two GDS may show no
 change below mcon, and changes on mcon only at pins of reconnected cells.
+
+Earlier releases
+----------------
+
+Release 1.4 made the AXI error flag clearable as a metal-only ECO on
+release 1.3's routed layout. Release 2.0 has the same logic in its RTL,
+which the equivalence checker proves equal to the ECO netlist. Both read
+version 3 in ``CONFIG[7:0]`` and behave as this specification describes.
+Earlier releases differ in their registers as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - releases
+     - registers against version 3
+   * - 1
+     - 1.0, 1.1
+     - as version 2, without ``STATUS_DROPS_RC``, so 0x05 reads 0 as well
+   * - 2
+     - 1.2, 1.3
+     - 0x06 is unmapped and reads 0, and ``rst_mem_n`` alone clears
+       ``STATUS.axi_error``
+   * - 3
+     - 1.4, 2.0
+     - the current block
+
+In release 1.3 only a reset clears the flag. The write master keeps a
+sticky copy of the error in ``clk_mem`` (``error_seen``) and sets the
+``clk_core`` flag from its synchronized level. The flag and its
+synchronizer are reset by the crossing half's reset, ``burst_core_rst_n`` =
+``rst_core_int_n & mem_seen_core_n``. The memory-reset flag
+(``u_flag_mem_in_core``, DELAY 5) asserts at the sixth ``clk_core`` edge
+after ``rst_mem_n`` falls, between 63.5 and 88.9 ns (55.6 to 77.8 ns at
+90 MHz), and clears the flag, although every other register is kept
+through this reset. The ``clk_mem`` copy is cleared by the memory domain's
+internal reset before the crossing half leaves reset, so the flag stays
+clear after the release. ``rst_core_n`` clears the flag, and ``rst_rx_n``
+and ``rst_cfg_n`` keep it, as in later releases.
+
+Release 1.4 turned ``error_seen`` into the pulse and kept the flop's name,
+so that the equivalence proofs match it on the routed netlist. It moved the
+flag's reset pin to the core reset's tree and added no register, and the
+scan chains, the clock tree's sinks and the crossings kept their structure.
+The change used 12 spare gates in three groups and no spare flop. The
+gates were taken from the groups nearest the logic they serve, which is the
+register file's decode and read mux, the flag's next state in the
+``clk_core`` half of the write master and the pulse in its ``clk_mem``
+half. No cell was added, removed, moved or resized, filler included, met5
+and via4 stayed as they were, and only the changed nets were routed again.
+Each used gate lost ``dont_touch``, its unused inputs stayed tied, and every
+other spare stayed as it was. Every new path was checked for hold at ff in
+both modes, because a spare gate beside its registers can be faster than
+the logic it replaces. The run record "Release 1.4" lists the used spares
+by name and function.
 
 Compact outline
 ---------------
