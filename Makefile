@@ -247,7 +247,7 @@ COVER_SIM = tools/cover_sim.sh
 cover:
 	COVER_SIM=$(COVER_SIM) python3 tests/cover_check.py $(DESIGN_FILE) malformed $(BUILD)/cover
 cover-error:
-	COVER_SIM=$(COVER_SIM) python3 tests/cover_check.py $(DESIGN_FILE) axi_backpressure $(BUILD)/cover_error tests/cover_points/error_flag.txt
+	COVER_SIM=$(COVER_SIM) python3 tests/cover_check.py $(DESIGN_FILE) axi_backpressure $(BUILD)/cover_error_$(SPEED_GRADE) tests/cover_points/error_flag.txt
 
 # The reference model's own round trips, and the committed cases replayed
 # against it
@@ -375,7 +375,8 @@ grade-paths:
 grade-paths-faults:
 	bash tests/grade_paths/bad_inputs.sh $(FLOW_DIR)/final.def $(GRADE_PARASITICS)/ss_100C_1v60.spef $(LAYOUT_TOOL) $(CHECKS_DIR)/grade_paths_faults
 
-# Sign-off: the cover point of the AXI error flag's clear, then each outline
+# Sign-off: the cover point of the AXI error flag's clear at each grade of
+# SIGNOFF_GRADES, then each outline
 # of SIGNOFF_OUTLINES in turn (both, or the one that OUTLINE names on make's
 # command line): every result rebuilt up to the stream and the views, then
 # at each grade the sign-off command and each of the project's own checks
@@ -387,7 +388,9 @@ SIGNOFF_OUTLINES = $(if $(filter command line,$(origin OUTLINE)),$(OUTLINE),stan
 PROJECT_CHECKS = $(filter trunk-report check-scan check-xprop check-power check-utilization check-views check-floorplan-final $(if $(OUTLINE_SUFFIX),,check-lef-pins),$(shell sed -n 's/^\([a-z-]*\):.*/\1/p' $(firstword $(MAKEFILE_LIST))))
 .PHONY: signoff signoff-outline signoff-grade signoff-run
 signoff:
-	@status=0; bash scripts/ci_steps.sh cover-error || status=1; \
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
+	    $(MAKE) --no-print-directory SPEED_GRADE=$$grade cover-error || status=1; \
+	done; \
 	for outline in $(SIGNOFF_OUTLINES); do \
 	    echo "=== $$outline outline"; \
 	    $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline || status=1; \

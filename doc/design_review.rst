@@ -665,8 +665,8 @@ Two serious faults and two minor were shown.
      - CI's unit step, the cover point in ``make signoff``, and the faults
        caught in the release runs. Result: ``make unit`` (in CI) runs the write master's
        unit bench, which passes. ``make cover-error`` hit the cover point 9 times
-       in each standard release clone, at make's grade of 90 MHz alone
-       (``COVER PASS``), and the faults
+       at 90 MHz in each standard release clone and 12 times at 78.75 MHz
+       on main (``COVER PASS``), and the faults
        ``flag_clear_wins_unit`` (caught on ``clear_error_rule``) and
        ``flag_clear_wins_bench`` are among the 18 faults caught at each
        grade.

@@ -67,9 +67,10 @@ exceptions 3, goals 3, faults 18 and record 21. The faults are those of
 release 1.3 with the clear-wins faults of the error flag
 (``flag_clear_wins_unit``, ``flag_clear_wins_bench``) and the moved pin
 (``pin_moved``) added. The cover point ``clear_error_same_cycle`` was hit 9
-times in each clone (``COVER PASS``). The step runs once, at make's grade
-of 90 MHz, so the 78.75 MHz bench run was not covered for it in this
-release, where release 1.4 ran it at both grades. Excerpts: ``runs/excerpts/release_2.0_90.txt``
+times in each clone (``COVER PASS``). The step ran once, at make's grade of
+90 MHz, in these runs. ``make signoff`` now runs it at each grade, and the
+78.75 MHz bench run, run once on main after the release runs, hit it 12
+times (``make cover-error SPEED_GRADE=78.75``). Excerpts: ``runs/excerpts/release_2.0_90.txt``
 and ``release_2.0_78.75.txt``.
 
 The gate-level miss
