@@ -20,31 +20,32 @@ standard outline and ``views/compact/`` for the compact one. Both keep the
 top module name ``dscd``, so the netlists, LEF macro and SDC of the two
 must not be mixed in one chip.
 
-The figures below are those of the release 1.3 layout (commit e1d5314,
-``runs/release_1.3.rst``), which release 1.4 kept, and the release 2.0
-figures of each outline will replace them. That layout serves both speed
-grades of ``clk_core``: 90 MHz (11.111 ns) and 78.75 MHz (12.698 ns). Each
-table names the run that made it. The clock, port and pin tables come from
-``make risks`` on that layout with sign-off's parasitics of the 90 MHz
-grade's release check. It writes the clock and port tables exactly as they
-stand here, in ``integration_tables.rst`` beside its report; at the
-78.75 MHz grade it writes the same figures with the longer period, since the
-port budgets do not follow ``clk_core``'s period. Release 1.4's metal-only
-change adds no port and leaves the first and last registers of every port
-path as they are, so the pin and port tables should hold for it, but they
-were not measured again on the changed block.
+The figures below are those of release 2.0's standard outline. Its one
+layout (final DEF SHA-256 1eb4ff11...) serves both speed grades of
+``clk_core``: 90 MHz (11.111 ns) and 78.75 MHz (12.698 ns). Each table
+names the run that made it. The clock, port and pin tables come from
+``make risks``, run in a clean clone at commit 00110ad on the layout and
+sign-off parasitics of the 90 MHz release run. It writes the clock and port
+tables in ``integration_tables.rst`` beside its report, and the tables here
+are that file with the layout named in the caption. We ran it at the
+78.75 MHz grade too, in that grade's clean clone (commit 1813eba), and it
+gave the same figures with the longer period, since the port budgets do not
+follow ``clk_core``'s period. The power, IR-drop and scan figures come from
+the release runs of both grades (run record "Release 2.0"). The compact
+outline's figures are not yet available, because its layout has not been
+signed off.
 
 The layout carries spare cells for metal-only fixes (specification, section
 Spare cells). Chip integration sees them only as cells inside the block. In
-the release 1.3 layout they are 55 groups of 13 gates with a tie cell and
-117 spare flops, 1,004 cells and 9,010 um2 in all (about 1% of the
-standard-cell area). They add no port, their outputs are open and their
-inputs tied, so they change no port timing, and the spare flops are clocked
-from leaf nets of their region's tree without adding a level. They appear
-in the netlists, the DEF, the GDS and the leakage of the Liberty models,
-and the spare flops are outside the scan chains. A metal-only fix of the
-block changes its GDS and netlist but not its outline or pins, so the top's
-floorplan stands through such a fix.
+the standard layout of release 2.0 they are 55 groups of 13 gates with a tie
+cell and 117 spare flops, 1,004 cells and 9,010 um2 in all (about 1% of the
+standard-cell area), as in release 1.3. They add no port, their outputs are
+open and their inputs tied, so they change no port timing, and the spare
+flops are clocked from leaf nets of their region's tree without adding a
+level. They appear in the netlists, the DEF, the GDS and the leakage of the
+Liberty models, and the spare flops are outside the scan chains. A
+metal-only fix of the block changes its GDS and netlist but not its outline
+or pins, so the top's floorplan stands through such a fix.
 
 Pins
 ----
@@ -57,7 +58,7 @@ by up to 70 um, ``rst_core_n``, ``rst_rx_n`` and ``scan_mode`` by up to
 Release 2.0's standard outline places every pin where release 1.3 has it,
 and the compact outline's pin places will be given with its figures.
 
-.. list-table:: Pin placement (``make risks``, layout of release 1.3 (commit e1d5314))
+.. list-table:: Pin placement (``make risks`` at commit 00110ad, standard layout of release 2.0)
    :header-rows: 1
 
    * - ports
@@ -125,7 +126,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks``, layout of release 1.3 (commit e1d5314), 90 MHz grade)
+.. list-table:: Clock insertion in ns (``make risks`` at commit 00110ad, standard layout of release 2.0, 90 MHz grade)
    :header-rows: 1
 
    * - clock
@@ -135,32 +136,34 @@ and the latest late arrival. The display engine should be balanced to the
      - ff earliest / mean / latest
    * - ``clk_core``
      - 11.111
-     - 2.830 / 3.117 / 3.432
-     - 1.573 / 1.725 / 1.899
-     - 1.037 / 1.144 / 1.260
+     - 2.830 / 3.091 / 3.423
+     - 1.569 / 1.713 / 1.925
+     - 1.039 / 1.135 / 1.282
    * - ``clk_rx``
      - 20.0
-     - 1.908 / 2.043 / 2.181
-     - 1.041 / 1.124 / 1.210
-     - 0.680 / 0.748 / 0.811
+     - 1.893 / 2.062 / 2.228
+     - 1.044 / 1.129 / 1.222
+     - 0.695 / 0.746 / 0.806
    * - ``clk_mem``
      - 16.0
-     - 1.705 / 1.808 / 1.917
-     - 0.959 / 1.019 / 1.081
-     - 0.638 / 0.679 / 0.722
+     - 1.486 / 1.587 / 1.692
+     - 0.835 / 0.896 / 0.958
+     - 0.556 / 0.597 / 0.639
    * - ``clk_cfg``
      - 40.0
-     - 1.392 / 1.519 / 1.634
-     - 0.756 / 0.834 / 0.914
-     - 0.501 / 0.554 / 0.610
+     - 1.358 / 1.486 / 1.587
+     - 0.735 / 0.816 / 0.889
+     - 0.488 / 0.544 / 0.596
 
 The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns,
-and its skew over all sinks is 0.564 ns against 0.6 ns (trunk report on
-sign-off's parasitics of the same layout). The latest arrival, 3.432 ns in
-the trunk report, keeps 68 ps under the limit, more than the 50 ps that the
-grade keeps for extraction differences. The
-memories' clock pins count in these rows, and their timing view is typical
-only.
+and its skew over all sinks is 0.553 ns against 0.6 ns (trunk report of the
+90 MHz release run, on sign-off's parasitics of the same layout). The latest
+arrival, 3.421 ns in the trunk report, keeps 79 ps under the limit, more
+than the 50 ps that the grade keeps for extraction differences. The trunk
+report is timed apart from ``make risks`` and comes out 1 to 2 ps earlier
+on some rows (3.421 against the table's 3.423 ns). The difference was not
+traced. The memories' clock pins count in these rows, and their timing view
+is typical only.
 
 Port budgets
 ------------
@@ -169,7 +172,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks``, layout of release 1.3 (commit e1d5314), 90 MHz grade)
+.. list-table:: Port budgets and slack in ns (``make risks`` at commit 00110ad, standard layout of release 2.0, 90 MHz grade)
    :header-rows: 1
 
    * - ports
@@ -183,49 +186,49 @@ slack is the worst of each group in mode func.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 4.381
-     - 1.183
-     - 0.302
+     - 2.761
+     - 1.376
+     - 0.398
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.665
-     - 3.140
-     - 1.077
+     - 6.239
+     - 3.314
+     - 1.141
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 0.715
-     - 1.390
-     - 0.369
+     - 1.282
+     - 1.434
+     - 0.428
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 3.550
-     - 2.602
-     - 0.904
+     - 3.448
+     - 2.409
+     - 0.828
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 14.744
-     - 0.654
-     - 0.204
+     - 16.544
+     - 0.637
+     - 0.194
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 20.341
-     - 0.680
-     - 0.196
+     - 20.349
+     - 0.670
+     - 0.198
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 5.031
+     - 4.311
      - not timed
      - not timed
 
@@ -298,7 +301,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report, layout of release 1.3, commit e1d5314; ``make check-scan``)
+.. list-table:: Scan chains (the flow's stitching report and ``make check-scan``, release runs of release 2.0's standard layout)
    :header-rows: 1
 
    * - chains
@@ -318,14 +321,15 @@ which the tester holds inactive while it shifts. Chain i runs from
      - 258
 
 All 13,092 functional flops are on a chain, and the 117 spare flops are
-left out, since they capture nothing. ``make check-scan`` shifted a pattern
-through each of the eight chains on the layout's netlist. Capture was not
+left out, since they capture nothing. The chain lengths are those of
+release 1.3. ``make check-scan`` shifted a pattern through each of the eight
+chains on the layout's netlist at both grades. Capture was not
 simulated.
 
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (layout of release 1.3, commit e1d5314)
+.. list-table:: Power at tt (release runs of release 2.0's standard layout)
    :header-rows: 1
 
    * - case
@@ -337,15 +341,15 @@ Power and supply
      - 44.9 / 39.3
      - ``make check-power`` in the release runs
    * - idle, no slice bound and the stream quiet
-     - 4.01 / 3.74
+     - 4.12 / 3.85
      - 0.16 / 0.16
      - ``make check-power`` in the release runs
    * - workload, as sign-off computes it
-     - 93.8 / 82.5
+     - 94.0 / 82.7
      - 115.4 / 110.1
-     - sign-off ``power`` (209.2 / 192.6 mW in all)
+     - sign-off ``power`` (209.4 / 192.8 mW in all)
 
-Idle standard-cell power is 4.0% of full load at 90 MHz and 4.3% at
+Idle standard-cell power is 4.1% of full load at 90 MHz and 4.4% at
 78.75 MHz. The memories' figures rest on their typical-only view and are
 estimates. Sign-off adds the 8 mW per memory that the sign-off limits state
 (``power.macro_mw``) to what the view gives (43.4 and 38.1 mW), so the two
@@ -355,11 +359,13 @@ for the larger.
 The grid has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um),
 both at a 120 um pitch, and joins each memory's met4 ring. It is fed
 through the block pins, which are the met5 straps themselves, 21 for
-``VPWR`` and 24 for ``VGND``. Sign-off's static IR drop, with 8 mW for
-each active memory, is 3.12 mV on ``VPWR`` and 3.21 mV on ``VGND`` at
-90 MHz (2.97 and 3.06 mV at 78.75 MHz), under 0.18% of 1.8 V on each rail (sign-off ``ir``, an estimate because of
-the memories' view). The 3% allowed on each rail is shared between the levels,
-so this leaves about 2.8% for the chip's grid down to these straps.
+``VPWR`` and 24 for ``VGND``. Sign-off's static IR drop in the release
+runs, with 8 mW for each active memory, is 3.12 mV on ``VPWR`` and 3.21 mV
+on ``VGND`` at 90 MHz (2.97 and 3.06 mV at 78.75 MHz), as in release 1.3.
+That is under 0.18% of 1.8 V on each rail (sign-off ``ir``, an estimate
+because of the memories' view). The 3% allowed on each rail is shared
+between the levels, so this leaves about 2.8% for the chip's grid down to
+these straps.
 
 Limits of the views
 -------------------
@@ -387,6 +393,9 @@ the AXI error flag clearable (specification, section Clearable AXI error
 flag). The change was wired from spare gates alone. No cell was added,
 removed, moved or resized, and met5 and via4 were untouched, so the
 outline, pins, grid, clock tree and scan chains are those of release 1.3.
+The change added no port and left the first and last registers of every
+port path as they were, but release 1.4's pin and port figures were not
+measured again on the changed block.
 The gates that it used are no longer spare, and its release record lists
 them. Release 2.0 builds the same logic from its RTL in new layouts, with
 the ports and registers of release 1.4.

@@ -385,9 +385,13 @@ Open and untested
   checks and its release runs.
 * The regional gate enables of the standard outline keep less slack than
   release 1.3 (+0.633 ns at 90 MHz against +1.277), positive at both grades.
-* Not rerun for this release: the known-risk report (``make risks``) and
-  the integration figures in ``doc/integration.rst``, which are still
-  release 1.3's.
+* The integration figures were renewed with ``make risks`` in both
+  standard clones after their release runs (on the 90 MHz run's layout
+  and sign-off parasitics, DEF 1eb4ff11). Against release 1.3 the
+  ``s_axis_*`` input setup slack fell from 4.381 to 2.761 ns and the reset
+  inputs' from 5.031 to 4.311 ns, both inside unchanged budgets. The risk
+  report's own figures (loop slack +0.522 ns at 90 MHz, routing use by
+  region) are in that run's output only, not in a run record.
 * As before: VESA conformance untested, scan capture not simulated,
   gate-level runs without delays, and the figures that rest on the SRAM's
   typical-only views are estimates.
