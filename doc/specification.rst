@@ -1260,6 +1260,19 @@ the band's channels and the output strip, and their global routes went
 round the macros (one tap net of two loads took 5.3 mm). The rest of the
 tree is built as in the standard outline.
 
+Each driver beside the cluster feeds up to four trunks, and without the
+wide rule their first wires load one clkbuf_16 with up to 4.5 mm of wire
+and 1.0 ns of slew. The ECO stage splits such a driver after routing. The
+twin loads the regional gate, and the padding that follows can only add
+delay, so the routed tree comes out about 0.25 ns later than on the global
+routes, and ``clk_core`` misses its insertion bar in this outline. Splitting
+the drivers on the global routes, ahead of the padding, did not help,
+because each twin loads the gate as well and still misses the limit itself.
+A first buffer on every trunk 150 um out of the cluster gave the drivers
+short wires but made the latest taps, the beat FIFO's entry gates, 0.18 ns
+later. Those taps leave no room for another stage, so the drivers' slews can
+only be cleared once they come earlier.
+
 Power grid
 ~~~~~~~~~~
 

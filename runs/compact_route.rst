@@ -163,8 +163,9 @@ Its tree was padded to 3.353 ns on the global routes and also came out
      - 5
      - 21
 
-We have not found why the routed tree grows by 0.25 ns here against about
-0.08 ns in the standard outline. In run 26 the latest sinks sit behind the
+We had not found then why the routed tree grows by 0.25 ns here against
+about 0.08 ns in the standard outline (see "Growth of the routed tree"
+below). In run 26 the latest sinks sit behind the
 memories' delay chains (1.75 ns of padding at decoder 1's Cg store) and
 behind the ungated driver, whose slews miss the limit and which took
 0.912 ns, against 0.55 to 0.63 ns for the others. Run 28 was dropped and
@@ -221,3 +222,216 @@ next is the channel between decoder 1's Co and Cg stores, which carries the
 register file's fields and the trunks east from the gap, and the growth of
 the tree from its global route to its routed wires, which the flow's clock
 stop at 3.40 ns does not catch in this outline.
+
+Growth of the routed tree (runs 29 to 36)
+-----------------------------------------
+
+Cause
+~~~~~
+
+We timed run 26's clock nets at three points with the same timer and the
+kit's max rules: on the global routes of ``groute.odb``, on the routed
+extraction of ``route.odb`` before the ECO stage, and on ``eco.odb``. The
+routes are not the cause. On every clock net the routed wire delay is
+within 0.015 ns of the global-route estimate. The latest register moved
+from 3.406 to 3.478 ns, on the register file's leaf-gated registers, whose
+0.1 ns we did not trace further. The ECO stage then added 0.13 to 0.32 ns:
+
+.. list-table:: Latest arrival at ss in run 26, flow's extraction (ns)
+   :header-rows: 1
+
+   * - sink
+     - global route
+     - routed
+     - after the ECO stage
+   * - ungated tap 3 (``completed_count[7]``)
+     - 3.346
+     - 3.366
+     - 3.548
+   * - ungated register file (``wbase_value[8]``)
+     - 3.376
+     - 3.478
+     - 3.515
+   * - decoder 1 Cg store, ``clk0``
+     - 3.267
+     - 3.221
+     - 3.545
+   * - decoder 0 Co store, ``clk0``
+     - 3.263
+     - 3.262
+     - 3.508
+
+The ECO stage found four clock drivers over the slew limit less its margin
+(0.675 ns) and split each into two clkbuf_16:
+
+.. code-block:: text
+
+   clock_driver_ungated_0    slew 1.023 ns   4,476 um of first wire
+   clock_driver_decoder0_3   slew 0.805 ns   3,457 um
+   clock_driver_decoder1_3   slew 0.704 ns   2,673 um
+   clock_driver_decoder1_2   slew 0.680 ns   2,805 um
+
+Each twin is one more load on its regional gate, and the twin is legalized
+in the crowded cluster, so every tap behind the gate came out later (decoder
+1's unsplit ``clock_driver_decoder1_0`` from 1.491 to 1.604 ns). The taps
+behind the split drivers were then padded again to the latest of their
+clock, which had itself moved, and padding can only add delay. The slews
+were already there on the global routes (0.991 ns on
+``clock_driver_ungated_0``), because each driver beside the cluster carries
+up to four trunks and 5 mm of their first wire, which is mostly capacitance
+on one cell. Most of the 0.25 ns of growth is therefore the ECO stage's
+driver split, not the routing.
+
+Attempts
+~~~~~~~~
+
+Every attempt starts from run 26's placement, which the flow rebuilds
+unchanged.
+
+.. list-table:: Runs 29 to 33 and 36
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - 29
+     - ``CLOCK_DRIVER_WIRE`` 2,000 um
+     - 9 to 13 drivers on each gate, the output gate from 0.905 to 1.178 ns,
+       latest sink 3.684 ns after the tree stage and 3.751 ns at global
+       route, where the flow stopped
+   * - 30
+     - ``CLOCK_TRUNK_STEP`` 1,000 um
+     - one more buffer in each long trunk, latest sink 3.432 ns after the
+       tree stage and 3.514 ns unpadded at global route, stopped
+   * - 31
+     - drivers over the slew limit split at global route, ahead of the
+       padding
+     - the same four drivers split and the latest unpadded tap stayed at
+       3.363 ns, but the padding trimmed decoder 1's seventh tap driver
+       to buf_8, its net was routed again round the band's macros (0.213 to
+       0.440 pF), and the tap came out at 4.034 ns, stopped
+   * - 32
+     - as 31, tap drivers trimmed among buf_16, clkbuf_16 and buf_12
+     - the same tap at 3.664 ns, stopped
+   * - 33
+     - as 31, tap drivers kept at buf_16
+     - 3.372 ns at global route, routed
+   * - 36
+     - run 26 with each trunk's first buffer 150 um from the cluster
+       (a tree-stage setting, not kept)
+     - one more buffer on each trunk, latest sink 3.507 ns after the tree
+       stage and 3.553 ns unpadded at global route (the beat FIFO's entry
+       gates), stopped
+
+Run 33 shows that the split does not pay for itself. The twins take the
+farther half of the loads and still missed the limit on the routed wires
+(0.914 and 0.757 ns), so the ECO stage split two of them again and padded
+behind them, and the latest sink was 3.506 ns before the ECO stage (flow's
+extraction), already over the bar. The global route also overflowed by 423
+(run 26: 247) and missed setup by 2.287 ns at ss on the output gate's
+enable, whose last net took 1.07 ns. The route stage's repair left
+-0.997 ns, and the ECO stage began at -0.731 ns with 59 slew misses. We
+stopped run 33 in the ECO stage and dropped the split. Run 35 below has the
+same overflow and a setup miss of the same size without any split, so those
+two come with the buf_16 tap drivers, not with the twins.
+
+Any split that clears these slews adds load to an sdlclkp_4 gate, and the
+padding then follows the latest tap. Run 36 kept the drivers' count and gave
+them short first wires instead, but the extra buffer on every trunk made the
+latest taps 0.18 ns later. The latest taps are the beat FIFO's entry gates
+in the output strip, with three leaf levels below each, and they leave no
+room for another stage or more load on the gates. The drivers' slews can
+only be cleared once those taps come earlier, and we have not found how.
+
+Slew misses
+~~~~~~~~~~~
+
+The three clock pins that miss the slew limit after run 26's ECO stage are
+behind ``clock_driver_ungated_0``, whose twin still carries 3,086 um of first
+wire (0.95 ns). They come from the split above and would go with a fix of
+it. The two signal
+pins are on a pair of buffers that the route stage's repair added between
+the Cg store's channel and the output strip:
+
+.. code-block:: text
+
+   load_slew40358 (buf_6) at (1,869.9, 486.9) to load_slew40552 (buf_4) at (2,271.9, 258.4)
+   net38078: 631 um apart, 2,134 um routed, 1.26 ns at load_slew40552/A
+
+The detailed router took the net round the congestion between the Co and Cg
+stores. The ECO stage's ``repair_design``, which runs in an incremental
+global route session, left the net alone, and the extraction after the ECO
+stage's routing finds it again. We have not checked whether that repair
+sees the detour, and the two misses stay.
+
+Spare flop
+~~~~~~~~~~
+
+The tree stage builds ``clkbuf_leaf_9_clock_tap_parser_0_1_out`` as a
+bufbuf_16 12 um from ``spare_flop_parser_4``, and the legalizer after the
+stage's repairs pushed it 93 um west in the crowded parser strip. The
+repairs did not resize it. Run 34 held the spare flops' leaf buffers out
+of those repairs, with a tree-stage setting that we wrote for it and did
+not keep. The tree stage
+then left the flop 12.3 um from its buffer, but the few held buffers changed
+the trims at global route, and the flow stopped there at 4.025 ns on the same
+tap as run 31: decoder 1's seventh tap, its driver trimmed to clkbuf_8 and
+its net rerouted round the band's macros. Run 26 passed that stage by the
+luck of this one trim.
+
+Run 35 added ``CLOCK_TAP_DRIVERS = buf_16`` to run 34, as in run 33. It
+passed global route at 3.372 ns, with the spare flop 12.3 um from its
+buffer after the tree stage, but global
+route overflowed by 423 and missed setup by 2.055 ns at ss (the ring node's
+response FIFO), the route stage's repair left -1.247 ns with 80 slew
+misses, and the four drivers of run 26 again missed the slew limit on the
+routed wires (0.75 to 0.99 ns), with the latest sink at 3.449 ns before the
+ECO stage split them. We stopped it in the ECO stage. Neither setting is
+kept, and the spare flop stays 93.1 um from its buffer.
+
+.. list-table:: Runs 26, 33 and 35 (flow's figures at ss)
+   :header-rows: 1
+
+   * - figure
+     - run 26 (kept)
+     - run 33
+     - run 35
+   * - latest ``clk_core`` sink at global route (ns)
+     - 3.366
+     - 3.372
+     - 3.372
+   * - overflow of the first global route
+     - 247
+     - 423
+     - 423
+   * - setup after global route (ns)
+     - -0.276
+     - -2.287
+     - -2.055
+   * - setup and slew misses before the ECO stage
+     - +0.046 ns, 28
+     - -0.731 ns, 59
+     - -1.247 ns, 80
+   * - latest ``clk_core`` sink before the ECO stage (ns)
+     - 3.478
+     - 3.506
+     - 3.449
+   * - clock drivers split in the ECO stage
+     - 4
+     - 2 (twins)
+     - 4
+
+State
+~~~~~
+
+The build folder holds run 26's layout again, which make finds current at
+the committed settings, and its figures above stand: ``clk_core`` insertion 3.615 ns and skew 0.599 ns
+at ss in the trunk report, five slew misses, and the floorplan check failing
+on the gates' cluster (173.3 um) and on ``spare_flop_parser_4`` (93.1 um).
+We did not change the cluster's place. The beat FIFO's 1,160 registers at
+the east edge pull the centroid east, and the cluster would have to move about
+100 um east of the vertical middle line, which breaks the rule that it sits
+on that line. None of runs 29 to 36 reached the finish, so none had a trunk report,
+a floorplan check or sign-off, and their arrivals are the flow's own
+extraction, which read 0.04 to 0.07 ns earlier than the trunk report on run
+26.

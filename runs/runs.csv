@@ -57,3 +57,5 @@ compact-first,compact outline,global route (clock stop),0.434,,,24161,,,runs/com
 compact-run15,compact outline,global route (clock stop),0.317,0.000,0.139,11597,,911623,runs/compact_place.rst
 compact-run26,compact outline,finish,0.098,0.000,0.125,247,0,891679,runs/compact_route.rst
 compact-run28,compact outline,finish (dropped),-0.293,,0.083,273,0,,runs/compact_route.rst
+compact-run33,compact outline,eco (stopped),-0.731,,,423,,,runs/compact_route.rst
+compact-run35,compact outline,eco (stopped),-1.247,,,423,,,runs/compact_route.rst
