@@ -364,8 +364,18 @@ with the standard one is still to come.
      - 46.04% / 49.43%
      - 60.05% / about 65%
 
+Clean clones at 8b9dd23 rebuilt both layouts byte for byte: the standard
+final DEF 1eb4ff11 and GDS 8117dc0c (the release runs' layout), and the
+compact run 26's final DEF 8934fa62 and GDS e7703262.
+
 The routed tree came out 0.25 ns later than at global route, against about
-0.08 ns in the standard outline, and the cause is not yet found. The beat
+0.08 ns in the standard outline. Routing itself moves each clock net's
+delay by at most 0.015 ns; the growth comes from the ECO stage, which splits
+four clock drivers beside the gate cluster whose first wires (up to 4.5 mm)
+miss the slew limit, and each split adds a load on its regional gate, after
+which the padding brings the whole region to its latest tap. Eight runs
+(29 to 36 in ``runs/compact_route.rst``) that split earlier, shortened the
+drivers' wires or kept larger tap drivers were no better. The beat
 FIFO's 1,160 registers at the east edge pull the clk_core register centroid
 about 130 um east of the middle line, where the plan keeps the gate
 cluster. One spare flop ended 93.1 um from its leaf buffer after the tree

@@ -82,7 +82,10 @@ Known weaknesses:
   gate-level run above, which the locked bench fails from one random start.
 - The compact outline is not signed off. Its first routed layout misses
   clk_core insertion (3.615 ns, the routed tree 0.25 ns later than at
-  global route for a cause not yet found), five slew limits, and the
+  global route, because the ECO stage splits four overloaded clock drivers
+  beside the gate cluster and the padding follows the latest tap; eight
+  further runs were no better), five slew limits, one spare flop's reach
+  (93.1 um from its leaf buffer against 30 um), and the
   regional gate cluster's place, 173.3 um from the clk_core register
   centroid against 70 um, since the beat FIFO at the east edge pulls the
   centroid east. `make check-floorplan OUTLINE=compact` fails on that
