@@ -5,6 +5,9 @@ Usage: check_floorplan.py [--routed] [--used-spares LIST] LAYOUT.def FLOORPLAN.d
 With --routed the layout must hold routed wires, whose layers are checked too.
 With --used-spares the spare cells in LIST are held to their listed nets
 instead of their ties (a change's list of used spare cells).
+A rule that misses with a row check_floorplan:OUTLINE:RULE in signoff/pending
+prints OPEN and leaves the exit code 0; a listed rule that holds fails, since
+its row must go.
 Reads flow/config.mk (and over it flow/compact.mk at OUTLINE=compact, whose
 plan has rules of its own), constraints/common.sdc and the cell and memory LEFs,
 and beside the layout the spare lists that the flow writes (STAGE_dont_touch.txt,
@@ -32,10 +35,32 @@ METALS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 TECH_LEF = "sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef"
 SITE_WIDTH = 0.46
 ROW_HEIGHT = 2.72
+PENDING = "signoff/pending"
 failures = []
+listed = []
+PENDING_ROWS = {}
 
 
-def fail(message):
+def pending_rows():
+    """The rows of signoff/pending that list a rule of this check at this
+    outline, as a dict of rule to reason"""
+    rows = {}
+    prefix = f"check_floorplan:{OUTLINE}:"
+    for line in open(PENDING):
+        if line.startswith(prefix):
+            key, _, reason = line.partition(" ")
+            if not reason.strip():
+                sys.exit(f"check_floorplan: {PENDING} row {key} gives no reason")
+            rows[key[len(prefix):]] = reason.strip()
+    return rows
+
+
+def fail(message, rule=None):
+    """A missed rule; with RULE it may stand as a listed miss"""
+    if rule is not None and rule in PENDING_ROWS:
+        listed.append(rule)
+        print(f"OPEN {message} (listed in {PENDING} as check_floorplan:{OUTLINE}:{rule})")
+        return
     failures.append(message)
     print(f"FAIL {message}")
 
@@ -525,7 +550,8 @@ def check_gate_centroid(placed, cells, config, gates):
     print(f"clk_core registers: {len(places)}, centroid ({centroid[0]:.1f}, {centroid[1]:.1f}) um, "
           f"{distance:.1f} um from the gates' cluster (bar {reach:.0f} um)")
     if distance > reach:
-        fail(f"the gates' cluster is {distance:.1f} um from the centroid of clk_core's registers, over {reach:.0f} um")
+        fail(f"the gates' cluster is {distance:.1f} um from the centroid of clk_core's registers, over {reach:.0f} um",
+             rule="gate_centroid")
 
 
 def check_layers(config):
@@ -725,6 +751,8 @@ def main():
     except speed_grade.GradeError as error:
         sys.exit(f"check_floorplan: {error}")
     config = settings()
+    global PENDING_ROWS
+    PENDING_ROWS = pending_rows()
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref")
     cells = {}
     vias = {}
@@ -743,9 +771,15 @@ def main():
     check_routing(placed, config, vias, routed)
     check_scan(placed, cells, config)
     check_spares.check(placed, arguments[0], arguments[1], cells, config, routed, fail, used_spares)
+    for rule in sorted(set(PENDING_ROWS) - set(listed)):
+        fail(f"{PENDING} lists check_floorplan:{OUTLINE}:{rule}, but the rule holds; remove the row")
     if failures:
         print(f"check_floorplan: {len(failures)} failures ({label})")
         sys.exit(1)
+    if listed:
+        print(f"OPEN check_floorplan: all rules hold but {len(listed)} listed in {PENDING} "
+              f"({', '.join(sorted(set(listed)))}) ({label})")
+        return
     print(f"check_floorplan: outline, floorplan, pins, layers, scan chains and spare cells hold ({label})")
 
 
