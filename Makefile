@@ -31,7 +31,10 @@ SIGNOFF_NAME = $(call grade_name,$(SPEED_GRADE))
 SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
 DESIGN_FILE = $(call grade_design,$(SPEED_GRADE))
 
+# Rounds of the ECO stage, 1 or 2; an outline's settings may ask for 2
+ECO_ROUNDS = 1
 include $(FLOW_CONFIG)
+ECO_LAST = $(if $(filter 2,$(ECO_ROUNDS)),eco2,$(if $(filter 1,$(ECO_ROUNDS)),eco,$(error ECO_ROUNDS is 1 or 2, not $(ECO_ROUNDS))))
 include tools/tools.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -58,7 +61,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
-eco: $(FLOW_DIR)/eco.odb
+eco: $(FLOW_DIR)/$(ECO_LAST).odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -114,11 +117,15 @@ $(FLOW_DIR)/place.hash: $(FLOW_DIR)/scan.odb FORCE
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.hash
 	$(call layout_stage,place,scan)
 
-# From the clock tree on, the stages time the fast corner for hold as well,
-# and estimate wires by the kit's extraction rules
-TREE_STAGES = $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.odb
-$(TREE_STAGES): export CORNERS = $(TREE_CORNERS)
-$(TREE_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+# Every layout stage times the fast corner for hold as well, and estimates
+# wires by the kit's extraction rules. These settings are the tree stages'
+# own, but make hands a target's settings to each prerequisite that it
+# builds, so a whole build placed with them too; a placement that make
+# built for the floorplan check alone (CI) came out without them and
+# differed. They are therefore set on every stage, whichever target asks.
+LAYOUT_STAGES = $(STAGES:%=$(FLOW_DIR)/%.odb) $(FLOW_DIR)/eco2.odb $(FLOW_DIR)/final.odb
+$(LAYOUT_STAGES): export CORNERS = $(TREE_CORNERS)
+$(LAYOUT_STAGES): export EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 $(FLOW_DIR)/cts.hash: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.odb flow/setup.tcl flow/cts.tcl flow/spares.tcl flow/stitch.tcl flow/taps.tcl $(FLOW_CONFIG) $(SDC_FILES),$(SPEED_GRADE))
@@ -136,16 +143,25 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.hash
 	$(call layout_stage,route,groute)
 
 # Repair on the routed block's own extraction; where nothing misses, the
-# routed database goes on unchanged. Its report is eco_changes.txt.
+# routed database goes on unchanged. Its report is eco_changes.txt. With
+# ECO_ROUNDS = 2 (flow/compact.mk) a second round repairs the first round's
+# result the same way, into eco2.odb and eco2_changes.txt, and the finish
+# starts from it.
+ECO_INPUTS = flow/setup.tcl flow/eco.tcl flow/taps.tcl tools/repair_options.tcl flow/eco_changes.py flow/antenna_check.tcl $(FLOW_CONFIG) $(SDC_FILES)
 $(FLOW_DIR)/eco.hash: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.odb flow/setup.tcl flow/eco.tcl flow/taps.tcl tools/repair_options.tcl flow/eco_changes.py flow/antenna_check.tcl $(FLOW_CONFIG) $(SDC_FILES),$(SPEED_GRADE))
+	$(call stamp,$(FLOW_DIR)/route.odb $(ECO_INPUTS),$(SPEED_GRADE))
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
 	$(call layout_stage,eco,route)
 
-$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$(FLOW_DIR)/eco.odb flow/finish.tcl flow/spares.tcl,)
+$(FLOW_DIR)/eco2.hash: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/eco.odb flow/eco2.tcl $(ECO_INPUTS),$(SPEED_GRADE))
+$(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.hash
+	$(call layout_stage,eco2,eco)
+
+$(FLOW_DIR)/finish.hash: $(FLOW_DIR)/$(ECO_LAST).odb FORCE
+	$(call stamp,$(FLOW_DIR)/$(ECO_LAST).odb flow/finish.tcl flow/spares.tcl,)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.hash
-	$(call layout_stage,finish,eco)
+	$(call layout_stage,finish,$(ECO_LAST))
 
 # The stream: kit cells and the memory from their own GDS
 GDS_SOURCES = --lef $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef $(SRAM_LEF) \

@@ -63,3 +63,11 @@ export CLOCK_RULE_REACH = root
 # pinch, and the same placement with these values overflowed by 3,364
 # instead of 11,597, so the compact outline keeps back less.
 export ROUTE_ADJUSTMENTS = met1 0.3 met2 0.3 met3 0.2 met4 0.1
+
+# ECO: a second round on the first round's routed result. The first round's
+# repair buffers a long net between decoder 1's Co and Cg stores and splits
+# an overloaded clock driver, and its own routing takes the new net round
+# the congestion there (631 um apart, 2,134 um routed) and leaves the twin
+# over the slew limit, so five pins missed the limit after it (run 26). The
+# second round repairs those on their routed wires (run 39).
+export ECO_ROUNDS = 2

@@ -1,4 +1,11 @@
 # Repair of the routed block on its own extraction at both corners, routed again where it changed
+#
+# The stage's name is eco, or that of a later round (flow/eco2.tcl sets
+# ::eco_stage before it sources this script); it starts from STAGE_INPUT and
+# writes STAGE.odb, STAGE.def, STAGE.v and STAGE_changes.txt.
+if {![info exists ::eco_stage]} {
+    set ::eco_stage eco
+}
 
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -17,11 +24,41 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 proc extract_corners {} {
     foreach {corner side} {slow max fast min} {
         extract_parasitics -ext_model_file $::rules.$side.calibre
-        write_spef $::flow_dir/eco_$corner.spef
+        write_spef $::flow_dir/${::eco_stage}_$corner.spef
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $::flow_dir/eco_$corner.spef
+        read_spef -corner $corner $::flow_dir/${::eco_stage}_$corner.spef
     }
+}
+
+# Spare flops farther than SPARE_FLOP_REACH from the buffer that clocks
+# them, centre to centre. The tree stage puts each beside its leaf buffer,
+# but the legalizer after the stage's repairs may push the buffer away in a
+# crowded strip. Each is a list of the flop, its buffer and the distance.
+proc far_spare_flops {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_flop_[a-z]\w*?_\d+$} [$inst getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        set buffer NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "NULL"} continue
+        set flop_box [$inst getBBox]
+        set buffer_box [$buffer getBBox]
+        set distance [expr {hypot(([$flop_box xMin] + [$flop_box xMax] - [$buffer_box xMin] - [$buffer_box xMax]) / 2.0,
+                                  ([$flop_box yMin] + [$flop_box yMax] - [$buffer_box yMin] - [$buffer_box yMax]) / 2.0) / $dbu}]
+        if {$distance > $::env(SPARE_FLOP_REACH)} {
+            lappend far [list $inst $buffer $distance]
+        }
+    }
+    return $far
 }
 
 # Worst slack and ends under the flow's margins at each corner, and the
@@ -41,6 +78,7 @@ proc misses {} {
     dict set figures slew_violations [sta::max_slew_violation_count]
     dict set figures capacitance_violations [sta::max_capacitance_violation_count]
     dict set figures fanout_violations [sta::max_fanout_violation_count]
+    dict set figures spare_flops_far [llength [far_spare_flops]]
     set_case_analysis 0 $::held_ports
     return $figures
 }
@@ -48,7 +86,7 @@ proc misses {} {
 proc needs_repair {figures} {
     expr {[dict get $figures setup_ends_slow] + [dict get $figures setup_ends_fast] + [dict get $figures hold_ends_slow]
           + [dict get $figures hold_ends_fast] + [dict get $figures slew_violations] + [dict get $figures capacitance_violations]
-          + [dict get $figures fanout_violations] > 0}
+          + [dict get $figures fanout_violations] + [dict get $figures spare_flops_far] > 0}
 }
 
 extract_corners
@@ -57,12 +95,12 @@ puts "ECO: before repair $before_figures"
 
 # The report: figures before and after, then every cell and net that differs from the routed database
 proc write_report {before after status} {
-    set report [open $::flow_dir/eco_changes.txt w]
+    set report [open $::flow_dir/${::eco_stage}_changes.txt w]
     puts $report "status $status"
     dict for {key value} $before {
         puts $report [format "%-24s %10s %10s" $key $value [dict get $after $key]]
     }
-    puts $report [exec python3 flow/eco_changes.py $::flow_dir/route.def $::flow_dir/eco.def --fill {*}$::env(FILL_CELLS) \
+    puts $report [exec python3 flow/eco_changes.py $::flow_dir/$::env(STAGE_INPUT).def $::flow_dir/$::eco_stage.def --fill {*}$::env(FILL_CELLS) \
         --lef $::env(CELL_LEF) $::env(SRAM_LEF)]
     close $report
 }
@@ -71,8 +109,8 @@ proc write_report {before after status} {
 # the time of now, because make compares it with the stamp's.
 if {![needs_repair $before_figures]} {
     foreach suffix {odb def v} {
-        file copy -force $flow_dir/route.$suffix $flow_dir/eco.$suffix
-        file mtime $flow_dir/eco.$suffix [clock seconds]
+        file copy -force $flow_dir/$::env(STAGE_INPUT).$suffix $flow_dir/$::eco_stage.$suffix
+        file mtime $flow_dir/$::eco_stage.$suffix [clock seconds]
     }
     write_report $before_figures $before_figures unchanged
     puts "ECO: nothing to repair"
@@ -270,7 +308,8 @@ proc route_changes {cells_before nets_before} {
     array set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]
+            || [info exists ::moved_by_eco($name)]} {
             set changed($name) 1
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -311,7 +350,23 @@ proc route_changes {cells_before nets_before} {
     }
     puts "ECO: $rerouted nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $::flow_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $::flow_dir/${::eco_stage}_drc.rpt -verbose 1
+}
+# Spare flops out of reach of their clock buffer move beside it, with their
+# tie cell, where the tree stage first put them; the legalizer then finds
+# them free sites and their nets are routed again
+foreach entry [far_spare_flops] {
+    lassign $entry flop buffer distance
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$buffer getLocation] x y
+    set tie [$block findInst [$flop getName]_tie]
+    foreach {inst dy} [list $flop 0 $tie 3] {
+        if {$inst eq "NULL"} continue
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {$x + 4 * $dbu}] [expr {$y + $dy * $dbu}]
+        set ::moved_by_eco([$inst getName]) 1
+    }
+    puts [format "ECO: spare flop %s moved beside its clock buffer %s, %.1f um away" [$flop getName] [$buffer getName] $distance]
 }
 route_changes $cells_before $nets_before
 
@@ -332,19 +387,19 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "ECO: antenna round $round, $antenna_count nets"
     if {!$antenna_count} break
     repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $flow_dir/${::eco_stage}_drc.rpt -verbose 1
 }
 
 # OpenROAD's own check of the routed DEF, on the cell view without the
 # diode's gate area, with a diode beside every gate that it names, as the
 # route stage does
-set ::env(ANTENNA_DEF) $flow_dir/eco_antenna.def
-set ::env(ANTENNA_REPORT) $flow_dir/eco_antenna.rpt
+set ::env(ANTENNA_DEF) $flow_dir/${::eco_stage}_antenna.def
+set ::env(ANTENNA_REPORT) $flow_dir/${::eco_stage}_antenna.rpt
 set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
 set guards 0
 for {set round 1} {$round <= 3} {incr round} {
     write_def $::env(ANTENNA_DEF)
-    exec openroad -no_splash -exit flow/antenna_check.tcl > $flow_dir/eco_antenna.log 2>@1
+    exec openroad -no_splash -exit flow/antenna_check.tcl > $flow_dir/${::eco_stage}_antenna.log 2>@1
     set pins {}
     set pin {}
     set check [open $::env(ANTENNA_REPORT)]
@@ -372,18 +427,18 @@ for {set round 1} {$round <= 3} {incr round} {
         $diode setPlacementStatus PLACED
     }
     detailed_placement
-    detailed_route -output_drc $flow_dir/eco_drc.rpt -verbose 1
+    detailed_route -output_drc $flow_dir/${::eco_stage}_drc.rpt -verbose 1
 }
 
 # Fill, supplies and the checks of the route stage
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-set antenna_count [check_antennas -report_file $flow_dir/eco_antennas.rpt]
+set antenna_count [check_antennas -report_file $flow_dir/${::eco_stage}_antennas.rpt]
 set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $flow_dir/eco_check.rpt
+detailed_route -check_only -output_drc $flow_dir/${::eco_stage}_check.rpt
 set markers 0
-set check [open $flow_dir/eco_check.rpt]
+set check [open $flow_dir/${::eco_stage}_check.rpt]
 foreach line [split [read $check] \n] {
     if {[string match "violation type*" [string trim $line]]} {
         incr markers
@@ -402,10 +457,10 @@ foreach {key value} [list router_violations $markers antenna_violations $antenna
 puts "ECO: after repair $after_figures"
 
 # A layout with faults is reported but not written as the stage's result
-write_def $flow_dir/eco.def
+write_def $flow_dir/$::eco_stage.def
 write_report $before_figures $after_figures [expr {[needs_repair $after_figures] ? "repaired, misses left" : "repaired"}]
 if {$markers || $antenna_count || $wiring_faults} {
     error "ECO: $markers router violations, $antenna_count antenna violations, $wiring_faults wiring faults"
 }
-write_verilog $flow_dir/eco.v
-write_db $flow_dir/eco.odb
+write_verilog $flow_dir/$::eco_stage.v
+write_db $flow_dir/$::eco_stage.odb

@@ -435,3 +435,101 @@ on that line. None of runs 29 to 36 reached the finish, so none had a trunk repo
 a floorplan check or sign-off, and their arrivals are the flow's own
 extraction, which read 0.04 to 0.07 ns earlier than the trunk report on run
 26.
+
+The beat FIFO fenced toward the cluster (runs 37 and 38)
+--------------------------------------------------------
+
+Both the centroid rule and the latest taps point at the AXI master's beat
+FIFO. Its 1,193 named instances (1,169 ``clk_core`` registers) sit at the
+east edge, mean x 2,701 um, and alone move the register centroid about
+135 um east of the middle line; its entry gates are among the latest taps.
+We grouped those instances into an exclusive placement region
+(``odb::dbRegion_create``, ``dbGroup_create``) of 260 x 260 um in the band,
+made in the placement stage before global placement, with the rest of run
+26's settings, and ran each to global route in a build folder of its own
+(six threads each):
+
+.. list-table:: Runs 37 and 38 against run 26, flow's figures at ss
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 37: fence (1,470, 870) to (1,730, 1,130) um
+     - run 38: fence (1,260, 950) to (1,520, 1,210) um
+   * - setup at placement, ideal clocks (ns)
+     - (not kept)
+     - -0.349
+     - -0.727
+   * - overflow of the first global route
+     - 247
+     - 21,405
+     - 23,090
+   * - latest ``clk_core`` sink at global route (ns)
+     - 3.366
+     - 4.673
+     - 4.210
+
+The FIFO's write bus from the mosaic writer and its read mux toward the
+``m_axi_*`` pins then cross the band twice, through the channels beside the
+window buffer and decoder 1's band store, and the global route overflowed
+by about 90 times run 26's. The latest sinks were the output gate's
+branches, routed round that congestion (up to 4.2 ns). Both runs stopped at
+the flow's clock stop (3.40 ns) at global route. The fence was not kept, and
+a third place west of the middle line, which would lengthen both buses
+further, was not run. With these two, four floorplans have missed the
+centroid rule (runs 1 to 28 and these), and the rule stays a listed miss in
+``signoff/pending`` (``check_floorplan:compact:gate_centroid``).
+
+Second ECO round and the spare flop (run 39)
+--------------------------------------------
+
+Run 26's five slew misses are on nets that the ECO stage made itself: the
+long net between two repair buffers that its own routing took round the
+congestion, and the ungated driver's twin. Both were in place only after
+the stage had routed, so a second round of the same stage on its result
+sees them on their routed wires (``ECO_ROUNDS = 2`` in
+``flow/compact.mk``; ``flow/eco2.tcl`` runs ``flow/eco.tcl`` again from
+``eco.odb`` into ``eco2.odb``, and the finish starts from it). The same run
+moves spare flops that stand farther than ``SPARE_FLOP_REACH`` from their
+clock buffer back beside it, with their tie cell, and routes their nets
+again; that rule is in ``flow/eco.tcl`` for both outlines and found no flop
+in the standard one. We ran ``make OUTLINE=compact gds`` from the placement
+on, which rebuilt run 26 to the first round (``eco_changes.txt`` of run 26
+but for the spare flop, 93.1 um from its buffer, moved to 23.6 um):
+
+.. list-table:: Run 39 (flow's figures; insertion and skew from the trunk report at ss, 90 MHz grade)
+   :header-rows: 1
+
+   * - figure
+     - run 26, one round
+     - run 39, after the second round
+   * - setup at ss, hold at ff (ns)
+     - +0.098, +0.125
+     - +0.033, +0.151
+   * - slew, capacitance, fanout misses
+     - 5, 0, 0
+     - 0, 0, 0
+   * - router, antenna violations
+     - 0, 0
+     - 0, 0
+   * - farthest spare flop from its clock buffer (um)
+     - 93.1
+     - 23.6
+   * - ``clk_core`` insertion at ss (ns)
+     - 3.615
+     - 3.631
+   * - ``clk_core`` skew at ss (ns)
+     - 0.599
+     - 0.616
+
+The second round split the twin ``clock_driver_ungated_0_split`` (slew
+0.988 ns) and padded the two ungated taps behind it to 3.545 ns, which cost
+16 ps of insertion and took the skew 16 ps over 0.6 ns. It added 13 cells
+and routed 17 nets again. Sign-off's ``--only
+slack,electrical,clocks,parasitics,corners,placement`` on run 39 at 90 MHz
+passed all six (electrical 19 of 19, slack 42 of 42), where run 26 failed
+electrical on the five pins. The floorplan check on the routed layout holds
+every rule but the gate cluster's distance to the register centroid
+(173.3 um), which is listed in ``signoff/pending``. Insertion and skew stay
+misses of the specification's targets, listed there too, with their cause
+and the attempts above.
