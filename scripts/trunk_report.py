@@ -11,6 +11,8 @@ from concurrent.futures import ThreadPoolExecutor
 import speed_grade
 
 CORNERS = {"slow": "ss", "fast": "ff"}
+PENDING = "signoff/pending"
+OUTLINE = os.environ.get("OUTLINE", "standard")
 
 # Targets in ns: gate clock pins, then insertion and skew of each clock
 GATE_ARRIVAL = 1.0
@@ -233,11 +235,19 @@ def main():
     lines = ["  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
     lines.insert(1, "  ".join("-" * width for width in widths))
     misses = [(key, value, limit) for key, value, limit in figures if value > limit]
+    # Misses listed in signoff/pending as trunk_report:OUTLINE:KEY stand open;
+    # a listed key that this run measured and found met must lose its row
+    pending = pending_rows()
+    listed = [miss for miss in misses if miss[0] in pending]
+    misses = [miss for miss in misses if miss[0] not in pending]
+    measured = {key for key, _, _ in figures}
+    stale = sorted(key for key in pending if key in measured and key not in {miss[0] for miss in listed})
     lines.insert(0, f"Trunk report at the {label} (clk_core {args.grade.period_ns} ns)")
     lines.insert(1, "")
     lines.append("")
     for key, value, limit in figures:
-        lines.append(f"{key}  {value:.3f} ns against {limit} ({label}){'' if value <= limit else '  MISS'}")
+        note = "" if value <= limit else f"  OPEN (listed in {PENDING})" if key in pending else "  MISS"
+        lines.append(f"{key}  {value:.3f} ns against {limit} ({label}){note}")
     if stages:
         lines.append("")
         lines.append("Clock path by stage, latest and earliest sink of each region (ns)")
@@ -247,12 +257,37 @@ def main():
             if index == 0:
                 lines.append("  ".join("-" * width for width in widths))
     lines.append("")
-    lines.append(f"trunk report, {label}: {'PASS' if not misses else f'{len(misses)} targets missed'}")
+    for key in stale:
+        lines.append(f"{PENDING} lists trunk_report:{OUTLINE}:{key}, but it is met; remove the row")
+    if misses or stale:
+        verdict = f"{len(misses) + len(stale)} targets missed"
+    elif listed:
+        verdict = f"OPEN, all targets met but {len(listed)} listed in {PENDING} ({', '.join(key for key, _, _ in listed)})"
+    else:
+        verdict = "PASS"
+    lines.append(f"trunk report, {label}: {verdict}")
+    if listed and not (misses or stale):
+        lines.append(f"OPEN trunk report: {len(listed)} listed misses ({label})")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     with open(os.path.join(args.out, "trunk_report.txt"), "w") as handle:
         handle.write(text)
-    sys.exit(1 if misses else 0)
+    sys.exit(1 if misses or stale else 0)
+
+
+def pending_rows():
+    """The rows of signoff/pending that list a target of this report at this
+    outline, as a dict of key to reason"""
+    rows = {}
+    prefix = f"trunk_report:{OUTLINE}:"
+    with open(PENDING) as handle:
+        for line in handle:
+            if line.startswith(prefix):
+                key, _, reason = line.partition(" ")
+                if not reason.strip():
+                    sys.exit(f"trunk report: {PENDING} row {key} gives no reason")
+                rows[key[len(prefix):]] = reason.strip()
+    return rows
 
 
 if __name__ == "__main__":
