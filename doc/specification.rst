@@ -1273,6 +1273,16 @@ short wires but made the latest taps, the beat FIFO's entry gates, 0.18 ns
 later. Those taps leave no room for another stage, so the drivers' slews can
 only be cleared once they come earlier.
 
+The compact outline therefore runs the ECO stage twice (``ECO_ROUNDS = 2``).
+The first round's own routing takes a new repair net round the congestion
+between decoder 1's Co and Cg stores and leaves the ungated driver's twin
+over the slew limit; the second round repairs both on their routed wires,
+and the layout then meets the slew limit at every pin. It splits the twin
+once more, so ``clk_core`` arrives at 3.631 ns at ss with 0.616 ns of skew
+(trunk report, run 39 of the compact route record), against the 3.5 ns and
+0.6 ns of the clock targets. Neither target is met in this outline, and
+both stand as open items of the compact outline.
+
 Power grid
 ~~~~~~~~~~
 
