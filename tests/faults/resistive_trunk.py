@@ -1,7 +1,10 @@
 # deliberate test bug: raises the resistance of decoder 0's trunk wires
-# tenfold in the fast-corner parasitics that the trunk report extracted, and
-# hands them to the report in place of sign-off's, so that the region's tree
-# arrives late
+# forty times in the fast-corner parasitics that the trunk report extracted,
+# and hands them to the report in place of sign-off's, so that the region's
+# tree arrives late. In the compact outline decoder 0's trunks are short (45
+# resistors on 5 nets), and ten times their resistance moved clk_core's skew
+# at ff only from 0.233 to 0.381 ns, inside the 0.6 ns target, so the fault
+# was not caught; forty times gives 1.177 ns there.
 import os
 import re
 import sys
@@ -9,7 +12,7 @@ import sys
 source_path = "build/fault_checks/trunk/clock_fast.txt.spef"
 path = "build/fault_parasitics/ff_n40C_1v95.spef"
 os.makedirs(os.path.dirname(path), exist_ok=True)
-factor = 10.0
+factor = 40.0
 trunk = re.compile(r"^\*(\d+) clock_driver_decoder0_\d+_out$")
 
 indices = set()
