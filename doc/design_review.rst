@@ -611,8 +611,10 @@ Two serious faults and two minor were shown.
        runs on the frozen die of 7,231,020 um2, and the standard floorplan
        check reads 46.04% at the floorplan. The compact floorplan reads
        60.05% against its own 60% (``make check-floorplan OUTLINE=compact``).
-       The README gives each outline its own table. The compact
-       configurations have not run yet.
+       The README gives each outline its own table. The compact release
+       runs at 4e56b0b (SIGNOFF PASS at both grades) pass ``goals`` 3 of 3 on the compact
+       die of 5,509,234 um2, and the compact table shows the two clock
+       targets that this outline misses.
    * - D2
      - A new synthesis and placement move the figures. Release 1.3's own
        fold moved the latest clk_core sink at global route from 3.380 to
@@ -634,7 +636,12 @@ Two serious faults and two minor were shown.
        0.178%), with release 1.3's figures beside them in
        ``runs/release_2.0.rst``. The tree needed no retune (latest sink at
        global route 3.294 ns against the flow's 3.400 ns stop). The compact
-       outline has not reached sign-off.
+       release runs meet the slack, gate-pin, gate-enable, idle, IR-drop and
+       decode-rate bars (setup +0.021 ns at 90 MHz and +1.107 ns at
+       78.75 MHz, hold +0.016 ns, gate pins 0.417 ns, gate enables +0.024 and
+       +1.563 ns) but miss clk_core insertion (3.631 ns) and skew
+       (0.616 ns), listed in ``signoff/pending``; the comparison with the
+       standard outline is in ``runs/release_2.0.rst``.
    * - D3
      - The specification states C = 642,066 um2, which does not reproduce
        the frozen core (3,159.74 x 2,252.16 um implies about 637,786 um2).
@@ -650,7 +657,8 @@ Two serious faults and two minor were shown.
        Result: the specification derives the frozen compact
        core and corrects C. The compact floorplan is 2,758.16 x 1,961.12 um
        of core in a die of 2,778.40 x 1,982.88 um. The compact ``goals``
-       check has not run yet.
+       check passes 3 of 3 in both compact release runs (die area
+       5,509,234 um2 within the locked window).
    * - D4
      - The write master's unit bench that drives a clear and an error in one
        cycle, and the cover point ``clear_error_same_cycle``, ran from the

@@ -32,8 +32,7 @@ are that file with the layout named in the caption. We ran it at the
 gave the same figures with the longer period, since the port budgets do not
 follow ``clk_core``'s period. The power, IR-drop and scan figures come from
 the release runs of both grades (run record "Release 2.0"). The compact
-outline's figures are not yet available, because its layout has not been
-signed off.
+outline's figures are in the section "Compact outline" below.
 
 The layout carries spare cells for metal-only fixes (specification, section
 Spare cells). Chip integration sees them only as cells inside the block. In
@@ -56,7 +55,7 @@ places along their edges for the new netlist (``s_axis_*`` and ``m_axi_*``
 by up to 70 um, ``rst_core_n``, ``rst_rx_n`` and ``scan_mode`` by up to
 800 um), so a top built on release 1.1's LEF must take release 1.3's.
 Release 2.0's standard outline places every pin where release 1.3 has it,
-and the compact outline's pin places will be given with its figures.
+and the compact outline's pin places are in the section "Compact outline".
 
 .. list-table:: Pin placement (``make risks`` at commit 00110ad, standard layout of release 2.0)
    :header-rows: 1
@@ -366,6 +365,160 @@ That is under 0.18% of 1.8 V on each rail (sign-off ``ir``, an estimate
 because of the memories' view). The 3% allowed on each rail is shared
 between the levels, so this leaves about 2.8% for the chip's grid down to
 these straps.
+
+Compact outline
+---------------
+
+The compact outline (``views/compact/``) has the same ports, registers,
+clocks, resets, ring, scan chains and spare-cell plan as the standard one.
+Its layout (final DEF SHA-256 bf67038d...) serves both grades, and its
+release runs at commit 4e56b0b give its sign-off figures (run record
+"Release 2.0"). It misses two of the specification's clock targets:
+``clk_core`` arrives up to 3.631 ns after the pin at ss (target 3.5 ns), with
+0.616 ns of skew (target 0.6 ns). A chip that balances its display engine to
+the block's ``clk_core`` insertion should take the compact outline's clock
+table below, not the standard one's.
+
+Each interface keeps its edge and its order along the edge, at places
+scaled to the smaller die from the standard plan (``flow/pins_compact.txt``):
+
+.. list-table:: Pin placement of the compact outline (``flow/pins_compact.txt``, checked on the routed layout by ``make check-floorplan-final OUTLINE=compact``)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place along the edge (um)
+   * - ``s_axis_*``
+     - west
+     - met3
+     - y 652 to 1,005
+   * - ``m_axi_*`` (but ``m_axi_bresp[0]`` at y 21)
+     - east
+     - met3
+     - y 682 to 1,203
+   * - ``clk_core``
+     - south
+     - met2
+     - x 1,389 (the middle of the edge)
+   * - ``clk_cfg``, ``rst_cfg_n``, ``ring_*``, ``scan_en``, ``scan_out[7:0]``
+     - south
+     - met2
+     - x 1,353 to 1,538
+   * - ``clk_rx``, ``rst_rx_n``, ``scan_mode``
+     - south
+     - met2
+     - x 25, 140 and 118
+   * - ``clk_mem``, ``rst_mem_n``
+     - south
+     - met2
+     - x 2,680 and 2,105
+   * - ``rst_core_n``
+     - south
+     - met2
+     - x 1,512
+   * - ``scan_in[2:0]``, ``scan_in[7:3]``
+     - south
+     - met2
+     - x 20 to 22, and 2,751 to 2,758
+
+The clock and port tables come from ``make risks OUTLINE=compact`` on the
+working build of the same layout (DEF bf67038d), with the sign-off
+command's parasitics of it, at the 90 MHz grade.
+
+.. list-table:: Clock insertion in ns (``make risks``, compact run 39, DEF bf67038d, 90 MHz grade)
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - ss earliest / mean / latest
+     - tt earliest / mean / latest
+     - ff earliest / mean / latest
+   * - ``clk_core``
+     - 11.111
+     - 2.978 / 3.253 / 3.631
+     - 1.637 / 1.785 / 2.004
+     - 1.075 / 1.175 / 1.324
+   * - ``clk_rx``
+     - 20.0
+     - 1.889 / 2.034 / 2.181
+     - 1.039 / 1.112 / 1.215
+     - 0.681 / 0.738 / 0.816
+   * - ``clk_mem``
+     - 16.0
+     - 1.334 / 1.417 / 1.505
+     - 0.751 / 0.802 / 0.853
+     - 0.502 / 0.538 / 0.574
+   * - ``clk_cfg``
+     - 40.0
+     - 1.591 / 1.713 / 1.842
+     - 0.866 / 0.938 / 1.004
+     - 0.564 / 0.620 / 0.669
+
+.. list-table:: Port budgets and slack in ns (``make risks``, compact run 39, DEF bf67038d, 90 MHz grade)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - timed against
+     - setup, ss
+     - hold, ss
+     - hold, ff
+   * - ``s_axis_*`` inputs
+     - ``clk_rx``
+     - input delay 9.0
+     - clock pin
+     - 4.579
+     - 1.225
+     - 0.342
+   * - ``s_axis_tready``
+     - ``clk_rx``
+     - output delay 9.0
+     - clock pin
+     - 6.432
+     - 3.332
+     - 1.155
+   * - ``m_axi_*`` inputs
+     - ``clk_mem``
+     - input delay 8.8
+     - clock pin
+     - 1.106
+     - 1.444
+     - 0.380
+   * - ``m_axi_*`` outputs
+     - ``clk_mem``
+     - output delay 8.0
+     - clock pin
+     - 4.090
+     - 2.372
+     - 0.819
+   * - ``ring_in_*``
+     - ``clk_cfg``
+     - input delay 16.0
+     - mean arrival
+     - 16.535
+     - 0.571
+     - 0.146
+   * - ``ring_out_*``
+     - ``clk_cfg``
+     - output delay 16.0
+     - mean arrival
+     - 21.139
+     - 0.764
+     - 0.194
+   * - ``rst_*_n``
+     - own domain
+     - input delay 0, at most 10.0 to every first stage
+     - clock pin
+     - 5.283
+     - not timed
+     - not timed
+
+Power at the workload is 214.9 mW at 90 MHz and 197.6 mW at 78.75 MHz at tt (standard cells 105.1 and 92.2 mW, memories 44.9 and 39.3 mW in the idle ratio's run), and the idle ratio 4.1% and 4.3% (idle standard cells 4.27 and 3.96 mW)
+(``make check-power`` in the compact release runs; the memories' share is an
+estimate from their typical view). Static IR drop is 0.189% (3.41 mV) at 90 MHz and 0.173% (3.12 mV) at 78.75 MHz on the worst
+rail (estimate).
 
 Limits of the views
 -------------------

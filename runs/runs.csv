@@ -59,3 +59,8 @@ compact-run26,compact outline,finish,0.098,0.000,0.125,247,0,891679,runs/compact
 compact-run28,compact outline,finish (dropped),-0.293,,0.083,273,0,,runs/compact_route.rst
 compact-run33,compact outline,eco (stopped),-0.731,,,423,,,runs/compact_route.rst
 compact-run35,compact outline,eco (stopped),-1.247,,,423,,,runs/compact_route.rst
+compact-run37,compact outline,global route (clock stop),-0.349,,0.170,21405,,,runs/compact_route.rst
+compact-run38,compact outline,global route (clock stop),-0.727,,0.170,23090,,,runs/compact_route.rst
+compact-run39,compact outline,finish,0.033,0.000,0.151,247,0,891765,runs/compact_route.rst
+release-2.0-compact-90,release 2.0 compact outline,sign-off release,0.021,0.000,0.016,,0,891765,runs/release_2.0.rst
+release-2.0-compact-78.75,release 2.0 compact outline,sign-off release,1.107,0.000,0.016,,0,891765,runs/release_2.0.rst
