@@ -285,12 +285,11 @@ misses), N failed`. A step passes with a listed miss when its check prints
 `OPEN` for a rule or target that `signoff/pending` lists for it (a row such
 as `check_floorplan:compact:gate_centroid` with its reason); the check still
 fails on any miss that is not listed and on a listed one that is met. On a
-fresh clone with an empty HOME, at the default core count, it ran its 16
-steps at commit 4d9f238 in 858 seconds (14.3 minutes, with a sign-off run
-of the compact outline on the machine beside it): 16 passed, one of them
-`check-floorplan-compact` with its listed miss, the compact gate cluster
-173.3 um from the centroid of clk_core's registers against 70 um (see the
-weaknesses). Alone on the machine it took 961 seconds at commit 84fdf2e.
+fresh clone with an empty HOME, alone on the machine at the default core
+count, it ran its 16 steps at commit 4e56b0b in 803 seconds (13.4 minutes):
+16 passed, one of them `check-floorplan-compact` with its listed miss, the
+compact gate cluster 173.3 um from the centroid of clk_core's registers
+against 70 um (see the weaknesses).
 
 CI has no routed layout, so the clock tree with the spare flops, routing,
 the views and the sign-off command's and the project's own checks of the
