@@ -28,6 +28,11 @@ module axi_memory (
     longint  due;
   } response_t;
 
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  strobe;
+  } beat_t;
+
   // Frame buffer and the bytes a case expects
   logic [7:0] frame [int unsigned];
   logic [7:0] expected [int unsigned];
@@ -50,12 +55,15 @@ module axi_memory (
   logic [1:0] response_code [int];
   int response_limit = -1;
   int long_stall_percent = 0;
+  bit aw_waits_for_w = 1'b0;
+  bit beats_ahead;
   int aw_hold;
   int w_hold;
   int b_hold;
 
   // Counters
   burst_t address_queue[$];
+  beat_t beat_queue[$];
   response_t response_queue[$];
   int beat_number;
   int bursts_accepted;
@@ -133,6 +141,7 @@ module axi_memory (
       bvalid <= 1'b0;
       bresp <= 2'b00;
       address_queue.delete();
+      beat_queue.delete();
       response_queue.delete();
       beat_number = 0;
       stalled = 1'b0;
@@ -159,6 +168,7 @@ module axi_memory (
       b_hold = b_hold > 0 ? b_hold - 1 : 0;
 
       // Address channel
+      beats_ahead = beat_queue.size() != 0;
       if (awvalid && awready) begin
         burst_t burst;
         burst.address = awaddr;
@@ -170,23 +180,34 @@ module axi_memory (
           match_burst(awaddr, burst.beats);
         end
       end
-      awready <= aw_hold == 0 && !stall(aw_stall_percent);
+      // With aw_waits_for_w the slave takes an address only once it has seen
+      // data for it, which AXI4 allows: AWREADY waits for WVALID, or for a
+      // beat already taken ahead of its address.
+      awready <= aw_hold == 0 && !stall(aw_stall_percent) && (!aw_waits_for_w || wvalid || beats_ahead);
 
-      // Data channel
-      if (wvalid && wready && address_queue.size() != 0) begin
+      // Data channel. AXI4 lets a beat come ahead of its burst's address, so
+      // beats wait in order until their address has come.
+      if (wvalid && wready) begin
+        beat_t taken;
+        taken.data = wdata;
+        taken.strobe = wstrb;
+        beat_queue.push_back(taken);
+      end
+      while (address_queue.size() != 0 && beat_queue.size() != 0) begin
         logic [31:0] base;
         base = address_queue[0].address + 32'(beat_number * 16);
         for (int i = 0; i < 16; i++) begin
-          if (wstrb[i]) begin
+          if (beat_queue[0].strobe[i]) begin
             logic [31:0] address;
             address = base + 32'(i);
-            frame[address] = wdata[8 * i +: 8];
+            frame[address] = beat_queue[0].data[8 * i +: 8];
             last_write_time = $realtime;
             if (check_bytes && !expected.exists(address)) begin
               fail($sformatf("byte written at %08h, which the case never writes", address));
             end
           end
         end
+        void'(beat_queue.pop_front());
         beat_number++;
         if (beat_number == address_queue[0].beats) begin
           response_t response;
@@ -275,7 +296,7 @@ module axi_memory (
   endfunction
 
   function automatic bit quiet();
-    return address_queue.size() == 0 && response_queue.size() == 0 && !bvalid && beat_number == 0;
+    return address_queue.size() == 0 && beat_queue.size() == 0 && response_queue.size() == 0 && !bvalid && beat_number == 0;
   endfunction
 
 endmodule

@@ -20,6 +20,7 @@ module axi_write_checker (
   int errors;
   bit allow_empty_beats = 1'b0;
   int open_beats[$];
+  bit beat_lasts[$];
   int beat;
 
   logic         aw_waiting;
@@ -61,6 +62,7 @@ module axi_write_checker (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n || !judging) begin
       open_beats.delete();
+      beat_lasts.delete();
       beat = 0;
       aw_waiting <= 1'b0;
       w_waiting <= 1'b0;
@@ -109,10 +111,8 @@ module axi_write_checker (
         open_beats.push_back(int'(awlen) + 1);
       end
 
-      // Data only for issued bursts
-      if (wvalid && open_beats.size() == 0 && !awvalid) begin
-        fail("WVALID high with no burst issued");
-      end
+      // Beats are matched to bursts in order. AXI4 lets a beat come ahead of
+      // its burst's address, so its WLAST is judged once the address has come.
       if (wvalid && wready) begin
         if (wstrb == 16'h0000 && !allow_empty_beats) begin
           fail("write beat with no strobe set");
@@ -120,24 +120,24 @@ module axi_write_checker (
         if (wstrb != 16'hFFFF && wstrb != 16'h0000 && (!wlast || (wstrb & (wstrb + 16'h1)) != 16'h0000)) begin
           fail($sformatf("partial strobes %04h on a beat that cannot end a line (WLAST %0b)", wstrb, wlast));
         end
-        if (open_beats.size() == 0) begin
-          fail("write beat accepted before its burst address");
-        end else begin
-          beat++;
-          if (wlast != (beat == open_beats[0])) begin
-            fail($sformatf("WLAST is %0b on beat %0d of a %0d-beat burst", wlast, beat, open_beats[0]));
-          end
-          if (beat == open_beats[0]) begin
-            void'(open_beats.pop_front());
-            beat = 0;
-          end
+        beat_lasts.push_back(wlast);
+      end
+      while (open_beats.size() != 0 && beat_lasts.size() != 0) begin
+        beat++;
+        if (beat_lasts[0] != (beat == open_beats[0])) begin
+          fail($sformatf("WLAST is %0b on beat %0d of a %0d-beat burst", beat_lasts[0], beat, open_beats[0]));
+        end
+        void'(beat_lasts.pop_front());
+        if (beat == open_beats[0]) begin
+          void'(open_beats.pop_front());
+          beat = 0;
         end
       end
     end
   end
 
   function automatic bit quiet();
-    return open_beats.size() == 0;
+    return open_beats.size() == 0 && beat_lasts.size() == 0;
   endfunction
 
 endmodule

@@ -81,6 +81,7 @@ module dscd_tb;
   logic        node_before_present;
   logic        node_after_present;
   logic        node_last_present;
+  logic        ring_live;
 
   // Expected reset state, from the pins
   logic judging;
@@ -214,9 +215,17 @@ module dscd_tb;
     .in_data   (last_data)
   );
 
+  // The ring's nodes take packets from the ring's first reset on
+  initial begin
+    ring_live = 1'b0;
+    @(negedge rst_cfg_n);
+    ring_live = 1'b1;
+  end
+
   ring_model_node #(.NODE(NODE_BEFORE)) u_node_before (
     .clk       (clk_cfg),
     .present   (node_before_present),
+    .live      (ring_live),
     .in_valid  (master_valid),
     .in_data   (master_data),
     .out_valid (before_valid),
@@ -229,6 +238,7 @@ module dscd_tb;
   ring_model_node #(.NODE(NODE_AFTER)) u_node_after (
     .clk       (clk_cfg),
     .present   (node_after_present),
+    .live      (ring_live),
     .in_valid  (ring_out_valid),
     .in_data   (ring_out_data),
     .out_valid (after_valid),
@@ -238,6 +248,7 @@ module dscd_tb;
   ring_model_node #(.NODE(NODE_LAST)) u_node_last (
     .clk       (clk_cfg),
     .present   (node_last_present),
+    .live      (ring_live),
     .in_valid  (after_valid),
     .in_data   (after_data),
     .out_valid (last_valid),
@@ -1919,6 +1930,12 @@ module dscd_tb;
 
     test_error_train("narrow");
     test_error_sweep("narrow", 16.0, 64.0);
+
+    // AXI4 lets a slave wait for WVALID before it asserts AWREADY, so the
+    // master must not wait for AWREADY before it asserts WVALID
+    u_memory.aw_waits_for_w = 1'b1;
+    run_case("widths", 1'b0, 1'b0);
+    u_memory.aw_waits_for_w = 1'b0;
   endtask
 
   // AXI error flag

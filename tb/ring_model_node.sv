@@ -4,6 +4,7 @@ module ring_model_node #(
 ) (
   input  logic        clk,
   input  logic        present,
+  input  logic        live,
   input  logic        in_valid,
   input  logic [47:0] in_data,
   output logic        out_valid,
@@ -22,11 +23,13 @@ module ring_model_node #(
     end
   end
 
-  // Packets for this node are always taken, and a read answers at once.
+  // Packets for this node are always taken, and a read answers at once. Like
+  // every node, it takes nothing before the ring's first reset, when what a
+  // node forwards is not yet defined.
   always @(posedge clk) begin
     logic [47:0] packet;
     packet = in_data;
-    if (in_valid && packet[45:42] == NODE && !packet[47]) begin
+    if (live && in_valid && packet[45:42] == NODE && !packet[47]) begin
       if (packet[41]) begin
         registers[packet[39:32]] <= packet[31:0];
       end else begin
