@@ -233,8 +233,9 @@ $(VIEWS_DIR)/manifest.txt: $(VIEW_FILES) $(RELEASE_FILES)
 # sign-off's design and bench checks, one synthesis placed in both outlines
 # with each outline's floorplan check, the equivalence of its placed netlist
 # with the RTL and sign-off's early checks on its placed DEF, the scan and
-# four-state settings, the unit testbenches of the register file and the
-# write master, and the cover points of the register file's read-to-clear
+# four-state settings, the unit testbenches of the register file, the write
+# master and the parser, and the cover points of the register file's
+# read-to-clear
 CI_OUTLINE_STEPS = ci-flow check-floorplan equivalence early
 ci:
 	@bash scripts/ci_steps.sh check-model check-grades proofs ci-signoff $(CI_OUTLINE_STEPS) $(CI_OUTLINE_STEPS:%=%-compact) \
@@ -245,11 +246,15 @@ $(CI_OUTLINE_STEPS:%=%-compact): %-compact:
 	$(MAKE) --no-print-directory OUTLINE=compact $*
 
 # Unit testbenches of the register file (a read-to-clear against a drop or
-# line-tag error of its own cycle) and of the write master (the AXI error
+# line-tag error of its own cycle), of the write master (the AXI error
 # flag's clear against an error of its own cycle, which no port of the block
-# can aim at that cycle)
-.PHONY: unit unit-config unit-write-master cover cover-error
-unit: unit-config unit-write-master
+# can aim at that cycle, and slaves that take W beats ahead of their address)
+# and of the parser (a stream reset at each step of a chunk, which the
+# top-level bench does not aim at)
+.PHONY: unit unit-config unit-write-master unit-parser cover cover-error
+unit: unit-config unit-write-master unit-parser
+unit-parser:
+	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run.sh chunk_parser
 unit-config:
 	BUILD_DIR=$(abspath $(BUILD))/unit sh tests/unit/run.sh config_registers
 unit-write-master:

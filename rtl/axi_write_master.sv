@@ -1,10 +1,12 @@
 // The AXI4 write master takes burst commands and beats from clk_core through
 // two Gray-pointer FIFOs and drives the write channels on clk_mem from output
-// flops. Up to two bursts may have their address accepted ahead of their last
-// beat, and responses are counted into a Gray-coded completion count that
-// goes back to clk_core. Once clk_core is seen in reset, and until every
-// burst already addressed has its response, beats are sent with zero strobes
-// in place of the lost data, responses are dropped and no command is taken.
+// flops. A burst's length is queued as its address is loaded, so its beats
+// can go out before the slave takes the address. Up to two bursts may be
+// loaded ahead of their last beat, and responses are counted into a
+// Gray-coded completion count that goes back to clk_core. Once clk_core is
+// seen in reset, and until every burst already offered has its response,
+// beats are sent with zero strobes in place of the lost data, responses are
+// dropped and no command is taken.
 // A counted response with an error sends a one-cycle pulse to clk_core, where
 // it sets axi_error until the core reset or a clear from the register file.
 module axi_write_master (
@@ -167,8 +169,8 @@ module axi_write_master (
       length_read_slot <= 1'b0;
       beat_index <= 4'd0;
     end else begin
-      length_count <= length_count + 2'(address_taken) - 2'(beat_load & last_beat);
-      if (address_taken) begin
+      length_count <= length_count + 2'(address_load) - 2'(beat_load & last_beat);
+      if (address_load) begin
         length_write_slot <= ~length_write_slot;
       end
       if (beat_load) begin
@@ -179,8 +181,8 @@ module axi_write_master (
   end
 
   always_ff @(posedge clk_mem) begin
-    if (address_taken) begin
-      length_entry[length_write_slot] <= m_axi_awlen[3:0];
+    if (address_load) begin
+      length_entry[length_write_slot] <= command_data[3:0];
     end
   end
 

@@ -3,7 +3,9 @@
 // is steered to the decoder bound to its source and column: its descriptor
 // is pushed first, and its payload words follow into that decoder's rate
 // buffer. Short chunks are completed with zero words, the extra words of
-// long chunks and whole unbound or oversize chunks are dropped.
+// long chunks and whole unbound or oversize chunks are dropped. A stream
+// reset loses only the beats still in the FIFO: the parser finishes the beat
+// it holds and zero-fills the rest of a chunk that it cut.
 module chunk_parser #(
   parameter int DECODER_COUNT = 2
 ) (
@@ -46,6 +48,7 @@ module chunk_parser #(
     CHECK,
     PAYLOAD,
     FILL,
+    TRAIL,
     DISCARD
   } state_t;
 
@@ -59,6 +62,7 @@ module chunk_parser #(
   logic [3:0]               held_present;
   logic [3:0]               held_present_next;
   logic                     held_last;
+  logic                     held_ends;
   logic [3:0]               held_id;
   logic                     held_first;
   logic [1:0]               word_index;
@@ -82,7 +86,17 @@ module chunk_parser #(
   assign word = held_data[32 * word_index +: 32];
   assign word_bit = 4'b0001 << word_index;
   assign word_available = held_valid && (held_present != 4'b0000);
-  assign word_ends_packet = held_last && (held_present == word_bit);
+  assign word_ends_packet = held_ends && (held_present == word_bit);
+
+  // Stream cut by its reset. The beat held, if any, is then the last one of
+  // its packet that the parser will see, and the chunk must not continue
+  // with beats of a later packet.
+  logic                     packet_open;
+  logic                     cut;
+  logic                     cut_now;
+
+  assign cut_now = cut || (rx_in_reset && packet_open);
+  assign held_ends = held_last || cut_now;
 
   // Header fields
   logic [8:0]               header_y_words;
@@ -160,23 +174,17 @@ module chunk_parser #(
 
     case (state)
       HEADER: begin
-        if (rx_in_reset) begin
-          take_beat = held_valid;
-        end else if (word_available) begin
+        if (word_available) begin
           state_next = CHECK;
         end else if (held_valid) begin
           take_beat = 1'b1;
-          drop_next = held_last;
+          drop_next = held_ends;
         end
       end
 
       CHECK: begin
         target_next = check_target;
-        if (rx_in_reset) begin
-          take_beat = 1'b1;
-          drop_next = 1'b1;
-          state_next = HEADER;
-        end else if (check_oversize || !check_bound) begin
+        if (check_oversize || !check_bound) begin
           take_word = 1'b1;
           drop_next = 1'b1;
           state_next = word_ends_packet ? HEADER : DISCARD;
@@ -185,8 +193,7 @@ module chunk_parser #(
           push_descriptor = 1'b1;
           remaining_next = check_total;
           if (check_total == 10'd0) begin
-            drop_next = !word_ends_packet;
-            state_next = word_ends_packet ? HEADER : DISCARD;
+            state_next = word_ends_packet ? HEADER : TRAIL;
           end else begin
             drop_next = word_ends_packet;
             state_next = word_ends_packet ? FILL : PAYLOAD;
@@ -195,32 +202,29 @@ module chunk_parser #(
       end
 
       PAYLOAD: begin
-        if (rx_in_reset) begin
-          take_beat = held_valid;
-          drop_next = 1'b1;
-          state_next = FILL;
-        end else if (word_available && space[target]) begin
+        if (word_available && space[target]) begin
           take_word = 1'b1;
           write_word = 1'b1;
           remaining_next = remaining - 10'd1;
           if (remaining == 10'd1) begin
-            drop_next = !word_ends_packet;
-            state_next = word_ends_packet ? HEADER : DISCARD;
+            state_next = word_ends_packet ? HEADER : TRAIL;
           end else if (word_ends_packet) begin
             drop_next = 1'b1;
             state_next = FILL;
           end
         end else if (held_valid && !word_available) begin
           take_beat = 1'b1;
-          if (held_last) begin
+          if (held_ends) begin
             drop_next = 1'b1;
             state_next = FILL;
           end
+        end else if (!held_valid && cut_now) begin
+          drop_next = 1'b1;
+          state_next = FILL;
         end
       end
 
       FILL: begin
-        take_beat = held_valid && rx_in_reset;
         if (space[target]) begin
           write_zero = 1'b1;
           remaining_next = remaining - 10'd1;
@@ -230,15 +234,30 @@ module chunk_parser #(
         end
       end
 
-      DISCARD: begin
-        if (rx_in_reset) begin
-          take_beat = held_valid;
-          state_next = HEADER;
-        end else if (held_valid) begin
+      // Beats after a chunk's last declared word; a present word in them
+      // makes the chunk long
+      TRAIL: begin
+        if (held_valid) begin
           take_beat = 1'b1;
-          if (held_last) begin
+          drop_next = word_available;
+          if (held_ends) begin
+            state_next = HEADER;
+          end else if (word_available) begin
+            state_next = DISCARD;
+          end
+        end else if (cut_now) begin
+          state_next = HEADER;
+        end
+      end
+
+      DISCARD: begin
+        if (held_valid) begin
+          take_beat = 1'b1;
+          if (held_ends) begin
             state_next = HEADER;
           end
+        end else if (cut_now) begin
+          state_next = HEADER;
         end
       end
 
@@ -282,6 +301,20 @@ module chunk_parser #(
       held_last <= in_last;
       held_id <= in_id;
       held_first <= in_first;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+      cut <= 1'b0;
+    end else begin
+      if (rx_in_reset) begin
+        packet_open <= 1'b0;
+      end else if (in_valid && in_ready) begin
+        packet_open <= !in_last;
+      end
+      cut <= cut_now && held_valid && !release_beat;
     end
   end
 

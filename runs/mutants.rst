@@ -40,6 +40,13 @@ input tells it apart from the design.
        for either decoder
      - proved equivalent (``tests/proofs/wake_write.sh``)
 
+   * - 105 (control)
+     - ``dscd.sv`` line 181: the parser's stream-reset flag
+       (``rx_in_reset``) never asserts
+     - the top-level bench resets the stream only between packets, where
+       the repaired parser finishes what it holds either way
+     - killed by the parser's unit bench (``make unit-parser``)
+
 ``make proofs`` runs the three proofs, and ``make ci`` runs it as one of
 its steps. Each script exits 0 only on a finished proof, so a time-out or
 an undecided engine fails it. Each also takes ``--variant``, which changes
@@ -285,3 +292,22 @@ With the new case, sign-off's ``design`` and ``coverage`` checks pass (lines
 97.6%, branches 96.0%). Its ``gatesim`` check was not run, because this
 checkout has no synthesized or routed netlist, so the run ``lines`` with the
 case ``narrow`` has been seen on the RTL only.
+
+Mutant 105
+----------
+
+The parser's repair for the stream reset lets it finish the beat it holds,
+so the flag now matters only when the reset cuts a packet whose later beats
+were still in the stream FIFO. The locked top-level bench never cuts a
+packet that way, and the sign-off run of the repaired RTL
+(``signoff run signoff/dscd90.toml --only bench,coverage,mutants -j 3``)
+listed 105 as a new survivor, with the bars still met (survivors 14, 22,
+98 and 105). The parser's unit bench cuts open packets at each step of a
+chunk (its stream-reset cases A to C). A copy of the repaired parser with
+the flag tied low, run under that bench, continues the cut chunk with the
+next packet's words and fails::
+
+    ERROR decoder 0 word 27 is 0014060a, expected 566ff666
+
+The unmutated parser passes the same bench (``chunk_parser PASS``, 523
+chunks, 0 errors).

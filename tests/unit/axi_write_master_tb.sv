@@ -1,7 +1,7 @@
 // Unit testbench of the AXI write master: back-pressure on every channel with
 // protocol checks, then a clk_core reset alone mid-burst, clears of the error
-// flag in each cycle around an error, and a clk_mem reset alone at beat 5
-// with WREADY low
+// flag in each cycle around an error, a clk_mem reset alone at beat 5 with
+// WREADY low, and slaves that give AWREADY only after write data
 `timescale 1ns/1ps
 module axi_write_master_tb;
 
@@ -211,13 +211,35 @@ module axi_write_master_tb;
     end
   end
 
-  // AXI slave with its own reset on rst_mem_n (ARESETn)
+  // AXI slave with its own reset on rst_mem_n (ARESETn). Write data may
+  // come before its address, so W beats wait in order for their AW.
   typedef struct {
     int unsigned address;
     int          length;
   } address_t;
 
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  strobe;
+    logic         last;
+  } data_beat_t;
+
+  // AWREADY modes: random, after WVALID of the burst offered, after its WLAST
+  typedef enum {
+    AW_RANDOM,
+    AW_AFTER_WVALID,
+    AW_AFTER_WLAST
+  } aw_mode_t;
+
   address_t    accepted [$];
+  data_beat_t  data_beats [$];
+  aw_mode_t    aw_mode = AW_RANDOM;
+  int          addresses_taken = 0;
+  int          data_bursts_taken = 0;
+  int          data_bursts_seen = 0;
+  int          w_beat = 0;
+  int          last_aw_index = -1;
+  int          early_beats = 0;
   int          responses [$];
   longint      response_due [$];
   int          slave_beat = 0;
@@ -248,9 +270,14 @@ module axi_write_master_tb;
   always @(posedge clk_mem) begin
     if (!rst_mem_n) begin
       accepted.delete();
+      data_beats.delete();
       responses.delete();
       response_due.delete();
       slave_beat = 0;
+      w_beat = 0;
+      addresses_taken = 0;
+      data_bursts_taken = 0;
+      data_bursts_seen = 0;
       awready <= 1'b0;
       wready <= 1'b0;
       bvalid <= 1'b0;
@@ -265,6 +292,13 @@ module axi_write_master_tb;
       if (last_wvalid && !last_wready
           && (!wvalid || wdata != last_wdata || wstrb != last_wstrb || wlast != last_wlast)) begin
         $display("ERROR W changed before WREADY at %0t", $time);
+        errors++;
+      end
+
+      // Write data of a burst goes out only once its address is offered
+      if (wvalid && data_bursts_taken >= addresses_taken + int'(awvalid)) begin
+        $display("ERROR WVALID for burst %0d after the reset with only %0d addresses offered at %0t", data_bursts_taken,
+                 addresses_taken + int'(awvalid), $time);
         errors++;
       end
 
@@ -283,48 +317,83 @@ module axi_write_master_tb;
           $display("ERROR new burst %0d addressed while %0d old bursts are open at %0t", index, old_open, $time);
           errors++;
         end
+        if (index <= last_aw_index) begin
+          $display("ERROR burst %0d addressed after burst %0d at %0t", index, last_aw_index, $time);
+          errors++;
+        end
+        last_aw_index = index;
         accepted.push_back(item);
+        addresses_taken++;
+      end
+
+      // WVALID seen for the burst on the W channel, counted in bursts
+      if (wvalid && data_bursts_seen < data_bursts_taken + 1) begin
+        data_bursts_seen = data_bursts_taken + 1;
       end
 
       if (wvalid && wready) begin
-        if (accepted.size() == 0) begin
-          $display("ERROR W beat before its AW at %0t", $time);
-          errors++;
-        end else begin
-          address_t item;
-          item = accepted[0];
-          if (wlast != (slave_beat == item.length)) begin
-            $display("ERROR WLAST %b on beat %0d of a %0d-beat burst at %h", wlast, slave_beat, item.length + 1,
-                     item.address);
+        data_beat_t data_beat;
+        if (wstrb == 16'd0) begin
+          zero_beats++;
+          if (wdata != 128'd0) begin
+            $display("ERROR beat with no strobes carries data at %0t", $time);
             errors++;
           end
-          if (wstrb == 16'd0) begin
-            zero_beats++;
-            if (wdata != 128'd0) begin
-              $display("ERROR beat with no strobes carries data at %0t", $time);
+        end
+        data_beat.data = wdata;
+        data_beat.strobe = wstrb;
+        data_beat.last = wlast;
+        data_beats.push_back(data_beat);
+        if (wlast) begin
+          data_bursts_taken++;
+          w_beat = 0;
+        end else begin
+          w_beat++;
+        end
+      end
+
+      // Beats against their bursts, in address order
+      while (accepted.size() > 0 && data_beats.size() > 0) begin
+        address_t    item;
+        data_beat_t  data_beat;
+        int          index;
+        logic [15:0] strobe;
+        item = accepted[0];
+        data_beat = data_beats.pop_front();
+        index = burst_of(item.address);
+        strobe = (slave_beat == item.length) ? 16'((32'd1 << burst_tail[index]) - 1) : 16'hffff;
+        if (data_beat.last != (slave_beat == item.length)) begin
+          $display("ERROR WLAST %b on beat %0d of a %0d-beat burst at %h", data_beat.last, slave_beat, item.length + 1,
+                   item.address);
+          errors++;
+        end
+        if (data_beat.strobe != strobe && !(data_beat.strobe == 16'd0 && burst_touched[index])) begin
+          $display("ERROR strobes %h on beat %0d of burst %0d, expected %h at %0t", data_beat.strobe, slave_beat, index,
+                   strobe, $time);
+          errors++;
+        end
+        for (int i = 0; i < 16; i++) begin
+          int unsigned address;
+          address = item.address + 16 * slave_beat + i;
+          if (data_beat.strobe[i]) begin
+            if (data_beat.data[8 * i +: 8] != pattern(address)) begin
+              $display("ERROR byte %h is %h, expected %h", address, data_beat.data[8 * i +: 8], pattern(address));
               errors++;
             end
-          end
-          for (int i = 0; i < 16; i++) begin
-            int unsigned address;
-            address = item.address + 16 * slave_beat + i;
-            if (wstrb[i]) begin
-              if (wdata[8 * i +: 8] != pattern(address)) begin
-                $display("ERROR byte %h is %h, expected %h", address, wdata[8 * i +: 8], pattern(address));
-                errors++;
-              end
-              memory[address] = wdata[8 * i +: 8];
-            end
-          end
-          if (slave_beat == item.length) begin
-            void'(accepted.pop_front());
-            slave_beat = 0;
-            responses.push_back(burst_of(item.address));
-            response_due.push_back($time + 16 * longint'($urandom % b_delay));
-          end else begin
-            slave_beat++;
+            memory[address] = data_beat.data[8 * i +: 8];
           end
         end
+        if (slave_beat == item.length) begin
+          void'(accepted.pop_front());
+          slave_beat = 0;
+          responses.push_back(index);
+          response_due.push_back($time + 16 * longint'($urandom % b_delay));
+        end else begin
+          slave_beat++;
+        end
+      end
+      if (wvalid && wready && data_beats.size() > 0) begin
+        early_beats++;
       end
 
       if (bvalid && bready) begin
@@ -345,7 +414,11 @@ module axi_write_master_tb;
         bvalid <= 1'b0;
       end
 
-      awready <= !hold_awready && ($urandom % 100) < aw_percent;
+      case (aw_mode)
+        AW_AFTER_WVALID: awready <= !hold_awready && data_bursts_seen > addresses_taken;
+        AW_AFTER_WLAST:  awready <= !hold_awready && data_bursts_taken > addresses_taken;
+        default:         awready <= !hold_awready && ($urandom % 100) < aw_percent;
+      endcase
       wready <= !hold_wready && ($urandom % 100) < w_percent;
       last_awvalid = awvalid;
       last_awready = awready;
@@ -429,7 +502,7 @@ module axi_write_master_tb;
   task automatic wait_done(input string what, input int expected_count);
     int cycles;
     cycles = 0;
-    while ((next_burst < limit || accepted.size() > 0 || responses.size() > 0
+    while ((next_burst < limit || accepted.size() > 0 || data_beats.size() > 0 || responses.size() > 0
             || completed_count != 8'(expected_count)) && cycles < 200000) begin
       @(posedge clk_core);
       cycles++;
@@ -441,6 +514,24 @@ module axi_write_master_tb;
       errors++;
     end
   endtask
+
+  // Data lost for certain: when clk_core stops taking beats, a burst that
+  // was offered on AW still has beats to push, so the drain must send them
+  // without strobes
+  bit lost_for_certain = 1'b0;
+
+  function automatic bit offered(input int index);
+    bit found;
+    found = awvalid && burst_of(awaddr) == index;
+    foreach (accepted[i]) begin
+      found |= burst_of(accepted[i].address) == index;
+    end
+    return found;
+  endfunction
+
+  always @(posedge core_reset_seen) begin
+    lost_for_certain = command_in && beat < burst_beats[next_burst] && offered(next_burst);
+  end
 
   // Bursts that a reset may cut short: every one not yet answered
   task automatic mark_touched();
@@ -472,7 +563,7 @@ module axi_write_master_tb;
       end else begin
         hold_awready = awvalid && accepted.size() >= 1;
       end
-    end while (!(hold_awready && !awready && (address_only || (wvalid && slave_beat >= 2 && accepted.size() >= 2)))
+    end while (!(hold_awready && !awready && (address_only || (wvalid && w_beat >= 2 && accepted.size() >= 2)))
                && tries < 100000);
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -480,9 +571,10 @@ module axi_write_master_tb;
     first_new = next_burst + 1;
 
     // The bursts cut by the reset are answered with SLVERR, and their
-    // responses are dropped, so none may set the flag after the reset
+    // responses are dropped, so none may set the flag after the reset. A
+    // burst whose command has not gone in is not cut, and its response counts.
     for (int i = 0; i < BURSTS; i++) begin
-      if (burst_touched[i] && !burst_answered[i]) begin
+      if (burst_touched[i] && !burst_answered[i] && (i < next_burst || command_in)) begin
         burst_response[i] = 2'b10;
       end
     end
@@ -518,12 +610,132 @@ module axi_write_master_tb;
                dropped_errors - dropped_start);
       errors++;
     end
-    if (zero_beats == start || old_open != 0) begin
+    if ((lost_for_certain && zero_beats == start) || old_open != 0) begin
       $display("ERROR clk_core reset: %0d beats without strobes, %0d old bursts open", zero_beats - start, old_open);
       errors++;
     end
     $display("axi_write_master_tb: a clk_core reset drained %0d beats without strobes and dropped %0d SLVERR responses",
              zero_beats - start, dropped_errors - dropped_start);
+  endtask
+
+  // Bursts from first to first + count - 1, of several lengths, each in its
+  // own 256-byte block
+  task automatic directed_bursts(input int first, input int count);
+    int lengths [8] = '{1, 16, 3, 8, 2, 13, 5, 11};
+    for (int i = first; i < first + count; i++) begin
+      int offset;
+      burst_beats[i] = lengths[i % 8];
+      offset = (i % 3 == 0) ? 16 - burst_beats[i] : 0;
+      burst_address[i] = 32'h8000_0000 + 256 * i + 16 * offset;
+      burst_tail[i] = 1 + (5 * i) % 16;
+      burst_response[i] = 2'(i % 2);
+    end
+  endtask
+
+  // Bursts done within a time limit. A master that waits for AWREADY
+  // before it drives WVALID never finishes against these slaves, so after
+  // the limit the slave gives AWREADY freely and the run goes on.
+  task automatic wait_done_limited(input string what, input int expected_count);
+    int cycles;
+    cycles = 0;
+    while ((next_burst < limit || accepted.size() > 0 || data_beats.size() > 0 || responses.size() > 0
+            || completed_count != 8'(expected_count)) && cycles < 20000) begin
+      @(posedge clk_core);
+      cycles++;
+    end
+    if (cycles >= 20000) begin
+      $display("ERROR %s: hung for %0d cycles at burst %0d of %0d, AWVALID %b WVALID %b, %0d addresses and %0d beats waiting at %0t",
+               what, cycles, next_burst, limit, awvalid, wvalid, accepted.size(), data_beats.size(), $time);
+      errors++;
+      aw_mode = AW_RANDOM;
+    end
+    wait_done(what, expected_count);
+  endtask
+
+  // Every burst of the range answered, with all of its bytes written
+  task automatic check_written(input string what, input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      if (!burst_touched[i]) begin
+        if (!burst_answered[i]) begin
+          $display("ERROR %s: burst %0d has no response", what, i);
+          errors++;
+        end
+        for (int b = 0; b < 16 * burst_beats[i] - 16 + burst_tail[i]; b++) begin
+          if (!memory.exists(burst_address[i] + b)) begin
+            $display("ERROR %s: burst %0d byte %0d never written", what, i, b);
+            errors++;
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // A clk_core reset alone against a slave that takes an address only after
+  // WVALID of its burst: with the burst offered and none of its data on W
+  // yet (0), with its data on W and the address about to be taken (1), or
+  // with its address taken and part of its data sent (2). Beats not yet
+  // pushed are lost in each case.
+  task automatic core_reset_after_wvalid(input int where, input int count);
+    int    tries;
+    int    start;
+    int    after_reset;
+    bit    found;
+    string what;
+
+    what = $sformatf("clk_core reset, AWREADY after WVALID, case %0d", where);
+    directed_bursts(limit, count);
+    limit += count;
+    aw_mode = AW_AFTER_WVALID;
+    w_percent = 30;
+    data_percent = 10;
+    b_delay = 10;
+    tries = 0;
+    do begin
+      @(negedge clk_mem);
+      tries++;
+      found = command_in && beat < burst_beats[next_burst] - 1;
+      case (where)
+        0: found &= awvalid && burst_of(awaddr) == next_burst && data_bursts_seen == addresses_taken;
+        1: found &= awvalid && burst_of(awaddr) == next_burst && data_bursts_seen > addresses_taken;
+        default: found &= accepted.size() > 0 && burst_of(accepted[$].address) == next_burst && w_beat >= 1;
+      endcase
+    end while (!found && tries < 20000);
+    if (!found) begin
+      $display("ERROR %s: no burst in the state wanted at %0t", what, $time);
+      errors++;
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    mark_touched();
+    first_new = next_burst + 1;
+    start = zero_beats;
+
+    // Bursts offered once the clk_mem side holds the burst FIFOs
+    wait (core_in_reset_mem);
+    @(negedge clk_mem);
+    old_open = accepted.size() + responses.size() + (awvalid ? 1 : 0);
+    wait_core(14);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    w_percent = 50;
+    data_percent = 70;
+    wait (core_rst_n);
+    mark_touched();
+    after_reset = next_burst;
+    first_new = after_reset;
+    wait_done_limited(what, limit - after_reset);
+    if (!lost_for_certain || zero_beats == start || old_open != 0) begin
+      $display("ERROR %s: %0d beats without strobes (data lost for certain %b), %0d old bursts open", what,
+               zero_beats - start, lost_for_certain, old_open);
+      errors++;
+    end
+    check_written(what, after_reset, limit);
+    aw_mode = AW_RANDOM;
+    w_percent = 60;
+    data_percent = 70;
+    b_delay = 30;
+    $display("axi_write_master_tb: %s drained %0d beats without strobes", what, zero_beats - start);
   endtask
 
   // One clear, then bursts answered OKAY and EXOKAY, which must leave the
@@ -608,6 +820,8 @@ module axi_write_master_tb;
     int start;
     int after_reset;
     int touched;
+    int summary_limit;
+    int summary_responses;
 
     cmd_valid = 1'b0;
     wd_valid = 1'b0;
@@ -706,9 +920,9 @@ module axi_write_master_tb;
     start = 0;
     do begin
       @(negedge clk_mem);
-      hold_wready = (slave_beat == 5);
+      hold_wready = (w_beat == 5);
       start++;
-    end while (!(wvalid && !wready && slave_beat == 5) && start < 100000);
+    end while (!(wvalid && !wready && w_beat == 5) && start < 100000);
     rst_mem_n = 1'b0;
     mark_touched();
     if (start >= 100000) begin
@@ -769,11 +983,50 @@ module axi_write_master_tb;
       errors++;
     end
 
+    // Slaves that wait for write data before they take the address: a run
+    // of bursts with AWREADY in the cycle after WVALID of the burst offered
+    // and random WREADY, then one with AWREADY only after the burst's WLAST
+    summary_limit = limit;
+    summary_responses = responses_sent;
+    start = early_beats;
+    count_start = completed_count;
+    directed_bursts(limit, 32);
+    limit += 32;
+    aw_mode = AW_AFTER_WVALID;
+    w_percent = 50;
+    wait_done_limited("AWREADY after WVALID", count_start + 32);
+    check_written("AWREADY after WVALID", limit - 32, limit);
+
+    count_start = completed_count;
+    directed_bursts(limit, 24);
+    limit += 24;
+    aw_mode = AW_AFTER_WLAST;
+    wait_done_limited("AWREADY after WLAST", count_start + 24);
+    check_written("AWREADY after WLAST", limit - 24, limit);
+    aw_mode = AW_RANDOM;
+    w_percent = 60;
+    if (early_beats - start < 24 * 3) begin
+      $display("ERROR only %0d W beats came before their address", early_beats - start);
+      errors++;
+    end
+    $display("axi_write_master_tb: 56 bursts against slaves that take the address after the data, %0d beats before their address",
+             early_beats - start);
+
+    // The core reset's drain with the address waiting for write data
+    for (int where = 0; where < 3; where++) begin
+      core_reset_after_wvalid(where, 12);
+    end
+    if (data_beats.size() != 0) begin
+      $display("ERROR %0d W beats never matched by an address", data_beats.size());
+      errors++;
+    end
+
     if (errors != 0) begin
       $fatal(1, "FAIL axi_write_master_tb: %0d errors", errors);
     end
-    $display("PASS axi_write_master_tb: %0d bursts, %0d of them cut by a reset, %0d responses", limit, touched,
-             responses_sent);
+    $display("axi_write_master_tb: %0d W beats in the whole run came before their address", early_beats);
+    $display("PASS axi_write_master_tb: %0d bursts, %0d of them cut by a reset, %0d responses", summary_limit, touched,
+             summary_responses);
     $finish;
   end
 

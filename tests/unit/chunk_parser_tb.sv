@@ -1,4 +1,4 @@
-// Unit testbench of chunk_parser: random chunks against a reference of the framing rules
+// Unit testbench of chunk_parser: random chunks against a reference of the framing rules, then stream resets and empty last beats
 `timescale 1ns/1ps
 module chunk_parser_tb;
 
@@ -17,6 +17,7 @@ module chunk_parser_tb;
   logic parser_enable;
   logic busy;
   logic in_valid;
+  logic source_valid;
   logic parser_latch;
 
   assign parser_enable = busy | in_valid;
@@ -112,13 +113,17 @@ module chunk_parser_tb;
 
   beat_t beats[$];
   bit    abort_request = 1'b0;
+  int    beats_taken = 0;
+  int    packets_taken = 0;
+  bit    consumer_hold [DECODER_COUNT] = '{default: 1'b0};
 
   logic [3:0] next_tag [DECODER_COUNT];
 
   // One chunk: header, declared length, actual length, and the reference
   task automatic make_chunk(input logic [3:0] source, input logic column, input logic first,
                             input logic [8:0] y_words, input logic [8:0] co_words, input logic [8:0] cg_words,
-                            input int actual_words, input bit good_tag, input bit abortable);
+                            input int actual_words, input bit good_tag, input bit abortable,
+                            input bit empty_last = 1'b0, input bit open_end = 1'b0);
     logic [31:0] words[$];
     logic [3:0]  tag;
     int          total;
@@ -172,20 +177,38 @@ module chunk_parser_tb;
         beat.data[32 * lane +: 32] = words[index + lane];
         beat.keep[4 * lane +: 4] = 4'hF;
       end
-      beat.last = (index + 4 >= words.size());
+      beat.last = (index + 4 >= words.size()) && !empty_last && !open_end;
       beat.id = source;
       beat.first = first;
       beat.start = (index == 0);
       beats.push_back(beat);
     end
+
+    // A packet may end with a beat that carries no word
+    if (empty_last) begin
+      beat_t beat;
+      beat.data = '0;
+      beat.keep = '0;
+      beat.last = 1'b1;
+      beat.id = source;
+      beat.first = first;
+      beat.start = 1'b0;
+      beats.push_back(beat);
+    end
   endtask
+
+  // The stream FIFO restarts empty during the stream reset, so no beat is
+  // offered then
+  assign in_valid = source_valid && !rx_in_reset;
 
   // Source on the ungated clock; a beat is taken at any edge with valid and ready
   always @(posedge clk_core) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      source_valid <= 1'b0;
     end else begin
       if (in_valid && in_ready) begin
+        beats_taken++;
+        packets_taken += int'(in_last);
         void'(beats.pop_front());
       end
       if (abort_request) begin
@@ -194,14 +217,14 @@ module chunk_parser_tb;
         end
       end
       if (beats.size() != 0 && !rx_in_reset && (($urandom % 4) != 0 || (in_valid && !in_ready))) begin
-        in_valid <= 1'b1;
+        source_valid <= 1'b1;
         in_data <= beats[0].data;
         in_keep <= beats[0].keep;
         in_last <= beats[0].last;
         in_id <= beats[0].id;
         in_first <= beats[0].first;
       end else begin
-        in_valid <= 1'b0;
+        source_valid <= 1'b0;
       end
     end
   end
@@ -237,12 +260,16 @@ module chunk_parser_tb;
   end
 
   // Decoders: pop a descriptor, read its words as they are written, free them at the end
+  logic [9:0] consumer_read [DECODER_COUNT];
+
   for (genvar decoder = 0; decoder < DECODER_COUNT; decoder++) begin : g_consumer
     logic [9:0] read_pointer;
     int         word_index;
     int         total;
     bit         active;
     chunk_t     chunk;
+
+    assign consumer_read[decoder] = read_pointer;
 
     always @(posedge clk_core) begin
       if (!rst_n) begin
@@ -251,7 +278,7 @@ module chunk_parser_tb;
         read_pointer = '0;
         active = 1'b0;
       end else if (!active) begin
-        if (desc_valid[decoder] && ($urandom % 8) == 0) begin
+        if (!consumer_hold[decoder] && desc_valid[decoder] && ($urandom % 8) == 0) begin
           logic [41:0] descriptor;
           descriptor = desc_data[decoder];
           desc_read_pointer[decoder] <= desc_read_pointer[decoder] + 3'd1;
@@ -304,6 +331,59 @@ module chunk_parser_tb;
       repeat (20) @(posedge clk_core);
     end while (beats.size() != 0 || busy || expected[0].size() != 0 || expected[1].size() != 0
                || g_consumer[0].active || g_consumer[1].active);
+  endtask
+
+  // Idle within a time limit, with every word written read by a decoder.
+  // A parser that hangs is reset, so that the later cases still run.
+  task automatic wait_quiet(input string name);
+    int cycles;
+    cycles = 0;
+    do begin
+      repeat (20) @(posedge clk_core);
+      cycles += 20;
+    end while ((beats.size() != 0 || busy || expected[0].size() != 0 || expected[1].size() != 0
+                || g_consumer[0].active || g_consumer[1].active) && cycles < 20000);
+    if (cycles >= 20000) begin
+      $display("ERROR %s: not done after %0d cycles, %0d beats unsent, %0d and %0d chunks not delivered at %0t",
+               name, cycles, beats.size(), expected[0].size(), expected[1].size(), $time);
+      errors++;
+      rx_in_reset = 1'b0;
+      consumer_hold = '{default: 1'b0};
+      beats.delete();
+      expected[0].delete();
+      expected[1].delete();
+      rst_n = 1'b0;
+      repeat (4) @(posedge clk_core);
+      rst_n = 1'b1;
+      next_tag = '{default: 4'd0};
+      repeat (4) @(posedge clk_core);
+    end
+    for (int decoder = 0; decoder < DECODER_COUNT; decoder++) begin
+      if (rb_write_pointer[decoder] != consumer_read[decoder]) begin
+        $display("ERROR %s: decoder %0d has %0d words written beyond its chunks at %0t", name, decoder,
+                 10'(rb_write_pointer[decoder] - consumer_read[decoder]), $time);
+        errors++;
+      end
+    end
+  endtask
+
+  // Stream reset seen by the parser at the edges delay + 1 to delay + length
+  // after now, driven from falling edges to keep it clear of the derived
+  // parser clock
+  task automatic stream_reset(input int delay, input int length);
+    @(negedge clk_core);
+    repeat (delay) @(negedge clk_core);
+    rx_in_reset = 1'b1;
+    repeat (length) @(negedge clk_core);
+    rx_in_reset = 1'b0;
+  endtask
+
+  task automatic check_drops(input string name, input int drops_start, input int expected_count);
+    repeat (4) @(posedge clk_core);
+    if (drops - drops_start != expected_count) begin
+      $display("ERROR %s: %0d drops counted, expected %0d at %0t", name, drops - drops_start, expected_count, $time);
+      errors++;
+    end
   endtask
 
   initial begin
@@ -382,6 +462,160 @@ module chunk_parser_tb;
       rx_in_reset <= 1'b0;
       make_chunk(4'd1 + 4'(index % 2), index % 2, 1'b1, 9'd10, 9'd3, 9'd5, 18, 1'b1, 1'b0);
       wait_idle();
+    end
+
+    // Directed cases at the stream reset and at empty last beats, each
+    // chunk with its right tag
+    begin
+      int drops_start;
+      int target;
+      int room_resets = 0;
+      int late_resets = 0;
+      int cut_resets = 0;
+      string name;
+
+      // A one-beat header-only chunk waits in the header check for a
+      // descriptor entry of decoder 0, while the stream resets. Its beat
+      // was taken, so its descriptor must still go out and nothing drops.
+      for (int length = 1; length <= 8; length *= 2) begin
+        drops_start = drops;
+        consumer_hold[0] = 1'b1;
+        for (int filler = 0; filler < 4; filler++) begin
+          make_chunk(4'd1, 1'b0, 1'b0, 9'd2, 9'd0, 9'd1, 3, 1'b1, 1'b0);
+        end
+        make_chunk(4'd1, 1'b0, 1'b0, 9'd0, 9'd0, 9'd0, 0, 1'b1, 1'b0);
+        wait (beats.size() == 0);
+        repeat (30) @(posedge clk_core);
+        if (!busy || 10'(rb_write_pointer[0] - consumer_read[0]) != 10'd12) begin
+          $display("ERROR descriptor room: fillers not written or parser idle at %0t", $time);
+          errors++;
+        end
+        stream_reset(0, length);
+        repeat (6) @(posedge clk_core);
+        consumer_hold[0] = 1'b0;
+        make_chunk(4'd1, 1'b0, 1'b0, 9'd3, 9'd2, 9'd1, 6, 1'b1, 1'b0);
+        name = $sformatf("header-only chunk waiting for a descriptor, stream reset for %0d cycles", length);
+        wait_quiet(name);
+        check_drops(name, drops_start, 0);
+        room_resets++;
+      end
+
+      // The same with the packet still open: the held header's beat is
+      // finished, then zero words to the declared length and one drop
+      for (int length = 1; length <= 8; length *= 2) begin
+        drops_start = drops;
+        consumer_hold[0] = 1'b1;
+        for (int filler = 0; filler < 4; filler++) begin
+          make_chunk(4'd1, 1'b0, 1'b0, 9'd1, 9'd1, 9'd0, 2, 1'b1, 1'b0);
+        end
+        make_chunk(4'd1, 1'b0, 1'b0, 9'd4, 9'd3, 9'd2, 3, 1'b1, 1'b0, 1'b0, 1'b1);
+        wait (beats.size() == 0);
+        repeat (30) @(posedge clk_core);
+        if (!busy || 10'(rb_write_pointer[0] - consumer_read[0]) != 10'd8) begin
+          $display("ERROR descriptor room: fillers not written or parser idle at %0t", $time);
+          errors++;
+        end
+        stream_reset(0, length);
+        repeat (6) @(posedge clk_core);
+        consumer_hold[0] = 1'b0;
+        make_chunk(4'd1, 1'b0, 1'b0, 9'd3, 9'd2, 9'd1, 6, 1'b1, 1'b0);
+        name = $sformatf("open packet waiting for a descriptor, stream reset for %0d cycles", length);
+        wait_quiet(name);
+        check_drops(name, drops_start, 1);
+        room_resets++;
+      end
+
+      // A whole two-beat chunk, with the stream reset from 0 to 4 cycles
+      // after its last beat was taken, while its words are still going
+      // into the rate buffer. Nothing is lost.
+      for (int payload = 5; payload <= 6; payload++) begin
+        for (int delay = 0; delay <= 4; delay++) begin
+          drops_start = drops;
+          target = packets_taken + 1;
+          make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'(payload - 2), 9'd1, 9'd1, payload, 1'b1, 1'b0);
+          wait (packets_taken == target);
+          stream_reset(delay, 1 + delay % 3);
+          make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd2, 9'd2, 9'd2, 6, 1'b1, 1'b0);
+          name = $sformatf("whole chunk of %0d words, stream reset %0d cycles after its last beat", payload, delay);
+          wait_quiet(name);
+          check_drops(name, drops_start, 0);
+          late_resets++;
+        end
+      end
+
+      // A chunk of 20 declared words whose first one or two beats are
+      // taken and whose later beats never come. The stream resets while
+      // the packet is open, and a new packet follows the reset. The cut
+      // chunk gets its taken words, then zero words, and one drop.
+      for (int sent = 3; sent <= 7; sent += 4) begin
+        for (int delay = 0; delay <= 10; delay++) begin
+          drops_start = drops;
+          target = beats_taken + (sent + 1) / 4;
+          make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd12, 9'd4, 9'd4, sent, 1'b1, 1'b0, 1'b0, 1'b1);
+          wait (beats_taken == target);
+          stream_reset(delay, 1 + delay % 4);
+          make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd5, 9'd0, 9'd2, 7, 1'b1, 1'b0);
+          name = $sformatf("chunk cut after %0d words, stream reset %0d cycles after its last beat taken", sent, delay);
+          wait_quiet(name);
+          check_drops(name, drops_start, 1);
+          cut_resets++;
+        end
+      end
+
+      // Open packets whose every declared word was taken: a whole chunk
+      // whose closing empty beat is lost, which drops nothing, and a long
+      // one cut in its extra words, which drops once
+      for (int delay = 0; delay <= 3; delay++) begin
+        drops_start = drops;
+        target = beats_taken + 2;
+        make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd4, 9'd2, 9'd1, 7, 1'b1, 1'b0, 1'b0, 1'b1);
+        wait (beats_taken == target);
+        stream_reset(delay, 2);
+        make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd2, 9'd1, 9'd2, 5, 1'b1, 1'b0);
+        name = $sformatf("whole chunk without its empty last beat, stream reset %0d cycles after its last word beat", delay);
+        wait_quiet(name);
+        check_drops(name, drops_start, 0);
+
+        drops_start = drops;
+        target = beats_taken + 3;
+        make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd2, 9'd1, 9'd0, 9, 1'b1, 1'b0, 1'b0, 1'b1);
+        wait (beats_taken == target);
+        stream_reset(delay, 2);
+        make_chunk(4'd1 + 4'(delay % 2), 1'(delay % 2), 1'b0, 9'd2, 9'd1, 9'd2, 5, 1'b1, 1'b0);
+        name = $sformatf("long packet cut in its extra words, stream reset %0d cycles after its third beat", delay);
+        wait_quiet(name);
+        check_drops(name, drops_start, 1);
+        cut_resets += 2;
+      end
+      $display("chunk_parser: stream resets with a chunk waiting for a descriptor %0d, after a whole chunk %0d, in an open packet %0d",
+               room_resets, late_resets, cut_resets);
+
+      // Packets ending with a beat that carries no word, after chunks that
+      // fill whole beats, and after a header-only chunk
+      drops_start = drops;
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd3, 9'd0, 9'd0, 3, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd2, 1'b1, 1'b0, 9'd2, 9'd3, 9'd2, 7, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd0, 9'd0, 9'd0, 0, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd2, 1'b1, 1'b0, 9'd5, 9'd4, 9'd2, 11, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd2, 1'b1, 1'b0, 9'd0, 9'd0, 9'd0, 0, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd7, 9'd4, 9'd4, 15, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd0, 9'd0, 9'd0, 0, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd2, 9'd1, 9'd0, 3, 1'b1, 1'b0);
+      wait_quiet("empty last beat");
+      check_drops("empty last beat", drops_start, 0);
+
+      // Packets with present words past their declared length drop once each
+      drops_start = drops;
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd3, 9'd0, 9'd0, 5, 1'b1, 1'b0);
+      make_chunk(4'd2, 1'b1, 1'b0, 9'd1, 9'd1, 9'd0, 3, 1'b1, 1'b0);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd2, 9'd1, 9'd0, 7, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd2, 1'b1, 1'b0, 9'd0, 9'd0, 9'd0, 2, 1'b1, 1'b0);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd0, 9'd0, 9'd0, 3, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd2, 1'b1, 1'b0, 9'd3, 9'd0, 9'd0, 4, 1'b1, 1'b0, 1'b1);
+      make_chunk(4'd1, 1'b0, 1'b0, 9'd2, 9'd1, 9'd0, 3, 1'b1, 1'b0);
+      wait_quiet("long packets");
+      check_drops("long packets", drops_start, 6);
+      $display("chunk_parser: empty last beats and long packets checked");
     end
 
     repeat (50) @(posedge clk_core);
