@@ -8,11 +8,10 @@ master. It is configured through registers on the chip's register ring.
 This document gives everything that a testbench sees at the ports and
 registers. The coding rules that make the pixels are in the Degu-DSCD
 specification, section Coding, and the Python model in ``model/`` gives
-every decoded pixel and every frame-buffer byte. It describes the block
-from release 2.0 on. Release 2.0 builds release 1.4's logic from its RTL
-and changes nothing at the ports or registers, so everything here holds for
-release 1.4 as well. What earlier releases did differently is listed in
-Earlier releases at the end.
+every decoded pixel and every frame-buffer byte. It describes release
+2.1, which repairs three faults of releases 1.4 and 2.0 and changes nothing
+else at the ports or registers. What earlier releases did differently is
+listed in Earlier releases at the end.
 
 Clocks and resets
 -----------------
@@ -109,7 +108,10 @@ Chunk framing
 
 Each packet carries one chunk, the compressed data of one line of one
 slice. ``tkeep`` is all ones except on the last beat, whose present words
-are contiguous from word 0. The first word is the header.
+are contiguous from word 0 and may be none (``tkeep`` 0). The first word is
+the header. Packets must not be interleaved. Every beat of a packet comes
+before the first beat of the next, because the parser follows ``tlast``
+alone.
 
 .. list-table:: Chunk header
    :header-rows: 1
@@ -139,8 +141,8 @@ Steering and errors
 
 Chunks are taken one at a time, in arrival order. A chunk goes to the
 decoder whose ``BIND`` is enabled with the chunk's ``tid`` and header
-``column``, as ``BIND`` reads when the header is taken. The parser treats
-each packet as follows.
+``column`` (decoder 0 when both are), as ``BIND`` reads when the header is
+taken. The parser treats each packet as follows.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +159,12 @@ each packet as follows.
    * - shorter than declared
      - completed with zero words and decoded
      - drops + 1
-   * - longer than declared
+   * - longer than declared (a present word after the declared payload)
      - extra words dropped, chunk decoded
      - drops + 1
+   * - exactly the declared words, then a last beat with ``tkeep`` 0
+     - decoded
+     - unchanged
    * - ``line_tag`` not 0 on a first chunk, or not the previous tag of that
        decoder plus one (modulo 16)
      - decoded as it is
@@ -248,12 +253,17 @@ source sit side by side in one frame-buffer line: at 2 x 2, column 1's
 Order
 ~~~~~
 
-A burst's W beats follow its AW handshake in order, and the next burst's
-beats follow the last one. The address of the next burst may be issued
-before the previous burst's response. Within one decoder, bursts go out in
-line order and in address order within a line. Between the two decoders
-the order of bursts is free. ``STATUS[15:8]`` counts bursts issued and not
-yet answered.
+A burst's W beats may go out once its address is offered
+(``m_axi_awvalid``), before the slave takes it, and they follow the previous
+burst's beats, so the W channel keeps the order of the AW channel. A slave
+may take every beat of a burst before its address. The address of the next
+burst may be issued before the previous burst's response. Within one
+decoder, bursts go out in line order and in address order within a line.
+Between the two decoders the order of bursts is free.
+
+``STATUS[15:8]`` counts bursts queued for the write master (up to four wait
+in its command FIFO) and not yet answered. Bursts that the master finishes
+after a core reset are not counted.
 
 Register ring
 -------------
@@ -363,9 +373,9 @@ earlier releases (see Earlier releases).
      - ``STATUS``
      - RO
      - 0 parser clock on, 1 output clock on, 3:2 decoder clocks on, 4
-       ``axi_error``, 15:8 outstanding bursts. ``axi_error`` is sticky,
-       cleared by ``rst_core_n`` and by a read of 0x06, and kept through
-       ``rst_mem_n``, ``rst_rx_n`` and ``rst_cfg_n``
+       ``axi_error``, 15:8 outstanding bursts (see Order). ``axi_error`` is
+       sticky, cleared by ``rst_core_n`` and by a read of 0x06, and kept
+       through ``rst_mem_n``, ``rst_rx_n`` and ``rst_cfg_n``
    * - 0x03
      - ``STATUS_DROPS``
      - RO
@@ -580,26 +590,39 @@ Resets at the ports
      - ``s_axis_tready`` falls at the third ``clk_rx`` edge after the pin
        falls and stays low until the fourth ``clk_rx`` edge after it rises.
        Beats taken after the pin falls are lost.
-     - bursts whose AW was issued are finished, with zero strobes on beats
-       whose data was lost, and their responses are discarded. No new burst
-       starts until they are complete.
-     - every register is cleared and every binding is off. Packets for node
-       10 pass unmarked while the core is in reset. An outstanding read is
-       forgotten.
+     - every burst whose address was offered is finished, taken by the
+       slave or not, with zero strobes on beats whose data was lost, and its
+       response is discarded. No new burst starts until they are complete.
+     - every register is cleared and every binding is off. From the node's
+       third ``clk_cfg`` edge after the pin falls, packets for node 10 pass
+       unmarked while the core is in reset (a write taken at the second edge
+       is cleared with the registers). An outstanding read is forgotten.
    * - ``rst_rx_n`` alone
      - ``s_axis_tready`` is low from the second ``clk_rx`` edge after the pin
        falls until the fourth edge after it rises. The receiver shares this
-       reset and sends nothing meanwhile. A chunk cut off by the reset is
-       completed with zero words and counted as a drop.
+       reset and sends nothing meanwhile. Only the beats still in the
+       stream FIFO are lost. The parser finishes the beat that it holds,
+       and a chunk whose remaining words were still in the FIFO is completed
+       with zero words up to its declared length and counted as a drop. A
+       chunk whose declared words the parser had all taken from the FIFO is
+       whole. A cut chunk is never continued with beats of a later packet.
      - unchanged
      - unchanged
    * - ``rst_mem_n`` alone
      - unchanged
      - the pin is ARESETn of the DRAM controller's write port too, so no
-       burst stays open. ``m_axi_awvalid`` and ``m_axi_wvalid`` fall as soon
-       as the pin falls and stay low until the second ``clk_mem`` edge after
-       it rises. Bursts in flight and in the burst FIFOs are lost, and
-       the outstanding count drops to zero. Later lines are written in full.
+       burst stays open. ``m_axi_awvalid``, ``m_axi_wvalid`` and
+       ``m_axi_bready`` fall as soon as the pin falls. The valids stay low
+       until the second ``clk_mem`` edge after the pin rises, and
+       ``m_axi_bready`` rises at the fifth. Every burst queued for the
+       write master until the ``clk_core`` flag asserts is lost unless the
+       port took it whole (address and every beat) before the pin fell.
+       At most eight bursts are lost: three held by the master (one waiting
+       on ``m_axi_wready`` for its last beat, one whose address was taken
+       and one offered), four in the full command FIFO, and one that the
+       writer queues in the room left by a command that the master still
+       takes after the pin falls. The outstanding count drops to zero.
+       Later lines are written in full.
      - unchanged. ``STATUS.axi_error`` is kept, with every error whose
        response was taken before the pin fell
    * - ``rst_cfg_n`` alone
@@ -609,13 +632,13 @@ Resets at the ports
        The pass-through register has no reset, so packets for other nodes
        always leave one cycle later, and it forwards at the latest from the
        first ``clk_cfg`` edge after the pin rises. Packets for node 10 pass
-       unmarked from the node's second ``clk_cfg`` edge after the pin falls
-       until its internal reset releases. The ring FIFOs are not cleared by
-       this reset, so a write taken before the node stopped is still
-       performed, and read data for the forgotten read is discarded. A
-       read of 0x05 or 0x06 lost this way has still cleared the counts or
-       the flag (see Status counts and their clear, and AXI error flag and
-       its clear).
+       unmarked from the node's third ``clk_cfg`` edge after the pin falls
+       (a packet at the second edge may still be taken) until its internal
+       reset releases. The ring FIFOs are not cleared by this reset, so a
+       write taken before the node stopped is still performed, and read
+       data for the forgotten read is discarded. A read of 0x05 or 0x06
+       lost this way has still cleared the counts or the flag (see Status
+       counts and their clear, and AXI error flag and its clear).
 
 A packet for node 10 in the first cycles after a reset either passes
 unmarked or is taken, and it is never lost. A ring write that left with
@@ -709,9 +732,10 @@ Configuration during a picture
 ``BIND`` applies from the next chunk header that the parser takes. A
 decoder takes ``SLICE``, ``RATE``, ``SCALE``, ``WBASE`` and ``WSTRIDE`` when
 it starts a picture, that is when it takes a chunk with ``tuser`` set, so a
-write during a picture applies from the next one. A write that meets the
-start of a picture applies either to that picture or to the next, and which
-one is free.
+write during a picture applies from the next one. After ``rst_core_n``, the
+first chunk that reaches a decoder starts a picture as if its ``tuser`` were
+set. A write that meets the start of a picture applies either to that
+picture or to the next, and which one is free.
 
 Rebinding a decoder in the middle of a picture does not restart it. Later
 chunks of the old source are dropped, and chunks of the new source without
@@ -727,9 +751,21 @@ Earlier releases
 
 The ports and their timing budgets are those of release 1.3. Release 1.4
 made the AXI error flag clearable as a metal-only change of the release 1.3
-layout, and release 2.0 builds the same logic from its RTL, so both read
-version 3 and behave as this document describes. Software tells the earlier
-releases apart by ``CONFIG[7:0]``, and their registers differ as follows.
+layout, and release 2.0 builds the same logic from its RTL. Releases 1.4,
+2.0 and 2.1 read version 3. Every release before 2.1 differs from this
+document in three ways:
+
+* The write master waits for ``m_axi_awready`` before it asserts
+  ``m_axi_wvalid`` for a burst, so a slave that takes an address only with
+  its data never gets a burst.
+* At ``rst_rx_n`` the parser drops the beat that it holds, so a whole chunk
+  held while it waits for a descriptor, or still being unpacked, is lost or
+  zero-filled and counted as a drop.
+* A packet whose last beat carries no word after exactly its declared words
+  counts as a drop.
+
+Software tells the earlier releases apart by ``CONFIG[7:0]``, and their
+registers differ as follows.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +781,7 @@ releases apart by ``CONFIG[7:0]``, and their registers differ as follows.
      - 0x06 is unmapped, reads 0 and clears nothing, and ``rst_mem_n``
        alone clears ``STATUS.axi_error``
    * - 3
-     - 1.4, 2.0
+     - 1.4, 2.0, 2.1
      - the current block
 
 In release 1.3 only a reset clears the flag: ``rst_core_n``, or

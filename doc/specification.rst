@@ -6,12 +6,12 @@ scales each decoded source down by 2 or 4 in each direction, and writes the
 scaled windows into a frame buffer through a 128-bit AXI4 write master. It is
 one flat sky130hd block (top module ``dscd``) with ``DECODER_COUNT`` slice
 decoders (1 or 2, 2 as built) and nine ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros. Release 2.0 lays the block out in two outlines, the standard
+macros. Release 2.1 lays the block out in two outlines, the standard
 outline of this specification and a compact derivative (see Compact
 outline). Each layout serves two speed grades of ``clk_core``, 78.75 MHz and
-90 MHz, each at ss, 1.60 V, 100 C. The logic is that of release 1.4, which
-release 2.0 builds from its RTL, and what earlier releases did differently
-is listed in Earlier releases.
+90 MHz, each at ss, 1.60 V, 100 C. The logic is that of release 1.4 with
+three faults repaired, and what earlier releases did differently is listed
+in Earlier releases.
 
 The coding tools follow DSC 1.2 (VESA Display Stream Compression Standard,
 version 1.2, sections 6.3 to 6.8) in a reduced form that is defined exactly
@@ -194,30 +194,39 @@ What each reset alone does:
 
 * ``rst_core_n`` clears the configuration registers (all bindings off), the
   parser, the decoders, the scaler and the mosaic writer. ``s_axis_tready``
-  falls at the edge after the ``clk_rx`` flag asserts. The ring
-  node passes every packet on unmarked while the core is in reset, so the
-  ring master retries it. An accepted read whose data has not been delivered
-  is forgotten and its retry starts it again. The write master finishes every
-  burst whose address it has issued, with zero strobes on beats whose data
-  was lost, discards the responses of those bursts, and takes no new command
-  until they are complete.
+  falls at the third ``clk_rx`` edge after the pin falls, as the ``clk_rx``
+  flag asserts. The ring node passes every packet on unmarked while the core
+  is in reset, so the ring master retries it. An accepted read whose data
+  has not been delivered is forgotten and its retry starts it again. The
+  write master finishes every burst whose address it has offered, taken by
+  the slave or not, with zero strobes on beats whose data was lost, discards
+  the responses of those bursts, and takes no new command until they are
+  complete.
 * ``rst_rx_n`` is the stream interface's reset, shared with the receiver. It
   clears the stream FIFO's write side. ``s_axis_tready`` is low while the
   ``clk_rx`` internal reset or the core flag is asserted, and changes only on
-  ``clk_rx`` edges. The parser
-  completes a chunk cut off by the reset with zero words up to its declared
-  length, so the decoder's framing holds.
+  ``clk_rx`` edges. Only the beats still in the stream FIFO are lost. The
+  parser finishes the beat that it holds, with any header in it. If the core
+  flag asserts while a packet is open (its last beat not yet taken), the
+  beat last taken from the FIFO ends the packet, and the chunk's words that
+  would have come from the FIFO are replaced with zero words up to its
+  declared length, so the decoder's framing holds. That chunk counts one
+  drop. A chunk whose declared words have all been taken is whole and counts
+  none. The parser keeps the cut until the held beat is used up, so a cut
+  chunk never continues with beats of a later packet.
 * ``rst_mem_n`` is the AXI interface reset (ARESETn) and resets the DRAM
   controller's write port with the master, so no burst stays open across
-  it. As AXI4 requires, AWVALID and WVALID fall as soon as the pin falls:
-  their flops are cleared by a conventional reset synchronizer (asynchronous
-  assert, release at the second edge), while the crossing halves follow the
-  delayed internal reset. The core side drops its count of outstanding bursts and the burst
-  FIFOs' contents. Frame-buffer writes in flight are lost.
+  it. As AXI4 requires, AWVALID and WVALID fall as soon as the pin falls,
+  and BREADY falls with them. Their flops are cleared by a conventional
+  reset synchronizer (asynchronous assert, release at the second edge),
+  while the crossing halves follow the delayed internal reset. The core side
+  drops its count of outstanding bursts and the burst FIFOs' contents.
+  Frame-buffer writes in flight are lost.
   ``STATUS.axi_error`` is kept (see Clearable AXI error flag).
-* ``rst_cfg_n`` stops the ring node taking packets from its second
-  ``clk_cfg`` edge after the pin falls, and clears its outstanding read. The
-  configuration is kept. The two ring FIFOs are not cleared by a ring reset,
+* ``rst_cfg_n`` stops the ring node taking packets from its third
+  ``clk_cfg`` edge after the pin falls (a packet at the second edge may
+  still be taken), and clears its outstanding read. The configuration is
+  kept. The two ring FIFOs are not cleared by a ring reset,
   because only ``rst_core_n`` restarts their ``clk_cfg`` halves, so a write
   taken before the node stopped is still performed, and read data that
   arrives for a forgotten read is discarded. A read of ``STATUS_DROPS_RC``
@@ -240,9 +249,10 @@ Chunk framing
 A chunk is one AXI4-Stream packet (ended by ``tlast``). ``s_axis_tid`` is the
 source (0 to 15) and ``s_axis_tuser[0]`` on the packet's first beat marks the
 first chunk of a picture. Each beat carries up to four 32-bit words, word k in
-``tdata[32k+31:32k]``. A word is present when its four ``tkeep`` bits are set;
-``tkeep`` must be all ones except on the last beat, whose present words are
-contiguous from word 0. The first word of the chunk is its header.
+``tdata[32k+31:32k]``. A word is present when its four ``tkeep`` bits are
+set. ``tkeep`` must be all ones except on the last beat, whose present words
+are contiguous from word 0 and may be none (``tkeep`` 0). The first word of
+the chunk is its header.
 
 .. list-table:: Chunk header word
    :header-rows: 1
@@ -269,7 +279,9 @@ The parser treats chunks as follows:
   decoder for (``tid``, ``column``), drops the whole packet. The drop counter
   in ``STATUS_DROPS`` counts it.
 * A packet shorter than its declared length is completed with zero words. A
-  longer one has its extra words dropped. Both count as drops too.
+  longer one, with a present word after the declared payload, has its extra
+  words dropped. Both count as drops too. A last beat without words after
+  exactly the declared words leaves the packet whole.
 * A ``line_tag`` out of sequence (not the previous tag plus one, or not 0 on
   a picture's first chunk) is counted, and the chunk is decoded as it is.
 
@@ -380,7 +392,9 @@ lane, and 0 at the start of each line. With ``d = size - ps``, the prefix is
 ``z`` ones and a zero, where ``z = 2d - 1`` for d > 0 and ``z = -2d``
 otherwise. Sizes are at most 9 for Y and 10 for chroma. A prefix that gives
 a size outside 0 to that maximum is clamped to the range, and the clamped
-size is the one read and predicted from. In ICH groups each
+size is the one read and predicted from. A prefix holds at most 18 ones in
+Y and 20 in Co and Cg. The bit after that many ones ends it, whatever its
+value. In ICH groups each
 unit holds a 5-bit index, and ``ps`` is unchanged.
 
 The encoder picks for each lane the smallest size that holds all three
@@ -436,10 +450,13 @@ AXI4 write master
 -----------------
 
 INCR bursts of 16-byte beats (AWSIZE 4 and AWBURST INCR are the interface
-defaults and have no ports), one ID, no read channels. A burst's W beats
-follow its AW in order, and the next burst's beats follow the last. The
-master accepts any BRESP and sets ``STATUS.axi_error`` for SLVERR or
-DECERR (see Clearable AXI error flag).
+defaults and have no ports), one ID, no read channels. Bursts stay in
+order. A burst's length is queued as its address is loaded into the AW
+register, so its W beats may go out once the address is offered, before the
+slave takes it, and they follow the previous burst's beats. A slave may
+take every beat of a burst before its address. The master accepts any BRESP
+and sets ``STATUS.axi_error`` for SLVERR or DECERR (see Clearable AXI error
+flag).
 
 Register ring
 -------------
@@ -806,11 +823,16 @@ Throughput
 ~~~~~~~~~~
 
 The parser writes one rate-buffer word per cycle, 315 MB/s of compressed
-input, or 315 Mpixel/s at 8 bits per pixel. In a 2 x 2 workload the window
-buffer's write port is the limit in kept lines: the two lanes together write
-one word per cycle, so a kept line pair of two 1,280-pixel slice columns
-takes 960 cycles, and a dropped line 427. The bound is 290.7 Mpixel/s. The
-bench's workload run measures the sustained rate (``FIGURE mpixel_s``).
+input at 78.75 MHz, or 315 Mpixel/s at 8 bits per pixel. The window
+buffer's write port takes one word per cycle for both lanes together. In a
+2 x 2 workload the kept lines of two 1,280-pixel slice columns are 960 words
+for every 5,120 decoded pixels, so the port limits the block to
+420 Mpixel/s whatever the content. A decoder needs 427 cycles for a dropped
+line, and it can decode that line while the other lane's kept words are
+still being written, so a line pair can take fewer cycles than the 960 and
+427 added. The sustained rate therefore depends on the content and on how
+the two columns' chunks fall against each other, and the bench's workload
+run measures it (``FIGURE mpixel_s``).
 
 Floorplan
 ---------
@@ -1036,9 +1058,13 @@ Earlier releases
 
 Release 1.4 made the AXI error flag clearable as a metal-only ECO on
 release 1.3's routed layout. Release 2.0 has the same logic in its RTL,
-which the equivalence checker proves equal to the ECO netlist. Both read
-version 3 in ``CONFIG[7:0]`` and behave as this specification describes.
-Earlier releases differ in their registers as follows.
+which the equivalence checker proves equal to the ECO netlist. Release 2.1
+repairs three faults that every earlier release has: the write master waits
+for AWREADY before it asserts WVALID, the parser drops the beat that it
+holds at ``rst_rx_n``, and a last beat without words counts as a drop
+(see the interface, section Earlier releases). Releases 1.4, 2.0 and 2.1
+read version 3 in ``CONFIG[7:0]``. Earlier releases differ in their
+registers as follows.
 
 .. list-table::
    :header-rows: 1
@@ -1054,7 +1080,7 @@ Earlier releases differ in their registers as follows.
      - 0x06 is unmapped and reads 0, and ``rst_mem_n`` alone clears
        ``STATUS.axi_error``
    * - 3
-     - 1.4, 2.0
+     - 1.4, 2.0, 2.1
      - the current block
 
 In release 1.3 only a reset clears the flag. The write master keeps a

@@ -21,8 +21,9 @@ signatures stay as they are:
 
 SliceDecoder decodes one picture chunk by chunk, as the RTL decoder sees
 the chunks after the parser (repair_chunk gives the parser's view of short,
-long and oversized packets). workload_cycles gives the cycle bound of a run
-of lines from the port limits.
+long and oversized packets). workload_cycles gives the cycles of a run of
+lines from the port limits, with both decoders keeping and dropping lines in
+step.
 """
 
 import numpy as np
@@ -30,6 +31,7 @@ import numpy as np
 LANE_MAX = (255, 511, 511)
 LANE_MID = (128, 256, 256)
 LANE_SIZE_MAX = (9, 10, 10)
+LANE_PREFIX_MAX = (18, 20, 20)
 
 QP_MIN = (0, 0, 0, 1, 2, 4, 6, 8)
 QP_MAX = (2, 4, 6, 8, 10, 12, 14, 15)
@@ -135,9 +137,10 @@ class BitWriter:
 class BitReader:
     """Reads one segment MSB first. Bits past the segment end read as 0."""
 
-    def __init__(self, words):
+    def __init__(self, words, prefix_max):
         self.words = list(words)
         self.position = 0
+        self.prefix_max = prefix_max
 
     def bit(self):
         index = self.position >> 5
@@ -162,8 +165,11 @@ class BitReader:
 
     def get_prefix(self):
         ones = 0
-        while self.bit():
+        while ones < self.prefix_max and self.bit():
             ones += 1
+        # The bit after the longest prefix ends it, whatever its value
+        if ones == self.prefix_max:
+            self.bit()
         return (ones + 1) >> 1 if ones & 1 else -(ones >> 1)
 
 
@@ -461,8 +467,8 @@ class SliceDecoder:
         payload += [0] * (sum(lengths) - len(payload))
         readers = []
         start = 0
-        for length in lengths:
-            readers.append(BitReader(payload[start:start + length]))
+        for lane, length in enumerate(lengths):
+            readers.append(BitReader(payload[start:start + length], LANE_PREFIX_MAX[lane]))
             start += length
 
         for h in range(state.groups):
@@ -553,10 +559,11 @@ def line_bursts(scaled, wbase, wstride):
     return result
 
 
-# Throughput bound
+# Throughput estimate
 
 def workload_cycles(line_words, groups, scaled_words, vscale, line_pixels, clock_mhz=78.75):
-    """Cycle bound of a run of lines from the port limits.
+    """Cycles of a run of lines from the port limits, with both decoders
+    keeping and dropping lines in step.
 
     line_words[n] is the stream words of line n over every slice column
     (headers included, since the parser takes one word per cycle). Each

@@ -3,7 +3,8 @@ Surviving mutants
 
 The sign-off ``mutants`` check draws 30 mutants over the whole RTL and 20
 more in control logic, with its default seed, and runs the twelve bench runs
-of ``design.json`` against each. Four of the draw survived on this branch.
+of ``design.json`` against each. Five of the draw have survived, mutant
+105 since the repair of the parser at the stream reset.
 The check passed with them, since the bars are 85% and 70%, but every
 survivor was looked at again. The RTL and the draw were left alone, and a
 mutant counts as answered only by a test that kills it or by a proof that no
