@@ -78,7 +78,11 @@ export CLOCK_TRUNK_STEP = 2000
 export CLOCK_TRUNK_LAYERS = met3-met4
 export CLOCK_DRIVER_FANOUT = 4
 export CLOCK_DRIVER_WIRE = 5000
-export CLOCK_TAP_SINKS = 1000
+# A tap of 1,000 registers in the output region spanned 1 mm, out to the
+# write master's synchronizers at the memory port, and its tree came out
+# 0.3 ns later than the same sinks' in another placement; taps of half that
+# keep each tree's span and depth small
+export CLOCK_TAP_SINKS = 500
 # The ungated registers (synchronizers, wake-up and reset flags) are few and
 # spread over the whole core, where one leaf tree took six levels and came
 # out 0.3 ns late, so they are split by place into smaller taps

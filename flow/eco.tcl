@@ -146,7 +146,12 @@ global_route -start_incremental
 # Slew, capacitance and fanout, the scan nets included
 unset_dont_touch [get_cells scan_enable_tree_*]
 unset_case_analysis $held_ports
-repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# Sign-off's extraction read a memory output's 100 um wire at 28.15 fF
+# against 22 fF here, over the memory's 27.56 fF limit, so capacitance is
+# repaired with a margin as well
+set cap_margin 30
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $cap_margin
 set_case_analysis 0 $held_ports
 set_dont_touch [get_cells scan_enable_tree_*]
 
