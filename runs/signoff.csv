@@ -5,38 +5,38 @@ dscd,bench_idle_start_ns,3803.3
 dscd,bench_mpixel_s,271.8
 dscd,bench_workload_end_ns,310340
 dscd,bench_workload_start_ns,159642
-dscd,cell_area_um2,881367
+dscd,cell_area_um2,888268
 dscd,core_area_um2,7.11624e+06
 dscd,die_area_um2,7.23102e+06
-dscd,excepted_endpoints,1788
+dscd,excepted_endpoints,1824
 dscd,exceptions,20
-dscd,hold_slack_ns,0.175185
+dscd,hold_slack_ns,0.1667
 dscd,max_delays_ns,22.698
 dscd,period_ns,12.698
-dscd,power_mw,192.775
-dscd,setup_slack_ns,1.28181
-dscd,synth_cells,58209
-dscd,timed_endpoints,69693
-dscd,wire_length_um,3.7494e+06
+dscd,power_mw,194.804
+dscd,setup_slack_ns,1.48551
+dscd,synth_cells,58118
+dscd,timed_endpoints,69703
+dscd,wire_length_um,3.8399e+06
 dscd90,bench_cycles,11867
 dscd90,bench_idle_end_ns,8803.3
 dscd90,bench_idle_start_ns,3803.3
 dscd90,bench_mpixel_s,310.6
 dscd90,bench_workload_end_ns,272148
 dscd90,bench_workload_start_ns,140282
-dscd90,cell_area_um2,881367
+dscd90,cell_area_um2,888268
 dscd90,core_area_um2,7.11624e+06
 dscd90,die_area_um2,7.23102e+06
-dscd90,excepted_endpoints,1788
+dscd90,excepted_endpoints,1824
 dscd90,exceptions,20
-dscd90,hold_slack_ns,0.175185
+dscd90,hold_slack_ns,0.1667
 dscd90,max_delays_ns,21.111
 dscd90,period_ns,11.111
-dscd90,power_mw,209.41
-dscd90,setup_slack_ns,0.522529
-dscd90,synth_cells,58209
-dscd90,timed_endpoints,69693
-dscd90,wire_length_um,3.7494e+06
+dscd90,power_mw,211.707
+dscd90,setup_slack_ns,0.374696
+dscd90,synth_cells,58118
+dscd90,timed_endpoints,69703
+dscd90,wire_length_um,3.8399e+06
 dscd90_compact,bench_cycles,11867
 dscd90_compact,bench_idle_end_ns,8803.3
 dscd90_compact,bench_idle_start_ns,3803.3
