@@ -71,3 +71,17 @@ export ROUTE_ADJUSTMENTS = met1 0.3 met2 0.3 met3 0.2 met4 0.1
 # over the slew limit, so five pins missed the limit after it (run 26). The
 # second round repairs those on their routed wires (run 39).
 export ECO_ROUNDS = 2
+
+# The beat FIFO's eight entry gates set clk_core's latest branch here: each
+# drives 145 registers in a 940 um column beside the write data pins, under
+# a four-level tree of 1.2 to 1.3 ns. Binned 0.05 ns apart they took five
+# trunks from the cluster; 0.15 ns bins take them in two.
+export CLOCK_GATE_BIN = 0.15
+
+# The tree misses the specification's clk_core insertion at sign-off in this
+# outline (signoff/pending), and the best of five trees of the repaired RTL
+# came out at 3.466 ns at global route, so the stop there is the target
+# itself, 3.5 ns, and the routed block goes on to sign-off with the miss
+# listed.
+export CLOCK_LATEST_REFERENCE = 3.480
+export CLOCK_LATEST_ALLOWANCE = 0.020

@@ -153,6 +153,33 @@ unset_case_analysis $held_ports
 set cap_margin 30
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $cap_margin
 set_case_analysis 0 $held_ports
+
+# Inputs under case analysis get no buffer at placement, and a chain that
+# the tree stage stitched again can start at a flop beside its scan_in pin.
+# An input whose net still reaches anything but a buffer, inverter or delay
+# cell gets a buffer beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::env(DIODE_CELL)} continue
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![regexp {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkinvlp|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $loads -location $place \
+        -buffer_name port_buffer_[incr port_buffers] -net_name port_buffer_[set port_buffers]_out
+}
+puts "Port buffers added: $port_buffers"
 set_dont_touch [get_cells scan_enable_tree_*]
 
 # A clock driver of the largest size that still misses the slew limit gets
