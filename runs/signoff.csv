@@ -43,35 +43,35 @@ dscd90_compact,bench_idle_start_ns,3803.3
 dscd90_compact,bench_mpixel_s,310.6
 dscd90_compact,bench_workload_end_ns,272148
 dscd90_compact,bench_workload_start_ns,140282
-dscd90_compact,cell_area_um2,891765
+dscd90_compact,cell_area_um2,872029
 dscd90_compact,core_area_um2,5.40908e+06
 dscd90_compact,die_area_um2,5.50923e+06
-dscd90_compact,excepted_endpoints,1788
+dscd90_compact,excepted_endpoints,1824
 dscd90_compact,exceptions,20
-dscd90_compact,hold_slack_ns,0.015977
+dscd90_compact,hold_slack_ns,0.115404
 dscd90_compact,max_delays_ns,21.111
 dscd90_compact,period_ns,11.111
-dscd90_compact,power_mw,214.873
-dscd90_compact,setup_slack_ns,0.021331
-dscd90_compact,synth_cells,58209
-dscd90_compact,timed_endpoints,69693
-dscd90_compact,wire_length_um,4.06885e+06
+dscd90_compact,power_mw,214.068
+dscd90_compact,setup_slack_ns,0.24562
+dscd90_compact,synth_cells,58118
+dscd90_compact,timed_endpoints,69703
+dscd90_compact,wire_length_um,4.13329e+06
 dscd_compact,bench_cycles,11867
 dscd_compact,bench_idle_end_ns,8803.3
 dscd_compact,bench_idle_start_ns,3803.3
 dscd_compact,bench_mpixel_s,271.8
 dscd_compact,bench_workload_end_ns,310340
 dscd_compact,bench_workload_start_ns,159642
-dscd_compact,cell_area_um2,891765
+dscd_compact,cell_area_um2,872029
 dscd_compact,core_area_um2,5.40908e+06
 dscd_compact,die_area_um2,5.50923e+06
-dscd_compact,excepted_endpoints,1788
+dscd_compact,excepted_endpoints,1824
 dscd_compact,exceptions,20
-dscd_compact,hold_slack_ns,0.015977
+dscd_compact,hold_slack_ns,0.115404
 dscd_compact,max_delays_ns,22.698
 dscd_compact,period_ns,12.698
-dscd_compact,power_mw,197.554
-dscd_compact,setup_slack_ns,1.10676
-dscd_compact,synth_cells,58209
-dscd_compact,timed_endpoints,69693
-dscd_compact,wire_length_um,4.06885e+06
+dscd_compact,power_mw,196.868
+dscd_compact,setup_slack_ns,1.78462
+dscd_compact,synth_cells,58118
+dscd_compact,timed_endpoints,69703
+dscd_compact,wire_length_um,4.13329e+06
