@@ -33,7 +33,29 @@ set leakage [format %.3f [expr {$leakage * 1e9}]]
 # tree propagated is taken against the clock port, so it comes out early by
 # the insertion delay. These pins get their arcs from a second model with
 # ideal clocks, which gives the delay to the first flop plus its setup.
+# An ideal clock has no transition, though, and the setup time of a reset
+# synchronizer's first flop follows the slew at its clock pin (rst_cfg_n's
+# arc came out 13 ps short at tt). Each clock keeps, as its ideal
+# transition, the slowest slew at the clock pins of the flops that the
+# reset pins reach.
+set reset_ports [get_ports {rst_core_n rst_rx_n rst_mem_n rst_cfg_n}]
+set clock_slews {}
+foreach reset_path [find_timing_paths -from $reset_ports -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $reset_path endpoint]]
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        foreach clock [get_property $clock_pin clocks] {
+            set name [get_full_name $clock]
+            set slew [get_property $clock_pin slew_max]
+            if {![dict exists $clock_slews $name] || $slew > [dict get $clock_slews $name]} {
+                dict set clock_slews $name $slew
+            }
+        }
+    }
+}
 unset_propagated_clock [all_clocks]
+dict for {name slew} $clock_slews {
+    set_clock_transition $slew [get_clocks $name]
+}
 set ideal_path $views_dir/${library}_ideal.lib
 write_timing_model -library_name $library $ideal_path
 set handle [open $ideal_path]

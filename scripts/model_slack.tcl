@@ -23,10 +23,16 @@ if {$::env(SLACK_SIDE) eq "block"} {
     read_spef $::env(SLACK_SPEF)
 }
 
+# The reset pins' set_max_delay also ends paths at pins that case analysis
+# cuts off, such as the unselected input of a reset bypass mux. Those ends
+# check nothing, and a model has no such arcs, so only ends at a register,
+# a macro or a port count.
 proc worst_slack {direction port delay} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set worst ""
-    foreach end [find_timing_paths $side $port -path_delay $delay -group_path_count 1] {
+    foreach end [find_timing_paths $side $port -path_delay $delay -group_path_count 1000 -endpoint_path_count 1] {
+        set endpoint [get_property $end endpoint]
+        if {[get_property $end endpoint_clock] eq "" && ![get_property $endpoint is_port]} continue
         set slack [get_property $end slack]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
