@@ -1,11 +1,11 @@
 Releases
 ========
 
-The dscd block has been released five times, and main holds release 2.0.
+The dscd block has been released six times, and main holds release 2.1.
 Releases 1.0 to 1.4 are each one routed layout of the same flat sky130hd
 block, and each one is rebuilt from its own commit with the flow and
-sign-off configuration of that commit. Release 2.0 has two layouts of one
-RTL, the standard outline and the compact outline.
+sign-off configuration of that commit. Releases 2.0 and 2.1 each have two
+layouts of one RTL, the standard outline and the compact outline.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ RTL, the standard outline and the compact outline.
        were made at 5e7fe0d. The commits after it, up to 61907e2, change
        run records, excerpts and documents only.
    * - 2.0
-     - main
+     - b3a8700
      - Release 1.4's change written into the RTL, testbench and unit
        benches, and the RTL proved equivalent to the release 1.4 ECO netlist
        (``make equivalence-release``). The patches, ECO scripts and ECO
@@ -64,6 +64,17 @@ RTL, the standard outline and the compact outline.
        same ports and pin order. Each outline has a sign-off configuration
        at each grade (``signoff/dscd90.toml`` and ``signoff/dscd.toml``,
        ``signoff/dscd90_compact.toml`` and ``signoff/dscd_compact.toml``).
+       The release runs were made at f068510, 1813eba (standard) and
+       4e56b0b (compact), whose layout inputs equal those of b3a8700
+       (``runs/release_2.0.rst``).
+   * - 2.1
+     - main
+     - Three faults repaired in the RTL: the write master asserts WVALID
+       without waiting for AWREADY, the parser loses only the beats still
+       in the stream FIFO at ``rst_rx_n``, and a last beat without words is
+       no drop. One new layout of each outline on release 2.0's outlines,
+       pin plans and macro places. Ports and registers are unchanged, and
+       ``CONFIG[7:0]`` reads version 3 (``runs/release_2.1.rst``).
 
 Rebuilding an older release
 ---------------------------
@@ -184,6 +195,22 @@ The grades can also run side by side in two clones, one grade each with
 ``SIGNOFF_GRADES``. Two sign-off runs that reach their routing checks
 together can exceed the machine's memory, so the second should start when
 the first is past its routing check.
+
+Release 2.0
+~~~~~~~~~~~
+
+Commit b3a8700 holds release 2.0's layouts and records. Each outline and
+grade is signed off in a clone of its own::
+
+    git clone /work/main /var/tmp/dscd-2.0
+    cd /var/tmp/dscd-2.0
+    git checkout b3a8700
+    make signoff OUTLINE=standard SIGNOFF_GRADES=90 SIGNOFF_FLAGS=--release
+
+with ``OUTLINE=compact`` and ``SIGNOFF_GRADES=78.75`` for the others. Its
+testbench is the one locked before release 2.1, so the lock check outside
+``/work`` reads N/A as for the older releases. This instruction was not
+tried.
 
 Tried
 -----
