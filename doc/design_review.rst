@@ -41,7 +41,8 @@ First review
      - Scaled pixels are packed at 24 bits, four in three words, in the
        window buffer and the frame buffer. A kept line takes 960 cycles and
        a dropped one 427.
-     - the model's cycle bound for the workload case, 290.7 Mpixel/s, and
+     - the model's cycle count for the workload case with both decoders
+       keeping and dropping lines in step, 290.7 Mpixel/s, and
        ``+test=workload``, which measures 271.8 Mpixel/s
    * - R3
      - A second ring write one cycle after the first is dropped or
@@ -678,6 +679,10 @@ Two serious faults and two minor were shown.
        ``flag_clear_wins_unit`` (caught on ``clear_error_rule``) and
        ``flag_clear_wins_bench`` are among the 18 faults caught at each
        grade.
+
+The results above are those of release 2.0's layouts. Release 2.1 repairs
+three faults of the RTL and lays both outlines out again, and its figures
+against the same bars are in ``runs/release_2.1.rst``.
 
 The review also worked through these and found that they hold: the compact
 arithmetic (a core of about 2,758 x 1,961 um, in which the standard south

@@ -893,8 +893,10 @@ ungated branch, drives clkbuf_16 drivers beside it, each carrying up to four
 trunks and 5,000 um of their first wire. A clkbuf_16 loads the gate half as
 much as a buf_16, and the trunks from the middle are short enough for it.
 From the drivers a trunk of buf_16 runs to every tap. A tap serves at most
-1,000 registers of its region, grouped by place, and the leaf tree below it
-is built by the tree builder. Each SRAM clock pin has a tap of its own
+500 registers of its region, grouped by place, and the leaf tree below it
+is built by the tree builder. With taps of 1,000, one tap of the output
+region spanned 1 mm out to the write master's synchronizers, and its tree
+came out 0.3 ns later than in another placement of the same sinks. Each SRAM clock pin has a tap of its own
 beside the pin, and the leaf clock gates of the register file and the FIFO
 entries sit on taps grouped by the delay of the tree behind them.
 
@@ -1276,9 +1278,13 @@ plan asks, and the floorplan check fails on it. The beat FIFO alone, about
 1,160 registers 1,300 um east of the middle line, moves the centroid about
 130 um east.
 
-A tap serves at most 500 registers instead of 1,000, because the decoder
-cores are strung out along the band from the rate buffers to the scaler,
-and taps of 1,000 got a fourth leaf level. Only the clock ports, the root
+A tap serves at most 500 registers, as in the standard outline, because
+the decoder cores are strung out along the band from the rate buffers to
+the scaler, and taps of 1,000 got a fourth leaf level. Leaf clock gates are
+binned 0.15 ns apart by the tree behind them, against 0.05 ns in the
+standard outline, so that the beat FIFO's eight entry gates, each over 145
+registers in a 940 um column beside the write data pins, take two trunks
+from the cluster instead of five. Only the clock ports, the root
 trunk and the regional gates' outputs take the double width and spacing.
 The trunks from the drivers to the taps, the tap nets and the leaf levels
 keep the default rule, because at the double rule they found no room in
@@ -1304,10 +1310,12 @@ The first round's own routing takes a new repair net round the congestion
 between decoder 1's Co and Cg stores and leaves the ungated driver's twin
 over the slew limit; the second round repairs both on their routed wires,
 and the layout then meets the slew limit at every pin. It splits the twin
-once more, so ``clk_core`` arrives at 3.631 ns at ss with 0.616 ns of skew
-(trunk report, run 39 of the compact route record), against the 3.5 ns and
+once more, so ``clk_core`` arrives at 3.678 ns at ss with 0.618 ns of skew
+(trunk report of release 2.1's compact layout), against the 3.5 ns and
 0.6 ns of the clock targets. Neither target is met in this outline, and
-both stand as open items of the compact outline.
+both stand as open items of the compact outline. Its flow therefore stops
+at global route only above the 3.5 ns target itself, not 20 ps above
+release 1.1's 3.380 ns.
 
 Power grid
 ~~~~~~~~~~
