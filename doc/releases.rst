@@ -74,7 +74,10 @@ layouts of one RTL, the standard outline and the compact outline.
        in the stream FIFO at ``rst_rx_n``, and a last beat without words is
        no drop. One new layout of each outline on release 2.0's outlines,
        pin plans and macro places. Ports and registers are unchanged, and
-       ``CONFIG[7:0]`` reads version 3 (``runs/release_2.1.rst``).
+       ``CONFIG[7:0]`` reads version 3. The standard outline is signed
+       off at both grades (SIGNOFF PASS, 32 checks each, release runs at
+       56aa6f0); the compact outline's release runs have not been made
+       (``runs/release_2.1.rst``).
 
 Rebuilding an older release
 ---------------------------

@@ -64,3 +64,7 @@ compact-run38,compact outline,global route (clock stop),-0.727,,0.170,23090,,,ru
 compact-run39,compact outline,finish,0.033,0.000,0.151,247,0,891765,runs/compact_route.rst
 release-2.0-compact-90,release 2.0 compact outline,sign-off release,0.021,0.000,0.016,,0,891765,runs/release_2.0.rst
 release-2.0-compact-78.75,release 2.0 compact outline,sign-off release,1.107,0.000,0.016,,0,891765,runs/release_2.0.rst
+standard-2.1-groute,release 2.1 standard outline (taps of 500),global route,0.260,0.000,0.150,501,,,runs/release_2.1.rst
+compact-2.1-groute,release 2.1 compact outline (gate bins of 0.15 ns),global route,0.132,0.000,0.150,1688,,,runs/release_2.1.rst
+release-2.1-90,release 2.1 standard outline,sign-off release,0.375,0.000,0.167,,0,888268,runs/release_2.1.rst
+release-2.1-78.75,release 2.1 standard outline,sign-off release,1.486,0.000,0.167,,0,888268,runs/release_2.1.rst
