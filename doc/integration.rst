@@ -8,10 +8,10 @@ east edge, and clocks, resets, the register ring and scan sit on the south
 edge. The ports and registers are specified in the interface document, and
 the design itself in the specification.
 
-Release 2.0 comes in two outlines, built from the same RTL. The standard
-outline is the block above, and its pins equal those of releases 1.3 and
-1.4 in layer, rectangle and order, so a top built on release 1.3's LEF
-takes release 2.0's without a change. The compact outline is a derivative
+Release 2.1 comes in two outlines, built from the same RTL. The standard
+outline is the block above, and its pins equal those of releases 1.3 to 2.0
+in layer, rectangle and order, so a top built on release 1.3's LEF takes
+release 2.1's without a change. The compact outline is a derivative
 of about 5.51 mm2 (die 2,778.40 x 1,982.88 um) for a smaller floorplan
 slot. It has the same ports and registers, with every interface on the same
 edge and in the same pin order along it, but the pins sit at other places
@@ -20,23 +20,22 @@ standard outline and ``views/compact/`` for the compact one. Both keep the
 top module name ``dscd``, so the netlists, LEF macro and SDC of the two
 must not be mixed in one chip.
 
-The figures below are those of release 2.0's standard outline. Its one
-layout (final DEF SHA-256 1eb4ff11...) serves both speed grades of
+The figures below are those of release 2.1's standard outline. Its one
+layout (final DEF SHA-256 7f213852...) serves both speed grades of
 ``clk_core``: 90 MHz (11.111 ns) and 78.75 MHz (12.698 ns). Each table
-names the run that made it. The clock, port and pin tables come from
-``make risks``, run in a clean clone at commit 00110ad on the layout and
-sign-off parasitics of the 90 MHz release run. It writes the clock and port
-tables in ``integration_tables.rst`` beside its report, and the tables here
-are that file with the layout named in the caption. We ran it at the
-78.75 MHz grade too, in that grade's clean clone (commit 1813eba), and it
-gave the same figures with the longer period, since the port budgets do not
-follow ``clk_core``'s period. The power, IR-drop and scan figures come from
-the release runs of both grades (run record "Release 2.0"). The compact
-outline's figures are in the section "Compact outline" below.
+names the run that made it. The clock and port tables come from
+``make risks``, run in the 90 MHz release run's clean clone at commit
+56aa6f0 on the layout and sign-off parasitics of that run. It writes them
+in ``integration_tables.rst`` beside its report, and the tables here are
+that file with the layout named in the caption. The port budgets do not
+follow ``clk_core``'s period, so the 78.75 MHz grade has the same port
+slack or more. The power, IR-drop and scan figures come from the release
+runs of both grades (run record "Release 2.1"). The compact outline's
+figures are in the section "Compact outline" below.
 
 The layout carries spare cells for metal-only fixes (specification, section
 Spare cells). Chip integration sees them only as cells inside the block. In
-the standard layout of release 2.0 they are 55 groups of 13 gates with a tie
+the standard layout of release 2.1 they are 55 groups of 13 gates with a tie
 cell and 117 spare flops, 1,004 cells and 9,010 um2 in all (about 1% of the
 standard-cell area), as in release 1.3. They add no port, their outputs are
 open and their inputs tied, so they change no port timing, and the spare
@@ -54,10 +53,10 @@ edges and layers from release 1.1, but the pin placer put several at other
 places along their edges for the new netlist (``s_axis_*`` and ``m_axi_*``
 by up to 70 um, ``rst_core_n``, ``rst_rx_n`` and ``scan_mode`` by up to
 800 um), so a top built on release 1.1's LEF must take release 1.3's.
-Release 2.0's standard outline places every pin where release 1.3 has it,
+Release 2.1's standard outline, like 2.0's, places every pin where release 1.3 has it,
 and the compact outline's pin places are in the section "Compact outline".
 
-.. list-table:: Pin placement (``make risks`` at commit 00110ad, standard layout of release 2.0)
+.. list-table:: Pin placement (``make risks`` at commit 00110ad, standard layout of release 2.0; release 2.1 places every pin from the same plan)
    :header-rows: 1
 
    * - ports
@@ -125,7 +124,7 @@ derates: the earliest early arrival, the mean arrival at the registers,
 and the latest late arrival. The display engine should be balanced to the
 ``clk_core`` rows.
 
-.. list-table:: Clock insertion in ns (``make risks`` at commit 00110ad, standard layout of release 2.0, 90 MHz grade)
+.. list-table:: Clock insertion in ns (``make risks`` at commit 56aa6f0, standard layout of release 2.1, 90 MHz grade)
    :header-rows: 1
 
    * - clock
@@ -135,33 +134,33 @@ and the latest late arrival. The display engine should be balanced to the
      - ff earliest / mean / latest
    * - ``clk_core``
      - 11.111
-     - 2.830 / 3.091 / 3.423
-     - 1.569 / 1.713 / 1.925
-     - 1.039 / 1.135 / 1.282
+     - 2.941 / 3.179 / 3.474
+     - 1.611 / 1.756 / 1.924
+     - 1.061 / 1.164 / 1.282
    * - ``clk_rx``
      - 20.0
-     - 1.893 / 2.062 / 2.228
-     - 1.044 / 1.129 / 1.222
-     - 0.695 / 0.746 / 0.806
+     - 1.824 / 1.982 / 2.122
+     - 1.003 / 1.093 / 1.175
+     - 0.665 / 0.732 / 0.789
    * - ``clk_mem``
      - 16.0
-     - 1.486 / 1.587 / 1.692
-     - 0.835 / 0.896 / 0.958
-     - 0.556 / 0.597 / 0.639
+     - 1.671 / 1.781 / 1.891
+     - 0.938 / 1.001 / 1.063
+     - 0.625 / 0.667 / 0.709
    * - ``clk_cfg``
      - 40.0
-     - 1.358 / 1.486 / 1.587
-     - 0.735 / 0.816 / 0.889
-     - 0.488 / 0.544 / 0.596
+     - 1.426 / 1.541 / 1.668
+     - 0.772 / 0.844 / 0.930
+     - 0.510 / 0.557 / 0.612
 
 The latest ``clk_core`` arrival at ss is within the specification's 3.5 ns,
-and its skew over all sinks is 0.553 ns against 0.6 ns (trunk report of the
+and its skew over all sinks is 0.494 ns against 0.6 ns (trunk report of the
 90 MHz release run, on sign-off's parasitics of the same layout). The latest
-arrival, 3.421 ns in the trunk report, keeps 79 ps under the limit, more
-than the 50 ps that the grade keeps for extraction differences. The trunk
-report is timed apart from ``make risks`` and comes out 1 to 2 ps earlier
-on some rows (3.421 against the table's 3.423 ns). The difference was not
-traced. The memories' clock pins count in these rows, and their timing view
+arrival, 3.475 ns in the trunk report, keeps 25 ps under the limit, less
+than the 50 ps that the project keeps for extraction differences; it is a
+memory clock pin of decoder 1, whose view is typical only. The trunk report
+is timed apart from ``make risks`` and comes out within 1 ps of it here
+(3.475 against the table's 3.474 ns). The memories' clock pins count in these rows, and their timing view
 is typical only.
 
 Port budgets
@@ -171,7 +170,7 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_2`` (clocks by a
 ``clkbuf_8``), and every output loads 10 fF, the AXI outputs 20 fF. The
 slack is the worst of each group in mode func.
 
-.. list-table:: Port budgets and slack in ns (``make risks`` at commit 00110ad, standard layout of release 2.0, 90 MHz grade)
+.. list-table:: Port budgets and slack in ns (``make risks`` at commit 56aa6f0, standard layout of release 2.1, 90 MHz grade)
    :header-rows: 1
 
    * - ports
@@ -185,49 +184,49 @@ slack is the worst of each group in mode func.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 2.761
-     - 1.376
-     - 0.398
+     - 4.604
+     - 1.098
+     - 0.266
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.239
-     - 3.314
-     - 1.141
+     - 6.265
+     - 3.554
+     - 1.226
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 1.282
-     - 1.434
-     - 0.428
+     - 1.485
+     - 1.691
+     - 0.486
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 3.448
-     - 2.409
-     - 0.828
+     - 3.474
+     - 2.716
+     - 0.940
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 16.544
-     - 0.637
-     - 0.194
+     - 15.022
+     - 0.737
+     - 0.207
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 20.349
-     - 0.670
-     - 0.198
+     - 20.255
+     - 0.658
+     - 0.193
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 4.311
+     - 5.158
      - not timed
      - not timed
 
@@ -300,7 +299,7 @@ clock at 20 MHz. ``scan_mode`` hands every flop's reset to the reset pins,
 which the tester holds inactive while it shifts. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]`` and never mixes clocks.
 
-.. list-table:: Scan chains (the flow's stitching report and ``make check-scan``, release runs of release 2.0's standard layout)
+.. list-table:: Scan chains (the flow's stitching report and ``make check-scan``, release runs of release 2.1's standard layout)
    :header-rows: 1
 
    * - chains
@@ -308,7 +307,7 @@ which the tester holds inactive while it shifts. Chain i runs from
      - length (flops)
    * - 0 to 4
      - ``clk_core``
-     - 2,267, 2,268, 2,267, 2,268, 2,267
+     - 2,268, 2,268, 2,267, 2,268, 2,268
    * - 5
      - ``clk_rx``
      - 1,229
@@ -319,16 +318,16 @@ which the tester holds inactive while it shifts. Chain i runs from
      - ``clk_cfg``
      - 258
 
-All 13,092 functional flops are on a chain, and the 117 spare flops are
-left out, since they capture nothing. The chain lengths are those of
-release 1.3. ``make check-scan`` shifted a pattern through each of the eight
+All 13,094 functional flops are on a chain, and the 117 spare flops are
+left out, since they capture nothing. The parser's two new flops make the
+first and last ``clk_core`` chains one longer than in release 2.0. ``make check-scan`` shifted a pattern through each of the eight
 chains on the layout's netlist at both grades. Capture was not
 simulated.
 
 Power and supply
 ----------------
 
-.. list-table:: Power at tt (release runs of release 2.0's standard layout)
+.. list-table:: Power at tt (release runs of release 2.1's standard layout)
    :header-rows: 1
 
    * - case
@@ -336,32 +335,32 @@ Power and supply
      - memories at 90 / 78.75 MHz (mW, estimate)
      - run
    * - full load, the workload run
-     - 99.8 / 87.6
-     - 44.9 / 39.3
+     - 102.4 / not read
+     - 44.9 / not read
      - ``make check-power`` in the release runs
    * - idle, no slice bound and the stream quiet
-     - 4.12 / 3.85
+     - 4.11 / not read
      - 0.16 / 0.16
      - ``make check-power`` in the release runs
    * - workload, as sign-off computes it
-     - 94.0 / 82.7
+     - 96.3 / 84.7
      - 115.4 / 110.1
-     - sign-off ``power`` (209.4 / 192.8 mW in all)
+     - sign-off ``power`` (211.7 / 194.8 mW in all)
 
-Idle standard-cell power is 4.1% of full load at 90 MHz and 4.4% at
-78.75 MHz. The memories' figures rest on their typical-only view and are
+Idle standard-cell power is 4.0% of full load at 90 MHz. The 78.75 MHz
+release run's power-ratio check had not finished when this was written
+(release 2.0: 4.4%). The memories' figures rest on their typical-only view and are
 estimates. Sign-off adds the 8 mW per memory that the sign-off limits state
-(``power.macro_mw``) to what the view gives (43.4 and 38.1 mW), so the two
-runs give them 44.9 and 115.4 mW at 90 MHz. The chip's supply should allow
-for the larger.
+(``power.macro_mw``) to what the view gives, so the two runs give them 44.9
+and 115.4 mW at 90 MHz. The chip's supply should allow for the larger.
 
 The grid has met1 rails, met4 straps (1.6 um) and met5 straps (3.2 um),
 both at a 120 um pitch, and joins each memory's met4 ring. It is fed
 through the block pins, which are the met5 straps themselves, 21 for
 ``VPWR`` and 24 for ``VGND``. Sign-off's static IR drop in the release
-runs, with 8 mW for each active memory, is 3.12 mV on ``VPWR`` and 3.21 mV
-on ``VGND`` at 90 MHz (2.97 and 3.06 mV at 78.75 MHz), as in release 1.3.
-That is under 0.18% of 1.8 V on each rail (sign-off ``ir``, an estimate
+runs, with 8 mW for each active memory, is 3.17 mV on ``VPWR`` and 3.21 mV
+on ``VGND`` at 90 MHz (2.97 and 3.06 mV at 78.75 MHz). That is under 0.18%
+of 1.8 V on each rail (sign-off ``ir``, an estimate
 because of the memories' view). The 3% allowed on each rail is shared
 between the levels, so this leaves about 2.8% for the chip's grid down to
 these straps.
@@ -371,11 +370,14 @@ Compact outline
 
 The compact outline (``views/compact/``) has the same ports, registers,
 clocks, resets, ring, scan chains and spare-cell plan as the standard one.
-Its layout (final DEF SHA-256 bf67038d...) serves both grades, and its
-release runs at commit 4e56b0b give its sign-off figures (run record
-"Release 2.0"). It misses two of the specification's clock targets:
-``clk_core`` arrives up to 3.631 ns after the pin at ss (target 3.5 ns), with
-0.616 ns of skew (target 0.6 ns). A chip that balances its display engine to
+Its release 2.1 layout (final DEF SHA-256 4f1a5132...) serves both
+grades. It has not had its release runs, so its figures come from the
+sign-off command's placement, electrical, parasitics, slack and clocks
+checks at 90 MHz on the working build, which passed, and from the
+project's own checks on those parasitics (run record "Release 2.1"). It
+misses two of the specification's clock targets: ``clk_core`` arrives up to
+3.678 ns after the pin at ss (target 3.5 ns), with 0.618 ns of skew (target
+0.6 ns). A chip that balances its display engine to
 the block's ``clk_core`` insertion should take the compact outline's clock
 table below, not the standard one's.
 
@@ -423,10 +425,10 @@ scaled to the smaller die from the standard plan (``flow/pins_compact.txt``):
      - x 20 to 22, and 2,751 to 2,758
 
 The clock and port tables come from ``make risks OUTLINE=compact`` on the
-working build of the same layout (DEF bf67038d), with the sign-off
+working build of the same layout (DEF 4f1a5132), with the sign-off
 command's parasitics of it, at the 90 MHz grade.
 
-.. list-table:: Clock insertion in ns (``make risks``, compact run 39, DEF bf67038d, 90 MHz grade)
+.. list-table:: Clock insertion in ns (``make risks``, compact layout of release 2.1, DEF 4f1a5132, 90 MHz grade)
    :header-rows: 1
 
    * - clock
@@ -436,26 +438,26 @@ command's parasitics of it, at the 90 MHz grade.
      - ff earliest / mean / latest
    * - ``clk_core``
      - 11.111
-     - 2.978 / 3.253 / 3.631
-     - 1.637 / 1.785 / 2.004
-     - 1.075 / 1.175 / 1.324
+     - 3.024 / 3.354 / 3.679
+     - 1.665 / 1.847 / 2.061
+     - 1.085 / 1.218 / 1.359
    * - ``clk_rx``
      - 20.0
-     - 1.889 / 2.034 / 2.181
-     - 1.039 / 1.112 / 1.215
-     - 0.681 / 0.738 / 0.816
+     - 1.961 / 2.206 / 2.401
+     - 1.071 / 1.207 / 1.312
+     - 0.708 / 0.798 / 0.873
    * - ``clk_mem``
      - 16.0
-     - 1.334 / 1.417 / 1.505
-     - 0.751 / 0.802 / 0.853
-     - 0.502 / 0.538 / 0.574
+     - 1.382 / 1.466 / 1.555
+     - 0.782 / 0.834 / 0.891
+     - 0.518 / 0.558 / 0.600
    * - ``clk_cfg``
      - 40.0
-     - 1.591 / 1.713 / 1.842
-     - 0.866 / 0.938 / 1.004
-     - 0.564 / 0.620 / 0.669
+     - 1.461 / 1.565 / 1.681
+     - 0.791 / 0.855 / 0.926
+     - 0.520 / 0.563 / 0.612
 
-.. list-table:: Port budgets and slack in ns (``make risks``, compact run 39, DEF bf67038d, 90 MHz grade)
+.. list-table:: Port budgets and slack in ns (``make risks``, compact layout of release 2.1, DEF 4f1a5132, 90 MHz grade)
    :header-rows: 1
 
    * - ports
@@ -469,56 +471,56 @@ command's parasitics of it, at the 90 MHz grade.
      - ``clk_rx``
      - input delay 9.0
      - clock pin
-     - 4.579
-     - 1.225
-     - 0.342
+     - 4.378
+     - 1.242
+     - 0.351
    * - ``s_axis_tready``
      - ``clk_rx``
      - output delay 9.0
      - clock pin
-     - 6.432
-     - 3.332
-     - 1.155
+     - 6.476
+     - 3.255
+     - 1.134
    * - ``m_axi_*`` inputs
      - ``clk_mem``
      - input delay 8.8
      - clock pin
-     - 1.106
-     - 1.444
-     - 0.380
+     - 2.329
+     - 1.135
+     - 0.266
    * - ``m_axi_*`` outputs
      - ``clk_mem``
      - output delay 8.0
      - clock pin
-     - 4.090
-     - 2.372
-     - 0.819
+     - 4.150
+     - 2.267
+     - 0.790
    * - ``ring_in_*``
      - ``clk_cfg``
      - input delay 16.0
      - mean arrival
-     - 16.535
-     - 0.571
-     - 0.146
+     - 14.747
+     - 0.658
+     - 0.161
    * - ``ring_out_*``
      - ``clk_cfg``
      - output delay 16.0
      - mean arrival
-     - 21.139
-     - 0.764
-     - 0.194
+     - 19.849
+     - 0.730
+     - 0.199
    * - ``rst_*_n``
      - own domain
      - input delay 0, at most 10.0 to every first stage
      - clock pin
-     - 5.283
+     - 5.461
      - not timed
      - not timed
 
-Power at the workload is 214.9 mW at 90 MHz and 197.6 mW at 78.75 MHz at tt (standard cells 105.1 and 92.2 mW, memories 44.9 and 39.3 mW in the idle ratio's run), and the idle ratio 4.1% and 4.3% (idle standard cells 4.27 and 3.96 mW)
-(``make check-power`` in the compact release runs; the memories' share is an
-estimate from their typical view). Static IR drop is 0.189% (3.41 mV) at 90 MHz and 0.173% (3.12 mV) at 78.75 MHz on the worst
-rail (estimate).
+Power, IR drop and the idle ratio of the compact layout are measured in its
+release runs, which have not been made. Release 2.0's compact layout gave
+214.9 mW at 90 MHz at tt, an idle ratio of 4.1% and 0.189% of static IR
+drop (estimates).
 
 Limits of the views
 -------------------
@@ -551,7 +553,9 @@ port path as they were, but release 1.4's pin and port figures were not
 measured again on the changed block.
 The gates that it used are no longer spare, and its release record lists
 them. Release 2.0 builds the same logic from its RTL in new layouts, with
-the ports and registers of release 1.4.
+the ports and registers of release 1.4. Release 2.1 repairs three faults of
+that logic in new layouts of both outlines, with the same ports, registers
+and pins (interface, section Earlier releases).
 
 .. list-table:: Hand-off views of release 1.4 against release 1.3
    :header-rows: 1

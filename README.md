@@ -20,54 +20,53 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-Release 2.0: **both configurations of the compact outline pass the
-sign-off command** (SIGNOFF PASS in release runs at 90 and 78.75 MHz), but
-that outline misses two clock targets of the specification, which the
-project's own trunk report measures and `signoff/pending` lists. **The
-standard outline is not signed off**: the locked bench fails one gate-level
-run of its final netlist from one random start at both grades
-(`runs/release_2.0.rst`).
+Release 2.1: **the sign-off command passes the standard outline at both
+grades** (SIGNOFF PASS in release runs at 90 and 78.75 MHz). The project's
+own checks passed at 90 MHz; at 78.75 MHz the scan and four-state checks
+passed and the others were still running when this was written. **The compact outline's release 2.1 layout has not had its release
+runs yet**: it is built, its views are committed, and the sign-off
+command's placement, electrical, parasitics, slack and clocks checks pass
+on it at 90 MHz, but no full run has judged it (`runs/release_2.1.rst`).
 
 | outline | grade | configuration | release run | verdict |
 | --- | --- | --- | --- | --- |
-| standard | 90 MHz | `signoff/dscd90.toml` | clean clone at f068510 | SIGNOFF FAIL: 31 checks passed, `gatesim` failed one run of 24 (listed in `signoff/pending`), own checks 7 of 7 |
-| standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 1813eba | SIGNOFF FAIL: 31 checks passed, the same `gatesim` run failed, own checks 7 of 7 |
-| compact | 90 MHz | `signoff/dscd90_compact.toml` | clean clone at 4e56b0b | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, with three listed misses (clk_core insertion and skew, gate cluster place) |
-| compact | 78.75 MHz | `signoff/dscd_compact.toml` | clean clone at 4e56b0b | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, the same listed misses |
+| standard | 90 MHz | `signoff/dscd90.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 |
+| standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks: scan shift and four-state passed; the power ratio, view, floorplan, pin and trunk checks were still running when this was written |
+| compact | 90 MHz | `signoff/dscd90_compact.toml` | not run | sign-off records renewed at 76b556d; not judged |
+| compact | 78.75 MHz | `signoff/dscd_compact.toml` | not run | sign-off records renewed at 76b556d; not judged |
 
-The one failing run is the gate-level `reset_cfg` run of the final netlist
-from one random start (seed 2) of the sign-off command's three. At the
-first `clk_cfg` edge, 148 ns before any reset pin falls, the locked bench's
-model node 11 takes the block's random first ring packet, a write of
-`552a0af1` to its register 0x4f, which the bench reads later. The ring
-node's pass-through register has no reset by the specification, so that
-the ring flows through a ring reset, and no register holds a known value
-before the first reset. The run passes with the model node taking no packet
-in its first 100 ns, and 359 of 360 random starts of the 12 runs pass on
-the locked bench. The locked bench is not ours to change, so the run stays
-in `signoff/pending` with this reason.
+Release 2.1 repairs three faults of release 2.0's RTL. The AXI4 write
+master asserts WVALID for a burst once its address is offered, without
+waiting for AWREADY (AMBA AXI4, section A3.3.1), so a slave that takes the
+address only with its data no longer deadlocks it. At `rst_rx_n` the
+parser loses only the beats still in the stream FIFO: it finishes the beat
+and header that it holds, and zero-fills and counts as a drop only a chunk
+whose remaining words were still in the FIFO. A packet whose last beat
+carries no word after exactly its declared words is no longer counted as a
+drop. Unit benches cover each (`make unit`), and the locked bench's new
+`axi_backpressure` case, a slave that waits for WVALID before AWREADY,
+passes on the RTL and the netlists. Ports and registers are unchanged, and
+`CONFIG[7:0]` reads version 3 (`doc/interface.rst`, section Earlier
+releases).
 
-Release 2.0 writes release 1.4's change into the RTL: a read of `ERROR_RC`
-(0x06) returns `STATUS.axi_error` in bit 4 and clears the flag in the cycle
-of the read, an error that reaches the flag in that same cycle wins, the
-flag is kept through `rst_mem_n`, `rst_rx_n` and `rst_cfg_n` alone, and
-`CONFIG[7:0]` reads version 3 (`doc/interface.rst`). Main's RTL is the
-patched RTL that release 1.4 signed off, proved equal to release 1.4's ECO
-netlist by the equivalence checker. The standard outline is a new layout on
-release 1.3's outline, macro places, grid, trunk plan and spare plan, with
-every pin placed from a plan that equals release 1.3's pins, so a top built
-on release 1.3's or 1.4's abstract takes release 2.0's unchanged (471 pins
-equal). Every timing, clock, power, drop and layout target of the standard
-outline is met at both grades (table below). The compact outline is a
-derivative on its own frozen die of 2,778.40 x 1,982.88 um. The sign-off command passes both of its
-configurations in release runs (SIGNOFF PASS at 90 and 78.75 MHz).
-It misses two clock targets of the specification, clk_core insertion
-(3.631 ns against 3.5 ns) and skew (0.616 ns against 0.6 ns) at ss, and the
-plan's place of the regional gate cluster (173.3 um from the clk_core
-register centroid against 70 um); these are listed in `signoff/pending`,
-where the project's own checks read them as open items, and the compact
-outline is not signed off against the specification while they stand
-(`runs/compact_route.rst`, `runs/release_2.0.rst`).
+Both outlines are new layouts of the repaired RTL on release 2.0's
+outlines, macro places, grids and pin plans. The standard outline's pins
+equal release 1.3's and 1.4's (471 LEF pins equal), so a top built on those
+abstracts takes release 2.1's unchanged. Its leaf trees take at most 500
+registers, half of release 2.0's, because one 1 mm tap of the new placement
+came out 0.3 ns late. Every timing, clock, power, drop and layout target of
+the standard outline is met at both grades (table below), with clk_core's
+insertion at 3.475 ns against 3.5 ns, closer than the 3.45 ns that the
+project keeps for extraction differences. The compact outline is a
+derivative on its own frozen die of 2,778.40 x 1,982.88 um. It misses two
+clock targets of the specification, clk_core insertion (3.678 ns against
+3.5 ns) and skew (0.618 ns against 0.6 ns) at ss, and the plan's place of
+the regional gate cluster (154.1 um from the clk_core register centroid
+against 70 um); these are listed in `signoff/pending`, where the project's
+own checks read them as open items, and the compact outline is not signed
+off against the specification while they stand. Its stop at global route
+is the insertion target itself, since its tree misses the target after
+routing in any case (`runs/release_2.1.rst`).
 
 Spare cells. Each layout carries 55 spare groups for metal-only fixes, each
 13 gates (two each of `nand2_2`, `nor2_2` and `inv_2`, and one each of
@@ -88,25 +87,31 @@ release 1.1 at 94665e3 and release 1.0 at 61ae294.
 
 Known weaknesses:
 
-- The standard outline is not signed off at either grade because of the
-  gate-level run above, which the locked bench fails from one random start.
+- The compact outline's release 2.1 layout has had no release run. Its
+  configurations' records were renewed, and the sign-off command's
+  placement, electrical, parasitics, slack and clocks checks passed on it at
+  90 MHz, but the other checks, the 78.75 MHz grade and the project's own
+  checks but the trunk report and the floorplan check were not run on it.
 - The compact outline misses the specification's clk_core insertion
-  (3.631 ns at ss against 3.5 ns) and skew (0.616 ns against 0.6 ns). The
-  tree pads every tap to its latest branch, the beat FIFO's entry gates at
-  the east edge, and the ECO stage splits four clock drivers beside the gate
-  cluster whose first wires run up to 4.5 mm, which adds 0.25 to 0.35 ns on
-  the routed tree; ten attempts, the beat FIFO fenced toward the cluster
-  among them, were no better (`runs/compact_route.rst`). The regional gate
-  cluster sits 173.3 um from the clk_core register centroid against the
-  plan's 70 um, since the beat FIFO's 1,169 registers at the east edge pull
+  (3.678 ns at ss against 3.5 ns) and skew (0.618 ns against 0.6 ns). The
+  tree pads every tap to its latest branch, the beat FIFO's eight entry
+  gates at the east edge, each over 145 registers in a 940 um column under a
+  four-level tree, and the ECO rounds split clock drivers beside the gate
+  cluster. Ten trees of release 2.0 and five of release 2.1 were no better
+  (`runs/compact_route.rst`, `runs/release_2.1.rst`), and the compact
+  flow's stop at global route is the 3.5 ns target itself. The regional
+  gate cluster sits 154.1 um from the clk_core register centroid against
+  the plan's 70 um, since the beat FIFO's registers at the east edge pull
   the centroid east, and the rule keeps the cluster on the middle line. All
   three are rows of `signoff/pending`; the trunk report and the floorplan
   check print `OPEN` for them.
-- The compact outline keeps thin margins: setup +0.021 ns at ss at 90 MHz,
-  on the output gate's enable, and hold +0.016 ns in shift mode at ff.
-- The regional gate enables keep less setup than in release 1.3 (+0.633 ns
-  at ss at 90 MHz against +1.277, the output gate the worst; +2.172 ns at
-  78.75 MHz), positive at both grades.
+- The standard outline's clk_core insertion at ss, 3.475 ns, meets the
+  specification's 3.5 ns but not the 3.45 ns that the project keeps for
+  extraction differences (release 2.0: 3.421 ns). Its latest sink is a
+  memory clock pin, whose view is typical only.
+- The regional gate enables keep less setup than in release 1.3 (+0.621 ns
+  at ss at 90 MHz against +1.277, the parser gate the worst), positive at
+  both grades.
 - One error can be returned by two reads of 0x06 when its synchronized
   pulse lasts two clk_core cycles and a read falls in the second; no error
   is lost (specification, section Clearable AXI error flag).
@@ -114,11 +119,14 @@ Known weaknesses:
   testbench, since each tag error costs a decoded chunk; the bench
   saturates the drop count. A reply lost to a ring reset loses its counts
   or the error flag, as the specification says.
-- Sign-off `mutants` passes but still lists three survivors, because its own
-  proofs stop undecided after a minute: a wake-up term in `clock_control`,
-  the head bypass of the line window and a term in `color_history`. Each is
-  proved equivalent by a script in `tests/proofs/` (`runs/mutants.rst`),
-  which `make proofs` runs in CI; sign-off does not run them.
+- Sign-off `mutants` passes but lists four survivors. Three, a wake-up
+  term in `clock_control`, the head bypass of the line window and a term in
+  `color_history`, are proved equivalent by scripts in `tests/proofs/`,
+  which `make proofs` runs in CI, since the check's own proofs stop
+  undecided after a minute. The fourth, the parser's stream-reset flag
+  stuck low, survives the locked bench, which never cuts a packet with a
+  stream reset; the parser's unit bench (`make unit-parser`) kills it
+  (`runs/mutants.rst`).
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
@@ -128,8 +136,11 @@ Known weaknesses:
   decoder, that no rate-buffer write finds its clock enable low
   (`tests/proofs/wake_write.sh`), so the 0-cycle figure does not show the
   margin left (`runs/bench_wakeup.rst`, `runs/mutants.rst`).
-- The timing models write the reset pins' arcs with ideal clocks, which
-  holds their 10 ns budget within 36.6 ps of flat timing (`runs/views.rst`).
+- The timing models write the reset pins' arcs with ideal clocks, given
+  each clock's slowest slew at the synchronizers, which holds their 10 ns
+  budget within 15.8 ps of flat timing (`runs/views.rst`,
+  `runs/release_2.1.rst`). The view check compares only ends at a register,
+  a macro or a port, since ends that case analysis cuts off check nothing.
 - The gate-level runs of sign-off use functional cell models without
   delays; timing rests on static analysis alone.
 - `scripts/check_floorplan.py` does not check that no wire crosses a macro,
@@ -141,8 +152,8 @@ Known weaknesses:
 
 ### Standard outline
 
-Figures come from the release 2.0 runs of each grade in clean clones
-(`runs/release_2.0.rst`): slack, power and the other sign-off figures from
+Figures come from the release 2.1 runs of each grade in clean clones at
+56aa6f0 (`runs/release_2.1.rst`): slack, power and the other sign-off figures from
 the sign-off command, clock figures from the trunk report of the 90 MHz run
 on sign-off's parasitics, the gate enables from `make grade-paths` in each
 clone. Where the grades share a figure, it is given once.
@@ -150,30 +161,30 @@ clone. Where the grades share a figure, it is given once.
 | target | limit | 90 MHz grade (11.111 ns) | 78.75 MHz grade (12.698 ns) | source |
 | --- | --- | --- | --- | --- |
 | sustained decode rate, 2560-wide source at 2 x 2 | 276.0 / 241.5 Mpixel/s or more | 310.6 Mpixel/s | 271.8 Mpixel/s | bench `+test=workload`, sign-off `goals` |
-| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.523 / +3.781 / +4.154 ns | +1.282 / +4.056 / +4.899 ns | sign-off `slack` |
-| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +7.380 / +9.240 / +10.073 ns | +8.967 / +10.827 / +11.660 ns | sign-off `slack` |
-| hold slack, extracted, func and shift, ss / tt / ff | 0 ns or more | +0.631 / +0.313 / +0.175 ns | same | sign-off `slack` |
-| regional gate enables, setup at ss | more than 0 ns | +0.633 ns or more | +2.172 ns or more | `make grade-paths` |
+| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.375 / +3.986 / +4.277 ns | +1.486 / +4.178 / +5.022 ns | sign-off `slack` |
+| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +6.842 / +8.960 / +9.926 ns | +8.429 / +10.547 / +11.513 ns | sign-off `slack` |
+| hold slack, extracted, func and shift, ss / tt / ff | 0 ns or more | +0.657 / +0.307 / +0.167 ns | same | sign-off `slack` |
+| regional gate enables, setup at ss | more than 0 ns | +0.621 ns or more | +2.160 ns or more | `make grade-paths` |
 | decoder wake-up, from the first rate-buffer write into a stopped decoder to its gated clock | 4 `clk_core` cycles or less | 0 cycles for both decoders on the RTL and the routed netlist | same | bench `WAKE-UP` line, `runs/bench_wakeup.rst` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.459 ns (ss), 0.202 ns (ff) | same | `make trunk-report` |
-| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less (3.45 ns kept for extraction differences) | 3.421 ns (ss), 1.282 ns (ff) | same | `make trunk-report` |
-| clk_core skew | 0.6 ns or less | 0.553 ns (ss), 0.226 ns (ff) | same | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.228 / 1.692 / 1.586 ns (ss) | same | `make trunk-report` |
-| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.292 / 0.119 / 0.192 ns (ss) | same | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 4.1% (estimate) | 4.4% (estimate) | `make check-power` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.474 ns (ss), 0.208 ns (ff) | same | `make trunk-report` |
+| clk_core insertion at every flop and SRAM clock pin | 3.5 ns or less (3.45 ns kept for extraction differences) | 3.475 ns (ss), 1.281 ns (ff); over the 3.45 ns kept | same | `make trunk-report` |
+| clk_core skew | 0.6 ns or less | 0.494 ns (ss), 0.204 ns (ff) | same | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.121 / 1.891 / 1.668 ns (ss) | same | `make trunk-report` |
+| clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.245 / 0.133 / 0.203 ns (ss) | same | `make trunk-report` |
+| idle standard-cell power against full load | 15% or less | 4.0% (estimate) | not read at 78.75 MHz in release 2.1 (still running, see the status) | `make check-power` |
 | static IR drop per rail, 8 mW per SRAM | 3% or less | 0.178% (3.21 mV, estimate) | 0.170% (3.06 mV, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | same | sign-off `routing`, `make check-floorplan-final` |
-| starting utilization, outline | 46%, 1.4:1 | 46.04% at the floorplan (46.00% at the freeze), 3,179.98 x 2,273.92 um (1.398:1); 49.43% routed with the spares | same | `make check-floorplan`, sign-off `goals` |
+| starting utilization, outline | 46%, 1.4:1 | 46.05% at the floorplan (46.00% at the freeze), 3,179.98 x 2,273.92 um (1.398:1); 49.52% routed with the spares | same | `make check-floorplan`, sign-off `goals` |
 | pins | release 1.3's layer, rectangle and order | 469 of 469 on the plan; 471 LEF pins equal to release 1.4's | same | `make check-floorplan-final`, `make check-lef-pins` |
 | DRC, LVS, antennas | clean | clean: DRC 3 of 3, LVS match, 0 antenna nets | same | sign-off `drc`, `lvs`, `antenna` |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | same | sign-off `electrical` |
-| power at the workload | recorded | 209.4 mW (tt, SRAMs estimated from their typical view) | 192.8 mW | sign-off `power` |
-| cells | about 36,000 planned, 72,000 at most | 58,209 synthesized (81,337 placed with tree, repair, taps and 1,004 spare cells) | same | sign-off `size` |
-| spare cells | about 55 groups within 10%, each cell within the derived distance | 55 groups, 117 flops; farthest cell 215.7 um (bar 257.1), in an edge channel 517.7 um (bar 526.6) | same | `make check-floorplan-final` |
-| gate-level runs | every run from every start | 23 of 24 (one random start of `reset_cfg` on the final netlist, above) | 23 of 24 | sign-off `gatesim` |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass, 3 listed survivors proved equivalent | same | sign-off `coverage`, `mutants` |
-| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,092 flops, 117 spare flops left out); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | worst 36.6 ps (ss, `rst_cfg_n`), 14.0 ps (tt), 7.6 ps (ff) | same | `make check-views` |
+| power at the workload | recorded | 211.7 mW (tt, SRAMs estimated from their typical view) | 194.8 mW | sign-off `power` |
+| cells | about 36,000 planned, 72,000 at most | 58,118 synthesized (81,943 placed with tree, repair, taps and 1,004 spare cells) | same | sign-off `size` |
+| spare cells | about 55 groups within 10%, each cell within the derived distance | 55 groups, 117 flops; farthest cell 227.2 um (bar 257.1), in an edge channel 514.2 um (bar 526.6) | same | `make check-floorplan-final` |
+| gate-level runs | every run from every start | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (lines 97.7%, branches 95.8%; mutants 93.3% and 90.0%), 4 survivors answered (`runs/mutants.rst`) | same | sign-off `coverage`, `mutants` |
+| scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,094 flops, 117 spare flops left out); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
+| hand-off views against the flat block | 50 ps per port | worst 15.8 ps (ss, `rst_mem_n`), 9.7 ps (tt), 2.7 ps (ff) | not read at 78.75 MHz in release 2.1 | `make check-views` |
 
 ### Compact outline
 
@@ -181,36 +192,27 @@ The compact outline has its own outline requirement (specification,
 section Compact outline): the core is frozen at 2,758.16 x 1,961.12 um from
 the standard outline's freeze figures at 60%, with a die of
 2,778.40 x 1,982.88 um (5,509,234 um2, 1.401:1). Every other target is the
-standard outline's. Figures come from the release runs of each grade at
-4e56b0b in clean clones (`runs/release_2.0.rst`), on the layout of run 39
-(final DEF bf67038d), with the gate enables from `make grade-paths` on the
-same layout and sign-off's parasitics of it.
+standard outline's. Release 2.1's compact layout (final DEF 4f1a5132) has
+not had its release runs, so the table gives only what was measured on the
+working build at 90 MHz: the sign-off command's placement, electrical,
+parasitics, slack and clocks checks (all passed) and the project's trunk
+report, floorplan check and view check on those parasitics. Everything
+else is unjudged for release 2.1 (`runs/release_2.1.rst`).
 
-| target | limit | 90 MHz grade (11.111 ns) | 78.75 MHz grade (12.698 ns) | source |
-| --- | --- | --- | --- | --- |
-| die area, outline | 5,509,100 to 5,509,400 um2, 60% of the compact core at the start | 5,509,234 um2; 60.05% at the floorplan, 64.69% routed | same | sign-off `goals`, `make check-floorplan` |
-| sustained decode rate | 276.0 / 241.5 Mpixel/s or more | 310.6 Mpixel/s | 271.8 Mpixel/s | sign-off `goals` |
-| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.021 / +3.537 / +3.997 ns | +1.107 / +4.040 / +4.742 ns | sign-off `slack` |
-| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +7.434 / +9.273 / +10.104 ns | +9.021 / +10.860 / +11.691 ns | sign-off `slack` |
-| hold slack, func / shift, ss / tt / ff | 0 ns or more | +0.533 / +0.221 / +0.135 ns; +0.199 / +0.046 / +0.016 ns | same | sign-off `slack` |
-| regional gate enables, setup at ss | more than 0 ns | +0.024 ns | +1.563 ns | `make grade-paths` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.417 ns (ss), 0.176 ns (ff) | same | trunk report |
-| clk_core insertion | 3.5 ns or less (3.45 ns kept) | **3.631 ns (ss), missed**; 1.324 ns (ff) | same | trunk report, listed in `signoff/pending` |
-| clk_core skew | 0.6 ns or less | **0.616 ns (ss), missed**; 0.233 ns (ff) | same | trunk report, listed in `signoff/pending` |
-| clk_rx / clk_mem / clk_cfg insertion, skew | 3.0 / 0.5 ns or less | 2.180 / 1.505 / 1.841 ns; 0.276 / 0.094 / 0.211 ns (ss) | same | trunk report |
-| regional gate cluster | within 70 um of the clk_core register centroid, on the middle line | **173.3 um, missed** | same | `make check-floorplan-final`, listed in `signoff/pending` |
-| idle standard-cell power against full load | 15% or less | 4.1% (estimate) | 4.3% (estimate) | `make check-power` |
-| static IR drop per rail | 3% or less | 0.189% (3.41 mV, estimate) | 0.173% (3.12 mV, estimate) | sign-off `ir` |
-| DRC, LVS, antennas | clean | clean | same | sign-off `drc`, `lvs`, `antenna` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | same | sign-off `electrical` |
-| signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | same | sign-off `routing`, `make check-floorplan-final` |
-| pins | the standard order on each edge | 469 of 469 on the compact plan | same | `make check-floorplan-final` |
-| power at the workload | recorded | 214.9 mW (tt, estimate) | 197.6 mW | sign-off `power` |
-| cells | 72,000 at most | 58,209 synthesized (80,450 placed) | same | sign-off `size` |
-| spare cells | about 55 groups within 10%, each cell within the derived distance | 55 groups at a pitch of 197.6 um, 117 flops; farthest cell 164.9 um (bar 189.1), in a macro zone 522.3 um (bar 526.6); farthest flop 23.6 um from its clock buffer (bar 30) | same | `make check-floorplan-final` |
-| gate-level runs | every run from every start | 24 of 24 | 24 of 24 | sign-off `gatesim` |
-| scan shift, four-state outputs | pass | 8 of 8 chains (13,092 flops, 117 spare flops left out); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | worst 45.5 ps (ss, `rst_mem_n`), 16.4 ps (tt), 33.1 ps (ff) | same | `make check-views` |
+| target | limit | 90 MHz grade (11.111 ns), working build | source |
+| --- | --- | --- | --- |
+| die area, outline | 5,509,100 to 5,509,400 um2, 60% of the compact core at the start | 5,509,234 um2 | `make check-floorplan` |
+| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.246 / +3.558 / +4.010 ns | sign-off `slack` |
+| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +6.876 / +8.990 / +9.948 ns | sign-off `slack` |
+| hold slack, func / shift, ss / tt / ff | 0 ns or more | +0.515 / +0.235 / +0.115 ns; +0.570 / +0.235 / +0.115 ns | sign-off `slack` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.423 ns (ss), 0.181 ns (ff) | trunk report |
+| clk_core insertion | 3.5 ns or less (3.45 ns kept) | **3.678 ns (ss), missed**; 1.359 ns (ff) | trunk report, listed in `signoff/pending` |
+| clk_core skew | 0.6 ns or less | **0.618 ns (ss), missed**; 0.251 ns (ff) | trunk report, listed in `signoff/pending` |
+| clk_rx / clk_mem / clk_cfg insertion, skew | 3.0 / 0.5 ns or less | 2.401 / 1.555 / 1.681 ns; 0.402 / 0.092 / 0.180 ns (ss) | trunk report |
+| regional gate cluster | within 70 um of the clk_core register centroid, on the middle line | **154.1 um, missed** | `make check-floorplan-final`, listed in `signoff/pending` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
+| pins | the standard order on each edge | 469 of 469 on the compact plan | `make check-floorplan-final` |
+| hand-off views against the flat block | 50 ps per port | 0 faults | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
@@ -218,7 +220,7 @@ has nothing to judge.
 
 ## Outlines and speed grades
 
-Release 2.0 lays out one RTL in two outlines, each its own product with its
+Release 2.1 lays out one RTL in two outlines, each its own product with its
 own views. A chip takes the views of one of them.
 
 | outline | die | make | build folder | views |
@@ -230,7 +232,7 @@ Both keep the top module `dscd`, the same ports and the same pin order
 along each edge. The standard outline places every pin from
 `flow/pins_standard.txt`, which `scripts/pin_plan.py` derives from release
 1.3's routed DEF, so a top built on release 1.3's or 1.4's abstract takes
-release 2.0's unchanged (`make check-lef-pins`). The compact outline's plan
+release 2.1's unchanged (`make check-lef-pins`). The compact outline's plan
 `flow/pins_compact.txt` is the standard one moved onto the smaller die by the
 same script, in the same order.
 
@@ -286,10 +288,12 @@ misses), N failed`. A step passes with a listed miss when its check prints
 as `check_floorplan:compact:gate_centroid` with its reason); the check still
 fails on any miss that is not listed and on a listed one that is met. On a
 fresh clone with an empty HOME, alone on the machine at the default core
-count, it ran its 16 steps at commit 4e56b0b in 803 seconds (13.4 minutes):
-16 passed, one of them `check-floorplan-compact` with its listed miss, the
-compact gate cluster 173.3 um from the centroid of clk_core's registers
-against 70 um (see the weaknesses).
+count, it ran its 16 steps at commit 4e56b0b (release 2.0) in 803 seconds
+(13.4 minutes), all passed, one of them `check-floorplan-compact` with its
+listed miss, the compact gate cluster's distance from the centroid of
+clk_core's registers (154.1 um against 70 um in release 2.1, see the
+weaknesses). Release 2.1 adds the parser's unit bench to the `unit` step
+and was not timed alone on the machine.
 
 CI has no routed layout, so the clock tree with the spare flops, routing,
 the views and the sign-off command's and the project's own checks of the
@@ -308,7 +312,7 @@ routing checks together can exceed the machine's memory. A release run is
 so that the locked limits are read, and the grades and outlines can run in
 clones of their own, started some way apart. The build from synthesis to
 the views takes about 12 minutes on 6 threads, and the sign-off command and
-own checks of one grade about 80 minutes. Keep the default thread count,
+own checks of one grade about 95 minutes. Keep the default thread count,
 at which a clean clone rebuilds the layout byte for byte. `make views`
 writes the hand-off views (LEF, Liberty at ss, tt and ff, netlists, SDC,
 SPEF, DEF and GDS) of the outline to its views folder, and the committed
@@ -320,10 +324,12 @@ own outside `/work`, where the sign-off command's lock check has nothing to
 compare and reads N/A, and the release's own limit copies stand.
 `doc/releases.rst` gives the commit and commands of each and the result of
 trying them: release 1.0 at 61ae294, release 1.1 at 94665e3, release 1.2 at
-af9f34f, and releases 1.3 and 1.4 at 61907e2 (`make signoff RELEASE=1.3` and
-`make signoff` there). `make equivalence-release RELEASE_NETLIST=...` proves
-main's RTL equal to a released netlist, as it did against release 1.4's ECO
-netlist.
+af9f34f, releases 1.3 and 1.4 at 61907e2 (`make signoff RELEASE=1.3` and
+`make signoff` there), where the scripts and patches of the metal-only and
+functional ECOs stay, and release 2.0 at b3a8700. `make equivalence-release
+RELEASE_NETLIST=...` proves the RTL equal to a released netlist: it proved
+release 2.0's RTL equal to release 1.4's ECO netlist, and release 2.1's RTL,
+with its three repairs, is not equal to either.
 
 Other targets: `make synth`, `make place`, `make picture`,
 `make layout-picture`, `make clean`, and `make risks`, which measures the
@@ -332,7 +338,8 @@ known risks and the integration figures on the routed layout
 which repairs what the routed block misses on its own extraction, moves a
 spare flop that stands out of reach of its clock buffer back beside it, and
 lists every cell and net it changed in `build/flow/eco_changes.txt`
-(`runs/eco.rst`); the compact outline runs it twice (`ECO_ROUNDS = 2`, the
+(`runs/eco.rst`), and buffers any input whose net reaches a logic cell
+directly; the compact outline runs it twice (`ECO_ROUNDS = 2`, the
 second round's list in `eco2_changes.txt`). `make equivalence-eco` proves
 the first round's netlist equal to the RTL.
 
