@@ -335,11 +335,11 @@ Power and supply
      - memories at 90 / 78.75 MHz (mW, estimate)
      - run
    * - full load, the workload run
-     - 102.4 / not read
-     - 44.9 / not read
+     - 102.4 / 89.9
+     - 44.9 / 39.3
      - ``make check-power`` in the release runs
    * - idle, no slice bound and the stream quiet
-     - 4.11 / not read
+     - 4.11 / 3.85
      - 0.16 / 0.16
      - ``make check-power`` in the release runs
    * - workload, as sign-off computes it
@@ -347,9 +347,10 @@ Power and supply
      - 115.4 / 110.1
      - sign-off ``power`` (211.7 / 194.8 mW in all)
 
-Idle standard-cell power is 4.0% of full load at 90 MHz. The 78.75 MHz
-release run's power-ratio check had not finished when this was written
-(release 2.0: 4.4%). The memories' figures rest on their typical-only view and are
+Idle standard-cell power is 4.0% of full load at 90 MHz and 4.3% at
+78.75 MHz (release 2.0: 4.4%). The 78.75 MHz figures come from the power
+ratio check rerun on the release run's clone build, after the run itself
+was stopped during that check. The memories' figures rest on their typical-only view and are
 estimates. Sign-off adds the 8 mW per memory that the sign-off limits state
 (``power.macro_mw``) to what the view gives, so the two runs give them 44.9
 and 115.4 mW at 90 MHz. The chip's supply should allow for the larger.

@@ -240,9 +240,11 @@ Release runs of the standard outline
      - 56aa6f0
      - **SIGNOFF PASS**, 32 passed (faults 18 of 18, gatesim 24 of 24),
        frozen and levels not applicable
-     - scan shift and four-state passed; the power ratio, view,
-       floorplan, pin and trunk checks were still running when this record
-       was written
+     - 8 of 8 passed; the run was stopped during the power ratio
+       check, and that check and the view, floorplan, pin and trunk checks
+       were run again on the same clone build (``bash scripts/ci_steps.sh
+       check-power check-views check-floorplan-final check-lef-pins
+       trunk-report`` with ``SPEED_GRADE=78.75``), all passing
 
 Excerpts: ``runs/excerpts/release_2.1_90.txt``, ``release_2.1_78.75.txt``,
 and the first 90 MHz run ``release_2.1_90_a6f154d.txt``. Figures are on
@@ -283,7 +285,7 @@ the 90 MHz run, gate enables from ``make grade-paths`` in each clone.
    * - idle ratio, 90 / 78.75 MHz
      - 15% or less
      - 4.1% / 4.4%
-     - 4.0% / not read
+     - 4.0% / 4.3%
    * - static IR drop, worst rail, 90 MHz (estimate)
      - 3% or less
      - 0.178%

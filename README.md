@@ -21,9 +21,8 @@ conformance with VESA's own reference model is untested.
 ## Status
 
 Release 2.1: **the sign-off command passes the standard outline at both
-grades** (SIGNOFF PASS in release runs at 90 and 78.75 MHz). The project's
-own checks passed at 90 MHz; at 78.75 MHz the scan and four-state checks
-passed and the others were still running when this was written. **The compact outline's release 2.1 layout has not had its release
+grades** (SIGNOFF PASS in release runs at 90 and 78.75 MHz), and the
+project's own checks pass 8 of 8 at each grade. **The compact outline's release 2.1 layout has not had its release
 runs yet**: it is built, its views are committed, and the sign-off
 command's placement, electrical, parasitics, slack and clocks checks pass
 on it at 90 MHz, but no full run has judged it (`runs/release_2.1.rst`).
@@ -31,7 +30,7 @@ on it at 90 MHz, but no full run has judged it (`runs/release_2.1.rst`).
 | outline | grade | configuration | release run | verdict |
 | --- | --- | --- | --- | --- |
 | standard | 90 MHz | `signoff/dscd90.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 |
-| standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks: scan shift and four-state passed; the power ratio, view, floorplan, pin and trunk checks were still running when this was written |
+| standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 (the power ratio, view, floorplan, pin and trunk checks rerun on the same clone build after the first run was stopped during the power ratio check) |
 | compact | 90 MHz | `signoff/dscd90_compact.toml` | not run | sign-off records renewed at 76b556d; not judged |
 | compact | 78.75 MHz | `signoff/dscd_compact.toml` | not run | sign-off records renewed at 76b556d; not judged |
 
@@ -171,7 +170,7 @@ clone. Where the grades share a figure, it is given once.
 | clk_core skew | 0.6 ns or less | 0.494 ns (ss), 0.204 ns (ff) | same | `make trunk-report` |
 | clk_rx / clk_mem / clk_cfg insertion | 3.0 ns or less | 2.121 / 1.891 / 1.668 ns (ss) | same | `make trunk-report` |
 | clk_rx / clk_mem / clk_cfg skew | 0.5 ns or less | 0.245 / 0.133 / 0.203 ns (ss) | same | `make trunk-report` |
-| idle standard-cell power against full load | 15% or less | 4.0% (estimate) | not read at 78.75 MHz in release 2.1 (still running, see the status) | `make check-power` |
+| idle standard-cell power against full load | 15% or less | 4.0% (estimate) | 4.3% (estimate) | `make check-power` |
 | static IR drop per rail, 8 mW per SRAM | 3% or less | 0.178% (3.21 mV, estimate) | 0.170% (3.06 mV, estimate) | sign-off `ir` |
 | signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | same | sign-off `routing`, `make check-floorplan-final` |
 | starting utilization, outline | 46%, 1.4:1 | 46.05% at the floorplan (46.00% at the freeze), 3,179.98 x 2,273.92 um (1.398:1); 49.52% routed with the spares | same | `make check-floorplan`, sign-off `goals` |
@@ -184,7 +183,7 @@ clone. Where the grades share a figure, it is given once.
 | gate-level runs | every run from every start | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass (lines 97.7%, branches 95.8%; mutants 93.3% and 90.0%), 4 survivors answered (`runs/mutants.rst`) | same | sign-off `coverage`, `mutants` |
 | scan shift through every chain, four-state outputs after reset | pass | 8 of 8 chains (13,094 flops, 117 spare flops left out); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
-| hand-off views against the flat block | 50 ps per port | worst 15.8 ps (ss, `rst_mem_n`), 9.7 ps (tt), 2.7 ps (ff) | not read at 78.75 MHz in release 2.1 | `make check-views` |
+| hand-off views against the flat block | 50 ps per port | worst 15.8 ps (ss, `rst_mem_n`), 9.7 ps (tt), 2.7 ps (ff) | same | `make check-views` |
 
 ### Compact outline
 
