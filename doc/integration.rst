@@ -372,11 +372,8 @@ Compact outline
 The compact outline (``views/compact/``) has the same ports, registers,
 clocks, resets, ring, scan chains and spare-cell plan as the standard one.
 Its release 2.1 layout (final DEF SHA-256 4f1a5132...) serves both
-grades. It has not had its release runs, so its figures come from the
-sign-off command's placement, electrical, parasitics, slack and clocks
-checks at 90 MHz on the working build, which passed, and from the
-project's own checks on those parasitics (run record "Release 2.1"). It
-misses two of the specification's clock targets: ``clk_core`` arrives up to
+grades and is signed off at both (SIGNOFF PASS in release runs in clean
+clones at c273a2a, run record "Release 2.1"). It misses two of the specification's clock targets: ``clk_core`` arrives up to
 3.678 ns after the pin at ss (target 3.5 ns), with 0.618 ns of skew (target
 0.6 ns). A chip that balances its display engine to
 the block's ``clk_core`` insertion should take the compact outline's clock
@@ -425,9 +422,11 @@ scaled to the smaller die from the standard plan (``flow/pins_compact.txt``):
      - met2
      - x 20 to 22, and 2,751 to 2,758
 
-The clock and port tables come from ``make risks OUTLINE=compact`` on the
-working build of the same layout (DEF 4f1a5132), with the sign-off
-command's parasitics of it, at the 90 MHz grade.
+The clock and port tables come from ``make risks OUTLINE=compact`` on a
+build of the same layout (DEF 4f1a5132, the one that the release runs
+rebuilt byte for byte), with the sign-off command's parasitics of it, at
+the 90 MHz grade. The release runs' trunk report gives the same clock
+arrivals.
 
 .. list-table:: Clock insertion in ns (``make risks``, compact layout of release 2.1, DEF 4f1a5132, 90 MHz grade)
    :header-rows: 1
@@ -518,10 +517,30 @@ command's parasitics of it, at the 90 MHz grade.
      - not timed
      - not timed
 
-Power, IR drop and the idle ratio of the compact layout are measured in its
-release runs, which have not been made. Release 2.0's compact layout gave
-214.9 mW at 90 MHz at tt, an idle ratio of 4.1% and 0.189% of static IR
-drop (estimates).
+.. list-table:: Power at tt (release runs of release 2.1's compact layout)
+   :header-rows: 1
+
+   * - case
+     - standard cells at 90 / 78.75 MHz (mW)
+     - memories at 90 / 78.75 MHz (mW, estimate)
+     - run
+   * - full load, the workload run
+     - 104.3 / 91.5
+     - 44.9 / 39.3
+     - ``make check-power`` in the release runs
+   * - idle, no slice bound and the stream quiet
+     - 4.04 / 3.78
+     - 0.16 / 0.16
+     - ``make check-power`` in the release runs
+   * - workload, as sign-off computes it
+     - 98.7 / 86.8
+     - 115.4 / 110.1
+     - sign-off ``power`` (214.1 / 196.9 mW in all)
+
+Idle standard-cell power is 3.9% of full load at 90 MHz and 4.1% at
+78.75 MHz. Sign-off's static IR drop on the worst rail is 0.182% (3.27 mV)
+at 90 MHz and 0.173% (3.12 mV) at 78.75 MHz, estimates for the memories'
+view, as in the standard outline.
 
 Limits of the views
 -------------------

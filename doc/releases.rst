@@ -76,8 +76,10 @@ layouts of one RTL, the standard outline and the compact outline.
        pin plans and macro places. Ports and registers are unchanged, and
        ``CONFIG[7:0]`` reads version 3. The standard outline is signed
        off at both grades (SIGNOFF PASS, 32 checks each, release runs at
-       56aa6f0); the compact outline's release runs have not been made
-       (``runs/release_2.1.rst``).
+       56aa6f0), and so is the compact outline (SIGNOFF PASS, 32 checks
+       each, release runs at c273a2a, whose layout inputs equal those of
+       56aa6f0), with its clk_core insertion, skew and gate cluster place
+       still missed and listed (``runs/release_2.1.rst``).
 
 Rebuilding an older release
 ---------------------------

@@ -180,43 +180,11 @@ views differ only in the reset arcs of the timing models.
 
 The compact layout (final DEF 4f1a5132..., GDS 97ba7c9c...) was rebuilt
 byte for byte in two clean clones, whose ``--record`` runs renewed its
-sign-off record (commit 76b556d). Its 90 MHz release run was started at
-76b556d and stopped when the views check's fault was found, and neither
-grade's release run has been made since. On the working build at 90 MHz the sign-off command's
-placement, electrical, parasitics, slack and clocks checks passed, and the
-project's trunk report, floorplan check and view check gave:
-
-.. list-table:: Compact outline, 90 MHz grade, working build (not a release run)
-   :header-rows: 1
-
-   * - figure
-     - bar
-     - release 2.0 (release runs)
-     - release 2.1 (working build)
-   * - setup, func, ss / tt / ff (ns)
-     - 0 or more
-     - +0.021 / +3.537 / +3.997
-     - +0.246 / +3.558 / +4.010
-   * - hold, func / shift, ff (ns)
-     - 0 or more
-     - +0.135 / +0.016
-     - +0.115 / +0.115
-   * - clk_core insertion / skew at ss (ns)
-     - 3.5 / 0.6
-     - **3.631 / 0.616**
-     - **3.678 / 0.618**
-   * - regional gate clock pins at ss (ns)
-     - 1.0 or less
-     - 0.417
-     - 0.423
-   * - gate cluster to the clk_core register centroid (um)
-     - 70 or less
-     - **173.3**
-     - **154.1**
-   * - hand-off views against the flat block
-     - 50 ps
-     - 45.5 ps
-     - 0 faults (every port within 50 ps)
+sign-off record (commit 76b556d). Its first 90 MHz release run, at
+76b556d, was stopped when the views check's fault was found. Both grades
+then ran in the same clones at c273a2a, whose views carry the reset arcs'
+fix, with ``make signoff OUTLINE=compact SIGNOFF_GRADES=... SIGNOFF_FLAGS=--release``,
+started 14 minutes apart.
 
 Release runs of the standard outline
 ------------------------------------
@@ -311,10 +279,99 @@ the 90 MHz run, gate enables from ``make grade-paths`` in each clone.
      - 36.6
      - 15.8
 
+Release runs of the compact outline
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - configuration
+     - commit
+     - verdict
+     - own checks
+   * - 90 MHz
+     - ``signoff/dscd90_compact.toml``
+     - c273a2a
+     - **SIGNOFF PASS**, 32 passed (faults 18 of 18, gatesim 24 of 24),
+       frozen and levels not applicable
+     - 7 of 7 passed; the trunk report and the floorplan check with the
+       listed misses of ``signoff/pending`` (OPEN)
+   * - 78.75 MHz
+     - ``signoff/dscd_compact.toml``
+     - c273a2a
+     - **SIGNOFF PASS**, 32 passed (faults 18 of 18, gatesim 24 of 24),
+       frozen and levels not applicable
+     - 7 of 7 passed; the same two with the same listed misses
+
+Excerpts: ``runs/excerpts/release_2.1_compact_90.txt`` and
+``release_2.1_compact_78.75.txt``. Figures are on sign-off's parasitics
+with 5% OCV; clock figures from the trunk report (equal at both grades),
+gate enables from ``make grade-paths`` in each clone.
+
+.. list-table:: Compact outline against release 2.0
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - release 2.0
+     - release 2.1
+   * - setup, func, ss / tt / ff, 90 MHz (ns)
+     - 0 or more
+     - +0.021 / +3.537 / +3.997
+     - +0.246 / +3.558 / +4.010
+   * - setup, func, ss / tt / ff, 78.75 MHz (ns)
+     - 0 or more
+     - +1.107 / +4.040 / +4.742
+     - +1.785 / +4.303 / +4.756
+   * - hold, func / shift, ff (ns)
+     - 0 or more
+     - +0.135 / +0.016
+     - +0.115 / +0.115
+   * - clk_core insertion / skew at ss (ns)
+     - 3.5 / 0.6
+     - **3.631 / 0.616**
+     - **3.678 / 0.618**
+   * - regional gate clock pins at ss (ns)
+     - 1.0 or less
+     - 0.417
+     - 0.423
+   * - regional gate enables, setup at ss, 90 / 78.75 MHz (ns)
+     - more than 0
+     - +0.024 / +1.563
+     - +0.863 / +2.402
+   * - gate cluster to the clk_core register centroid (um)
+     - 70 or less
+     - **173.3**
+     - **154.1**
+   * - idle ratio, 90 / 78.75 MHz
+     - 15% or less
+     - 4.1% / 4.3%
+     - 3.9% / 4.1%
+   * - static IR drop, worst rail, 90 / 78.75 MHz (estimate)
+     - 3% or less
+     - 0.189% / 0.173%
+     - 0.182% / 0.173%
+   * - power at the workload, tt, 90 / 78.75 MHz (estimate)
+     - recorded
+     - 214.9 / 197.6 mW
+     - 214.1 / 196.9 mW
+   * - cells, synthesized / placed
+     - 72,000 at most
+     - 58,209 / 80,450
+     - 58,118 / 79,143
+   * - utilization, routed
+     - recorded
+     - 64.69%
+     - 64.33%
+   * - hand-off views against the flat block, worst (ps)
+     - 50
+     - 45.5
+     - 4.6
+
 What stays open
 ---------------
 
-- The compact outline's release runs, at both grades.
 - The compact outline's clk_core insertion (3.678 ns) and skew (0.618 ns)
   at ss and its gate cluster's place (154.1 um), rows of
   ``signoff/pending``.

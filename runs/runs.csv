@@ -68,3 +68,5 @@ standard-2.1-groute,release 2.1 standard outline (taps of 500),global route,0.26
 compact-2.1-groute,release 2.1 compact outline (gate bins of 0.15 ns),global route,0.132,0.000,0.150,1688,,,runs/release_2.1.rst
 release-2.1-90,release 2.1 standard outline,sign-off release,0.375,0.000,0.167,,0,888268,runs/release_2.1.rst
 release-2.1-78.75,release 2.1 standard outline,sign-off release,1.486,0.000,0.167,,0,888268,runs/release_2.1.rst
+release-2.1-compact-90,release 2.1 compact outline,sign-off release,0.246,0.000,0.115,,0,872029,runs/release_2.1.rst
+release-2.1-compact-78.75,release 2.1 compact outline,sign-off release,1.785,0.000,0.115,,0,872029,runs/release_2.1.rst

@@ -20,19 +20,20 @@ conformance with VESA's own reference model is untested.
 
 ## Status
 
-Release 2.1: **the sign-off command passes the standard outline at both
-grades** (SIGNOFF PASS in release runs at 90 and 78.75 MHz), and the
-project's own checks pass 8 of 8 at each grade. **The compact outline's release 2.1 layout has not had its release
-runs yet**: it is built, its views are committed, and the sign-off
-command's placement, electrical, parasitics, slack and clocks checks pass
-on it at 90 MHz, but no full run has judged it (`runs/release_2.1.rst`).
+Release 2.1: **the sign-off command passes both outlines at both grades**
+(SIGNOFF PASS in four release runs in clean clones, 32 checks each). The
+project's own checks pass 8 of 8 on the standard outline and 7 of 7 on the
+compact outline at each grade; in the compact outline three of their
+targets stay missed and listed in `signoff/pending`: clk_core insertion
+(3.678 ns at ss against 3.5 ns), clk_core skew (0.618 ns against 0.6 ns)
+and the regional gate cluster's place (`runs/release_2.1.rst`).
 
 | outline | grade | configuration | release run | verdict |
 | --- | --- | --- | --- | --- |
 | standard | 90 MHz | `signoff/dscd90.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 |
 | standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 (the power ratio, view, floorplan, pin and trunk checks rerun on the same clone build after the first run was stopped during the power ratio check) |
-| compact | 90 MHz | `signoff/dscd90_compact.toml` | not run | sign-off records renewed at 76b556d; not judged |
-| compact | 78.75 MHz | `signoff/dscd_compact.toml` | not run | sign-off records renewed at 76b556d; not judged |
+| compact | 90 MHz | `signoff/dscd90_compact.toml` | clean clone at c273a2a | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, two of them with the listed misses |
+| compact | 78.75 MHz | `signoff/dscd_compact.toml` | clean clone at c273a2a | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, two of them with the listed misses |
 
 Release 2.1 repairs three faults of release 2.0's RTL. The AXI4 write
 master asserts WVALID for a burst once its address is offered, without
@@ -86,11 +87,6 @@ release 1.1 at 94665e3 and release 1.0 at 61ae294.
 
 Known weaknesses:
 
-- The compact outline's release 2.1 layout has had no release run. Its
-  configurations' records were renewed, and the sign-off command's
-  placement, electrical, parasitics, slack and clocks checks passed on it at
-  90 MHz, but the other checks, the 78.75 MHz grade and the project's own
-  checks but the trunk report and the floorplan check were not run on it.
 - The compact outline misses the specification's clk_core insertion
   (3.678 ns at ss against 3.5 ns) and skew (0.618 ns against 0.6 ns). The
   tree pads every tap to its latest branch, the beat FIFO's eight entry
@@ -191,27 +187,36 @@ The compact outline has its own outline requirement (specification,
 section Compact outline): the core is frozen at 2,758.16 x 1,961.12 um from
 the standard outline's freeze figures at 60%, with a die of
 2,778.40 x 1,982.88 um (5,509,234 um2, 1.401:1). Every other target is the
-standard outline's. Release 2.1's compact layout (final DEF 4f1a5132) has
-not had its release runs, so the table gives only what was measured on the
-working build at 90 MHz: the sign-off command's placement, electrical,
-parasitics, slack and clocks checks (all passed) and the project's trunk
-report, floorplan check and view check on those parasitics. Everything
-else is unjudged for release 2.1 (`runs/release_2.1.rst`).
+standard outline's. Figures come from the release 2.1 runs of each grade in
+clean clones at c273a2a (`runs/release_2.1.rst`), on the layout with final
+DEF 4f1a5132, with the gate enables from `make grade-paths` in each clone
+on sign-off's parasitics of the same layout.
 
-| target | limit | 90 MHz grade (11.111 ns), working build | source |
-| --- | --- | --- | --- |
-| die area, outline | 5,509,100 to 5,509,400 um2, 60% of the compact core at the start | 5,509,234 um2 | `make check-floorplan` |
-| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.246 / +3.558 / +4.010 ns | sign-off `slack` |
-| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +6.876 / +8.990 / +9.948 ns | sign-off `slack` |
-| hold slack, func / shift, ss / tt / ff | 0 ns or more | +0.515 / +0.235 / +0.115 ns; +0.570 / +0.235 / +0.115 ns | sign-off `slack` |
-| regional gate clock pin from the port | 1.0 ns or less | 0.423 ns (ss), 0.181 ns (ff) | trunk report |
-| clk_core insertion | 3.5 ns or less (3.45 ns kept) | **3.678 ns (ss), missed**; 1.359 ns (ff) | trunk report, listed in `signoff/pending` |
-| clk_core skew | 0.6 ns or less | **0.618 ns (ss), missed**; 0.251 ns (ff) | trunk report, listed in `signoff/pending` |
-| clk_rx / clk_mem / clk_cfg insertion, skew | 3.0 / 0.5 ns or less | 2.401 / 1.555 / 1.681 ns; 0.402 / 0.092 / 0.180 ns (ss) | trunk report |
-| regional gate cluster | within 70 um of the clk_core register centroid, on the middle line | **154.1 um, missed** | `make check-floorplan-final`, listed in `signoff/pending` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | sign-off `electrical` |
-| pins | the standard order on each edge | 469 of 469 on the compact plan | `make check-floorplan-final` |
-| hand-off views against the flat block | 50 ps per port | 0 faults | `make check-views` |
+| target | limit | 90 MHz grade (11.111 ns) | 78.75 MHz grade (12.698 ns) | source |
+| --- | --- | --- | --- | --- |
+| die area, outline | 5,509,100 to 5,509,400 um2, 60% of the compact core at the start | 5,509,234 um2; 60.05% at the floorplan, 64.33% routed | same | sign-off `goals`, `make check-floorplan` |
+| sustained decode rate | 276.0 / 241.5 Mpixel/s or more | 310.6 Mpixel/s | 271.8 Mpixel/s | sign-off `goals` |
+| setup slack, extracted, func, ss / tt / ff, 5% OCV | 0 ns or more | +0.246 / +3.558 / +4.010 ns | +1.785 / +4.303 / +4.756 ns | sign-off `slack` |
+| setup slack, extracted, shift, ss / tt / ff | 0 ns or more | +6.876 / +8.990 / +9.948 ns | +8.463 / +10.577 / +11.535 ns | sign-off `slack` |
+| hold slack, func / shift, ss / tt / ff | 0 ns or more | +0.515 / +0.235 / +0.115 ns; +0.570 / +0.235 / +0.115 ns | same | sign-off `slack` |
+| regional gate enables, setup at ss | more than 0 ns | +0.863 ns | +2.402 ns | `make grade-paths` |
+| regional gate clock pin from the port | 1.0 ns or less | 0.423 ns (ss), 0.181 ns (ff) | same | `make trunk-report` |
+| clk_core insertion | 3.5 ns or less (3.45 ns kept) | **3.678 ns (ss), missed**; 1.359 ns (ff) | same | `make trunk-report`, listed in `signoff/pending` |
+| clk_core skew | 0.6 ns or less | **0.618 ns (ss), missed**; 0.251 ns (ff) | same | `make trunk-report`, listed in `signoff/pending` |
+| clk_rx / clk_mem / clk_cfg insertion, skew | 3.0 / 0.5 ns or less | 2.401 / 1.555 / 1.681 ns; 0.402 / 0.092 / 0.180 ns (ss) | same | `make trunk-report` |
+| regional gate cluster | within 70 um of the clk_core register centroid, on the middle line | **154.1 um, missed** | same | `make check-floorplan-final`, listed in `signoff/pending` |
+| idle standard-cell power against full load | 15% or less | 3.9% (estimate) | 4.1% (estimate) | `make check-power` |
+| static IR drop per rail | 3% or less | 0.182% (3.27 mV, estimate) | 0.173% (3.12 mV, estimate) | sign-off `ir` |
+| DRC, LVS, antennas | clean | clean | same | sign-off `drc`, `lvs`, `antenna` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | met at every corner in both modes | same | sign-off `electrical` |
+| signal layers / grid layers | met1-met4 / met4-met5 | met1-met4 / met4-met5 | same | sign-off `routing`, `make check-floorplan-final` |
+| pins | the standard order on each edge | 469 of 469 on the compact plan | same | `make check-floorplan-final` |
+| power at the workload | recorded | 214.1 mW (tt, estimate) | 196.9 mW | sign-off `power` |
+| cells | 72,000 at most | 58,118 synthesized (79,143 placed) | same | sign-off `size` |
+| spare cells | about 55 groups within 10%, each cell within the derived distance | 55 groups at a pitch of 197.6 um, 117 flops; farthest cell 171.7 um (bar 189.1), in a macro zone 521.6 um (bar 526.6); farthest flop 12.4 um from its clock buffer (bar 30) | same | `make check-floorplan-final` |
+| gate-level runs | every run from every start | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| scan shift, four-state outputs | pass | 8 of 8 chains (13,094 flops, 117 spare flops left out); no unknown control output in 2,195 checks | same | `make check-scan`, `make check-xprop` |
+| hand-off views against the flat block | 50 ps per port | worst 4.6 ps (ss, `m_axi_awaddr[12]`), 2.2 ps (tt), 2.1 ps (ff) | same | `make check-views` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. The design is flat, so sign-off's flat timing across a hierarchy
