@@ -292,12 +292,11 @@ misses), N failed`. A step passes with a listed miss when its check prints
 as `check_floorplan:compact:gate_centroid` with its reason); the check still
 fails on any miss that is not listed and on a listed one that is met. On a
 fresh clone with an empty HOME, alone on the machine at the default core
-count, it ran its 16 steps at commit 4e56b0b (release 2.0) in 803 seconds
-(13.4 minutes), all passed, one of them `check-floorplan-compact` with its
-listed miss, the compact gate cluster's distance from the centroid of
-clk_core's registers (154.1 um against 70 um in release 2.1, see the
-weaknesses). Release 2.1 adds the parser's unit bench to the `unit` step
-and was not timed alone on the machine.
+count, it ran its 16 steps at commit 2940821 (release 2.1, the parser's
+unit bench in the `unit` step) in 856 seconds (14.3 minutes), all passed,
+one of them `check-floorplan-compact` with its listed miss, the compact
+gate cluster's distance from the centroid of clk_core's registers
+(154.1 um against 70 um, see the weaknesses).
 
 CI has no routed layout, so the clock tree with the spare flops, routing,
 the views and the sign-off command's and the project's own checks of the
