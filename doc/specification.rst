@@ -400,7 +400,10 @@ unit holds a 5-bit index, and ``ps`` is unchanged.
 The encoder picks for each lane the smallest size that holds all three
 quantized residuals, chooses ICH when every pixel of the group is found
 exactly in the history, else BP when its total bits are fewer than MMAP's
-(h >= 4 only), else MMAP.
+(h >= 4 only), else MMAP. A test case can name groups that the encoder
+codes in BP with a given vector whatever their cost, among them groups 1 to
+3, whose vectors can reach before the line's start. The decoder takes any
+mode in any group.
 
 Line stores and the read-to-write distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,10 +3,13 @@
 The functions below are used by the unit and top-level benches, so their
 signatures stay as they are:
 
-    encode_slice(rgb, width, height, target, init_qp, column=0, source=0)
+    encode_slice(rgb, width, height, target, init_qp, column=0, source=0, block_plan=None)
         rgb is a height x width x 3 uint8 array. Returns one Chunk per line,
         a list of 32-bit words with the header first. A Chunk also carries
-        .source, .line and .first_of_picture for stream packing.
+        .source, .line and .first_of_picture for stream packing. block_plan,
+        if given, is called as block_plan(line, group) for every group and
+        returns a BP vector (3 to 10) that the group is coded with, or None
+        to leave the choice to the encoder.
     decode_chunks(chunks, width, height, target, init_qp)
         Parses the chunks from their bits alone and returns (pixels, groups):
         a height x width x 3 uint8 array and one dict per group with the
@@ -369,11 +372,11 @@ def _coded_candidate(state, mode, vector, original):
     return bits, residuals, sizes
 
 
-def encode_slice(rgb, width, height, target, init_qp, column=0, source=0):
-    return _encode(rgb, width, height, target, init_qp, column, source)[0]
+def encode_slice(rgb, width, height, target, init_qp, column=0, source=0, block_plan=None):
+    return _encode(rgb, width, height, target, init_qp, column, source, block_plan)[0]
 
 
-def _encode(rgb, width, height, target, init_qp, column, source):
+def _encode(rgb, width, height, target, init_qp, column, source, block_plan=None):
     rgb = np.asarray(rgb)
     if rgb.shape[0] < height or rgb.shape[1] < width:
         raise ValueError("picture smaller than the slice")
@@ -387,8 +390,11 @@ def _encode(rgb, width, height, target, init_qp, column, source):
 
         for h in range(state.groups):
             original = original_line[3 * h:3 * h + 3]
+            planned = block_plan(line, h) if block_plan is not None else None
+            if planned is not None and not 3 <= planned <= 10:
+                raise ValueError(f"planned BP vector {planned} outside 3 to 10")
 
-            # History match
+            # History match, unless the plan gives the group a BP vector
             trial = History()
             trial.entries = list(state.history.entries)
             indices = []
@@ -399,7 +405,7 @@ def _encode(rgb, width, height, target, init_qp, column, source):
                 indices.append(index)
                 trial.take(index)
 
-            if len(indices) == 3:
+            if len(indices) == 3 and planned is None:
                 writers[0].put(0b11, 2)
                 for lane in range(3):
                     writers[lane].put(indices[lane], 5)
@@ -407,10 +413,13 @@ def _encode(rgb, width, height, target, init_qp, column, source):
                 state.commit(MODE_ICH, pixels, None, 17)
                 continue
 
-            # MMAP against the best block vector
+            # MMAP against the best block vector, or the planned vector
             mode, vector = MODE_MMAP, 0
             bits, residuals, sizes = _coded_candidate(state, MODE_MMAP, 0, original)
-            if h >= 4:
+            if planned is not None:
+                mode, vector = MODE_BP, planned
+                bits, residuals, sizes = _coded_candidate(state, MODE_BP, planned, original)
+            elif h >= 4:
                 for candidate in range(3, 11):
                     bp_bits, bp_residuals, bp_sizes = _coded_candidate(state, MODE_BP, candidate, original)
                     if bp_bits < bits:
@@ -442,9 +451,9 @@ def _encode(rgb, width, height, target, init_qp, column, source):
     return chunks, reconstruction
 
 
-def encode_checked(rgb, width, height, target, init_qp, column=0, source=0):
+def encode_checked(rgb, width, height, target, init_qp, column=0, source=0, block_plan=None):
     """encode_slice, then a decode that must give the encoder's own reconstruction."""
-    chunks, reconstruction = _encode(rgb, width, height, target, init_qp, column, source)
+    chunks, reconstruction = _encode(rgb, width, height, target, init_qp, column, source, block_plan)
     decoded, _ = decode_chunks(chunks, width, height, target, init_qp)
     if not np.array_equal(decoded, reconstruction):
         raise AssertionError("decoder output differs from the encoder's reconstruction")

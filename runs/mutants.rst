@@ -312,3 +312,51 @@ next packet's words and fails::
 
 The unmutated parser passes the same bench (``chunk_parser PASS``, 523
 chunks, 0 errors).
+
+Block prediction at the line's start
+------------------------------------
+
+This mutant is not in the check's draw. It inverts the first test of
+``group_back`` in ``reconstruction.sv`` (line 182, ``distance < 4'd3``
+becomes ``!(distance < 4'd3)``), in every lane of both decoders. The
+function picks the bit of ``recent_valid`` that says whether the pixel at
+the BP vector's distance lies on the current line. With the mutant,
+distances 0 to 2 test the bit of two groups back and every larger
+distance the bit of one group back. From group 4 of a line every bit is
+set and the mutant changes nothing. In groups 1 to 3 a vector that reaches
+the group just decoded reads the midpoint, and one that reaches before the
+line's start reads the previous line's pixels instead of the midpoint
+(specification, section Prediction).
+
+The model's encoder tries BP only from group 4, so no committed case coded
+a BP group where the mutant differs, and every CI step passed with it. The
+case ``widths`` now codes groups 0 to 3 of every line in BP, with each of
+groups 1 to 3 taking all eight vectors over the case
+(``tests/gen_cases.py``, which stops if a pair of group and vector is
+missing). Sign-off's ``bench`` check (``signoff run signoff/dscd.toml
+--only bench -j 4``) on the RTL and on a scratch copy with the mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cases
+     - result
+   * - unchanged
+     - new ``widths``
+     - PASS, 18 of 18 items, 25 s
+   * - mutant
+     - new ``widths``
+     - FAIL, 16 of 18: runs ``lines`` (seed 12) and ``axi_backpressure``
+       (seed 9), 3,588 of the case's 3,648 bytes wrong in the first pass
+   * - mutant
+     - ``widths`` as before
+     - PASS, 18 of 18 (the miss)
+
+The first error of the run ``lines``::
+
+    ERROR frame buffer at 106857.8 ns: widths: byte 00600000 is 3d, expected 41
+
+The sign-off fault ``bp_line_start_bench`` (``tests/faults/bp_line_start.patch``,
+``fails = "bench"``) applies the mutant in every full sign-off run, so a
+later change of the case that lets it pass fails the ``faults`` check.

@@ -87,6 +87,17 @@ name = "flag_clear_wins_bench"
 patch = "tests/faults/flag_clear_wins.patch"
 fails = "bench"
 
+# Block prediction whose group-back select is inverted at distances below
+# 3: groups 1 to 3 of a line read the wrong validity bit, so a vector that
+# reaches before the line's start reads stale pixels and one that reaches
+# the group just decoded reads the midpoint. The widths case codes groups 0
+# to 3 of every line in BP with every vector, and the bench's frame-buffer
+# check fails on it.
+[[fault]]
+name = "bp_line_start_bench"
+patch = "tests/faults/bp_line_start.patch"
+fails = "bench"
+
 # Spare cells of the routed block. Each fault damages the copy's final DEF or
 # the dont_touch list beside it, and the floorplan check must name the miss.
 [[fault]]

@@ -260,9 +260,9 @@ def write_case(case, notes):
     return block
 
 
-def encode(rgb, config, column, source):
+def encode(rgb, config, column, source, block_plan=None):
     chunks, _ = model.encode_checked(rgb, config.width, config.height, config.target,
-                                     config.init_qp, column, source)
+                                     config.init_qp, column, source, block_plan)
     return chunks
 
 
@@ -426,6 +426,21 @@ def case_lines():
     return write_case(case, {})
 
 
+# Groups 0 to 3 of every line of the widths case are coded in BP, group h of
+# line y with vector 3 + (y + offset + h) % 8. Their vectors reach before
+# the line's start (read as the midpoint) or into the groups just decoded,
+# and each of groups 1 to 3 takes all eight vectors over the case.
+LINE_START_GROUPS = 4
+
+
+def line_start_plan(offset):
+    def plan(line, group):
+        if group < LINE_START_GROUPS:
+            return 3 + (line + offset + group) % 8
+        return None
+    return plan
+
+
 def case_widths():
     case = Case("widths")
     sources = (8, 13)
@@ -435,6 +450,8 @@ def case_widths():
         (Slice(100, 6, 24, 4, 4, 2, 0x00600000, 0x100), Slice(1279, 1, 24, 4, 2, 2, 0x00610040, 0x800)),
         (Slice(7, 5, 24, 4, 4, 4, 0x00620000, 0x100), Slice(1001, 3, 18, 8, 2, 4, 0x00630000, 0x800)),
     ]
+    offsets = [(0, 0), (0, 6)]
+    line_start = set()
     for index, configs in enumerate(sections):
         if index:
             case.pause()
@@ -442,8 +459,18 @@ def case_widths():
         for decoder, config in enumerate(configs):
             case.configure(decoder, config)
             rgb = picture(config.width, config.height, 60 + 2 * index + decoder)
-            lists.append((encode(rgb, config, 0, sources[decoder]), sources[decoder]))
+            chunks = encode(rgb, config, 0, sources[decoder], line_start_plan(offsets[index][decoder]))
+            _, groups = model.decode_chunks(chunks, config.width, config.height, config.target, config.init_qp)
+            for group in groups:
+                if group["group"] < LINE_START_GROUPS:
+                    if group["mode"] != model.MODE_BP:
+                        raise AssertionError(f"widths: group {group['group']} of line {group['line']} is not BP")
+                    line_start.add((group["group"], group["vector"]))
+            lists.append((chunks, sources[decoder]))
         add_interleaved(case, *lists)
+    missing = [(h, v) for h in range(1, LINE_START_GROUPS) for v in range(3, 11) if (h, v) not in line_start]
+    if missing:
+        raise AssertionError(f"widths: no BP group for (group, vector) {missing}")
     return write_case(case, {})
 
 
