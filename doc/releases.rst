@@ -79,7 +79,10 @@ layouts of one RTL, the standard outline and the compact outline.
        56aa6f0), and so is the compact outline (SIGNOFF PASS, 32 checks
        each, release runs at c273a2a, whose layout inputs equal those of
        56aa6f0), with its clk_core insertion, skew and gate cluster place
-       still missed and listed (``runs/release_2.1.rst``).
+       still missed and listed (``runs/release_2.1.rst``). Commit 168eb04
+       recodes the test case ``widths`` with BP at each line's start and
+       adds the sign-off fault ``bp_line_start_bench``; all four
+       configurations passed sign-off again there on the same layouts.
 
 Rebuilding an older release
 ---------------------------

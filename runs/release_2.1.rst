@@ -369,6 +369,48 @@ gate enables from ``make grade-paths`` in each clone.
      - 45.5
      - 4.6
 
+Sign-off after the block-prediction case
+----------------------------------------
+
+Commit 168eb04 changes no RTL, constraint or layout input. It recodes the
+case ``widths`` so that groups 0 to 3 of every line are coded in BP with
+every vector, and adds the sign-off fault ``bp_line_start_bench``, a
+mutant of the BP validity select in ``reconstruction.sv`` that the bench
+now catches (``runs/mutants.rst``, section Block prediction at the line's
+start). All four configurations ran again at 168eb04 with the release
+commands above, in four clean clones, two at a time. Each clone rebuilt
+the same layout byte for byte (standard final DEF 7f213852..., GDS
+22e10e0e...; compact final DEF 4f1a5132..., GDS 97ba7c9c...), so every
+layout, timing, power and clock figure above stands unchanged, and the
+sign-off ``record`` check passed against the record of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict at 168eb04
+     - own checks
+   * - ``signoff/dscd90.toml``
+     - **SIGNOFF PASS**, 32 passed (faults 19 of 19, gatesim 24 of 24)
+     - 8 of 8 passed
+   * - ``signoff/dscd.toml``
+     - **SIGNOFF PASS**, 32 passed (faults 19 of 19, gatesim 24 of 24)
+     - 8 of 8 passed
+   * - ``signoff/dscd90_compact.toml``
+     - **SIGNOFF PASS**, 32 passed (faults 19 of 19, gatesim 24 of 24)
+     - 7 of 7 passed; the trunk report and the floorplan check with the
+       listed misses (OPEN)
+   * - ``signoff/dscd_compact.toml``
+     - **SIGNOFF PASS**, 32 passed (faults 19 of 19, gatesim 24 of 24)
+     - 7 of 7 passed; the same two with the same listed misses
+
+In each run the fault ``bp_line_start_bench`` was caught by the bench run
+``axi_backpressure`` (``BENCH FAIL, after: case widths``). The mutants
+check passed in each with 93.3% of all mutants and 90.0% of control
+mutants caught and the same four survivors, 14, 22, 98 and 105. Excerpts:
+``runs/excerpts/signoff_168eb04_90.txt``, ``signoff_168eb04_78.75.txt``,
+``signoff_168eb04_compact_90.txt`` and ``signoff_168eb04_compact_78.75.txt``.
+
 What stays open
 ---------------
 

@@ -70,3 +70,7 @@ release-2.1-90,release 2.1 standard outline,sign-off release,0.375,0.000,0.167,,
 release-2.1-78.75,release 2.1 standard outline,sign-off release,1.486,0.000,0.167,,0,888268,runs/release_2.1.rst
 release-2.1-compact-90,release 2.1 compact outline,sign-off release,0.246,0.000,0.115,,0,872029,runs/release_2.1.rst
 release-2.1-compact-78.75,release 2.1 compact outline,sign-off release,1.785,0.000,0.115,,0,872029,runs/release_2.1.rst
+signoff-168eb04-90,release 2.1 standard outline with the recoded widths case,sign-off release,0.375,0.000,0.167,,0,888268,runs/release_2.1.rst
+signoff-168eb04-78.75,release 2.1 standard outline with the recoded widths case,sign-off release,1.486,0.000,0.167,,0,888268,runs/release_2.1.rst
+signoff-168eb04-compact-90,release 2.1 compact outline with the recoded widths case,sign-off release,0.246,0.000,0.115,,0,872029,runs/release_2.1.rst
+signoff-168eb04-compact-78.75,release 2.1 compact outline with the recoded widths case,sign-off release,1.785,0.000,0.115,,0,872029,runs/release_2.1.rst

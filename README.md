@@ -30,10 +30,15 @@ and the regional gate cluster's place (`runs/release_2.1.rst`).
 
 | outline | grade | configuration | release run | verdict |
 | --- | --- | --- | --- | --- |
-| standard | 90 MHz | `signoff/dscd90.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 |
-| standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 56aa6f0 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 (the power ratio, view, floorplan, pin and trunk checks rerun on the same clone build after the first run was stopped during the power ratio check) |
-| compact | 90 MHz | `signoff/dscd90_compact.toml` | clean clone at c273a2a | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, two of them with the listed misses |
-| compact | 78.75 MHz | `signoff/dscd_compact.toml` | clean clone at c273a2a | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, two of them with the listed misses |
+| standard | 90 MHz | `signoff/dscd90.toml` | clean clone at 168eb04 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 |
+| standard | 78.75 MHz | `signoff/dscd.toml` | clean clone at 168eb04 | SIGNOFF PASS: 32 checks passed; own checks 8 of 8 |
+| compact | 90 MHz | `signoff/dscd90_compact.toml` | clean clone at 168eb04 | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, two of them with the listed misses |
+| compact | 78.75 MHz | `signoff/dscd_compact.toml` | clean clone at 168eb04 | SIGNOFF PASS: 32 checks passed; own checks 7 of 7, two of them with the listed misses |
+
+The runs at 168eb04 rebuilt release 2.1's layouts byte for byte (its
+release runs were made at 56aa6f0 and c273a2a); that commit recodes the
+test case `widths` and adds the sign-off fault `bp_line_start_bench`
+(`runs/release_2.1.rst`, section Sign-off after the block-prediction case).
 
 Release 2.1 repairs three faults of release 2.0's RTL. The AXI4 write
 master asserts WVALID for a burst once its address is offered, without
@@ -122,6 +127,13 @@ Known weaknesses:
   stuck low, survives the locked bench, which never cuts a packet with a
   stream reset; the parser's unit bench (`make unit-parser`) kills it
   (`runs/mutants.rst`).
+- The model's encoder tries block prediction only from group 4 of a line,
+  so only the case `widths`, which codes groups 0 to 3 of every line in BP
+  with every vector, tests BP vectors that reach before the line's start or
+  into the groups just decoded. A mutant of that validity select outside
+  the check's draw fails the bench runs `lines` and `axi_backpressure` on
+  it, and the sign-off fault `bp_line_start_bench` applies it in every
+  full run (`runs/mutants.rst`).
 - The DSC bitstream is a reduced form of DSC 1.2; conformance with VESA's
   reference model is untested.
 - The scan check simulates shift only, not capture.
