@@ -328,12 +328,13 @@ the group just decoded reads the midpoint, and one that reaches before the
 line's start reads the previous line's pixels instead of the midpoint
 (specification, section Prediction).
 
-The model's encoder tries BP only from group 4, so no committed case coded
-a BP group where the mutant differs, and every CI step passed with it. The
-case ``widths`` now codes groups 0 to 3 of every line in BP, with each of
-groups 1 to 3 taking all eight vectors over the case
-(``tests/gen_cases.py``, which stops if a pair of group and vector is
-missing). Sign-off's ``bench`` check (``signoff run signoff/dscd.toml
+The model's encoder tries BP only from group 4 unless a case plans the
+group's vector, so only a planned case codes a BP group where the mutant
+differs; with the case ``widths`` as it was before commit 168eb04 every CI
+step passed with the mutant. The case ``widths`` codes groups 0 to 3 of
+every line in BP, with each of groups 1 to 3 taking all eight vectors over
+the case (``tests/gen_cases.py``, which stops if a pair of group and vector
+is missing). Sign-off's ``bench`` check (``signoff run signoff/dscd.toml
 --only bench -j 4``) on the RTL and on a scratch copy with the mutant:
 
 .. list-table::
@@ -350,7 +351,7 @@ missing). Sign-off's ``bench`` check (``signoff run signoff/dscd.toml
      - FAIL, 16 of 18: runs ``lines`` (seed 12) and ``axi_backpressure``
        (seed 9), 3,588 of the case's 3,648 bytes wrong in the first pass
    * - mutant
-     - ``widths`` as before
+     - ``widths`` before 168eb04
      - PASS, 18 of 18 (the miss)
 
 The first error of the run ``lines``::

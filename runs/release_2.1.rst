@@ -376,7 +376,7 @@ Commit 168eb04 changes no RTL, constraint or layout input. It recodes the
 case ``widths`` so that groups 0 to 3 of every line are coded in BP with
 every vector, and adds the sign-off fault ``bp_line_start_bench``, a
 mutant of the BP validity select in ``reconstruction.sv`` that the bench
-now catches (``runs/mutants.rst``, section Block prediction at the line's
+catches (``runs/mutants.rst``, section Block prediction at the line's
 start). All four configurations ran again at 168eb04 with the release
 commands above, in four clean clones, two at a time. Each clone rebuilt
 the same layout byte for byte (standard final DEF 7f213852..., GDS

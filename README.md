@@ -304,8 +304,9 @@ misses), N failed`. A step passes with a listed miss when its check prints
 as `check_floorplan:compact:gate_centroid` with its reason); the check still
 fails on any miss that is not listed and on a listed one that is met. On a
 fresh clone with an empty HOME, alone on the machine at the default core
-count, it ran its 16 steps at commit 2940821 (release 2.1, the parser's
-unit bench in the `unit` step) in 856 seconds (14.3 minutes), all passed,
+count, it ran its 16 steps at commit e0ab2fd (release 2.1, the parser's
+unit bench in the `unit` step, the recoded `widths` case in the bench) in
+563 seconds (9.4 minutes), all passed,
 one of them `check-floorplan-compact` with its listed miss, the compact
 gate cluster's distance from the centroid of clk_core's registers
 (154.1 um against 70 um, see the weaknesses).
